@@ -1,0 +1,638 @@
+Interface
+=========
+
+Sabaean-EGF is seen from outside through four port groups: the detection stream
+``det_``, the grid stream ``grid_``, the register slave ``cfg_`` and the clock,
+reset and scan pins. Everything that a testbench needs to predict the block's
+outputs is given here. Arithmetic that is not written out exactly here is
+defined by the reference model (``model/egf_model.py``), which this page and
+the model share.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 1.067 GHz (937 ps)
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - register clock, ``clk`` divided by two outside the block (1874 ps)
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - reset of the ``clk`` domain, active low, asynchronous at the port
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - reset of the ``clk_cfg`` domain, active low, asynchronous at the port
+   * - ``det_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - detection beat valid
+   * - ``det_tready``
+     - out
+     - 1
+     - ``clk``
+     - detection beat accepted; driven from a register
+   * - ``det_tdata``
+     - in
+     - 128
+     - ``clk``
+     - detection, layout below
+   * - ``det_tid``
+     - in
+     - 2
+     - ``clk``
+     - radar number 0 to 3
+   * - ``det_tlast``
+     - in
+     - 1
+     - ``clk``
+     - accepted and ignored
+   * - ``grid_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - grid beat valid
+   * - ``grid_tready``
+     - in
+     - 1
+     - ``clk``
+     - grid beat taken
+   * - ``grid_tdata``
+     - out
+     - 256
+     - ``clk``
+     - 32 grid cells, layout below
+   * - ``grid_tlast``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a pass (row 255, word 3)
+   * - ``grid_tuser``
+     - out
+     - 1
+     - ``clk``
+     - first beat of a pass (row 0, word 0)
+   * - ``cfg_awvalid``, ``cfg_awready``, ``cfg_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_cfg``
+     - AXI4-Lite write address
+   * - ``cfg_wvalid``, ``cfg_wready``, ``cfg_wdata[31:0]``, ``cfg_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``clk_cfg``
+     - AXI4-Lite write data
+   * - ``cfg_bvalid``, ``cfg_bready``, ``cfg_bresp[1:0]``
+     - out, in, out
+     -
+     - ``clk_cfg``
+     - AXI4-Lite write response
+   * - ``cfg_arvalid``, ``cfg_arready``, ``cfg_araddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_cfg``
+     - AXI4-Lite read address
+   * - ``cfg_rvalid``, ``cfg_rready``, ``cfg_rdata[31:0]``, ``cfg_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``clk_cfg``
+     - AXI4-Lite read data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, low in functional mode
+   * - ``scan_in[7:0]``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out[7:0]``
+     - out
+     - 8
+     -
+     - scan chain outputs, tied low in the RTL and driven by the chains after stitching
+
+Every output is driven from a register. The AXI4-Lite outputs are registers
+clocked by ``clk_cfg``, and the stream outputs are registers clocked by
+``clk``.
+
+Clocks
+------
+
+``clk_cfg`` is ``clk`` divided by two outside the block. Its rising edges
+coincide with every other rising edge of ``clk`` at the ports, within the skew
+given in the integration notes. Every path between the two clocks is
+synchronous and is timed by the timer, so no crossing in the block has a
+synchronizer except the two reset inputs. A ``clk_cfg`` register that changes
+is seen by ``clk`` logic on the next ``clk`` edge. A ``clk`` register read by
+``clk_cfg`` logic is sampled as a level on a ``clk_cfg`` edge. Requests from
+``clk_cfg`` to ``clk`` are levels that stay high until the ``clk`` side answers
+with a level, so that no event is seen twice or lost.
+
+Detection beat
+--------------
+
+One beat carries one detection. ``det_tid`` names the radar.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 31:0
+     - ``timestamp``
+     - radar-local time, unsigned 32-bit microseconds
+   * - 47:32
+     - ``azimuth``
+     - angle in the radar's frame, unsigned 16-bit fraction of a turn, counter-clockwise
+   * - 64:48
+     - ``range``
+     - unsigned 17-bit, 5 mm units (up to 655.35 m)
+   * - 71:65
+     - reserved
+     - ignored
+   * - 79:72
+     - ``snr``
+     - unsigned 8-bit, compared with the radar's ``SNR_MIN``
+   * - 127:80
+     - reserved
+     - ignored
+
+``det_tready`` is a register. It is low while the ``clk`` domain is in reset,
+while the block is disarmed, during the grid clear and while the input buffer
+is full. The input buffer holds two beats. A beat whose radar queue is full
+stays at the head of the buffer, and later beats of any radar wait behind it.
+
+Grid beat
+---------
+
+A pass sends the whole grid, 1024 beats in raster order: row 0 words 0 to 3,
+then row 1, up to row 255. Word ``w`` of row ``r`` holds columns ``32w`` to
+``32w + 31``. Cell ``c`` of the word is in ``grid_tdata[8c+7:8c]`` as a signed
+8-bit log-odds value in 1/16 units. ``grid_tuser`` is high on the first beat
+and ``grid_tlast`` on the last. The value sent is the cell at the end of the
+epoch, before aging. ``grid_tvalid`` stays high until the beat is taken, and
+``grid_tdata``, ``grid_tlast`` and ``grid_tuser`` do not change while a beat
+waits. Back-pressure of any length and pattern is allowed.
+
+Grid geometry
+-------------
+
+The grid has 256 rows along the vehicle's x axis (forward) and 128 columns
+along its y axis (left). A cell is 0.4 m, which is 80 position units. The
+corner of cell (0, 0) is at (``GRID_ORIGIN_X``, ``GRID_ORIGIN_Y``) in the
+vehicle frame at the epoch end, so the grid covers x from ``GRID_ORIGIN_X``
+to ``GRID_ORIGIN_X + 20480`` and y from ``GRID_ORIGIN_Y`` to
+``GRID_ORIGIN_Y + 10240``.
+
+Formats
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+   * - time
+     - unsigned 32-bit microseconds; two times are compared by the sign of their 32-bit difference
+   * - position
+     - signed 18-bit, 5 mm units
+   * - angle
+     - unsigned 16-bit fraction of a turn; sums wrap
+   * - sine and cosine
+     - signed 16-bit, 2^14 is 1.0
+   * - velocity
+     - signed 16-bit, 2^-21 position units per microsecond (about 2.4 mm/s)
+   * - yaw rate
+     - signed 16-bit, 2^-36 turns per microsecond
+   * - drift
+     - signed 32-bit, 2^-32 per microsecond of radar time
+   * - log-odds
+     - signed 8-bit, 1/16 units, saturating at -127 and +127
+   * - weight
+     - unsigned 8-bit, 2^8 is 1.0
+
+``round(v / 2^n)`` rounds to the nearest integer with ties away from zero.
+``a <|> b`` below is the signed 32-bit difference ``a - b`` taken modulo 2^32.
+Time ``a`` is before time ``b`` when ``a <|> b`` is negative.
+
+Processing
+----------
+
+Ingress
+~~~~~~~
+
+For a beat of radar ``i`` with timestamp ``t``:
+
+1. If ``snr < SNR_MIN[i]`` the detection is dropped and ``DROP_WEAK[i]``
+   counts it. The radar's timeout counter restarts. Nothing else changes.
+2. The corrected time is
+   ``T = t + OFFSET[i] + round((t <|> REF[i]) * DRIFT[i] / 2^32)``
+   modulo 2^32, with the product exact in 64 bits. The three values are the
+   radar's committed set, taken together for each detection.
+3. If the radar's watermark is valid and ``T`` is before it, the detection is
+   dropped and ``DROP_OLD[i]`` counts it.
+4. Otherwise the watermark becomes ``T`` and valid, and the detection is
+   written to radar ``i``'s queue.
+
+The radar's timeout counter restarts at every beat that leaves the input
+buffer. A radar is timed out when its counter has reached ``TIMEOUT`` cycles of
+``clk``. A radar's watermark valid bit is cleared when the radar is timed out
+and its queue is empty, and whenever the block is disarmed.
+
+Queues
+~~~~~~
+
+Each radar has a queue of 128 entries in SRAM and two head entries in
+registers, 130 in all. An entry holds ``T``, ``azimuth`` and ``range``. A
+radar's queue is full when it holds 130 entries, counting those still inside
+ingress.
+
+Merger
+~~~~~~
+
+The merger looks at the radars' oldest entries (heads). ``pending[j]`` is the
+number of radar ``j``'s entries that ingress has written and the merger has not
+yet released or dropped. The candidate is the oldest head. Between equal
+times the lower radar number wins.
+
+A head that is before the release floor is dropped and counted in
+``DROP_LATE[j]``. The release floor is valid from the start write, and is
+then ``EPOCH_END0 - EPOCH_LEN``. It becomes the time of each released
+detection and the epoch end at each close.
+
+The candidate, from radar ``i`` at time ``T`` before the epoch end ``E``
+(``T <|> E`` negative), is released when every other radar ``j``
+satisfies one of:
+
+- radar ``j`` has a head;
+- ``pending[j]`` is zero and radar ``j`` is timed out;
+- ``pending[j]`` is zero, its watermark is valid, and the watermark is after
+  ``T`` (for ``j < i``) or at or after ``T`` (for ``j > i``).
+
+A radar with entries that have not reached its heads holds the merger until
+they do.
+
+The epoch closes when no candidate is before ``E`` and every radar ``j``
+satisfies one of:
+
+- radar ``j`` has a head at or after ``E``;
+- ``pending[j]`` is zero and radar ``j`` is timed out;
+- ``pending[j]`` is zero and its watermark is valid and at or after ``E``;
+
+and at least one radar has a head or a valid watermark at or after ``E``. A
+detection at exactly ``E`` therefore belongs to the next epoch. At the close
+the merger issues a close token behind the last detection, the release floor
+becomes ``E``, and ``E`` advances by ``EPOCH_LEN``.
+
+The merger issues at most one release or close token every eight cycles.
+Dropping a head uses no such slot. The merger pauses (releases nothing and
+closes nothing) while the block is disarmed, during the grid clear, from a
+close until its pass has ended, and while a drain is requested.
+
+Compensation and sensor model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a released detection of radar ``i`` at time ``T`` with range ``rho`` and
+azimuth ``az``, in the epoch that ends at ``E``:
+
+.. code-block:: text
+
+   dt  = E <|> T                                   (1 to EPOCH_LEN)
+   phi = az + MOUNT_YAW[i]                         (mod 2^16)
+   x   = MOUNT_X[i] + round(rho * cos(phi) / 2^14)
+   y   = MOUNT_Y[i] + round(rho * sin(phi) / 2^14)
+   dx  = round(VX * dt / 2^21)
+   dy  = round(VY * dt / 2^21)
+   psi = round(YAW_RATE * dt / 2^20)               (mod 2^16)
+   xr  = x - dx
+   yr  = y - dy
+   xe  = round(cos(psi) * xr / 2^14) + round(sin(psi) * yr / 2^14)
+   ye  = round(cos(psi) * yr / 2^14) - round(sin(psi) * xr / 2^14)
+   row = floor((xe - GRID_ORIGIN_X) / 80)
+   col = floor((ye - GRID_ORIGIN_Y) / 80)
+   bin = min(rho >> 11, 15)
+   inc = INCREMENT[i][bin]
+
+Every sum is exact (no intermediate value wraps). ``VX``, ``VY`` and
+``YAW_RATE`` are the ego set taken at the start of the epoch.
+
+Sine comes from a table of 256 entries with linear interpolation. The table is
+``S[k] = round(2^14 * sin(2 pi k / 256))``, built from its first quarter
+(``S[k]`` for ``k`` from 0 to 64) by symmetry, so that ``S[128 - k] = S[k]``
+and ``S[k + 128] = -S[k]`` hold exactly. For an angle ``a`` with
+``k = a[15:8]`` and ``f = a[7:0]``:
+
+.. code-block:: text
+
+   sin(a) = S[k] + round((S[(k + 1) mod 256] - S[k]) * f / 2^8)
+   cos(a) = sin(a + 16384)                         (mod 2^16)
+
+The footprint is 8 by 8 cells, rows ``row - 4`` to ``row + 3`` and columns
+``col - 4`` to ``col + 3``. Kernel row ``m`` (0 to 7) is grid row
+``row - 4 + m`` and kernel column ``n`` is grid column ``col - 4 + n``.
+
+.. code-block:: text
+
+   rowp[m]     = round(inc * ROW_WEIGHT[m] / 2^8)      (signed 8-bit)
+   delta[m][n] = round(rowp[m] * COL_WEIGHT[n] / 2^8)  (signed 8-bit)
+   cell        = min(127, max(-127, cell + delta[m][n]))
+
+Cells outside the grid are left alone. The detections of an epoch update the
+grid in release order. Every cell of one footprint is updated once, so the
+order of rows inside a footprint does not change the result.
+
+Grid pass and aging
+~~~~~~~~~~~~~~~~~~~
+
+After a close the pass starts once the last detection of the epoch has been
+written. It sends every word as described under Grid beat and writes each cell
+back as ``round(cell * AGING / 2^8)``. ``AGING`` is taken at the start of each
+pass. The merger resumes after the last word of the pass is written back, so
+the next epoch's detections see the aged grid.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The first footprint row of a detection is written 17 cycles after its release,
+at every column and whatever the traffic, since each row owns fixed read and
+write slots in its bank. ``LATENCY`` records the largest such count seen since
+the last reset of either domain. A saturated epoch updates eight cells a cycle,
+one a lane. ``UPDATE_ROWS`` and ``UPDATE_CYCLES`` are taken at each close, and
+the lane use of the epoch is ``8 * UPDATE_ROWS / (LANES * UPDATE_CYCLES)``,
+since every footprint row uses eight lane slots, masked cells included.
+
+Reset and start
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - effect
+     - minimum length
+   * - ``rst_n`` low
+     - the ``clk`` domain is reset: the input buffer, ingress, queues, merger,
+       pipeline, rasterizer and stream-out are emptied, watermarks, floor and
+       epoch are invalid, counters and ``LATENCY`` are cleared, the block is
+       disarmed. When it ends, the grid is cleared to zero, which takes at most 300 cycles.
+       The ``clk_cfg`` side accepts no write while the ``clk`` side is in
+       reset, and a read still answers.
+     - 8 cycles of ``clk``
+   * - ``rst_cfg_n`` low
+     - every register, shadow and table takes its default, the AXI4-Lite
+       slave is idle and accepts nothing, and the ``clk`` side does all that
+       a ``clk`` reset does, including the grid clear after it ends.
+     - 8 cycles of ``clk_cfg``
+
+Both resets are asynchronous at the ports and act after a two-stage
+synchronizer in their own domain, with both clocks running. After the reset
+the block is disarmed: ``det_tready`` is low, and nothing is released, closed
+or sent. A write of ``START`` arms it once the grid clear has ended. Arming
+loads ``E = EPOCH_END0``, takes ``EPOCH_LEN``, ``TIMEOUT`` and the committed
+ego set, validates the floor at ``EPOCH_END0 - EPOCH_LEN`` and restarts every
+timeout counter. ``START`` while armed has no effect. ``START`` stays pending
+until the ``clk`` side has armed, so a ``START`` that is answered and then
+meets a ``clk`` reset arms the block once that reset and its clear end.
+
+Registers
+---------
+
+Addresses are byte addresses. ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]`` are
+ignored. A write needs ``cfg_wstrb`` all ones. An access to an address not
+listed, a write to a read-only register, a write with another ``cfg_wstrb`` and
+an illegal ``EPOCH_LEN`` get ``SLVERR`` (``2'b10``) and change nothing. A read
+of such an address returns zero. Unused bits read as zero, and signed fields
+read back sign-extended.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x45474601
+     -
+   * - 0x004
+     - ``CONTROL``
+     - WO
+     - 0
+     - [0] ``START``, [1] ``COMMIT_TIME``, [2] ``COMMIT_EGO``, [3] ``COMMIT_POSE``; reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - see bits
+     - [0] armed, [1] grid clear running, [2] pass running, [3] ``START`` pending,
+       [4] ``clk`` side in reset, [5] drain running
+   * - 0x00C
+     - ``EPOCH_END0``
+     - RW
+     - 0
+     - [31:0] end time of the first epoch
+   * - 0x010
+     - ``EPOCH_LEN``
+     - RW
+     - 100000
+     - [19:0] epoch length in microseconds, 1 to 1048575; 0 or a higher value is refused
+   * - 0x014
+     - ``TIMEOUT``
+     - RW
+     - 1000000
+     - [23:0] cycles of ``clk`` of silence after which a radar is timed out
+   * - 0x018
+     - ``AGING``
+     - RW
+     - 224
+     - [7:0] aging factor
+   * - 0x01C
+     - ``GRID_ORIGIN_X``
+     - RW, drained
+     - -10240
+     - [17:0] signed position
+   * - 0x020
+     - ``GRID_ORIGIN_Y``
+     - RW, drained
+     - -5120
+     - [17:0] signed position
+   * - 0x024
+     - ``LATENCY``
+     - RO
+     - 0
+     - [7:0] largest release-to-first-row latency in cycles
+   * - 0x028
+     - ``EPOCH_COUNT``
+     - RO
+     - 0
+     - [15:0] closes since reset, wrapping
+   * - 0x02C
+     - ``RELEASE_COUNT``
+     - RO
+     - 0
+     - [15:0] released detections since reset, wrapping
+   * - 0x030
+     - ``EGO_VX``
+     - RW shadow
+     - 0
+     - [15:0] signed velocity along x
+   * - 0x034
+     - ``EGO_VY``
+     - RW shadow
+     - 0
+     - [15:0] signed velocity along y
+   * - 0x038
+     - ``EGO_YAW_RATE``
+     - RW shadow
+     - 0
+     - [15:0] signed yaw rate
+   * - 0x040 + 0x20 i
+     - ``OFFSET[i]``
+     - RW shadow
+     - 0
+     - [31:0] signed
+   * - 0x044 + 0x20 i
+     - ``DRIFT[i]``
+     - RW shadow
+     - 0
+     - [31:0] signed
+   * - 0x048 + 0x20 i
+     - ``REF[i]``
+     - RW shadow
+     - 0
+     - [31:0] radar-local reference time
+   * - 0x04C + 0x20 i
+     - ``SNR_MIN[i]``
+     - RW
+     - 0
+     - [7:0]
+   * - 0x050 + 0x20 i
+     - ``MOUNT_X[i]``
+     - RW shadow
+     - 0
+     - [17:0] signed position
+   * - 0x054 + 0x20 i
+     - ``MOUNT_Y[i]``
+     - RW shadow
+     - 0
+     - [17:0] signed position
+   * - 0x058 + 0x20 i
+     - ``MOUNT_YAW[i]``
+     - RW shadow
+     - 0
+     - [15:0] angle
+   * - 0x0C0 + 4 i
+     - ``DROPS[i]``
+     - RO
+     - 0
+     - [15:0] ``DROP_OLD``, [31:16] ``DROP_LATE``, each saturating
+   * - 0x0D0 + 4 i
+     - ``DROP_WEAK[i]``
+     - RO
+     - 0
+     - [15:0] saturating
+   * - 0x0E0
+     - ``UPDATE_ROWS``
+     - RO
+     - 0
+     - [31:0] footprint rows written in the last closed epoch
+   * - 0x0E4
+     - ``UPDATE_CYCLES``
+     - RO
+     - 0
+     - [31:0] cycles from the first to the last footprint row written in the
+       last closed epoch, both counted; 0 for an epoch without detections
+   * - 0x100, 0x104
+     - ``ROW_WEIGHT``
+     - RW, drained
+     - 32, 96, 192, 255, 255, 192, 96, 32
+     - byte ``b`` of 0x100 is ``ROW_WEIGHT[b]``, of 0x104 ``ROW_WEIGHT[4 + b]``
+   * - 0x108, 0x10C
+     - ``COL_WEIGHT``
+     - RW, drained
+     - as ``ROW_WEIGHT``
+     - as ``ROW_WEIGHT``
+   * - 0x200 + 0x10 i + 4 q
+     - ``INCREMENT[i]``
+     - RW, drained
+     - 8 in every byte
+     - byte ``b`` is the signed increment of range bin ``4q + b``
+
+``i`` is the radar number 0 to 3 and ``q`` is 0 to 3.
+
+Shadow registers read back what was written. ``COMMIT_TIME`` copies every
+radar's ``OFFSET``, ``DRIFT`` and ``REF`` into the set that ingress uses, and
+each detection uses one set whole. ``COMMIT_EGO`` copies the three ego
+registers into the committed set, which the ``clk`` side takes at the start
+write and at every close. ``COMMIT_POSE`` copies every radar's ``MOUNT_X``,
+``MOUNT_Y`` and ``MOUNT_YAW`` into the live pose set, and is drained. Several
+bits of one ``CONTROL`` write act together.
+
+A drained write is applied between detections. The slave holds the write
+response, the merger pauses, and once the last released detection has been
+written to the grid the write takes effect and is answered. Every detection
+therefore sees the table and pose values of before or after the write, never
+a mixture. A drained write while the block is disarmed or between epochs is
+answered within a few cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - AXI4-Lite read and write valid in the same cycle, any addresses
+     - the slave serves one access at a time, and the read goes first, so a
+       read of the written register returns the old value
+   * - a write address without its data, or data without an address
+     - nothing is accepted until both are valid; ``cfg_awready`` and
+       ``cfg_wready`` rise together
+   * - a second write while a drained write waits
+     - not accepted until the first is answered
+   * - a table or pose write during saturated traffic
+     - applied between two detections, as above; no detection is lost
+   * - two updates of one grid word in consecutive footprint rows of one bank
+     - the second read follows both writes of the first, so both updates are
+       applied in release order
+   * - a detection with a time equal to another radar's
+     - the lower radar number is released first
+   * - a detection at exactly the epoch end
+     - belongs to the next epoch
+   * - a detection older than its radar's watermark
+     - dropped at ingress and counted in ``DROP_OLD``
+   * - a head before the release floor (late after a timeout or a close)
+     - dropped and counted in ``DROP_LATE``
+   * - a close while the grid stream is back-pressured
+     - the pass waits for ``grid_tready``, the merger stays paused until the
+       pass ends, and detections wait in the queues and, once those are full,
+       behind ``det_tready``
+   * - a beat whose radar queue is full
+     - waits at the head of the input buffer; other radars' beats wait behind it
+   * - ``START`` during the grid clear
+     - pending, arms the block when the clear ends
+   * - a write while the ``clk`` side is in reset
+     - not accepted until that reset ends
