@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan and the specification were reviewed before the RTL was written, by
+reading them against the requirements and working concrete cases through
+them. Each fault found is listed with its failing case, its severity, the fix
+now in the specification and the test or run that covers it. Bench runs are
+named by their ``+test`` argument (see the testbench's run list).
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A footprint row that straddles two words of one bank wrote its second
+       word only after the next row's reads, at cycle 20, so the latency
+       depended on the column.
+     - serious
+     - Each row owns read A, read B, write A and write B at fixed offsets in
+       its bank's four-cycle period, with the SRAM output fed straight into
+       the select and add. The first row is written at cycle 17 at any column.
+     - ``columns``
+   * - 2
+     - A write deferred behind two reads landed after the next update of the
+       same word had read the SRAM, so an increment was lost when two
+       straddling footprints overlapped.
+     - serious
+     - No write is deferred, and the next read of a bank follows both writes
+       of the row before.
+     - ``overlap``
+   * - 3
+     - With 5, 6 or 7 lanes a row of eight cells takes two passes, so the
+       throughput falls to 0.80, 0.67 or 0.57 cells per lane per cycle.
+     - serious
+     - ``LANES`` is 4 or 8.
+     - ``workload`` (``lane_cells_per_cycle``)
+   * - 4
+     - The merger could release every cycle while the rasterizer takes eight
+       cycles a detection, and the pipeline had no stall.
+     - serious
+     - One release or close token every ``64 / LANES`` cycles at most.
+     - ``workload``, grid checked against the model
+   * - 5
+     - Corrected times wrap every 71.6 minutes, so plain comparisons dropped
+       later detections, ordered post-wrap heads first and closed thousands
+       of epochs. The drift term also stepped at each radar's own wrap.
+     - serious
+     - Every comparison uses the sign of the 32-bit difference, and the drift
+       applies to the time since a committed per-radar reference.
+     - ``wrap``
+   * - 6
+     - A reset of one domain left the epoch state stale: after a ``clk``
+       reset the merger restarted at the first epoch end, and after a
+       ``clk_cfg`` reset the ``clk`` side ran on with a zero epoch length.
+     - serious
+     - After any reset the ``clk`` side is disarmed until ``START``, a
+       ``clk_cfg`` reset resets the ``clk`` side too, and a zero epoch length
+       is refused.
+     - ``resets``, ``regs``
+   * - 7
+     - A detection from a radar that had timed out arrived older than the last
+       release and was released out of order.
+     - serious
+     - A release floor, raised to the epoch end at each close; a head below it
+       is dropped and counted.
+     - ``late``
+   * - 8
+     - Back-pressure on ``grid_tready`` froze the macro's enable while a read
+       word was on its output, so an unknown word was sent and written back.
+     - serious
+     - Every word read is captured in the next cycle, and the skid buffer
+       holds every word in flight.
+     - ``backpressure``, also on the netlist
+   * - 9
+     - A kernel or pose write in mid-traffic gave one footprint old weights on
+       some rows and new ones on others.
+     - serious
+     - Table and pose writes are drained: applied between detections after
+       the merger pauses and the pipeline empties.
+     - ``tables``
+   * - 10
+     - A clock gate whose enable is low in reset kept its registers from being
+       reset.
+     - minor
+     - The gate wrapper opens the gate while its domain is in reset.
+     - four-state reset check, random-start gate simulation
+   * - 11
+     - One-cycle ``clk`` events were missed by ``clk_cfg`` status registers,
+       and ``clk_cfg`` strobes acted twice in ``clk``.
+     - minor
+     - Status stays in ``clk`` registers and is read as levels; requests to
+       ``clk`` are levels answered by levels.
+     - ``regs``
+   * - 12
+     - A scan chain that crosses from one clock to the other shifts wrongly if
+       ``clk_cfg`` keeps its divider in shift.
+     - minor
+     - Each chain stays in one domain, and the integration notes require both
+       clocks at 100 MHz in shift.
+     - scan shift simulation
+   * - 13
+     - The queue pair, 84 um tall, reached 22 um into the lane band.
+     - minor
+     - The lane band is drawn around the queue pair.
+     - floorplan check, placement picture
+   * - 14
+     - Hold repair on 1,340 macro inputs adds about 6,700 buffers, which no
+       budget held.
+     - minor
+     - The estimate and the bank channels allow for them.
+     - first routed cell count and utilization
+   * - 15
+     - Stage 12 put a weight select in front of an 8-by-8 multiply in the same
+       cycle as the anchor.
+     - minor
+     - The eight row products are computed in parallel in stage 12, and the
+       scheduler only selects.
+     - placed timing of the sensor model
+   * - 16
+     - Nothing ordered a head refill against an ingress write on a queue SRAM,
+       so a long burst from one radar could starve another's heads.
+     - minor
+     - A head refill wins the port. A radar counts as having a head whenever
+       its queue holds an entry.
+     - ``order``
+
+Second review of the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The watermark overtook detections still on their way to the head
+       registers: with radar 0's head at 150 and radar 1 sending 100 and 200,
+       the watermark passed 150 before 100 reached its head, 150 was released
+       and 100 was then dropped below the floor.
+     - serious
+     - The merger uses a radar's watermark only when nothing of that radar is
+       between ingress and its heads (``pending`` zero).
+     - ``order``
+   * - 18
+     - A radar that returned after more than 2^31 us of silence had every
+       detection dropped as older than its watermark for up to half an hour.
+     - serious
+     - A radar's watermark valid bit clears when it is timed out with an empty
+       queue, and whenever the block is disarmed.
+     - ``wrap``
+   * - 19
+     - A ``clk`` reset alone lost a ``START`` (the block stayed disarmed
+       although the write was answered) or a drain request (the write response
+       never came).
+     - serious
+     - The ``clk`` reset is read by the register block, which takes no write
+       during it. ``START`` and drain requests are levels held until the
+       ``clk`` side answers, so a pending request is seen after the reset.
+     - ``resets``
+   * - 20
+     - Equal corrected times from two radars were applied in an order that
+       depended on arrival cycles, so one input gave two grids.
+     - serious
+     - Equal times are released in radar-number order: a lower radar without a
+       head must have its watermark after the candidate's time.
+     - ``order``
+   * - 21
+     - The skew between the ``clk`` and ``clk_cfg`` ports was taken as zero, so
+       a crossing that signs off with 0 ps of hold slack fails with 30 ps of
+       SoC skew.
+     - serious
+     - A port-to-port skew of 15 ps each way is a requirement in the
+       integration notes and is in the constraints as source latency on
+       ``clk_cfg``.
+     - sign-off timing of both modes

@@ -1,0 +1,322 @@
+Sabaean-EGF specification
+=========================
+
+Sabaean-EGF fuses the detections of four radars into an evidence grid of 256
+rows by 128 columns of 0.4 m cells. Detections arrive on a 128-bit
+AXI4-Stream, are corrected to a common time base, queued per radar, merged in
+corrected-time order, moved to the epoch end by ego motion and written into
+the grid as an 8-by-8 footprint of log-odds increments. At each epoch close
+the grid leaves on a 256-bit AXI4-Stream and is aged in the same pass. The
+block is one flat ASAP7 macro, ``egf``, clocked at 1.067 GHz, with six SRAM
+macros. Two instances sit in the zonal radar fusion SoC, one for the front
+radars and one for the rear.
+
+The ports, formats, registers and the exact arithmetic are given in the
+Interface document. This document gives the structure, the clocking, the
+floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ingress
+     - ``clk``
+     - input buffer of two beats, SNR filter, time correction, watermark check
+       and update, timeout counters
+   * - queues
+     - ``clk``
+     - four queues of 128 entries, radars 0 and 1 in SRAM ``Q0``, radars 2 and
+       3 in ``Q1``, and two head entries per radar in flip-flops
+   * - merger
+     - ``clk``
+     - four-way minimum of the heads, release and close rules, release floor,
+       epoch state, arming, drain and pass pauses
+   * - compensation
+     - ``clk``
+     - polar to vehicle coordinates, motion to the epoch end, rotation to the
+       epoch frame, grid row and column, increment look-up
+   * - sensor model
+     - ``clk``
+     - footprint anchor, row clipping and the eight row products
+   * - rasterizer
+     - ``clk``
+     - row scheduler, eight lanes and four bank update units
+   * - stream-out
+     - ``clk``
+     - grid pass with aging, skid buffer and the ``grid_`` stream
+   * - registers
+     - ``clk_cfg``
+     - AXI4-Lite slave, control registers, time corrections, poses, ego set
+       and tables
+
+Data flow
+---------
+
+A beat enters the input buffer, whose ``det_tready`` is a register. The beat at
+the head of the buffer moves on when its radar's queue has room. Ingress
+corrects its time with the radar's committed offset and drift, compares it
+with the radar's watermark and writes it into the radar's queue. The queue
+keeps the two oldest entries of each radar in registers, so the merger sees
+every radar's head without an SRAM read. A head refill wins the SRAM port
+over an ingress write, which then waits one cycle. A refill needs at most one
+SRAM slot in eight, because the merger releases at most one detection every
+eight cycles.
+
+The merger releases the oldest head once no other radar can still deliver an
+older detection, and closes the epoch once every radar has passed its end or
+timed out. The released detection enters a pipeline of fixed length with no
+stall. Its first footprint row is written 17 cycles after the release.
+
+The grid is held in four single-port banks, row ``r`` in bank ``r mod 4``.
+The row scheduler issues one footprint row a cycle and rotates through the
+banks, so each bank receives a row every four cycles. Inside that period the
+row owns two read slots and two write slots at fixed offsets, and the next
+read of the bank follows both writes of the row before. The SRAM always
+returns the newest copy of a word, so no forwarding is needed at eight lanes.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - release register
+   * - 1
+     - pose and epoch set of the radar, angle sum, ``dt``, range bin
+   * - 2 to 3
+     - sine and cosine of the detection angle, ``yaw_rate * dt``, ``velocity * dt``
+   * - 4 to 5
+     - range times sine and cosine, sine and cosine of the yaw angle
+   * - 6
+     - mounting offset added, displacement subtracted
+   * - 7 to 8
+     - rotation to the epoch frame
+   * - 9
+     - rotation terms summed
+   * - 10 to 11
+     - grid row and column by the exact reciprocal of 80, increment read
+   * - 12
+     - footprint anchor and clipping, the eight row products
+   * - 13
+     - first row issued to its bank
+   * - 14
+     - read slot A, lane products
+   * - 15
+     - read slot B, select and saturating add of word A
+   * - 16
+     - write slot A, select and saturating add of word B
+   * - 17
+     - write slot B, first footprint row written
+
+Every multiplier wider than 8 by 8 bits takes two stages. The latency target
+is 20 cycles at most, so three cycles remain for stages that placement shows
+to be too long.
+
+Clocking
+--------
+
+``clk`` runs at 1.067 GHz (937 ps), one eighth of the LPDDR5X-8533 data rate
+and shared with the NoC. ``clk_cfg`` is the same source divided by two outside
+the block (1874 ps). Both clocks are defined on their ports with a common
+origin, so every path between them is timed as synchronous: a ``clk_cfg`` to
+``clk`` path has one ``clk`` period, and a ``clk`` to ``clk_cfg`` path has one
+``clk`` period as well, from the ``clk`` edge that precedes the ``clk_cfg``
+edge. The port-to-port skew that the SoC may add is given in the Integration
+notes and is in the constraints as source latency on ``clk_cfg``.
+
+A request from ``clk_cfg`` to ``clk`` (start, drain) is a level that stays high
+until the ``clk`` side answers with a level. Counters and status that the
+``clk`` side sets stay in ``clk`` registers and are read as levels. So a
+``clk_cfg`` strobe is never taken twice by ``clk`` logic, and a ``clk`` event of
+one cycle is never missed.
+
+Each clock has a reset port. Each reset passes through a two-stage
+synchronizer in its own domain and is then applied as a synchronous reset,
+because the kit's scan flip-flops have no asynchronous reset. A ``clk_cfg``
+reset is also applied to the whole ``clk`` side, since the configuration that
+the ``clk`` side runs on is gone. The ``clk`` side's reset is read by the
+register block, which takes no write while it lasts. Clock gates are the
+kit's integrated clock gate behind a wrapper. The wrapper opens the gate while
+its domain is in reset, so every register behind it is reset, and its test
+enable is ``scan_en``.
+
+Modes
+-----
+
+``func`` is the mission mode. ``shift`` is scan shift at 100 MHz on both
+clocks with ``scan_en`` high. Full scan uses eight chains. Each chain stays in
+one clock domain, so no lockup latch is needed, and the lengths are balanced
+within each domain. Each SRAM wrapper holds its chip enable low in reset and
+while ``scan_en`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - words by bits
+     - use
+   * - ``Q0``, ``Q1``
+     - ``fakeram_256x128``
+     - 16.72 by 84.0
+     - 256 by 128
+     - detection queues, two radars each, 128 entries a radar
+   * - ``B0`` to ``B3``
+     - ``fakeram7_256x256``
+     - 33.25 by 84.0
+     - 256 by 256
+     - grid banks, row ``r`` in bank ``r mod 4`` at word ``(r div 4) * 4 + w``
+
+Both macros are single-port, with every pin on the west edge in M4. Their
+Liberty views are typical only, so timing derates them by 10%, and every
+figure that rests on them is an estimate. The read data is valid 218 ps after
+the clock edge (240 ps with the derate) and an input needs 50 ps of setup and
+50 ps of hold.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 4:3 whose northeast corner, a quarter of
+the width by a third of the height, is left to the radar-link Ethernet MAC.
+With width ``W`` and height ``H`` the core has ``11 W H / 12`` of area. The
+macros take 13,981 um2 (two of 1,404 and four of 2,793). The standard cells
+were planned at 10,500 um2 with hold buffers, so at 53% utilization the core
+needs 46,190 um2, which gives ``W = 259`` um and ``H = 194`` um with a notch of
+65 by 65 um. The outline is recomputed from the first placed netlist and frozen
+at RTL freeze.
+
+The data flow runs east to west along the upper band and back east along the
+lower band. Detections enter at the notch, the queues and the merger sit at
+its inner corner, the compensation pipeline runs west along the upper band,
+the sensor model and the lanes turn down at the west end, and the grid banks
+and the stream-out fill the lower band along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (um, nominal 256 by 192 box)
+     - contents
+   * - ingress strip
+     - x 175 to 192, y 128 to 192
+     - ``det_`` pins on the notch's inner vertical edge, ingress
+   * - queue pair
+     - x 120 to 175, y 106 to 190
+     - ``Q0`` mirrored with pins east and ``Q1`` unmirrored with pins west,
+       the queue control, heads and merger in the channel between them
+   * - upper band
+     - x 30 to 120, y 128 to 192
+     - compensation pipeline
+   * - west strip
+     - x 0 to 30, y 106 to 192
+     - ``cfg_``, clock, reset and scan pins, registers
+   * - lane band
+     - x 30 to 120, y 88 to 128, and x 120 to 200, y 88 to 106
+     - sensor model, row scheduler and lanes, drawn around the queue pair
+   * - bank pair A
+     - x 8 to 110, y 0 to 84
+     - ``B0`` mirrored and ``B1`` unmirrored facing a 35 um channel with their
+       update units and hold buffers
+   * - stream-out
+     - x 110 to 140, y 0 to 84
+     - read multiplexer, aging, skid buffer, ``grid_`` pins on the south edge
+   * - bank pair B
+     - x 140 to 242, y 0 to 84
+     - ``B2`` and ``B3`` as pair A, ``B3`` under the notch
+
+Macros keep their pins toward the logic that they serve and are never rotated
+by 90 degrees. Only the lane outputs (eight increments, a column offset and
+masks) cross from the lane band into the bank channels, and only the
+stream-out's read and write-back buses cross between the pairs.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge
+     - edge length (um)
+   * - ``det_``
+     - 133
+     - inner vertical edge of the notch
+     - 65
+   * - ``grid_``
+     - 260
+     - south
+     - 259
+   * - ``cfg_``, clocks, resets, scan
+     - 106, 4, 17
+     - west
+     - 194
+
+The densest edge is the notch, at one pin in 0.49 um, which the horizontal
+pin layers take with room to spare.
+
+Power
+-----
+
+Signals use M1 to M7. Power uses M8 and M9 straps above the M1 followpins,
+joined by via stacks at the strap crossings and to the macros' M4 supply pins.
+The grid is fed from its M9 straps. The static drop budget is 3% of the
+supply per rail, with 8 mW for each grid bank and 4 mW for each queue SRAM
+(estimates of the macros' power).
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - left inside the block at 937 ps
+   * - ``det_`` input to first register
+     - 330 ps outside
+     - 579 ps less setup, derate and clock skew
+   * - register to ``det_tready``
+     - 330 ps outside
+     - 579 ps less clock-to-output and derate
+   * - register to ``grid_`` outputs
+     - 470 ps outside
+     - 439 ps less clock-to-output and derate
+   * - ``cfg_`` ports at 1874 ps
+     - 840 ps outside
+     - 1006 ps
+   * - SRAM read to update register
+     - 240 ps read with derate
+     - about 640 ps for the select and saturating add
+
+Setup uncertainty is 28 ps and hold uncertainty 8 ps. Setup closes at SS,
+0.63 V, 100 C with 5% on-chip variation, and hold at SS and FF. Every input
+and output of the block is therefore driven straight from or into a register.
+
+Vt use
+------
+
+LVT cells are used throughout. SLVT cells are allowed on at most 28% of the
+cells and are given to the timing repair for the paths that need them.
+
+Sizing
+------
+
+``LANES`` is 8, as planned, or 4. Both are synthesized at the first synthesis
+and the one nearer 50,000 cells is kept. Eight lanes give one footprint row a
+cycle, and four lanes take two passes a row in consecutive cycles, where the
+second pass takes the first's result from the update register, so that the
+forwarding loop (select and saturating add across a 256-bit word) closes in
+one cycle.
