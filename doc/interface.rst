@@ -243,21 +243,27 @@ Ingress
 
 For a beat of radar ``i`` with timestamp ``t``:
 
-1. If ``snr < SNR_MIN[i]`` the detection is dropped and ``DROP_WEAK[i]``
-   counts it. The radar's timeout counter restarts. Nothing else changes.
-2. The corrected time is
+1. The corrected time is
    ``T = t + OFFSET[i] + round((t <|> REF[i]) * DRIFT[i] / 2^32)``
    modulo 2^32, with the product exact in 64 bits. The three values are the
-   radar's committed set, taken together for each detection.
-3. If the radar's watermark is valid and ``T`` is before it, the detection is
+   radar's committed set, taken together for each detection when it leaves
+   the input buffer.
+2. If the radar's watermark is valid and ``T`` is before it, the detection is
    dropped and ``DROP_OLD[i]`` counts it.
-4. Otherwise the watermark becomes ``T`` and valid, and the detection is
-   written to radar ``i``'s queue.
+3. Otherwise the watermark becomes ``T`` and valid. If ``snr < SNR_MIN[i]``
+   the detection is then dropped and ``DROP_WEAK[i]`` counts it, and
+   otherwise it is written to radar ``i``'s queue. A weak detection still
+   moves the watermark, so a radar that sends only weak detections does not
+   hold the merger.
 
-The radar's timeout counter restarts at every beat that leaves the input
-buffer. A radar is timed out when its counter has reached ``TIMEOUT`` cycles of
-``clk``. A radar's watermark valid bit is cleared when the radar is timed out
-and its queue is empty, and whenever the block is disarmed.
+``SNR_MIN`` is sampled when the beat leaves the input buffer. Every beat waits
+for room in its radar's queue, including one that will be dropped. The
+radar's timeout counter restarts when a beat of that radar leaves the input
+buffer and at arming. A radar is timed out when its counter has reached
+``TIMEOUT`` cycles of ``clk``. A radar's watermark valid bit is cleared when
+the radar is timed out and its queue is empty, and whenever the block is
+disarmed. A beat reaches the watermark at most 16 cycles after it leaves the
+input buffer, which is why ``TIMEOUT`` has a lower limit of 64.
 
 Queues
 ~~~~~~
@@ -276,8 +282,9 @@ yet released or dropped. The candidate is the oldest head. Between equal
 times the lower radar number wins.
 
 A head that is before the release floor is dropped and counted in
-``DROP_LATE[j]``. The release floor is valid from the start write, and is
-then ``EPOCH_END0 - EPOCH_LEN``. It becomes the time of each released
+``DROP_LATE[j]``, before the next release. Whether it is dropped during a
+pause is free. The release floor is valid from arming, and is then
+``EPOCH_END0 - EPOCH_LEN``. It becomes the time of each released
 detection and the epoch end at each close.
 
 The candidate, from radar ``i`` at time ``T`` before the epoch end ``E``
@@ -302,7 +309,17 @@ satisfies one of:
 and at least one radar has a head or a valid watermark at or after ``E``. A
 detection at exactly ``E`` therefore belongs to the next epoch. At the close
 the merger issues a close token behind the last detection, the release floor
-becomes ``E``, and ``E`` advances by ``EPOCH_LEN``.
+becomes ``E``, and ``E`` advances by ``EPOCH_LEN``. ``EPOCH_LEN`` and
+``TIMEOUT`` are taken at arming and at each close, and ``EPOCH_END0`` only at
+arming. The committed ego set is taken at arming and at each close, so a
+``COMMIT_EGO`` within a few cycles of a close may apply to either epoch.
+
+While every radar is timed out with an empty queue, the epoch cannot close,
+and ``STATUS`` bit 6 is high. When detections return after a silence of
+``N`` epoch lengths, ``N`` passes of an empty epoch follow back to back. After
+a silence of more than 2^31 us of corrected time software must reset the
+``clk`` side and arm again, since times can no longer be compared with the
+epoch end.
 
 The merger issues at most one release or close token every eight cycles.
 Dropping a head uses no such slot. The merger pauses (releases nothing and
@@ -334,7 +351,8 @@ azimuth ``az``, in the epoch that ends at ``E``:
    inc = INCREMENT[i][bin]
 
 Every sum is exact (no intermediate value wraps). ``VX``, ``VY`` and
-``YAW_RATE`` are the ego set taken at the start of the epoch.
+``YAW_RATE`` are the ego set taken at the start of the epoch (at arming or at
+the close that began it).
 
 Sine comes from a table of 256 entries with linear interpolation. The table is
 ``S[k] = round(2^14 * sin(2 pi k / 256))``, built from its first quarter
@@ -357,7 +375,10 @@ The footprint is 8 by 8 cells, rows ``row - 4`` to ``row + 3`` and columns
    delta[m][n] = round(rowp[m] * COL_WEIGHT[n] / 2^8)  (signed 8-bit)
    cell        = min(127, max(-127, cell + delta[m][n]))
 
-Cells outside the grid are left alone. The detections of an epoch update the
+Cells outside the grid are left alone. A footprint row outside the grid
+(row below 0 or above 255) writes nothing, but it still takes its slots and
+counts as written in ``UPDATE_ROWS``, and a detection whose footprint lies
+wholly outside the grid still counts in ``LATENCY``. The detections of an epoch update the
 grid in release order. Every cell of one footprint is updated once, so the
 order of rows inside a footprint does not change the result.
 
@@ -367,7 +388,7 @@ Grid pass and aging
 After a close the pass starts once the last detection of the epoch has been
 written. It sends every word as described under Grid beat and writes each cell
 back as ``round(cell * AGING / 2^8)``. ``AGING`` is taken at the start of each
-pass. The merger resumes after the last word of the pass is written back, so
+pass, so a write within a few cycles of the start may apply to either pass. The merger resumes after the last word of the pass is written back, so
 the next epoch's detections see the aged grid.
 
 Latency and throughput
@@ -377,9 +398,17 @@ The first footprint row of a detection is written 17 cycles after its release,
 at every column and whatever the traffic, since each row owns fixed read and
 write slots in its bank. ``LATENCY`` records the largest such count seen since
 the last reset of either domain. A saturated epoch updates eight cells a cycle,
-one a lane. ``UPDATE_ROWS`` and ``UPDATE_CYCLES`` are taken at each close, and
-the lane use of the epoch is ``8 * UPDATE_ROWS / (LANES * UPDATE_CYCLES)``,
-since every footprint row uses eight lane slots, masked cells included.
+one a lane. ``UPDATE_ROWS`` and ``UPDATE_CYCLES`` are taken at the start of
+each pass and held until the next, and the lane use of the epoch is
+``8 * UPDATE_ROWS / (LANES * UPDATE_CYCLES)``, since every footprint row uses
+eight lane slots, masked cells included. ``UPDATE_CYCLES`` counts the cycles
+from the first to the last in which a row pass does its last write, both
+included. At eight lanes a row is one pass. ``LANES`` reads in ``STATUS``.
+
+The figures above are for eight lanes. At four lanes a row takes two passes on
+consecutive cycles, releases are 16 cycles apart, and the latency in
+``LATENCY`` is fixed at the value that the four-lane pipeline gives, which the
+Specification states.
 
 Reset and start
 ---------------
@@ -414,13 +443,21 @@ timeout counter. ``START`` while armed has no effect. ``START`` stays pending
 until the ``clk`` side has armed, so a ``START`` that is answered and then
 meets a ``clk`` reset arms the block once that reset and its clear end.
 
+A ``clk`` reset takes effect at the third rising edge of ``clk`` after
+``rst_n`` falls, and the register block sees it at most two ``clk_cfg`` edges
+later. A ``START`` accepted in that window either arms the block before the
+reset, and is then lost, or is still pending and arms it after the reset:
+both outcomes are allowed. Beats accepted in the cycles before the reset takes
+effect are discarded. Software writes ``START`` after ``STATUS`` shows the
+``clk`` side out of reset and the clear done.
+
 Registers
 ---------
 
 Addresses are byte addresses. ``cfg_awaddr[1:0]`` and ``cfg_araddr[1:0]`` are
 ignored. A write needs ``cfg_wstrb`` all ones. An access to an address not
 listed, a write to a read-only register, a write with another ``cfg_wstrb`` and
-an illegal ``EPOCH_LEN`` get ``SLVERR`` (``2'b10``) and change nothing. A read
+an illegal ``EPOCH_LEN`` or ``TIMEOUT`` get ``SLVERR`` (``2'b10``) and change nothing. A read
 of such an address returns zero. Unused bits read as zero, and signed fields
 read back sign-extended.
 
@@ -447,7 +484,8 @@ read back sign-extended.
      - RO
      - see bits
      - [0] armed, [1] grid clear running, [2] pass running, [3] ``START`` pending,
-       [4] ``clk`` side in reset, [5] drain running
+       [4] ``clk`` side in reset, [5] drain running, [6] every radar timed out
+       with an empty queue, [11:8] ``LANES``
    * - 0x00C
      - ``EPOCH_END0``
      - RW
@@ -462,7 +500,8 @@ read back sign-extended.
      - ``TIMEOUT``
      - RW
      - 1000000
-     - [23:0] cycles of ``clk`` of silence after which a radar is timed out
+     - [23:0] cycles of ``clk`` of silence after which a radar is timed out,
+       64 or more; a lower value is refused
    * - 0x018
      - ``AGING``
      - RW
@@ -594,8 +633,17 @@ A drained write is applied between detections. The slave holds the write
 response, the merger pauses, and once the last released detection has been
 written to the grid the write takes effect and is answered. Every detection
 therefore sees the table and pose values of before or after the write, never
-a mixture. A drained write while the block is disarmed or between epochs is
-answered within a few cycles.
+a mixture. A drained write while the block is disarmed is answered within a
+few cycles, and otherwise once the last released detection has been written,
+at most 40 cycles of ``clk`` after its release. Reads are served while a
+drained write is held, and read the old value of the written register. A
+drained write that meets a ``clk`` reset is applied and answered after that
+reset ends.
+
+The slave takes a request on the ``clk_cfg`` edge at which its valid and ready
+are both high. A write takes effect no later than the edge at which its
+response becomes valid, and a read taken at or after that edge returns the new
+value.
 
 Where requests meet
 -------------------
@@ -606,8 +654,7 @@ Where requests meet
    * - case
      - outcome
    * - AXI4-Lite read and write valid in the same cycle, any addresses
-     - the slave serves one access at a time, and the read goes first, so a
-       read of the written register returns the old value
+     - the read returns the old value of the written register
    * - a write address without its data, or data without an address
      - nothing is accepted until both are valid; ``cfg_awready`` and
        ``cfg_wready`` rise together
