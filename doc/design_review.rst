@@ -185,3 +185,99 @@ Second review of the plan
        integration notes and is in the constraints as source latency on
        ``clk_cfg``.
      - sign-off timing of both modes
+
+Review of the specification
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - A radar that sends only detections below its ``SNR_MIN`` kept its
+       timeout counter running but never moved its watermark, so the merger
+       waited on it at every release and the queues filled.
+     - serious
+     - A weak detection is corrected and moves the watermark before it is
+       dropped.
+     - ``order``
+   * - 23
+     - The rules were written for eight lanes only: at four lanes a release
+       every eight cycles collides with the two-pass rows, and the lane-use
+       formula does not give 1.0.
+     - serious
+     - Releases are ``64 / LANES`` cycles apart, ``UPDATE_CYCLES`` counts row
+       passes, and ``STATUS`` shows ``LANES``.
+     - ``workload``
+   * - 24
+     - ``EPOCH_LEN`` and ``TIMEOUT`` written while armed had no stated time of
+       effect, so a model and the RTL could place every later epoch boundary
+       differently.
+     - serious
+     - Both are taken at arming and at each close, and ``EPOCH_END0`` only at
+       arming.
+     - ``epochs``
+   * - 25
+     - The ego set was said to be taken at the start write and at arming, which
+       differ when ``START`` waits for the grid clear.
+     - minor
+     - It is taken at arming and at each close.
+     - ``epochs``
+   * - 26
+     - A footprint wholly outside the grid had no stated count in
+       ``UPDATE_ROWS`` or ``LATENCY``, and a row of -2 could alias to row 254.
+     - minor
+     - Every footprint row counts and takes its slots; a row outside the grid
+       writes nothing.
+     - ``columns``
+   * - 27
+     - ``UPDATE_ROWS`` and ``UPDATE_CYCLES`` taken at the close missed the last
+       rows, and two reads could mix two epochs.
+     - minor
+     - Both are taken at the start of each pass and held until the next.
+     - ``workload``
+   * - 28
+     - A held drained write blocked every read, so the drain status could never
+       be read, and its outcome under a ``clk`` reset was open.
+     - minor
+     - Reads are served while a drained write is held, and a drained write that
+       meets a ``clk`` reset is answered after it.
+     - ``tables``, ``resets``
+   * - 29
+     - A ``START`` or a beat in the cycles between ``rst_n`` falling and the
+       reset taking effect had an open outcome.
+     - minor
+     - The reset's latency is stated, both outcomes of such a ``START`` are
+       allowed, and software writes ``START`` after the reset.
+     - ``resets``
+   * - 30
+     - ``SNR_MIN``, ``COMMIT_TIME``, ``COMMIT_EGO`` and ``AGING`` had no
+       sampling point.
+     - minor
+     - Each has one, and a change close to it may apply either side.
+     - ``tables``, ``epochs``
+   * - 31
+     - The cycle at which a timeout counter restarts was unstated, and a
+       ``TIMEOUT`` of 2 timed a radar out with its entry still in ingress.
+     - minor
+     - The restart point is stated, and ``TIMEOUT`` below 64 is refused.
+     - ``regs``, ``late``
+   * - 32
+     - After a silence of every radar while armed, each epoch boundary since
+       closes back to back, and beyond 2^31 us nothing can close.
+     - minor
+     - The behaviour is stated, ``STATUS`` shows that every radar is silent,
+       and software re-arms after a long silence.
+     - ``wrap``
+   * - 33
+     - A read and a write of one register some cycles apart had no defined
+       order.
+     - minor
+     - A write takes effect no later than its response, and a read taken from
+       then on sees it.
+     - ``regs``
