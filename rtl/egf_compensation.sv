@@ -1,0 +1,348 @@
+module egf_compensation
+  import egf_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst,
+
+  input  logic                                  rel_valid,
+  input  logic                                  rel_close,
+  input  logic [1:0]                            rel_radar,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [TIME_W-1:0]                     rel_time,
+  input  logic [TIME_W-1:0]                     rel_epoch_end,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [RANGE_W-1:0]                    rel_range,
+  input  logic [ANGLE_W-1:0]                    rel_azimuth,
+  input  logic signed [15:0]                    epoch_vx,
+  input  logic signed [15:0]                    epoch_vy,
+  input  logic signed [15:0]                    epoch_yaw_rate,
+
+  input  logic [RADARS-1:0][POS_W-1:0]          mount_x,
+  input  logic [RADARS-1:0][POS_W-1:0]          mount_y,
+  input  logic [RADARS-1:0][ANGLE_W-1:0]        mount_yaw,
+  input  logic signed [POS_W-1:0]               grid_origin_x,
+  input  logic signed [POS_W-1:0]               grid_origin_y,
+  input  logic [RADARS-1:0][15:0][7:0]          increment,
+
+  output logic                                  cm_valid,
+  output logic                                  cm_close,
+  output logic signed [GRID_INDEX_W-1:0]        cm_row,
+  output logic signed [GRID_INDEX_W-1:0]        cm_col,
+  output logic signed [7:0]                     cm_inc
+);
+
+  // a suffix names the cycle at whose end the register is loaded
+  localparam int LAST_STAGE = 11;
+
+  // valid and close tokens
+  logic [LAST_STAGE:1] valid_stage;
+  logic [LAST_STAGE:1] close_stage;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_stage <= '0;
+      close_stage <= '0;
+    end else begin
+      valid_stage <= {valid_stage[LAST_STAGE-1:1], rel_valid};
+      close_stage <= {close_stage[LAST_STAGE-1:1], rel_valid & rel_close};
+    end
+  end
+
+  assign cm_valid = valid_stage[LAST_STAGE];
+  assign cm_close = close_stage[LAST_STAGE];
+
+  // cycle 1: pose, angle sum, time to the epoch end, range bin
+  logic [ANGLE_W-1:0] phi_1;
+  logic [DT_W:0] dt_1;
+  logic [RANGE_W-1:0] range_1;
+  logic signed [POS_W-1:0] mount_x_1;
+  logic signed [POS_W-1:0] mount_y_1;
+  logic [1:0] radar_1;
+  logic [3:0] bin_1;
+
+  // dt lies in 1 to EPOCH_LEN, so the low bits of the difference are exact
+  always_ff @(posedge clk) begin
+    phi_1 <= rel_azimuth + mount_yaw[rel_radar];
+    dt_1 <= {1'b0, rel_epoch_end[DT_W-1:0] - rel_time[DT_W-1:0]};
+    range_1 <= rel_range;
+    mount_x_1 <= mount_x[rel_radar];
+    mount_y_1 <= mount_y[rel_radar];
+    radar_1 <= rel_radar;
+    bin_1 <= rel_range[RANGE_W-1:15] != '0 ? 4'd15 : rel_range[14:11];
+  end
+
+  // cycles 2 and 3: ego displacement and yaw angle
+  // The ego set is read in cycle 2 without a copy. It changes only at a close,
+  // which the merger issues at least RELEASE_INTERVAL cycles behind the last
+  // detection of the epoch.
+  logic signed [15:0] dx_3;
+  logic signed [15:0] dy_3;
+  logic [ANGLE_W-1:0] psi_3;
+
+  egf_product #(
+    .A_WIDTH(16),
+    .B_WIDTH(DT_W + 1),
+    .SLICE(7),
+    .SHIFT(21),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(2),
+    .RESULT_WIDTH(16)
+  ) u_dx (
+    .clk   (clk),
+    .a     (epoch_vx),
+    .b     (dt_1),
+    .addend(2'sd0),
+    .result(dx_3)
+  );
+
+  egf_product #(
+    .A_WIDTH(16),
+    .B_WIDTH(DT_W + 1),
+    .SLICE(7),
+    .SHIFT(21),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(2),
+    .RESULT_WIDTH(16)
+  ) u_dy (
+    .clk   (clk),
+    .a     (epoch_vy),
+    .b     (dt_1),
+    .addend(2'sd0),
+    .result(dy_3)
+  );
+
+  // psi wraps modulo a turn, so only its low 16 bits are kept
+  egf_product #(
+    .A_WIDTH(16),
+    .B_WIDTH(DT_W + 1),
+    .SLICE(7),
+    .SHIFT(20),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(2),
+    .RESULT_WIDTH(ANGLE_W)
+  ) u_psi (
+    .clk   (clk),
+    .a     (epoch_yaw_rate),
+    .b     (dt_1),
+    .addend(2'sd0),
+    .result(psi_3)
+  );
+
+  // cycles 2 to 4: sine and cosine of the detection angle
+  logic signed [15:0] sin_phi_4;
+  logic signed [15:0] cos_phi_4;
+
+  egf_sine u_phi (
+    .clk   (clk),
+    .angle (phi_1),
+    .sine  (sin_phi_4),
+    .cosine(cos_phi_4)
+  );
+
+  logic [RANGE_W-1:0] range_2;
+  logic [RANGE_W-1:0] range_3;
+  logic [RANGE_W-1:0] range_4;
+  logic signed [POS_W-1:0] mount_x_2;
+  logic signed [POS_W-1:0] mount_y_2;
+  logic signed [POS_W-1:0] mount_x_3;
+  logic signed [POS_W-1:0] mount_y_3;
+
+  always_ff @(posedge clk) begin
+    range_2 <= range_1;
+    range_3 <= range_2;
+    range_4 <= range_3;
+    mount_x_2 <= mount_x_1;
+    mount_y_2 <= mount_y_1;
+    mount_x_3 <= mount_x_2;
+    mount_y_3 <= mount_y_2;
+  end
+
+  // cycle 4: mounting offset less the displacement
+  logic signed [POS_W:0] offset_x_4;
+  logic signed [POS_W:0] offset_y_4;
+
+  always_ff @(posedge clk) begin
+    offset_x_4 <= (POS_W + 1)'(mount_x_3) - (POS_W + 1)'(dx_3);
+    offset_y_4 <= (POS_W + 1)'(mount_y_3) - (POS_W + 1)'(dy_3);
+  end
+
+  // cycles 4 to 6: sine and cosine of the yaw angle
+  logic signed [15:0] sin_psi_6;
+  logic signed [15:0] cos_psi_6;
+
+  egf_sine u_psi_sine (
+    .clk   (clk),
+    .angle (psi_3),
+    .sine  (sin_psi_6),
+    .cosine(cos_psi_6)
+  );
+
+  // cycles 5 and 6: position in the vehicle frame, moved to the epoch end
+  logic signed [POS_W+1:0] xr_6;
+  logic signed [POS_W+1:0] yr_6;
+
+  egf_product #(
+    .A_WIDTH(16),
+    .B_WIDTH(RANGE_W + 1),
+    .SLICE(9),
+    .SHIFT(14),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(POS_W + 1),
+    .RESULT_WIDTH(POS_W + 2)
+  ) u_xr (
+    .clk   (clk),
+    .a     (cos_phi_4),
+    .b     ({1'b0, range_4}),
+    .addend(offset_x_4),
+    .result(xr_6)
+  );
+
+  egf_product #(
+    .A_WIDTH(16),
+    .B_WIDTH(RANGE_W + 1),
+    .SLICE(9),
+    .SHIFT(14),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(POS_W + 1),
+    .RESULT_WIDTH(POS_W + 2)
+  ) u_yr (
+    .clk   (clk),
+    .a     (sin_phi_4),
+    .b     ({1'b0, range_4}),
+    .addend(offset_y_4),
+    .result(yr_6)
+  );
+
+  // cycles 7 and 8: rotation terms, each rounded on its own
+  // The offset from the grid corner is biased by 64 cells, so that the clamp
+  // and the division see a value that is never negative. The bias and the
+  // origin enter as the addends of the cosine terms.
+  localparam int GRID_BIAS = 64 * CELL_UNITS;
+
+  logic signed [POS_W:0] row_bias;
+  logic signed [POS_W:0] col_bias;
+
+  always_comb begin
+    row_bias = (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_x);
+    col_bias = (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_y);
+  end
+
+  logic signed [POS_W+1:0] x_cos_8;
+  logic signed [POS_W+1:0] y_sin_8;
+  logic signed [POS_W+1:0] y_cos_8;
+  logic signed [POS_W+1:0] x_sin_8;
+
+  egf_product #(
+    .A_WIDTH(POS_W + 2),
+    .B_WIDTH(16),
+    .SLICE(8),
+    .SHIFT(14),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(POS_W + 1),
+    .RESULT_WIDTH(POS_W + 2)
+  ) u_x_cos (
+    .clk   (clk),
+    .a     (xr_6),
+    .b     (cos_psi_6),
+    .addend(row_bias),
+    .result(x_cos_8)
+  );
+
+  egf_product #(
+    .A_WIDTH(POS_W + 2),
+    .B_WIDTH(16),
+    .SLICE(8),
+    .SHIFT(14),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(2),
+    .RESULT_WIDTH(POS_W + 2)
+  ) u_y_sin (
+    .clk   (clk),
+    .a     (yr_6),
+    .b     (sin_psi_6),
+    .addend(2'sd0),
+    .result(y_sin_8)
+  );
+
+  egf_product #(
+    .A_WIDTH(POS_W + 2),
+    .B_WIDTH(16),
+    .SLICE(8),
+    .SHIFT(14),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(POS_W + 1),
+    .RESULT_WIDTH(POS_W + 2)
+  ) u_y_cos (
+    .clk   (clk),
+    .a     (yr_6),
+    .b     (cos_psi_6),
+    .addend(col_bias),
+    .result(y_cos_8)
+  );
+
+  egf_product #(
+    .A_WIDTH(POS_W + 2),
+    .B_WIDTH(16),
+    .SLICE(8),
+    .SHIFT(14),
+    .ROUND(1'b1),
+    .ADDEND_WIDTH(2),
+    .RESULT_WIDTH(POS_W + 2)
+  ) u_x_sin (
+    .clk   (clk),
+    .a     (xr_6),
+    .b     (sin_psi_6),
+    .addend(2'sd0),
+    .result(x_sin_8)
+  );
+
+  // cycle 9: biased offsets from the grid corner, clamped
+  logic [15:0] row_offset_9;
+  logic [15:0] col_offset_9;
+
+  egf_grid_offset #(
+    .SUBTRACT(1'b0)
+  ) u_row_offset (
+    .clk   (clk),
+    .first (x_cos_8),
+    .second(y_sin_8),
+    .offset(row_offset_9)
+  );
+
+  egf_grid_offset #(
+    .SUBTRACT(1'b1)
+  ) u_col_offset (
+    .clk   (clk),
+    .first (y_cos_8),
+    .second(x_sin_8),
+    .offset(col_offset_9)
+  );
+
+  // cycles 10 and 11: division by the cell size
+  egf_grid_index u_row_index (
+    .clk   (clk),
+    .offset(row_offset_9),
+    .index (cm_row)
+  );
+
+  egf_grid_index u_col_index (
+    .clk   (clk),
+    .offset(col_offset_9),
+    .index (cm_col)
+  );
+
+  // cycle 11: increment of the range bin
+  logic [1:0] radar_stage [2:10];
+  logic [3:0] bin_stage [2:10];
+
+  always_ff @(posedge clk) begin
+    radar_stage[2] <= radar_1;
+    bin_stage[2] <= bin_1;
+    for (int stage = 3; stage <= 10; stage++) begin
+      radar_stage[stage] <= radar_stage[stage-1];
+      bin_stage[stage] <= bin_stage[stage-1];
+    end
+    cm_inc <= increment[radar_stage[10]][bin_stage[10]];
+  end
+
+endmodule
