@@ -1,0 +1,380 @@
+module egf_ingress
+  import egf_pkg::RADARS;
+  import egf_pkg::QUEUE_DEPTH;
+  import egf_pkg::HEADS;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 armed,
+  input  logic                 clearing,
+
+  input  logic                 det_tvalid,
+  output logic                 det_tready,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [127:0]         det_tdata,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic [1:0]           det_tid,
+
+  input  logic [3:0][31:0]     time_offset,
+  input  logic [3:0][31:0]     time_drift,
+  input  logic [3:0][31:0]     time_ref,
+  input  logic [3:0][7:0]      snr_min,
+  input  logic [23:0]          timeout_cycles,
+
+  input  logic                 pop_valid,
+  input  logic [1:0]           pop_radar,
+
+  output logic                 wr_valid,
+  input  logic                 wr_ready,
+  output logic [1:0]           wr_radar,
+  output logic [31:0]          wr_time,
+  output logic [15:0]          wr_azimuth,
+  output logic [16:0]          wr_range,
+
+  output logic [3:0][31:0]     watermark,
+  output logic [3:0]           watermark_valid,
+  output logic [3:0]           timed_out,
+  output logic [3:0][15:0]     drop_old,
+  output logic [3:0][15:0]     drop_weak
+);
+
+  localparam int ENTRY_LIMIT = QUEUE_DEPTH + HEADS;
+
+  typedef struct packed {
+    logic [1:0]  radar;
+    logic [7:0]  snr;
+    logic [16:0] range;
+    logic [15:0] azimuth;
+    logic [31:0] timestamp;
+  } beat_t;
+
+  beat_t       incoming;
+  beat_t       slot_head;
+  beat_t       slot_next;
+  logic [1:0]  slot_count;
+  logic [1:0]  slot_count_next;
+  logic        accept;
+  logic        leave;
+  logic        faint;
+  logic        stall;
+  logic [3:0]  room;
+  logic [3:0]  stale;
+  logic [3:0]  popped;
+  logic [3:0][7:0] occupancy;
+
+  assign incoming.radar = det_tid;
+  assign incoming.snr = det_tdata[79:72];
+  assign incoming.range = det_tdata[64:48];
+  assign incoming.azimuth = det_tdata[47:32];
+  assign incoming.timestamp = det_tdata[31:0];
+
+  // input buffer of two beats
+  assign accept = det_tvalid & det_tready;
+  assign faint = slot_head.snr < snr_min[slot_head.radar];
+  assign leave = (slot_count != 2'd0) & room[slot_head.radar] & ~stall;
+
+  always_comb begin
+    slot_count_next = slot_count;
+    if (accept & ~leave) begin
+      slot_count_next = slot_count + 2'd1;
+    end
+    if (leave & ~accept) begin
+      slot_count_next = slot_count - 2'd1;
+    end
+  end
+
+  // det_tready is never high with two beats held, so accept implies slot_count below two
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_count <= 2'd0;
+      det_tready <= 1'b0;
+    end else begin
+      slot_count <= slot_count_next;
+      det_tready <= armed & ~clearing & (slot_count_next != 2'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & ((slot_count == 2'd0) | leave)) begin
+      slot_head <= incoming;
+    end else if (leave) begin
+      slot_head <= slot_next;
+    end
+    if (accept & (slot_count == 2'd1) & ~leave) begin
+      slot_next <= incoming;
+    end
+  end
+
+  // entries per radar past the buffer, in the queue or still in flight here
+  for (genvar r = 0; r < RADARS; r++) begin : g_occupancy
+    logic enter;
+
+    assign enter = leave & ~faint & (slot_head.radar == 2'(r));
+    assign room[r] = occupancy[r] < 8'(ENTRY_LIMIT);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        occupancy[r] <= 8'd0;
+      end else begin
+        occupancy[r] <= occupancy[r] + 8'(enter) - 8'(stale[r]) - 8'(popped[r]);
+      end
+    end
+  end
+
+  // corrected time: the radar's committed set, taken whole at the buffer exit;
+  // weak beats go through too, because they move the watermark before they are dropped
+  logic        s1_valid;
+  logic        s1_faint;
+  logic [1:0]  s1_radar;
+  logic [15:0] s1_azimuth;
+  logic [16:0] s1_range;
+  logic [31:0] s1_since_ref;
+  logic [31:0] s1_drift;
+  logic [31:0] s1_shifted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+    end else if (~stall) begin
+      s1_valid <= leave;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      s1_radar <= slot_head.radar;
+      s1_faint <= faint;
+      s1_azimuth <= slot_head.azimuth;
+      s1_range <= slot_head.range;
+      s1_since_ref <= slot_head.timestamp - time_ref[slot_head.radar];
+      s1_drift <= time_drift[slot_head.radar];
+      s1_shifted <= slot_head.timestamp + time_offset[slot_head.radar];
+    end
+  end
+
+  // sixteen-by-eight partial products of the 32 by 32 signed drift product
+  logic                   s2_valid;
+  logic                   s2_faint;
+  logic [1:0]             s2_radar;
+  logic [15:0]            s2_azimuth;
+  logic [16:0]            s2_range;
+  logic [31:0]            s2_shifted;
+  logic                   s2_negative;
+  logic [1:0][3:0][25:0]  s2_product;
+  logic [1:0][16:0]       since_half;
+  logic [3:0][8:0]        drift_byte;
+
+  // halves and bytes below the top one are unsigned, so they get a zero sign bit
+  assign since_half[0] = {1'b0, s1_since_ref[15:0]};
+  assign since_half[1] = {s1_since_ref[31], s1_since_ref[31:16]};
+  assign drift_byte[0] = {1'b0, s1_drift[7:0]};
+  assign drift_byte[1] = {1'b0, s1_drift[15:8]};
+  assign drift_byte[2] = {1'b0, s1_drift[23:16]};
+  assign drift_byte[3] = {s1_drift[31], s1_drift[31:24]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_valid <= 1'b0;
+    end else if (~stall) begin
+      s2_valid <= s1_valid;
+    end
+  end
+
+  // the sign of the product is taken from the operands, since a zero product rounds to zero either way
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      s2_radar <= s1_radar;
+      s2_faint <= s1_faint;
+      s2_azimuth <= s1_azimuth;
+      s2_range <= s1_range;
+      s2_shifted <= s1_shifted;
+      s2_negative <= s1_since_ref[31] ^ s1_drift[31];
+      for (int h = 0; h < 2; h++) begin
+        for (int k = 0; k < 4; k++) begin
+          s2_product[h][k] <= 26'($signed(since_half[h]) * $signed(drift_byte[k]));
+        end
+      end
+    end
+  end
+
+  // the two half products
+  logic                   s3_valid;
+  logic                   s3_faint;
+  logic [1:0]             s3_radar;
+  logic [15:0]            s3_azimuth;
+  logic [16:0]            s3_range;
+  logic [31:0]            s3_shifted;
+  logic                   s3_negative;
+  logic [1:0][48:0]       s3_half;
+  logic signed [48:0]     half_sum [2];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_sum[h] = '0;
+      for (int k = 0; k < 4; k++) begin
+        half_sum[h] = half_sum[h] + (49'($signed(s2_product[h][k])) <<< (8 * k));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s3_valid <= 1'b0;
+    end else if (~stall) begin
+      s3_valid <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      s3_radar <= s2_radar;
+      s3_faint <= s2_faint;
+      s3_azimuth <= s2_azimuth;
+      s3_range <= s2_range;
+      s3_shifted <= s2_shifted;
+      s3_negative <= s2_negative;
+      s3_half[0] <= half_sum[0];
+      s3_half[1] <= half_sum[1];
+    end
+  end
+
+  // product rounded and added to the shifted time
+  logic signed [63:0] term_low;
+  logic signed [63:0] term_high;
+  logic signed [63:0] term_shifted;
+  logic signed [63:0] term_bias;
+  // verilator lint_off UNUSEDSIGNAL
+  logic signed [63:0] time_sum;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [31:0]        time_corrected;
+
+  always_comb begin
+    term_low = 64'($signed(s3_half[0]));
+    term_high = 64'($signed(s3_half[1])) <<< 16;
+    term_shifted = $signed({s3_shifted, 32'd0});
+    term_bias = 64'sh8000_0000 - 64'(s3_negative);
+    time_sum = term_high + term_low + term_shifted + term_bias;
+    time_corrected = time_sum[63:32];
+  end
+
+  logic        s4_valid;
+  logic        s4_faint;
+  logic [1:0]  s4_radar;
+  logic [15:0] s4_azimuth;
+  logic [16:0] s4_range;
+  logic [31:0] s4_time;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s4_valid <= 1'b0;
+    end else if (~stall) begin
+      s4_valid <= s3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      s4_radar <= s3_radar;
+      s4_faint <= s3_faint;
+      s4_azimuth <= s3_azimuth;
+      s4_range <= s3_range;
+      s4_time <= time_corrected;
+    end
+  end
+
+  // watermark check
+  logic        old;
+  logic        move;
+
+  assign old = watermark_valid[s4_radar] & ($signed(s4_time - watermark[s4_radar]) < 0);
+  assign move = s4_valid & ~stall;
+  assign stall = wr_valid & ~wr_ready;
+
+  // wr_radar is reset so that the queues' ready is known from the start
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_valid <= 1'b0;
+      wr_radar <= 2'd0;
+    end else if (~stall) begin
+      wr_valid <= s4_valid & ~old & ~s4_faint;
+      if (s4_valid) begin
+        wr_radar <= s4_radar;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~stall) begin
+      wr_time <= s4_time;
+      wr_azimuth <= s4_azimuth;
+      wr_range <= s4_range;
+    end
+  end
+
+  // per-radar watermark, timeout and drop counters
+  for (genvar r = 0; r < RADARS; r++) begin : g_radar
+    logic        mine;
+    logic        restart;
+    logic [23:0] silence;
+    logic [23:0] silence_next;
+
+    assign mine = s4_radar == 2'(r);
+    assign restart = ~armed | (leave & (slot_head.radar == 2'(r)));
+    // a weak beat was never counted in the occupancy
+    assign stale[r] = move & mine & old & ~s4_faint;
+    assign popped[r] = pop_valid & (pop_radar == 2'(r));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        watermark_valid[r] <= 1'b0;
+      end else if (move & mine & ~old) begin
+        watermark_valid[r] <= 1'b1;
+      end else if (~armed | (timed_out[r] & (occupancy[r] == 8'd0))) begin
+        watermark_valid[r] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (move & mine & ~old) begin
+        watermark[r] <= s4_time;
+      end
+    end
+
+    always_comb begin
+      silence_next = silence;
+      if (silence != '1) begin
+        silence_next = silence + 24'd1;
+      end
+      if (restart) begin
+        silence_next = 24'd0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        silence <= 24'd0;
+        timed_out[r] <= 1'b0;
+      end else begin
+        silence <= silence_next;
+        timed_out[r] <= armed & (silence_next >= timeout_cycles);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drop_old[r] <= 16'd0;
+      end else if (move & mine & old & (drop_old[r] != '1)) begin
+        drop_old[r] <= drop_old[r] + 16'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        drop_weak[r] <= 16'd0;
+      end else if (move & mine & ~old & s4_faint & (drop_weak[r] != '1)) begin
+        drop_weak[r] <= drop_weak[r] + 16'd1;
+      end
+    end
+  end
+
+endmodule
