@@ -1,5 +1,6 @@
 module egf_regs
   import egf_pkg::RADARS;
+  import egf_pkg::LANES;
 (
   input  logic                     clk_cfg,
   input  logic                     rst_cfg,
@@ -49,6 +50,7 @@ module egf_regs
   input  logic                     start_ack,
   input  logic                     drain_ack,
   input  logic                     armed,
+  input  logic                     all_silent,
   input  logic                     passing,
   input  logic                     draining,
   input  logic                     clearing,
@@ -157,6 +159,7 @@ module egf_regs
   logic write_writable;
   logic write_table;
   logic write_epoch_len_illegal;
+  logic write_timeout_illegal;
 
   always_comb begin
     write_writable = 1'b0;
@@ -200,7 +203,9 @@ module egf_regs
   end
 
   assign write_epoch_len_illegal = (write_word == WORD_EPOCH_LEN) & ((write_data[19:0] == '0) | (write_data[31:20] != '0));
-  assign write_error = ~write_writable | ~write_full_strobe | write_epoch_len_illegal;
+  // a radar's beat needs up to 16 cycles to reach its watermark, so shorter timeouts are refused
+  assign write_timeout_illegal = (write_word == WORD_TIMEOUT) & (write_data[23:0] < 24'd64);
+  assign write_error = ~write_writable | ~write_full_strobe | write_epoch_len_illegal | write_timeout_illegal;
 
   // pose commits are drained like table writes
   assign write_drained = write_table | ((write_word == WORD_CONTROL) & write_data[3]);
@@ -436,9 +441,9 @@ module egf_regs
   end
 
   // read multiplexer
-  logic [5:0] status;
+  logic [11:0] status;
 
-  assign status = {drain_req | draining, clk_in_reset, start_req, passing, clearing, armed};
+  assign status = {4'(LANES), 1'b0, all_silent, drain_req | draining, clk_in_reset, start_req, passing, clearing, armed};
 
   always_comb begin
     read_value = '0;

@@ -39,16 +39,21 @@ module egf_regs_slave (
   input  logic        drain_ack
 );
 
-  typedef enum logic [2:0] {
-    IDLE,
+  typedef enum logic [1:0] {
+    READ_IDLE,
     READ_ACCEPT,
-    READ_RESPONSE,
+    READ_RESPONSE
+  } read_state_t;
+
+  typedef enum logic [2:0] {
+    WRITE_IDLE,
     WRITE_ACCEPT,
     WRITE_DRAIN,
     WRITE_RESPONSE
-  } state_t;
+  } write_state_t;
 
-  state_t state;
+  read_state_t read_state;
+  write_state_t write_state;
   logic write_slave_error;
   logic read_slave_error;
   logic drain_ack_seen;
@@ -68,42 +73,28 @@ module egf_regs_slave (
     end
   end
 
-  assign accept_apply = (state == WRITE_ACCEPT) & ~write_error & ~write_drained;
-  assign drain_apply = (state == WRITE_DRAIN) & drain_req & drain_ack_seen;
+  assign accept_apply = (write_state == WRITE_ACCEPT) & ~write_error & ~write_drained;
+  assign drain_apply = (write_state == WRITE_DRAIN) & drain_req & drain_ack_seen;
   assign write_apply = accept_apply | drain_apply;
 
-  // address and data are latched one cycle before the handshake, which is
-  // safe because AXI holds them stable while valid is high
+  // reads run beside writes, so a read is served while a drained write is
+  // held; a read taken with a write samples the registers before the write
+  // lands and returns the old value
   always_ff @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
+      read_state <= READ_IDLE;
       cfg_arready <= 1'b0;
-      cfg_awready <= 1'b0;
-      cfg_wready <= 1'b0;
       cfg_rvalid <= 1'b0;
       cfg_rdata <= '0;
       read_slave_error <= 1'b0;
-      cfg_bvalid <= 1'b0;
-      write_slave_error <= 1'b0;
-      drain_req <= 1'b0;
       read_word <= '0;
-      write_word <= '0;
-      write_data <= '0;
-      write_full_strobe <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
+      case (read_state)
+        READ_IDLE: begin
           if (cfg_arvalid) begin
             cfg_arready <= 1'b1;
             read_word <= cfg_araddr[11:2];
-            state <= READ_ACCEPT;
-          end else if (cfg_awvalid & cfg_wvalid & ~clk_in_reset) begin
-            cfg_awready <= 1'b1;
-            cfg_wready <= 1'b1;
-            write_word <= cfg_awaddr[11:2];
-            write_data <= cfg_wdata;
-            write_full_strobe <= (cfg_wstrb == 4'hf);
-            state <= WRITE_ACCEPT;
+            read_state <= READ_ACCEPT;
           end
         end
 
@@ -112,13 +103,46 @@ module egf_regs_slave (
           cfg_rvalid <= 1'b1;
           cfg_rdata <= read_value;
           read_slave_error <= read_error;
-          state <= READ_RESPONSE;
+          read_state <= READ_RESPONSE;
         end
 
         READ_RESPONSE: begin
           if (cfg_rready) begin
             cfg_rvalid <= 1'b0;
-            state <= IDLE;
+            read_state <= READ_IDLE;
+          end
+        end
+
+        default: begin
+          read_state <= READ_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // address and data are latched one cycle before the handshake, which is
+  // safe because AXI holds them stable while valid is high
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_state <= WRITE_IDLE;
+      cfg_awready <= 1'b0;
+      cfg_wready <= 1'b0;
+      cfg_bvalid <= 1'b0;
+      write_slave_error <= 1'b0;
+      drain_req <= 1'b0;
+      write_word <= '0;
+      write_data <= '0;
+      write_full_strobe <= 1'b0;
+    end else begin
+      case (write_state)
+        WRITE_IDLE: begin
+          if (cfg_awvalid & cfg_wvalid & ~clk_in_reset) begin
+            cfg_awready <= 1'b1;
+            cfg_wready <= 1'b1;
+            write_word <= cfg_awaddr[11:2];
+            write_data <= cfg_wdata;
+            write_full_strobe <= (cfg_wstrb == 4'hf);
+            write_state <= WRITE_ACCEPT;
           end
         end
 
@@ -128,13 +152,13 @@ module egf_regs_slave (
           if (write_error) begin
             cfg_bvalid <= 1'b1;
             write_slave_error <= 1'b1;
-            state <= WRITE_RESPONSE;
+            write_state <= WRITE_RESPONSE;
           end else if (write_drained) begin
-            state <= WRITE_DRAIN;
+            write_state <= WRITE_DRAIN;
           end else begin
             cfg_bvalid <= 1'b1;
             write_slave_error <= 1'b0;
-            state <= WRITE_RESPONSE;
+            write_state <= WRITE_RESPONSE;
           end
         end
 
@@ -147,19 +171,19 @@ module egf_regs_slave (
             drain_req <= 1'b0;
             cfg_bvalid <= 1'b1;
             write_slave_error <= 1'b0;
-            state <= WRITE_RESPONSE;
+            write_state <= WRITE_RESPONSE;
           end
         end
 
         WRITE_RESPONSE: begin
           if (cfg_bready) begin
             cfg_bvalid <= 1'b0;
-            state <= IDLE;
+            write_state <= WRITE_IDLE;
           end
         end
 
         default: begin
-          state <= IDLE;
+          write_state <= WRITE_IDLE;
         end
       endcase
     end
