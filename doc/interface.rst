@@ -396,7 +396,9 @@ Latency and throughput
 
 The first footprint row of a detection is written 17 cycles after its release,
 at every column and whatever the traffic, since each row owns fixed read and
-write slots in its bank. ``LATENCY`` records the largest such count seen since
+write slots in its bank. The count runs from the clock edge that loads the
+release register to the edge at which the SRAM writes word B of the first
+row. ``LATENCY`` records the largest such count seen since
 the last reset of either domain. A saturated epoch updates eight cells a cycle,
 one a lane. ``UPDATE_ROWS`` and ``UPDATE_CYCLES`` are taken at the start of
 each pass and held until the next, and the lane use of the epoch is

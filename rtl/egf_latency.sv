@@ -18,7 +18,9 @@ module egf_latency (
   // releases are eight cycles apart and the first row is written 17 cycles after, so four stamps cover the pipeline
   assign push = release_pulse & (fill != 3'd4);
   assign take = first_row_written & (fill != 3'd0);
-  assign elapsed = now - stamp[read_index];
+  // the count runs from the edge that loads the release register to the edge
+  // that writes word B, one edge after the cycle of first_row_written
+  assign elapsed = now - stamp[read_index] + 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
