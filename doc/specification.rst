@@ -82,33 +82,48 @@ returns the newest copy of a word, so no forwarding is needed at eight lanes.
 Pipeline
 --------
 
+The release register is loaded at the end of cycle 0. The stages below are
+those of the RTL, balanced from the planned table by synthesis at the slow
+corner.
+
 .. list-table::
    :header-rows: 1
 
    * - cycle
      - stage
    * - 0
-     - release register
+     - release decision, release register loaded
    * - 1
-     - pose and epoch set of the radar, angle sum, ``dt``, range bin
-   * - 2 to 3
-     - sine and cosine of the detection angle, ``yaw_rate * dt``, ``velocity * dt``
-   * - 4 to 5
-     - range times sine and cosine, sine and cosine of the yaw angle
+     - pose of the radar selected, angle sum, time to epoch end ``dt``, range bin
+   * - 2
+     - sine table look-up and interpolation step for the detection angle,
+       partial products of ``VX * dt``, ``VY * dt`` and ``YAW_RATE * dt``
+   * - 3
+     - ``dx``, ``dy`` and ``psi`` summed and rounded, partial products of the
+       angle interpolation
+   * - 4
+     - sine and cosine of the detection angle, mounting offset less
+       displacement, table look-up for ``psi``
+   * - 5
+     - partial products of range times sine and cosine, interpolation of ``psi``
    * - 6
-     - mounting offset added, displacement subtracted
-   * - 7 to 8
-     - rotation to the epoch frame
+     - ``xr`` and ``yr``, sine and cosine of ``psi``
+   * - 7
+     - partial products of the rotation
+   * - 8
+     - the four rotation terms, each rounded
    * - 9
-     - rotation terms summed
-   * - 10 to 11
-     - grid row and column by the exact reciprocal of 80, increment read
+     - sum of the rotation terms, offset from the grid corner, clamp
+   * - 10
+     - partial products of the multiply by the exact reciprocal of 80
+   * - 11
+     - grid row and column, increment read
    * - 12
-     - footprint anchor and clipping, the eight row products
+     - footprint anchor, row clipping, the eight row products
    * - 13
-     - first row issued to its bank
+     - first row issued to its bank, lane products
    * - 14
-     - read slot A, lane products
+     - read slot A, lane results at the bank
    * - 15
      - read slot B, select and saturating add of word A
    * - 16
@@ -118,7 +133,11 @@ Pipeline
 
 Every multiplier wider than 8 by 8 bits takes two stages. The latency target
 is 20 cycles at most, so three cycles remain for stages that placement shows
-to be too long.
+to be too long. The division by 80 is a shift right by 4 bits followed by
+an exact division by 5. The shifted offset ``w`` is clamped to 0 to 2239 and
+multiplied by 1639, which is ``(2^13 + 3) / 5``, and the product is shifted
+right by 13 bits. Since ``3 w`` stays below ``2^13`` for every ``w`` up to 2239,
+the quotient equals ``floor(w / 5)`` over the whole clamped range.
 
 Clocking
 --------
