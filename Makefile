@@ -1,0 +1,144 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+-include flow/flow.mk
+
+BUILD := $(shell mkdir -p build && realpath build)
+CONFIG := signoff/egf.toml
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
+FUNC_SDC := constraints/egf_func.sdc
+MACRO_MODELS := tests/models/fakeram_256x128.v tests/models/fakeram7_256x256.v
+ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: lint bench synth eqcheck placed early ci ci-front ci-equivalence ci-floorplan signoff clean FORCE
+
+# A stage is redone when the content of its inputs or its settings changes. Each stage depends on a list of
+# their hashes, which is rewritten only when a hash differs, so that dates alone never start a stage.
+define hash_inputs
+@mkdir -p $(dir $(1))
+@{ sha256sum $(2); echo '$(3)' | sha256sum; } > $(1).new
+@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+endef
+
+# lint of the RTL alone: the kit's cell models and the SRAM models are exempt, and so are package
+# constants that a module does not use
+LINT_DIR := $(BUILD)/lint
+
+lint: $(RTL_LIST)
+	@mkdir -p $(LINT_DIR)
+	@printf '`verilator_config\nlint_off -file "%s"\nlint_off -file "*tests/models/*"\nlint_off -rule UNUSEDPARAM -file "*rtl/egf_pkg.sv"\n' \
+	  '$(dir $(ICG_MODEL))*' > $(LINT_DIR)/exempt.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module egf \
+	  $(LINT_DIR)/exempt.vlt -f $(RTL_LIST) $(MACRO_MODELS) -v $(ICG_MODEL)
+
+# testbench, in Verilator and in the simulator, once for each run that design.json lists and at the period
+# of its first clock
+BENCH_DIR := $(BUILD)/bench
+bench_field = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print(" ".join(bench["$(1)"]) if isinstance(bench["$(1)"], list) else bench["$(1)"])')
+BENCH_TOP := $(call bench_field,top)
+BENCH_FILES := $(call bench_field,files)
+BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "~") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,design.json $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*))
+
+$(BENCH_DIR)/bench.f: $(BENCH_DIR)/inputs.sha256
+	sed -e 's|//.*||' $(RTL_LIST) > $@
+	printf '%s\n' $(MACRO_MODELS) '-v $(ICG_MODEL)' $(BENCH_FILES) >> $@
+
+$(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/bench.f
+	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
+	  -o $(BENCH_TOP) -f $< > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
+
+# A run passes when it exits cleanly, prints no BENCH FAIL, and its last line before the simulators' own
+# closing report is BENCH PASS.
+bench_verdict = ! grep -q 'BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | tail -1)" = 'BENCH PASS' ]
+
+$(BENCH_DIR)/passed: $(BENCH_DIR)/verilator/$(BENCH_TOP) $(BENCH_DIR)/bench.f
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$(BENCH_PERIOD)"; \
+	  log=$(BENCH_DIR)/verilator_$$name.log; \
+	  if $(BENCH_DIR)/verilator/$(BENCH_TOP) $$args > $$log 2>&1 && $(call bench_verdict,$$log); \
+	  then echo "pass verilator $$name"; else echo "FAIL verilator $$name"; failed=1; fi; \
+	  log=$(BENCH_DIR)/simulator_$$name.log; \
+	  if ( $(call run_simulation,$$log,$(BENCH_TOP),$(BENCH_DIR)/bench.f,$$args,1,$(BENCH_DIR)/simulator_cache) ) && $(call bench_verdict,$$log); \
+	  then echo "pass simulator $$name"; else echo "FAIL simulator $$name"; failed=1; fi; \
+	done; exit $$failed
+	touch $@
+
+bench: $(BENCH_DIR)/passed
+
+# synthesis at the slow corner
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/egf.v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,$(RTL_LIST) $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC))
+
+synth: $(SYNTH_NETLIST)
+
+# equivalence of a netlist with the RTL, by default the synthesized one
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_NAME ?= synth
+EQUIV_DIR := $(BUILD)/eqcheck/$(EQUIV_NAME)
+
+$(BUILD)/eqcheck/$(EQUIV_NAME).sha256: $(EQUIV_NETLIST) FORCE
+	$(call hash_inputs,$@,$(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES) tools/eqcheck.yaml tools/tools.mk tools/drop_ports.py)
+
+$(BUILD)/eqcheck/$(EQUIV_NAME).passed: $(BUILD)/eqcheck/$(EQUIV_NAME).sha256
+	$(call run_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_LIST),$(SYNTH_DIR)/stages)
+	touch $@
+
+eqcheck: $(BUILD)/eqcheck/$(EQUIV_NAME).passed
+
+# layout through global placement and its legalization, redone when the netlist, the constraints or the
+# flow change
+PLACED_DEF = $(layout_results)/3_place.def
+PLACED_NETLIST = $(layout_results)/3_place.v
+FLOW_FILES = $(wildcard flow/*.mk flow/*.tcl flow/*.py)
+
+$(BUILD)/flow/placed.sha256: $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$@,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_FILES),$(ORFS_MAKE))
+
+$(PLACED_NETLIST): $(BUILD)/flow/placed.sha256
+	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
+	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
+	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$@ > /dev/null
+
+placed: $(PLACED_NETLIST)
+
+# constraints and taps on the placed layout
+early: $(PLACED_NETLIST)
+	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+# every landing: sources and bench, the flow through placement, its netlist proved against the RTL, the
+# constraints on the placed layout and the floorplan targets
+ci-front:
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/front
+
+ci-equivalence: $(PLACED_NETLIST)
+	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
+
+ci-floorplan: $(PLACED_NETLIST)
+	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
+
+ci: ci-front
+	$(MAKE) placed
+	$(MAKE) -j 3 ci-equivalence early ci-floorplan
+
+# every level from a clean checkout to GDS, then the whole sign-off
+signoff: $(SYNTH_NETLIST)
+	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route layout-finish
+	signoff run $(CONFIG) -j $(THREADS)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/signoff
