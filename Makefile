@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/own.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf.toml
@@ -137,8 +138,11 @@ ci: ci-front
 
 # every level from a clean checkout to GDS, then the whole sign-off
 signoff: $(SYNTH_NETLIST)
-	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route layout-finish
-	signoff run $(CONFIG) -j $(THREADS)
+	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
+	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
+	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
+	$(MAKE) layout-cts layout-route layout-finish
+	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/signoff
