@@ -1,0 +1,59 @@
+flow_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(flow_dir)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = egf
+export DESIGN_NICKNAME = egf
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(project_dir)/build/synth/egf.v
+export SDC_FILE ?= $(project_dir)/constraints/egf_func.sdc
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+macro_dir = $(PLATFORM_DIR)
+export ADDITIONAL_LEFS = $(macro_dir)/lef/fakeram_256x128.lef $(macro_dir)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(macro_dir)/lib/NLDM/fakeram_256x128.lib $(macro_dir)/lib/NLDM/fakeram7_256x256.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# cell bars
+# The platform assigns its own list after this file, which override keeps out.
+# The RVT library is read for the clock gate cell alone. SLVT cells are barred
+# from every step, so that the share of 28% is spent only by the bounded swap
+# after the clock tree, on the paths that still miss.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL
+
+# outline: a 256.392 by 192.78 um die without its northeast 64.098 by 64.26 um corner
+export DIE_AREA = 0 0 256.392 0 256.392 128.52 192.294 128.52 192.294 192.78 0 192.78
+export CORE_AREA = 1.08 1.08 255.312 1.08 255.312 127.44 191.214 127.44 191.214 191.7 1.08 191.7
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(flow_dir)/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
+export PRE_IO_PLACEMENT_TCL = $(flow_dir)/pins.tcl
+export PRE_MACRO_PLACE_TCL = $(flow_dir)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
+export MACRO_ROWS_HALO_X = 3.24
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(flow_dir)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+
+# clock tree and repair
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.010
+export SETUP_SLACK_MARGIN = 0.0
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,52 @@
+layout_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+layout_work ?= $(abspath $(layout_dir)/../build/flow)
+layout_results = $(layout_work)/results/asap7/egf/base
+layout_reports = $(layout_work)/reports/asap7/egf/base
+layout_lefs = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+
+ifndef ORFS_MAKE
+$(error ORFS_MAKE is not set: the tool settings must be included before flow/flow.mk)
+endif
+
+.PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
+	layout-finish layout-def layout-check layout-picture
+
+# each stage starts from the database that the stage before saved
+layout-netlist:
+	$(ORFS_MAKE) do-yosys do-1_synth
+
+layout-floorplan:
+	$(ORFS_MAKE) do-floorplan
+
+layout-global-place:
+	$(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS_MAKE) run RUN_SCRIPT=$(layout_dir)/write_placed_def.tcl RUN_LOG_NAME_STEM=3_3_write_def \
+		DEF_FILE=$(layout_results)/3_3_place_gp.def
+
+layout-place:
+	$(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(ORFS_MAKE) run RUN_SCRIPT=$(layout_dir)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+
+layout-cts:
+	$(ORFS_MAKE) do-cts
+
+layout-route:
+	$(ORFS_MAKE) do-route
+
+layout-finish:
+	$(ORFS_MAKE) do-finish
+
+# checks and picture of the placed design
+LAYOUT_DEF ?= $(layout_results)/3_place.def
+
+layout-check:
+	python3 $(layout_dir)/check_floorplan.py --def $(LAYOUT_DEF) --config $(layout_dir)/config.mk \
+		$(addprefix --lef ,$(layout_lefs))
+
+# The README's copy is cut to 32 colors, which keeps it near 130 KB.
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(layout_reports)/egf_placed.png \
+		PICTURE_LEFS="$(layout_lefs)" openroad -exit -no_splash $(layout_dir)/picture.tcl
+	convert $(layout_reports)/egf_placed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_placed.png

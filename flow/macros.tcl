@@ -1,0 +1,154 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+proc to_um {value} {
+  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc snap {value step} {
+  return [expr {int(ceil(double($value) / $step)) * $step}]
+}
+
+# core L: bounding box, and the notch's inner corner where the short rows end
+set core [$block getCoreArea]
+set notch_x [$core xMax]
+foreach row [$block getRows] {
+  set notch_x [expr {min($notch_x, [[$row getBBox] xMax])}]
+}
+set notch_y [$core yMax]
+foreach row [$block getRows] {
+  if {[[$row getBBox] xMax] == $notch_x} {
+    set notch_y [expr {min($notch_y, [[$row getBBox] yMin])}]
+  }
+}
+
+# macros by master and instance name
+set banks {}
+set queues {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "BLOCK"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[$master getName] eq "fakeram7_256x256" && [regexp {u_bank([0-3])\W+u_ram$} $name -> index]} {
+    dict set banks $index $inst
+  } elseif {[$master getName] eq "fakeram_256x128" && [regexp {u_q([01])\W+u_ram$} $name -> index]} {
+    dict set queues $index $inst
+  } else {
+    utl::error FLW 721 "macro $name ([$master getName]) has no place in the floorplan"
+  }
+}
+if {[dict size $banks] != 4 || [dict size $queues] != 2} {
+  utl::error FLW 722 "expected four grid banks and two queue SRAMs"
+}
+
+# cells that serve one macro pin
+# Each pin gets a register and a select or adder slice taken as three more
+# register areas, and each input gets five hold buffers, placed at 55% density.
+set register_area [expr {[[$db findMaster SDFHx1_ASAP7_75t_L] getWidth] * double($row_height)}]
+set buffer_area [expr {[[$db findMaster BUFx2_ASAP7_75t_L] getWidth] * double($row_height)}]
+set channel_density 0.55
+
+proc pin_edge {master} {
+  set edges {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set box [$mterm getBBox]
+    if {[$box xMin] == 0} {
+      dict incr edges west
+    } elseif {[$box xMax] == [$master getWidth]} {
+      dict incr edges east
+    } else {
+      dict incr edges other
+    }
+  }
+  return $edges
+}
+
+proc channel_width {master} {
+  global register_area buffer_area channel_density
+  set edges [pin_edge $master]
+  if {[dict keys $edges] ne "west"} {
+    utl::error FLW 723 "[$master getName] has pins off its west edge: $edges"
+  }
+  set cell_area 0.0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] eq "clk"} {
+      continue
+    }
+    set cell_area [expr {$cell_area + 4 * $register_area}]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set cell_area [expr {$cell_area + 5 * $buffer_area}]
+    }
+  }
+  set pins [dict get $edges west]
+  set width [expr {2 * $cell_area / [$master getHeight] / $channel_density}]
+  puts [format "macros: %s has %d pins on its west edge, %.2f a micron, channel %.2f um" \
+    [$master getName] $pins [expr {$pins / [to_um [$master getHeight]]}] [to_um $width]]
+  return $width
+}
+
+set bank_master [[dict get $banks 0] getMaster]
+set queue_master [[dict get $queues 0] getMaster]
+set bank_channel [snap [channel_width $bank_master] $site_width]
+set queue_channel [snap [channel_width $queue_master] $site_width]
+set bank_width [$bank_master getWidth]
+set queue_width [$queue_master getWidth]
+
+# lower band: bank pairs on the south edge, pins facing their channels
+set bottom [$core yMin]
+set bank_x [dict create \
+  0 [$core xMin] \
+  1 [expr {[$core xMin] + $bank_width + $bank_channel}] \
+  3 [expr {[$core xMax] - $bank_width}] \
+  2 [expr {[$core xMax] - 2 * $bank_width - $bank_channel}]]
+set bank_orient [dict create 0 MY 1 R0 2 MY 3 R0]
+
+# queue pair under the top edge, at the notch's inner corner
+# The ingress strip between the pair and the notch holds the detection
+# registers and the time correction.
+set ingress_width [snap [expr {17.28 * $dbu}] $site_width]
+set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$queue_master getHeight]) / $row_height) * $row_height}]
+set queue_x [dict create \
+  1 [expr {$notch_x - $ingress_width - $queue_width}] \
+  0 [expr {$notch_x - $ingress_width - 2 * $queue_width - $queue_channel}]]
+set queue_orient [dict create 0 MY 1 R0]
+
+foreach {index inst} $banks {
+  place_macro -macro_name [$inst getName] -location [list [to_um [dict get $bank_x $index]] [to_um $bottom]] \
+    -orientation [dict get $bank_orient $index] -exact
+}
+foreach {index inst} $queues {
+  place_macro -macro_name [$inst getName] -location [list [to_um [dict get $queue_x $index]] [to_um $queue_bottom]] \
+    -orientation [dict get $queue_orient $index] -exact
+}
+
+# halos
+# The pin edge keeps half a micron free for each pin per micron of edge, so
+# that the escapes can leave M4 before the first cell. The rows are cut by the
+# row halo, which must cover that width.
+set row_halo [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+foreach inst [concat [dict values $banks] [dict values $queues]] {
+  $inst setPlacementStatus FIRM
+  set master [$inst getMaster]
+  set pins_per_um [expr {[dict get [pin_edge $master] west] / [to_um [$master getHeight]]}]
+  set halo_pin [snap [expr {0.5 * $pins_per_um * $dbu}] $site_width]
+  if {$halo_pin > $row_halo} {
+    utl::error FLW 724 "[$master getName] needs [to_um $halo_pin] um beside its pins, more than the row halo"
+  }
+  set box [$inst getBBox]
+  puts [format "macros: %s %s at (%.2f, %.2f), %.2f um needed and %.2f um kept beside the pins" \
+    [$inst getName] [$inst getOrient] [to_um [$box xMin]] [to_um [$box yMin]] [to_um $halo_pin] [to_um $row_halo]]
+}
+
+# stream-out between the pairs
+set stream_start [[[dict get $banks 1] getBBox] xMax]
+set stream_end [[[dict get $banks 2] getBBox] xMin]
+puts [format "macros: stream-out %.2f um wide, bank channels %.2f um, queue channel %.2f um" \
+  [to_um [expr {$stream_end - $stream_start}]] [to_um $bank_channel] [to_um $queue_channel]]

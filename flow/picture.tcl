@@ -1,0 +1,18 @@
+foreach lef $::env(PICTURE_LEFS) {
+  if {[string match *tech* $lef]} {
+    read_lef $lef
+  }
+}
+foreach lef $::env(PICTURE_LEFS) {
+  if {![string match *tech* $lef]} {
+    read_lef $lef
+  }
+}
+read_def $::env(PICTURE_DEF)
+
+# cells, macros, pins and the top straps, without the rails and signal layers
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
