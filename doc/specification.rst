@@ -213,8 +213,14 @@ With width ``W`` and height ``H`` the core has ``11 W H / 12`` of area. The
 macros take 13,981 um2 (two of 1,404 and four of 2,793). The standard cells
 were planned at 10,500 um2 with hold buffers, so at 53% utilization the core
 needs 46,190 um2, which gives ``W = 259`` um and ``H = 194`` um with a notch of
-65 by 65 um. The outline is recomputed from the first placed netlist and frozen
-at RTL freeze.
+65 by 65 um.
+
+The outline was recomputed from the first placed netlist (run place-frozen).
+The cells and taps took 8,833 um2, the planned hold buffers 488 um2 and the
+clock tree and setup repair 203 um2 on a trial tree, so with the macros the
+block needs 23,505 um2, and 44,349 um2 of L-shaped core at 53%. The die is
+256.392 by 192.78 um with a notch of 64.098 by 64.26 um, a core of 44,343 um2,
+and the placed utilization is 53.1%. This outline is frozen with the RTL.
 
 The data flow runs east to west along the upper band and back east along the
 lower band. Detections enter at the notch, the queues and the merger sit at
