@@ -54,6 +54,8 @@ module egf_compensation
   // cycle 1: pose, angle sum, time to the epoch end, range bin
   logic [ANGLE_W-1:0] phi_1;
   logic [DT_W:0] dt_1;
+  logic [DT_W:0] dt_dy_1;
+  logic [DT_W:0] dt_psi_1;
   logic [RANGE_W-1:0] range_1;
   logic signed [POS_W-1:0] mount_x_1;
   logic signed [POS_W-1:0] mount_y_1;
@@ -61,9 +63,19 @@ module egf_compensation
   logic [3:0] bin_1;
 
   // dt lies in 1 to EPOCH_LEN, so the low bits of the difference are exact
+  logic [DT_W:0] dt;
+
+  always_comb begin
+    dt = {1'b0, rel_epoch_end[DT_W-1:0] - rel_time[DT_W-1:0]};
+  end
+
+  // dt_dy_1 and dt_psi_1 are copies of dt_1, one for each product, because
+  // the three products are placed apart
   always_ff @(posedge clk) begin
     phi_1 <= rel_azimuth + mount_yaw[rel_radar];
-    dt_1 <= {1'b0, rel_epoch_end[DT_W-1:0] - rel_time[DT_W-1:0]};
+    dt_1 <= dt;
+    dt_dy_1 <= dt;
+    dt_psi_1 <= dt;
     range_1 <= rel_range;
     mount_x_1 <= mount_x[rel_radar];
     mount_y_1 <= mount_y[rel_radar];
@@ -106,7 +118,7 @@ module egf_compensation
   ) u_dy (
     .clk   (clk),
     .a     (epoch_vy),
-    .b     (dt_1),
+    .b     (dt_dy_1),
     .addend(2'sd0),
     .result(dy_3)
   );
@@ -123,7 +135,7 @@ module egf_compensation
   ) u_psi (
     .clk   (clk),
     .a     (epoch_yaw_rate),
-    .b     (dt_1),
+    .b     (dt_psi_1),
     .addend(2'sd0),
     .result(psi_3)
   );
@@ -178,8 +190,10 @@ module egf_compensation
   );
 
   // cycles 5 and 6: position in the vehicle frame, moved to the epoch end
-  logic signed [POS_W+1:0] xr_6;
-  logic signed [POS_W+1:0] yr_6;
+  // xr and yr are held twice, one register for each rotation product,
+  // because the products are placed apart
+  logic [1:0][POS_W+1:0] xr_6;
+  logic [1:0][POS_W+1:0] yr_6;
 
   egf_product #(
     .A_WIDTH(16),
@@ -188,7 +202,8 @@ module egf_compensation
     .SHIFT(14),
     .ROUND(1'b1),
     .ADDEND_WIDTH(POS_W + 1),
-    .RESULT_WIDTH(POS_W + 2)
+    .RESULT_WIDTH(POS_W + 2),
+    .COPIES(2)
   ) u_xr (
     .clk   (clk),
     .a     (cos_phi_4),
@@ -204,7 +219,8 @@ module egf_compensation
     .SHIFT(14),
     .ROUND(1'b1),
     .ADDEND_WIDTH(POS_W + 1),
-    .RESULT_WIDTH(POS_W + 2)
+    .RESULT_WIDTH(POS_W + 2),
+    .COPIES(2)
   ) u_yr (
     .clk   (clk),
     .a     (sin_phi_4),
@@ -216,15 +232,16 @@ module egf_compensation
   // cycles 7 and 8: rotation terms, each rounded on its own
   // The offset from the grid corner is biased by 64 cells, so that the clamp
   // and the division see a value that is never negative. The bias and the
-  // origin enter as the addends of the cosine terms.
+  // origin enter as the addends of the cosine terms. They are registered
+  // because the origin changes only while the pipeline is empty.
   localparam int GRID_BIAS = 64 * CELL_UNITS;
 
-  logic signed [POS_W:0] row_bias;
-  logic signed [POS_W:0] col_bias;
+  logic signed [POS_W:0] row_bias_6;
+  logic signed [POS_W:0] col_bias_6;
 
-  always_comb begin
-    row_bias = (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_x);
-    col_bias = (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_y);
+  always_ff @(posedge clk) begin
+    row_bias_6 <= (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_x);
+    col_bias_6 <= (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_y);
   end
 
   logic signed [POS_W+1:0] x_cos_8;
@@ -242,9 +259,9 @@ module egf_compensation
     .RESULT_WIDTH(POS_W + 2)
   ) u_x_cos (
     .clk   (clk),
-    .a     (xr_6),
+    .a     (xr_6[0]),
     .b     (cos_psi_6),
-    .addend(row_bias),
+    .addend(row_bias_6),
     .result(x_cos_8)
   );
 
@@ -258,7 +275,7 @@ module egf_compensation
     .RESULT_WIDTH(POS_W + 2)
   ) u_y_sin (
     .clk   (clk),
-    .a     (yr_6),
+    .a     (yr_6[0]),
     .b     (sin_psi_6),
     .addend(2'sd0),
     .result(y_sin_8)
@@ -274,9 +291,9 @@ module egf_compensation
     .RESULT_WIDTH(POS_W + 2)
   ) u_y_cos (
     .clk   (clk),
-    .a     (yr_6),
+    .a     (yr_6[1]),
     .b     (cos_psi_6),
-    .addend(col_bias),
+    .addend(col_bias_6),
     .result(y_cos_8)
   );
 
@@ -290,7 +307,7 @@ module egf_compensation
     .RESULT_WIDTH(POS_W + 2)
   ) u_x_sin (
     .clk   (clk),
-    .a     (xr_6),
+    .a     (xr_6[1]),
     .b     (sin_psi_6),
     .addend(2'sd0),
     .result(x_sin_8)
