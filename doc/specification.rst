@@ -131,7 +131,11 @@ corner.
    * - 17
      - write slot B, first footprint row written
 
-Every multiplier wider than 8 by 8 bits takes two stages. The latency target
+Every multiplier wider than 8 by 8 bits takes two stages. In the first, the
+partial products are formed and any addend and the rounding bias join the
+lowest of them, so the second stage is one sum of partial products. Where a
+result feeds two multipliers far apart, each gets its own copy of the
+register. The latency target
 is 20 cycles at most, so three cycles remain for stages that placement shows
 to be too long. The division by 80 is a shift right by 4 bits followed by
 an exact division by 5. The shifted offset ``w`` is clamped to 0 to 2239 and
