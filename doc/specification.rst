@@ -224,7 +224,16 @@ The cells and taps took 8,833 um2, the planned hold buffers 488 um2 and the
 clock tree and setup repair 203 um2 on a trial tree, so with the macros the
 block needs 23,505 um2, and 44,349 um2 of L-shaped core at 53%. The die is
 256.392 by 192.78 um with a notch of 64.098 by 64.26 um, a core of 44,343 um2,
-and the placed utilization is 53.1%. This outline is frozen with the RTL.
+and the placed utilization is 53.1%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1eee43d``, after the compensation products were
+shortened from placed timing. The frozen outline is the die above, an L of
+45,308 um2 (256.392 by 192.78 um less the 64.098 by 64.26 um notch) with an
+L-shaped core of 44,343 um2 at 53% utilization. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 The data flow runs east to west along the upper band and back east along the
 lower band. Detections enter at the notch, the queues and the merger sit at
