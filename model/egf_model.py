@@ -99,10 +99,16 @@ def cosine(angle):
 
 def footprint_anchor(detection, epoch_end, ego, pose, origin):
     """Return (row, col) of the footprint centre for one released detection."""
+    xe, ye = compensated_point(detection, epoch_end, ego, pose)
+    origin_x, origin_y = origin
+    return (xe - origin_x) // CELL_UNITS, (ye - origin_y) // CELL_UNITS
+
+
+def compensated_point(detection, epoch_end, ego, pose):
+    """Return (xe, ye), the detection in the vehicle frame at the epoch end."""
     time, azimuth, rho = detection
     velocity_x, velocity_y, yaw_rate = ego
     mount_x, mount_y, mount_yaw = pose
-    origin_x, origin_y = origin
 
     dt = time_diff(epoch_end, time)
     phi = (azimuth + mount_yaw) & 0xFFFF
@@ -115,9 +121,7 @@ def footprint_anchor(detection, epoch_end, ego, pose, origin):
     yr = y - dy
     xe = round_shift(cosine(psi) * xr, 14) + round_shift(sine(psi) * yr, 14)
     ye = round_shift(cosine(psi) * yr, 14) - round_shift(sine(psi) * xr, 14)
-    row = (xe - origin_x) // CELL_UNITS
-    col = (ye - origin_y) // CELL_UNITS
-    return row, col
+    return xe, ye
 
 
 def range_bin(rho):
@@ -465,9 +469,14 @@ class Fuser:
 
     def timeout_all(self):
         """Every radar has been silent for longer than TIMEOUT."""
+        self.timeout_radars(range(RADARS))
+
+    def timeout_radars(self, radars):
+        """The given radars have been silent for longer than TIMEOUT."""
         if not self.armed:
             return
-        self.timed_out = [True] * RADARS
+        for radar in radars:
+            self.timed_out[radar] = True
         self.run()
 
     def _clear_stale_watermarks(self):

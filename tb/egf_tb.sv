@@ -196,6 +196,10 @@ module egf_tb;
   // the bench drives and samples at falling edges, so a handshake seen there completes at the next rising edge
   bit det_pending = 1'b0;
 
+  // beats that must each be taken in the cycle they are presented, from the first of them on
+  int strict_beats = 0;
+  bit strict_started = 1'b0;
+
   always @(negedge clk) begin
     bit busy;
     beat_t next;
@@ -215,6 +219,8 @@ module egf_tb;
         if (det_wait > 0)
           det_wait--;
         det_tvalid = 1'b0;
+        det_tdata = {$urandom, $urandom, $urandom, $urandom};
+        det_tid = 2'($urandom);
       end else begin
         next = det_queue.pop_front();
         det_tvalid = 1'b1;
@@ -227,6 +233,14 @@ module egf_tb;
     det_pending = det_tvalid && det_tready && rst_n;
     if (det_pending && !bench_armed && checks_enabled)
       fail("detection beat accepted while the block is disarmed");
+    if (strict_started && strict_beats > 0 && det_tvalid && !det_tready) begin
+      fail($sformatf("det_tready low with %0d beats of a burst into queues with room still to go", strict_beats));
+      strict_beats = 0;
+    end
+    if (det_pending && strict_beats > 0) begin
+      strict_started = 1'b1;
+      strict_beats--;
+    end
   end
 
   function automatic bit detections_idle();
@@ -398,9 +412,9 @@ module egf_tb;
     @(negedge clk_cfg);
     cfg_awvalid = 1'b1;
     cfg_awaddr = address;
-    cfg_wdata = data;
-    cfg_wstrb = strobe;
     cfg_wvalid = data_delay == 0;
+    cfg_wdata = cfg_wvalid ? data : $urandom;
+    cfg_wstrb = cfg_wvalid ? strobe : 4'($urandom);
     forever begin
       address_now = cfg_awvalid && cfg_awready;
       data_now = cfg_wvalid && cfg_wready;
@@ -408,18 +422,25 @@ module egf_tb;
         bench_armed = 1'b1;
       @(negedge clk_cfg);
       cycles++;
+      // an idle channel carries noise, which the slave must ignore
       if (address_now) begin
         address_done = 1'b1;
         cfg_awvalid = 1'b0;
+        cfg_awaddr = 12'($urandom);
       end
       if (data_now) begin
         data_done = 1'b1;
         cfg_wvalid = 1'b0;
+        cfg_wdata = $urandom;
+        cfg_wstrb = 4'($urandom);
       end
       if (address_done && data_done)
         break;
-      if (!data_done && cycles >= data_delay)
+      if (!data_done && cycles >= data_delay) begin
         cfg_wvalid = 1'b1;
+        cfg_wdata = data;
+        cfg_wstrb = strobe;
+      end
     end
     if (response_delay > 0)
       repeat ($urandom_range(response_delay)) @(negedge clk_cfg);
@@ -439,6 +460,7 @@ module egf_tb;
       @(negedge clk_cfg);
     @(negedge clk_cfg);
     cfg_arvalid = 1'b0;
+    cfg_araddr = 12'($urandom);
     if (response_delay > 0)
       repeat ($urandom_range(response_delay)) @(negedge clk_cfg);
     cfg_rready = 1'b1;
@@ -531,6 +553,59 @@ module egf_tb;
     join
     if (write_response !== 2'b00)
       fail($sformatf("drained write %h to %h: response %b", write_data, write_address, write_response));
+  endtask
+
+  // a second write presented while a drained write waits for its response
+  task automatic write_behind(input logic [11:0] first_address, input logic [31:0] first_data,
+                              input logic [11:0] second_address, input logic [31:0] second_data);
+    bit answered;
+    bit accepted;
+    int cycles;
+    answered = 1'b0;
+    accepted = 1'b0;
+    cycles = 0;
+    @(negedge clk_cfg);
+    cfg_awvalid = 1'b1;
+    cfg_awaddr = first_address;
+    cfg_wvalid = 1'b1;
+    cfg_wdata = first_data;
+    cfg_wstrb = 4'hf;
+    while (!(cfg_awready && cfg_wready))
+      @(negedge clk_cfg);
+    @(negedge clk_cfg);
+    cfg_awaddr = second_address;
+    cfg_wdata = second_data;
+    if (cfg_bvalid)
+      fail($sformatf("drained write to %h answered at once, so the case was not reached", first_address));
+    while (!accepted) begin
+      if (cfg_bvalid && !answered) begin
+        answered = 1'b1;
+        if (cfg_bresp !== 2'b00)
+          fail($sformatf("drained write %h to %h: response %b", first_data, first_address, cfg_bresp));
+        cfg_bready = 1'b1;
+      end else
+        cfg_bready = 1'b0;
+      accepted = cfg_awready && cfg_wready;
+      if (accepted && !answered)
+        fail($sformatf("write to %h accepted while the drained write to %h waited", second_address,
+                       first_address));
+      @(negedge clk_cfg);
+      if (++cycles > 400) begin
+        fail($sformatf("write to %h not accepted after the drained write to %h", second_address, first_address));
+        break;
+      end
+    end
+    cfg_awvalid = 1'b0;
+    cfg_wvalid = 1'b0;
+    cfg_awaddr = 12'($urandom);
+    cfg_wdata = $urandom;
+    cfg_bready = 1'b1;
+    while (cfg_bvalid !== 1'b1)
+      @(negedge clk_cfg);
+    if (cfg_bresp !== 2'b00)
+      fail($sformatf("write %h to %h behind a drained write: response %b", second_data, second_address, cfg_bresp));
+    @(negedge clk_cfg);
+    cfg_bready = 1'b0;
   endtask
 
   // resets
@@ -773,6 +848,10 @@ module egf_tb;
           for (int i = 0; i < 4; i++) a[i] = next_number();
           write_then_read(a[0], a[1], a[2], a[3]);
         end
+        "writebehind": begin
+          for (int i = 0; i < 4; i++) a[i] = next_number();
+          write_behind(a[0], a[1], a[2], a[3]);
+        end
         "readwrite": begin
           for (int i = 0; i < 4; i++) a[i] = next_number();
           read_write(a[0], a[1], a[2], a[3]);
@@ -792,6 +871,11 @@ module egf_tb;
             beat.gap = a[7];
             det_queue.push_back(beat);
           end
+        end
+        "strictready": begin
+          a[0] = next_number();
+          strict_beats = a[0];
+          strict_started = 1'b0;
         end
         "sync": begin
           a[0] = next_number();

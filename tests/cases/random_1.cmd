@@ -55,345 +55,347 @@ write 234 ef292d32 0
 write 238 8e2ddd2 0
 write 23c 281bf7cd 0
 write ac d 0
-write 100 2d22bce5 0
-write 10c 3ec77990 0
-write 18 45 0
+write 100 2d23bde5 0
+write 104 3fc77991 0
+write 108 23f33daf 0
+write 10c 6d499971 0
+write 18 1a 0
 ready 2 46
 write 4 1 0
 poll 8 1 b fa0
-det 2 4197831e 6f51 2452 4 2
-det 3 dc399806 a94a 93f c9 2
-det 3 dc399958 29bd 172b 64 2
-det 2 41978ad4 58fd 2c1c 43 0
-det 3 dc399a51 605a 1ed3 e5 1
-det 3 dc39a7e8 2142 1a27 db 2
-det 0 1368b08b 206c 29d5 eb 2
-det 1 86cdb09b 1cf9 21e1 81 0
-det 0 1368b1c4 3781 1413 76 0
-det 1 86cdb5a4 ccc9 f3d 1c 1
-det 1 86cdb04c 383a 801 cf 2
-det 3 dc39b3ee 8a50 161f b4 1
-det 2 4197a41e 66d7 2a38 50 2
-det 0 1368cb01 2e8c 2666 ea 1
-det 3 dc39c559 453a 14ab 15 0
-det 1 86cdd2f1 ddac ed7 63 2
-det 0 1368e162 2980 3114 cc 2
-det 0 1368eb79 a37f 180b c7 2
-det 1 86cdf170 c5c 31fe 7 0
-det 1 86ce1b0b 60d1 4f7 9e 1
-det 2 4198052a c26c e8d 2 1
-det 2 419807ff f654 1361 44 0
-det 0 13693725 7984 16b2 5d 2
-det 2 41982cbf 92d9 eb7 5b 2
-det 0 13694774 906c 2703 27 2
-det 2 41983188 5d06 3338 2 2
-det 0 13695ccc eb87 a34 33 2
-det 0 136961cf 2548 1a9c fa 2
-det 1 86ce62c2 3155 2d20 a9 2
-det 1 86ce74d5 abcd 21e1 5 2
-det 1 86ce77ab 86cd 8a3 32 0
-det 1 86ce882f 2060 2b89 a7 1
-det 1 86ce953c 1ac7 28bb bc 0
-det 0 1369985e e51a c95 c6 2
-det 3 dc3a925f 1123 1eab 51 0
-det 1 86ce94b4 c15 11d9 cf 1
-det 3 dc3a9998 12cc 2a86 77 2
-det 0 1369a5d6 9718 242f 9a 1
-det 3 dc3aa46c 7b6d 215b c5 1
-det 3 dc3ab126 1355 27e6 af 2
-det 2 4198a564 6e74 1927 cf 0
-det 2 4198b380 ac66 185e 70 2
-det 3 dc3ace2b f94f 2e58 40 1
-det 3 dc3acb71 72d9 1fcc a4 2
-det 1 86cee611 33af 22fa 8f 1
-det 1 86cee6c4 be44 2135 82 2
-det 2 4198d077 eeb7 18d3 2e 1
-det 0 1369e2fb 7644 1aaf a 2
-det 2 4198d2bb ae2 efb 5a 2
-det 3 dc3ae796 1bca 2bb5 28 2
-det 3 dc3afb6e 329e e7b 7c 2
-det 1 86cf0229 a0f3 2644 21 0
-det 3 dc3b0223 77b1 2280 98 1
-det 0 136a0bc1 1bb0 1875 5d 2
-det 2 41990e23 7004 354c fc 1
-det 0 136a3167 b1f 22d9 65 2
-det 3 dc3b2a60 549 2854 c 2
-det 2 41991bbe 6463 136f 99 2
-det 3 dc3b328e 1b18 2022 32 1
-det 1 86cf41d0 bad8 7d7 6b 2
-det 1 86cf4630 b93a 61d 6e 0
-det 2 419935b8 ed27 1538 74 2
-det 2 419937cf bf50 134e ef 2
-det 3 dc3b49a4 f728 215d 5a 1
-det 0 136a5b7d 501 100d 21 2
-det 0 136a5856 a400 18a6 7a 1
-det 2 41994556 bc32 22dc 5e 1
+det 3 dc398fd2 92f7 2a74 f9 0
+det 2 419787f3 76ed 2775 ea 0
+det 1 86cda2cc b2d7 1455 95 1
+det 3 dc39a7e8 23d1 1bca d3 0
+det 2 41979802 7177 2dd7 eb 1
+det 1 86cdb09b 288e 2b61 10 2
+det 0 1368b1c4 b5f7 2867 6d 1
+det 2 41979dac f79e 1658 f9 0
+det 1 86cdba89 b0c7 1486 49 0
+det 2 4197a41e 5f21 35dd 1d 2
+det 2 4197b25a 6e93 24d3 5e 1
+det 3 dc39c559 969d 1e0c a7 2
+det 3 dc39cc50 2c2a 1c6f 9b 0
+det 0 1368e162 ae82 22e4 c6 2
+det 3 dc39e3ff 44e3 14c9 15 0
+det 1 86cdf170 dd2f ea9 63 2
+det 0 13691c13 2968 3176 cc 2
+det 0 13691e2b a3a0 17b1 c7 2
+det 1 86ce1ff6 c94 31ad 7 0
+det 1 86ce35ff 6271 502 9e 1
+det 2 41982183 c2cd ef2 2 1
+det 2 41982cbf f624 134c 44 0
+det 0 13694774 796f 16e2 5d 2
+det 2 41983188 92f3 eb5 5b 2
+det 0 13695ccc 904b 26db 27 2
+det 2 41984884 5cfb 3312 2 2
+det 0 13696419 ebbc a3b 33 2
+det 0 13696627 250c 1aa3 fa 2
+det 1 86ce66d6 3136 2d19 a9 2
+det 1 86ce77ab abcc 2210 5 2
+det 1 86ce882f 8716 88f 32 0
+det 1 86ce953c 2070 2b99 a7 1
+det 1 86ce96cc 1ac9 2891 bc 0
+det 0 13699ad0 e52a c97 c6 2
+det 3 dc3a94f4 1123 1e87 51 0
+det 1 86ce995a c13 11d1 cf 1
+det 3 dc3a9d56 12a6 2a8c 77 2
+det 0 1369acf6 971f 23fa 9a 1
+det 3 dc3ab126 7b77 211c c5 1
+det 3 dc3ab672 132b 27ee af 2
+det 2 4198b380 6e93 18e7 cf 0
+det 2 4198bd24 accb 1865 70 2
+det 3 dc3ad19f f977 2e5f 40 1
+det 3 dc3ad8f0 72dd 1f86 a4 2
+det 1 86cee6c4 337d 22f9 8f 1
+det 1 86cee86c be42 2103 82 2
+det 2 4198d0c4 eefe 18d4 2e 1
+det 0 1369e4f5 7685 1aac a 2
+det 2 4198d697 ad5 ed1 5a 2
+det 3 dc3af729 1bc5 2bf9 28 2
+det 3 dc3afb6e 329e e4f 7c 2
+det 1 86cf0229 a0ca 2644 21 0
+det 3 dc3b0223 77b1 22aa 98 1
+det 0 136a0bc1 1bb0 184d 5d 2
+det 2 41990e23 7004 3522 fc 1
+det 0 136a3167 b1f 22ab 65 2
+det 3 dc3b2a60 549 282e c 2
+det 2 41991bbe 6463 1397 99 2
+det 3 dc3b328e 1adf 2022 32 1
+det 1 86cf41d0 bad8 818 6b 2
+det 1 86cf4630 b93a 5db 6e 0
+det 2 419935b8 ed27 150e 74 2
+det 2 419937cf bf50 1315 ef 2
+det 3 dc3b49a4 f728 2133 5a 1
+det 0 136a5b7d 501 104a 21 2
+det 0 136a5856 a400 18ce 7a 1
+det 2 41994556 bc32 22a3 5e 1
 det 0 136a6cca 6fc9 1099 e7 1
-det 1 86cf6fe4 c44 24d5 f9 2
-det 3 dc3b74b7 8084 2873 51 0
-det 0 136a8990 1418 1a3d c1 0
-det 1 86cf8a31 2831 24d0 e4 2
-det 1 86cf8d29 ae4 168b a9 0
-det 3 dc3b92c7 645a 221a 21 1
-det 1 86cf9ae0 2e25 1941 a7 1
-det 0 136aab46 5588 ce7 e3 1
-det 0 136ab6e3 6cd5 191a b7 2
-det 3 dc3bb6d4 2c70 91e 15 2
-det 3 dc3bb831 b49c 664 b2 0
-det 3 dc3bc22c 637d 2213 d9 1
-det 1 86cfcbad a9e3 21b0 d4 2
-det 0 136ad84c 26ff 2d19 9 0
-det 0 136add0b 9792 1916 50 0
-det 2 4199c867 b6b6 fa5 c5 0
-det 3 dc3bde7f 64d3 1854 1b 2
-det 3 dc3bdfe1 7307 1b59 3 1
-det 2 4199cf92 f63b 193c 4f 0
-det 3 dc3be4e0 7a30 1ea4 d5 0
-det 3 dc3bfc50 2a92 226e 32 1
-det 3 dc3bfd3b 8085 21d2 d0 1
-det 1 86d018fc 8ee3 2260 db 2
+det 1 86cf6fe4 c44 2501 f9 2
+det 3 dc3b74b7 8084 289b 51 0
+det 0 136a8990 1418 1a14 c1 0
+det 1 86cf8a31 2831 24f9 e4 2
+det 1 86cf8d29 ae4 165e a9 0
+det 3 dc3b92c7 645a 21e4 21 1
+det 1 86cf9ae0 2e25 196c a7 1
+det 0 136aab46 5588 d11 e3 1
+det 0 136ab6e3 6c93 191a b7 2
+det 3 dc3bb6d4 2c70 961 15 2
+det 3 dc3bb831 b49c 690 b2 0
+det 3 dc3bc22c 637d 21df d9 1
+det 1 86cfcbad a9b2 21b0 d4 2
+det 0 136ad84c 2723 2d19 9 0
+det 0 136add0b 97d3 1916 50 0
+det 2 4199c867 b6b6 f62 c5 0
+det 3 dc3bde7f 64d3 188a 1b 2
+det 3 dc3bdfe1 7307 1b2c 3 1
+det 2 4199cf92 f63b 190e 4f 0
+det 3 dc3be4e0 7a30 1ece d5 0
+det 3 dc3bfc50 2acc 226e 32 1
+det 3 dc3bfd3b 8085 21fa d0 1
+det 1 86d018fc 8ee3 2235 db 2
 det 3 dc3c1955 146a 2998 96 0
 det 0 136b245e ec25 78c 79 0
 det 2 419a1b51 546c 6d2 a8 0
-det 3 dc3c2cff 10cf f2d d8 0
+det 3 dc3c2cff 10cf f56 d8 0
 det 0 136b3e9d 6358 1150 48 1
-det 0 136b5258 9a3b 1510 32 2
-det 0 136b52b5 5802 eeb f6 1
-det 3 dc3c4be7 8c9d 245b 98 2
-det 2 419a4252 c4c9 259a 40 0
+det 0 136b5258 99ed 1510 32 2
+det 0 136b52b5 5802 ec4 f6 1
+det 3 dc3c4be7 8c9d 2433 98 2
+det 2 419a4252 c4fe 259a 40 0
 waitpass 1 30d40
 sync 30d40
 wait 28
 waitpass 1 6205c
-poll 2c 51 ffff 30d40
+poll 2c 53 ffff 30d40
 poll 28 1 ffff 30d40
 write 230 34f1c838 0
 sync 30d40
 wait 28
 waitpass 1 61a80
-poll 2c 51 ffff 30d40
+poll 2c 53 ffff 30d40
 poll 28 1 ffff 30d40
 write 234 270dea0c 0
 sync 30d40
 wait 28
 waitpass 1 61a80
-poll 2c 51 ffff 30d40
+poll 2c 53 ffff 30d40
 poll 28 1 ffff 30d40
 write 238 fc2fc826 0
 sync 30d40
 wait 28
 waitpass 1 61a80
-poll 2c 51 ffff 30d40
+poll 2c 53 ffff 30d40
 poll 28 1 ffff 30d40
 write 23c bfc2eff 0
 sync 30d40
 wait 28
 waitpass 1 61a80
-poll 2c 51 ffff 30d40
+poll 2c 53 ffff 30d40
 poll 28 1 ffff 30d40
 write 18 30 0
-det 1 86d069c9 2bc5 1085 16 2
-det 0 136b6ff7 a477 1cb2 47 1
-det 2 419a58ba 921b 17c1 ac 2
-det 0 136b80bc 1fec 2d4a 67 0
-det 3 dc3c8bc2 16d3 284c ea 2
-det 2 419a905b a91a 147f e6 2
-det 1 86d0b591 2351 2545 94 0
-det 1 86d0b5d2 275b 2cbf ee 2
+det 1 86d069c9 2bc5 10ae 16 2
+det 0 136b6ff7 a4b0 1cb2 47 1
+det 2 419a58ba 921b 17ea ac 2
+det 0 136b80bc 1fc9 2d4a 67 0
+det 3 dc3c8bc2 16d3 2823 ea 2
+det 2 419a905b a8cb 147f e6 2
+det 1 86d0b591 2351 256c 94 0
+det 1 86d0b5d2 275b 2c98 ee 2
 det 0 136bbd10 dd5d 1234 e0 0
-det 1 86d0b9b1 2602 23a0 a9 0
-det 2 419aa566 d145 18ba b2 1
+det 1 86d0b9b1 25d4 23a0 a9 0
+det 2 419aa566 d145 1893 b2 1
 det 3 dc3cc866 f895 ab2 9a 1
-det 0 136bd5e5 2e3d 2269 c7 0
-det 2 419abb1d 8266 2488 38 0
-det 1 86d0da7c 3ec 25c6 f2 1
-det 0 136be433 8460 2044 3b 0
+det 0 136bd5e5 2e0c 2269 c7 0
+det 2 419abb1d 829e 2488 38 0
+det 1 86d0da7c 3ec 258a f2 1
+det 0 136be433 8460 2081 3b 0
 det 3 dc3cdd0d 4b0d 599 f4 2
-det 3 dc3ce85b 1c9c 2c0b b5 0
-det 2 419ae1c0 8893 1d64 32 2
-det 3 dc3cf637 e261 b7e 8d 1
-det 2 419af874 549a 1e82 a1 2
-det 2 419b02f1 ce5e 1405 b9 2
-det 3 dc3d1733 42e3 f86 de 0
-det 3 dc3d196b 72c1 2219 8a 1
-det 0 136c266e 6071 18cd 1e 2
-det 3 dc3d2aa7 4cb9 1b02 68 1
-det 3 dc3d2f2d 64be 20dd 2c 2
-det 0 136c3bdf 14e5 28d2 4f 0
-det 1 86d13d0b 683 1998 ca 1
-det 1 86d13dd3 2e5b 24bd 96 0
-det 1 86d1580c 5654 11df a7 1
-det 2 419b405d 74d4 314a 5a 1
+det 3 dc3ce85b 1c72 2c0b b5 0
+det 2 419ae1c0 8855 1d64 32 2
+det 3 dc3cf637 e261 b40 8d 1
+det 2 419af874 54d1 1e82 a1 2
+det 2 419b02f1 ce5e 13db b9 2
+det 3 dc3d1733 42e3 fae de 0
+det 3 dc3d196b 72f4 2219 8a 1
+det 0 136c266e 60b1 18cd 1e 2
+det 3 dc3d2aa7 4cb9 1adb 68 1
+det 3 dc3d2f2d 64be 20a9 2c 2
+det 0 136c3bdf 14e5 28aa 4f 0
+det 1 86d13d0b 683 1956 ca 1
+det 1 86d13dd3 2e5b 2493 96 0
+det 1 86d1580c 5654 11b6 a7 1
+det 2 419b405d 74af 314a 5a 1
 det 0 136c5d37 3147 cb5 6e 0
-det 3 dc3d540b 833b 233b 90 1
-det 1 86d164a0 af82 1116 64 1
-det 1 86d16599 9c9c 214f 43 0
-det 2 419b50c6 71dd 930 26 2
-det 2 419b6369 72a8 2b35 fc 1
-det 2 419b690a ad5a 1490 99 2
-det 1 86d183a2 99e6 2a64 13 2
-det 0 136c88fb bd7c 1cd2 b9 0
-det 3 dc3d81be 9437 1344 90 0
-det 1 86d18ca8 bb39 fae d5 2
+det 3 dc3d540b 8368 233b 90 1
+det 1 86d164a0 af82 10ec 64 1
+det 1 86d16599 9c9c 2128 43 0
+det 2 419b50c6 71dd 95c 26 2
+det 2 419b6369 727e 2b35 fc 1
+det 2 419b690a ad5a 14ba 99 2
+det 1 86d183a2 99c0 2a64 13 2
+det 0 136c88fb bd7c 1d04 b9 0
+det 3 dc3d81be 9437 131a 90 0
+det 1 86d18ca8 bb39 f7d d5 2
 det 1 86d19171 9dc8 faf 72 1
 det 1 86d194fa 8dd1 1348 20 2
 det 1 86d195f4 d16e ce0 98 1
-det 3 dc3d9912 518f 1c6d 95 0
-det 3 dc3d9e6e 263b 1890 f7 1
-det 3 dc3da980 9226 2290 d8 1
-det 0 136cbac0 951b 22a2 db 1
+det 3 dc3d9912 51ca 1c6d 95 0
+det 3 dc3d9e6e 263b 185b f7 1
+det 3 dc3da980 9226 2267 d8 1
+det 0 136cbac0 954b 22a2 db 1
 waitpass 2 30d40
 det 3 dc3dd49e 4cb 975 f9 2
-det 0 136ce676 fa6c 3ab 5f 2
-det 3 dc3de3d2 8b11 2186 50 2
-det 0 136cf648 8b90 be9 b6 2
-det 3 dc3dec57 8528 2860 a 2
+det 0 136ce676 fa6c 368 5f 2
+det 3 dc3de3d2 8b41 2186 50 2
+det 0 136cf648 8b90 c17 b6 2
+det 3 dc3dec57 8528 2888 a 2
 det 2 419be556 6d98 115d 28 2
-det 3 dc3dfba0 53b0 df3 be 1
-det 1 86d206fa d69 276c 19 2
-det 0 136d1726 2950 2076 8d 0
-det 2 419c02de 205b e5f 9c 2
-det 3 dc3e1691 8931 27df 42 0
-det 3 dc3e1b01 f6ac 2499 88 1
-det 3 dc3e26ec a45d 13e2 0 0
-det 1 86d24ac3 b008 2946 e9 0
-det 3 dc3e40d3 2ce1 1d7b 9 1
+det 3 dc3dfba0 53b0 dca be 1
+det 1 86d206fa d69 2740 19 2
+det 0 136d1726 2950 204e 8d 0
+det 2 419c02de 205b e38 9c 2
+det 3 dc3e1691 895a 27df 42 0
+det 3 dc3e1b01 f67d 2499 88 1
+det 3 dc3e26ec a45d 1418 0 0
+det 1 86d24ac3 b008 291c e9 0
+det 3 dc3e40d3 2ce1 1d4b 9 1
 det 2 419c3e12 65d8 549 a5 2
-det 0 136d5cef 4c4e 1d18 77 1
-det 0 136d5ee5 4a8 153f 50 1
-det 3 dc3e5b49 368a 16d0 84 0
-det 1 86d264f4 13a7 19aa a 1
-det 1 86d26f22 8331 18d2 fb 1
-det 2 419c5f10 594e 1979 a5 0
-det 1 86d27a66 8eaa 2a73 bc 2
+det 0 136d5cef 4c4e 1d46 77 1
+det 0 136d5ee5 4a8 1502 50 1
+det 3 dc3e5b49 368a 16a6 84 0
+det 1 86d264f4 13a7 1980 a 1
+det 1 86d26f22 8331 1895 fb 1
+det 2 419c5f10 590e 1979 a5 0
+det 1 86d27a66 8eaa 2a49 bc 2
 det 3 dc3e8098 c7a9 cac 2b 2
-det 1 86d2866b 3029 3016 50 1
-det 1 86d28ee0 1238 2da4 7c 1
-det 3 dc3e87d0 bda 2b08 3f 0
-det 3 dc3e89cd 90c5 1d39 ff 1
-det 1 86d2964a ce1d 140d 53 2
-det 1 86d2994e 157f 1039 c7 0
-det 0 136da526 8965 12e5 f8 1
+det 1 86d2866b 3029 2fed 50 1
+det 1 86d28ee0 1213 2da4 7c 1
+det 3 dc3e87d0 c00 2b08 3f 0
+det 3 dc3e89cd 90c5 1d62 ff 1
+det 1 86d2964a ce1d 13e2 53 2
+det 1 86d2994e 157f 1061 c7 0
+det 0 136da526 8965 1329 f8 1
 det 2 419c9712 cc06 496 ca 2
 det 3 dc3eab9c 45e5 655 b5 1
-det 0 136dbc14 d9cb 150c b9 0
+det 0 136dbc14 d97d 150c b9 0
 det 1 86d2c68e 1345 c39 36 2
 det 1 86d2cfb5 5800 72f 89 2
-det 3 dc3ecc23 3ac5 1c68 de 2
-det 1 86d2da19 aab1 21f6 6e 1
-det 1 86d2df2b 9b39 1fb2 b1 1
-det 2 419ccc21 7020 1ccb 47 1
-det 0 136df3f5 8fde 23c1 1d 1
-det 3 dc3eeeb1 8dc0 2853 97 2
-det 1 86d2fe3d 1eb8 1446 29 1
-det 3 dc3f06d0 1dac 2b56 6e 1
+det 3 dc3ecc23 3aff 1c68 de 2
+det 1 86d2da19 aa81 21f6 6e 1
+det 1 86d2df2b 9b39 1f8a b1 1
+det 2 419ccc21 7020 1cf7 47 1
+det 0 136df3f5 8fde 2396 1d 1
+det 3 dc3eeeb1 8de9 2853 97 2
+det 1 86d2fe3d 1f06 1446 29 1
+det 3 dc3f06d0 1dac 2b29 6e 1
 det 3 dc3f0bd2 7be2 7ed b7 0
-det 0 136e19fe f9c2 110a e0 1
-det 0 136e270f fa08 17e0 87 1
-det 3 dc3f1c63 9bed 2451 18 2
-det 3 dc3f25ba 572 14af 41 0
-det 3 dc3f29d8 f2e2 1b64 41 0
+det 0 136e19fe f9c2 10c3 e0 1
+det 0 136e270f fa08 1799 87 1
+det 3 dc3f1c63 9bed 247e 18 2
+det 3 dc3f25ba 5c0 14af 41 0
+det 3 dc3f29d8 f2e2 1b38 41 0
 waitpass 3 30d40
 sync 30d40
 wait 28
 waitpass 3 62638
-poll 2c ac ffff 30d40
+poll 2c ae ffff 30d40
 poll 28 3 ffff 30d40
 write 210 13ca1b24 0
 sync 30d40
 wait 28
 waitpass 3 61a80
-poll 2c ac ffff 30d40
+poll 2c ae ffff 30d40
 poll 28 3 ffff 30d40
 write 214 1f06eb1d 0
 sync 30d40
 wait 28
 waitpass 3 61a80
-poll 2c ac ffff 30d40
+poll 2c ae ffff 30d40
 poll 28 3 ffff 30d40
 write 218 f8d6fc17 0
 sync 30d40
 wait 28
 waitpass 3 61a80
-poll 2c ac ffff 30d40
+poll 2c ae ffff 30d40
 poll 28 3 ffff 30d40
 write 21c f4382908 0
 sync 30d40
 wait 28
 waitpass 3 61a80
-poll 2c ac ffff 30d40
+poll 2c ae ffff 30d40
 poll 28 3 ffff 30d40
 write 18 19 0
-det 2 419d1eff 77d1 11b5 0 0
-det 3 dc3f2f7f 2f8 2818 b3 2
-det 3 dc3f3847 90f5 2db7 6 1
-det 2 419d2a35 58c8 2760 40 1
-det 3 dc3f3ccb a68e c07 c4 0
-det 2 419d30d4 4c97 259f 31 2
-det 0 136e5f80 b287 212f 34 2
+det 2 419d1eff 77d1 1173 0 0
+det 3 dc3f2f7f 2f8 27f1 b3 2
+det 3 dc3f3847 9118 2db7 6 1
+det 2 419d2a35 58f1 2760 40 1
+det 3 dc3f3ccb a68e c41 c4 0
+det 2 419d30d4 4c97 25cb 31 2
+det 0 136e5f80 b2bd 212f 34 2
 det 3 dc3f566a 453f 131d 7d 0
-det 0 136e68b9 2001 1b04 3 0
-det 3 dc3f68e9 a3df 1921 41 0
-det 1 86d3782e 3328 2a76 8f 0
-det 1 86d37a23 58c9 730 8b 2
-det 0 136e838e 58d2 17ff ab 1
-det 2 419d657b f68e 1065 70 1
-det 0 136e9c4b 51f6 18e2 b4 2
-det 3 dc3f8ced 46ec 1a3a c3 2
+det 0 136e68b9 2001 1add 3 0
+det 3 dc3f68e9 a3df 195b 41 0
+det 1 86d3782e 32fe 2a76 8f 0
+det 1 86d37a23 58c9 708 8b 2
+det 0 136e838e 5914 17ff ab 1
+det 2 419d657b f68e 1036 70 1
+det 0 136e9c4b 523b 18e2 b4 2
+det 3 dc3f8ced 46ec 1a62 c3 2
 det 2 419d8c79 ebf7 1090 2 0
-det 2 419d8d67 8688 ef7 df 1
-det 1 86d3a72a e1d 255b e7 2
-det 0 136eb3a5 14d6 e7b 6a 0
-det 0 136ed6bf 32ab 35a1 d8 1
-det 1 86d3db25 887 12ad 19 0
-det 1 86d3ed9f 80d2 1ca9 9f 2
-det 3 dc3fed63 1b81 2c6b fb 1
-det 1 86d3f178 3270 2f83 43 1
-det 3 dc3ff790 7fe4 145b 96 2
+det 2 419d8d67 8688 f27 df 1
+det 1 86d3a72a e4b 255b e7 2
+det 0 136eb3a5 14d6 ea5 6a 0
+det 0 136ed6bf 32ab 3578 d8 1
+det 1 86d3db25 887 12dd 19 0
+det 1 86d3ed9f 80d2 1c73 9f 2
+det 3 dc3fed63 1b58 2c6b fb 1
+det 1 86d3f178 3270 2f57 43 1
+det 3 dc3ff790 7fe4 1484 96 2
 det 3 dc4006de dd1 1038 f1 2
 det 0 136f1f3a 1d15 126b 4d 0
-det 0 136f2437 9673 19d2 cf 2
-det 3 dc40243d 203c 1088 47 2
-det 3 dc403173 86c 2adf ca 2
-det 0 136f4311 8162 1c9a f7 1
-det 2 419e2eca 6bbd 21e1 5d 1
-det 2 419e2af2 80fb 186d b0 1
-det 3 dc404002 1b32 24e5 ed 0
+det 0 136f2437 96b4 19d2 cf 2
+det 3 dc40243d 203c 1058 47 2
+det 3 dc403173 848 2adf ca 2
+det 0 136f4311 8162 1c63 f7 1
+det 2 419e2eca 6b8c 21e1 5d 1
+det 2 419e2af2 80fb 18a3 b0 1
+det 3 dc404002 1b32 24b9 ed 0
 det 0 136f5773 1b1f 460 2 2
-det 2 419e3920 e2db d56 8c 1
-det 1 86d451d8 fd53 1da0 61 2
-det 1 86d4599a cf3c 1677 f7 0
-det 3 dc405ae8 6be8 2a49 45 0
-det 0 136f6bef 8610 1a3d f0 1
-det 0 136f7d60 8857 2697 bc 2
-det 1 86d4766e 257b 2085 e6 1
+det 2 419e3920 e2db d7e 8c 1
+det 1 86d451d8 fd53 1dde 61 2
+det 1 86d4599a cf3c 164d f7 0
+det 3 dc405ae8 6be8 2a18 45 0
+det 0 136f6bef 8610 1a0a f0 1
+det 0 136f7d60 888a 2697 bc 2
+det 1 86d4766e 257b 205d e6 1
 det 2 419e5f03 23a4 c65 ed 1
-det 0 136f7f1b afee 1a41 e4 1
-det 0 136f8eac 3159 2488 5c 2
-det 0 136f8a14 167f 1d52 4f 1
-det 2 419e7964 a48d 1a1a 67 1
-det 3 dc4089bb 14c4 1441 ce 2
-det 0 136f9c2d 25a2 2b0e f1 1
+det 0 136f7f1b b02f 1a41 e4 1
+det 0 136f8eac 3159 245e 5c 2
+det 0 136f8a14 16b9 1d52 4f 1
+det 2 419e7964 a451 1a1a 67 1
+det 3 dc4089bb 14c4 1417 ce 2
+det 0 136f9c2d 25c8 2b0e f1 1
 waitpass 4 30d40
-det 0 136fa1ba d6d 187b c8 0
-det 1 86d49985 eb0 16ca c8 0
-det 2 419e81a3 5ad3 1bb1 c8 0
-det 3 dc4090ee 6658 18da c8 0
+det 0 136fa1ba d6d 184e c8 0
+det 1 86d49985 eb0 16f5 c8 0
+det 2 419e81a3 5b0d 1bb1 c8 0
+det 3 dc4090ee 6658 1910 c8 0
 sync 30d40
 wait 28
 waitpass 5 62638
-poll 2c e2 ffff 30d40
+poll 2c e4 ffff 30d40
 poll 28 5 ffff 30d40
-read 2c e2 ffffffff 0
+read 2c e4 ffffffff 0
 read 28 5 ffffffff 0
 read 24 11 ffffffff 0
 read c0 2 ffffffff 0
 read d0 2 ffffffff 0
-read c4 2 ffffffff 0
+read c4 0 ffffffff 0
 read d4 a ffffffff 0
 read c8 1 ffffffff 0
 read d8 1 ffffffff 0
-read cc 1 ffffffff 0
+read cc 10000 ffffffff 0
 read dc 6 ffffffff 0
 read e0 158 ffffffff 0
 end 5
