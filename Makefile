@@ -121,10 +121,10 @@ placed: $(PLACED_NETLIST)
 early: $(PLACED_NETLIST)
 	signoff run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-# every landing: sources and bench, the flow through placement, its netlist proved against the RTL, the
+# every landing: sources, bench, coverage and mutants, the flow through placement, its netlist proved against the RTL, the
 # constraints on the placed layout and the floorplan targets
 ci-front:
-	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/front
+	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
 
 ci-equivalence: $(PLACED_NETLIST)
 	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
