@@ -192,7 +192,8 @@ then row 1, up to row 255. Word ``w`` of row ``r`` holds columns ``32w`` to
 and ``grid_tlast`` on the last. The value sent is the cell at the end of the
 epoch, before aging. ``grid_tvalid`` stays high until the beat is taken, and
 ``grid_tdata``, ``grid_tlast`` and ``grid_tuser`` do not change while a beat
-waits. Back-pressure of any length and pattern is allowed.
+waits. Back-pressure of any length and pattern is allowed. With ``grid_tready`` held high,
+the 1024 beats of a pass leave on consecutive cycles.
 
 Grid geometry
 -------------
