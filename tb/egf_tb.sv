@@ -290,12 +290,24 @@ module egf_tb;
   bit [SLOTS - 1:0] slots_alive;
   bit pass_reported = 1'b0;
 
+  // pass rate while grid_tready stays high
+  longint pass_first_cycle = 0;
+  bit pass_ready_held = 1'b0;
+  int pass_first_gap = -1;
+  int full_rate_passes = 0;
+
   // monitors look just after the falling edge, once the bench's drivers have moved
   localparam real SETTLE_NS = 0.01;
 
   always @(negedge clk) begin
     int last_alive;
     #(SETTLE_NS);
+    if (beat_index > 0) begin
+      if (!(grid_tready && rst_n && rst_cfg_n))
+        pass_ready_held = 1'b0;
+      else if (grid_tvalid !== 1'b1 && pass_first_gap < 0)
+        pass_first_gap = beat_index;
+    end
     if (grid_tvalid && grid_tready && rst_n && rst_cfg_n) begin
       if (!bench_armed && checks_enabled)
         fail("grid beat sent while the block is disarmed");
@@ -304,6 +316,9 @@ module egf_tb;
           fail($sformatf("unexpected grid pass %0d", pass_index));
         slots_alive = '0;
         pass_reported = 1'b0;
+        pass_first_cycle = clk_cycle;
+        pass_ready_held = 1'b1;
+        pass_first_gap = -1;
         if (pass_index < expected_passes)
           for (int s = 0; s < pass_slot_count[pass_index]; s++)
             slots_alive[pass_first_slot[pass_index] + s] = 1'b1;
@@ -323,6 +338,12 @@ module egf_tb;
         pass_reported = 1'b1;
         fail($sformatf("pass %0d row %0d word %0d: expected %h, seen %h", pass_index, beat_index / 4,
                        beat_index % 4, expected_grid[last_alive * PASS_BEATS + beat_index], grid_tdata));
+      end
+      if (beat_index == PASS_BEATS - 1 && pass_ready_held) begin
+        full_rate_passes++;
+        if (clk_cycle - pass_first_cycle != PASS_BEATS - 1)
+          fail($sformatf("pass %0d took %0d cycles from grid_tuser to grid_tlast with grid_tready high, not %0d (gap at beat %0d)",
+                         pass_index, clk_cycle - pass_first_cycle + 1, PASS_BEATS, pass_first_gap));
       end
       beat_index++;
       if (beat_index == PASS_BEATS && trace && pass_index < expected_passes)
@@ -912,6 +933,12 @@ module egf_tb;
         "resetwrite": begin
           for (int i = 0; i < 5; i++) a[i] = next_number();
           reset_write(a[0], a[1], a[2], a[3], a[4]);
+        end
+        "fullrate": begin
+          a[0] = next_number();
+          if (full_rate_passes < a[0])
+            fail($sformatf("%0d grid passes ran with grid_tready held high, expected %0d, so their rate went unchecked",
+                           full_rate_passes, a[0]));
         end
         "figure": begin
           a[0] = next_number();

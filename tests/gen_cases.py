@@ -55,6 +55,7 @@ class Case:
         self.extra_cycles = 0
         self.scatter = None
         self.edges = None
+        self.full_rate = True
         self.comment(HEADER)
 
     # output
@@ -65,6 +66,8 @@ class Case:
     def emit(self, *fields):
         if fields[0] == "wait":
             self.extra_cycles += fields[1]
+        if fields[0] in ("ready", "reset", "resetaccess", "resetwrite"):
+            self.full_rate = False
         self.lines.append(" ".join(hex32(field) if isinstance(field, int) else field for field in fields))
 
     @property
@@ -325,6 +328,8 @@ class Case:
             self.read(m.REG_UPDATE_ROWS)
 
     def finish(self):
+        if self.full_rate:
+            self.emit("fullrate", self.completed)
         self.emit("end", self.completed)
         self.write_files()
 

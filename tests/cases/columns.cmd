@@ -500,4 +500,5 @@ read d8 0 ffffffff 0
 read cc b ffffffff 0
 read dc 0 ffffffff 0
 read e0 30 ffffffff 0
+fullrate 17
 end 17

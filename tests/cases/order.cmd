@@ -535,4 +535,5 @@ read d8 18 ffffffff 0
 read cc 0 ffffffff 0
 read dc 0 ffffffff 0
 read e0 2a8 ffffffff 0
+fullrate 2
 end 2

@@ -349,4 +349,5 @@ read d8 0 ffffffff 0
 read cc 0 ffffffff 0
 read dc 0 ffffffff 0
 read e0 420 ffffffff 0
+fullrate 2
 end 2

@@ -1373,4 +1373,5 @@ poll 2c 98 ffff 30d40
 poll 28 3 ffff 30d40
 write 4 1 0
 read 8 1 1 0
+fullrate 3
 end 3

@@ -511,4 +511,5 @@ read d8 0 ffffffff 0
 read cc 0 ffffffff 0
 read dc 0 ffffffff 0
 read e0 220 ffffffff 0
+fullrate 6
 end 6

@@ -721,4 +721,5 @@ read d8 0 ffffffff 0
 read cc 0 ffffffff 0
 read dc 0 ffffffff 0
 read e0 500 ffffffff 0
+fullrate 4
 end 4
