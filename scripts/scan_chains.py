@@ -10,6 +10,8 @@ CHAIN_COUNT = 8
 SCAN_FLOP = re.compile(r"^SDFH")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
+# the gate that holds a scan output low in functional mode, with scan_en on B
+AND_GATE = re.compile(r"^AND2x")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(rf"^({IDENTIFIER})\s+({IDENTIFIER})\s*\((.*)\)$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -76,6 +78,23 @@ def trace(cells, aliases):
             if pin not in ("Y", "QN", "Q"):
                 loads[source(net)].append((name, pin))
 
+    # nets of the scan enable's buffer tree in its own polarity, which gate each
+    # chain's last output; the tree holds inverter pairs
+    enable_nets = set()
+    visited = set()
+    frontier = [(source("scan_en"), False)]
+    while frontier:
+        hop, inverted = frontier.pop()
+        if (hop, inverted) in visited:
+            continue
+        visited.add((hop, inverted))
+        if not inverted:
+            enable_nets.add(hop)
+        for cell, pin in loads[hop]:
+            master, pins = cells[cell]
+            if pin == "A" and PASS_THROUGH.match(master) and "Y" in pins:
+                frontier.append((source(pins["Y"]), inverted ^ bool(INVERTING.match(master))))
+
     scan_flops = {name for name, (master, _pins) in cells.items() if SCAN_FLOP.match(master)}
     seen = set()
     chains = []
@@ -100,6 +119,9 @@ def trace(cells, aliases):
                             found.append((cell, inverted))
                         elif pin == "A" and PASS_THROUGH.match(master) and "Y" in pins:
                             following.append((pins["Y"], inverted ^ bool(INVERTING.match(master))))
+                        elif pin == "A" and AND_GATE.match(master) and "Y" in pins \
+                                and source(pins.get("B", "")) in enable_nets:
+                            following.append((pins["Y"], inverted))
                 frontier = following
                 if not frontier:
                     break
