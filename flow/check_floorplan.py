@@ -16,6 +16,8 @@ CHAIN_COUNT = 8
 CLOCKS = ("clk", "clk_cfg")
 ASYNCHRONOUS_PORTS = ("rst_n", "rst_cfg_n")
 PASS_THROUGH = re.compile(r"(CK)?(BUF|INV)|HB")
+# each chain's end is gated with scan_en on its B input
+SCAN_OUT_GATE = re.compile(r"AND2x")
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYERS = ("M1", "M8", "M9")
 WEST_PORTS = re.compile(r"^(cfg_.*|clk|clk_cfg|rst_n|rst_cfg_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
@@ -236,7 +238,8 @@ def macro_placement(design, macros, settings, notch, core, core_notch, report):
         report.check(orient == QUEUE_ORIENT[index], f"queue SRAM {index} orientation {orient}")
     box = {("B", index): placed_box(design, macros, name) for index, name in banks.items()}
     box.update({("Q", index): placed_box(design, macros, name) for index, name in queues.items()})
-    report.check(all(abs(box[("B", index)][1] - core[1]) < 0.01 for index in banks), "banks on the south edge")
+    report.check(all(0 <= box[("B", index)][1] - core[1] < 0.05 for index in banks),
+                 "banks on the south edge, within one M4 track")
     report.check(box[("B", 0)][2] < box[("B", 1)][0] < box[("B", 2)][0] < box[("B", 3)][0],
                  "banks from west to east in the order 0 to 3")
     report.check(box[("B", 3)][0] >= core_notch[0], "bank 3 under the notch")
@@ -274,7 +277,8 @@ def pin_sides(design, layers, notch, report):
     misplaced = defaultdict(list)
     for name, (layer, box, _net) in design["pins"].items():
         if name.startswith("det_"):
-            side, direction = abs(box[2] - notch[0]) < 0.001 and notch[1] <= box[1] < box[3] <= notch[3], "HORIZONTAL"
+            # two M4 tracks short of the notch, which the router takes for an obstruction
+            side, direction = 0 <= notch[0] - box[2] < 0.1 and notch[1] <= box[1] < box[3] <= notch[3], "HORIZONTAL"
         elif name.startswith("grid_"):
             side, direction = abs(box[1]) < 0.001, "VERTICAL"
         elif WEST_PORTS.match(name):
@@ -358,7 +362,8 @@ def chains(design, macros, report):
                     for load in loads[hop]:
                         if load[1] == "SI":
                             found.append(load[0])
-                        elif PASS_THROUGH.match(design["components"][load[0]][0]):
+                        elif PASS_THROUGH.match(design["components"][load[0]][0]) or \
+                                (load[1] == "A" and SCAN_OUT_GATE.match(design["components"][load[0]][0])):
                             following.append(pin_net.get((load[0], "Y")))
                 frontier = [hop for hop in following if hop is not None]
                 if not frontier:

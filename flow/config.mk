@@ -7,7 +7,9 @@ export DESIGN_NICKNAME = egf
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(project_dir)/build/synth/egf.v
-export SDC_FILE ?= $(project_dir)/constraints/egf_func.sdc
+export FUNC_SDC_FILE = $(project_dir)/constraints/egf_func.sdc
+export SHIFT_SDC_FILE = $(project_dir)/constraints/egf_shift.sdc
+export SDC_FILE ?= $(FUNC_SDC_FILE)
 
 # libraries
 export ASAP7_USE_VT = LVT SLVT RVT
@@ -50,10 +52,28 @@ export IO_PLACER_V = M5 M7
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
 
 # clock tree and repair
+# The tree is built of the larger buffers, with its skew bounded to 30 ps so
+# that the registers on port paths stay near the mean arrival that the port
+# budgets count from.
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.010
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0.0
 export SKIP_REPORT_METRICS = 1
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/global_route.tcl
+# The last few tracks of overflow, in the strip under the banks, still fall
+# after the stock 30 rounds.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export PRE_DETAIL_ROUTE_TCL = $(flow_dir)/pre_route.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(flow_dir)/routed_report.tcl

@@ -11,7 +11,7 @@ $(error ORFS_MAKE is not set: the tool settings must be included before flow/flo
 endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
-	layout-finish layout-def layout-check layout-picture
+	layout-finish layout-eco layout-def layout-check layout-picture layout-picture-routed
 
 # each stage starts from the database that the stage before saved
 layout-netlist:
@@ -37,6 +37,16 @@ layout-route:
 
 layout-finish:
 	$(ORFS_MAKE) do-finish
+	$(ORFS_MAKE) do-gds
+
+# timing ECO on the routed database, as a flow variant of its own
+eco_results = $(layout_work)/results/asap7/egf/eco
+
+layout-eco:
+	mkdir -p $(eco_results)
+	cp $(layout_results)/5_route.odb $(layout_results)/5_route.sdc $(eco_results)/
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 # checks and picture of the placed design
 LAYOUT_DEF ?= $(layout_results)/3_place.def
@@ -48,5 +58,13 @@ layout-check:
 # The README's copy is cut to 32 colors, which keeps it near 130 KB.
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(layout_reports)/egf_placed.png \
-		PICTURE_LEFS="$(layout_lefs)" openroad -exit -no_splash $(layout_dir)/picture.tcl
+		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7" \
+		openroad -exit -no_splash $(layout_dir)/picture.tcl
 	convert $(layout_reports)/egf_placed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_placed.png
+
+# the routed layout with its signal layers, under the rails
+layout-picture-routed:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(layout_results)/6_final.def PICTURE_PNG=$(layout_reports)/egf_routed.png \
+		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1" \
+		openroad -exit -no_splash $(layout_dir)/picture.tcl
+	convert $(layout_reports)/egf_routed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_routed.png

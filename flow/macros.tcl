@@ -94,6 +94,31 @@ proc channel_width {master} {
   return $width
 }
 
+# macro pins on their layer's tracks
+# Every macro pin is an M4 stub on the pin edge, and the router reaches none
+# that lies off an M4 track, so each macro's y is moved to the nearest place,
+# up or down, where its first signal pin is on a track.
+proc on_track {y master direction} {
+  set block [ord::get_db_block]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set layer [$box getTechLayer]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+  }
+  lassign [[$block findTrackGrid $layer] getGridPatternY 0] origin count step
+  set offset [expr {($y + $pin_y - $origin) % $step}]
+  if {$offset == 0} {
+    return $y
+  }
+  if {$direction eq "up"} {
+    return [expr {$y + $step - $offset}]
+  }
+  return [expr {$y - $offset}]
+}
+
 set bank_master [[dict get $banks 0] getMaster]
 set queue_master [[dict get $queues 0] getMaster]
 set bank_channel [snap [channel_width $bank_master] $site_width]
@@ -102,7 +127,7 @@ set bank_width [$bank_master getWidth]
 set queue_width [$queue_master getWidth]
 
 # lower band: bank pairs on the south edge, pins facing their channels
-set bottom [$core yMin]
+set bottom [on_track [$core yMin] $bank_master up]
 set bank_x [dict create \
   0 [$core xMin] \
   1 [expr {[$core xMin] + $bank_width + $bank_channel}] \
@@ -115,6 +140,7 @@ set bank_orient [dict create 0 MY 1 R0 2 MY 3 R0]
 # registers and the time correction.
 set ingress_width [snap [expr {17.28 * $dbu}] $site_width]
 set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$queue_master getHeight]) / $row_height) * $row_height}]
+set queue_bottom [on_track $queue_bottom $queue_master down]
 set queue_x [dict create \
   1 [expr {$notch_x - $ingress_width - $queue_width}] \
   0 [expr {$notch_x - $ingress_width - 2 * $queue_width - $queue_channel}]]

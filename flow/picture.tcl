@@ -10,9 +10,9 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells, macros, pins and the top straps, without the rails and signal layers
+# cells, macros, pins and the top straps, without the layers named
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+foreach layer $::env(PICTURE_HIDDEN) {
   lappend options -display_option [list Layers/$layer false]
 }
 save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)

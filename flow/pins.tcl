@@ -39,10 +39,14 @@ set step [expr {int($step / $track_pitch) * $track_pitch}]
 set first [expr {$notch_y + $edge_margin + ([$die yMax] - $notch_y - 2 * $edge_margin - $step * ([llength $detection_ports] - 1)) / 2}]
 set track_offset [expr {[lindex [$track_grid getGridY] 0] % $track_pitch}]
 set first [expr {(($first - $track_offset) / $track_pitch) * $track_pitch + $track_offset}]
+# The router takes the notch for an obstruction, and for wide metal, so a pin
+# that touches its edge shorts to it. Each pin ends two tracks short of the
+# edge, which clears the 72 nm that M4 keeps from wide metal.
+set notch_clearance [expr {2 * $track_pitch}]
 set index 0
 foreach name $detection_ports {
   set y [expr {$first + $index * $step}]
-  place_pin -pin_name $name -layer M4 -location [list [to_um [expr {$notch_x - $pin_length / 2}]] [to_um $y]] \
+  place_pin -pin_name $name -layer M4 -location [list [to_um [expr {$notch_x - $notch_clearance - $pin_length / 2}]] [to_um $y]] \
     -pin_size [list [to_um $pin_length] [to_um [$layer getWidth]]]
   incr index
 }

@@ -126,8 +126,12 @@ foreach clock $domain_names {
   }
 }
 
-# stitch: scan_in[k], the flops in order, then a buffer onto scan_out[k]
+# stitch: scan_in[k], the flops in order, then a gate and a buffer onto scan_out[k]
+# The chains end on flops without reset, so each scan output is gated with
+# scan_en and stays low in functional mode, as the RTL ties it.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set index 0
 foreach chain $chains {
   lassign $chain clock order
@@ -160,12 +164,19 @@ foreach chain $chains {
       }
     }
   }
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  [$gate findITerm Y] connect $gated
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
-  [$buffer findITerm A] connect $previous
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $out_net
   lassign [location [lindex $order end]] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   puts "scan stitch: chain $index on $clock, [llength $order] flops"
   incr index
 }

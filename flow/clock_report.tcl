@@ -1,0 +1,96 @@
+# clock tree figures
+# Latency is the mean of early and late arrival at each register clock pin, as
+# the port budgets count it, for each clock and corner. Port registers are those
+# that an input other than the resets and scan_en reaches, or that reach an
+# output, and their spread is read against that mean. Slew is the worst over
+# the corners loaded, at every pin of the clock network.
+proc clock_pin_latency {pin corner rise} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  foreach line [split $text "\n"] {
+    if {[regexp {\(([^ ]+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+      return [list $clock [expr {($early + $late) / 2 - $rise}]]
+    }
+  }
+  return {}
+}
+
+proc report_clock_tree {title} {
+  set port_pins {}
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {scan_en rst_n rst_cfg_n}} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [get_fanout -from $inputs -endpoints_only] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && ![get_property $inst is_macro]} {
+      dict set port_pins "[get_full_name $inst]/CLK" 1
+    }
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
+    if {[get_property $pin is_register_clock]} {
+      dict set port_pins [get_full_name $pin] 1
+    }
+  }
+
+  puts "clock tree, $title"
+  puts [format "  %-8s %-5s %7s %7s %7s %7s %9s %9s" clock corner min mean max skew "port min" "port max"]
+  foreach clock {clk clk_cfg} {
+    set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set values [dict values $pins]
+      set mean [::clock_arrival::mean $pins]
+      set port_values {}
+      dict for {pin latency} $pins {
+        if {[dict exists $port_pins [get_full_name $pin]]} {
+          lappend port_values [expr {$latency - $mean}]
+        }
+      }
+      if {[llength $port_values] == 0} {
+        set port_values {0 0}
+      }
+      puts [format "  %-8s %-5s %7.1f %7.1f %7.1f %7.1f %+9.1f %+9.1f" $clock $corner \
+        [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] \
+        [tcl::mathfunc::min {*}$port_values] [tcl::mathfunc::max {*}$port_values]]
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+          continue
+        }
+        set latency [clock_pin_latency [get_pins "[$inst getName]/clk"] $corner $rise]
+        if {[lindex $latency 0] eq $clock} {
+          puts [format "  %-8s %-5s   macro %s at %+.1f ps from the mean" $clock $corner \
+            [$inst getName] [expr {[lindex $latency 1] - $mean}]]
+        }
+      }
+    }
+  }
+
+  set worst 0.0
+  set worst_pin ""
+  set pins [get_pins -hierarchical * -filter "is_clock == 1 && direction == input"]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set count [llength $pins]
+  puts [format "  clock pin slew: worst %.1f ps at %s, over %d pins" $worst $worst_pin $count]
+}
+
+# committed constraints on a built tree
+# The flow's own copies hold the port delays of an earlier tree, or of ideal
+# clocks, or of the other mode, which are taken off before a file is read.
+proc read_constraints {{sdc_file ""}} {
+  if {$sdc_file eq ""} {
+    set sdc_file $::env(FUNC_SDC_FILE)
+  }
+  set ::clock_tree_built 1
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+}

@@ -1,0 +1,23 @@
+# clock wires priced on M5
+# The platform prices clock wires at 51 ohm/um, well above the 19 of M5, where
+# the trunks are routed, which makes the tree too deep.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder balances the macros' 25 fF clock pins as a tree of their own,
+# apart from the registers, which costs hold buffers on every macro input. The
+# pins are hung on the register tree after it is built (flow/post_cts.tcl).
+set ::sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 751 "macro [$inst getName] has no clock net"
+  }
+  lappend ::sram_clocks [list [$inst getName] [$net getName]]
+  $pin disconnect
+}
+puts "clock tree: [llength $::sram_clocks] SRAM clock pins taken off the tree"
