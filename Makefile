@@ -141,7 +141,7 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
-	$(MAKE) layout-cts layout-route layout-finish
+	$(MAKE) layout-cts layout-route layout-finish layout-eco
 	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 clean:

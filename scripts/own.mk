@@ -6,11 +6,11 @@ OWN_DIR := $(abspath build/own)
 OWN_CHECKS := own-scan own-reset own-latency own-shares
 
 # inputs, each of which can be pointed at another layout
-SCAN_NETLIST ?= $(layout_results)/6_final.v
+SCAN_NETLIST ?= $(eco_results)/6_final.v
 RESET_NETLIST ?= $(layout_results)/3_place.v
-LATENCY_NETLIST ?= $(layout_results)/6_final.v
+LATENCY_NETLIST ?= $(eco_results)/6_final.v
 SHARES_PLACED_DEF ?= $(layout_results)/3_place.def
-SHARES_FINAL_DEF ?= $(layout_results)/6_final.def
+SHARES_FINAL_DEF ?= $(eco_results)/6_final.def
 
 # every check runs, and the target fails if any of them failed
 own-checks:

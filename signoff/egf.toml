@@ -3,7 +3,7 @@ design = "design.json"
 related_clocks = [["clk", "clk_cfg"]]
 
 [vars]
-results = "build/flow/results/asap7/egf/base"
+results = "build/flow/results/asap7/egf/eco"
 
 [files]
 synth = "build/synth/egf.v"
