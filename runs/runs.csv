@@ -8,3 +8,11 @@ place-outline-first,synthesis 55059 cells,detailed placement and trial clock tre
 place-frozen,synthesis 55059 cells,detailed placement and trial clock tree,-58.2,-426.9,3.2,0.0994,,44343,53.1,frozen outline (256.392 by 192.78 um); +1.7 ps and 52.9 % behind the tree; see Outline from the first placement and Placed timing
 place-fence-registers,synthesis 55059 cells,detailed placement,-271.2,-24543.1,,0.0967,,44343,,update unit registers fenced in the bank channels; logic stayed in the stream-out; see Update units held in the bank channels
 place-fence-cones,synthesis 55059 cells,detailed placement,-179.3,-4653.5,,0.0977,,44343,,update units and their fan-in fenced; write-back path from the stream-out missed and channels congested; see Update units held in the bank channels
+route-macro-tracks,synthesis 55059 cells,global route (failed),,,,,,44343,,DRT-0073: SRAM pins half an M4 pitch off the tracks; see First routed layout
+route-notch-pins,synthesis 55059 cells,detailed route and sign-off timing,+26.7,0.0,+5.9,17 tracks,266,44343,53.1,overflow in global-route tracks after repair; det_ pins one track short of the notch; sign-off slacks; see First routed layout
+route-gds-first,synthesis 55059 cells,GDS and sign-off,,,-3.4,16 tracks,0,44343,53.1,shift hold at scan_in and slew on the scan_en tree failed; see First routed layout
+route-bank-pairs,synthesis 55220 cells,GDS and sign-off,+24.5,0.0,+5.2,2 tracks,0,44343,53.1,netlist with the bank pair registers; sign-off slack and electrical passed; port buffers broke structure; see First routed layout
+route-port-buffers,synthesis 55220 cells,GDS and whole sign-off,+25.6,0.0,+6.8,1 track,141,44343,53.1,whole sign-off: IR drop on VSS 6.4% and V6 spacing in the SRAM stacks failed; see Static drop and the upper vias of the grid
+route-grid-dense,synthesis 55220 cells,GDS and sign-off,,,-2.4,6 tracks,0,44343,53.1,M9 straps of a net 5.4 um apart: IR passed; shift hold at scan_in missed by 2.4 ps; see Static drop and the upper vias of the grid
+route-grid-cut-pitch,synthesis 55220 cells,GDS and whole sign-off,,,,5 tracks,0,44343,53.1,straps 5.4 um apart and 80 nm cut pitch in the SRAM stacks: drc and ir passed; slew on one scan_en net 0.3847 ns failed; see Timing ECO on the routed layout
+route-eco,synthesis 55220 cells,ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS; own checks passed; see Sign-off of the routed layout
