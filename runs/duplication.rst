@@ -11,8 +11,9 @@ ideal clocks.
 Copies made in the RTL
 ----------------------
 
-The placed timing of the frozen outline (run place-frozen) showed three
-compensation registers whose loads lie far apart. Each was copied in the RTL,
+The placed timing of the frozen outline (run place-frozen) showed
+compensation registers whose loads lie far apart. The ``xr`` result was copied
+with the ``yr`` result, since both feed a sine and a cosine product. Each was copied in the RTL,
 one copy for each multiplier that it feeds, and each copy carries its
 original's name with a suffix or a second index:
 
@@ -29,7 +30,7 @@ original's name with a suffix or a second index:
      - +13.2
    * - ``u_comp.u_xr.result[0]``
      - ``u_comp.u_xr.result[1]``
-     - -15.3 (with ``yr``)
+     - not among the 20 worst
      - not among the 20 worst
    * - ``u_comp.u_yr.result[0]``
      - ``u_comp.u_yr.result[1]``
