@@ -96,8 +96,9 @@ where no cell pin needs it. ``flow/global_route.tcl`` sets it, in
 What is left lies in the strip under bank ``B2`` and the mouth of pair B's
 channel, between the die's south edge and the banks, on M2 and M4. Its nets
 are bank 2 and bank 3 read data and the write data of update unit 3, which is
-driven from logic in the stream-out. They wait for the bank pair registers
-of the RTL. The last figure varies from 1 to 17 tracks with the hold buffers
+driven from logic in the stream-out. Registers for these buses at each bank
+pair were written and simulated, but were not taken into the frozen RTL,
+because they add 1,614 cells and a point of utilization. The last figure varies from 1 to 17 tracks with the hold buffers
 that repair adds at global routing. 100 rounds in place of 30
 (``GLOBAL_ROUTE_ARGS``) end the same, at 5 tracks before repair.
 
@@ -201,7 +202,7 @@ Results
      - +17.7
      - +7.7
    * - 5
-     - GDS, netlist with the bank pair registers
+     - GDS, netlist with the shortened products
      - 1
      - 0
      - +23.8

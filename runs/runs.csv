@@ -11,7 +11,7 @@ place-fence-cones,synthesis 55059 cells,detailed placement,-179.3,-4653.5,,0.097
 route-macro-tracks,synthesis 55059 cells,global route (failed),,,,,,44343,,DRT-0073: SRAM pins half an M4 pitch off the tracks; see First routed layout
 route-notch-pins,synthesis 55059 cells,detailed route and sign-off timing,+26.7,0.0,+5.9,17 tracks,266,44343,53.1,overflow in global-route tracks after repair; det_ pins one track short of the notch; sign-off slacks; see First routed layout
 route-gds-first,synthesis 55059 cells,GDS and sign-off,,,-3.4,16 tracks,0,44343,53.1,shift hold at scan_in and slew on the scan_en tree failed; see First routed layout
-route-bank-pairs,synthesis 55220 cells,GDS and sign-off,+24.5,0.0,+5.2,2 tracks,0,44343,53.1,netlist with the bank pair registers; sign-off slack and electrical passed; port buffers broke structure; see First routed layout
+route-products,synthesis 55220 cells,GDS and sign-off,+24.5,0.0,+5.2,2 tracks,0,44343,53.1,netlist with the shortened products; sign-off slack and electrical passed; port buffers broke structure; see First routed layout
 route-port-buffers,synthesis 55220 cells,GDS and whole sign-off,+25.6,0.0,+6.8,1 track,141,44343,53.1,whole sign-off: IR drop on VSS 6.4% and V6 spacing in the SRAM stacks failed; see Static drop and the upper vias of the grid
 route-grid-dense,synthesis 55220 cells,GDS and sign-off,,,-2.4,6 tracks,0,44343,53.1,M9 straps of a net 5.4 um apart: IR passed; shift hold at scan_in missed by 2.4 ps; see Static drop and the upper vias of the grid
 route-grid-cut-pitch,synthesis 55220 cells,GDS and whole sign-off,,,,5 tracks,0,44343,53.1,straps 5.4 um apart and 80 nm cut pitch in the SRAM stacks: drc and ir passed; slew on one scan_en net 0.3847 ns failed; see Timing ECO on the routed layout
