@@ -8,31 +8,38 @@ into a 256-by-128 grid of 0.4 m cells. At each epoch close the grid leaves on
 a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 `egf`, at 1.067 GHz, with six SRAM macros and about 55,000 cells.
 
-![placed layout](runs/egf_placed.png)
+![routed layout](runs/egf_routed.png)
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the constraints and the
-layout through detailed placement are in place. Clock trees, routing and the
-whole sign-off run are the next work.
+The whole sign-off command gave SIGNOFF PASS on the routed layout after its
+ECO (run route-eco, recorded in `runs/signoff_routed.rst` and
+`runs/signoff.csv`), and the project's own checks passed on the same layout.
+That layout was built by the committed flow in a work folder of its own;
+`make signoff` from a clean checkout is the release check of the same result.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock at SS, 0.63 V, 100 C | 937 ps, WNS >= 0 | -58.2 ps placed, ideal clocks; +1.7 ps behind a trial clock tree | place-frozen |
-| hold at FF | >= 0 | +3.2 ps behind a trial clock tree | place-frozen |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL | bench workload |
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0 | +17.2 ps (func), +791.2 ps (shift at 100 MHz) | route-eco |
+| hold at SS, TT and FF | >= 0 | +5.8 ps worst (shift, FF), +6.3 ps in func at FF | route-eco |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and 17 on the routed netlist | bench workload, own latency check |
 | lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | bench workload |
-| cells | about 50,000, `LANES` 8 or 4 | 55,059 at 8 lanes, 57,471 at 4 lanes | first synthesis |
-| utilization over the L-shaped core | 53% | 53.1% placed | place-frozen |
-| SLVT share of cells | <= 28% | 1.7% placed | place-frozen |
-| static IR drop | <= 3% per rail | not measured | |
-| sign-off | SIGNOFF PASS | front checks (lock, design, bench) pass; whole run not made | |
+| cells | about 50,000, `LANES` 8 or 4 | 55,220 synthesized at 8 lanes (57,471 at 4 lanes), 67,376 placed | first synthesis, route-eco |
+| utilization over the L-shaped core | 53% | 53.1% placed | place-frozen, route-eco |
+| SLVT share of cells | <= 28% | 0.7% | route-eco |
+| static IR drop | <= 3% per rail | 2.06% (14.4 mV), with estimated SRAM power | route-eco |
+| clock-pin slew at TT | <= 60 ps | 23.2 ps | route-eco |
+| DRC, LVS, routing | clean | 0 router markers, no DRC marker beyond the stock rules, LVS passes | route-eco |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | route-eco |
 
-The figures come from commit `fd59074` and the runs recorded in `runs/`.
+The figures come from commit `3a33c45` and the runs recorded in `runs/`.
+Timing that touches the SRAMs, power and IR drop rest on the SRAMs'
+typical-only models and estimated power, so they are estimates.
 
-The outline, from the first placement, is 256.392 by 192.78 um with a
-64.098 by 64.26 um notch at the northeast corner (44,343 um2 of L-shaped
-core). Eight lanes were kept because four lanes give more cells, not fewer.
+The RTL is frozen at commit `1eee43d`. The outline is 256.392 by 192.78 um
+with a 64.098 by 64.26 um notch at the northeast corner, an L of 45,308 um2
+of die and 44,343 um2 of core. Eight lanes were kept because four lanes give
+more cells, not fewer.
 
 ## Using it
 
@@ -62,9 +69,22 @@ CI runs `.ci/run`, which calls `make ci`.
 
 ## Open
 
-- Clock trees, routing, GDS and the whole sign-off run.
-- Placed WNS misses the placement goal of -47 ps by 11 ps; the compensation
-  stages 6 and 8 and the bank 3 read path are being shortened in the RTL.
-- Coverage and mutants are not yet in CI.
-- Register duplication from placed timing, and its equivalence, are not done.
-- Static IR drop is not measured.
+- Register copies on the placed database (`flow/duplicate.tcl`) are not in
+  the flow: the equivalence check of the copied netlist ended without a proof
+  at its time limit. The copies made in the RTL from placed timing are proven
+  (`runs/duplication.rst`).
+- Global routing ends with 5 tracks of overflow on edges with free tracks,
+  which detailed routing clears. The bank pair B buses that cause it could be
+  registered at each pair, which was simulated but not taken into the frozen
+  RTL.
+- After routing, the `clk` tree ends 15 ps before `clk_cfg` at the slow corner,
+  since the insertion delays were matched on placement estimates. Paths
+  between the clocks meet timing with the 15 ps port skew of the integration
+  notes.
+- The DRC deck ran on 104 of the die's 520 windows, as the sign-off command
+  samples them.
+- An equivalence check of a broken netlist ends without an answer after about
+  20 minutes rather than with a difference, so a faulty netlist in CI costs
+  that long before it fails.
+- The four-lane variant synthesizes and passed its unit test, but the
+  top-level bench runs at eight lanes only.
