@@ -16,3 +16,4 @@ route-port-buffers,synthesis 55220 cells,GDS and whole sign-off,+25.6,0.0,+6.8,1
 route-grid-dense,synthesis 55220 cells,GDS and sign-off,,,-2.4,6 tracks,0,44343,53.1,M9 straps of a net 5.4 um apart: IR passed; shift hold at scan_in missed by 2.4 ps; see Static drop and the upper vias of the grid
 route-grid-cut-pitch,synthesis 55220 cells,GDS and whole sign-off,,,,5 tracks,0,44343,53.1,straps 5.4 um apart and 80 nm cut pitch in the SRAM stacks: drc and ir passed; slew on one scan_en net 0.3847 ns failed; see Timing ECO on the routed layout
 route-eco,synthesis 55220 cells,ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS; own checks passed; see Sign-off of the routed layout
+make-signoff,synthesis 55220 cells,make signoff: layout rebuilt through the ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS with record; own checks passed; see Sign-off of the routed layout

@@ -76,3 +76,24 @@ spacing (pass 6, see the record of the static drop), and the slew of one
 SRAM views with a 10% derate, and power and drop on estimated SRAM power, so
 those figures are estimates. The DRC deck ran on 104 of the die's 520
 windows.
+
+Rebuild by make signoff
+-----------------------
+
+``make signoff`` was run on the committed files (run make-signoff). It
+rebuilt every layout stage, from the synthesized netlist through the ECO, in
+the project's own work folder, and then ran the sign-off command and the own
+checks:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS egf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   scan check passed
+   reset check passed
+   latency check passed
+   layout share check passed
+   own checks passed
+
+Its setup slack (17.176 ps), hold slack (5.783 ps) and power (78.48 mW) equal
+those of run route-eco, since the flow runs at a fixed thread count.
