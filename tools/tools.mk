@@ -49,6 +49,6 @@ rm -rf $(1) && mkdir -p $(1)/in/lib
   --findings $(1)/in/findings.txt -o $(1)/in/ref.v -f $(3) > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 python3 tools/drop_ports.py scan_out < $(2) > $(1)/in/net.v
 cp -r $(4) $(1)/in/stages
-@sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(1)/job.yaml
+@sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml > $(1)/job.yaml
 cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
 endef
