@@ -15,7 +15,7 @@ FUNC_SDC := constraints/egf_func.sdc
 MACRO_MODELS := tests/models/fakeram_256x128.v tests/models/fakeram7_256x256.v
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: lint bench synth eqcheck placed early ci ci-front ci-equivalence ci-floorplan signoff clean FORCE
+.PHONY: lint bench synth equivalence placed early ci ci-front ci-equivalence ci-floorplan signoff clean FORCE
 
 # A stage is redone when the content of its inputs or its settings changes. Each stage depends on a list of
 # their hashes, which is rewritten only when a hash differs, so that dates alone never start a stage.
@@ -90,16 +90,16 @@ synth: $(SYNTH_NETLIST)
 # equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= synth
-EQUIV_DIR := $(BUILD)/eqcheck/$(EQUIV_NAME)
+EQUIV_DIR := $(BUILD)/equivalence/$(EQUIV_NAME)
 
-$(BUILD)/eqcheck/$(EQUIV_NAME).sha256: $(EQUIV_NETLIST) FORCE
-	$(call hash_inputs,$@,$(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES) tools/eqcheck.yaml tools/tools.mk tools/drop_ports.py)
+$(BUILD)/equivalence/$(EQUIV_NAME).sha256: $(EQUIV_NETLIST) FORCE
+	$(call hash_inputs,$@,$(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES) tools/equivalence.yaml tools/tools.mk tools/drop_ports.py)
 
-$(BUILD)/eqcheck/$(EQUIV_NAME).passed: $(BUILD)/eqcheck/$(EQUIV_NAME).sha256
+$(BUILD)/equivalence/$(EQUIV_NAME).passed: $(BUILD)/equivalence/$(EQUIV_NAME).sha256
 	$(call run_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_LIST),$(SYNTH_DIR)/stages)
 	touch $@
 
-eqcheck: $(BUILD)/eqcheck/$(EQUIV_NAME).passed
+equivalence: $(BUILD)/equivalence/$(EQUIV_NAME).passed
 
 # layout through global placement and its legalization, redone when the netlist, the constraints or the
 # flow change
@@ -127,7 +127,7 @@ ci-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
 
 ci-equivalence: $(PLACED_NETLIST)
-	$(MAKE) eqcheck EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
+	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
 
 ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
@@ -145,4 +145,4 @@ signoff: $(SYNTH_NETLIST)
 	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) own-checks || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/eqcheck $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff
