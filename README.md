@@ -26,7 +26,7 @@ SIGNOFF PASS with 29 checks passed, its figures within 2% of
 | hold at SS, TT and FF | >= 0 | +5.8 ps worst (shift, FF), +6.3 ps in func at FF | route-eco |
 | release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and 17 on the routed netlist | bench workload, own latency check |
 | lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | bench workload |
-| cells | about 50,000, `LANES` 8 or 4 | 55,220 synthesized at 8 lanes (57,471 at 4 lanes), 67,376 placed | first synthesis, route-eco |
+| cells | about 50,000, `LANES` 8 or 4 | first synthesis 55,059 at 8 lanes and 57,471 at 4; 55,220 at freeze; 67,376 placed | first synthesis, route-eco |
 | utilization over the L-shaped core | 53% | 53.1% placed | place-frozen, route-eco |
 | SLVT share of cells | <= 28% | 0.7% | route-eco |
 | static IR drop | <= 3% per rail | 2.06% (14.4 mV), with estimated SRAM power | route-eco |
