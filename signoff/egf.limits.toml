@@ -64,3 +64,11 @@ min = 1.0
 [[goal]]
 figure = "bench_release_latency_cycles"
 max = 20
+
+# outline frozen with the RTL: 256.392 x 192.78 um with a 64.098 x 64.26 um notch
+# at the northeast corner, 53% utilization over the L-shaped core. The figure
+# counts the bounding box, so the L and its utilization are the project's own check.
+[[goal]]
+figure = "die_area_um2"
+min = 49427.0
+max = 49427.5
