@@ -6,6 +6,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 -include flow/flow.mk
 include scripts/own.mk
+-include scripts/duplicate.mk
+-include tests/lanes.mk
+-include flow/views.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf.toml
