@@ -173,6 +173,28 @@ foreach inst [concat [dict values $banks] [dict values $queues]] {
     [$inst getName] [$inst getOrient] [to_um [$box xMin]] [to_um [$box yMin]] [to_um $halo_pin] [to_um $row_halo]]
 }
 
+# strips under the banks
+# The 1.1 um between the die edge and each bank holds 22 tracks on M2 and M4,
+# and the router takes them for the lowest bits of the buses that cross a bank
+# (the read data of bank 3 and the write data that the stream-out side
+# computes for it), which overflowed the strip under bank 2. The strips are
+# blocked on the layers that the banks themselves block, so that those buses
+# cross on M5 to M7 above the bank, where over a thousand tracks are free. The
+# pin edge keeps the row halo free for the escapes.
+set die [$block getDieArea]
+foreach inst [dict values $banks] {
+  set box [$inst getBBox]
+  set pin_west [expr {[$inst getOrient] eq "R0"}]
+  set x_min [expr {[$box xMin] + ($pin_west ? $row_halo : 0)}]
+  set x_max [expr {[$box xMax] - ($pin_west ? 0 : $row_halo)}]
+  foreach layer_name {M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      $x_min [$die yMin] $x_max [$box yMin]
+  }
+  puts [format "macros: strip under %s blocked on M2 to M4, %.2f um high" [$inst getName] \
+    [to_um [expr {[$box yMin] - [$die yMin]}]]]
+}
+
 # stream-out between the pairs
 set stream_start [[[dict get $banks 1] getBBox] xMax]
 set stream_end [[[dict get $banks 2] getBBox] xMin]
