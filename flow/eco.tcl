@@ -12,17 +12,161 @@ proc scan_port_misses {margin} {
   return $pins
 }
 
+# matched insertion on extracted wires
+# The trees are matched after the clock tree on placement estimates, which
+# price the long clk tree's wires higher than extraction does. Here the gap is
+# read on the routed, extracted layout. A coarse step takes a delay buffer off
+# the root chain of the later clock, or puts one on the root of the earlier
+# one, and a fine step resizes the first buffer of a root chain, each followed
+# by routing and extraction.
+proc clock_gap {{constraints 1}} {
+  if {$constraints} {
+    read_constraints
+  }
+  expr {[mean_clock_arrival clk slow] - [mean_clock_arrival clk_cfg slow]}
+}
+
+proc root_chain {clock} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $clock] getNet]
+  set chain {}
+  while {[llength $chain] < 16} {
+    set loads [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1} {
+      break
+    }
+    set inst [[lindex $loads 0] getInst]
+    if {![string match ${clock}_*delay* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $chain
+}
+
+proc unwire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc remove_root_buffer {inst} {
+  set block [ord::get_db_block]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  puts "eco: [$inst getName] taken off the root of [$input_net getName]"
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  odb::dbNet_destroy $output_net
+  unwire $input_net
+}
+
+proc add_root_buffer {clock master} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $clock] getNet]
+  set load [lindex [lmap iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }] 0]
+  lassign [[$load getInst] getLocation] x y
+  set unit [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $master -net [get_nets [$port_net getName]] -buffer_name ${clock}_eco_delay \
+    -net_name ${clock}_eco_delayed -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]]
+  puts "eco: a $master put on the root of $clock"
+  unwire $port_net
+}
+
+proc route_and_extract {} {
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 0
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  global_route -start_incremental
+}
+
+set match_limit 2.5
+set delay_master BUFx6f_ASAP7_75t_L
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+set gap [clock_gap]
+puts [format "eco: routed, clk ends %.1f ps after clk_cfg at the slow corner" $gap]
+global_route -start_incremental
+remove_fillers
+
+# coarse step: one buffer, where a buffer's delay brings the gap nearer
+set chain [root_chain [expr {$gap < 0 ? "clk_cfg" : "clk"}]]
+set step_delay 14.0
+if {abs($gap) > $step_delay / 2} {
+  if {[llength $chain] > 0} {
+    remove_root_buffer [lindex $chain 0]
+  } else {
+    add_root_buffer [expr {$gap < 0 ? "clk" : "clk_cfg"}] $delay_master
+  }
+  route_and_extract
+  set gap [clock_gap]
+  puts [format "eco: coarse step, clk ends %.1f ps after clk_cfg" $gap]
+}
+
+# fine step: the size of the first buffer of a root chain, read on the
+# extracted wires with each size in turn
+if {abs($gap) > $match_limit} {
+  set best_inst ""
+  set best_gap $gap
+  foreach clock {clk_cfg clk} {
+    set chain [root_chain $clock]
+    if {[llength $chain] == 0} {
+      continue
+    }
+    set inst [lindex $chain 0]
+    set original [$inst getMaster]
+    foreach size {BUFx4f BUFx5f BUFx6f BUFx8 BUFx10 BUFx12f} {
+      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+      if {$master eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $master
+      set trial [clock_gap 0]
+      if {abs($trial) < abs($best_gap)} {
+        set best_inst $inst
+        set best_master $master
+        set best_gap $trial
+      }
+    }
+    $inst swapMaster $original
+  }
+  if {$best_inst ne ""} {
+    puts [format "eco: %s resized to %s, clk to end %.1f ps after clk_cfg" [$best_inst getName] \
+      [$best_master getName] $best_gap]
+    $best_inst swapMaster $best_master
+    foreach iterm [$best_inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        unwire [$iterm getNet]
+      }
+    }
+    route_and_extract
+    set gap [clock_gap]
+    puts [format "eco: fine step, clk ends %.1f ps after clk_cfg" $gap]
+  }
+}
+
 # hold at the scan inputs in shift, on extracted wires
 # The shift constraints time each scan input against both clocks, and the
 # flow repairs that hold on estimated wires. A flop that misses once the
 # layout is extracted gets a buffer ahead of its scan input.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_constraints $::env(SHIFT_SDC_FILE)
 set misses [scan_port_misses $margin]
 puts "eco: [llength $misses] scan inputs within $margin ps of a hold miss: $misses"
 
-global_route -start_incremental
-remove_fillers
 foreach pin $misses {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
 }
@@ -43,6 +187,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 
 # the result, extracted again
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts "eco: shift, [llength [scan_port_misses 0]] scan inputs miss hold"
+puts [format "eco: clk ends %.1f ps after clk_cfg at the slow corner" [clock_gap]]
+report_clock_tree "after the ECO"
 report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators
