@@ -11,7 +11,8 @@ $(error ORFS_MAKE is not set: the tool settings must be included before flow/flo
 endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
-	layout-finish layout-eco layout-def layout-check layout-picture layout-picture-routed
+	layout-finish layout-eco layout-def layout-check layout-picture layout-picture-routed \
+	layout-cell-kinds layout-congestion-picture
 
 # each stage starts from the database that the stage before saved
 layout-netlist:
@@ -68,3 +69,14 @@ layout-picture-routed:
 		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1" \
 		openroad -exit -no_splash $(layout_dir)/picture.tcl
 	convert $(layout_reports)/egf_routed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_routed.png
+
+# cells that the layout added, by kind, on the final database
+layout-cell-kinds:
+	KINDS_ODB=$(eco_results)/6_1_fill.odb $(OPENROAD_EXE) -exit -no_splash $(layout_dir)/cell_kinds.tcl \
+		| grep '^cell kinds:' | tee $(layout_reports)/cell_kinds.txt
+
+# demand on M2 and M4 under bank 2 and the channel of bank pair B, from the route guides
+layout-congestion-picture:
+	python3 $(layout_dir)/congestion_picture.py --guide $(layout_results)/route.guide --def $(layout_results)/3_place.def \
+		$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x256.lef,$(layout_lefs))) --area 140 0 225 6 --scale 6 \
+		--title "nets per gcell on M2 and M4, x 140 to 225 um, y 0 to 6 um, red at 24" --out $(layout_reports)/congestion_pair_b.png
