@@ -10,6 +10,10 @@ module egf_tb;
   localparam int MAX_PASSES = 4096;
   localparam int REPORT_LIMIT = 12;
 
+  // row passes and first-row latency of the configuration
+  localparam int ROW_PASSES = 8 / LANES;
+  localparam int FIRST_ROW_LATENCY = LANES == 8 ? 17 : LANES == 4 ? 19 : 0;
+
   // reset margins in edges of the named clock, from the synchronizers
   localparam int CLK_RESET_MARGIN = 6;
   localparam int CFG_RESET_MARGIN = 3;
@@ -744,7 +748,9 @@ module egf_tb;
     if (latency > latency_max)
       latency_max = latency;
     figures_taken = 1'b1;
-    if (exact != 0 && 8 * rows != LANES * cycles)
+    // UPDATE_CYCLES starts at the first row's last write, so at four lanes the first pass of that row
+    // is not counted and a saturated epoch gives 2 * rows - 1
+    if (exact != 0 && cycles != ROW_PASSES * rows - (ROW_PASSES - 1))
       fail($sformatf("lane use %f, a stall in a saturated epoch (rows %0d, cycles %0d)", lane_use, rows, cycles));
   endtask
 
@@ -940,6 +946,10 @@ module egf_tb;
             fail($sformatf("%0d grid passes ran with grid_tready held high, expected %0d, so their rate went unchecked",
                            full_rate_passes, a[0]));
         end
+        "latency": begin
+          a[0] = next_number();
+          check_read(12'h024, a[0] != 0 ? FIRST_ROW_LATENCY : 0, 32'hffffffff, 2'b00);
+        end
         "figure": begin
           a[0] = next_number();
           take_figures(a[0]);
@@ -1006,6 +1016,8 @@ module egf_tb;
     rst_cfg_n = 1'b1;
     repeat (4) @(posedge clk_cfg);
     checks_enabled = 1'b1;
+    if (FIRST_ROW_LATENCY == 0)
+      fail($sformatf("no first-row latency is given for %0d lanes", LANES));
     check_read(12'h008, 32'(LANES) << 8, 32'h00000f00, 2'b00);
 
     run_case();

@@ -128,7 +128,13 @@ class Case:
     def read(self, address, mask=0xFFFFFFFF):
         value, response = self.model.read(address)
         self.agreed([model.read(address) for model in self.models], f"register {address:#x}")
-        self.emit("read", address, value, mask, response)
+        if address == m.REG_LATENCY:
+            # the value depends on the lane count, which the bench knows and the model does not
+            if value not in (0, m.FIRST_ROW_LATENCY) or response != m.OKAY or mask != 0xFFFFFFFF:
+                raise RuntimeError(f"{self.name}: LATENCY read as {value} with response {response}")
+            self.emit("latency", 1 if value else 0)
+        else:
+            self.emit("read", address, value, mask, response)
         return value
 
     def poll(self, address, value, mask=0xFFFFFFFF, limit=20000):

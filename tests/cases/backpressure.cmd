@@ -355,7 +355,7 @@ poll 2c 121 ffff 30d40
 poll 28 6 ffff 30d40
 read 2c 121 ffffffff 0
 read 28 6 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0

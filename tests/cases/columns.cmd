@@ -129,7 +129,7 @@ poll 2c 49 ffff 30d40
 poll 28 2 ffff 30d40
 read 2c 49 ffffffff 0
 read 28 2 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -259,7 +259,7 @@ poll 2c 99 ffff 30d40
 poll 28 8 ffff 30d40
 read 2c 99 ffffffff 0
 read 28 8 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 1 ffffffff 0
 read d0 0 ffffffff 0
 read c4 1 ffffffff 0
@@ -366,7 +366,7 @@ poll 2c e0 ffff 30d40
 poll 28 e ffff 30d40
 read 2c e0 ffffffff 0
 read 28 e ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 2 ffffffff 0
 read d0 0 ffffffff 0
 read c4 4 ffffffff 0
@@ -490,7 +490,7 @@ poll 2c 137 ffff 30d40
 poll 28 17 ffff 30d40
 read 2c 137 ffffffff 0
 read 28 17 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 3 ffffffff 0
 read d0 0 ffffffff 0
 read c4 7 ffffffff 0

@@ -951,7 +951,7 @@ poll 2c 30e ffff 30d40
 poll 28 9 ffff 30d40
 read 2c 30e ffffffff 0
 read 28 9 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -1030,7 +1030,7 @@ poll 2c 342 ffff 30d40
 poll 28 d ffff 30d40
 read 2c 342 ffffffff 0
 read 28 d ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0

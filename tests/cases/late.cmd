@@ -138,7 +138,7 @@ poll 2c 4c ffff 30d40
 poll 28 2 ffff 30d40
 read 2c 4c ffffffff 0
 read 28 2 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 10000 ffffffff 0
 read d0 0 ffffffff 0
 read c4 10000 ffffffff 0
@@ -198,7 +198,7 @@ poll 2c 51 ffff 30d40
 poll 28 4 ffff 30d40
 read 2c 51 ffffffff 0
 read 28 4 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 10000 ffffffff 0
 read d0 0 ffffffff 0
 read c4 90000 ffffffff 0
@@ -239,7 +239,7 @@ poll 2c 58 ffff 30d40
 poll 28 5 ffff 30d40
 read 2c 58 ffffffff 0
 read 28 5 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 10000 ffffffff 0
 read d0 0 ffffffff 0
 read c4 90000 ffffffff 0

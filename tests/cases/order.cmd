@@ -352,7 +352,7 @@ poll 2c e4 ffff 30d40
 poll 28 2 ffff 30d40
 read 2c e4 ffffffff 0
 read 28 2 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -525,7 +525,7 @@ poll 2c 176 ffff 30d40
 poll 28 2 ffff 30d40
 read 2c 176 ffffffff 0
 read 28 2 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0

@@ -93,7 +93,7 @@ poll 2c 3d ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 3d ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -339,7 +339,7 @@ poll 2c c1 ffff 30d40
 poll 28 2 ffff 30d40
 read 2c c1 ffffffff 0
 read 28 2 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0

@@ -388,7 +388,7 @@ poll 2c e4 ffff 30d40
 poll 28 5 ffff 30d40
 read 2c e4 ffffffff 0
 read 28 5 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 2 ffffffff 0
 read d0 2 ffffffff 0
 read c4 0 ffffffff 0

@@ -13,7 +13,7 @@ read 14 f4240 ffffffff 0
 read 18 e0 ffffffff 0
 read 1c ffffd800 ffffffff 0
 read 20 ffffec00 ffffffff 0
-read 24 0 ffffffff 0
+latency 0
 read 28 0 ffffffff 0
 read 2c 0 ffffffff 0
 read 30 0 ffffffff 0
@@ -764,7 +764,7 @@ read 0 45474601 ffffffff 0
 write 8 12345678 2
 read 8 0 3d 0
 write 24 12345678 2
-read 24 0 ffffffff 0
+latency 0
 write 28 12345678 2
 read 28 0 ffffffff 0
 write 2c 12345678 2
@@ -945,7 +945,7 @@ poll 2c 2a ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 2a ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 1f4 ffffffff 0
@@ -1320,7 +1320,7 @@ poll 2c 8d ffff 30d40
 poll 28 2 ffff 30d40
 read 2c 8d ffffffff 0
 read 28 2 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 70 ffffffff 0
 read d0 17 ffffffff 0
 read c4 24d ffffffff 0
@@ -1355,7 +1355,7 @@ poll 2c 98 ffff 30d40
 poll 28 3 ffff 30d40
 read 2c 98 ffffffff 0
 read 28 3 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 70 ffffffff 0
 read d0 1d ffffffff 0
 read c4 24d ffffffff 0

@@ -165,7 +165,7 @@ poll 2c 1a ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 1a ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -242,7 +242,7 @@ det 2 50928 8b71 13b4 c8 0
 det 3 5092f f4eb 1cfc c8 0
 pollmin 2c 2e ffff 4e20
 reset 1 8 8 1 3 0
-read 24 0 ffffffff 0
+latency 0
 read e0 0 ffffffff 0
 write 4 1 0
 poll 8 1 b fa0
@@ -282,7 +282,7 @@ poll 2c 19 ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 19 ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -409,7 +409,7 @@ poll 2c 19 ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 19 ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0
@@ -1095,7 +1095,7 @@ poll 2c 19 ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 19 ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 0 ffffffff 0
 read c4 0 ffffffff 0

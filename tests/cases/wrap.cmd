@@ -223,7 +223,7 @@ poll 2c 13 ffff 30d40
 poll 28 1 ffff 30d40
 read 2c 13 ffffffff 0
 read 28 1 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 1 ffffffff 0
 read c4 0 ffffffff 0
@@ -276,7 +276,7 @@ poll 2c 1d ffff 30d40
 poll 28 3 ffff 30d40
 read 2c 1d ffffffff 0
 read 28 3 ffffffff 0
-read 24 11 ffffffff 0
+latency 1
 read c0 0 ffffffff 0
 read d0 1 ffffffff 0
 read c4 0 ffffffff 0
