@@ -1256,6 +1256,50 @@ def case_resets():
     case.finish()
 
 
+def case_forward():
+    case = Case("forward")
+    rng = random.Random(1313)
+    configure(case, epoch_end0=600000, epoch_len=100000)
+    for radar, value in enumerate([127, -128, 45, -23]):
+        set_increments(case, radar, [value] * 16, settle=False)
+    case.start()
+    end = case.model.epoch_end
+    start = (end - case.model.epoch_len) & 0xFFFFFFFF
+    times = iter(range(500, case.model.epoch_len, 300))
+
+    def send(radar, row0, col0):
+        case.det_at(radar, (start + next(times)) & 0xFFFFFFFF, row0 + 4, col0 + 4, epoch_end=end)
+
+    # radars 0 and 1 send only the clamp stacks, so the releases start once those arrive and then run
+    # back to back to the end of the epoch
+    case.comment("both passes of a row on one word, at every column offset, from every first bank")
+    for index in range(128):
+        offset = index % 32
+        first_bank = index // 32
+        send(2 + index % 2, 4 * ((index * 9) % 62) + first_bank, 32 * (index % 4) + offset)
+
+    case.comment("two footprints on one word released back to back, at row shifts 0 to 7")
+    for shift in range(8):
+        for offset in (3, 20, 26, 29):
+            row0 = 8 + 30 * shift + offset % 4
+            col0 = 32 * ((shift + offset) % 3) + offset
+            send(2, row0, col0)
+            send(3, row0 + shift, col0)
+
+    case.comment("stacks of one footprint whose sums pass +127 and -127 in both passes")
+    for index in range(16):
+        row0 = 6 + 15 * index
+        col0 = 32 * (index % 4) + 2 * index
+        for radar in (0, 3, 1, 1, 2):
+            send(radar, row0, col0)
+
+    closers(case, rng, end)
+    case.emit("waitpass", 1, 100000)
+    case.emit("figure", 1)
+    case.counters()
+    case.finish()
+
+
 def case_random(seed):
     case = Case(f"random_{seed}")
     rng = random.Random(seed * 7919)
@@ -1302,7 +1346,7 @@ def case_random(seed):
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     for builder in (case_workload, case_columns, case_overlap, case_order, case_wrap, case_late,
-                    case_backpressure, case_tables, case_epochs, case_regs, case_resets):
+                    case_backpressure, case_tables, case_epochs, case_regs, case_resets, case_forward):
         builder()
     case_random(1)
 
