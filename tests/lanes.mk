@@ -1,0 +1,83 @@
+# testbench at four lanes, from a copy of the package, and the bank schedule check on a broken schedule
+LANES4_DIR := $(abspath build)/bench_lanes4
+SCHEDULE_DIR := $(abspath build)/bench_schedule
+SCHEDULE_CHECK := tb/egf_bank_schedule.sv
+SCHEDULE_PATCH := tests/patches/broken_schedule.patch
+SCHEDULE_MESSAGE := read while its write is outstanding
+
+.PHONY: bench-lanes4 bench-schedule-check
+
+# The schedule check is bound into the grid macros, so it stays out of design.json's bench, which must
+# drive the block only at its ports, and is added here.
+lanes_bench_sources = $(MACRO_MODELS) '-v $(ICG_MODEL)' $(BENCH_FILES) $(SCHEDULE_CHECK)
+
+# Verilator build of the bench: folder, file list
+define build_lanes_bench
+verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(1)/verilator -o bench \
+  -f $(2) > $(1)/verilator.log 2>&1 || { tail -30 $(1)/verilator.log; exit 1; }
+endef
+
+# one run in Verilator: folder, plusargs with ~ for spaces; sets name and log
+define lanes_run
+args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$(BENCH_PERIOD)"; \
+log=$(1)/verilator_$$name.log; $(1)/verilator/bench $$args > $$log 2>&1
+endef
+
+# four lanes
+$(LANES4_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,design.json $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(SCHEDULE_CHECK) $(MACRO_MODELS) tests/lanes.mk)
+
+$(LANES4_DIR)/bench.f: $(LANES4_DIR)/inputs.sha256
+	sed -e 's/parameter int LANES = 8;/parameter int LANES = 4;/' rtl/egf_pkg.sv > $(LANES4_DIR)/egf_pkg.sv
+	grep -q 'parameter int LANES = 4;' $(LANES4_DIR)/egf_pkg.sv
+	sed -e 's|//.*||' -e 's|^rtl/egf_pkg.sv|$(LANES4_DIR)/egf_pkg.sv|' $(RTL_LIST) > $@.new
+	grep -q '^$(LANES4_DIR)/egf_pkg.sv' $@.new
+	printf '%s\n' $(lanes_bench_sources) >> $@.new
+	mv $@.new $@
+
+$(LANES4_DIR)/verilator/bench: $(LANES4_DIR)/bench.f
+	$(call build_lanes_bench,$(LANES4_DIR),$<)
+
+bench-lanes4: $(LANES4_DIR)/verilator/bench
+	@failed=0; for run in $(BENCH_RUNS) +test=forward; do \
+	  if $(call lanes_run,$(LANES4_DIR)) && $(call bench_verdict,$$log); \
+	  then echo "pass verilator lanes=4 $$name"; else echo "FAIL verilator lanes=4 $$name"; failed=1; fi; \
+	  log=$(LANES4_DIR)/simulator_$$name.log; \
+	  if ( $(call run_simulation,$$log,$(BENCH_TOP),$(LANES4_DIR)/bench.f,$$args,1,$(LANES4_DIR)/simulator_cache) ) \
+	    && $(call bench_verdict,$$log); \
+	  then echo "pass simulator lanes=4 $$name"; else echo "FAIL simulator lanes=4 $$name"; failed=1; fi; \
+	done; \
+	grep -h -e '^FIGURE' -e '^epoch figures' $(LANES4_DIR)/verilator_test=workload.log || failed=1; \
+	exit $$failed
+
+# schedule check: quiet on the frozen RTL, and required to fire on a copy with the broken schedule
+$(SCHEDULE_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,$(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(SCHEDULE_CHECK) $(SCHEDULE_PATCH) $(MACRO_MODELS) tests/lanes.mk)
+
+$(SCHEDULE_DIR)/frozen/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
+	rm -rf $(SCHEDULE_DIR)/frozen
+	mkdir -p $(SCHEDULE_DIR)/frozen
+	sed -e 's|//.*||' $(RTL_LIST) > $(SCHEDULE_DIR)/frozen/bench.f
+	printf '%s\n' $(lanes_bench_sources) >> $(SCHEDULE_DIR)/frozen/bench.f
+	$(call build_lanes_bench,$(SCHEDULE_DIR)/frozen,$(SCHEDULE_DIR)/frozen/bench.f)
+
+$(SCHEDULE_DIR)/broken/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
+	rm -rf $(SCHEDULE_DIR)/broken
+	mkdir -p $(SCHEDULE_DIR)/broken
+	cp -r rtl $(SCHEDULE_DIR)/broken/rtl
+	patch -p1 --batch --forward -d $(SCHEDULE_DIR)/broken < $(SCHEDULE_PATCH)
+	sed -e 's|//.*||' -e 's|^rtl/|$(SCHEDULE_DIR)/broken/rtl/|' $(RTL_LIST) > $(SCHEDULE_DIR)/broken/bench.f
+	printf '%s\n' $(lanes_bench_sources) >> $(SCHEDULE_DIR)/broken/bench.f
+	$(call build_lanes_bench,$(SCHEDULE_DIR)/broken,$(SCHEDULE_DIR)/broken/bench.f)
+
+bench-schedule-check: $(SCHEDULE_DIR)/frozen/verilator/bench $(SCHEDULE_DIR)/broken/verilator/bench
+	@failed=0; for run in $(BENCH_RUNS) +test=forward; do \
+	  if $(call lanes_run,$(SCHEDULE_DIR)/frozen) && $(call bench_verdict,$$log); \
+	  then echo "pass frozen schedule $$name"; else echo "FAIL frozen schedule $$name"; failed=1; fi; \
+	done; \
+	run=+test=forward; $(call lanes_run,$(SCHEDULE_DIR)/broken); \
+	if grep -q 'BENCH FAIL' $$log && grep -q '$(SCHEDULE_MESSAGE)' $$log; \
+	then echo "pass broken schedule $$name: the schedule check fired"; \
+	  grep -m 1 '$(SCHEDULE_MESSAGE)' $$log; grep 'errors in run' $$log; \
+	else echo "FAIL broken schedule $$name: the schedule check did not fire"; failed=1; fi; \
+	exit $$failed
