@@ -79,6 +79,66 @@ row owns two read slots and two write slots at fixed offsets, and the next
 read of the bank follows both writes of the row before. The SRAM always
 returns the newest copy of a word, so no forwarding is needed at eight lanes.
 
+Forwarding
+~~~~~~~~~~
+
+Back-to-back updates of one grid word are met by the bank schedule at eight
+lanes and by the forwarding loop at four.
+
+At eight lanes no read of a word is issued while a write of that word is
+outstanding. A write is outstanding from the read that starts the word's
+update until the word is written back. Every later update of the word
+therefore reads it from the SRAM after the earlier one has written it. The
+testbench holds each grid bank to this rule at the macro pins with the checker
+``egf_bank_schedule``, which fails a run on a second read of a word before
+that word is written. The grid pass reads and writes back each word as a row
+does and is held to the same rule.
+
+At four lanes a row takes two passes on consecutive cycles, the first with
+kernel columns 0 to 3 and the second with columns 4 to 7, and both passes can
+update the same word. The second pass does not read the SRAM. Its lane results
+are added to the first pass's result in the update register, which is also
+the write data, so the two updates of the word run in consecutive cycles
+through the forwarding loop and the word is written once. The first footprint
+row of a detection takes these cycles after its release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - eight lanes
+     - four lanes
+   * - 13
+     - row issued
+     - row issued, first pass at the lanes
+   * - 14
+     - read A
+     - read A, second pass at the lanes
+   * - 15
+     - read B, word A updated
+     - word A updated by the first pass
+   * - 16
+     - write A, word B updated
+     - read B, word A updated by the second pass
+   * - 17
+     - write B
+     - write A, word B updated by the first pass
+   * - 18
+     -
+     - word B updated by the second pass
+   * - 19
+     -
+     - write B
+
+A bank receives a row every eight cycles at four lanes, so its next read
+follows both writes and the eight-lane rule holds as well. The checker runs in
+both configurations. The first footprint row is written 19 cycles after the
+release, which is the value of ``LATENCY`` at four lanes. A saturated epoch
+writes a row every two cycles, and ``UPDATE_CYCLES`` starts at write B of the
+first row, so it reads ``2 * UPDATE_ROWS - 1``. The ``forward`` run of the
+testbench puts both passes on one word at every column offset, releases
+footprints on one word back to back and drives sums through the clamp.
+
 Pipeline
 --------
 
