@@ -68,4 +68,34 @@ Hand-off views
 --------------
 
 The block is delivered as a GDS, a LEF abstract, a Liberty view per corner, a
-netlist, extracted parasitics and the constraints of both modes.
+netlist, extracted parasitics and the constraints of both modes. ``make views``
+writes them from the final layout into ``build/views``. The abstract and the
+Liberty views are also kept in ``views/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+   * - layout
+     - ``egf.gds``
+   * - abstract
+     - ``egf.lef``
+   * - timing models (SS, TT, FF)
+     - ``egf_ss.lib``, ``egf_tt.lib``, ``egf_ff.lib``
+   * - netlist, without and with supply pins
+     - ``egf.v``, ``egf_pg.v``
+   * - parasitics per corner
+     - ``egf_ss.spef``, ``egf_tt.spef``, ``egf_ff.spef``
+   * - constraints per mode and corner
+     - ``egf_func_ss.sdc`` to ``egf_shift_ff.sdc``
+
+The abstract's size is the bounding box. The L-shaped outline is stated by an
+``OVERLAP`` polygon, so the technology LEF must declare an ``OVERLAP`` layer,
+which ASAP7's declares only in a comment. No obstruction covers the notch. The
+supply pins are the M9 straps and the M8 straps over the SRAMs.
+
+The Liberty views and the constraints time the clock ports with no driving
+cell, so their arcs start at the block's clock pins. The port delays of the
+constraints are numbers from the ideal clock edge that include the register
+clock arrival of their corner, so each corner has its own file.
