@@ -136,6 +136,7 @@ ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
 
 ci: ci-front
+	$(MAKE) bench-lanes4 bench-schedule-check
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
 
@@ -145,7 +146,9 @@ signoff: $(SYNTH_NETLIST)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
 	$(MAKE) layout-cts layout-route layout-finish layout-eco
-	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) own-checks || status=1; exit $$status
+	$(MAKE) views
+	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) own-checks || status=1; \
+	  $(MAKE) views-check || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule

@@ -88,3 +88,12 @@ reason = "registers are 32-bit words, so the byte offset within a word is ignore
 what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is low"
+
+# hand-off views, rebuilt by make views
+[[rebuilt]]
+committed = "views/egf.lef"
+built = "build/views/egf.lef"
+
+[[rebuilt]]
+committed = "views/egf_*.lib"
+built = "build/views/egf_*.lib"
