@@ -35,7 +35,8 @@ Review of the plan
      - serious
      - No write is deferred, and the next read of a bank follows both writes
        of the row before.
-     - ``overlap``
+     - ``overlap``, ``forward``, the bank schedule checker
+       (``bench-schedule-check``)
    * - 3
      - With 5, 6 or 7 lanes a row of eight cells takes two passes, so the
        throughput falls to 0.80, 0.67 or 0.57 cells per lane per cycle.
@@ -211,9 +212,11 @@ Review of the specification
        every eight cycles collides with the two-pass rows, and the lane-use
        formula does not give 1.0.
      - serious
-     - Releases are ``64 / LANES`` cycles apart, ``UPDATE_CYCLES`` counts row
-       passes, and ``STATUS`` shows ``LANES``.
-     - ``workload``
+     - Releases are ``64 / LANES`` cycles apart, ``STATUS`` shows ``LANES``,
+       and ``UPDATE_CYCLES`` counts the cycles from the first to the last row
+       pass that does its last write. A saturated four-lane epoch of ``R`` rows
+       then gives ``2R / (2R - 1)``, which rounds to 1.000.
+     - ``workload``, ``bench-lanes4``
    * - 24
      - ``EPOCH_LEN`` and ``TIMEOUT`` written while armed had no stated time of
        effect, so a model and the RTL could place every later epoch boundary

@@ -410,8 +410,7 @@ included. At eight lanes a row is one pass. ``LANES`` reads in ``STATUS``.
 
 The figures above are for eight lanes. At four lanes a row takes two passes on
 consecutive cycles, releases are 16 cycles apart, and the latency in
-``LATENCY`` is fixed at the value that the four-lane pipeline gives, which the
-Specification states.
+``LATENCY`` is fixed at 19 cycles.
 
 Reset and start
 ---------------
