@@ -215,6 +215,13 @@ origin, so every path between them is timed as synchronous: a ``clk_cfg`` to
 edge. The port-to-port skew that the SoC may add is given in the Integration
 notes and is in the constraints as source latency on ``clk_cfg``.
 
+The two trees are built to the same insertion delay, so that the skew between
+the ports is all that paths between the clocks see. The tree builder's
+result is matched first on placement estimates by delay buffers at the root
+of the earlier tree, and then on the extracted routed layout, where the ECO
+stage takes one such buffer off or puts one on and resizes the first one, so
+that the mean insertion delays at SS differ by at most 5 ps.
+
 A request from ``clk_cfg`` to ``clk`` (start, drain) is a level that stays high
 until the ``clk`` side answers with a level. Counters and status that the
 ``clk`` side sets stay in ``clk`` registers and are read as levels. So a
@@ -337,7 +344,11 @@ and the stream-out fill the lower band along the south edge.
 Macros keep their pins toward the logic that they serve and are never rotated
 by 90 degrees. Only the lane outputs (eight increments, a column offset and
 masks) cross from the lane band into the bank channels, and only the
-stream-out's read and write-back buses cross between the pairs.
+stream-out's read and write-back buses cross between the pairs. Those buses
+cross the inner bank of each pair on M5 to M7. The 1.1 um strip between the
+south edge and each bank is blocked on M2 to M4, the layers that the bank
+itself blocks, because its 22 tracks would otherwise take the lowest bits of
+the buses and overflow.
 
 Pins
 ----
