@@ -236,8 +236,150 @@ proc slack_text {slack} {
   return [format %.1f $slack]
 }
 
+# scan inputs and the gates before the scan outputs carry no function in mission mode
+proc scan_sink {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  return [string match scan_out_gate_* [[$iterm getInst] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# net behind the buffers that drive a net
+proc source_net {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [inverting [$driver getInst]] ne "0"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc net_text {net} {
+  if {$net eq "NULL" || $net eq ""} {
+    return "-"
+  }
+  return [string map {\\[ [ \\] ]} [$net getName]]
+}
+
+proc inst_text {inst} {
+  return [string map {\\[ [ \\] ]} [$inst getName]]
+}
+
+# clock port of a register, through buffers, inverters and clock gates
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# enable of the clock gate that drives a register, if any
+proc gate_enable {inst} {
+  set driver [driver_of [source_net [[$inst findITerm CLK] getNet]]]
+  if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return "-"
+  }
+  return [net_text [source_net [[[$driver getInst] findITerm ENA] getNet]]]
+}
+
+# flops of a chain in order, each with its scan input pin, traced from scan_in through buffers and inverters
+proc trace_chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    set found {}
+    set frontier [list $net]
+    for {set depth 0} {$depth < 16 && [llength $frontier] > 0} {incr depth} {
+      set following {}
+      foreach hop $frontier {
+        foreach iterm [$hop getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $iterm
+          } elseif {[inverting $inst] ne "" && [[output_of $inst] getNet] ne "NULL"} {
+            lappend following [[output_of $inst] getNet]
+          }
+        }
+      }
+      set frontier $following
+    }
+    if {[llength $found] != 1} {
+      break
+    }
+    set iterm [lindex $found 0]
+    lappend flops [list [$iterm getInst] $iterm]
+    set net [[[$iterm getInst] findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  return $flops
+}
+
+# time from the start of the worst path into a set of pins to its first logic cell, and its start and end
+proc path_split {pins} {
+  set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
+  if {$path eq ""} {
+    return [list 0 - -]
+  }
+  set start ""
+  set tree 0.0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set arrival [get_property $point arrival]
+    if {$start eq ""} {
+      if {[get_property $pin direction] eq "output"} {
+        set start $arrival
+      }
+      continue
+    }
+    set tree [expr {$arrival - $start}]
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set cell [lindex [get_lib_cells -quiet */[get_property [get_property $pin instance] ref_name]] 0]
+    if {$cell eq "" || (![get_property $cell is_buffer] && ![get_property $cell is_inverter])} {
+      break
+    }
+  }
+  return [list $tree [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+write_verilog $::env(RESULTS_DIR)/4_0_before_copies.v
 
 # The detailed placement step sets no cell bars, so they are set here for the repair below.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -245,58 +387,68 @@ estimate_parasitics -placement
 
 # pipeline stages after the merger
 # A register's cycle is the number of register stages between it and the release register, so that the
-# grouping follows the RTL without a list of its registers.
+# grouping follows the RTL without a list of its registers. The grid banks count as a stage, and each of
+# their input pins is grouped by the cycle in which the release first reaches it.
 set stage_units {
   u_comp.* compensation
   u_sensor.* "sensor model"
   u_grid.u_scheduler.* "row scheduler"
   u_grid.g_lane* lanes
   u_grid.g_update* "bank update units"
+  u_grid.u_bank*.u_ram "grid banks"
 }
 set unit_order [dict values $stage_units]
+set last_cycle 17
 set stage_of [dict create]
+set stage_pins [dict create]
 set frontier [lmap cell [all_registers -cells] {
   if {![string match u_merger.rel_* [get_full_name $cell]]} continue
   set cell
 }]
 set cycle 0
-while {[llength $frontier] > 0 && $cycle < 40} {
+while {[llength $frontier] > 0 && $cycle < $last_cycle} {
   incr cycle
   set outputs [get_pins -of_objects $frontier -filter "direction==output"]
   set next {}
   foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-    if {[get_property $pin is_port] || [get_name [get_property $pin liberty_port]] ne "D"} {
+    if {[get_property $pin is_port]} {
       continue
     }
     set cell [get_property $pin instance]
     set name [get_full_name $cell]
-    if {[dict exists $stage_of $name]} {
+    set macro [string match *.u_ram $name]
+    if {!$macro && [get_name [get_property $pin liberty_port]] ne "D"} {
+      continue
+    }
+    set key [expr {$macro ? [get_full_name $pin] : $name}]
+    if {[dict exists $stage_of $key]} {
       continue
     }
     dict for {pattern unit} $stage_units {
       if {[string match $pattern $name]} {
-        dict set stage_of $name [list $cycle $unit]
-        lappend next $cell
+        dict set stage_of $key [list $cycle $unit]
+        dict lappend stage_pins [list $cycle $unit] $pin
+        if {!$macro || ![dict exists $stage_of $name]} {
+          dict set stage_of $name [list $cycle $unit]
+          lappend next $cell
+        }
         break
       }
     }
   }
   set frontier $next
 }
-set stage_pins [dict create]
-dict for {name stage} $stage_of {
-  dict lappend stage_pins $stage [get_pins $name/D]
-}
 set stage_before [dict map {stage pins} $stage_pins {worst_slack $pins}]
+set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
+set fanout_delay_limit [expr {0.1 * $period}]
+set split_before [dict map {stage pins} $stage_pins {path_split $pins}]
 
 # registers to copy
 # A register is copied where its output is within 5% of the period of failing, its loads are many or
 # far apart, and its worst path takes over a tenth of the period from its output to the first logic
 # cell. Its data input must keep the 5% as well, because each copy adds a load to the net that drives
 # it.
-set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
 set slack_limit [expr {0.05 * $period}]
-set fanout_delay_limit [expr {0.1 * $period}]
 set fanout_limit 16
 set spread_limit [expr {30 * $dbu}]
 set candidates {}
@@ -325,7 +477,7 @@ foreach cell [all_registers -cells] {
     continue
   }
   set loads [lmap sink $sinks {
-    if {[[[lindex $sink 0] getMTerm] getName] eq "SI"} continue
+    if {[scan_sink [lindex $sink 0]]} continue
     set sink
   }]
   if {[llength $loads] < 2} {
@@ -346,27 +498,27 @@ foreach cell [all_registers -cells] {
 }
 
 # copies at the load clusters
-# Each input of a copy is on the same net as that input of the original, so the copy holds the
-# original's value from the first clock edge on, in shift too. Scan inputs are fed through a small
-# buffer beside the original, which keeps their wires off the functional net of the flop before it in
-# the chain, and the chains are left as they are. An original that is far from all of its loads moves
-# to its own cluster as well.
-set scan_master ""
-foreach cell [get_lib_cells -filter "is_buffer==true" *] {
-  if {![get_property $cell dont_use] && ($scan_master eq "" || [get_property $cell area] < $scan_area)} {
-    set scan_master [[ord::get_db] findMaster [get_name $cell]]
-    set scan_area [get_property $cell area]
-  }
-}
+# Each input of a copy but its scan input is on the same net as that input of the original, so the copy
+# holds the original's value from the first clock edge on. An original that is far from all of its loads
+# moves to its own cluster as well. The scan inputs and the scan output gates that hung on the old tree
+# are driven by the original alone, whatever their polarity, because the chain trace counts inversions.
 set loads_per_copy 32
 set copies_limit 4
 set direct_limit 4
 set reach [expr {10 * $dbu}]
 set loads_per_buffer 12
 set copies {}
-set scan_links {}
+set placed_again {}
 foreach candidate $candidates {
   lassign $candidate original sta_name output_pin slack sinks cells spread fanout_delay
+  set loads [lmap sink $sinks {
+    if {[scan_sink [lindex $sink 0]]} continue
+    set sink
+  }]
+  set scan_sinks [lmap sink $sinks {
+    if {![scan_sink [lindex $sink 0]]} continue
+    lindex $sink 0
+  }]
   set name [$original getName]
   set net [[output_of $original] getNet]
   set masters [dict create 0 "" 1 ""]
@@ -377,39 +529,39 @@ foreach candidate $candidates {
       dict set masters $invert [$cell getMaster]
     }
   }
-  set loads [lmap sink $sinks {
-    if {[[[lindex $sink 0] getMTerm] getName] eq "SI"} continue
-    set sink
-  }]
   set points [lmap load $loads {sink_location [lindex $load 0]}]
   set count [expr {min($copies_limit, max(2, int(ceil([llength $loads] / double($loads_per_copy)))))}]
   set centers [cluster_loads $points $count [$original getLocation] $direct_limit]
+  # Loads that lie close together give one cluster. Where they are many, they are cut into halves of
+  # equal count across their longer side, so that each driver takes half the tree.
+  if {[llength $centers] < 2 && [llength $loads] >= 2 * $fanout_limit} {
+    set axis [expr {[tcl::mathfunc::max {*}[lmap point $points {lindex $point 0}]] \
+      - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 0}]] \
+      < [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]] \
+      - [tcl::mathfunc::min {*}[lmap point $points {lindex $point 1}]]}]
+    set sorted [lsort -integer -index $axis $points]
+    set half [expr {[llength $sorted] / 2}]
+    set centers [list [centroid [lrange $sorted 0 [expr {$half - 1}]]] [centroid [lrange $sorted $half end]]]
+  }
   set count [llength $centers]
   if {$count < 2} {
     continue
   }
   set home [$original getLocation]
-  set scan_point [sink_location [$original findITerm SI]]
   set own [nearest $home $centers]
-  set own_center [lindex $centers $own]
-  set moved [expr {[distance $home $own_center] > $reach}]
+  set moved [expr {[distance $home [lindex $centers $own]] > $reach}]
 
   set groups [lrepeat $count {}]
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    set cluster $own
-    if {[[$iterm getMTerm] getName] ne "SI"} {
-      set cluster [nearest [sink_location $iterm] $centers]
-    }
-    lset groups $cluster [concat [lindex $groups $cluster] [list $sink]]
+  foreach load $loads {
+    set cluster [nearest [sink_location [lindex $load 0]] $centers]
+    lset groups $cluster [concat [lindex $groups $cluster] [list $load]]
+  }
+  set sink_slack [dict create]
+  foreach iterm [lmap load $loads {lindex $load 0}] {
+    dict set sink_slack $iterm [worst_slack [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
   }
 
   # old tree down
-  set sink_slack [dict create]
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    dict set sink_slack $iterm [worst_slack [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
-  }
   foreach sink $sinks {
     [lindex $sink 0] disconnect
   }
@@ -420,19 +572,23 @@ foreach candidate $candidates {
   foreach tree_net $dangling {
     odb::dbNet_destroy $tree_net
   }
+  foreach iterm $scan_sinks {
+    $iterm connect $net
+  }
 
+  # The original drives its own cluster without the old tree, so it takes the drive of its copies.
   set copy_master [strongest_of [$original getMaster]]
+  $original swapMaster $copy_master
   set drivers {}
   set index 0
   set copy_number 0
-  set scan_inputs {}
-  set scan_outputs {}
   foreach center $centers group $groups {
     if {$index == $own} {
       set driver $original
       set driver_net $net
       if {$moved} {
         place_near $original $center
+        lappend placed_again $original
       }
     } else {
       incr copy_number
@@ -449,7 +605,7 @@ foreach candidate $candidates {
       place_near $driver $center
       set driver_net [odb::dbNet_create $block [unique_name $block [$net getName]_dup$copy_number]]
       [output_of $driver] connect $driver_net
-      lappend scan_inputs [$driver findITerm SI]
+      lappend placed_again $driver
     }
     # Each cluster gets a buffer, and an inverter for its inverted loads, for every 12 loads, of the
     # strongest kinds that the old tree used. The four loads with the least slack stay on the register,
@@ -459,16 +615,6 @@ foreach candidate $candidates {
         if {[lindex $sink 1] != $polarity} continue
         lindex $sink 0
       }]
-      if {$polarity == 0 && $moved && $driver eq $original} {
-        set scan_outputs [lmap iterm $pins {
-          if {[[$iterm getMTerm] getName] ne "SI"} continue
-          set iterm
-        }]
-        set pins [lmap iterm $pins {
-          if {[[$iterm getMTerm] getName] eq "SI"} continue
-          set iterm
-        }]
-      }
       if {[llength $pins] == 0} {
         continue
       }
@@ -505,19 +651,9 @@ foreach candidate $candidates {
         }
       }
     }
-    lappend drivers [list $driver [llength [lmap sink $group {
-      if {[[[lindex $sink 0] getMTerm] getName] eq "SI"} continue
-      set sink
-    }]]]
+    lappend drivers [list $driver [llength $group]]
     incr index
   }
-  if {[llength $scan_outputs] > 0} {
-    add_driver $block $scan_master ${name}_scan_out $net $scan_outputs $original $own_center
-  }
-  if {$moved} {
-    lappend scan_inputs [$original findITerm SI]
-  }
-  lappend scan_links [list $original $scan_inputs $scan_point]
   lappend copies [list $original $sta_name $slack [llength $loads] [expr {$spread / double($dbu)}] \
     $fanout_delay $drivers $home]
 
@@ -530,25 +666,154 @@ foreach candidate $candidates {
   }
 }
 
-# scan inputs of the copies
-# These are joined once every tree is rebuilt, because the scan input of one original can hang on the
-# tree of another.
-foreach link $scan_links {
-  lassign $link original scan_inputs scan_point
-  set net [[$original findITerm SI] getNet]
-  if {$net ne "NULL"} {
-    add_driver $block $scan_master [$original getName]_scan $net $scan_inputs $original $scan_point
-  }
-}
-
 foreach copy $copies {
   foreach driver [lindex $copy 6] {
     foreach iterm [[lindex $driver 0] getITerms] {
-      if {[$iterm getNet] eq "NULL" && ![$iterm isOutputSignal]} {
-        set pin_name [[$iterm getMTerm] getName]
+      set pin_name [[$iterm getMTerm] getName]
+      if {[$iterm getNet] eq "NULL" && ![$iterm isOutputSignal] && $pin_name ne "SI"} {
         utl::error FLW 761 "register copy [[lindex $driver 0] getName] has its pin $pin_name open"
       }
     }
+  }
+}
+
+# copies on the scan chains
+# Each copy, and each original that moved, goes behind the nearest flop of a chain of its own clock
+# domain that is shortest at the time, so that the lengths within a domain stay within one. A moved
+# original leaves its old place first. The last flop of a chain is never chosen, which keeps the gate
+# before the scan output and the rule on synchronizer stages as the stitch left them.
+set chains {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  lappend chains [trace_chain $block $index]
+}
+set chain_domain [lmap chain $chains {clock_port [lindex $chain 0 0]}]
+set chain_of [dict create]
+set index 0
+foreach chain $chains {
+  foreach flop $chain {
+    dict set chain_of [[lindex $flop 0] getName] $index
+  }
+  incr index
+}
+set chain_lengths_before [lmap chain $chains {llength $chain}]
+
+foreach inst $placed_again {
+  set name [$inst getName]
+  if {![dict exists $chain_of $name]} {
+    continue
+  }
+  set index [dict get $chain_of $name]
+  set chain [lindex $chains $index]
+  set position [lsearch -exact -index 0 $chain $inst]
+  if {$position == [llength $chain] - 1} {
+    continue
+  }
+  set scan_input [lindex $chain [expr {$position + 1}] 1]
+  set before [[$inst findITerm SI] getNet]
+  $scan_input disconnect
+  $scan_input connect $before
+  [$inst findITerm SI] disconnect
+  lset chains $index [lreplace $chain $position $position]
+  dict unset chain_of $name
+}
+
+# Every flop to place is matched with the chains of its domain by the distance from it to a flop of the
+# chain and to that flop's successor, nearest pairs first, while each chain may still grow to its share.
+set pending {}
+foreach inst $placed_again {
+  if {![dict exists $chain_of [$inst getName]]} {
+    lappend pending $inst
+  }
+}
+set room [dict create]
+foreach domain [lsort -unique $chain_domain] {
+  set total 0
+  set count 0
+  foreach chain $chains clock $chain_domain {
+    if {$clock eq $domain} {
+      incr total [llength $chain]
+      incr count
+    }
+  }
+  foreach inst $pending {
+    if {[clock_port $inst] eq $domain} {
+      incr total
+    }
+  }
+  dict set room $domain [list [expr {$total / $count}] [expr {$total % $count}]]
+}
+# The flop before a copy drives its scan input, so only flops with the 5% margin at their output are taken.
+set spare [dict create]
+foreach chain $chains {
+  foreach flop $chain {
+    set inst [lindex $flop 0]
+    set slack [get_property [get_pins [$inst getName]/QN] slack_max]
+    if {![string is double -strict $slack] || $slack >= $slack_limit} {
+      dict set spare $inst 1
+    }
+  }
+}
+set offers {}
+foreach inst $pending {
+  set domain [clock_port $inst]
+  if {![dict exists $room $domain]} {
+    utl::error FLW 762 "no scan chain on the clock of [$inst getName] ($domain)"
+  }
+  set here [$inst getLocation]
+  set index 0
+  foreach chain $chains clock $chain_domain {
+    if {$clock eq $domain} {
+      set best ""
+      set best_distance inf
+      foreach flop [lrange $chain 0 end-1] successor [lrange $chain 1 end] {
+        if {![dict exists $spare [lindex $flop 0]]} {
+          continue
+        }
+        set distance [expr {[distance $here [[lindex $flop 0] getLocation]] \
+          + [distance $here [[lindex $successor 0] getLocation]]}]
+        if {$distance < $best_distance} {
+          set best [lindex $flop 0]
+          set best_distance $distance
+        }
+      }
+      lappend offers [list $inst $index $best $best_distance]
+    }
+    incr index
+  }
+}
+set chain_links {}
+foreach offer [lsort -real -index 3 $offers] {
+  lassign $offer inst index neighbour distance
+  set name [$inst getName]
+  if {[dict exists $chain_of $name]} {
+    continue
+  }
+  set domain [lindex $chain_domain $index]
+  lassign [dict get $room $domain] share extra
+  set length [llength [lindex $chains $index]]
+  set full 0
+  foreach chain $chains clock $chain_domain {
+    if {$clock eq $domain && [llength $chain] > $share} {
+      incr full
+    }
+  }
+  if {$length + 1 > $share + 1 || ($length + 1 == $share + 1 && $full >= $extra)} {
+    continue
+  }
+  set chain [lindex $chains $index]
+  set position [lsearch -exact -index 0 $chain $neighbour]
+  set scan_input [lindex $chain [expr {$position + 1}] 1]
+  set scan_net [$scan_input getNet]
+  $scan_input disconnect
+  $scan_input connect [[$inst findITerm QN] getNet]
+  [$inst findITerm SI] connect $scan_net
+  lset chains $index [linsert $chain [expr {$position + 1}] [list $inst [$inst findITerm SI]]]
+  dict set chain_of $name $index
+  lappend chain_links [list $name $index $neighbour [expr {$distance / 2.0 / $dbu}]]
+}
+foreach inst $pending {
+  if {![dict exists $chain_of [$inst getName]]} {
+    utl::error FLW 764 "[$inst getName] found no place on a scan chain"
   }
 }
 
@@ -580,9 +845,14 @@ for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
+check_placement
+
+write_verilog $::env(RESULTS_DIR)/4_0_copies.v
+write_db $::env(RESULTS_DIR)/4_0_copies.odb
+write_def $::env(RESULTS_DIR)/4_0_copies.def
 
 # tables
-set report [open $::env(REPORTS_DIR)/3_duplicate.rpt w]
+set report [open $::env(REPORTS_DIR)/4_0_copies.rpt w]
 puts $report "register copies, slow corner, estimated placement parasitics, ideal clocks"
 set copy_count 0
 foreach copy $copies {
@@ -608,14 +878,64 @@ foreach copy $copies {
     $fanout_delay [join [lmap driver $drivers {lindex $driver 1}] /] $slack [worst_slack $pins] \
     [join $names " "]]
 }
+
+# each copy against its original, with the nets behind their buffers
 puts $report ""
-puts $report [format "%5s  %-20s %9s %9s %9s" cycle unit endpoints before after]
+puts $report "traced nets: data, clock, clock gate enable and scan enable behind buffers, then the scan input"
+puts $report [format "%-62s %-12s %-12s %-12s %-12s %-12s %s" register data clock enable "scan enable" \
+  "scan input" match]
+set mismatches 0
+foreach copy $copies {
+  lassign $copy original sta_name slack loads spread fanout_delay drivers
+  set reference {}
+  foreach driver $drivers {
+    set inst [lindex $driver 0]
+    set nets [list [net_text [source_net [[$inst findITerm D] getNet]]] \
+      [net_text [source_net [[$inst findITerm CLK] getNet]]] [gate_enable $inst] \
+      [net_text [source_net [[$inst findITerm SE] getNet]]]]
+    if {$inst eq $original} {
+      set reference $nets
+    }
+  }
+  foreach driver $drivers {
+    set inst [lindex $driver 0]
+    set nets [list [net_text [source_net [[$inst findITerm D] getNet]]] \
+      [net_text [source_net [[$inst findITerm CLK] getNet]]] [gate_enable $inst] \
+      [net_text [source_net [[$inst findITerm SE] getNet]]]]
+    set match [expr {$inst eq $original ? "original" : ($nets eq $reference ? "same" : "differs")}]
+    if {$match eq "differs"} {
+      incr mismatches
+    }
+    puts $report [format "%-62s %-12s %-12s %-12s %-12s %-12s %s" [inst_text $inst] {*}$nets \
+      [net_text [[$inst findITerm SI] getNet]] $match]
+  }
+}
+if {$mismatches > 0} {
+  utl::warn FLW 763 "$mismatches register copies differ from their originals in a traced net"
+}
+
+puts $report ""
+puts $report "scan chains: [join [lmap length $chain_lengths_before {format %d $length}] /] flops before,\
+  [join [lmap chain $chains {llength $chain}] /] after"
+foreach link $chain_links {
+  lassign $link name index neighbour distance
+  puts $report [format "  %-62s chain %d behind %s, %.1f um on average" [string map {\\[ [ \\] ]} $name] $index \
+    [inst_text $neighbour] $distance]
+}
+
+puts $report ""
+puts $report [format "%5s  %-20s %9s %9s %9s %10s %10s %10s  %s" cycle unit endpoints before after "tree after" \
+  "set before" "set after" "worst path after"]
 set order [lmap stage [dict keys $stage_pins] {
   list [format "%03d %02d" [lindex $stage 0] [lsearch $unit_order [lindex $stage 1]]] $stage
 }]
 foreach stage [lmap entry [lsort -index 0 $order] {lindex $entry 1}] {
   set pins [dict get $stage_pins $stage]
-  puts $report [format "%5d  %-20s %9d %9s %9s" {*}$stage [llength $pins] \
-    [slack_text [dict get $stage_before $stage]] [slack_text [worst_slack $pins]]]
+  set repeaters_before [lindex [dict get $split_before $stage] 0]
+  lassign [path_split $pins] repeaters startpoint endpoint
+  puts $report [format "%5d  %-20s %9d %9s %9s %10.1f %10s %10s  %s to %s" {*}$stage [llength $pins] \
+    [slack_text [dict get $stage_before $stage]] [slack_text [worst_slack $pins]] $repeaters \
+    [expr {$repeaters_before >= $fanout_delay_limit ? "fan-out" : "logic"}] \
+    [expr {$repeaters >= $fanout_delay_limit ? "fan-out" : "logic"}] $startpoint $endpoint]
 }
 close $report
