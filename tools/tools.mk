@@ -52,3 +52,18 @@ cp -r $(4) $(1)/in/stages
 @sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml > $(1)/job.yaml
 cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
 endef
+
+# equivalence of a netlist with register copies and the netlist that they were made from: work folder,
+# netlist before the copies, netlist with them
+# A copy of a register without a reset can power up apart from its original, so the netlist with the
+# copies runs one tick of each clock alone before the comparison starts. Each copy then holds its
+# original's value, since both load the same data net.
+define run_copy_equivalence
+rm -rf $(1) && mkdir -p $(1)/in/lib
+@for lib in $(EQUIV_LIBS); do name=$$(basename $$lib .gz); \
+  case $$lib in *.gz) gzip -dc $$lib > $(1)/in/lib/$$name ;; *) cp $$lib $(1)/in/lib/$$name ;; esac; done
+cp $(2) $(1)/in/before.v
+cp $(3) $(1)/in/copies.v
+@sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/copies.yaml > $(1)/job.yaml
+cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+endef
