@@ -1,7 +1,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source [file join [file dirname [info script]] clock_report.tcl]
-set margin $::env(HOLD_SLACK_MARGIN)
+# The scan inputs' hold paths read up to 6 ps kinder here than in sign-off's
+# extraction at the fast corner, so they keep twice the flow's hold margin.
+set margin [expr {2 * $::env(HOLD_SLACK_MARGIN)}]
 
 proc scan_port_misses {margin} {
   set pins {}
@@ -95,7 +97,9 @@ proc route_and_extract {} {
   global_route -start_incremental
 }
 
-set match_limit 2.5
+# Sign-off's extraction has read the gap 2 to 3 ps wider than this one, so
+# the fine step aims at 1 ps.
+set match_limit 1.0
 set delay_master BUFx6f_ASAP7_75t_L
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 set gap [clock_gap]
@@ -129,7 +133,7 @@ if {abs($gap) > $match_limit} {
     }
     set inst [lindex $chain 0]
     set original [$inst getMaster]
-    foreach size {BUFx4f BUFx5f BUFx6f BUFx8 BUFx10 BUFx12f} {
+    foreach size {BUFx2 BUFx3 BUFx4f BUFx5f BUFx6f BUFx8 BUFx10 BUFx12f} {
       set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
       if {$master eq "NULL"} {
         continue
