@@ -17,3 +17,4 @@ route-grid-dense,synthesis 55220 cells,GDS and sign-off,,,-2.4,6 tracks,0,44343,
 route-grid-cut-pitch,synthesis 55220 cells,GDS and whole sign-off,,,,5 tracks,0,44343,53.1,straps 5.4 um apart and 80 nm cut pitch in the SRAM stacks: drc and ir passed; slew on one scan_en net 0.3847 ns failed; see Timing ECO on the routed layout
 route-eco,synthesis 55220 cells,ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS; own checks passed; see Sign-off of the routed layout
 make-signoff,synthesis 55220 cells,make signoff: layout rebuilt through the ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS with record; own checks passed; see Sign-off of the routed layout
+route-strips,synthesis 55220 cells,ECO and sign-off slack electrical clocks routing,+27.5,0.0,+0.7,0 tracks,0,44343,53.1,strips under the banks blocked on M2 to M4: no global route overflow; ECO insertion match; see Global routing without overflow
