@@ -1,326 +1,220 @@
 Register duplication
 ====================
 
-Registers whose loads are many or far apart are copied on the placed
-database, before the clock tree, by ``flow/duplicate.tcl``. The run below
-was made on the detailed placement of the frozen outline that the record of
-the placed timing describes (55,059 cells, before the products were
-restructured), at the slow corner with estimated placement parasitics and
-ideal clocks.
+Registers whose loads are many or far apart are copied on the placed database by ``flow/duplicate.tcl``.
+The script runs in the session of the clock tree stage, on ``3_place.odb`` and ``3_place.sdc``, before the
+tree is built. It writes the netlist before the copies (``4_0_before_copies.v``), makes the copies, puts
+them on the scan chains, legalizes, and writes the netlist, database and DEF after them (``4_0_copies.v``,
+``.odb`` and ``.def``) with its report (``4_0_copies.rpt``).
+
+The run below (run copies-place) was made on the detailed placement of the current flow, after the
+products were restructured, at the slow corner with estimated placement parasitics and ideal clocks. It
+was run on a copy of that database in a work folder of its own, by a small script that loads it as the
+clock tree stage does. The whole clock tree stage was also run once with the script sourced ahead of
+``flow/pre_cts.tcl``, and it went through (43 s).
 
 Copies made in the RTL
 ----------------------
 
-The placed timing of the frozen outline (run place-frozen) showed
-compensation registers whose loads lie far apart. The ``xr`` result was copied
-with the ``yr`` result, since both feed a sine and a cosine product. Each was copied in the RTL,
-one copy for each multiplier that it feeds, and each copy carries its
-original's name with a suffix or a second index:
-
-.. list-table::
-   :header-rows: 1
-
-   * - original
-     - copies
-     - placed slack before (ps)
-     - placed slack after (ps)
-   * - ``u_comp.dt_1``
-     - ``u_comp.dt_dy_1``, ``u_comp.dt_psi_1``
-     - -16.9
-     - +13.2
-   * - ``u_comp.u_xr.result[0]``
-     - ``u_comp.u_xr.result[1]``
-     - not among the 20 worst
-     - not among the 20 worst
-   * - ``u_comp.u_yr.result[0]``
-     - ``u_comp.u_yr.result[1]``
-     - -15.3
-     - not among the 20 worst
-
-These copies are proven equal to the RTL with the rest of the design: the
-equivalence check of the synthesized and the placed netlists, and sign-off's
-``equiv`` and ``rtl`` checks on the routed layout, pass. The script below
-makes further copies on the placed database.
+The ``dt`` time to the epoch end and the ``xr`` and ``yr`` results each feed multipliers far apart, so
+the RTL keeps one copy of each for every multiplier that it feeds (``u_comp.dt_dy_1`` and
+``u_comp.dt_psi_1`` beside ``u_comp.dt_1``, and ``result[1]`` beside ``result[0]`` in ``u_comp.u_xr`` and
+``u_comp.u_yr``). These are proven with the rest of the design by the equivalence of the synthesized and
+the placed netlists with the RTL.
 
 Selection
 ---------
 
-A register is copied when its output is within 5% of the period (46.9 ps)
-of failing and it has at least 16 loads behind its buffers and inverters, or
-loads that span 30 um or more. The worst path through it must also reach
-its first logic cell more than a tenth of the period (93.7 ps) after its
-output, so that the fan-out and not the logic is what a copy can shorten.
-Its data input must keep the 5% margin as well, because each copy adds a
-load to the net that drives it. The ``dt_1`` bits, for example, lie on
-failing paths and have up to 44 loads, but their trees take at most 39 ps,
-so they were not copied.
+A register is copied when its output is within 5% of the period (46.9 ps) of failing and it has at least
+16 loads behind its buffers and inverters, or loads that span 30 um or more. The worst path through it
+must also take more than a tenth of the period (93.7 ps) from its output to its first logic cell, so that
+the fan-out and not the logic is what a copy can shorten. Its data input must keep the 5% margin,
+because each copy adds a load to the net that drives it.
 
-The loads are split into clusters by k-means, one per 32 loads with two to
-four clusters, and clusters of fewer than four loads are merged into the
-others. A copy is placed at the centroid of each cluster but the
-one nearest the original. Every input of a copy is on the same net as the
-same input of the original, so the copy holds the original's value from the
-first clock edge on. A copy is named after its original with the suffix
-``_dup1``, ``_dup2`` and so on.
+The loads are split into clusters by k-means, one per 32 loads with two to four clusters, and clusters of
+fewer than four loads are merged into the others. Where that leaves a single cluster of 32 loads or more,
+the loads are cut into two halves of equal count across their longer side. A copy is placed at the
+centroid of each cluster but the one nearest the original, and an original that lies more than 10 um from
+that centroid is moved there. The copies take the strongest drive of the original's kind, and the
+original is resized to match, because it now drives its own cluster without the old tree. In each cluster
+the four loads with the least slack are driven directly, and the rest by a buffer or an inverter for
+every 12 loads. A copy is named after its original with the suffix ``_dup1``, ``_dup2`` and so on.
 
-The old buffer tree is removed. In each cluster the four loads with the
-least slack are driven by the register itself, and the rest by a buffer or
-an inverter for every 12 loads, of the strongest kinds that the old tree
-used. An original that lies more than 10 um from the centroid of its own
-cluster is moved there as well. Scan inputs of the copies, and of a moved
-original, are fed through a small buffer beside the original's old place, so
-that the long wires stay off the functional net of the flop before it in the
-chain. The chains are left as they are, and the copies are not on them. A
-copy that then fails at its data input is moved halfway back, up to three
-times. The repair of slew and capacitance and a legalization follow.
+Every input of a copy but its scan input is on the same net as the same input of the original. The scan
+inputs and the scan output gates that hung on the old tree are driven by the original itself, whatever
+their polarity, because the chain trace counts the inversions of each chain.
 
-Result
+Copies
 ------
 
 .. code-block:: text
 
    register copies, slow corner, estimated placement parasitics, ideal clocks
-   36 registers copied 47 times, slack limit 46.9 ps, fan-out delay limit 93.7 ps
+   11 registers copied 17 times, slack limit 46.9 ps, fan-out delay limit 93.7 ps
 
-The netlist grew by 185 cells: 47 registers, 88 buffers and 50 inverters
-net of the removed trees. The worst slack through each original and its
-copies is given below.
+The netlist grew from 64,898 to 64,936 instances. The worst slack on ``clk`` went from -44.6 to -43.5 ps
+and its total negative slack from -392.9 to -286.4 ps. The traced nets are those behind buffers. Every
+copy has the data, clock and scan enable nets of its original, and none of these registers is behind a
+clock gate, so no gate enable applies. The slack is the worst through the original and its copies.
 
 .. list-table::
    :header-rows: 1
 
    * - original
-     - loads
      - copies
+     - data
+     - clock
+     - scan enable
+     - loads
      - loads after
-     - slack before (ps)
-     - slack after (ps)
-   * - ``u_comp.cm_inc[0]$_DFF_P_``
-     - 93
-     - 2
-     - 28/33/32
-     - 39.2
-     - 87.5
-   * - ``u_comp.cm_inc[1]$_DFF_P_``
-     - 115
-     - 3
-     - 25/35/32/23
-     - 37.9
-     - 40.7
+     - before (ps)
+     - after (ps)
    * - ``u_comp.cm_inc[2]$_DFF_P_``
-     - 117
-     - 3
-     - 36/31/30/20
-     - 46.8
-     - 105.2
-   * - ``u_comp.cm_inc[3]$_DFF_P_``
-     - 135
-     - 3
-     - 38/41/36/20
-     - 44.3
-     - 103.2
+     - ``_dup1`` to ``_dup3``
+     - ``_053399_``
+     - ``clk``
+     - ``net706``
+     - 113
+     - 25/37/32/19
+     - 38.6
+     - 123.1
+   * - ``u_comp.cm_inc[6]$_DFF_P_``
+     - ``_dup1`` to ``_dup3``
+     - ``_053705_``
+     - ``clk``
+     - ``net706``
+     - 112
+     - 26/40/27/19
+     - 42.5
+     - 139.3
    * - ``u_comp.cm_inc[7]$_DFF_P_``
-     - 125
-     - 3
-     - 39/35/17/34
-     - 34.5
-     - 80.6
-   * - ``u_comp.u_phi.u_cosine_interpolation.result[0]$_DFF_P_``
-     - 27
-     - 1
-     - 14/13
-     - 13.1
-     - 79.1
-   * - ``u_comp.u_phi.u_cosine_interpolation.result[1]$_DFF_P_``
-     - 28
-     - 1
-     - 15/13
-     - 10.5
-     - 47.9
-   * - ``u_comp.u_phi.u_cosine_interpolation.result[2]$_DFF_P_``
-     - 30
-     - 1
-     - 15/15
-     - 17.7
-     - 82.1
-   * - ``u_comp.u_phi.u_cosine_interpolation.result[3]$_DFF_P_``
-     - 30
-     - 1
-     - 16/14
-     - 26.2
-     - 101.5
-   * - ``u_comp.u_phi.u_cosine_interpolation.result[5]$_DFF_P_``
-     - 33
-     - 1
-     - 16/17
-     - 38.9
-     - 89.8
-   * - ``u_comp.u_phi.u_sine_interpolation.result[12]$_DFF_P_``
-     - 39
-     - 1
-     - 21/18
-     - 44.8
-     - 65.4
-   * - ``u_comp.u_phi.u_sine_interpolation.result[1]$_DFF_P_``
-     - 32
-     - 1
-     - 20/12
-     - 10.7
-     - 65.8
+     - ``_dup1`` to ``_dup3``
+     - ``_053706_``
+     - ``clk``
+     - ``net708``
+     - 115
+     - 27/32/33/23
+     - 42.9
+     - 133.6
+   * - ``u_comp.u_phi.fraction_held[0]$_DFF_P_``
+     - ``_dup1``
+     - ``_020481_``
+     - ``clk``
+     - ``net1217``
+     - 34
+     - 20/14
+     - 20.3
+     - 35.0
    * - ``u_comp.u_phi.u_sine_interpolation.result[6]$_DFF_P_``
-     - 32
-     - 1
-     - 17/15
-     - 37.3
-     - 117.1
-   * - ``u_comp.u_xr.result[11]$_DFF_P_``
-     - 59
-     - 1
-     - 31/28
-     - 42.0
-     - 94.7
-   * - ``u_comp.u_xr.result[12]$_DFF_P_``
-     - 60
-     - 1
-     - 31/29
-     - 28.4
-     - 93.4
-   * - ``u_comp.u_xr.result[13]$_DFF_P_``
-     - 58
-     - 1
-     - 26/32
-     - 26.0
-     - 97.7
-   * - ``u_comp.u_xr.result[14]$_DFF_P_``
-     - 58
-     - 1
-     - 26/32
-     - 26.1
-     - 116.7
-   * - ``u_comp.u_xr.result[7]$_DFF_P_``
-     - 56
-     - 1
-     - 28/28
-     - 43.6
-     - 113.8
-   * - ``u_comp.u_yr.result[10]$_DFF_P_``
-     - 58
-     - 1
-     - 27/31
-     - 41.3
-     - 133.9
-   * - ``u_comp.u_yr.result[11]$_DFF_P_``
-     - 61
-     - 1
-     - 27/34
-     - 44.7
-     - 149.5
-   * - ``u_comp.u_yr.result[15]$_DFF_P_``
-     - 54
-     - 1
-     - 28/26
-     - 23.9
-     - 88.3
-   * - ``u_comp.u_yr.result[16]$_DFF_P_``
-     - 59
-     - 1
-     - 31/28
-     - 46.7
-     - 8.6
-   * - ``u_comp.u_yr.result[2]$_DFF_P_``
-     - 56
-     - 1
-     - 26/30
-     - 25.2
-     - 98.3
-   * - ``u_comp.u_yr.result[4]$_DFF_P_``
+     - ``_dup1``
+     - ``_019563_``
+     - ``clk``
+     - ``net1306``
+     - 33
+     - 20/13
+     - 27.0
+     - 93.2
+   * - ``u_comp.u_xr.result[30]$_DFF_P_``
+     - ``_dup1``
+     - ``_034285_``
+     - ``clk``
+     - ``net1336``
+     - 31
+     - 15/16
+     - 37.9
+     - 100.4
+   * - ``u_comp.u_yr.result[6]$_DFF_P_``
+     - ``_dup1``
+     - ``_042471_``
+     - ``clk``
+     - ``net1338``
+     - 30
+     - 15/15
+     - 21.7
+     - 124.1
+   * - ``u_grid.g_update[3].u_update.slot[2]$_SDFF_PP0_``
+     - ``_dup1``
+     - ``_013041_``
+     - ``clk``
+     - ``net648``
+     - 48
+     - 3/45
+     - -44.6
+     - 9.7
+   * - ``u_ingress.s1_since_ref[2]$_DFFE_PP_``
+     - ``_dup1``
+     - ``_053982_``
+     - ``clk``
+     - ``net1070``
      - 57
-     - 1
-     - 25/32
-     - 41.0
-     - 75.4
-   * - ``u_comp.u_yr.result[5]$_DFF_P_``
-     - 58
-     - 1
-     - 27/31
-     - 37.3
-     - 93.4
-   * - ``u_comp.u_yr.result[7]$_DFF_P_``
-     - 52
-     - 1
-     - 26/26
-     - 18.0
-     - 86.5
-   * - ``u_grid.g_update[3].u_update.offset[2]$_DFF_P_``
-     - 185
-     - 3
-     - 58/42/37/48
-     - -4.7
-     - 2.5
-   * - ``u_ingress.s1_since_ref[26]$_DFFE_PP_``
-     - 60
-     - 1
-     - 33/27
-     - 29.4
-     - 69.5
-   * - ``u_ingress.s1_since_ref[27]$_DFFE_PP_``
-     - 59
-     - 1
-     - 32/27
-     - 29.2
-     - 112.2
+     - 27/30
+     - 33.2
+     - 67.0
    * - ``u_ingress.s1_since_ref[3]$_DFFE_PP_``
-     - 61
-     - 1
-     - 32/29
-     - 32.3
-     - 60.5
-   * - ``u_ingress.s1_since_ref[4]$_DFFE_PP_``
-     - 53
-     - 1
-     - 28/25
-     - 17.7
-     - 83.9
-   * - ``u_ingress.s1_since_ref[5]$_DFFE_PP_``
+     - ``_dup1``
+     - ``_054133_``
+     - ``clk``
+     - ``net1070``
      - 59
-     - 1
      - 31/28
-     - 22.2
-     - 56.2
-   * - ``u_ingress.s1_since_ref[7]$_DFFE_PP_``
-     - 56
-     - 1
-     - 29/27
-     - 37.6
-     - 109.7
-   * - ``u_merger.epoch_vx[1]$_DFFE_PP_``
-     - 39
-     - 1
-     - 21/18
-     - 43.5
-     - 63.0
-   * - ``u_merger.epoch_vx[8]$_DFFE_PP_``
-     - 40
-     - 1
-     - 15/25
-     - 15.5
-     - 77.1
-   * - ``u_merger.epoch_vy[14]$_DFFE_PP_``
-     - 41
-     - 1
-     - 14/27
-     - 45.5
-     - 115.9
+     - 40.5
+     - 102.3
+   * - ``u_ingress.s4_time[25]$_DFFE_PP_``
+     - ``_dup1``
+     - ``_058884_``
+     - ``clk``
+     - ``net1262``
+     - 10
+     - 4/6
+     - 41.6
+     - 182.5
 
-Every copied register gained slack except ``u_comp.u_yr.result[16]``, which
-lost 38.1 ps but still meets. The cause was not traced.
+Every copied register gained slack. The ``slot[2]`` register of bank 3 drives the word select of the
+bank update unit, and its loads lie in one group, so it was split by the halves rule. Its group of three
+loads lies apart from the other 45, which is why the split is uneven.
+
+Scan chains
+-----------
+
+Full scan puts every flop on a chain, so each copy, and each original that moved, is put on a chain of
+its own clock domain. It goes behind the flop whose own place and its successor's are nearest to it, on a
+chain that may still grow to its share of the domain, nearest pairs first. The flop before it must keep
+the 5% margin at its output, because the copy's scan input hangs on that net. The last flop of a chain is
+never taken, which leaves the gated scan outputs and the rule on synchronizer stages as the stitch made
+them. A moved original leaves its old place first.
+
+A first run had no margin rule. It put ``u_comp.cm_inc[2]$_DFF_P__dup3`` behind ``u_comp.dt_1[19]``, 22 um
+away, and ``u_comp.u_yr.result[6]$_DFF_P_`` behind a register of cycle 7, so the scan inputs hung on the
+outputs of registers with little slack. Stage 2 of the table below went from 5.2 to -2.5 ps and stage 7
+from 1.7 to -1.4 ps. The margin rule removed both losses. The mean distance from a copy to the two flops
+beside it is now 0.9 to 54 um, and 17 of the 22 placements are within 11 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``clk`` (0 to 5)
+     - ``clk_cfg`` (6, 7)
+   * - before
+     - 1290 each
+     - 1087 each
+   * - after
+     - 1292, 1293, 1293, 1293, 1293, 1293
+     - 1087 each
+
+The floorplan check on ``4_0_copies.def`` and the scan chain trace on ``4_0_copies.v`` pass as they are
+(``make copies-check``): 9,931 of 9,931 scan flops are on chains, each chain stays in one clock domain, and
+the chains of each domain differ by one flop at most.
 
 Stages after the merger
 -----------------------
 
-Endpoints are grouped by the cycle in which the release first reaches them,
-counted in register stages from the release register, and by unit. The worst
-slack of each group, copies included, is:
+Endpoints are grouped by the cycle in which the release first reaches them, counted in register stages
+from the release register, and by unit. The input pins of the grid banks are grouped the same way, pin by
+pin. The worst setup slack of each group at the slow corner is given before and after the copies at
+placement. The column after routing is filled from the routed layout of the sign-off run. A stage is set
+by fan-out where its worst path after the copies takes 93.7 ps or more from its start register's output
+to its first logic cell, the limit of the selection, and by logic otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -328,142 +222,215 @@ slack of each group, copies included, is:
    * - cycle
      - unit
      - endpoints
-     - worst before (ps)
-     - worst after (ps)
+     - before (ps)
+     - after (ps)
+     - after routing (ps)
+     - set by
    * - 1
      - compensation
-     - 97
-     - 4.6
-     - 4.6
+     - 137
+     - 28.2
+     - 28.2
+     -
+     - logic
    * - 2
      - compensation
-     - 333
-     - -16.9
-     - -16.9
+     - 351
+     - 5.2
+     - 5.2
+     -
+     - logic
    * - 3
      - compensation
-     - 207
-     - 12.1
-     - 12.1
+     - 179
+     - -14.6
+     - -14.6
+     -
+     - logic
    * - 4
      - compensation
-     - 163
-     - 8.4
-     - 8.4
+     - 156
+     - 14.9
+     - 14.9
+     -
+     - logic
    * - 5
      - compensation
-     - 248
-     - 2.1
-     - 1.2
+     - 178
+     - -12.8
+     - -12.8
+     -
+     - logic
    * - 6
      - compensation
-     - 93
-     - -58.2
-     - -58.2
+     - 122
+     - 24.4
+     - 24.4
+     -
+     - logic
    * - 7
      - compensation
-     - 232
-     - -15.3
-     - -14.2
+     - 216
+     - 1.7
+     - 1.7
+     -
+     - logic
    * - 8
      - compensation
      - 88
-     - -35.0
-     - -35.0
+     - 2.2
+     - 2.2
+     -
+     - logic
    * - 9
      - compensation
      - 32
-     - -6.8
-     - -6.8
+     - 6.6
+     - 6.6
+     -
+     - logic
    * - 10
      - compensation
      - 66
-     - 55.0
-     - 55.0
+     - 58.2
+     - 58.2
+     -
+     - logic
    * - 11
      - compensation
-     - 44
-     - 211.6
-     - 211.6
+     - 39
+     - 171.4
+     - 171.4
+     -
+     - logic
    * - 12
      - sensor model
      - 92
-     - 5.4
-     - 4.3
+     - 9.0
+     - 6.7
+     -
+     - logic
    * - 13
      - row scheduler
      - 102
-     - 426.2
-     - 426.2
+     - 474.2
+     - 474.2
+     -
+     - fan-out
    * - 13
      - lanes
      - 64
-     - 3.4
-     - 2.3
+     - 12.7
+     - 12.7
+     -
+     - logic
    * - 13
      - bank update units
-     - 139
-     - 201.6
-     - 201.6
+     - 136
+     - 133.5
+     - 133.5
+     -
+     - logic
    * - 14
      - row scheduler
      - 2
-     - 504.3
-     - 504.3
+     - 531.4
+     - 531.4
+     -
+     - fan-out
    * - 14
      - bank update units
      - 1284
-     - -44.1
-     - -44.1
+     - -44.6
+     - -43.5
+     -
+     - logic
+   * - 14
+     - grid banks
+     - 40
+     - 393.0
+     - 393.0
+     -
+     - logic
    * - 15
      - row scheduler
      - 2
-     - 503.6
-     - 503.6
+     - 525.3
+     - 525.3
+     -
+     - fan-out
    * - 15
      - bank update units
-     - 4
-     - 449.2
-     - 449.2
+     - 5
+     - 417.2
+     - 417.2
+     -
+     - fan-out
+   * - 15
+     - grid banks
+     - 1024
+     - 643.5
+     - 643.5
+     -
+     - fan-out
    * - 16
      - row scheduler
      - 2
-     - 501.1
-     - 501.1
+     - 506.0
+     - 506.0
+     -
+     - fan-out
 
-The worst path of each stage is set by its logic and not by a fan-out: the
-second stage of ``range * cos`` in cycle 6, the partial products of
-``yaw_rate * dt`` and ``velocity * dt`` in cycle 2, and the select and add
-after the read of bank 3, which this grouping places in cycle 14. These did
-not move. The total negative slack on ``clk`` went from -426.9 ps to
--423.2 ps. The losses of about 1 ps in cycles 5, 12 and 13 were not
-traced.
+The failing stages of the compensation pipeline are set by logic, the second stage of the ``dx`` product
+in cycle 3 and the partial products of the ``yr`` product behind ``range_4`` in cycle 5. The copies do not
+touch them. In cycle 14 the worst path was set by fan-out, from the ``slot[2]`` register of bank 3 to the write
+data of that bank (-44.6 ps). Its copy moved that path to 9.7 ps, and the worst path of the stage is now
+set by logic, the select and saturating add from ``offset[0]`` of bank 2 into its write data (-43.5 ps).
+The stages set by fan-out all meet by more than 400 ps, and most of their worst paths start at the reset
+register. Cycle 12 lost 2.3 ps. Its worst path is the same before and
+after, and two of its nets (``_078176_`` and ``_078177_``) gained 0.3 and 0.2 fF where legalization moved
+their loads to make room.
+
+The table ends at cycle 16. The bank update units hold one set of address, enable and write data
+registers for both slots of a row, so the first reach places the bank address pins in cycle 14 and the
+write data pins in cycle 15, and nothing is reached first after cycle 16. The write of the first row,
+in cycle 17 of the Pipeline section of the specification, goes through those same pins and registers, so
+its worst slack is that of the grid banks and bank update units above.
 
 Equivalence
 -----------
 
-The duplicated netlist was written from the database and compared with the
-RTL by the Makefile's equivalence target. The check found no difference, but
-it ended without a proof when its 1800 s budget ran out. The same placement
-without copies was proven equal in under a minute, and a netlist with only
-two copies (``u_merger.epoch_vx[1]`` and ``[8]``) ended without a proof as
-well, so the copies themselves keep the proof from closing. None of the
-copied registers has a reset, so a copy and its original can power up with
-different values and agree only from the first clock edge on. Three changes
-to the check were tried on the full netlist, and each ended without a proof:
-copies renamed, the first cycles left unseen, and registers without a reset
-made to power up with equal values. The cause is not known. The copies are
-therefore not yet proven equal, and the script is not part of the layout
-flow until they are.
+The netlist with the copies is proven equal to the netlist written just before them, which must be the
+placed netlist itself (``make copies-equivalence`` compares the two files first). The placed netlist is
+proven equal to the RTL by the placed equivalence of the same placement, which passed on it in 21 s, so
+the copies are covered from the RTL on. The copied netlist runs one tick of each clock alone before the comparison starts. From then
+on every copy holds its original's value, since both load the same data net, and every state that the
+copied netlist reaches must be one that the placed netlist can hold. Scan enable is held low.
 
-Open items
-----------
+The proof passed in 22 s on 4 threads. The same netlist with the data input of
+``u_ingress.s1_since_ref[3]$_DFFE_PP__dup1`` moved to the data net of ``s1_since_ref[2]`` failed in 76 s,
+and a netlist before the copies that is not the placed netlist stops the target before the proof.
 
-- Equivalence of the copies, as above.
-- The floorplan check and the scan chain trace count every scan flop that is
-  not on a chain, and they will fail on the 47 copies until a copy whose scan
-  input comes from its original's is accepted.
-- The run was made on the placement before the products were restructured.
-  The script finds its registers by query and was also run on another
-  placement of the block, where it copied 19 registers 21 times.
-- The effect behind the clock tree and its repair was not measured.
+The proof of the first attempt compared the copied netlist with the RTL from a reset of 16 cycles, and
+ended without an answer when its 1800 s ran out. The cause is that a copy of a register without a reset
+can power up with another value than its original, and the reset does not load it. In such a state the
+loads of the copy and those of the original see different values, which the RTL cannot show, so no
+relation between the registers closes. With two copies and the placed netlist as the reference, the
+proof from the reset still had no answer after 300 s, and the comparison without a reset and with a few
+ticks left unseen found no relation either. Letting the copied netlist run one tick of each clock first
+proved the two-copy case in 5 s. The runs are listed in the Register copies section of
+Team tools.
+
+What was run and what is open
+-----------------------------
+
+Run: the stage on a copy of the current placement, the clock tree stage with the stage sourced ahead of
+its own hook, the floorplan check and the chain trace on the copied layout, the placed equivalence of
+that placement, the proof and the two failing cases above. Not run: routing and sign-off with the copies, hold at the fast corner, and shift mode
+timing of the new chain links.
+
+- The stage is not yet sourced by the clock tree hook, and ``make signoff`` does not yet run the proof
+  and the chain checks.
+- The column after routing is empty until a sign-off run with the copies.
+- The select and saturating add of bank 2 (-43.5 ps in cycle 14) and the products of cycles 3 and 5 are
+  set by logic, which copies cannot shorten.
