@@ -218,17 +218,6 @@ proc strongest_of {master} {
   return $strongest
 }
 
-proc worst_slack {pins} {
-  set worst inf
-  foreach pin $pins {
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < 1e20 && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 proc slack_text {slack} {
   if {$slack eq "inf"} {
     return "-"
@@ -345,38 +334,6 @@ proc trace_chain {block index} {
   return $flops
 }
 
-# time from the start of the worst path into a set of pins to its first logic cell, and its start and end
-proc path_split {pins} {
-  set path [lindex [find_timing_paths -to $pins -path_delay max] 0]
-  if {$path eq ""} {
-    return [list 0 - -]
-  }
-  set start ""
-  set tree 0.0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set arrival [get_property $point arrival]
-    if {$start eq ""} {
-      if {[get_property $pin direction] eq "output"} {
-        set start $arrival
-      }
-      continue
-    }
-    set tree [expr {$arrival - $start}]
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set cell [lindex [get_lib_cells -quiet */[get_property [get_property $pin instance] ref_name]] 0]
-    if {$cell eq "" || (![get_property $cell is_buffer] && ![get_property $cell is_inverter])} {
-      break
-    }
-  }
-  return [list $tree [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-}
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 write_verilog $::env(RESULTS_DIR)/4_0_before_copies.v
@@ -385,58 +342,13 @@ write_verilog $::env(RESULTS_DIR)/4_0_before_copies.v
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
-# pipeline stages after the merger
-# A register's cycle is the number of register stages between it and the release register, so that the
-# grouping follows the RTL without a list of its registers. The grid banks count as a stage, and each of
-# their input pins is grouped by the cycle in which the release first reaches it.
-set stage_units {
-  u_comp.* compensation
-  u_sensor.* "sensor model"
-  u_grid.u_scheduler.* "row scheduler"
-  u_grid.g_lane* lanes
-  u_grid.g_update* "bank update units"
-  u_grid.u_bank*.u_ram "grid banks"
-}
-set unit_order [dict values $stage_units]
-set last_cycle 17
+source [file join [file dirname [info script]] stages.tcl]
+set stage_pins [post_merge_stages]
 set stage_of [dict create]
-set stage_pins [dict create]
-set frontier [lmap cell [all_registers -cells] {
-  if {![string match u_merger.rel_* [get_full_name $cell]]} continue
-  set cell
-}]
-set cycle 0
-while {[llength $frontier] > 0 && $cycle < $last_cycle} {
-  incr cycle
-  set outputs [get_pins -of_objects $frontier -filter "direction==output"]
-  set next {}
-  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-    if {[get_property $pin is_port]} {
-      continue
-    }
-    set cell [get_property $pin instance]
-    set name [get_full_name $cell]
-    set macro [string match *.u_ram $name]
-    if {!$macro && [get_name [get_property $pin liberty_port]] ne "D"} {
-      continue
-    }
-    set key [expr {$macro ? [get_full_name $pin] : $name}]
-    if {[dict exists $stage_of $key]} {
-      continue
-    }
-    dict for {pattern unit} $stage_units {
-      if {[string match $pattern $name]} {
-        dict set stage_of $key [list $cycle $unit]
-        dict lappend stage_pins [list $cycle $unit] $pin
-        if {!$macro || ![dict exists $stage_of $name]} {
-          dict set stage_of $name [list $cycle $unit]
-          lappend next $cell
-        }
-        break
-      }
-    }
+dict for {stage pins} $stage_pins {
+  foreach pin $pins {
+    dict set stage_of [get_full_name [get_property $pin instance]] $stage
   }
-  set frontier $next
 }
 set stage_before [dict map {stage pins} $stage_pins {worst_slack $pins}]
 set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]
@@ -926,10 +838,7 @@ foreach link $chain_links {
 puts $report ""
 puts $report [format "%5s  %-20s %9s %9s %9s %10s %10s %10s  %s" cycle unit endpoints before after "tree after" \
   "set before" "set after" "worst path after"]
-set order [lmap stage [dict keys $stage_pins] {
-  list [format "%03d %02d" [lindex $stage 0] [lsearch $unit_order [lindex $stage 1]]] $stage
-}]
-foreach stage [lmap entry [lsort -index 0 $order] {lindex $entry 1}] {
+foreach stage [stage_order $stage_pins] {
   set pins [dict get $stage_pins $stage]
   set repeaters_before [lindex [dict get $split_before $stage] 0]
   lassign [path_split $pins] repeaters startpoint endpoint
