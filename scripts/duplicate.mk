@@ -1,4 +1,4 @@
-.PHONY: copies-equivalence copies-check
+.PHONY: copies-equivalence copies-check layout-stage-slack
 
 # register copies made before the clock tree, proved equal to the placed netlist that they were made from,
 # and their scan chains held to the floorplan and scan targets
@@ -19,3 +19,10 @@ copies-check:
 	$(MAKE) --no-print-directory layout-check LAYOUT_DEF=$(COPIES_DEF)
 	@mkdir -p $(BUILD)/copies
 	python3 scripts/scan_chains.py $(COPIES_NETLIST) --plusargs $(BUILD)/copies/chains.args
+
+# worst slack of the stages after the merger on the routed layout of the ECO pass, with its extracted
+# parasitics, for the column after routing in the duplication record
+layout-stage-slack:
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/stage_slack.tcl RUN_LOG_NAME_STEM=6_stage_slack \
+	  STAGE_ODB=6_final.odb STAGE_SDC=5_route.sdc STAGE_SPEF=6_final.spef > /dev/null
+	cat $(layout_work)/reports/asap7/egf/eco/6_stage_slack.rpt
