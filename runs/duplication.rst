@@ -212,7 +212,9 @@ Stages after the merger
 Endpoints are grouped by the cycle in which the release first reaches them, counted in register stages
 from the release register, and by unit. The input pins of the grid banks are grouped the same way, pin by
 pin. The worst setup slack of each group at the slow corner is given before and after the copies at
-placement. The column after routing is filled from the routed layout of the sign-off run. A stage is set
+placement. The column after routing is filled from the routed layout of the sign-off run by
+``make layout-stage-slack``, which groups the endpoints in the same way and times them with the extracted
+parasitics and propagated clocks of the flow (not with the sign-off timer). A stage is set
 by fan-out where its worst path after the copies takes 93.7 ps or more from its start register's output
 to its first logic cell, the limit of the selection, and by logic otherwise.
 
@@ -431,6 +433,8 @@ timing of the new chain links.
 
 - The stage is not yet sourced by the clock tree hook, and ``make signoff`` does not yet run the proof
   and the chain checks.
-- The column after routing is empty until a sign-off run with the copies.
+- The column after routing is empty until a sign-off run with the copies. On the routed layout of the
+  last sign-off run, which has no copies, every stage meets, the lowest being cycle 12 at 10.0 ps and
+  cycle 2 at 22.5 ps.
 - The select and saturating add of bank 2 (-43.5 ps in cycle 14) and the products of cycles 3 and 5 are
   set by logic, which copies cannot shorten.
