@@ -433,8 +433,8 @@ timing of the new chain links.
 
 - The stage is not yet sourced by the clock tree hook, and ``make signoff`` does not yet run the proof
   and the chain checks.
-- The column after routing is empty until a sign-off run with the copies. On the routed layout of the
-  last sign-off run, which has no copies, every stage meets, the lowest being cycle 12 at 10.0 ps and
+- The column after routing is empty until a sign-off run with the copies. On the routed ECO layout of
+  the flow as it stands, which has no copies, every stage meets, the lowest being cycle 12 at 10.0 ps and
   cycle 2 at 22.5 ps.
 - The select and saturating add of bank 2 (-43.5 ps in cycle 14) and the products of cycles 3 and 5 are
   set by logic, which copies cannot shorten.
