@@ -590,8 +590,8 @@ foreach copy $copies {
 }
 
 # copies on the scan chains
-# Each copy, and each original that moved, goes behind the nearest flop of a chain of its own clock
-# domain that is shortest at the time, so that the lengths within a domain stay within one. A moved
+# Each copy, and each original that moved, goes behind a flop of a chain of its own clock domain, and no
+# chain grows past its share of the domain, so that the lengths within a domain stay within one. A moved
 # original leaves its old place first. The last flop of a chain is never chosen, which keeps the gate
 # before the scan output and the rule on synchronizer stages as the stitch left them.
 set chains {}
