@@ -1,9 +1,9 @@
 include tools/own.mk
 
-.PHONY: own-checks own-scan own-reset own-latency own-shares
+.PHONY: own-checks own-scan own-reset own-latency own-shares own-clock
 
 OWN_DIR := $(abspath build/own)
-OWN_CHECKS := own-scan own-reset own-latency own-shares
+OWN_CHECKS := own-scan own-reset own-latency own-shares own-clock
 
 # inputs, each of which can be pointed at another layout
 SCAN_NETLIST ?= $(eco_results)/6_final.v
@@ -11,6 +11,12 @@ RESET_NETLIST ?= $(layout_results)/3_place.v
 LATENCY_NETLIST ?= $(eco_results)/6_final.v
 SHARES_PLACED_DEF ?= $(layout_results)/3_place.def
 SHARES_FINAL_DEF ?= $(eco_results)/6_final.def
+CLOCK_NETLIST ?= $(eco_results)/6_final.v
+CLOCK_SPEF_SS ?= $(abspath build/views/egf_ss.spef)
+CLOCK_SPEF_TT ?= $(abspath build/views/egf_tt.spef)
+CLOCK_SPEF_FF ?= $(abspath build/views/egf_ff.spef)
+CLOCK_SDC ?= constraints/egf_func.sdc
+CLOCK_LIMIT_PS ?= 5
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -99,3 +105,28 @@ own-latency: $(OWN_DIR)/cells/models.f
 own-shares:
 	@python3 scripts/layout_shares.py --placed $(SHARES_PLACED_DEF) --final $(SHARES_FINAL_DEF) \
 	  --config flow/config.mk $(addprefix --lef ,$(layout_lefs))
+
+# insertion delay, skew and clock pin slew of clk and clk_cfg on the routed layout, one session per corner,
+# with the platform's cell libraries of that corner and the typical SRAM views
+CLOCK_DIR := $(OWN_DIR)/clock
+CLOCK_CORNERS := SS:WC TT:TC FF:BC
+CLOCK_SESSION_LIMIT_S ?= 600
+clock_liberty = $(shell MAKEFLAGS= $(ORFS_MAKE) print-$(1)_NLDM_LIB_FILES print-ADDITIONAL_LIBS | sed -n -e 's/^[A-Z_]*LIBS*[A-Z_]*: //p')
+
+# The mismatch of the trees is held to the limit at SS alone.
+define clock_session
+CLOCK_CORNER=$(1) CLOCK_LIBERTY="$(call clock_liberty,$(2))" CLOCK_NETLIST=$(CLOCK_NETLIST) \
+  CLOCK_SPEF=$(CLOCK_SPEF_$(1)) CLOCK_SDC=$(CLOCK_SDC) CLOCK_RESULT=$(CLOCK_DIR)/$(1).txt \
+  CLOCK_LIMIT_PS=$(if $(filter SS,$(1)),$(CLOCK_LIMIT_PS)) \
+  timeout $(CLOCK_SESSION_LIMIT_S) sta -no_init -exit scripts/clock_insertion.tcl > $(CLOCK_DIR)/$(1).log 2>&1 \
+  || { echo "clock insertion at $(1) failed, log $(CLOCK_DIR)/$(1).log"; failed=1; }; \
+grep -E '^clock insertion: ' $(CLOCK_DIR)/$(1).log || true; \
+grep -qx 'CLOCK PASS' $(CLOCK_DIR)/$(1).log || failed=1;
+endef
+
+own-clock:
+	@$(call need_file,$(CLOCK_NETLIST),clock)
+	@mkdir -p $(CLOCK_DIR)
+	@failed=0; $(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))) \
+	if [ $$failed = 1 ]; then echo "clock check failed, logs in $(CLOCK_DIR)"; exit 1; fi
+	@echo "clock check passed"
