@@ -130,3 +130,11 @@ own-clock:
 	@failed=0; $(foreach corner,$(CLOCK_CORNERS),$(call clock_session,$(word 1,$(subst :, ,$(corner))),$(word 2,$(subst :, ,$(corner))))) \
 	if [ $$failed = 1 ]; then echo "clock check failed, logs in $(CLOCK_DIR)"; exit 1; fi
 	@echo "clock check passed"
+
+# pin table of the integration notes, from the final DEF of a named run
+PINS_DEF ?= $(eco_results)/6_final.def
+
+.PHONY: doc-pins
+doc-pins:
+	@test -n "$(PINS_RUN)" || { echo "name the run that made $(PINS_DEF) with PINS_RUN"; exit 1; }
+	python3 scripts/pin_table.py --def $(PINS_DEF) --run $(PINS_RUN) --out doc/pins.rst
