@@ -1,8 +1,29 @@
 Integration notes
 =================
 
-These notes list what the SoC must provide for Sabaean-EGF to work as the
-Interface document describes, and what the block delivers to the SoC.
+Sabaean-EGF is one flat ASAP7 block, ``egf``, with a detection stream from
+the radar-link Ethernet MAC, a grid stream to the NoC, an AXI4-Lite register
+slave, two clocks, two resets and eight scan chains. Two instances sit in the
+zonal radar fusion SoC. These notes give what the SoC must provide for the
+block to work as the Interface document describes, and what the block
+delivers. Each figure names the run that made it.
+
+Outline
+-------
+
+The die is 256.392 by 192.78 um less a notch of 64.098 by 64.26 um at its
+northeast corner (x from 192.294 to 256.392 um, y from 128.52 to 192.78 um),
+which is left to the radar-link Ethernet MAC. The outline is frozen with the
+RTL. The block keeps its cell rows 1.08 um inside every edge of the L, and
+places no cell, wire or supply shape in the notch, where every routing layer
+is obstructed during the layout.
+
+The abstract blocks M1 to M9 over the whole L, apart from an opening at each
+pin, so the SoC routes nothing across the block. The notch is free on every
+layer for the MAC and its wires. The detection pins end 0.096 um (two M4
+tracks) short of the notch edge on the layout of run route-eco, and the
+abstract leaves that strip open, so a wire from the MAC enters the outline by
+that much on M4 to reach them.
 
 Clocks
 ------
@@ -16,9 +37,69 @@ latency on ``clk_cfg``, so setup and hold between the clocks hold for any skew
 inside it. A larger skew needs the constraints and the layout to be closed
 again.
 
-In scan shift both clocks must run at 100 MHz, with no divider between the
-test clock and either port, and ``scan_en`` high. The scan chains do not cross
-between the clocks.
+The port budgets of the stream and register interfaces count from the mean
+clock arrival at the block's registers, which is the clock edge at the port
+plus the mean insertion delay below. The SoC balances the registers that face
+each interface against that arrival. Insertion is the clock latency from the
+port to every register clock pin and SRAM clock pin, taken as the mean of
+early and late arrival, on the routed and extracted layout of run route-eco.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - min to max (ps)
+     - skew (ps)
+     - worst clock pin slew (ps)
+   * - ``clk``
+     - SS
+     - 241.5
+     - 221.7 to 253.5
+     - 31.7
+     - 44.6
+   * - ``clk``
+     - TT
+     - 180.9
+     - 165.4 to 192.4
+     - 26.9
+     - 30.2
+   * - ``clk``
+     - FF
+     - 146.7
+     - 133.1 to 158.1
+     - 25.0
+     - 22.8
+   * - ``clk_cfg``
+     - SS
+     - 256.4
+     - 252.7 to 260.8
+     - 8.1
+     - 31.8
+   * - ``clk_cfg``
+     - TT
+     - 188.5
+     - 185.5 to 193.4
+     - 7.8
+     - 22.7
+   * - ``clk_cfg``
+     - FF
+     - 150.2
+     - 146.9 to 155.0
+     - 8.1
+     - 20.0
+
+The figures include the driving cell that the constraints put on each clock
+port, which takes 5 to 6 ps at SS up to the first buffer of the tree. The
+timing models start at the clock pins and leave it out. The six SRAM clock
+pins are on ``clk`` and are clocked ahead of the registers, so they set the
+minimum of that tree.
+
+Inside the block ``clk`` ends 14.9 ps before ``clk_cfg`` at SS. The two trees
+are to be matched within 5 ps at SS, which ``make own-clock`` checks on every
+routed layout, and the present layout misses it, as the record of the clock
+insertion on the routed layout describes.
 
 Resets
 ------
@@ -56,13 +137,94 @@ Registers
 The AXI4-Lite slave is on the west edge, with 840 ps of budget outside the
 block each way against ``clk_cfg``. It serves one access at a time.
 
+Scan
+----
+
+In scan shift both clocks must run at 100 MHz, with no divider between the
+test clock and either port, and ``scan_en`` high. Each chain stays in one
+clock domain, so no chain crosses between the clocks. Every scan output is
+gated with ``scan_en`` and is low in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - input and output
+     - clock
+     - flops
+     - bit at the output
+   * - 0 to 5
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk``
+     - 1,290 each
+     - as shifted in
+   * - 6 and 7
+     - ``scan_in[k]``, ``scan_out[k]``
+     - ``clk_cfg``
+     - 1,087 each
+     - inverted
+
+The chain order is made at placement, where the flops of each domain are
+stitched by location (``flow/scan_stitch.tcl``), so it changes with the
+layout. It is given by the delivered netlist alone, in which each chain runs
+from ``scan_in[k]`` through the ``SI`` and ``QN`` pins of its ``SDFH`` flops
+to ``scan_out[k]``. ``scripts/scan_chains.py`` traces it and writes each
+chain's length and polarity. The figures above come from that trace on the
+netlist of run route-eco, and the scan shift simulation passed through all
+eight chains of that netlist.
+
 Power
 -----
 
-The block is fed on its M9 straps. The IR-drop budget of 3% per rail is the
-block's own. Where the SoC's grid adds its own drop above M9, the budgets of
-the two levels add, so the SoC must keep its part within what the chip's
-total allows.
+The block is fed through its M9 straps, which are the supply pins of the
+abstract. The abstract also gives the M8 straps over the SRAMs as supply pins,
+but the grid is made to be fed at M9 alone. The straps of
+``VDD`` and ``VSS`` alternate 2.7 um apart, 0.96 um wide, with a pitch of
+5.4 um for each net (``flow/pdn.tcl``, 47 straps of each net in run
+route-eco). They run north to south from 1.07 um above the south edge to
+1.07 um below the north edge, or to 0.5 um below the notch east of it. The
+table of supply straps under Pins gives their positions. The SoC's grid must
+connect to every M9 strap, because the block's drop was analysed with each of
+them held at the supply.
+
+The static drop limit of 3% per rail covers the whole path from the SoC's
+supply to a cell, and the drops of the two levels add. The block's own grid
+takes the measured share below, and the SoC's grid down to the block's straps
+gets the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the 3% per rail
+     - at 0.7 V (TT)
+     - source
+   * - block, from the M9 straps to the cells
+     - 2.06% (worst of the two nets)
+     - 14.4 mV
+     - run route-eco, sign-off's static drop at the workload's power
+   * - SoC, from its supply to the block's M9 straps
+     - at most 0.94%
+     - 6.6 mV
+     - the rest of the limit
+
+The block's drop rests on the estimated SRAM power (8 mW for each grid bank and
+4 mW for each queue SRAM), so it is an estimate. The block's sign-off holds its
+own grid to the whole 3%, so the split above follows the measured figure and
+must be taken again from each new layout.
+
+Limits of the timing model
+--------------------------
+
+The timing models cover the SS, TT and FF corners in the functional mode. The
+shift mode is given by its constraints, for use with the netlist and the
+parasitics. The kit's extraction rules hold one process corner, so the three
+SPEF views are one extraction. The SRAMs have a typical view only, which the
+constraints derate by 10% at every corner, so every figure that rests on them
+is an estimate: paths into and out of the SRAMs, the corner timing models in
+part, power and static drop. The timing models carry the on-chip variation in
+their setup arcs, while their delay arcs are at nominal delay. Their hold and
+minimum delay arcs were not checked against the timer.
 
 Hand-off views
 --------------
@@ -76,18 +238,32 @@ Liberty views are also kept in ``views/``.
    :header-rows: 1
 
    * - view
+     - corners
+     - modes
      - files
    * - layout
+     - all
+     - all
      - ``egf.gds``
    * - abstract
+     - all
+     - all
      - ``egf.lef``
-   * - timing models (SS, TT, FF)
+   * - timing models
+     - SS, TT, FF
+     - functional
      - ``egf_ss.lib``, ``egf_tt.lib``, ``egf_ff.lib``
    * - netlist, without and with supply pins
+     - all
+     - all
      - ``egf.v``, ``egf_pg.v``
-   * - parasitics per corner
+   * - parasitics, one file a corner
+     - SS, TT, FF
+     - all
      - ``egf_ss.spef``, ``egf_tt.spef``, ``egf_ff.spef``
-   * - constraints per mode and corner
+   * - constraints, one file a mode and corner
+     - SS, TT, FF
+     - functional and shift
      - ``egf_func_ss.sdc`` to ``egf_shift_ff.sdc``
 
 The abstract's size is the bounding box. The L-shaped outline is stated by an
@@ -99,3 +275,14 @@ The Liberty views and the constraints time the clock ports with no driving
 cell, so their arcs start at the block's clock pins. The port delays of the
 constraints are numbers from the ideal clock edge that include the register
 clock arrival of their corner, so each corner has its own file.
+
+Pins
+----
+
+The detection pins lie on the notch's inner vertical edge, facing the MAC, in
+name order from the south with ``det_tdata[0]`` first. The grid stream is on
+the south edge under the stream-out, between the bank pairs, and the register
+slave, clocks, resets and scan ports are on the west edge. The pins on the west and notch edges are on the horizontal layers
+M4 and M6, and those on the south edge on the vertical layers M5 and M7.
+
+.. include:: pins.rst
