@@ -413,6 +413,11 @@ The proof passed in 22 s on 4 threads. The same netlist with the data input of
 ``u_ingress.s1_since_ref[3]$_DFFE_PP__dup1`` moved to the data net of ``s1_since_ref[2]`` failed in 76 s,
 and a netlist before the copies that is not the placed netlist stops the target before the proof.
 
+The sign-off command's ``equiv`` and ``rtl`` checks were also run alone on ``4_0_copies.def``, in a
+folder of their own, and passed in 88 s and 391 s. Their notes say that the scan outputs were left out
+with scan enable low, and that 1,226 of 31,467 compare points of the ``rtl`` check (in
+``u_comp.u_col_index.u_reciprocal``, which holds no copy) rest on 20,000 random cycles.
+
 The proof of the first attempt compared the copied netlist with the RTL from a reset of 16 cycles, and
 ended without an answer when its 1800 s ran out. The cause is that a copy of a register without a reset
 can power up with another value than its original, and the reset does not load it. In such a state the
@@ -428,7 +433,8 @@ What was run and what is open
 
 Run: the stage on a copy of the current placement, the clock tree stage with the stage sourced ahead of
 its own hook, the floorplan check and the chain trace on the copied layout, the placed equivalence of
-that placement, the proof and the two failing cases above. Not run: routing and sign-off with the copies, hold at the fast corner, and shift mode
+that placement, the proof and the two failing cases above, and the ``equiv`` and ``rtl`` checks of
+sign-off on the copied layout. Not run: routing and sign-off with the copies, hold at the fast corner, and shift mode
 timing of the new chain links.
 
 - The stage is not yet sourced by the clock tree hook, and ``make signoff`` does not yet run the proof
