@@ -147,8 +147,8 @@ signoff: $(SYNTH_NETLIST)
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
 	$(MAKE) layout-cts layout-route layout-finish layout-eco
 	$(MAKE) views
-	status=0; signoff run $(CONFIG) -j $(THREADS) || status=1; $(MAKE) own-checks || status=1; \
-	  $(MAKE) views-check || status=1; exit $$status
+	status=0; $(MAKE) copies-equivalence copies-check || status=1; signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule

@@ -1,3 +1,6 @@
+# register copies from placed timing
+source [file join [file dirname [info script]] duplicate.tcl]
+
 # clock wires priced on M5
 # The platform prices clock wires at 51 ohm/um, well above the 19 of M5, where
 # the trunks are routed, which makes the tree too deep.
