@@ -179,14 +179,16 @@ foreach inst [concat [dict values $banks] [dict values $queues]] {
 # (the read data of bank 3 and the write data that the stream-out side
 # computes for it), which overflowed the strip under bank 2. The strips are
 # blocked on the layers that the banks themselves block, so that those buses
-# cross on M5 to M7 above the bank, where over a thousand tracks are free. The
-# pin edge keeps the row halo free for the escapes.
+# cross on M5 to M7 above the bank, where over a thousand tracks are free.
+# The lowest bank pin starts at the bank's lower edge, so each strip stops
+# 0.2 um short of the pin edge, which keeps the pin's metal spacing.
 set die [$block getDieArea]
+set pin_gap [expr {round(0.2 * $dbu)}]
 foreach inst [dict values $banks] {
   set box [$inst getBBox]
   set pin_west [expr {[$inst getOrient] eq "R0"}]
-  set x_min [expr {[$box xMin] + ($pin_west ? $row_halo : 0)}]
-  set x_max [expr {[$box xMax] - ($pin_west ? 0 : $row_halo)}]
+  set x_min [expr {[$box xMin] + ($pin_west ? $pin_gap : 0)}]
+  set x_max [expr {[$box xMax] - ($pin_west ? 0 : $pin_gap)}]
   foreach layer_name {M2 M3 M4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
       $x_min [$die yMin] $x_max [$box yMin]
