@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
-read_spef $::env(RESULTS_DIR)/$::env(STAGE_SPEF)
+read_spef [file join $::env(RESULTS_DIR) $::env(STAGE_SPEF)]
 source [file join [file dirname [info script]] stages.tcl]
 
 set period [tcl::mathfunc::min {*}[lmap clock [all_clocks] {get_property $clock period}]]

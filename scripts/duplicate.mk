@@ -22,7 +22,10 @@ copies-check:
 
 # worst slack of the stages after the merger on the routed layout of the ECO pass, with its extracted
 # parasitics, for the column after routing in the duplication record
+# STAGE_SPEF may name another extraction of the same layout, such as sign-off's.
+STAGE_SPEF ?= 6_final.spef
+
 layout-stage-slack:
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/stage_slack.tcl RUN_LOG_NAME_STEM=6_stage_slack \
-	  STAGE_ODB=6_final.odb STAGE_SDC=5_route.sdc STAGE_SPEF=6_final.spef > /dev/null
+	  STAGE_ODB=6_final.odb STAGE_SDC=5_route.sdc STAGE_SPEF=$(STAGE_SPEF) > /dev/null
 	cat $(layout_work)/reports/asap7/egf/eco/6_stage_slack.rpt
