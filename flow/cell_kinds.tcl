@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     set kind physical
   } elseif {[string match CORE_TIE* $type]} {
     set kind ties
-  } elseif {[regexp {_dup[0-9]+} $name]} {
+  } elseif {[regexp {_dup[0-9]+|\$_[A-Z0-9_]+_(buffer|inverter)(_[0-9]+)?$} $name]} {
     set kind copies
   } elseif {[dict exists $scan_enable_tree $name]} {
     set kind scan_enable
