@@ -7,11 +7,12 @@ tree is built. It writes the netlist before the copies (``4_0_before_copies.v``)
 them on the scan chains, legalizes, and writes the netlist, database and DEF after them (``4_0_copies.v``,
 ``.odb`` and ``.def``) with its report (``4_0_copies.rpt``).
 
-The run below (run copies-place) was made on the detailed placement of the current flow, after the
-products were restructured, at the slow corner with estimated placement parasitics and ideal clocks. It
-was run on a copy of that database in a work folder of its own, by a small script that loads it as the
-clock tree stage does. The whole clock tree stage was also run once with the script sourced ahead of
-``flow/pre_cts.tcl``, and it went through (43 s).
+The stage is sourced first by ``flow/pre_cts.tcl``, and ``make signoff`` proves the copies and checks
+their chains (``make copies-equivalence copies-check``). The tables below come from run closure, the
+flow of the committed files from the synthesized netlist to the ECO, at the slow corner with estimated
+placement parasitics and ideal clocks at placement, and from sign-off's extraction after routing. The
+rules were first worked out in run copies-place, on a copy of an earlier placement in a work folder of
+its own, loaded by a small script as the clock tree stage loads it.
 
 Copies made in the RTL
 ----------------------
@@ -50,10 +51,10 @@ Copies
 .. code-block:: text
 
    register copies, slow corner, estimated placement parasitics, ideal clocks
-   11 registers copied 17 times, slack limit 46.9 ps, fan-out delay limit 93.7 ps
+   10 registers copied 16 times, slack limit 46.9 ps, fan-out delay limit 93.7 ps
 
-The netlist grew from 64,898 to 64,936 instances. The worst slack on ``clk`` went from -44.6 to -43.5 ps
-and its total negative slack from -392.9 to -286.4 ps. The traced nets are those behind buffers. Every
+The copies and the buffers of their loads are 60 cells of the final layout, in place of the buffer
+trees that they replaced. The traced nets are those behind buffers. Every
 copy has the data, clock and scan enable nets of its original, and none of these registers is behind a
 clock gate, so no gate enable applies. The slack is the worst through the original and its copies.
 
@@ -75,27 +76,27 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``clk``
      - ``net706``
      - 113
-     - 25/37/32/19
-     - 38.6
-     - 123.1
+     - 25/38/32/18
+     - 38.3
+     - 117.6
    * - ``u_comp.cm_inc[6]$_DFF_P_``
      - ``_dup1`` to ``_dup3``
      - ``_053705_``
      - ``clk``
      - ``net706``
      - 112
-     - 26/40/27/19
-     - 42.5
-     - 139.3
+     - 27/41/30/14
+     - 42.0
+     - 142.6
    * - ``u_comp.cm_inc[7]$_DFF_P_``
      - ``_dup1`` to ``_dup3``
      - ``_053706_``
      - ``clk``
      - ``net708``
      - 115
-     - 27/32/33/23
-     - 42.9
-     - 133.6
+     - 31/20/35/29
+     - 44.1
+     - 133.7
    * - ``u_comp.u_phi.fraction_held[0]$_DFF_P_``
      - ``_dup1``
      - ``_020481_``
@@ -103,8 +104,8 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``net1217``
      - 34
      - 20/14
-     - 20.3
-     - 35.0
+     - 20.4
+     - 35.6
    * - ``u_comp.u_phi.u_sine_interpolation.result[6]$_DFF_P_``
      - ``_dup1``
      - ``_019563_``
@@ -112,8 +113,8 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``net1306``
      - 33
      - 20/13
-     - 27.0
-     - 93.2
+     - 27.5
+     - 93.6
    * - ``u_comp.u_xr.result[30]$_DFF_P_``
      - ``_dup1``
      - ``_034285_``
@@ -121,8 +122,8 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``net1336``
      - 31
      - 15/16
-     - 37.9
-     - 100.4
+     - 37.6
+     - 100.6
    * - ``u_comp.u_yr.result[6]$_DFF_P_``
      - ``_dup1``
      - ``_042471_``
@@ -130,8 +131,8 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``net1338``
      - 30
      - 15/15
-     - 21.7
-     - 124.1
+     - 20.7
+     - 124.2
    * - ``u_grid.g_update[3].u_update.slot[2]$_SDFF_PP0_``
      - ``_dup1``
      - ``_013041_``
@@ -139,17 +140,8 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``net648``
      - 48
      - 3/45
-     - -44.6
-     - 9.7
-   * - ``u_ingress.s1_since_ref[2]$_DFFE_PP_``
-     - ``_dup1``
-     - ``_053982_``
-     - ``clk``
-     - ``net1070``
-     - 57
-     - 27/30
-     - 33.2
-     - 67.0
+     - -44.8
+     - 9.4
    * - ``u_ingress.s1_since_ref[3]$_DFFE_PP_``
      - ``_dup1``
      - ``_054133_``
@@ -157,8 +149,8 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - ``net1070``
      - 59
      - 31/28
-     - 40.5
-     - 102.3
+     - 40.7
+     - 101.1
    * - ``u_ingress.s4_time[25]$_DFFE_PP_``
      - ``_dup1``
      - ``_058884_``
@@ -167,7 +159,7 @@ clock gate, so no gate enable applies. The slack is the worst through the origin
      - 10
      - 4/6
      - 41.6
-     - 182.5
+     - 181.5
 
 Every copied register gained slack. The ``slot[2]`` register of bank 3 drives the word select of the
 bank update unit, and its loads lie in one group, so it was split by the halves rule. Its group of three
@@ -185,9 +177,9 @@ them. A moved original leaves its old place first.
 
 A first run had no margin rule. It put ``u_comp.cm_inc[2]$_DFF_P__dup3`` behind ``u_comp.dt_1[19]``, 22 um
 away, and ``u_comp.u_yr.result[6]$_DFF_P_`` behind a register of cycle 7, so the scan inputs hung on the
-outputs of registers with little slack. Stage 2 of the table below went from 5.2 to -2.5 ps and stage 7
-from 1.7 to -1.4 ps. The margin rule removed both losses. The mean distance from a copy to the two flops
-beside it is now 0.9 to 54 um, and 17 of the 22 placements are within 11 um.
+outputs of registers with little slack. In run copies-place, stage 2 went from 5.2 to -2.5 ps and stage
+7 from 1.7 to -1.4 ps. The margin rule removed both losses. In run closure the mean distance from a copy
+to the two flops beside it is 0.6 to 51.5 um, and 16 of the 20 placements are within 11 um.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +191,11 @@ beside it is now 0.9 to 54 um, and 17 of the 22 placements are within 11 um.
      - 1290 each
      - 1087 each
    * - after
-     - 1292, 1293, 1293, 1293, 1293, 1293
+     - 1292, 1293, 1293, 1293, 1292, 1293
      - 1087 each
 
 The floorplan check on ``4_0_copies.def`` and the scan chain trace on ``4_0_copies.v`` pass as they are
-(``make copies-check``): 9,931 of 9,931 scan flops are on chains, each chain stays in one clock domain, and
+(``make copies-check``): 9,930 of 9,930 scan flops are on chains, each chain stays in one clock domain, and
 the chains of each domain differ by one flop at most.
 
 Stages after the merger
@@ -227,171 +219,200 @@ to its first logic cell, the limit of the selection, and by logic otherwise.
      - before (ps)
      - after (ps)
      - after routing (ps)
-     - set by
+     - set by, placed
+     - set by, routed
    * - 1
      - compensation
      - 137
      - 28.2
      - 28.2
-     -
+     - 39.0
+     - logic
      - logic
    * - 2
      - compensation
      - 351
-     - 5.2
-     - 5.2
-     -
+     - 4.0
+     - 4.0
+     - 30.2
+     - logic
      - logic
    * - 3
      - compensation
      - 179
-     - -14.6
-     - -14.6
-     -
+     - -14.7
+     - -14.7
+     - 42.1
+     - logic
      - logic
    * - 4
      - compensation
      - 156
-     - 14.9
-     - 14.9
-     -
+     - 15.1
+     - 15.1
+     - 49.4
+     - logic
      - logic
    * - 5
      - compensation
      - 178
-     - -12.8
-     - -12.8
-     -
+     - -12.9
+     - -12.9
+     - 32.3
+     - logic
      - logic
    * - 6
      - compensation
      - 122
      - 24.4
      - 24.4
-     -
+     - 57.5
+     - logic
      - logic
    * - 7
      - compensation
      - 216
      - 1.7
      - 1.7
-     -
+     - 35.9
+     - logic
      - logic
    * - 8
      - compensation
      - 88
-     - 2.2
-     - 2.2
-     -
+     - 2.7
+     - 2.7
+     - 67.6
+     - logic
      - logic
    * - 9
      - compensation
      - 32
-     - 6.6
-     - 6.6
-     -
+     - 7.4
+     - 7.4
+     - 48.9
+     - logic
      - logic
    * - 10
      - compensation
      - 66
-     - 58.2
-     - 58.2
-     -
+     - 57.2
+     - 57.2
+     - 68.9
+     - logic
      - logic
    * - 11
      - compensation
      - 39
-     - 171.4
-     - 171.4
-     -
+     - 170.6
+     - 170.6
+     - 174.1
+     - logic
      - logic
    * - 12
      - sensor model
      - 92
-     - 9.0
-     - 6.7
-     -
+     - 9.6
+     - 8.6
+     - 21.9
+     - logic
      - logic
    * - 13
      - row scheduler
      - 102
-     - 474.2
-     - 474.2
-     -
+     - 474.1
+     - 474.1
+     - 538.9
      - fan-out
+     - logic
    * - 13
      - lanes
      - 64
-     - 12.7
-     - 12.7
-     -
+     - 12.2
+     - 12.2
+     - 50.1
+     - logic
      - logic
    * - 13
      - bank update units
      - 136
-     - 133.5
-     - 133.5
-     -
+     - 134.1
+     - 134.1
+     - 169.2
+     - logic
      - logic
    * - 14
      - row scheduler
      - 2
-     - 531.4
-     - 531.4
-     -
+     - 531.0
+     - 531.0
+     - 616.8
+     - fan-out
      - fan-out
    * - 14
      - bank update units
      - 1284
-     - -44.6
-     - -43.5
-     -
+     - -44.8
+     - -42.2
+     - 24.9
+     - logic
      - logic
    * - 14
      - grid banks
      - 40
-     - 393.0
-     - 393.0
-     -
+     - 392.0
+     - 392.0
+     - 365.4
      - logic
+     - fan-out
    * - 15
      - row scheduler
      - 2
-     - 525.3
-     - 525.3
-     -
+     - 525.9
+     - 525.9
+     - 609.6
+     - fan-out
      - fan-out
    * - 15
      - bank update units
      - 5
-     - 417.2
-     - 417.2
-     -
+     - 417.0
+     - 417.0
+     - 344.8
+     - fan-out
      - fan-out
    * - 15
      - grid banks
      - 1024
-     - 643.5
-     - 643.5
-     -
+     - 643.4
+     - 643.4
+     - 594.0
+     - fan-out
      - fan-out
    * - 16
      - row scheduler
      - 2
-     - 506.0
-     - 506.0
-     -
+     - 501.4
+     - 501.4
+     - 459.4
+     - fan-out
      - fan-out
 
 The failing stages of the compensation pipeline are set by logic, the second stage of the ``dx`` product
 in cycle 3 and the partial products of the ``yr`` product behind ``range_4`` in cycle 5. The copies do not
 touch them. In cycle 14 the worst path was set by fan-out, from the ``slot[2]`` register of bank 3 to the write
-data of that bank (-44.6 ps). Its copy moved that path to 9.7 ps, and the worst path of the stage is now
-set by logic, the select and saturating add from ``offset[0]`` of bank 2 into its write data (-43.5 ps).
-The stages set by fan-out all meet by more than 400 ps, and most of their worst paths start at the reset
-register. Cycle 12 lost 2.3 ps. Its worst path is the same before and
-after, and two of its nets (``_078176_`` and ``_078177_``) gained 0.3 and 0.2 fF where legalization moved
-their loads to make room.
+data of that bank (-44.8 ps). Its copy moved that path to 9.4 ps, and the worst path of the stage is now
+set by logic, the select and saturating add from ``offset[0]`` of bank 2 into its write data (-42.2 ps).
+The stages set by fan-out all meet by more than 300 ps, and most of their worst paths start at the reset
+register. Cycle 12 lost 1.0 ps to legalization around the copies, as it lost 2.3 ps in run copies-place,
+where its worst path stayed the same and two of its nets gained 0.3 and 0.2 fF.
+
+After the clock tree, the repairs and routing, every stage meets. The column after routing is read by
+``make layout-stage-slack STAGE_SPEF=build/signoff/egf/parasitics/SS.spef`` on the ECO layout with
+sign-off's SS extraction, propagated clocks and the flow's timer (not the sign-off command's report,
+which gives the worst path of the whole design only). Its lowest stages are cycle 12 at 21.9 ps and
+cycle 14 at 24.9 ps, and all are set by logic but the reset register's fan-out, which meets by more than
+300 ps.
 
 The table ends at cycle 16. The bank update units hold one set of address, enable and write data
 registers for both slots of a row, so the first reach places the bank address pins in cycle 14 and the
@@ -431,16 +452,13 @@ Team tools.
 What was run and what is open
 -----------------------------
 
-Run: the stage on a copy of the current placement, the clock tree stage with the stage sourced ahead of
-its own hook, the floorplan check and the chain trace on the copied layout, the placed equivalence of
-that placement, the proof and the two failing cases above, and the ``equiv`` and ``rtl`` checks of
-sign-off on the copied layout. Not run: routing and sign-off with the copies, hold at the fast corner, and shift mode
-timing of the new chain links.
+Run in run closure: the stage in the clock tree stage of the flow, the proof (``make
+copies-equivalence``, equivalent, 1 tick of each clock first), the floorplan check and the chain trace
+on the copied layout (``make copies-check``), routing, the ECO and the whole sign-off on that layout.
+Run in run copies-place: the proof's two failing cases above, and the ``equiv`` and ``rtl`` checks of
+sign-off alone on the copied layout.
 
-- The stage is not yet sourced by the clock tree hook, and ``make signoff`` does not yet run the proof
-  and the chain checks.
-- The column after routing is empty until a sign-off run with the copies. On the routed ECO layout of
-  the flow as it stands, which has no copies, every stage meets, the lowest being cycle 12 at 10.0 ps and
-  cycle 2 at 22.5 ps.
-- The select and saturating add of bank 2 (-43.5 ps in cycle 14) and the products of cycles 3 and 5 are
-  set by logic, which copies cannot shorten.
+- The select and saturating add of bank 2 (cycle 14) and the products of cycles 3 and 5 are set by
+  logic, which copies cannot shorten. They fail at placement and meet after the repairs of the clock
+  tree stage.
+- The stage table stops at cycle 16, as above, and cycle 17 is read from the grid bank pins.

@@ -19,3 +19,4 @@ route-eco,synthesis 55220 cells,ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0
 make-signoff,synthesis 55220 cells,make signoff: layout rebuilt through the ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS with record; own checks passed; see Sign-off of the routed layout
 route-strips,synthesis 55220 cells,ECO and sign-off slack electrical clocks routing,+27.5,0.0,+0.7,0 tracks,0,44343,53.1,strips under the banks blocked on M2 to M4: no global route overflow; ECO insertion match; see Global routing without overflow
 copies-place,synthesis 55220 cells,detailed placement and register copies before the clock tree,-43.5,-286.4,,,,44343,,11 registers copied 17 times and put on the chains: placed WNS from -44.6 and TNS from -392.9 ps; copied netlist proved equal to the placed one; see Register duplication
+closure,synthesis 55220 cells,copies; ECO and whole sign-off with record,+25.1,0.0,+7.2,0 tracks,0,44343,53.1,SIGNOFF PASS with 29 checks; own checks and views check passed; copies proven; see Sign-off of the closure layout
