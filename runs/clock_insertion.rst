@@ -146,3 +146,19 @@ Not checked
 - The shift mode, whose clocks run through the same trees.
 - The SPEF views at TT and FF are the SS extraction, so those corners differ
   in the cells alone.
+
+Run closure
+-----------
+
+On the layout of run closure, after the ECO stage's match on the extracted
+routed layout (see Sign-off of the closure layout), the check passed:
+
+.. code-block:: text
+
+   clock insertion: clk SS sinks 7762 mean 240.7 min 219.2 max 253.5 skew 34.3 slew 44.2 root 6.3
+   clock insertion: clk_cfg SS sinks 2174 mean 239.9 min 235.2 max 243.5 skew 8.3 slew 32.7 root 3.5
+   clock insertion: clk against clk_cfg at SS +0.8 ps, limit 5.0 ps
+   clock check passed
+
+The sinks on ``clk`` are 7,756 registers, the 16 register copies among them,
+and the six SRAMs.

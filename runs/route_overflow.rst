@@ -72,7 +72,8 @@ global routing adjustment was changed.
 
 The picture ``runs/congestion_pair_b.png`` shows the demand from the route
 guides, in nets per gcell on M2 and M4, over x = 140 to 225 um and y = 0 to
-6 um, before (run make-signoff) and after (run route-strips). It was drawn by
+6 um, before (run make-signoff) and after (run closure, whose strips run to
+0.2 um from the pin edge, see below). It was drawn by
 ``flow/congestion_picture.py`` (make target ``layout-congestion-picture``).
 The strip under bank 2 is full before and empty after. The gcells at 24 or
 more nets left of bank 2 lie over the stream-out's cell rows, where M2 also
@@ -88,3 +89,12 @@ path at +7.1 ps.
 The cost is the wire above bank 2: 3.1% of the die, over the two inner
 banks, is now above what detailed routing can fill in the global router's
 estimate, against 2.0% before. Detailed routing cleared it without a marker.
+
+Run route-strips left the row halo beside each pin edge open, 3.24 um of the
+strip. In run closure, with the register copies, one track of overflow
+remained there, under bank 2 next to its pins. A strip across the whole bank
+width broke the metal spacing of the lowest bank pin, which starts at the
+bank's lower edge (four markers, one per bank). The strips now stop 0.2 um
+short of the pin edge, and run closure ended global routing without overflow
+and detailed routing without a marker.
+
