@@ -12,37 +12,41 @@ a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 
 ## Status
 
-The whole sign-off command gave SIGNOFF PASS on the routed layout after its
-ECO (run route-eco, recorded in `runs/signoff_routed.rst` and
-`runs/signoff.csv`), and the project's own checks passed on the same layout.
-`make signoff` was then run on the committed files (run make-signoff): it
-rebuilt every layout stage from the synthesized netlist through the ECO, gave
-SIGNOFF PASS with 29 checks passed, its figures within 2% of
-`runs/signoff.csv`, and the own checks passed.
+The whole sign-off command gave SIGNOFF PASS with 29 checks passed on the
+routed layout of run closure, with `--record` (`runs/closure.rst`,
+`runs/signoff.csv`), and the project's own checks and the read-back of the
+hand-off views passed on the same layout. That layout has the register
+copies made from placed timing, proven equal to the placed netlist, a global
+route without overflow, and clock trees whose insertion delays differ by
+0.8 ps at SS.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0 | +17.2 ps (func), +791.2 ps (shift at 100 MHz) | route-eco |
-| hold at SS, TT and FF | >= 0 | +5.8 ps worst (shift, FF), +6.3 ps in func at FF | route-eco |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and 17 on the routed netlist | bench workload, own latency check |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | bench workload |
-| cells | about 50,000, `LANES` 8 or 4 | first synthesis 55,059 at 8 lanes and 57,471 at 4; 55,220 at freeze; 67,376 placed | first synthesis, route-eco |
-| utilization over the L-shaped core | 53% | 53.1% placed | place-frozen, route-eco |
-| SLVT share of cells | <= 28% | 0.7% | route-eco |
-| static IR drop | <= 3% per rail | 2.06% (14.4 mV), with estimated SRAM power | route-eco |
-| clock-pin slew at TT | <= 60 ps | 23.2 ps | route-eco |
-| DRC, LVS, routing | clean | 0 router markers, no DRC marker beyond the stock rules, LVS passes | route-eco |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | make-signoff |
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0 | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | closure |
+| hold at SS, TT and FF | >= 0 | +7.2 ps worst (FF, func and shift) | closure |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and 17 on the routed netlist with the copies and the ECO; 19 at four lanes | closure, own latency check; bench-lanes4 |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 at eight lanes and at four | bench workload, bench-lanes4 |
+| cells | about 50,000, `LANES` 8 or 4 | first synthesis 55,059 at 8 lanes and 57,471 at 4; 55,220 at freeze; 66,066 placed and routed | first synthesis, closure |
+| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2, the locked goal | closure |
+| utilization over the L-shaped core | 53% | 53.1% placed | closure |
+| SLVT share of cells | <= 28% | 0.8% | closure |
+| static IR drop | <= 3% per rail | 1.98% on VSS, 1.37% on VDD, with estimated SRAM power | closure |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | closure |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check), +2.3 ps (sign-off's sinks) | closure |
+| global routing | no overflow | none after every repair | closure |
+| register copies | traced and proven equal | 16 copies of 10 registers, proven equal to the placed netlist, on the scan chains | closure |
+| DRC, LVS, routing | clean | 0 router markers, no DRC marker beyond the stock rules, LVS passes | closure |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | closure |
 
-The figures come from commit `3a33c45` and the runs recorded in `runs/`.
-Run make-signoff, on that commit, gave the same figures to the last digit.
-Timing that touches the SRAMs, power and IR drop rest on the SRAMs'
-typical-only models and estimated power, so they are estimates.
+The figures come from commit `e049302` and run closure. Timing that touches
+the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
+estimated power, so they are estimates.
 
 The RTL is frozen at commit `1eee43d`. The outline is 256.392 by 192.78 um
 with a 64.098 by 64.26 um notch at the northeast corner, an L of 45,308 um2
 of die and 44,343 um2 of core. Eight lanes were kept because four lanes give
-more cells, not fewer.
+more cells, not fewer. The four-lane configuration is run through the
+top-level bench in CI.
 
 ## Using it
 
@@ -53,11 +57,14 @@ checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-lane bench and the bank schedule check, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
 | `make bench` | the testbench in Verilator and in the four-state simulator |
 | `make synth` | synthesis at the slow corner |
 | `make placed` | floorplan, scan, placement |
-| `make signoff` | every stage to GDS, then the sign-off command and the project's own scripts |
+| `make bench-lanes4` | the testbench at four lanes, from a copy of the package |
+| `make signoff` | every stage to GDS with the register copies and the ECO, the hand-off views, the proof of the copies, then the sign-off command and the project's own scripts |
+| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
+| `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
 
 CI runs `.ci/run`, which calls `make ci`.
 
@@ -69,25 +76,15 @@ CI runs `.ci/run`, which calls `make ci`.
 - `doc/design_review.rst`: the review findings and what covers each
 - `tests/README.rst`: the testbench runs
 - `runs/`: the layout runs and their records
+- `views/`: the abstract and the timing models of the hand-off, generated by `make views`
 
 ## Open
 
-- Register copies on the placed database (`flow/duplicate.tcl`) are not in
-  the flow: the equivalence check of the copied netlist ended without a proof
-  at its time limit. The copies made in the RTL from placed timing are proven
-  (`runs/duplication.rst`).
-- Global routing ends with 5 tracks of overflow on edges with free tracks,
-  which detailed routing clears. The bank pair B buses that cause it could be
-  registered at each pair, which was simulated but not taken into the frozen
-  RTL.
-- After routing, the `clk` tree ends 15 ps before `clk_cfg` at the slow corner,
-  since the insertion delays were matched on placement estimates. Paths
-  between the clocks meet timing with the 15 ps port skew of the integration
-  notes.
 - The DRC deck ran on 104 of the die's 520 windows, as the sign-off command
   samples them.
-- An equivalence check of a broken netlist ends without an answer after about
-  20 minutes rather than with a difference, so a faulty netlist in CI costs
-  that long before it fails.
-- The four-lane variant synthesizes and passed its unit test, but the
-  top-level bench runs at eight lanes only.
+- 1,224 of the 31,464 compare points of sign-off's RTL check, in
+  `u_comp.u_col_index.u_reciprocal`, rest on random cycles and not on a proof.
+- An equivalence check of a broken netlist against the RTL ends without an
+  answer after about 20 minutes rather than with a difference, so a faulty
+  netlist in CI costs that long before it fails.
+- The bank schedule checker runs on the RTL only, not on the netlists.
