@@ -414,6 +414,21 @@ Setup uncertainty is 28 ps and hold uncertainty 8 ps. Setup closes at SS,
 0.63 V, 100 C with 5% on-chip variation, and hold at SS and FF. Every input
 and output of the block is therefore driven straight from or into a register.
 
+Register copies
+---------------
+
+The RTL keeps one copy of the ``dt``, ``xr`` and ``yr`` registers for each
+multiplier that they feed. Further copies are made from placed timing, in the
+clock tree stage before the tree is built. A register is copied when its
+output is within 5% of the period of failing, its loads are 16 or more or
+span 30 um or more, and its worst path takes more than a tenth of the period
+to reach its first logic cell, so that the fan-out and not the logic sets it.
+Each copy takes the original's data, clock and scan enable nets and its name
+with the suffix ``_dup1``, ``_dup2`` and so on, drives one cluster of the
+loads, and stands on a scan chain of its own clock domain. The netlist with
+the copies is proven equal to the placed netlist, which is proven equal to
+the RTL.
+
 Vt use
 ------
 
