@@ -19,6 +19,6 @@ route-eco,synthesis 55220 cells,ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0
 make-signoff,synthesis 55220 cells,make signoff: layout rebuilt through the ECO and whole sign-off,+17.2,0.0,+5.8,5 tracks,0,44343,53.1,SIGNOFF PASS with record; own checks passed; see Sign-off of the routed layout
 route-strips,synthesis 55220 cells,ECO and sign-off slack electrical clocks routing,+27.5,0.0,+0.7,0 tracks,0,44343,53.1,strips under the banks blocked on M2 to M4: no global route overflow; ECO insertion match; see Global routing without overflow
 copies-place,synthesis 55220 cells,detailed placement and register copies before the clock tree,-43.5,-286.4,,,,44343,,11 registers copied 17 times and put on the chains: placed WNS from -44.6 and TNS from -392.9 ps; copied netlist proved equal to the placed one; see Register duplication
-closure-halo,synthesis 55220 cells,copies; detailed route,,,,1 track,0,44343,53.1,strips open under the 3.24 um row halo beside the pin edge: one track of overflow under bank 2 after repair; see Global routing without overflow
+closure-halo,synthesis 55220 cells,copies; ECO,,,,1 track,,44343,53.1,strips open under the 3.24 um row halo beside the pin edge: one track of overflow under bank 2 after repair; see Global routing without overflow
 closure-full-strip,synthesis 55220 cells,copies; ECO,+17.2,,+7.3,0 tracks,4,44343,53.1,strips across the whole bank width: metal spacing at the lowest pin of each bank; slacks from the flow's extraction; see Global routing without overflow
 closure,synthesis 55220 cells,copies; ECO and whole sign-off with record,+25.1,0.0,+7.2,0 tracks,0,44343,53.1,SIGNOFF PASS with 29 checks; own checks and views check passed; copies proven; see Sign-off of the closure layout
