@@ -231,3 +231,24 @@ What was not checked
   than a proof.
 - Timing, power and IR drop that touch the SRAMs rest on their typical-only
   views and the estimated SRAM power, so they are estimates.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff`` was then run on a clean checkout of commit ``ce2ec9f``, in a
+folder of its own with an empty build folder and an empty home (run
+closure-clean). It synthesized the RTL, rebuilt every layout stage with the
+copies and the ECO, wrote the views, proved the copies and ran the sign-off
+command and the own checks, in 38 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS egf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   own checks passed
+   views check passed
+
+Its figures equal those of run closure to the last digit, and the rebuilt
+views equal the committed ones. The lock check was not applicable there,
+because that folder has no locked limits beside it; it passed in run closure.

@@ -22,3 +22,4 @@ copies-place,synthesis 55220 cells,detailed placement and register copies before
 closure-halo,synthesis 55220 cells,copies; ECO,,,,1 track,,44343,53.1,strips open under the 3.24 um row halo beside the pin edge: one track of overflow under bank 2 after repair; see Global routing without overflow
 closure-full-strip,synthesis 55220 cells,copies; ECO,+17.2,,+7.3,0 tracks,4,44343,53.1,strips across the whole bank width: metal spacing at the lowest pin of each bank; slacks from the flow's extraction; see Global routing without overflow
 closure,synthesis 55220 cells,copies; ECO and whole sign-off with record,+25.1,0.0,+7.2,0 tracks,0,44343,53.1,SIGNOFF PASS with 29 checks; own checks and views check passed; copies proven; see Sign-off of the closure layout
+closure-clean,synthesis 55220 cells,make signoff from a clean checkout of ce2ec9f with an empty build folder,+25.1,0.0,+7.2,0 tracks,0,44343,53.1,SIGNOFF PASS with 29 checks and the record check passed; figures equal to run closure; own checks and views check passed; 38 min; see Sign-off of the closure layout
