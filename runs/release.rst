@@ -1,0 +1,33 @@
+Release 1.0
+===========
+
+Release 1.0 of Sabaean-EGF is commit ``a071c3e`` with the layout of run
+closure, which ``make signoff`` rebuilds from a clean checkout with the same
+figures (run closure-clean). The sign-off command was run on it with
+``--release`` (run release-1.0), in the project's checkout beside its locked
+limits:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 468 s
+   PASS  clocks       16 of 16 items passed, 1216 s
+   PASS  rtl          7 of 7 items passed, 1705 s
+   PASS  drc          3 of 3 items passed, 1711 s
+         note: the deck ran on 104 of the die's 520 windows; --seed draws others
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lane_cells_per_cycle=1 bench_release_latency_cycles=17 synth_cells=55220
+     die_area_um2=49427 core_area_um2=48462 cell_area_um2=9399.4 wire_length_um=5.7023e+05
+     power_mw=77.878 period_ns=0.937 setup_slack_ns=0.025099 hold_slack_ns=0.00716
+   SIGNOFF PASS egf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing is listed as pending. The checks that were not applicable are so
+because the configuration freezes nothing (no ECO configuration of its own),
+the kit has no antenna rules, the block holds no hardened block, and the
+project lists no fault of its own. The figures equal those of run closure.
+
+The hand-off views are built by ``make views`` into ``build/views`` from
+this layout. The abstract and the three timing models are committed in
+``views/`` and equal the rebuilt ones.
