@@ -12,13 +12,14 @@ a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 
 ## Status
 
-The whole sign-off command gave SIGNOFF PASS with 29 checks passed on the
-routed layout of run closure, with `--record` (`runs/closure.rst`,
-`runs/signoff.csv`), and the project's own checks and the read-back of the
-hand-off views passed on the same layout. That layout has the register
-copies made from placed timing, proven equal to the placed netlist, a global
-route without overflow, and clock trees whose insertion delays differ by
-0.8 ps at SS.
+Release 1.0 is commit `a071c3e`. The sign-off command with `--release` gave
+SIGNOFF PASS with 30 checks and nothing open on the routed layout of run
+closure (`runs/release.rst`), and `make signoff` from a clean checkout with an
+empty build folder rebuilt that layout and gave SIGNOFF PASS with the same
+figures, the own checks and the read-back of the hand-off views passing
+(`runs/closure.rst`). The layout has the register copies made from placed
+timing, proven equal to the placed netlist, a global route without overflow,
+and clock trees whose insertion delays differ by 0.8 ps at SS.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,9 +37,12 @@ route without overflow, and clock trees whose insertion delays differ by
 | global routing | no overflow | none after every repair | closure |
 | register copies | traced and proven equal | 16 copies of 10 registers, proven equal to the placed netlist, on the scan chains | closure |
 | DRC, LVS, routing | clean | 0 router markers, no DRC marker beyond the stock rules, LVS passes | closure |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | closure |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`; 30 checks with `--release`, nothing open; the same from a clean checkout | closure, release-1.0, closure-clean |
 
-The figures come from commit `e049302` and run closure. Timing that touches
+The figures come from run closure on commit `e049302`. The commits after it
+up to the release changed reports and documents only, and runs release-1.0
+(on `a071c3e`) and closure-clean (a clean checkout of `ce2ec9f`) gave the
+same figures. Timing that touches
 the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
 estimated power, so they are estimates.
 
