@@ -31,3 +31,9 @@ project lists no fault of its own. The figures equal those of run closure.
 The hand-off views are built by ``make views`` into ``build/views`` from
 this layout. The abstract and the three timing models are committed in
 ``views/`` and equal the rebuilt ones.
+
+The DRC deck runs on 104 of the die's 520 windows, which the sign-off command
+draws. Two more draws were run on the same GDS with ``--only drc`` and
+``--seed 2`` and ``--seed 3``, each in a folder of its own, and both passed,
+with 56,214 and 55,259 markers in the 14 and 13 rules that stock blocks break
+too. How far the three draws overlap was not measured.

@@ -85,7 +85,8 @@ CI runs `.ci/run`, which calls `make ci`.
 ## Open
 
 - The DRC deck ran on 104 of the die's 520 windows, as the sign-off command
-  samples them.
+  samples them. Two more draws (seeds 2 and 3) passed as well; their overlap
+  was not measured.
 - 1,224 of the 31,464 compare points of sign-off's RTL check, in
   `u_comp.u_col_index.u_reciprocal`, rest on random cycles and not on a proof.
 - An equivalence check of a broken netlist against the RTL ends without an
