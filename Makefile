@@ -9,6 +9,7 @@ include scripts/own.mk
 -include scripts/duplicate.mk
 -include tests/lanes.mk
 -include flow/views.mk
+-include scripts/power.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf.toml

@@ -1,0 +1,74 @@
+Power by unit and kind
+======================
+
+Sign-off's power check writes the power of every instance of the routed layout at TT, with the activity of
+the workload simulation, to ``power/instances.tsv``. ``make power-table`` (scripts/power_table.py) reads
+that table and the DEF that sign-off read, and sums it by kind of cell and by unit. A register, clock gate
+or SRAM belongs to the unit in its name. A clock buffer belongs to the unit of all its sinks, or to the
+clock trunks where its sinks lie in more than one unit, and any other cell belongs to the unit of the first
+register, gate or SRAM that its output reaches. Hold buffers are the cells that hold repair named, sorted by
+what their chain of buffers and inverters drives. The script fails on a missing, cut or garbled table
+(``make power-table-bad``, run on the release 1.0 table: each of the three failed).
+
+The SRAMs have no power in their Liberty views beyond a typical estimate, and sign-off's ``power_mw`` adds
+the specification's estimate of their power to the instances, so the logic's power below is the sum of the
+instances without the SRAMs.
+
+Release 1.0
+-----------
+
+From the whole sign-off run on the layout of run closure (commit e049302 for the layout, commit a071c3e
+for the release).
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+   
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          9,930      9.65 
+   clock tree buffers                 617        3.96 
+   clock gates                        65         0.02 
+   combinational cells and inverters  48,002     4.01 
+   hold buffers                       5,582      0.39 
+   other buffers                      1,870      0.38 
+   SRAMs                              6          19.46
+   logic without the SRAMs                       18.41
+   all instances                                 37.88
+   =================================  =========  =====
+   
+   Power by unit and kind (mW)
+   
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     1.73       0.23   0.00   0.09           0.04  0.06   0.00   2.16 
+   queues                      1.04       0.12   0.00   0.04           0.00  0.01   6.01   7.22 
+   merger                      0.63       0.02   0.00   0.03           0.00  0.01   0.00   0.70 
+   compensation                2.20       0.67   0.00   0.21           0.01  0.01   0.00   3.10 
+   sensor model                0.13       0.00   0.00   0.02           0.00  0.00   0.00   0.15 
+   grid                        3.66       0.98   0.01   3.60           0.33  0.23   13.45  22.27
+   register file               0.18       0.17   0.01   0.01           0.00  0.00   0.00   0.37 
+   latency counter             0.08       0.00   0.00   0.01           0.00  0.00   0.00   0.09 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   top level and ports         0.00       0.00   0.00   0.01           0.00  0.05   0.00   0.06 
+   clock trunks                0.00       1.76   0.00   0.00           0.00  0.00   0.00   1.76 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   9.65       3.96   0.02   4.01           0.39  0.38   19.46  37.88
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   
+   Hold buffers by what they drive
+   
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  2,517  
+   sram inputs  1,237  
+   data inputs  1,828  
+   all          5,582  
+   ===========  =======
+   
+   Sign-off's power_mw: 77.88 (macro share 59.46)
+   
+   Source: sign-off run release-1.0 (commit a071c3e, layout of run closure)
