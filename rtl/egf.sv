@@ -315,6 +315,7 @@ module egf (
   egf_compensation u_comp (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rel_valid(rel_valid),
     .rel_close(rel_close),
     .rel_radar(rel_radar),

@@ -3,6 +3,7 @@ module egf_compensation
 (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
 
   input  logic                                  rel_valid,
   input  logic                                  rel_close,
@@ -51,6 +52,25 @@ module egf_compensation
   assign cm_valid = valid_stage[LAST_STAGE];
   assign cm_close = close_stage[LAST_STAGE];
 
+  // stage clocks
+  // The data registers loaded at the end of cycle k run on stage_clk[k], which
+  // ticks only while a token is in cycle k. Each stage's data is read only with
+  // its own token, so a stage without one can keep stale data.
+  logic [LAST_STAGE:1] stage_load;
+  logic [LAST_STAGE:1] stage_clk;
+
+  assign stage_load = {valid_stage[LAST_STAGE-1:1], rel_valid};
+
+  for (genvar stage = 1; stage <= LAST_STAGE; stage++) begin : g_stage_gate
+    egf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage]),
+      .test_enable (scan_en),
+      .force_open  (rst),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
+
   // cycle 1: pose, angle sum, time to the epoch end, range bin
   logic [ANGLE_W-1:0] phi_1;
   logic [DT_W:0] dt_1;
@@ -71,7 +91,7 @@ module egf_compensation
 
   // dt_dy_1 and dt_psi_1 are copies of dt_1, one for each product, because
   // the three products are placed apart
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     phi_1 <= rel_azimuth + mount_yaw[rel_radar];
     dt_1 <= dt;
     dt_dy_1 <= dt;
@@ -100,11 +120,12 @@ module egf_compensation
     .ADDEND_WIDTH(2),
     .RESULT_WIDTH(16)
   ) u_dx (
-    .clk   (clk),
-    .a     (epoch_vx),
-    .b     (dt_1),
-    .addend(2'sd0),
-    .result(dx_3)
+    .part_clk(stage_clk[2]),
+    .sum_clk (stage_clk[3]),
+    .a       (epoch_vx),
+    .b       (dt_1),
+    .addend  (2'sd0),
+    .result  (dx_3)
   );
 
   egf_product #(
@@ -116,11 +137,12 @@ module egf_compensation
     .ADDEND_WIDTH(2),
     .RESULT_WIDTH(16)
   ) u_dy (
-    .clk   (clk),
-    .a     (epoch_vy),
-    .b     (dt_dy_1),
-    .addend(2'sd0),
-    .result(dy_3)
+    .part_clk(stage_clk[2]),
+    .sum_clk (stage_clk[3]),
+    .a       (epoch_vy),
+    .b       (dt_dy_1),
+    .addend  (2'sd0),
+    .result  (dy_3)
   );
 
   // psi wraps modulo a turn, so only its low 16 bits are kept
@@ -133,11 +155,12 @@ module egf_compensation
     .ADDEND_WIDTH(2),
     .RESULT_WIDTH(ANGLE_W)
   ) u_psi (
-    .clk   (clk),
-    .a     (epoch_yaw_rate),
-    .b     (dt_psi_1),
-    .addend(2'sd0),
-    .result(psi_3)
+    .part_clk(stage_clk[2]),
+    .sum_clk (stage_clk[3]),
+    .a       (epoch_yaw_rate),
+    .b       (dt_psi_1),
+    .addend  (2'sd0),
+    .result  (psi_3)
   );
 
   // cycles 2 to 4: sine and cosine of the detection angle
@@ -145,10 +168,12 @@ module egf_compensation
   logic signed [15:0] cos_phi_4;
 
   egf_sine u_phi (
-    .clk   (clk),
-    .angle (phi_1),
-    .sine  (sin_phi_4),
-    .cosine(cos_phi_4)
+    .point_clk(stage_clk[2]),
+    .part_clk (stage_clk[3]),
+    .sum_clk  (stage_clk[4]),
+    .angle    (phi_1),
+    .sine     (sin_phi_4),
+    .cosine   (cos_phi_4)
   );
 
   logic [RANGE_W-1:0] range_2;
@@ -159,21 +184,27 @@ module egf_compensation
   logic signed [POS_W-1:0] mount_x_3;
   logic signed [POS_W-1:0] mount_y_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     range_2 <= range_1;
-    range_3 <= range_2;
-    range_4 <= range_3;
     mount_x_2 <= mount_x_1;
     mount_y_2 <= mount_y_1;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    range_3 <= range_2;
     mount_x_3 <= mount_x_2;
     mount_y_3 <= mount_y_2;
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    range_4 <= range_3;
   end
 
   // cycle 4: mounting offset less the displacement
   logic signed [POS_W:0] offset_x_4;
   logic signed [POS_W:0] offset_y_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     offset_x_4 <= (POS_W + 1)'(mount_x_3) - (POS_W + 1)'(dx_3);
     offset_y_4 <= (POS_W + 1)'(mount_y_3) - (POS_W + 1)'(dy_3);
   end
@@ -183,10 +214,12 @@ module egf_compensation
   logic signed [15:0] cos_psi_6;
 
   egf_sine u_psi_sine (
-    .clk   (clk),
-    .angle (psi_3),
-    .sine  (sin_psi_6),
-    .cosine(cos_psi_6)
+    .point_clk(stage_clk[4]),
+    .part_clk (stage_clk[5]),
+    .sum_clk  (stage_clk[6]),
+    .angle    (psi_3),
+    .sine     (sin_psi_6),
+    .cosine   (cos_psi_6)
   );
 
   // cycles 5 and 6: position in the vehicle frame, moved to the epoch end
@@ -205,11 +238,12 @@ module egf_compensation
     .RESULT_WIDTH(POS_W + 2),
     .COPIES(2)
   ) u_xr (
-    .clk   (clk),
-    .a     (cos_phi_4),
-    .b     ({1'b0, range_4}),
-    .addend(offset_x_4),
-    .result(xr_6)
+    .part_clk(stage_clk[5]),
+    .sum_clk (stage_clk[6]),
+    .a       (cos_phi_4),
+    .b       ({1'b0, range_4}),
+    .addend  (offset_x_4),
+    .result  (xr_6)
   );
 
   egf_product #(
@@ -222,11 +256,12 @@ module egf_compensation
     .RESULT_WIDTH(POS_W + 2),
     .COPIES(2)
   ) u_yr (
-    .clk   (clk),
-    .a     (sin_phi_4),
-    .b     ({1'b0, range_4}),
-    .addend(offset_y_4),
-    .result(yr_6)
+    .part_clk(stage_clk[5]),
+    .sum_clk (stage_clk[6]),
+    .a       (sin_phi_4),
+    .b       ({1'b0, range_4}),
+    .addend  (offset_y_4),
+    .result  (yr_6)
   );
 
   // cycles 7 and 8: rotation terms, each rounded on its own
@@ -239,7 +274,7 @@ module egf_compensation
   logic signed [POS_W:0] row_bias_6;
   logic signed [POS_W:0] col_bias_6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     row_bias_6 <= (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_x);
     col_bias_6 <= (POS_W + 1)'(GRID_BIAS) - (POS_W + 1)'(grid_origin_y);
   end
@@ -258,11 +293,12 @@ module egf_compensation
     .ADDEND_WIDTH(POS_W + 1),
     .RESULT_WIDTH(POS_W + 2)
   ) u_x_cos (
-    .clk   (clk),
-    .a     (xr_6[0]),
-    .b     (cos_psi_6),
-    .addend(row_bias_6),
-    .result(x_cos_8)
+    .part_clk(stage_clk[7]),
+    .sum_clk (stage_clk[8]),
+    .a       (xr_6[0]),
+    .b       (cos_psi_6),
+    .addend  (row_bias_6),
+    .result  (x_cos_8)
   );
 
   egf_product #(
@@ -274,11 +310,12 @@ module egf_compensation
     .ADDEND_WIDTH(2),
     .RESULT_WIDTH(POS_W + 2)
   ) u_y_sin (
-    .clk   (clk),
-    .a     (yr_6[0]),
-    .b     (sin_psi_6),
-    .addend(2'sd0),
-    .result(y_sin_8)
+    .part_clk(stage_clk[7]),
+    .sum_clk (stage_clk[8]),
+    .a       (yr_6[0]),
+    .b       (sin_psi_6),
+    .addend  (2'sd0),
+    .result  (y_sin_8)
   );
 
   egf_product #(
@@ -290,11 +327,12 @@ module egf_compensation
     .ADDEND_WIDTH(POS_W + 1),
     .RESULT_WIDTH(POS_W + 2)
   ) u_y_cos (
-    .clk   (clk),
-    .a     (yr_6[1]),
-    .b     (cos_psi_6),
-    .addend(col_bias_6),
-    .result(y_cos_8)
+    .part_clk(stage_clk[7]),
+    .sum_clk (stage_clk[8]),
+    .a       (yr_6[1]),
+    .b       (cos_psi_6),
+    .addend  (col_bias_6),
+    .result  (y_cos_8)
   );
 
   egf_product #(
@@ -306,11 +344,12 @@ module egf_compensation
     .ADDEND_WIDTH(2),
     .RESULT_WIDTH(POS_W + 2)
   ) u_x_sin (
-    .clk   (clk),
-    .a     (xr_6[1]),
-    .b     (sin_psi_6),
-    .addend(2'sd0),
-    .result(x_sin_8)
+    .part_clk(stage_clk[7]),
+    .sum_clk (stage_clk[8]),
+    .a       (xr_6[1]),
+    .b       (sin_psi_6),
+    .addend  (2'sd0),
+    .result  (x_sin_8)
   );
 
   // cycle 9: biased offsets from the grid corner, clamped
@@ -320,7 +359,7 @@ module egf_compensation
   egf_grid_offset #(
     .SUBTRACT(1'b0)
   ) u_row_offset (
-    .clk   (clk),
+    .clk   (stage_clk[9]),
     .first (x_cos_8),
     .second(y_sin_8),
     .offset(row_offset_9)
@@ -329,7 +368,7 @@ module egf_compensation
   egf_grid_offset #(
     .SUBTRACT(1'b1)
   ) u_col_offset (
-    .clk   (clk),
+    .clk   (stage_clk[9]),
     .first (y_cos_8),
     .second(x_sin_8),
     .offset(col_offset_9)
@@ -337,28 +376,40 @@ module egf_compensation
 
   // cycles 10 and 11: division by the cell size
   egf_grid_index u_row_index (
-    .clk   (clk),
-    .offset(row_offset_9),
-    .index (cm_row)
+    .part_clk(stage_clk[10]),
+    .sum_clk (stage_clk[11]),
+    .offset  (row_offset_9),
+    .index   (cm_row)
   );
 
   egf_grid_index u_col_index (
-    .clk   (clk),
-    .offset(col_offset_9),
-    .index (cm_col)
+    .part_clk(stage_clk[10]),
+    .sum_clk (stage_clk[11]),
+    .offset  (col_offset_9),
+    .index   (cm_col)
   );
 
   // cycle 11: increment of the range bin
-  logic [1:0] radar_stage [2:10];
-  logic [3:0] bin_stage [2:10];
+  logic [1:0] radar_stage [1:10];
+  logic [3:0] bin_stage [1:10];
 
-  always_ff @(posedge clk) begin
-    radar_stage[2] <= radar_1;
-    bin_stage[2] <= bin_1;
-    for (int stage = 3; stage <= 10; stage++) begin
-      radar_stage[stage] <= radar_stage[stage-1];
-      bin_stage[stage] <= bin_stage[stage-1];
+  assign radar_stage[1] = radar_1;
+  assign bin_stage[1] = bin_1;
+
+  for (genvar stage = 2; stage <= 10; stage++) begin : g_carry
+    logic [1:0] radar;
+    logic [3:0] bin;
+
+    always_ff @(posedge stage_clk[stage]) begin
+      radar <= radar_stage[stage-1];
+      bin <= bin_stage[stage-1];
     end
+
+    assign radar_stage[stage] = radar;
+    assign bin_stage[stage] = bin;
+  end
+
+  always_ff @(posedge stage_clk[11]) begin
     cm_inc <= increment[radar_stage[10]][bin_stage[10]];
   end
 

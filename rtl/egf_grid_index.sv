@@ -1,7 +1,8 @@
 module egf_grid_index
   import egf_pkg::*;
 (
-  input  logic                           clk,
+  input  logic                           part_clk,
+  input  logic                           sum_clk,
   // verilator lint_off UNUSEDSIGNAL
   input  logic [15:0]                    offset,
   // verilator lint_on UNUSEDSIGNAL
@@ -24,11 +25,12 @@ module egf_grid_index
     .ADDEND_WIDTH(8),
     .RESULT_WIDTH(GRID_INDEX_W)
   ) u_reciprocal (
-    .clk   (clk),
-    .a     ({1'b0, offset[15:4]}),
-    .b     (12'(RECIPROCAL)),
-    .addend(-8'sd64),
-    .result(index)
+    .part_clk(part_clk),
+    .sum_clk (sum_clk),
+    .a       ({1'b0, offset[15:4]}),
+    .b       (12'(RECIPROCAL)),
+    .addend  (-8'sd64),
+    .result  (index)
   );
 
 endmodule

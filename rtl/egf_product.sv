@@ -8,7 +8,8 @@ module egf_product #(
   parameter int RESULT_WIDTH = 18,
   parameter int COPIES = 1
 ) (
-  input  logic                           clk,
+  input  logic                           part_clk,
+  input  logic                           sum_clk,
   input  logic signed [A_WIDTH-1:0]      a,
   input  logic signed [B_WIDTH-1:0]      b,
   input  logic signed [ADDEND_WIDTH-1:0] addend,
@@ -55,7 +56,7 @@ module egf_product #(
   logic signed [SUM_WIDTH-1:0] low_row;
   logic signed [PART_WIDTH-1:0] part_product [1:PARTS-1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge part_clk) begin
     low_row <= SUM_WIDTH'(a_wide * slice_value[0]) + term;
     for (int part = 1; part < PARTS; part++) begin
       part_product[part] <= a_wide * slice_value[part];
@@ -76,7 +77,7 @@ module egf_product #(
 
   // Each copy of the result register serves its own reader, where the
   // readers are placed apart.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int copy = 0; copy < COPIES; copy++) begin
       result[copy] <= sum[SHIFT +: RESULT_WIDTH];
     end

@@ -1,5 +1,7 @@
 module egf_sine (
-  input  logic               clk,
+  input  logic               point_clk,
+  input  logic               part_clk,
+  input  logic               sum_clk,
   input  logic [15:0]        angle,
   output logic signed [15:0] sine,
   output logic signed [15:0] cosine
@@ -39,7 +41,7 @@ module egf_sine (
   logic signed [9:0] cosine_step_held;
   logic [7:0] fraction_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge point_clk) begin
     sine_base_held <= sine_base;
     sine_step_held <= sine_step;
     cosine_base_held <= cosine_base;
@@ -57,11 +59,12 @@ module egf_sine (
     .ADDEND_WIDTH(16),
     .RESULT_WIDTH(16)
   ) u_sine_interpolation (
-    .clk   (clk),
-    .a     (sine_step_held),
-    .b     ({1'b0, fraction_held}),
-    .addend(sine_base_held),
-    .result(sine)
+    .part_clk(part_clk),
+    .sum_clk (sum_clk),
+    .a       (sine_step_held),
+    .b       ({1'b0, fraction_held}),
+    .addend  (sine_base_held),
+    .result  (sine)
   );
 
   egf_product #(
@@ -73,11 +76,12 @@ module egf_sine (
     .ADDEND_WIDTH(16),
     .RESULT_WIDTH(16)
   ) u_cosine_interpolation (
-    .clk   (clk),
-    .a     (cosine_step_held),
-    .b     ({1'b0, fraction_held}),
-    .addend(cosine_base_held),
-    .result(cosine)
+    .part_clk(part_clk),
+    .sum_clk (sum_clk),
+    .a       (cosine_step_held),
+    .b       ({1'b0, fraction_held}),
+    .addend  (cosine_base_held),
+    .result  (cosine)
   );
 
 endmodule
