@@ -349,6 +349,7 @@ module egf (
   egf_sensor_model u_sensor (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cm_valid(cm_valid),
     .cm_close(cm_close),
     .cm_row(cm_row),

@@ -3,6 +3,7 @@ module egf_sensor_model
 (
   input  logic                           clk,
   input  logic                           rst,
+  input  logic                           scan_en,
 
   input  logic                           cm_valid,
   input  logic                           cm_close,
@@ -34,8 +35,19 @@ module egf_sensor_model
     end
   end
 
+  // the row scheduler reads the data below only with a detection's token
+  logic data_clk;
+
+  egf_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (cm_valid),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (data_clk)
+  );
+
   // footprint anchor
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     sm_row0 <= cm_row - GRID_INDEX_W'(HALF_FOOTPRINT);
     sm_col0 <= cm_col - GRID_INDEX_W'(HALF_FOOTPRINT);
   end
@@ -53,7 +65,7 @@ module egf_sensor_model
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     sm_row_in <= row_in;
   end
 
@@ -72,7 +84,7 @@ module egf_sensor_model
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     for (int m = 0; m < FOOTPRINT; m++) begin
       sm_rowp[m] <= rounded[m][15:8];
     end
