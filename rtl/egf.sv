@@ -185,6 +185,7 @@ module egf (
   egf_ingress u_ingress (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .armed(armed),
     .clearing(clearing),
     .det_tvalid(det_tvalid),

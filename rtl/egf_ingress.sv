@@ -5,6 +5,7 @@ module egf_ingress
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 armed,
   input  logic                 clearing,
 
@@ -94,15 +95,38 @@ module egf_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept & ((slot_count == 2'd0) | leave)) begin
-      slot_head <= incoming;
-    end else if (leave) begin
-      slot_head <= slot_next;
-    end
-    if (accept & (slot_count == 2'd1) & ~leave) begin
-      slot_next <= incoming;
-    end
+  logic take_incoming;
+  logic head_load;
+  logic next_load;
+  logic head_clk;
+  logic next_clk;
+
+  assign take_incoming = accept & ((slot_count == 2'd0) | leave);
+  assign head_load = take_incoming | leave;
+  assign next_load = accept & (slot_count == 2'd1) & ~leave;
+
+  egf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (head_clk)
+  );
+
+  egf_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    slot_head <= take_incoming ? incoming : slot_next;
+  end
+
+  always_ff @(posedge next_clk) begin
+    slot_next <= incoming;
   end
 
   // entries per radar past the buffer, in the queue or still in flight here
@@ -121,9 +145,63 @@ module egf_ingress
     end
   end
 
+  // stage clocks
+  // A stage's data registers load only when a beat enters the stage (the valid
+  // of the stage before, without a stall), since the data is read only with
+  // the stage's own valid. leave already excludes a stall.
+  logic        s1_clk;
+  logic        s2_clk;
+  logic        s3_clk;
+  logic        s4_clk;
+  logic        write_clk;
+  logic        s1_valid;
+  logic        s2_valid;
+  logic        s3_valid;
+  logic        s4_valid;
+  logic        move;
+
+  egf_clock_gate u_s1_gate (
+    .clk         (clk),
+    .enable      (leave),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (s1_clk)
+  );
+
+  egf_clock_gate u_s2_gate (
+    .clk         (clk),
+    .enable      (s1_valid & ~stall),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (s2_clk)
+  );
+
+  egf_clock_gate u_s3_gate (
+    .clk         (clk),
+    .enable      (s2_valid & ~stall),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (s3_clk)
+  );
+
+  egf_clock_gate u_s4_gate (
+    .clk         (clk),
+    .enable      (s3_valid & ~stall),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (s4_clk)
+  );
+
+  egf_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (move),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (write_clk)
+  );
+
   // corrected time: the radar's committed set, taken whole at the buffer exit;
   // weak beats go through too, because they move the watermark before they are dropped
-  logic        s1_valid;
   logic        s1_faint;
   logic [1:0]  s1_radar;
   logic [15:0] s1_azimuth;
@@ -140,20 +218,17 @@ module egf_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      s1_radar <= slot_head.radar;
-      s1_faint <= faint;
-      s1_azimuth <= slot_head.azimuth;
-      s1_range <= slot_head.range;
-      s1_since_ref <= slot_head.timestamp - time_ref[slot_head.radar];
-      s1_drift <= time_drift[slot_head.radar];
-      s1_shifted <= slot_head.timestamp + time_offset[slot_head.radar];
-    end
+  always_ff @(posedge s1_clk) begin
+    s1_radar <= slot_head.radar;
+    s1_faint <= faint;
+    s1_azimuth <= slot_head.azimuth;
+    s1_range <= slot_head.range;
+    s1_since_ref <= slot_head.timestamp - time_ref[slot_head.radar];
+    s1_drift <= time_drift[slot_head.radar];
+    s1_shifted <= slot_head.timestamp + time_offset[slot_head.radar];
   end
 
   // sixteen-by-eight partial products of the 32 by 32 signed drift product
-  logic                   s2_valid;
   logic                   s2_faint;
   logic [1:0]             s2_radar;
   logic [15:0]            s2_azimuth;
@@ -181,24 +256,21 @@ module egf_ingress
   end
 
   // the sign of the product is taken from the operands, since a zero product rounds to zero either way
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      s2_radar <= s1_radar;
-      s2_faint <= s1_faint;
-      s2_azimuth <= s1_azimuth;
-      s2_range <= s1_range;
-      s2_shifted <= s1_shifted;
-      s2_negative <= s1_since_ref[31] ^ s1_drift[31];
-      for (int h = 0; h < 2; h++) begin
-        for (int k = 0; k < 4; k++) begin
-          s2_product[h][k] <= 26'($signed(since_half[h]) * $signed(drift_byte[k]));
-        end
+  always_ff @(posedge s2_clk) begin
+    s2_radar <= s1_radar;
+    s2_faint <= s1_faint;
+    s2_azimuth <= s1_azimuth;
+    s2_range <= s1_range;
+    s2_shifted <= s1_shifted;
+    s2_negative <= s1_since_ref[31] ^ s1_drift[31];
+    for (int h = 0; h < 2; h++) begin
+      for (int k = 0; k < 4; k++) begin
+        s2_product[h][k] <= 26'($signed(since_half[h]) * $signed(drift_byte[k]));
       end
     end
   end
 
   // the two half products
-  logic                   s3_valid;
   logic                   s3_faint;
   logic [1:0]             s3_radar;
   logic [15:0]            s3_azimuth;
@@ -225,17 +297,15 @@ module egf_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      s3_radar <= s2_radar;
-      s3_faint <= s2_faint;
-      s3_azimuth <= s2_azimuth;
-      s3_range <= s2_range;
-      s3_shifted <= s2_shifted;
-      s3_negative <= s2_negative;
-      s3_half[0] <= half_sum[0];
-      s3_half[1] <= half_sum[1];
-    end
+  always_ff @(posedge s3_clk) begin
+    s3_radar <= s2_radar;
+    s3_faint <= s2_faint;
+    s3_azimuth <= s2_azimuth;
+    s3_range <= s2_range;
+    s3_shifted <= s2_shifted;
+    s3_negative <= s2_negative;
+    s3_half[0] <= half_sum[0];
+    s3_half[1] <= half_sum[1];
   end
 
   // product rounded and added to the shifted time
@@ -257,7 +327,6 @@ module egf_ingress
     time_corrected = time_sum[63:32];
   end
 
-  logic        s4_valid;
   logic        s4_faint;
   logic [1:0]  s4_radar;
   logic [15:0] s4_azimuth;
@@ -272,48 +341,49 @@ module egf_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      s4_radar <= s3_radar;
-      s4_faint <= s3_faint;
-      s4_azimuth <= s3_azimuth;
-      s4_range <= s3_range;
-      s4_time <= time_corrected;
-    end
+  always_ff @(posedge s4_clk) begin
+    s4_radar <= s3_radar;
+    s4_faint <= s3_faint;
+    s4_azimuth <= s3_azimuth;
+    s4_range <= s3_range;
+    s4_time <= time_corrected;
   end
 
   // watermark check
   logic        old;
-  logic        move;
 
   assign old = watermark_valid[s4_radar] & ($signed(s4_time - watermark[s4_radar]) < 0);
   assign move = s4_valid & ~stall;
   assign stall = wr_valid & ~wr_ready;
 
-  // wr_radar is reset so that the queues' ready is known from the start
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid <= 1'b0;
-      wr_radar <= 2'd0;
     end else if (~stall) begin
       wr_valid <= s4_valid & ~old & ~s4_faint;
-      if (s4_valid) begin
-        wr_radar <= s4_radar;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (~stall) begin
-      wr_time <= s4_time;
-      wr_azimuth <= s4_azimuth;
-      wr_range <= s4_range;
+  // wr_radar is reset so that the queues' ready is known from the start
+  always_ff @(posedge write_clk) begin
+    if (rst) begin
+      wr_radar <= 2'd0;
+    end else begin
+      wr_radar <= s4_radar;
     end
+  end
+
+  always_ff @(posedge write_clk) begin
+    wr_time <= s4_time;
+    wr_azimuth <= s4_azimuth;
+    wr_range <= s4_range;
   end
 
   // per-radar watermark, timeout and drop counters
   for (genvar r = 0; r < RADARS; r++) begin : g_radar
     logic        mine;
+    logic        mark_clk;
+    logic [31:0] mark;
     logic        restart;
     logic [23:0] silence;
     logic [23:0] silence_next;
@@ -334,11 +404,19 @@ module egf_ingress
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (move & mine & ~old) begin
-        watermark[r] <= s4_time;
-      end
+    egf_clock_gate u_mark_gate (
+      .clk         (clk),
+      .enable      (move & mine & ~old),
+      .test_enable (scan_en),
+      .force_open  (rst),
+      .gated_clk   (mark_clk)
+    );
+
+    always_ff @(posedge mark_clk) begin
+      mark <= s4_time;
     end
+
+    assign watermark[r] = mark;
 
     always_comb begin
       silence_next = silence;
