@@ -138,15 +138,43 @@ module egf_queues
       end
     end
 
-    always_ff @(posedge clk) begin
-      slot_entry[r][0] <= shifted_first;
-      if (arriving & ~shifted_valid[0]) begin
-        slot_entry[r][0] <= arrival;
-      end
-      if (arriving & shifted_valid[0]) begin
-        slot_entry[r][1] <= arrival;
-      end
+    // each head entry is clocked only when it changes: the first on a pop or an
+    // arrival into an empty first slot, the second on an arrival behind the first
+    logic               first_load;
+    logic               second_load;
+    logic               first_clk;
+    logic               second_clk;
+    logic [ENTRY_W-1:0] first_entry;
+    logic [ENTRY_W-1:0] second_entry;
+
+    assign first_load = popped[r] | (arriving & ~shifted_valid[0]);
+    assign second_load = arriving & shifted_valid[0];
+
+    egf_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (first_load),
+      .test_enable (scan_en),
+      .force_open  (rst),
+      .gated_clk   (first_clk)
+    );
+
+    egf_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_load),
+      .test_enable (scan_en),
+      .force_open  (rst),
+      .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first_entry <= (arriving & ~shifted_valid[0]) ? arrival : shifted_first;
     end
+
+    always_ff @(posedge second_clk) begin
+      second_entry <= arrival;
+    end
+
+    assign slot_entry[r] = {second_entry, first_entry};
 
     assign head_valid[r] = slot_valid[r][0];
     assign head_time[r] = slot_entry[r][0][31:0];
@@ -157,8 +185,14 @@ module egf_queues
   // SRAM ports, driven from registers: radars 0 and 1 in the first macro, 2 and 3 in the second
   for (genvar s = 0; s < 2; s++) begin : g_port
     logic stored_here;
+    logic address_load;
+    logic data_load;
+    logic address_clk;
+    logic data_clk;
 
     assign stored_here = write_stored[2*s] | write_stored[2*s+1];
+    assign address_load = refill[2*s] | refill[2*s+1] | stored_here;
+    assign data_load = stored_here & ~refill[2*s] & ~refill[2*s+1];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -170,15 +204,34 @@ module egf_queues
       end
     end
 
-    always_ff @(posedge clk) begin
+    egf_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (address_load),
+      .test_enable (scan_en),
+      .force_open  (rst),
+      .gated_clk   (address_clk)
+    );
+
+    egf_clock_gate u_data_gate (
+      .clk         (clk),
+      .enable      (data_load),
+      .test_enable (scan_en),
+      .force_open  (rst),
+      .gated_clk   (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       if (refill[2*s]) begin
         ram_addr[s] <= {1'b0, read_pointer[2*s]};
       end else if (refill[2*s+1]) begin
         ram_addr[s] <= {1'b1, read_pointer[2*s+1]};
-      end else if (stored_here) begin
+      end else begin
         ram_addr[s] <= {wr_radar[0], write_pointer[wr_radar]};
-        ram_wdata[s] <= written;
       end
+    end
+
+    always_ff @(posedge data_clk) begin
+      ram_wdata[s] <= written;
     end
   end
 
