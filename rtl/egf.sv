@@ -253,6 +253,7 @@ module egf (
   egf_merger u_merger (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start_req(start_req),
     .start_ack(start_ack),
     .drain_req(drain_req),

@@ -5,6 +5,7 @@ module egf_merger
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 start_req,
   output logic                 start_ack,
@@ -197,16 +198,36 @@ module egf_merger
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (release_now) begin
-      rel_radar <= b_radar;
-      rel_time <= b_time;
-      rel_range <= head_range[b_radar];
-      rel_azimuth <= head_azimuth[b_radar];
-    end
-    if (release_now | close_now) begin
-      rel_epoch_end <= epoch_end;
-    end
+  // The registers of the release, the epoch and the ego set below are clocked
+  // only in the cycles that load them.
+  logic release_clk;
+  logic token_clk;
+
+  egf_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_now),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (release_clk)
+  );
+
+  egf_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (release_now | close_now),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge release_clk) begin
+    rel_radar <= b_radar;
+    rel_time <= b_time;
+    rel_range <= head_range[b_radar];
+    rel_azimuth <= head_azimuth[b_radar];
+  end
+
+  always_ff @(posedge token_clk) begin
+    rel_epoch_end <= epoch_end;
   end
 
   // pacing and drain
@@ -262,33 +283,75 @@ module egf_merger
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic epoch_clk;
+  logic floor_clk;
+  logic next_ego_clk;
+  logic epoch_ego_clk;
+
+  egf_clock_gate u_epoch_gate (
+    .clk         (clk),
+    .enable      (arm | close_now),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (epoch_clk)
+  );
+
+  egf_clock_gate u_floor_gate (
+    .clk         (clk),
+    .enable      (arm | close_now | release_now),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (floor_clk)
+  );
+
+  egf_clock_gate u_next_ego_gate (
+    .clk         (clk),
+    .enable      (close_now),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (next_ego_clk)
+  );
+
+  egf_clock_gate u_epoch_ego_gate (
+    .clk         (clk),
+    .enable      (arm | (pass_done & passing)),
+    .test_enable (scan_en),
+    .force_open  (rst),
+    .gated_clk   (epoch_ego_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (arm) begin
       epoch_end <= epoch_end0;
+    end else begin
+      epoch_end <= epoch_end + 32'(epoch_len);
+    end
+    timeout_cycles <= timeout;
+  end
+
+  always_ff @(posedge floor_clk) begin
+    if (arm) begin
       floor_time <= epoch_end0 - 32'(epoch_len);
     end else if (close_now) begin
-      epoch_end <= epoch_end + 32'(epoch_len);
       floor_time <= epoch_end;
-    end else if (release_now) begin
+    end else begin
       floor_time <= b_time;
     end
   end
 
   // the ego set taken at a close is applied when the pass ends, after the last detection of the epoch has left compensation
-  always_ff @(posedge clk) begin
-    if (arm | close_now) begin
-      timeout_cycles <= timeout;
-    end
-    if (close_now) begin
-      next_vx <= ego_vx;
-      next_vy <= ego_vy;
-      next_yaw_rate <= ego_yaw_rate;
-    end
+  always_ff @(posedge next_ego_clk) begin
+    next_vx <= ego_vx;
+    next_vy <= ego_vy;
+    next_yaw_rate <= ego_yaw_rate;
+  end
+
+  always_ff @(posedge epoch_ego_clk) begin
     if (arm) begin
       epoch_vx <= ego_vx;
       epoch_vy <= ego_vy;
       epoch_yaw_rate <= ego_yaw_rate;
-    end else if (pass_done & passing) begin
+    end else begin
       epoch_vx <= next_vx;
       epoch_vy <= next_vy;
       epoch_yaw_rate <= next_yaw_rate;
