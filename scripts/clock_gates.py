@@ -95,6 +95,7 @@ def count(instances, aliases):
         raise SystemExit("clock gate count failed: the netlist holds no registers")
 
     gated = set()
+    behind = {}
     for gate in gates:
         if "GCLK" not in gate[2]:
             raise SystemExit(f"clock gate count failed: gate {gate[1]} has no GCLK pin")
@@ -110,6 +111,7 @@ def count(instances, aliases):
                     continue
                 if REGISTER.match(instance[0]) and pin == "CLK":
                     gated.add(instance[1])
+                    behind[gate[1]] = behind.get(gate[1], 0) + 1
                 elif GATE.match(instance[0]) and pin == "CLK":
                     pending.append(net(instance[2]["GCLK"]))
                 elif pin in CLOCK_THROUGH and CLOCK_THROUGH[pin] in instance[2]:
@@ -126,16 +128,23 @@ def count(instances, aliases):
     for gate in gates:
         table[unit_of(gate[1])][2] += 1
     macros = sum(1 for instance in instances if MACRO.match(instance[0]))
-    return table, len(instances) - macros, macros
+    return table, behind, len(instances) - macros, macros
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", default="build/synth/egf.v")
+    parser.add_argument("--gates", action="store_true", help="also list every gate with its register count")
     args = parser.parse_args()
 
     instances, aliases = read_netlist(args.netlist)
-    table, cells, macros = count(instances, aliases)
+    table, behind, cells, macros = count(instances, aliases)
+
+    if args.gates:
+        for gate in sorted(behind, key=lambda name: [int(part) if part.isdigit() else part
+                                                     for part in re.split(r"(\d+)", name)]):
+            print(f"{behind[gate]:>6} {gate}")
+        print()
 
     print(f"{'unit':<12} {'registers':>10} {'gated':>8} {'gates':>6}")
     totals = [0, 0, 0]
