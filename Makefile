@@ -8,6 +8,7 @@ include tools/tools.mk
 include scripts/own.mk
 -include scripts/duplicate.mk
 -include tests/lanes.mk
+-include tests/gates.mk
 -include flow/views.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
@@ -136,7 +137,7 @@ ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
 
 ci: ci-front
-	$(MAKE) bench-lanes4 bench-schedule-check
+	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
 
@@ -151,4 +152,4 @@ signoff: $(SYNTH_NETLIST)
 	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates
