@@ -238,6 +238,403 @@ kit's integrated clock gate behind a wrapper. The wrapper opens the gate while
 its domain is in reset, so every register behind it is reset, and its test
 enable is ``scan_en``.
 
+Clock gating of the detection path
+----------------------------------
+
+The data registers of ingress, the queues, the merger, compensation and the
+sensor model are clocked through ``egf_clock_gate`` only in the cycles that
+load them. As at the register file, the row scheduler, the bank update units
+and the stream-out, each gate has its test enable on ``scan_en`` and is forced
+open while the unit's reset is high. At eight lanes a detection takes eight
+cycles of the rasterizer, so in a saturated epoch a stage's data is new in at
+most one cycle of eight. In the per-instance power of release 1.0 (TT, workload
+activity) registers took 9.65 of the logic's 18.4 mW, almost all of it at
+their clock pins, and every register of these units was clocked in every
+cycle.
+
+Two kinds of register are gated. Registers that already held their value when
+not loaded take their former load condition as the gate enable, so they hold
+the same value in every cycle as before. Pipeline registers that loaded in
+every cycle take the valid of the stage before, with the stall in ingress.
+Between tokens they keep stale data, which nothing reads, because each stage's
+data is read only with that stage's valid. No output changes in any cycle, and
+the first-row latency stays at 17 cycles.
+
+.. list-table:: Gated registers
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - count
+     - enable
+     - why the enable is safe
+   * - ingress
+     - ``slot_head``
+     - 75
+     - ``take_incoming | leave``
+     - former load condition
+   * - ingress
+     - ``slot_next``
+     - 75
+     - ``accept & (slot_count == 1) & ~leave``
+     - former load condition
+   * - ingress
+     - stage 1 (``s1_radar`` to ``s1_shifted``)
+     - 132
+     - ``leave``
+     - read only with ``s1_valid``, and ``leave`` excludes a stall
+   * - ingress
+     - stages 2, 3 and 4
+     - 274, 166, 68
+     - ``s1_valid & ~stall``, ``s2_valid & ~stall``, ``s3_valid & ~stall``
+     - read only with the stage's valid, which loads under the same stall
+   * - ingress
+     - ``wr_radar``, ``wr_time``, ``wr_azimuth``, ``wr_range``
+     - 67
+     - ``s4_valid & ~stall`` (``move``)
+     - former load condition of ``wr_radar``, and the queues read the
+       others only with ``wr_valid``
+   * - ingress
+     - ``watermark``, one gate a radar
+     - 4 by 32
+     - ``move & mine & ~old``
+     - former load condition
+   * - queues
+     - first head entry, one gate a radar
+     - 4 by 65
+     - a pop, or an arrival into an empty first slot
+     - former load condition
+   * - queues
+     - second head entry, one gate a radar
+     - 4 by 65
+     - an arrival behind the first entry
+     - former load condition
+   * - queues
+     - SRAM address, one gate a port
+     - 2 by 8
+     - a refill or a stored write
+     - former load condition
+   * - queues
+     - SRAM write data, one gate a port
+     - 2 by 65
+     - a stored write without a refill
+     - former load condition
+   * - merger
+     - ``rel_radar``, ``rel_time``, ``rel_range``, ``rel_azimuth``
+     - 55
+     - ``release_now``
+     - former load condition
+   * - merger
+     - ``rel_epoch_end``
+     - 20
+     - ``release_now | close_now``
+     - former load condition
+   * - merger
+     - ``epoch_end``, ``timeout_cycles``
+     - 56
+     - ``arm | close_now``
+     - former load condition
+   * - merger
+     - ``floor_time``
+     - 32
+     - ``arm | close_now | release_now``
+     - former load condition
+   * - merger
+     - ``next_vx``, ``next_vy``, ``next_yaw_rate``
+     - 48
+     - ``close_now``
+     - former load condition
+   * - merger
+     - ``epoch_vx``, ``epoch_vy``, ``epoch_yaw_rate``
+     - 48
+     - ``arm | (pass_done & passing)``
+     - former load condition
+   * - compensation
+     - data loaded at the end of cycle ``k`` (1 to 11): pose, products, sine
+       look-ups, offsets, grid index, radar, range bin and increment
+     - 138, 348, 177, 153, 176, 156, 214, 86, 30, 74, 28
+     - the token in cycle ``k``: ``rel_valid`` for cycle 1, otherwise
+       ``valid_stage[k-1]``
+     - the pipeline never stalls, and each stage is read only as its token
+       moves on. The ego set and the grid origin are sampled in the same
+       cycle of the token as before
+   * - sensor model
+     - ``sm_row0``, ``sm_col0``, ``sm_rowp``, ``sm_row_in``
+     - 90
+     - ``cm_valid``
+     - the row scheduler reads them only in the cycle that starts a
+       detection (``sm_valid & ~sm_close``)
+
+Each compensation product, sine and grid index takes one clock for each of its
+register stages. Synthesis keeps the 20 low bits of ``rel_time`` and
+``rel_epoch_end``, which are all that compensation reads. The counts are those
+of the synthesized netlist.
+
+Registers that must load in every cycle stay on the free-running clock.
+
+.. list-table:: Registers on the free-running clock
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - count
+     - reason
+   * - ingress
+     - ``s1_valid`` to ``s4_valid``, ``wr_valid``, ``slot_count``,
+       ``det_tready``
+     - 8
+     - valid bits and buffer state must load zeros, or a beat is repeated
+       or the latency moves
+   * - ingress
+     - ``occupancy``, ``silence``, ``timed_out``, ``watermark_valid``
+     - 136
+     - counters, the radars' silence and timeout, and a valid bit that a
+       timeout or a disarm clears
+   * - ingress
+     - ``drop_old``, ``drop_weak``
+     - 128
+     - counters
+   * - queues
+     - ``slot_valid``, ``read_issued``, ``read_returning``
+     - 16
+     - valid bits
+   * - queues
+     - ``stored_count``, ``read_pointer``, ``write_pointer``, ``pending``,
+       ``favour_odd``
+     - 122
+     - counters, pointers and the port arbiter
+   * - queues
+     - ``ram_ce``, ``ram_we``
+     - 4
+     - SRAM enables, which must fall in every cycle without an access
+   * - merger
+     - stages A and B (``a_*``, ``b_*``)
+     - 94
+     - the evaluation looks at the heads, watermarks and floor in every
+       cycle for a release, a close and the drain
+   * - merger
+     - ``rel_valid``, ``rel_close``, ``spacing``, ``idle``, ``armed``,
+       ``passing``, ``draining``, ``drain_ack``, ``start_ack``,
+       ``all_silent``
+     - 16
+     - tokens, pacing and drain counts, and state
+   * - merger
+     - ``epoch_count``, ``release_count``, ``drop_late``
+     - 96
+     - counters
+   * - compensation
+     - ``valid_stage``, ``close_stage``
+     - 22
+     - tokens
+   * - sensor model
+     - ``sm_valid``, ``sm_close``
+     - 2
+     - tokens
+
+The table below counts clock gates and the registers whose clock pins they
+drive in the synthesized netlist, before (synthesis at commit ``e3a7a14``) and
+after (synthesis at commit ``e1ebca0``), with ``scripts/clock_gates.py``.
+
+.. list-table:: Clock gates and gated registers
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gated before
+     - gated after
+     - gates before
+     - gates after
+   * - ingress
+     - 1,257
+     - 0
+     - 985
+     - 0
+     - 11
+   * - queues
+     - 808
+     - 0
+     - 666
+     - 0
+     - 12
+   * - merger
+     - 465
+     - 0
+     - 259
+     - 0
+     - 6
+   * - compensation
+     - 1,602
+     - 0
+     - 1,580
+     - 0
+     - 11
+   * - sensor model
+     - 92
+     - 0
+     - 90
+     - 0
+     - 1
+   * - latency record
+     - 55
+     - 0
+     - 0
+     - 0
+     - 0
+   * - rasterizer and stream-out
+     - 3,458
+     - 1,980
+     - 1,980
+     - 15
+     - 15
+   * - registers
+     - 2,172
+     - 1,920
+     - 1,920
+     - 50
+     - 50
+   * - reset synchronizers
+     - 5
+     - 0
+     - 0
+     - 0
+     - 0
+   * - block
+     - 9,914
+     - 3,900
+     - 7,480
+     - 65
+     - 106
+
+The standard cells went from 55,220 to 54,880 with the six macros apart, since
+the load multiplexers of the gated registers are gone. Synthesis estimates that
+the clock is met with 4 ps to spare after the change and with 2 ps before.
+Before repair, with ideal clocks and wires by fan-out, the worst path is now
+a rotation product of compensation at -265 ps, against a displacement product
+at -177 ps before.
+
+Wrong enables
+~~~~~~~~~~~~~
+
+``make bench-gates`` gives each gated group a wrong enable from a patch in
+``tests/patches`` and requires every patch to fail at least one run of the
+testbench. The runs below failed in ``make bench-gates`` at commit
+``691a469``, all thirteen in Verilator.
+
+.. list-table:: Runs that catch a wrong enable
+   :header-rows: 1
+
+   * - patch
+     - wrong enable
+     - runs that fail
+   * - ``gate_ingress_buffer``
+     - ``slot_next`` loaded as a beat enters an empty buffer
+     - all but ``random``
+   * - ``gate_ingress_stage``
+     - stage 4 on stage 3's enable
+     - all
+   * - ``gate_ingress_stall``
+     - stage 4 without the stall
+     - all but ``random`` and ``forward``
+   * - ``gate_ingress_watermark``
+     - a watermark moved by old beats too
+     - ``columns``, ``regs``
+   * - ``gate_queues_heads``
+     - first head entry without the pop
+     - all
+   * - ``gate_queues_port``
+     - SRAM write data loaded in refill cycles
+     - all
+   * - ``gate_merger_release``
+     - release registers loaded at a close
+     - all
+   * - ``gate_merger_epoch``
+     - epoch end and timeout loaded at arming only
+     - all
+   * - ``gate_merger_floor``
+     - floor without the release
+     - ``late``
+   * - ``gate_merger_floor_close``
+     - floor without the close
+     - ``late``
+   * - ``gate_merger_ego``
+     - epoch ego set loaded at arming only
+     - ``epochs``
+   * - ``gate_compensation_stage``
+     - first stage of the ``xr`` and ``yr`` products on cycle 6's enable
+     - all
+   * - ``gate_compensation_bias``
+     - grid origin terms on cycle 7's enable
+     - ``columns``
+   * - ``gate_sensor_model``
+     - outputs on ``sm_valid``
+     - all
+
+Four situations were looked at in particular. A checker bound into the block
+for this count, and not kept, counted them in each run of the testbench.
+
+.. list-table:: Situations and the runs that catch a wrong enable in them
+   :header-rows: 1
+
+   * - situation
+     - runs in which it occurs
+     - wrong enables that it shows
+     - runs that fail
+   * - a radar timed out with an empty queue at a close
+     - ``wrap`` (4 closes), ``late`` (1)
+     - floor without the release, floor without the close
+     - ``late``
+   * - a drained table write between detections
+     - every run (``regs`` 155 drains, ``resets`` 72, ``tables`` 7 during
+       saturated traffic)
+     - grid origin terms one stage late
+     - ``columns``
+   * - a close with every queue empty
+     - none
+     - none found
+     -
+   * - back-pressure on both streams (``det_tready`` and ``grid_tready``
+       low while their valid is high)
+     - ``epochs`` (6,273 cycles), ``late`` (4)
+     - stage 4 without the stall, second buffer entry loaded at the wrong
+       time
+     - both in ``epochs`` and ``late``. Of the other runs, all but
+       ``random``, which never fills the input buffer, fail the buffer
+       patch, and all but ``random`` and ``forward`` the stall patch
+
+The ``tables`` run accepts a drained write at any split point of the
+detections, so a lag of one detection behind a ``GRID_ORIGIN_X`` write looks
+like a later split, and only the epochs of ``columns``, which change the
+origin between epochs, catch it. No run closes an epoch with every queue
+empty, and the registers that a close loads are caught through other closes:
+the epoch end in every run and the floor in ``late``. Taking the next epoch's
+ego set at each release instead of at the close (``next_vx`` on
+``release_now``) is caught by no run, because no run commits an ego set that
+only a close with no release after the commit would take. A case written for
+this check and not kept (the set-up of ``epochs``, then one detection from
+each radar beyond the first epoch end and one beyond the second, so that the
+first epoch closes empty) gave a second pass whose footprints were one row
+off.
+
+The target was seen to fail once on a correct enable, stage 4 of ingress on
+the stall alone, which is the load condition of those registers before they
+were gated (``FAIL gate_ingress_stall_alone: no run fails``). It takes about
+seven minutes, most of it in the fourteen Verilator builds.
+
+The gated RTL was also run in lockstep with the RTL of commit ``e3a7a14`` on
+the twelve runs of the testbench and ``forward``, with every output compared at
+every edge after the first reset: no difference in 313,556 ``clk`` edges in
+Verilator and 313,172 in the four-state simulator. The equivalence checker
+cannot prove this pair, since the boxed queue SRAMs are compared at their pins
+in every cycle. It stops at the queue SRAM address while the reset is still
+high, where the gated address register is loaded through its open gate and the
+ungated one held its power-up value, with the chip enable low.
+
+Sign-off's mutant check at commit ``691a469`` passed, with one survivor among
+the control mutants: ``force_open`` stuck at 0 at the gate of radar 2's second
+head entry (mutant 109 of the default draw). It changes no output, because
+that entry has no reset and is read only after the arrival that loads it, but
+the proof did not settle it within its time.
+
 Modes
 -----
 
