@@ -61,7 +61,7 @@ checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-lane bench and the bank schedule check, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-lane bench, the bank schedule check and the wrong clock gate enables, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
 | `make bench` | the testbench in Verilator and in the four-state simulator |
 | `make synth` | synthesis at the slow corner |
 | `make placed` | floorplan, scan, placement |
