@@ -185,6 +185,7 @@ module egf (
   egf_ingress u_ingress (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .armed(armed),
     .clearing(clearing),
     .det_tvalid(det_tvalid),
@@ -252,6 +253,7 @@ module egf (
   egf_merger u_merger (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .start_req(start_req),
     .start_ack(start_ack),
     .drain_req(drain_req),
@@ -315,6 +317,7 @@ module egf (
   egf_compensation u_comp (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .rel_valid(rel_valid),
     .rel_close(rel_close),
     .rel_radar(rel_radar),
@@ -348,6 +351,7 @@ module egf (
   egf_sensor_model u_sensor (
     .clk(clk),
     .rst(rst),
+    .scan_en(scan_en),
     .cm_valid(cm_valid),
     .cm_close(cm_close),
     .cm_row(cm_row),
