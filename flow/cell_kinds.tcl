@@ -1,8 +1,8 @@
 # cells that the layout added to the synthesized netlist, by kind
 # A synthesized cell keeps the name that synthesis gave it (an escaped RTL
 # name, a u_ path or a number between underscores), and every cell that a
-# layout step adds carries the name that the step gives it. Buffers are sorted
-# by what they drive: the scan_en tree, the SRAM inputs, the rest.
+# layout step adds carries the name that the step gives it. Hold buffers are
+# sorted by what their chain drives: the SRAM inputs, the scan inputs, the rest.
 read_db $::env(KINDS_ODB)
 set block [ord::get_db_block]
 
@@ -36,8 +36,10 @@ proc buffer_tree {net} {
   return $tree
 }
 
-# true where a buffer chain from this cell reaches a macro input
-proc reaches_macro {inst} {
+# what a hold buffer chain from this cell drives: a macro input, a scan input
+# or another pin, in that order where it drives more than one kind
+proc hold_target {inst} {
+  set target data
   set nets [list [output_net $inst]]
   for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
     set next {}
@@ -51,16 +53,18 @@ proc reaches_macro {inst} {
         }
         set load [$iterm getInst]
         if {[[$load getMaster] getType] eq "BLOCK"} {
-          return 1
+          return sram
         }
         if {[is_buffer $load]} {
           lappend next [output_net $load]
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+          set target scan
         }
       }
     }
     set nets $next
   }
-  return 0
+  return $target
 }
 
 set scan_enable_tree {}
@@ -75,8 +79,9 @@ set kinds {
   scan_enable "scan_en buffer tree"
   scan_ends "scan output gates"
   ports "port buffers"
+  scan_hold "hold buffers on scan inputs"
   sram_hold "hold buffers on SRAM inputs"
-  hold "hold buffers elsewhere"
+  data_hold "hold buffers on data inputs"
   repair "timing and slew repair buffers"
   rebuilt "logic rebuilt by timing repair"
   ties "tie cells"
@@ -105,7 +110,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match scan_out_gate* $name]} {
     set kind scan_ends
   } elseif {[regexp {^(hold|eco_hold)} $name]} {
-    set kind [expr {[reaches_macro $inst] ? "sram_hold" : "hold"}]
+    set kind [hold_target $inst]_hold
   } elseif {[regexp {^(rebuffer|split|load_slew|wire|max_cap|max_length)} $name]} {
     set kind repair
   } elseif {[string match remap* $name]} {
