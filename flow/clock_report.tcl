@@ -94,3 +94,19 @@ proc read_constraints {{sdc_file ""}} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 }
+
+# scan enable pins of the scan flops
+proc scan_enable_pins {} {
+  return [get_pins -of_objects [get_cells -of_objects [get_pins -hierarchical */SI]] -filter "name == SE"]
+}
+
+# shift constraints with scan_en held at the scan flops
+# The committed file holds the scan_en port at 1. OpenSTA then passes no
+# rising edge through a clock gate whose test enable is held at 1, and leaves
+# every register behind such a gate untimed in shift. The flow holds the scan
+# enable pin of each scan flop instead, and leaves the port and the gates free.
+proc read_shift_constraints {} {
+  read_constraints $::env(SHIFT_SDC_FILE)
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [scan_enable_pins]
+}

@@ -167,7 +167,7 @@ if {abs($gap) > $match_limit} {
 # The shift constraints time each scan input against both clocks, and the
 # flow repairs that hold on estimated wires. A flop that misses once the
 # layout is extracted gets a buffer ahead of its scan input.
-read_constraints $::env(SHIFT_SDC_FILE)
+read_shift_constraints
 set misses [scan_port_misses $margin]
 puts "eco: [llength $misses] scan inputs within $margin ps of a hold miss: $misses"
 
@@ -178,9 +178,10 @@ foreach pin $misses {
 # slew on the scan_en tree, on extracted wires
 # Its tree is repaired at placement with the constant lifted (flow/post_resize.tcl),
 # and no later repair sees it, so routes that grew since are repaired here.
-unset_case_analysis [get_ports scan_en]
+set scan_enables [scan_enable_pins]
+unset_case_analysis $scan_enables
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 $scan_enables
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -194,7 +195,7 @@ puts "eco: shift, [llength [scan_port_misses 0]] scan inputs miss hold"
 puts [format "eco: clk ends %.1f ps after clk_cfg at the slow corner" [clock_gap]]
 report_clock_tree "after the ECO"
 report_worst_slack -min
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis $scan_enables
 report_check_types -max_slew -violators
 read_constraints
 report_worst_slack -max

@@ -148,7 +148,7 @@ repair_timing_helper
 # hold in shift
 # The shift constraints time every scan port against both clocks, so the first
 # and last flop of each chain also meet the earlier clk_cfg edge there.
-read_constraints $::env(SHIFT_SDC_FILE)
+read_shift_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints
