@@ -137,6 +137,9 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree "after the tree"
 
+# scan chains in the order of the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # setup on LVT, then SLVT on what still misses
 # Two points of the 28% limit are left for a swap after global routing.
 repair_timing_helper -setup
