@@ -153,12 +153,12 @@ gated with ``scan_en`` and is low in the functional mode.
      - clock
      - flops
      - bit at the output
-   * - 0 and 4
+   * - 0 and 3
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
      - 1,292 each
      - as shifted in
-   * - 1, 2, 3 and 5
+   * - 1, 2, 4 and 5
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
      - 1,293 each
@@ -169,15 +169,16 @@ gated with ``scan_en`` and is low in the functional mode.
      - 1,087 each
      - inverted
 
-The chain order is made at placement, where the flops of each domain are
-stitched by location (``flow/scan_stitch.tcl``), so it changes with the
-layout. It is given by the delivered netlist alone, in which each chain runs
-from ``scan_in[k]`` through the ``SI`` and ``QN`` pins of its ``SDFH`` flops
-to ``scan_out[k]``. ``scripts/scan_chains.py`` traces it and writes each
-chain's length and polarity. The figures above come from that trace on the
-netlist of run closure, and the scan shift simulation passed through all
-eight chains of that netlist. The register copies of the layout stand on the
-chains as well, so the lengths and polarities change with the layout.
+The flops of each domain are stitched by location at placement
+(``flow/scan_stitch.tcl``) and stitched again in the order of the clock tree
+once the tree is built (``flow/scan_reorder.tcl``), so the order changes with
+the layout. It is given by the delivered netlist alone, in which each chain
+runs from ``scan_in[k]`` through the ``SI`` and ``QN`` pins of its ``SDFH``
+flops to ``scan_out[k]``. ``scripts/scan_chains.py`` traces it and writes
+each chain's length and polarity. The figures above come from that trace on
+the netlist of run scan-order, and the scan shift simulation passed through
+all eight chains of that netlist. The register copies of the layout stand on
+the chains as well, so the lengths and polarities change with the layout.
 
 Power
 -----
