@@ -137,6 +137,9 @@ read_constraints
 estimate_parasitics -placement
 report_clock_tree "after the tree"
 
+# scan chains in the order of the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 # setup on LVT, then SLVT on what still misses
 # Two points of the 28% limit are left for a swap after global routing.
 repair_timing_helper -setup
@@ -148,7 +151,7 @@ repair_timing_helper
 # hold in shift
 # The shift constraints time every scan port against both clocks, so the first
 # and last flop of each chain also meet the earlier clk_cfg edge there.
-read_constraints $::env(SHIFT_SDC_FILE)
+read_shift_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 read_constraints
