@@ -14,6 +14,93 @@ proc clock_pin_latency {pin corner rise} {
   return {}
 }
 
+# clock pin of a macro, by the use that its LEF gives the pin
+proc macro_clock_pin {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] != 1} {
+    utl::error FLW 755 "macro [$inst getName] has [llength $pins] clock pins"
+  }
+  return [lindex $pins 0]
+}
+
+proc macro_clock_sta_pin {inst} {
+  get_pins "[$inst getName]/[[[macro_clock_pin $inst] getMTerm] getName]"
+}
+
+proc worst_path_slack {args} {
+  set slacks [lmap path [find_timing_paths {*}$args -group_path_count 1] {get_property $path slack}]
+  if {[llength $slacks] == 0} {
+    return ""
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+# SRAM clock figures
+# Latency is read against the mean register arrival of the SRAM's clock, given
+# in a dict {clock {corner mean}} that the caller names and that is filled
+# on first use. Setup is read at the slow corner, at the inputs
+# (write) and from the clock pin (read), and hold at the inputs at the fast
+# corner, where it binds.
+proc sram_clock_figures {inst means_name} {
+  upvar 1 $means_name means
+  set name [$inst getName]
+  set clock_pin [macro_clock_sta_pin $inst]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+    if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+      lappend inputs $pin
+    }
+  }
+  set figures [dict create]
+  foreach corner {slow fast} {
+    set found [clock_pin_latency $clock_pin $corner 0.0]
+    if {$found eq ""} {
+      utl::error FLW 756 "no clock reaches $name at the $corner corner"
+    }
+    lassign $found clock arrival
+    if {![dict exists $means $clock $corner]} {
+      dict set means $clock $corner [mean_clock_arrival $clock $corner]
+    }
+    dict set figures arrival_$corner $arrival
+    dict set figures latency_$corner [expr {$arrival - [dict get $means $clock $corner]}]
+  }
+  dict set figures clock $clock
+  dict set figures setup_in [worst_path_slack -path_delay max -to $inputs -scenes slow]
+  dict set figures setup_read [worst_path_slack -path_delay max -from $clock_pin -scenes slow]
+  dict set figures hold_in [worst_path_slack -path_delay min -to $inputs -scenes fast]
+  dict for {key value} $figures {
+    if {$value eq ""} {
+      utl::error FLW 757 "no timed path for the $key figure of $name"
+    }
+  }
+  dict set figures slew [get_property $clock_pin slew_max]
+  return $figures
+}
+
+proc format_sram_clock {name figures} {
+  dict with figures {
+    format "%s at %+.1f ps (slow) and %+.1f ps (fast) from the mean of %s, setup %+.1f ps at the inputs and\
+      %+.1f ps on the read path (slow), hold %+.1f ps at the inputs (fast), clock pin slew %.1f ps" $name \
+      $latency_slow $latency_fast $clock $setup_in $setup_read $hold_in $slew
+  }
+}
+
+proc report_sram_clocks {title} {
+  puts "SRAM clocks, $title"
+  set means [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set figures [sram_clock_figures $inst means]
+      puts "  [format_sram_clock [$inst getName] $figures]"
+    }
+  }
+}
+
 proc report_clock_tree {title} {
   set port_pins {}
   set inputs {}
@@ -34,11 +121,23 @@ proc report_clock_tree {title} {
     }
   }
 
+  # The helper counts the macros' clock pins with the registers here, which
+  # moves its mean by under 0.1 ps, but their lead would set the spread.
+  set macro_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      dict set macro_pins [get_full_name [macro_clock_sta_pin $inst]] 1
+    }
+  }
+
   puts "clock tree, $title"
   puts [format "  %-8s %-5s %7s %7s %7s %7s %9s %9s" clock corner min mean max skew "port min" "port max"]
   foreach clock {clk clk_cfg} {
     set rise [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
     dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set pins [dict filter $pins script {pin latency} {
+        expr {![dict exists $macro_pins [get_full_name $pin]]}
+      }]
       set values [dict values $pins]
       set mean [::clock_arrival::mean $pins]
       set port_values {}
@@ -58,7 +157,7 @@ proc report_clock_tree {title} {
         if {[[$inst getMaster] getType] ne "BLOCK"} {
           continue
         }
-        set latency [clock_pin_latency [get_pins "[$inst getName]/clk"] $corner $rise]
+        set latency [clock_pin_latency [macro_clock_sta_pin $inst] $corner $rise]
         if {[lindex $latency 0] eq $clock} {
           puts [format "  %-8s %-5s   macro %s at %+.1f ps from the mean" $clock $corner \
             [$inst getName] [expr {[lindex $latency 1] - $mean}]]

@@ -193,6 +193,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 puts "eco: shift, [llength [scan_port_misses 0]] scan inputs miss hold"
 puts [format "eco: clk ends %.1f ps after clk_cfg at the slow corner" [clock_gap]]
 report_clock_tree "after the ECO"
+report_sram_clocks "after the ECO"
 report_worst_slack -min
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -violators

@@ -9,13 +9,14 @@ set_wire_rc -clock -layer M5
 # SRAM clock pins off the tree
 # The tree builder balances the macros' 25 fF clock pins as a tree of their own,
 # apart from the registers, which costs hold buffers on every macro input. The
-# pins are hung on the register tree after it is built (flow/post_cts.tcl).
+# pins are hung on the built tree, ahead of the registers (flow/sram_clock.tcl).
+source [file join [file dirname [info script]] clock_report.tcl]
 set ::sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
   }
-  set pin [$inst findITerm clk]
+  set pin [macro_clock_pin $inst]
   set net [$pin getNet]
   if {$net eq "NULL"} {
     utl::error FLW 751 "macro [$inst getName] has no clock net"
