@@ -1,0 +1,295 @@
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+proc signal_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set output $iterm
+    }
+  }
+  return [list $input $output]
+}
+
+# nets of a clock tree, through its buffers
+proc clock_tree_nets {root} {
+  set nets {}
+  set frontier [list $root]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [string match sram_clock_buffer* [$inst getName]]} {
+        continue
+      }
+      set output [lindex [signal_pins $inst] 1]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend frontier [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc tap_arrival {iterm corner} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  set found [clock_pin_latency $pin $corner 0.0]
+  if {$found eq ""} {
+    utl::error FLW 753 "no clock arrival at [get_full_name $pin]"
+  }
+  return [lindex $found 1]
+}
+
+# point beside the clock pin, just outside the macro
+proc pin_approach {macro pin} {
+  set step [expr {2 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  lassign [$pin getAvgXY] found x y
+  set box [$macro getBBox]
+  set gaps [dict create \
+    left [expr {$x - [$box xMin]}] right [expr {[$box xMax] - $x}] \
+    bottom [expr {$y - [$box yMin]}] top [expr {[$box yMax] - $y}]]
+  set side [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+  switch $side {
+    left { set x [expr {[$box xMin] - $step}] }
+    right { set x [expr {[$box xMax] + $step}] }
+    bottom { set y [expr {[$box yMin] - $step}] }
+    top { set y [expr {[$box yMax] + $step}] }
+  }
+  return [list $x $y]
+}
+
+# a chain of buffers from a tap on the tree to the SRAM clock pin
+# The last buffer stands beside the pin, which is the largest load. With more
+# than one stage, the first stands at the tap, so that the tree net gains no
+# more than a pin, and the rest are spread evenly between them.
+proc build_clock_chain {name pin tap approach stages master} {
+  set block [ord::get_db_block]
+  lassign [$tap getAvgXY] found tap_x tap_y
+  lassign $approach end_x end_y
+  set source [$tap getNet]
+  set chain {}
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set share [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
+    set buffer [odb::dbInst_create $block $master "${name}_$stage"]
+    $buffer setLocation [expr {round($tap_x + ($end_x - $tap_x) * $share)}] \
+      [expr {round($tap_y + ($end_y - $tap_y) * $share)}]
+    $buffer setPlacementStatus PLACED
+    lassign [signal_pins $buffer] input output
+    $input connect $source
+    set source [odb::dbNet_create $block "[string map {_buffer {}} $name]_$stage"]
+    $source setSigType CLOCK
+    $output connect $source
+    lappend chain $buffer
+  }
+  $pin connect $source
+  return $chain
+}
+
+proc remove_clock_chain {pin chain} {
+  $pin disconnect
+  foreach buffer $chain {
+    set net [[lindex [signal_pins $buffer] 1] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# Each stage is stepped up in size until the slew at its load meets the goal.
+proc size_clock_chain {chain masters slew_goal} {
+  for {set round 0} {$round < [llength $masters]} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach buffer $chain {
+      set output [lindex [signal_pins $buffer] 1]
+      set worst 0.0
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set load [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+          set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+      }
+      set size [lsearch -exact $masters [$buffer getMaster]]
+      if {$worst > $slew_goal && $size < [llength $masters] - 1} {
+        $buffer swapMaster [lindex $masters $size+1]
+        set resized 1
+      }
+    }
+    if {!$resized} {
+      break
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# goals, before hold repair
+# The SRAMs need 50 ps of hold at every corner, while their write paths have
+# hundreds of ps of setup slack at the slow corner. Each SRAM is clocked early
+# enough to meet hold at its inputs at the fast corner with four times the
+# repair margin, which covers the change from placement estimates to routed
+# wires. The write paths keep a wide floor for routing and the repairs. The
+# read paths, which an earlier clock only helps, keep the block's setup target.
+# The slew goal, at the slow corner, stays well inside sign-off's 60 ps at TT.
+# A tap farther than a few um from the pin gets a buffer at each end and one
+# for every 60 um between them.
+set hold_goal [expr {4.0 * $::env(HOLD_SLACK_MARGIN)}]
+set write_floor 100.0
+set read_floor 20.0
+set slew_goal 35.0
+set near_tap [expr {15 * $unit}]
+set stage_length [expr {60 * $unit}]
+set max_stages 4
+set max_trials 6
+
+proc clock_goal_margin {figures hold_goal write_floor read_floor} {
+  dict with figures {
+    expr {min($hold_in - $hold_goal, $setup_in - $write_floor, $setup_read - $read_floor)}
+  }
+}
+
+# the tree's own buffer sizes, smallest first
+if {![regexp -- {-buf_list \{([^\}]+)\}} $::env(CTS_ARGS) -> sizes]} {
+  utl::error FLW 754 "CTS_ARGS names no -buf_list"
+}
+set masters [lsort -command {apply {{a b} {expr {[$a getWidth] - [$b getWidth]}}}} \
+  [lmap size $sizes {[ord::get_db] findMaster $size}]]
+
+read_constraints
+estimate_parasitics -placement
+set means [dict create]
+
+set index 0
+foreach entry $::sram_clocks {
+  lassign $entry name net_name
+  set macro [$block findInst $name]
+  set pin [macro_clock_pin $macro]
+  set root [$block findNet $net_name]
+  set approach [pin_approach $macro $pin]
+  lassign $approach approach_x approach_y
+
+  # taps: the pin of each tree net nearest to the SRAM, the root net aside,
+  # which the insertion match of the two trees keeps to itself
+  set taps {}
+  foreach net [clock_tree_nets $root] {
+    if {$net eq $root} {
+      continue
+    }
+    set nearest ""
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $approach_x) + abs($y - $approach_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $iterm
+        set nearest_distance $distance
+      }
+    }
+    set stages 1
+    if {$nearest_distance > $near_tap} {
+      set stages [expr {1 + int(ceil(double($nearest_distance) / $stage_length))}]
+    }
+    if {$stages <= $max_stages} {
+      lappend taps [dict create iterm $nearest distance $nearest_distance stages $stages \
+        slow [tap_arrival $nearest slow] fast [tap_arrival $nearest fast]]
+    }
+  }
+  if {[llength $taps] == 0} {
+    utl::error FLW 758 "no tap of the $net_name tree within reach of $name"
+  }
+
+  # The first trial is the nearest tap. Each later one is the tap whose
+  # arrival, with the stage delay of the trial before, is predicted to meet
+  # the goals, and the latest of those: hold at the fast corner and read setup
+  # bound the arrival from above, write setup from below. Where none is
+  # predicted to meet them, the earliest tap that write setup allows is tried.
+  # Once a trial meets them, only later taps are tried.
+  set tap ""
+  foreach candidate $taps {
+    if {$tap eq "" || [dict get $candidate distance] < [dict get $tap distance]} {
+      set tap $candidate
+    }
+  }
+  set trials {}
+  set chain {}
+  for {set trial 0} {$trial < $max_trials} {incr trial} {
+    if {[llength $chain] > 0} {
+      remove_clock_chain $pin $chain
+    }
+    set chain [build_clock_chain sram_clock_buffer_$index $pin [dict get $tap iterm] $approach \
+      [dict get $tap stages] [lindex $masters 0]]
+    size_clock_chain $chain $masters $slew_goal
+    set figures [sram_clock_figures $macro means]
+    set margin [clock_goal_margin $figures $hold_goal $write_floor $read_floor]
+    lappend trials [list $tap $figures [lmap buffer $chain {$buffer getMaster}] $margin]
+    puts "sram clock: trial [format_sram_clock $name $figures],\
+      from [[[dict get $tap iterm] getNet] getName] in [llength $chain] stages"
+
+    set stage_slow [expr {([dict get $figures arrival_slow] - [dict get $tap slow]) / [dict get $tap stages]}]
+    set stage_fast [expr {([dict get $figures arrival_fast] - [dict get $tap fast]) / [dict get $tap stages]}]
+    dict with figures {
+      set latest_fast [expr {$arrival_fast + $hold_in - $hold_goal}]
+      set latest_slow [expr {$arrival_slow + $setup_read - $read_floor}]
+      set earliest_slow [expr {$arrival_slow - $setup_in + $write_floor}]
+      set current_slow $arrival_slow
+    }
+    set tried [lmap entry $trials {lindex $entry 0}]
+    set fitting {}
+    set allowed {}
+    foreach candidate $taps {
+      if {$candidate in $tried} {
+        continue
+      }
+      set slow [expr {[dict get $candidate slow] + [dict get $candidate stages] * $stage_slow}]
+      set fast [expr {[dict get $candidate fast] + [dict get $candidate stages] * $stage_fast}]
+      if {$slow < $earliest_slow || ($margin >= 0 && $slow <= $current_slow)} {
+        continue
+      }
+      lappend allowed [list $slow $candidate]
+      if {$fast <= $latest_fast && $slow <= $latest_slow} {
+        lappend fitting [list $slow $candidate]
+      }
+    }
+    if {[llength $fitting] > 0} {
+      set tap [lindex [lsort -real -index 0 -decreasing $fitting] 0 1]
+    } elseif {[llength $allowed] > 0 && $margin < 0} {
+      set tap [lindex [lsort -real -index 0 $allowed] 0 1]
+    } else {
+      break
+    }
+  }
+
+  # the latest trial that met the goals, else the one that missed least
+  set best ""
+  foreach entry $trials {
+    lassign $entry candidate figures chain_masters margin
+    set arrival [dict get $figures arrival_slow]
+    if {$best eq "" || ($margin >= 0 && ($best_margin < 0 || $arrival > $best_arrival))
+        || ($best_margin < 0 && $margin > $best_margin)} {
+      set best $entry
+      set best_margin $margin
+      set best_arrival $arrival
+    }
+  }
+  if {$best ne [lindex $trials end]} {
+    remove_clock_chain $pin $chain
+    lassign $best tap figures chain_masters
+    set chain [build_clock_chain sram_clock_buffer_$index $pin [dict get $tap iterm] $approach \
+      [dict get $tap stages] [lindex $masters 0]]
+    foreach buffer $chain master $chain_masters {
+      $buffer swapMaster $master
+    }
+  }
+  if {$best_margin < 0} {
+    utl::warn FLW 759 [format "%s misses the clock goals by %.1f ps" $name [expr {-$best_margin}]]
+  }
+  puts "sram clock: $name from [[[dict get $tap iterm] getNet] getName] in [llength $chain] stages\
+    ([join [lmap buffer $chain {[$buffer getMaster] getName}] {, }])"
+  incr index
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_sram_clocks "after the SRAM clocks"
