@@ -166,13 +166,18 @@ if {abs($gap) > $match_limit} {
 # hold at the scan inputs in shift, on extracted wires
 # The shift constraints time each scan input against both clocks, and the
 # flow repairs that hold on estimated wires. A flop that misses once the
-# layout is extracted gets a buffer ahead of its scan input.
+# layout is extracted gets buffers ahead of its scan input, one a round
+# until it clears the margin, because a single buffer has left such a path
+# short of hold in sign-off. The nets that a buffer splits are read without
+# their wires until they are routed again, which errs towards more buffers.
 read_constraints $::env(SHIFT_SDC_FILE)
 set misses [scan_port_misses $margin]
-puts "eco: [llength $misses] scan inputs within $margin ps of a hold miss: $misses"
-
-foreach pin $misses {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+for {set round 0} {$round < 3 && [llength $misses] > 0} {incr round} {
+  puts "eco: [llength $misses] scan inputs within $margin ps of a hold miss: $misses"
+  foreach pin $misses {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
+  }
+  set misses [scan_port_misses $margin]
 }
 
 # slew on the scan_en tree, on extracted wires
