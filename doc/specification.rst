@@ -222,6 +222,13 @@ of the earlier tree, and then on the extracted routed layout, where the ECO
 stage takes one such buffer off or puts one on and resizes the first one, so
 that the mean insertion delays at SS differ by at most 5 ps.
 
+The SRAM clock pins are kept off the tree while it is built and are then
+driven from it, each through a short chain of buffers from the tree net that
+clocks the SRAM early enough to meet the 50 ps of input hold at FF without
+hold buffers. Its write paths, which keep hundreds of ps of setup slack at
+SS, bound how early, and its read paths only gain. The SRAMs lead the mean
+register arrival by 60 to 99 ps at SS and 37 to 60 ps at FF.
+
 A request from ``clk_cfg`` to ``clk`` (start, drain) is a level that stays high
 until the ``clk`` side answers with a level. Counters and status that the
 ``clk`` side sets stay in ``clk`` registers and are read as levels. So a

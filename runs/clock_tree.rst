@@ -39,6 +39,9 @@ higher in the tree. Both runs are on the same placement.
 Earlier SRAM clocks took 2,550 hold buffers off the macro inputs, for 3 ps of
 setup slack elsewhere.
 
+The copy was later replaced by a chain from a higher level of the tree, chosen
+by each SRAM's own slack (see SRAM clocks by their slack).
+
 Matched insertion
 -----------------
 

@@ -25,3 +25,4 @@ closure,synthesis 55220 cells,copies; ECO and whole sign-off with record,+25.1,0
 closure-clean,synthesis 55220 cells,make signoff from a clean checkout of ce2ec9f with an empty build folder,+25.1,0.0,+7.2,0 tracks,0,44343,53.1,SIGNOFF PASS with 29 checks and the record check passed; figures equal to run closure; own checks and views check passed; 38 min; see Sign-off of the closure layout
 release-1.0,synthesis 55220 cells,whole sign-off with --release on the layout of run closure at commit a071c3e,+25.1,0.0,+7.2,0 tracks,0,44343,53.1,SIGNOFF PASS with 30 checks including lock and record; nothing open; see Release 1.0
 drc-seeds,synthesis 55220 cells,sign-off drc alone with seeds 2 and 3 on the layout of run closure,,,,,0,44343,53.1,two more draws of 104 windows each passed; see Release 1.0
+sram-clock,synthesis 55220 cells,ECO and sign-off timing,+26.5,0.0,+7.6,0 tracks,0,44343,53.1,SRAM clocks driven from the top of the clk tree by their slack: hold buffers on SRAM inputs from 1239 to 0; the first timing run failed shift hold at scan_in[0] by 0.5 ps until the ECO buffered scan inputs again; see SRAM clocks by their slack
