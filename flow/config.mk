@@ -57,10 +57,11 @@ export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
 # clock tree and repair
 # The tree is built of the larger buffers, with its skew bounded to 30 ps so
 # that the registers on port paths stay near the mean arrival that the port
-# budgets count from.
+# budgets count from. A leaf spans 25 um at most, since a leaf that took in two
+# stray registers 45 um from the rest set the worst clock-pin slew.
 export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -sink_clustering_max_diameter 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5

@@ -732,7 +732,11 @@ foreach inst $pending {
 # repair and legalization
 # A copy far from the source of its data input can fail there. It is moved halfway back to where the
 # original was, up to three times, until that input keeps the 5% again.
-repair_design
+# The copies and the originals that moved join the scan_en branch of the original, which was buffered
+# for the old place alone, so its constant is lifted for this repair as at placement.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
