@@ -12,7 +12,7 @@ endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
 	layout-finish layout-eco layout-def layout-check layout-picture layout-picture-routed \
-	layout-cell-kinds layout-congestion-picture
+	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes
 
 # each stage starts from the database that the stage before saved
 layout-netlist:
@@ -80,3 +80,19 @@ layout-congestion-picture:
 	python3 $(layout_dir)/congestion_picture.py --guide $(layout_results)/route.guide --def $(layout_results)/3_place.def \
 		$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x256.lef,$(layout_lefs))) --area 140 0 225 6 --scale 6 \
 		--title "nets per gcell on M2 and M4, x 140 to 225 um, y 0 to 6 um, red at 24" --out $(layout_reports)/congestion_pair_b.png
+
+# worst setup slack of each clock gate's enable at the slow corner, at placement on estimates and on the
+# routed layout of the ECO pass with its extraction
+layout-enable-slack:
+	$(ORFS_MAKE) run RUN_SCRIPT=$(layout_dir)/gate_enable_slack.tcl RUN_LOG_NAME_STEM=3_enable_slack \
+	  ENABLE_ODB=3_place.odb ENABLE_SDC=3_place.sdc ENABLE_SPEF= ENABLE_REPORT=3_enable_slack.rpt > /dev/null
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/gate_enable_slack.tcl RUN_LOG_NAME_STEM=6_enable_slack \
+	  ENABLE_ODB=6_final.odb ENABLE_SDC=5_route.sdc ENABLE_SPEF=6_final.spef ENABLE_REPORT=6_enable_slack.rpt > /dev/null
+	grep -h "^worst\|gates," $(layout_reports)/3_enable_slack.rpt $(layout_work)/reports/asap7/egf/eco/6_enable_slack.rpt
+
+# the hold buffers on register data inputs, each endpoint's worst hold path at the fast corner split into
+# the skew between its clock pins and the slack it would have without its buffers
+layout-hold-causes:
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/hold_causes.tcl RUN_LOG_NAME_STEM=6_hold_causes \
+	  CAUSES_ODB=6_final.odb CAUSES_SDC=5_route.sdc CAUSES_SPEF=6_final.spef CAUSES_REPORT=6_hold_causes.rpt > /dev/null
+	grep -h "^hold causes" $(layout_work)/reports/asap7/egf/eco/6_hold_causes.rpt
