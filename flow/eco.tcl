@@ -121,46 +121,167 @@ if {abs($gap) > $step_delay / 2} {
   puts [format "eco: coarse step, clk ends %.1f ps after clk_cfg" $gap]
 }
 
-# fine step: the size of the first buffer of a root chain, read on the
-# extracted wires with each size in turn
+# fine step: the size and Vt of the buffers of the root chains, one change a
+# round, each read on the extracted wires with every size of every buffer
 if {abs($gap) > $match_limit} {
-  set best_inst ""
-  set best_gap $gap
-  foreach clock {clk_cfg clk} {
-    set chain [root_chain $clock]
-    if {[llength $chain] == 0} {
-      continue
-    }
-    set inst [lindex $chain 0]
-    set original [$inst getMaster]
-    foreach size {BUFx2 BUFx3 BUFx4f BUFx5f BUFx6f BUFx8 BUFx10 BUFx12f} {
-      set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-      if {$master eq "NULL"} {
-        continue
+  set changed {}
+  for {set round 0} {$round < 4 && abs($gap) > $match_limit} {incr round} {
+    set best_inst ""
+    set best_gap $gap
+    foreach clock {clk_cfg clk} {
+      foreach inst [root_chain $clock] {
+        set original [$inst getMaster]
+        foreach size {BUFx2 BUFx3 BUFx4f BUFx5f BUFx6f BUFx8 BUFx10 BUFx12f} {
+          foreach flavor {L SL} {
+            set master [[ord::get_db] findMaster ${size}_ASAP7_75t_$flavor]
+            if {$master eq "NULL"} {
+              continue
+            }
+            $inst swapMaster $master
+            set trial [clock_gap 0]
+            if {abs($trial) < abs($best_gap)} {
+              set best_inst $inst
+              set best_master $master
+              set best_gap $trial
+            }
+          }
+        }
+        $inst swapMaster $original
       }
-      $inst swapMaster $master
-      set trial [clock_gap 0]
-      if {abs($trial) < abs($best_gap)} {
-        set best_inst $inst
-        set best_master $master
-        set best_gap $trial
-      }
     }
-    $inst swapMaster $original
-  }
-  if {$best_inst ne ""} {
+    if {$best_inst eq ""} {
+      break
+    }
     puts [format "eco: %s resized to %s, clk to end %.1f ps after clk_cfg" [$best_inst getName] \
       [$best_master getName] $best_gap]
     $best_inst swapMaster $best_master
-    foreach iterm [$best_inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-        unwire [$iterm getNet]
+    lappend changed $best_inst
+    set gap $best_gap
+  }
+  if {[llength $changed] > 0} {
+    foreach inst [lsort -unique $changed] {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          unwire [$iterm getNet]
+        }
       }
     }
     route_and_extract
     set gap [clock_gap]
     puts [format "eco: fine step, clk ends %.1f ps after clk_cfg" $gap]
   }
+}
+
+# hold buffers that the extracted wires do not need
+# Hold repair before routing pads data inputs on estimated wires, and setup
+# repair resizes their paths afterwards, so that some hold buffers end up on
+# paths that keep hold without them. A hold buffer whose chain reaches only
+# register data inputs is taken out when the worst of those inputs keeps the
+# ECO's hold margin at the fast corner with every hold buffer on its path
+# taken out, in both modes. Buffers on scan and SRAM inputs stay.
+proc hold_buffer_ends {inst} {
+  set ends {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  for {set depth 0} {$depth < 32 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+          lappend next [[$load findITerm Y] getNet]
+        } elseif {[regexp {^(DFF|SDF)} $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend ends "[$load getName]/D"
+        } else {
+          return {}
+        }
+      }
+    }
+    set nets $next
+  }
+  return $ends
+}
+
+proc slack_without_hold_buffers {end} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -to [get_pins $end] -scenes fast -group_path_count 1] {
+    set buffer_delay 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$previous ne "" && $cell ne "" && [regexp {^(hold|eco_hold)[0-9_]} [get_full_name $cell]]
+          && [get_property $pin direction] eq "output"} {
+        set buffer_delay [expr {$buffer_delay + [get_property $point arrival] - [get_property $previous arrival]}]
+      }
+      set previous $point
+    }
+    set worst [expr {[get_property $path slack] - $buffer_delay}]
+  }
+  return $worst
+}
+
+proc remove_hold_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads [lmap iterm [$output_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  odb::dbInst_destroy $inst
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input_net
+  }
+  unwire $output_net
+  odb::dbNet_destroy $output_net
+  unwire $input_net
+}
+
+proc unneeded_hold_buffers {margin} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^(hold|eco_hold)[0-9_]} [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set ends [hold_buffer_ends $inst]
+    if {[llength $ends] == 0} {
+      continue
+    }
+    set keep 0
+    foreach end $ends {
+      set without [slack_without_hold_buffers $end]
+      if {$without eq "" || $without < $margin} {
+        set keep 1
+        break
+      }
+    }
+    if {!$keep} {
+      lappend candidates [$inst getName]
+    }
+  }
+  return $candidates
+}
+
+read_constraints
+set func_unneeded [unneeded_hold_buffers $margin]
+read_shift_constraints
+set shift_unneeded [unneeded_hold_buffers $margin]
+read_constraints
+set unneeded [lmap name $func_unneeded {
+  if {[lsearch -exact $shift_unneeded $name] < 0} continue
+  set name
+}]
+puts "eco: [llength $unneeded] hold buffers are not needed on the extracted wires"
+set block [ord::get_db_block]
+foreach name $unneeded {
+  remove_hold_buffer [$block findInst $name]
+}
+if {[llength $unneeded] > 0} {
+  route_and_extract
 }
 
 # hold at the scan inputs in shift, on extracted wires
