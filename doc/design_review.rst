@@ -284,3 +284,92 @@ Review of the specification
      - A write takes effect no later than its response, and a read taken from
        then on sees it.
      - ``regs``
+
+Review of the release 1.0 layout for power and area
+----------------------------------------------------
+
+The routed layout of release 1.0 was read for power and area: the power of
+each instance from sign-off's power check, grouped by unit and kind
+(``make power-table``), and the cells that the layout added, grouped by the
+step that added them (``make layout-cell-kinds``). Runs are named as in the
+run list of the layout runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - The layout held 5,582 hold buffers, counted only as on SRAM inputs
+       (1,239) or elsewhere. By what their chains drive, 2,517 stood in front
+       of scan inputs, 1,237 in front of SRAM inputs and 1,828 in front of
+       data inputs.
+     - major
+     - Hold buffers are counted by class. The chains are ordered along the
+       clock tree, each SRAM is clocked early by its slack, and the ECO
+       takes out the hold buffers that the extracted wires do not need.
+     - run release-1.1 (``make layout-cell-kinds``, ``make power-table``,
+       ``make layout-hold-causes``)
+   * - 35
+     - 4,147 registers of ingress, the queues, the merger and compensation
+       were clocked in every cycle, though their data is new in at most one
+       cycle of eight in a saturated epoch. Registers took 9.65 of the
+       logic's 18.4 mW.
+     - major
+     - The data registers of these units and of the sensor model are gated
+       by their load condition or their stage's valid (the specification's
+       clock gating of the detection path).
+     - ``make bench-gates``, ``make power-table`` on run release-1.1
+   * - 36
+     - A gate on a valid bit, a close token, a counter, a timeout counter or
+       the merger's evaluation stages would hold a value that must load a
+       zero or be looked at in every cycle, and the latency or the close
+       would move.
+     - major
+     - These registers stay on the free-running clock, listed in the
+       specification.
+     - every bench run (latency 17, lane use 1.000), own latency check on
+       run release-1.1
+   * - 37
+     - A register copy made from placed timing behind a clock gate takes the
+       gated clock of its original, and from an arbitrary power-up a closed
+       gate keeps the copy apart from its original, so the proof of the
+       copies after one tick of each clock had no answer.
+     - major
+     - The copy rule states that a copy takes its original's gated clock.
+       The proof starts from the reset held beyond the synchronizers, which
+       forces every gate open.
+     - ``make copies-equivalence`` on run release-1.1
+   * - 38
+     - In the flow's timer a clock gate whose test enable is held at 1
+       passes no rising edge, so with ``scan_en`` held at the port the
+       registers behind the gates went untimed in shift in the flow while
+       sign-off timed them.
+     - major
+     - The flow holds the scan enable pin of each scan flop in shift and
+       leaves the port and the gates free. The chain reorder counts the scan
+       inputs timed in shift against the scan flops and stops if they
+       differ.
+     - run scan-order, run release-1.1 (sign-off slack in shift)
+   * - 39
+     - Two slews of release 1.0 were not traced: the clock-pin slew that
+       rose from 23.2 to 34.1 ps at TT, and 275 ps at the scan enable of a
+       register copy against the limit of 320 ps.
+     - minor
+     - Traced: a leaf buffer of the stream-out drove two registers 45 um
+       from the rest of its leaf, and the copy and its moved original hung
+       on a ``scan_en`` branch buffered for the original's old place 80 um
+       away. Leaves span 25 um at most, and the ``scan_en`` branches are
+       repaired after the copies.
+     - run release-1.1 (sign-off clocks and electrical)
+   * - 40
+     - The hold buffers on the SRAM inputs fell from 1,893 in run
+       route-strips to 1,239 in run closure without a traced cause.
+     - minor
+     - Each SRAM is clocked from the tree by its slack, 37 to 59 ps ahead of
+       the registers at FF, and its inputs keep their hold without buffers.
+     - run sram-clock, run release-1.1 (SRAM clock report of the ECO)

@@ -829,9 +829,16 @@ span 30 um or more, and its worst path takes more than a tenth of the period
 to reach its first logic cell, so that the fan-out and not the logic sets it.
 Each copy takes the original's data, clock and scan enable nets and its name
 with the suffix ``_dup1``, ``_dup2`` and so on, drives one cluster of the
-loads, and stands on a scan chain of its own clock domain. The netlist with
-the copies is proven equal to the placed netlist, which is proven equal to
-the RTL.
+loads, and stands on a scan chain of its own clock domain. A copy of a
+register behind a clock gate therefore takes the gated clock of its original,
+and it loads together with it. The netlist with the copies is proven equal to
+the placed netlist, which is proven equal to the RTL. The proof starts from
+the reset held beyond the synchronizers: both netlists are cut at the outputs
+of the ``clk`` reset register and the ``clk_cfg`` synchronizer, which the
+copies leave untouched, and the cut is held at reset for two ticks of each
+clock. The reset forces every clock gate open, so each copy loads what its
+original loads from the first tick, as it does after every reset of the
+block.
 
 Vt use
 ------
