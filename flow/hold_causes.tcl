@@ -45,90 +45,125 @@ proc chain_ends {inst} {
   return $ends
 }
 
-# hold buffers on data inputs, by the register pin that they serve
-set buffers_of [dict create]
+# hold buffers on data inputs, each with the register data pins that its chain reaches
+set ends_of [dict create]
 foreach inst [$block getInsts] {
   if {![is_hold_buffer $inst]} {
     continue
   }
+  set data_ends {}
+  set other 0
   foreach end [chain_ends $inst] {
     lassign [split $end /] cell pin
     set master [[[$block findInst $cell] getMaster] getName]
     if {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
-      dict lappend buffers_of $end [$inst getName]
+      lappend data_ends $end
+    } elseif {$pin eq "SI" || [string match fakeram* $master]} {
+      set other 1
     }
+  }
+  if {!$other && [llength $data_ends] > 0} {
+    dict set ends_of [$inst getName] [lsort -unique $data_ends]
   }
 }
 
-# For each such pin, the worst hold path at the fast corner: the skew between the launch and capture
-# clock pins, and the slack that the path would have without its hold buffers. A path that would meet
-# hold at zero skew owes its buffers to the skew, one that would miss even then is short. A path from
-# clk_cfg into clk also pays the port-to-port allowance between the clocks, which the constraints give
-# clk_cfg as early and late source latency, so such paths are counted apart with that allowance added.
+# Each buffer is put down to the data pin in its fan-out with the worst hold slack at the fast corner.
+# On that pin's worst hold path, the skew is that between the launch and capture clock pins, and the
+# slack without hold buffers is the slack less the delay of every hold buffer on the path. A path that
+# would keep the repair's 5 ps margin without them needed none on these wires; one that would meet but
+# not keep the margin needs them for the margin; one that would meet at zero skew needs them for the
+# skew; the rest are short. A path from clk_cfg into clk also pays the port-to-port allowance between
+# the clocks, which the constraints give clk_cfg as early and late source latency, so such paths are
+# counted apart.
+set margin 5.0
 set allowance 30.0
-set report [open $::env(REPORTS_DIR)/$::env(CAUSES_REPORT) w]
-puts $report [format "%-64s %7s %8s %8s %8s  %s" endpoint buffers skew slack without cause]
-set causes {skew both short crossing_allowance crossing_short port unread}
-set counts [dict create]
-set buffer_counts [dict create]
-foreach cause $causes {
-  dict set counts $cause 0
-  dict set buffer_counts $cause 0
-}
-dict for {end names} $buffers_of {
-  set buffer_set [lsort -unique $names]
+set path_of [dict create]
+proc hold_figures {end} {
+  global path_of
+  if {[dict exists $path_of $end]} {
+    return [dict get $path_of $end]
+  }
   set path [lindex [find_timing_paths -path_delay min -to [get_pins $end] -scenes fast -group_path_count 1] 0]
   if {$path eq ""} {
-    dict incr counts unread
-    dict incr buffer_counts unread [llength $buffer_set]
-    continue
+    dict set path_of $end {}
+    return {}
   }
   set slack [get_property $path slack]
   set points [get_property $path points]
-  set start_cell [get_cells -quiet -of_objects [get_property [lindex $points 0] pin]]
   set buffer_delay 0.0
   set previous ""
   foreach point $points {
     set pin [get_property $point pin]
-    set cell [get_full_name [get_cells -quiet -of_objects $pin]]
-    if {$previous ne "" && [lsearch -exact $buffer_set $cell] >= 0 && [get_property $pin direction] eq "output"} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {$previous ne "" && $cell ne "" && [regexp {^(hold|eco_hold)[0-9_]} [get_full_name $cell]]
+        && [get_property $pin direction] eq "output"} {
       set buffer_delay [expr {$buffer_delay + [get_property $point arrival] - [get_property $previous arrival]}]
     }
     set previous $point
   }
-  set without [expr {$slack - $buffer_delay}]
-  if {$start_cell eq "" || [get_full_name $start_cell] eq ""} {
-    dict incr counts port
-    dict incr buffer_counts port [llength $buffer_set]
-    puts $report [format "%-64s %7d %8s %8.1f %8.1f  %s" $end [llength $buffer_set] - $slack $without port]
-    continue
+  set start_cell [get_cells -quiet -of_objects [get_property [lindex $points 0] pin]]
+  set figures [list $slack [expr {$slack - $buffer_delay}] port "" ""]
+  if {$start_cell ne "" && [get_full_name $start_cell] ne ""} {
+    lassign [clock_pin_latency [get_pins [get_full_name $start_cell]/CLK] fast 0] launch_clock launch
+    lassign [clock_pin_latency [get_pins [lindex [split $end /] 0]/CLK] fast 0] capture_clock capture
+    if {$launch eq "" || $capture eq ""} {
+      set figures {}
+    } else {
+      set kind [expr {$launch_clock eq $capture_clock ? "same" : "crossing"}]
+      set figures [list $slack [expr {$slack - $buffer_delay}] $kind [expr {$capture - $launch}] $launch_clock]
+    }
   }
-  lassign [clock_pin_latency [get_pins [get_full_name $start_cell]/CLK] fast 0] launch_clock launch
-  lassign [clock_pin_latency [get_pins [lindex [split $end /] 0]/CLK] fast 0] capture_clock capture
-  if {$launch eq "" || $capture eq ""} {
+  dict set path_of $end $figures
+  return $figures
+}
+
+set report [open $::env(REPORTS_DIR)/$::env(CAUSES_REPORT) w]
+puts $report [format "%-20s %-64s %8s %8s %8s  %s" buffer endpoint skew slack without cause]
+set causes {unneeded margin skew short crossing_allowance crossing_short port unread}
+set counts [dict create]
+foreach cause $causes {
+  dict set counts $cause 0
+}
+dict for {buffer ends} $ends_of {
+  set worst ""
+  foreach end $ends {
+    set figures [hold_figures $end]
+    if {$figures eq ""} {
+      set worst ""
+      break
+    }
+    if {$worst eq "" || [lindex $figures 0] < [lindex [lindex $worst 1] 0]} {
+      set worst [list $end $figures]
+    }
+  }
+  if {$worst eq ""} {
     dict incr counts unread
-    dict incr buffer_counts unread [llength $buffer_set]
     continue
   }
-  set skew [expr {$capture - $launch}]
-  if {$launch_clock ne $capture_clock} {
-    set cause [expr {$without + $skew + $allowance >= 0 ? "crossing_allowance" : "crossing_short"}]
-  } elseif {$without + $skew >= 0} {
+  lassign $worst end figures
+  lassign $figures slack without kind skew
+  if {$kind eq "port"} {
+    set cause port
+  } elseif {$kind eq "crossing"} {
+    set cause [expr {$without + $allowance >= 0 ? "crossing_allowance" : "crossing_short"}]
+  } elseif {$without >= $margin} {
+    set cause unneeded
+  } elseif {$without >= 0} {
+    set cause margin
+  } elseif {$skew > 0 && $without + $skew >= 0} {
     set cause skew
-  } elseif {$skew <= 0} {
-    set cause short
   } else {
-    set cause both
+    set cause short
   }
   dict incr counts $cause
-  dict incr buffer_counts $cause [llength $buffer_set]
-  puts $report [format "%-64s %7d %8.1f %8.1f %8.1f  %s" $end [llength $buffer_set] $skew $slack $without $cause]
+  puts $report [format "%-20s %-64s %8s %8.1f %8.1f  %s" $buffer $end \
+    [expr {$skew eq "" ? "-" : [format %.1f $skew]}] $slack $without $cause]
 }
 puts $report ""
 foreach cause $causes {
-  puts $report [format "hold causes: %-18s %6d endpoints %6d buffers" $cause [dict get $counts $cause] [dict get $buffer_counts $cause]]
+  puts $report [format "hold causes: %-18s %6d buffers" $cause [dict get $counts $cause]]
 }
 close $report
 if {[dict get $counts unread] > 0} {
-  utl::error FLW 791 "[dict get $counts unread] endpoints with hold buffers have no hold path or clock arrival"
+  utl::error FLW 791 "[dict get $counts unread] hold buffers reach a data pin without a hold path or clock arrival"
 }
