@@ -370,6 +370,11 @@ run list of the layout runs.
      - The hold buffers on the SRAM inputs fell from 1,893 in run
        route-strips to 1,239 in run closure without a traced cause.
      - minor
-     - Each SRAM is clocked from the tree by its slack, 37 to 59 ps ahead of
-       the registers at FF, and its inputs keep their hold without buffers.
-     - run sram-clock, run release-1.1 (SRAM clock report of the ECO)
+     - Traced on both layouts rebuilt: at FF each SRAM clock led the mean of
+       the registers that launch into its inputs by 5.3 to 13.2 ps in
+       route-strips and by 11.2 to 18.0 ps in closure, whose ``clk`` tree
+       ended about 5 ps later at those registers. Each SRAM is now clocked
+       from the tree by its slack, 37 to 59 ps ahead of the registers at FF,
+       and its inputs keep their hold without buffers.
+     - runs route-strips-rebuilt and sram-clock, run release-1.1 (SRAM clock
+       report of the ECO)

@@ -12,7 +12,7 @@ endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
 	layout-finish layout-eco layout-def layout-check layout-picture layout-picture-routed \
-	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes
+	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes layout-sram-lead
 
 # each stage starts from the database that the stage before saved
 layout-netlist:
@@ -96,3 +96,8 @@ layout-hold-causes:
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/hold_causes.tcl RUN_LOG_NAME_STEM=6_hold_causes \
 	  CAUSES_ODB=6_final.odb CAUSES_SDC=5_route.sdc CAUSES_SPEF=6_final.spef CAUSES_REPORT=6_hold_causes.rpt > /dev/null
 	grep -h "^hold causes" $(layout_work)/reports/asap7/egf/eco/6_hold_causes.rpt
+
+# lead of each SRAM clock over the registers that launch into its inputs, at the fast corner
+layout-sram-lead:
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/sram_lead.tcl RUN_LOG_NAME_STEM=6_sram_lead > /dev/null
+	cat $(layout_work)/reports/asap7/egf/eco/6_sram_lead.rpt
