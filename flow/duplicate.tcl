@@ -371,6 +371,14 @@ foreach cell [all_registers -cells] {
       || [$inst findITerm SI] eq "NULL" || [[$inst findITerm SI] getNet] eq "NULL"} {
     continue
   }
+  # A copy behind a clock gate would start apart from its original until the
+  # gate first opens, and the equivalence checker's reset reaches only the
+  # registers one step from the held inputs, so no proof can start where
+  # the reset has opened every gate. Only registers on the free-running
+  # clocks are copied.
+  if {[gate_enable $inst] ne "-"} {
+    continue
+  }
   set output [output_of $inst]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} {
     continue
