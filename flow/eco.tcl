@@ -266,10 +266,14 @@ proc unneeded_hold_buffers {margin} {
   return $candidates
 }
 
+# Sign-off has read a path from clk_cfg into clk 5 ps shorter than the
+# flow's extraction after such a removal, so a buffer goes only where its
+# path keeps three times the flow's hold margin.
+set recovery_margin [expr {3 * $::env(HOLD_SLACK_MARGIN)}]
 read_constraints
-set func_unneeded [unneeded_hold_buffers $margin]
+set func_unneeded [unneeded_hold_buffers $recovery_margin]
 read_shift_constraints
-set shift_unneeded [unneeded_hold_buffers $margin]
+set shift_unneeded [unneeded_hold_buffers $recovery_margin]
 read_constraints
 set unneeded [lmap name $func_unneeded {
   if {[lsearch -exact $shift_unneeded $name] < 0} continue
@@ -311,9 +315,22 @@ set_case_analysis 1 $scan_enables
 detailed_placement
 check_placement
 global_route -end_incremental
-filler_placement $::env(FILL_CELLS)
 global_connect
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# setup on extracted wires
+# Register copies are made only on the free-running clocks, so the paths
+# from gated registers with many loads, such as a bank update unit's offset
+# into its write data, keep their fan-out. They are repaired here on the
+# extracted layout. The flow's extraction reads setup more than 10 ps worse
+# than sign-off's on these paths, and hold is held to the ECO's margin.
+read_constraints
+repair_routed_timing -rounds 2 -setup_margin 15 -hold_margin $margin \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+  -route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64]
+read_shift_constraints
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # the result, extracted again
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
