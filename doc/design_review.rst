@@ -312,7 +312,7 @@ run list of the layout runs.
      - Hold buffers are counted by class. The chains are ordered along the
        clock tree, each SRAM is clocked early by its slack, and the ECO
        takes out the hold buffers that the extracted wires do not need.
-     - run release-1.1 (``make layout-cell-kinds``, ``make power-table``,
+     - run recovery (``make layout-cell-kinds``, ``make power-table``,
        ``make layout-hold-causes``)
    * - 35
      - 4,147 registers of ingress, the queues, the merger and compensation
@@ -323,7 +323,7 @@ run list of the layout runs.
      - The data registers of these units and of the sensor model are gated
        by their load condition or their stage's valid (the specification's
        clock gating of the detection path).
-     - ``make bench-gates``, ``make power-table`` on run release-1.1
+     - ``make bench-gates``, ``make power-table`` on run recovery
    * - 36
      - A gate on a valid bit, a close token, a counter, a timeout counter or
        the merger's evaluation stages would hold a value that must load a
@@ -333,17 +333,22 @@ run list of the layout runs.
      - These registers stay on the free-running clock, listed in the
        specification.
      - every bench run (latency 17, lane use 1.000), own latency check on
-       run release-1.1
+       run recovery
    * - 37
      - A register copy made from placed timing behind a clock gate takes the
        gated clock of its original, and from an arbitrary power-up a closed
        gate keeps the copy apart from its original, so the proof of the
-       copies after one tick of each clock had no answer.
+       copies after one tick of each clock had no answer. A proof from the
+       reset held beyond the synchronizers, on netlists cut at the
+       synchronized resets, had no answer either: the checker's reset sets
+       only the registers one step from the held inputs and found no partner
+       for the copies.
      - major
-     - The copy rule states that a copy takes its original's gated clock.
-       The proof starts from the reset held beyond the synchronizers, which
-       forces every gate open.
-     - ``make copies-equivalence`` on run release-1.1
+     - Only registers on the free-running clocks are copied, and the copy
+       rule of the specification says why. A copy behind a gate stays open
+       in the README.
+     - ``make copies-equivalence`` on run recovery; runs copies-gated
+       and copies-cut
    * - 38
      - In the flow's timer a clock gate whose test enable is held at 1
        passes no rising edge, so with ``scan_en`` held at the port the
@@ -354,7 +359,7 @@ run list of the layout runs.
        leaves the port and the gates free. The chain reorder counts the scan
        inputs timed in shift against the scan flops and stops if they
        differ.
-     - run scan-order, run release-1.1 (sign-off slack in shift)
+     - run scan-order, run recovery (sign-off slack in shift)
    * - 39
      - Two slews of release 1.0 were not traced: the clock-pin slew that
        rose from 23.2 to 34.1 ps at TT, and 275 ps at the scan enable of a
@@ -365,7 +370,7 @@ run list of the layout runs.
        on a ``scan_en`` branch buffered for the original's old place 80 um
        away. Leaves span 25 um at most, and the ``scan_en`` branches are
        repaired after the copies.
-     - run release-1.1 (sign-off clocks and electrical)
+     - run recovery (sign-off clocks and electrical)
    * - 40
      - The hold buffers on the SRAM inputs fell from 1,893 in run
        route-strips to 1,239 in run closure without a traced cause.
@@ -374,7 +379,7 @@ run list of the layout runs.
        the registers that launch into its inputs by 5.3 to 13.2 ps in
        route-strips and by 11.2 to 18.0 ps in closure, whose ``clk`` tree
        ended about 5 ps later at those registers. Each SRAM is now clocked
-       from the tree by its slack, 37 to 59 ps ahead of the registers at FF,
+       from the tree by its slack, 41 to 68 ps ahead of the registers that write it at FF,
        and its inputs keep their hold without buffers.
-     - runs route-strips-rebuilt and sram-clock, run release-1.1 (SRAM clock
+     - runs route-strips-rebuilt and sram-clock, run recovery (SRAM clock
        report of the ECO)

@@ -21,7 +21,7 @@ is obstructed during the layout.
 The abstract blocks M1 to M9 over the whole L, apart from an opening at each
 pin, so the SoC routes nothing across the block. The notch is free on every
 layer for the MAC and its wires. The detection pins end 0.096 um (two M4
-tracks) short of the notch edge on the layout of run closure, and the
+tracks) short of the notch edge on the layouts of runs closure and recovery, and the
 abstract leaves that strip open, so a wire from the MAC enters the outline by
 that much on M4 to reach them.
 
@@ -42,7 +42,7 @@ clock arrival at the block's registers, which is the clock edge at the port
 plus the mean insertion delay below. The SoC balances the registers that face
 each interface against that arrival. Insertion is the clock latency from the
 port to every register clock pin and SRAM clock pin, taken as the mean of
-early and late arrival, on the routed and extracted layout of run closure.
+early and late arrival, on the routed and extracted layout of run recovery.
 
 .. list-table::
    :header-rows: 1
@@ -55,50 +55,50 @@ early and late arrival, on the routed and extracted layout of run closure.
      - worst clock pin slew (ps)
    * - ``clk``
      - SS
-     - 240.7
-     - 219.2 to 253.5
-     - 34.3
-     - 44.2
+     - 254.3
+     - 146.0 to 263.4
+     - 117.4
+     - 32.8
    * - ``clk``
      - TT
-     - 180.6
-     - 164.2 to 190.2
-     - 26.0
-     - 32.6
+     - 190.3
+     - 109.7 to 196.8
+     - 87.0
+     - 24.0
    * - ``clk``
      - FF
-     - 146.8
-     - 133.0 to 155.6
-     - 22.6
-     - 30.5
+     - 154.5
+     - 89.1 to 161.3
+     - 72.2
+     - 20.3
    * - ``clk_cfg``
      - SS
-     - 239.9
-     - 235.2 to 243.5
-     - 8.3
+     - 254.5
+     - 249.5 to 260.1
+     - 10.6
      - 32.7
    * - ``clk_cfg``
      - TT
-     - 176.7
-     - 172.5 to 181.3
-     - 8.8
-     - 23.0
+     - 189.1
+     - 185.0 to 195.2
+     - 10.2
+     - 24.1
    * - ``clk_cfg``
      - FF
-     - 140.8
-     - 136.6 to 146.2
+     - 152.5
+     - 148.6 to 158.2
      - 9.6
-     - 20.0
+     - 20.1
 
 The figures include the driving cell that the constraints put on each clock
 port, which takes 5 to 6 ps at SS up to the first buffer of the tree. The
 timing models start at the clock pins and leave it out. The six SRAM clock
-pins are on ``clk`` and are clocked ahead of the registers, so they set the
-minimum of that tree.
+pins are on ``clk`` and are clocked 41 to 68 ps ahead of the registers that
+write them at FF, so they set the minimum and the skew of that tree.
 
 The two trees are matched within 5 ps at SS on the extracted routed layout,
-which ``make own-clock`` checks on every routed layout. In run closure
-``clk`` ends 0.8 ps after ``clk_cfg`` at SS, 3.9 ps after it at TT and 6.0 ps
+which ``make own-clock`` checks on every routed layout. In run recovery
+``clk`` ends 0.1 ps before ``clk_cfg`` at SS, 1.2 ps after it at TT and 2.0 ps
 after it at FF.
 
 Resets
@@ -156,12 +156,12 @@ gated with ``scan_en`` and is low in the functional mode.
    * - 0 and 3
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 1,292 each
+     - 1,290 each
      - as shifted in
    * - 1, 2, 4 and 5
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 1,293 each
+     - 1,291 each
      - inverted
    * - 6 and 7
      - ``scan_in[k]``, ``scan_out[k]``
@@ -176,7 +176,7 @@ the layout. It is given by the delivered netlist alone, in which each chain
 runs from ``scan_in[k]`` through the ``SI`` and ``QN`` pins of its ``SDFH``
 flops to ``scan_out[k]``. ``scripts/scan_chains.py`` traces it and writes
 each chain's length and polarity. The figures above come from that trace on
-the netlist of run scan-order, and the scan shift simulation passed through
+the netlist of run recovery, and the scan shift simulation passed through
 all eight chains of that netlist. The register copies of the layout stand on
 the chains as well, so the lengths and polarities change with the layout.
 
@@ -187,8 +187,8 @@ The block is fed through its M9 straps, which are the supply pins of the
 abstract. The abstract also gives the M8 straps over the SRAMs as supply pins,
 but the grid is made to be fed at M9 alone. The straps of
 ``VDD`` and ``VSS`` alternate 2.7 um apart, 0.96 um wide, with a pitch of
-5.4 um for each net (``flow/pdn.tcl``, 47 straps of each net in run
-closure). They run north to south from 1.07 um above the south edge to
+5.4 um for each net (``flow/pdn.tcl``, 47 straps of each net in runs
+closure and recovery). They run north to south from 1.07 um above the south edge to
 1.07 um below the north edge, or to 0.5 um below the notch east of it. The
 table of supply straps under Pins gives their positions. The SoC's grid must
 connect to every M9 strap, because the block's drop was analysed with each of
@@ -207,12 +207,12 @@ gets the rest.
      - at 0.7 V (TT)
      - source
    * - block, from the M9 straps to the cells
-     - 1.98% on ``VSS``, 1.37% on ``VDD``
-     - 13.8 mV
-     - run closure, sign-off's static drop at the workload's power
+     - 1.86% on ``VSS``, 1.51% on ``VDD``
+     - 13.0 mV
+     - run recovery, sign-off's static drop at the workload's power
    * - SoC, from its supply to the block's M9 straps
-     - at most 1.02%
-     - 7.1 mV
+     - at most 1.14%
+     - 8.0 mV
      - the rest of the limit
 
 The block's drop rests on the estimated SRAM power (8 mW for each grid bank and

@@ -219,15 +219,26 @@ The two trees are built to the same insertion delay, so that the skew between
 the ports is all that paths between the clocks see. The tree builder's
 result is matched first on placement estimates by delay buffers at the root
 of the earlier tree, and then on the extracted routed layout, where the ECO
-stage takes one such buffer off or puts one on and resizes the first one, so
-that the mean insertion delays at SS differ by at most 5 ps.
+stage takes one such buffer off or puts one on, and then sizes or swaps in Vt
+one buffer of the root chains at a time, so that the mean insertion delays at
+SS differ by at most 5 ps. The tree's leaves span 25 um at most, so that no
+leaf reaches registers far from the rest of its cluster.
 
 The SRAM clock pins are kept off the tree while it is built and are then
 driven from it, each through a short chain of buffers from the tree net that
 clocks the SRAM early enough to meet the 50 ps of input hold at FF without
 hold buffers. Its write paths, which keep hundreds of ps of setup slack at
 SS, bound how early, and its read paths only gain. The SRAMs lead the mean
-register arrival by 60 to 99 ps at SS and 37 to 60 ps at FF.
+register arrival by 66 to 108 ps at SS and 40 to 66 ps at FF in run recovery.
+
+Hold repair before routing works on estimated wires, and the sizing for area
+before routing slows some of the paths that it padded after the tree. The
+ECO stage reads every hold buffer whose chain reaches only register data
+inputs on the extracted layout in both modes, and takes it out where the
+worst of those inputs keeps 15 ps of hold, three times the flow's margin,
+without it and every other hold buffer on its path. It then repairs setup on
+the extracted layout with a margin of 15 ps, because the flow's extraction
+reads setup more than 10 ps worse than sign-off's on the paths that bind.
 
 A request from ``clk_cfg`` to ``clk`` (start, drain) is a level that stays high
 until the ``clk`` side answers with a level. Counters and status that the
@@ -829,16 +840,15 @@ span 30 um or more, and its worst path takes more than a tenth of the period
 to reach its first logic cell, so that the fan-out and not the logic sets it.
 Each copy takes the original's data, clock and scan enable nets and its name
 with the suffix ``_dup1``, ``_dup2`` and so on, drives one cluster of the
-loads, and stands on a scan chain of its own clock domain. A copy of a
-register behind a clock gate therefore takes the gated clock of its original,
-and it loads together with it. The netlist with the copies is proven equal to
-the placed netlist, which is proven equal to the RTL. The proof starts from
-the reset held beyond the synchronizers: both netlists are cut at the outputs
-of the ``clk`` reset register and the ``clk_cfg`` synchronizer, which the
-copies leave untouched, and the cut is held at reset for two ticks of each
-clock. The reset forces every clock gate open, so each copy loads what its
-original loads from the first tick, as it does after every reset of the
-block.
+loads, and stands on a scan chain of its own clock domain. Only registers on
+the free-running clocks are copied. A copy of a register behind a clock gate
+would take the gated clock of its original, and from power-up it would hold
+another value than its original until the gate first opens, which the reset
+does by forcing every gate open. The equivalence checker's reset sets only
+the registers one step from the held reset inputs and cannot reach that
+state beyond the synchronizers, so such a copy could not be proven and is
+not made. The netlist with the copies is proven equal to the placed netlist,
+which is proven equal to the RTL, after one tick of each clock.
 
 Vt use
 ------

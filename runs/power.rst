@@ -72,3 +72,71 @@ for the release).
    Sign-off's power_mw: 77.88 (macro share 59.46)
    
    Source: sign-off run release-1.0 (commit a071c3e, layout of run closure)
+
+Release 1.1
+-----------
+
+From the whole sign-off run on the layout of run recovery, with the data
+registers of the detection path clock gated, the chains stitched along the
+tree, the SRAMs clocked by their slack and the ECO's recovery of hold buffers.
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+   
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          9,918      5.37 
+   clock tree buffers                 1,032      2.70 
+   clock gates                        106        0.04 
+   combinational cells and inverters  47,110     3.95 
+   hold buffers                       1,824      0.16 
+   other buffers                      1,641      0.31 
+   SRAMs                              6          19.46
+   logic without the SRAMs                       12.52
+   all instances                                 31.99
+   =================================  =========  =====
+   
+   Power by unit and kind (mW)
+   
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     0.51       0.14   0.01   0.10           0.15  0.06   0.00   0.95 
+   queues                      0.22       0.15   0.01   0.04           0.00  0.00   6.01   6.42 
+   merger                      0.29       0.06   0.00   0.02           0.00  0.00   0.00   0.38 
+   compensation                0.27       0.09   0.01   0.21           0.01  0.01   0.00   0.59 
+   sensor model                0.02       0.01   0.00   0.02           0.00  0.00   0.00   0.05 
+   grid                        3.80       1.33   0.01   3.53           0.00  0.18   13.46  22.31
+   register file               0.18       0.21   0.01   0.01           0.00  0.00   0.00   0.41 
+   latency counter             0.08       0.00   0.00   0.01           0.00  0.00   0.00   0.09 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   top level and ports         0.00       0.00   0.00   0.01           0.00  0.05   0.00   0.06 
+   clock trunks                0.00       0.72   0.00   0.00           0.00  0.00   0.00   0.72 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   5.37       2.70   0.04   3.95           0.16  0.31   19.46  31.99
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   
+   Hold buffers by what they drive
+   
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  97     
+   sram inputs  5      
+   data inputs  1,722  
+   all          1,824  
+   ===========  =======
+   
+   Sign-off's power_mw: 71.99 (macro share 59.46)
+
+   Source: whole sign-off of run recovery
+
+Against release 1.0 the logic draws 12.52 mW instead of 18.41 mW, below the
+15.6 mW of the release 1.1 target, and ``power_mw`` is 71.99 mW instead of
+77.88 mW. The registers fell from 9.65 to 5.37 mW and the clock tree from 3.96
+to 2.70 mW. The detection path, ingress to the sensor model, fell from 7.31
+to 2.34 mW with the queues' SRAMs aside. The grid's logic is unchanged at
+about 8.8 mW, because its registers and banks were already behind gates or
+load in every cycle of an epoch.

@@ -27,3 +27,14 @@ release-1.0,synthesis 55220 cells,whole sign-off with --release on the layout of
 drc-seeds,synthesis 55220 cells,sign-off drc alone with seeds 2 and 3 on the layout of run closure,,,,,0,44343,53.1,two more draws of 104 windows each passed; see Release 1.0
 scan-order,synthesis 55220 cells,ECO; sign-off timing checks only,+6.6,0.0,+7.3,0 tracks,0,44343,53.1,chains stitched again along the clock tree after it is built and shift timed with the scan enable pins held; hold buffers on scan inputs 2515 to 66 and in all 5582 to 3299; see Scan chains in the order of the clock tree
 sram-clock,synthesis 55220 cells,ECO and sign-off timing,+26.5,0.0,+7.6,0 tracks,0,44343,53.1,SRAM clocks driven from the top of the clk tree by their slack: hold buffers on SRAM inputs from 1239 to 0; the first timing run failed shift hold at scan_in[0] by 0.5 ps until the ECO buffered scan inputs again; see SRAM clocks by their slack
+trial-gated,synthesis 54880 cells,ECO; sign-off power and placement only,,,,1 track,,44343,,gated RTL through the release 1.0 flow: 67003 cells; hold buffers 7233 (scan 3783 SRAM 1539 data 1911); clock tree 710 buffers; logic 12.67 mW and power_mw 72.15; see Power and area recovery
+integrated,synthesis 54880 cells,ECO; sign-off slack clocks electrical power placement,+29.1,0.0,+7.9,0 tracks,0,44343,52.9,chains along the tree and SRAM clocks by slack merged; leaves of 25 um at most; scan_en repaired after the copies: 7275 cells added; hold buffers 2107; logic 12.44 mW; see Power and area recovery
+cts-skew15,synthesis 54880 cells,clock tree stage of integrated with -max_skew 15,,,,,,44343,,1359 clock buffers and 1453 hold buffers after the tree against 966 and 1370 at -max_skew 30; mean clk insertion 290.4 against 279.4 ps at SS; not kept; see Power and area recovery
+cts-skew15-free,synthesis 54880 cells,clock tree stage of integrated with -max_skew 15 and no leaf bound,,,,,,44343,,1052 clock buffers and 1886 hold buffers after the tree; not kept; see Power and area recovery
+cts-setup-only,synthesis 54880 cells,clock tree and global route of integrated with the second repair after the tree set to setup,,,,,,44343,,the setup repair still repaired hold (1193 buffers after the tree and 782 at global route); not kept
+copies-gated,placed netlist and copies of run integrated,proof of the copies after one tick of each clock,,,,,,,,INCONCLUSIVE: copies behind clock gates start apart from their originals from power-up; see Register copies
+copies-cut,placed netlist and copies of run integrated cut at the synchronized resets,proofs from the reset held two ticks (replace; reset with coupled power-up; replace with unset registers chosen after reset),,,,,,,,all INCONCLUSIVE after 440 to 520 s of search with no partner found for the copies; see Register copies
+recovery-first,synthesis 54880 cells,ECO with hold buffers taken out at 10 ps and the fine insertion step; sign-off slack clocks electrical power placement,+29.1,0.0,+7.2,0 tracks,0,44343,52.9,492 hold buffers out and clk 0.1 ps from clk_cfg in the flow; its copies of gated registers have no proof; see Power and area recovery
+free-copies,synthesis 54880 cells,ECO with copies only on the free-running clocks; sign-off slack only,+19.9,0.0,+5.2,0 tracks,,44343,52.9,2 registers copied 4 times; setup below the +20 ps that release 1.1 keeps; see Power and area recovery
+route-strips-rebuilt,synthesis 55220 cells at commit 28881d7,ECO,,,,,,44343,,rebuilt to trace the fall of the SRAM hold buffers: 1893 on SRAM inputs as in run route-strips; SRAM clocks 5.3 to 13.2 ps ahead of their launching registers at FF; see Power and area recovery
+recovery,synthesis 54880 cells,ECO with hold buffers taken out at 15 ps and setup repaired on the extracted layout; whole sign-off with record,+31.5,0.0,+9.6,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks; 6751 cells added; hold buffers 1824 (scan 97 SRAM 5 data 1722); logic 12.52 mW and power_mw 71.99; cell area 9039.0 um2; IR 1.86%; own checks views check and copies proof passed; see Power and area recovery

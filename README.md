@@ -12,45 +12,51 @@ a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 
 ## Status
 
-Release 1.0 is commit `a071c3e`. The sign-off command with `--release` gave
-SIGNOFF PASS with 30 checks and nothing open on the routed layout of run
-closure (`runs/release.rst`), and `make signoff` from a clean checkout with an
-empty build folder rebuilt that layout and gave SIGNOFF PASS with the same
-figures, the own checks and the read-back of the hand-off views passing
-(`runs/closure.rst`). The layout has the register copies made from placed
-timing, proven equal to the placed netlist, a global route without overflow,
-and clock trees whose insertion delays differ by 0.8 ps at SS.
+Release 1.1 is the commit that `runs/release.rst` names. It recovers power and area on the outline,
+constraints, clocks and latency of release 1.0: the data registers of the
+detection path are clock gated in the RTL, the scan chains are stitched again
+along the clock tree, each SRAM is clocked early by its slack, and the ECO
+takes out the hold buffers that the extracted wires do not need and repairs
+setup on the extracted layout. The sign-off command with `--release` gave
+SIGNOFF PASS with nothing open on the routed layout of run recovery
+(`runs/release.rst`), and `make signoff` from a clean checkout with an empty
+build folder rebuilt that layout with the same verdict and figures. Release
+1.0 is commit `a071c3e`; `git checkout a071c3e` and `make signoff` rebuild it
+and its sign-off.
 
-| target | specification | measured | run |
+| target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery) |
 |---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0 | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | closure |
-| hold at SS, TT and FF | >= 0 | +7.2 ps worst (FF, func and shift) | closure |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and 17 on the routed netlist with the copies and the ECO; 19 at four lanes | closure, own latency check; bench-lanes4 |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 at eight lanes and at four | bench workload, bench-lanes4 |
-| cells | about 50,000, `LANES` 8 or 4 | first synthesis 55,059 at 8 lanes and 57,471 at 4; 55,220 at freeze; 66,066 placed and routed | first synthesis, closure |
-| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2, the locked goal | closure |
-| utilization over the L-shaped core | 53% | 53.1% placed | closure |
-| SLVT share of cells | <= 28% | 0.8% | closure |
-| static IR drop | <= 3% per rail | 1.98% on VSS, 1.37% on VDD, with estimated SRAM power | closure |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | closure |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check), +2.3 ps (sign-off's sinks) | closure |
-| global routing | no overflow | none after every repair | closure |
-| register copies | traced and proven equal | 16 copies of 10 registers, proven equal to the placed netlist, on the scan chains | closure |
-| DRC, LVS, routing | clean | 0 router markers, no DRC marker beyond the stock rules, LVS passes | closure |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks with `--record`; 30 checks with `--release`, nothing open; the same from a clean checkout | closure, release-1.0, closure-clean |
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; release 1.1 at least +20 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) |
+| hold at SS, TT and FF | >= 0; release 1.1 at least +5 ps | +7.2 ps worst (FF) | +9.6 ps worst (FF, func and shift) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW | 18.41 mW | 12.52 mW |
+| `power_mw` with the SRAMs' estimate | below 77.9 mW | 77.88 mW | 71.99 mW |
+| cells that the layout adds | release 1.1 at most 7,800 | 10,846 | 6,751 |
+| cell area | release 1.1 at most 9,200 um2 | 9,399.4 um2 | 9,039.0 um2 |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 (250, 200, about 1,850) | 5,582 (2,517, 1,237, 1,828) | 1,824 (97, 5, 1,722) |
+| clock gates, registers behind them | | 65, 3,900 of 9,914 | 106, 7,480 of 9,914 |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four |
+| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2 | 49,427 um2 |
+| utilization over the L-shaped core | 53% fixed the outline | 53.1% placed | 52.9% placed, 51.9% routed (cells and macros) |
+| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check), +2.3 ps (sign-off's sinks) | -0.1 ps (own check), +4.1 ps (sign-off's sinks) |
+| global routing | no overflow | none after every repair | none after every repair |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers, proven | 4 copies of 2 registers on the free-running clocks, proven; no copy behind a gate (see Open) |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | SIGNOFF PASS, 29 checks with `--record`; `--release` in `runs/release.rst` |
 
-The figures come from run closure on commit `e049302`. The commits after it
-up to the release changed reports and documents only, and runs release-1.0
-(on `a071c3e`) and closure-clean (a clean checkout of `ce2ec9f`) gave the
-same figures. Timing that touches
-the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
-estimated power, so they are estimates.
+Power figures are sign-off's per-instance power at TT on the workload, summed
+by `make power-table` (`runs/power.rst`). The cells that a layout adds are
+counted by `make layout-cell-kinds` against the synthesized netlist (55,220
+cells in release 1.0, 54,880 in release 1.1); `runs/power_area.rst` gives the
+kinds, their reasons and the runs between the two releases. Timing that
+touches the SRAMs, power and IR drop rest on the SRAMs' typical-only models
+and estimated power, so they are estimates.
 
-The RTL is frozen at commit `1eee43d`. The outline is 256.392 by 192.78 um
-with a 64.098 by 64.26 um notch at the northeast corner, an L of 45,308 um2
-of die and 44,343 um2 of core. Eight lanes were kept because four lanes give
-more cells, not fewer. The four-lane configuration is run through the
-top-level bench in CI.
+The outline is 256.392 by 192.78 um with a 64.098 by 64.26 um notch at the
+northeast corner, an L of 45,308 um2 of die and 44,343 um2 of core. Eight
+lanes were kept because four lanes give more cells, not fewer. The
+four-lane configuration is run through the top-level bench in CI.
 
 ## Using it
 
@@ -69,6 +75,10 @@ checker are the team tools named in `tools/README.rst`.
 | `make signoff` | every stage to GDS with the register copies and the ECO, the hand-off views, the proof of the copies, then the sign-off command and the project's own scripts |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
+| `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
+| `make power-table` | sign-off's instance power summed by unit and kind, with the hold buffers by what they drive |
+| `make layout-cell-kinds` | the cells that the layout added, by kind |
+| `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
 CI runs `.ci/run`, which calls `make ci`.
 
@@ -84,11 +94,28 @@ CI runs `.ci/run`, which calls `make ci`.
 
 ## Open
 
+- Registers behind a clock gate are not copied. Such a copy would start
+  apart from its original until the gate first opens, and a proof from the
+  reset held beyond the synchronizers, which opens every gate, had no answer:
+  the equivalence checker's reset sets only the registers one step from the
+  held inputs (runs copies-gated and copies-cut). The copies of run recovery
+  are of registers on the free-running clocks and are proven.
+- No bench run catches a wrong enable of the merger's next ego set taken at
+  each release rather than at the close: a close with empty queues is in no
+  run, and the testbench is locked in this release. A scratch case with an
+  empty first epoch showed the footprints one row off with that enable.
+- One mutant of the clock gates survives (the forced opening stuck at 0 on
+  the gate of radar 2's second queue head entry), which no output can show
+  because that entry is read only after the arrival that loads it; the
+  mutant check passes with it.
+- Most of the remaining data-input hold buffers serve paths from `clk_cfg`
+  into `clk`, where the constraints carry the SoC's 15 ps port-to-port skew
+  as early and late source latency, and paths from the input ports.
 - The DRC deck ran on 104 of the die's 520 windows, as the sign-off command
-  samples them. Two more draws (seeds 2 and 3) passed as well; their overlap
-  was not measured.
-- 1,224 of the 31,464 compare points of sign-off's RTL check, in
-  `u_comp.u_col_index.u_reciprocal`, rest on random cycles and not on a proof.
+  samples them. In release 1.0 two more draws (seeds 2 and 3) passed as well;
+  their overlap was not measured.
+- 1,205 of the 31,422 of the compare points of sign-off's RTL check rest on random
+  cycles and not on a proof.
 - An equivalence check of a broken netlist against the RTL ends without an
   answer after about 20 minutes rather than with a difference, so a faulty
   netlist in CI costs that long before it fails.
