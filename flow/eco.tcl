@@ -324,10 +324,39 @@ detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 
 # into its write data, keep their fan-out. They are repaired here on the
 # extracted layout. The flow's extraction reads setup more than 10 ps worse
 # than sign-off's on these paths, and hold is held to the ECO's margin.
+# Every net on a cell that the repair resizes, moves or adds is routed again.
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $states
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_constraints
-repair_routed_timing -rounds 2 -setup_margin 15 -hold_margin $margin \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-  -route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64]
+set before [cell_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin 15 -hold_margin $margin -verbose
+detailed_placement
+set block [ord::get_db_block]
+set rerouted 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      unwire $net
+      incr rerouted
+    }
+  }
+}
+puts "eco: setup repair on extracted wires, $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 64 -verbose 1
 read_shift_constraints
 filler_placement $::env(FILL_CELLS)
 global_connect
