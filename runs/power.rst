@@ -91,7 +91,7 @@ tree, the SRAMs clocked by their slack and the ECO's recovery of hold buffers.
    clock tree buffers                 1,032      2.70 
    clock gates                        106        0.04 
    combinational cells and inverters  47,110     3.95 
-   hold buffers                       1,824      0.16 
+   hold buffers                       1,816      0.16 
    other buffers                      1,641      0.31 
    SRAMs                              6          19.46
    logic without the SRAMs                       12.52
@@ -104,16 +104,16 @@ tree, the SRAMs clocked by their slack and the ECO's recovery of hold buffers.
    unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
    ==========================  =========  =====  =====  =============  ====  =====  =====  =====
    ingress                     0.51       0.14   0.01   0.10           0.15  0.06   0.00   0.95 
-   queues                      0.22       0.15   0.01   0.04           0.00  0.00   6.01   6.42 
-   merger                      0.29       0.06   0.00   0.02           0.00  0.00   0.00   0.38 
-   compensation                0.27       0.09   0.01   0.21           0.01  0.01   0.00   0.59 
-   sensor model                0.02       0.01   0.00   0.02           0.00  0.00   0.00   0.05 
-   grid                        3.80       1.33   0.01   3.53           0.00  0.18   13.46  22.31
-   register file               0.18       0.21   0.01   0.01           0.00  0.00   0.00   0.41 
+   queues                      0.22       0.13   0.01   0.04           0.00  0.00   6.01   6.40 
+   merger                      0.29       0.05   0.00   0.02           0.00  0.00   0.00   0.37 
+   compensation                0.27       0.09   0.01   0.21           0.01  0.01   0.00   0.58 
+   sensor model                0.02       0.00   0.00   0.02           0.00  0.00   0.00   0.04 
+   grid                        3.80       1.31   0.01   3.53           0.00  0.18   13.46  22.30
+   register file               0.18       0.21   0.01   0.01           0.00  0.00   0.00   0.40 
    latency counter             0.08       0.00   0.00   0.01           0.00  0.00   0.00   0.09 
    reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
    top level and ports         0.00       0.00   0.00   0.01           0.00  0.05   0.00   0.06 
-   clock trunks                0.00       0.72   0.00   0.00           0.00  0.00   0.00   0.72 
+   clock trunks                0.00       0.78   0.00   0.00           0.00  0.00   0.00   0.78 
    scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
    all units                   5.37       2.70   0.04   3.95           0.16  0.31   19.46  31.99
    ==========================  =========  =====  =====  =============  ====  =====  =====  =====
@@ -123,10 +123,10 @@ tree, the SRAMs clocked by their slack and the ECO's recovery of hold buffers.
    ===========  =======
    target       buffers
    ===========  =======
-   scan inputs  97     
+   scan inputs  89     
    sram inputs  5      
    data inputs  1,722  
-   all          1,824  
+   all          1,816  
    ===========  =======
    
    Sign-off's power_mw: 71.99 (macro share 59.46)

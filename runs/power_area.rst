@@ -62,11 +62,11 @@ Runs
    * - recovery (release 1.1)
      - ECO: hold buffers out only where 15 ps remain, setup repaired on the
        extracted layout
-     - 6,751
-     - 1,824 (97, 5, 1,722)
+     - 6,743
+     - 1,816 (89, 5, 1,722)
      - 1,032
      - 12.52
-     - +31.5, +9.6
+     - +31.5, +8.4
 
 Setup and hold are sign-off's, at SS in ``func`` and the worst of every
 corner and mode. Synthesis of the gated RTL gives 54,880 cells (55,220 in
@@ -251,6 +251,18 @@ step swapped two ``BUFx6f`` to SLVT and sized a third to an SLVT ``BUFx4f``,
 after which the flow read 0.2 ps before, the own clock check 0.1 ps before
 and sign-off's sinks 4.1 ps after ``clk_cfg`` at SS.
 
+Setup on the extracted layout
+-----------------------------
+
+Without copies of gated registers, run free-copies kept +19.9 ps of setup at
+SS, on the path from ``u_grid.g_update[3].u_update.offset[0]``, behind the
+row gate of bank update unit 3, into that unit's write data. The flow's
+extraction read it at +6.4 ps. The ECO now repairs setup on the extracted
+layout after its last route, with a margin of 15 ps, and routes again every
+net on a cell that the repair changed. In run recovery the repair swapped one
+cell on that path to SLVT and routed 5 nets again, and the flow then read
++19.0 ps.
+
 Register copies
 ---------------
 
@@ -314,7 +326,7 @@ Cells that the layout adds
      - a buffer at every port that switches
    * - hold buffers on scan inputs
      - 2,517
-     - 97
+     - 89
      - neighbours on a chain now share a leaf or hang on leaves of nearly
        the same insertion
    * - hold buffers on SRAM inputs
@@ -342,7 +354,7 @@ Cells that the layout adds
      - the netlist's tie cells, split so that each stands near its loads
    * - total, fill, decap and taps aside
      - 66,066
-     - 61,631
+     - 61,623
      - plus the six SRAMs
 
 Release 1.0's hold buffers are split here by the chain rule of release 1.1

@@ -37,4 +37,4 @@ copies-cut,placed netlist and copies of run integrated cut at the synchronized r
 recovery-first,synthesis 54880 cells,ECO with hold buffers taken out at 10 ps and the fine insertion step; sign-off slack clocks electrical power placement,+29.1,0.0,+7.2,0 tracks,0,44343,52.9,492 hold buffers out and clk 0.1 ps from clk_cfg in the flow; its copies of gated registers have no proof; see Power and area recovery
 free-copies,synthesis 54880 cells,ECO with copies only on the free-running clocks; sign-off slack only,+19.9,0.0,+5.2,0 tracks,,44343,52.9,2 registers copied 4 times; setup below the +20 ps that release 1.1 keeps; see Power and area recovery
 route-strips-rebuilt,synthesis 55220 cells at commit 28881d7,ECO,,,,,,44343,,rebuilt to trace the fall of the SRAM hold buffers: 1893 on SRAM inputs as in run route-strips; SRAM clocks 5.3 to 13.2 ps ahead of their launching registers at FF; see Power and area recovery
-recovery,synthesis 54880 cells,ECO with hold buffers taken out at 15 ps and setup repaired on the extracted layout; whole sign-off with record,+31.5,0.0,+9.6,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks; 6751 cells added; hold buffers 1824 (scan 97 SRAM 5 data 1722); logic 12.52 mW and power_mw 71.99; cell area 9039.0 um2; IR 1.86%; own checks views check and copies proof passed; see Power and area recovery
+recovery,synthesis 54880 cells,ECO with hold buffers taken out at 15 ps and setup repaired on the extracted layout; whole sign-off with record,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks; 6743 cells added; hold buffers 1816 (scan 89 SRAM 5 data 1722); logic 12.52 mW and power_mw 71.99; cell area 9038.5 um2; IR 1.86%; own checks views check and copies proof passed; see Power and area recovery

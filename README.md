@@ -27,12 +27,12 @@ and its sign-off.
 | target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery) |
 |---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; release 1.1 at least +20 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) |
-| hold at SS, TT and FF | >= 0; release 1.1 at least +5 ps | +7.2 ps worst (FF) | +9.6 ps worst (FF, func and shift) |
+| hold at SS, TT and FF | >= 0; release 1.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) |
 | logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW | 18.41 mW | 12.52 mW |
 | `power_mw` with the SRAMs' estimate | below 77.9 mW | 77.88 mW | 71.99 mW |
-| cells that the layout adds | release 1.1 at most 7,800 | 10,846 | 6,751 |
-| cell area | release 1.1 at most 9,200 um2 | 9,399.4 um2 | 9,039.0 um2 |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 (250, 200, about 1,850) | 5,582 (2,517, 1,237, 1,828) | 1,824 (97, 5, 1,722) |
+| cells that the layout adds | release 1.1 at most 7,800 | 10,846 | 6,743 |
+| cell area | release 1.1 at most 9,200 um2 | 9,399.4 um2 | 9,038.5 um2 |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 (250, 200, about 1,850) | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) |
 | clock gates, registers behind them | | 65, 3,900 of 9,914 | 106, 7,480 of 9,914 |
 | release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes |
 | lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four |
