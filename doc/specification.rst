@@ -659,8 +659,15 @@ Modes
 ``func`` is the mission mode. ``shift`` is scan shift at 100 MHz on both
 clocks with ``scan_en`` high. Full scan uses eight chains. Each chain stays in
 one clock domain, so no lockup latch is needed, and the lengths are balanced
-within each domain. Each SRAM wrapper holds its chip enable low in reset and
-while ``scan_en`` is high.
+within each domain. The chains are stitched by location after the first
+placement and stitched again once the clock tree is built, walking each
+domain's tree from its root, so that neighbours on a chain share a leaf or
+hang on leaves of nearly the same insertion and need no hold buffers. The
+flow times shift with the scan enable pin of every scan flop held high and
+the clock gates' test enables free, because a gate whose test enable is
+held passes no edge in the flow's timer and would leave the registers behind
+it untimed. Each SRAM wrapper holds its chip enable low in reset and while
+``scan_en`` is high.
 
 Memories
 --------
