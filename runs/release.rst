@@ -1,5 +1,50 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of Sabaean-EGF is commit ``e52646d`` with the layout of run
+recovery (``runs/power_area.rst``). ``make signoff`` from a clean checkout of
+``1bb1984`` with an empty build folder and an empty ``HOME`` rebuilt that
+layout in 35 minutes, and its sign-off gave SIGNOFF PASS with 29 checks and
+the record check passing, the same figures to the last digit, the proof of
+the copies, the own checks and the read-back of the views passing (run
+recovery-clean). The commit after it changed the specification only. The
+sign-off command was then run on ``e52646d`` with ``--release`` (run
+release-1.1), in the project's checkout beside its locked limits:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 226 s
+   PASS  power        4 of 4 items passed, 611 s
+   PASS  clocks       16 of 16 items passed, 616 s
+   PASS  ir           2 of 2 items passed, 688 s
+   PASS  drc          3 of 3 items passed, 807 s
+         note: the deck ran on 104 of the die's 520 windows; --seed draws others
+   PASS  rtl          7 of 7 items passed, 1013 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lane_cells_per_cycle=1 bench_release_latency_cycles=17 synth_cells=54880
+     die_area_um2=49427 core_area_um2=48462 cell_area_um2=9038.5 wire_length_um=5.5029e+05
+     power_mw=71.988 period_ns=0.937 setup_slack_ns=0.031536 hold_slack_ns=0.00837
+   SIGNOFF PASS egf: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Nothing is listed as pending, and the not-applicable checks are those of
+release 1.0. The lock now holds the testbench and its cases too, and the
+project's copies equal them. The committed abstract and timing models were
+rebuilt from this layout (``make views-update``) and equal the ones that the
+run built. One mutant of the control logic survives, the forced opening of a
+queue head gate stuck at 0, which no output can show; the mutant check
+passes with 19 of 20. The DRC deck ran on the same sampling of 104 windows;
+no other draw was run on this GDS.
+
+Release 1.0 is still built by ``git checkout a071c3e`` and ``make signoff``.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Sabaean-EGF is commit ``a071c3e`` with the layout of run
 closure, which ``make signoff`` rebuilds from a clean checkout with the same

@@ -38,3 +38,5 @@ recovery-first,synthesis 54880 cells,ECO with hold buffers taken out at 10 ps an
 free-copies,synthesis 54880 cells,ECO with copies only on the free-running clocks; sign-off slack only,+19.9,0.0,+5.2,0 tracks,,44343,52.9,2 registers copied 4 times; setup below the +20 ps that release 1.1 keeps; see Power and area recovery
 route-strips-rebuilt,synthesis 55220 cells at commit 28881d7,ECO,,,,,,44343,,rebuilt to trace the fall of the SRAM hold buffers: 1893 on SRAM inputs as in run route-strips; SRAM clocks 5.3 to 13.2 ps ahead of their launching registers at FF; see Power and area recovery
 recovery,synthesis 54880 cells,ECO with hold buffers taken out at 15 ps and setup repaired on the extracted layout; whole sign-off with record,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks; 6743 cells added; hold buffers 1816 (scan 89 SRAM 5 data 1722); logic 12.52 mW and power_mw 71.99; cell area 9038.5 um2; IR 1.86%; own checks views check and copies proof passed; see Power and area recovery
+recovery-clean,synthesis 54880 cells,make signoff from a clean checkout of 1bb1984 with an empty build folder,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks and the record check passed; figures equal to run recovery; copies proven; own checks and views check passed; 35 min; see Release 1.1
+release-1.1,synthesis 54880 cells,whole sign-off with --release on the layout of run recovery at commit e52646d,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 30 checks including lock and record; nothing open; see Release 1.1

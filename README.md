@@ -12,19 +12,20 @@ a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 
 ## Status
 
-Release 1.1 is the commit that `runs/release.rst` names. It recovers power and area on the outline,
+Release 1.1 is commit `e52646d`. It recovers power and area on the outline,
 constraints, clocks and latency of release 1.0: the data registers of the
 detection path are clock gated in the RTL, the scan chains are stitched again
 along the clock tree, each SRAM is clocked early by its slack, and the ECO
 takes out the hold buffers that the extracted wires do not need and repairs
 setup on the extracted layout. The sign-off command with `--release` gave
-SIGNOFF PASS with nothing open on the routed layout of run recovery
-(`runs/release.rst`), and `make signoff` from a clean checkout with an empty
-build folder rebuilt that layout with the same verdict and figures. Release
+SIGNOFF PASS with 30 checks and nothing open on the routed layout of run
+recovery (`runs/release.rst`), and `make signoff` from a clean checkout of
+`1bb1984` with an empty build folder rebuilt that layout with the same verdict
+and figures. The commit after `1bb1984` changed the specification only. Release
 1.0 is commit `a071c3e`; `git checkout a071c3e` and `make signoff` rebuild it
 and its sign-off.
 
-| target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery) |
+| target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) |
 |---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; release 1.1 at least +20 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) |
 | hold at SS, TT and FF | >= 0; release 1.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) |
@@ -43,7 +44,7 @@ and its sign-off.
 | `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check), +2.3 ps (sign-off's sinks) | -0.1 ps (own check), +4.1 ps (sign-off's sinks) |
 | global routing | no overflow | none after every repair | none after every repair |
 | register copies | in the flow, traced and proven | 16 copies of 10 registers, proven | 4 copies of 2 registers on the free-running clocks, proven; no copy behind a gate (see Open) |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | SIGNOFF PASS, 29 checks with `--record`; `--release` in `runs/release.rst` |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout; 30 with `--release`, nothing open |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`). The cells that a layout adds are
