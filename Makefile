@@ -11,6 +11,7 @@ include scripts/own.mk
 -include tests/gates.mk
 -include flow/views.mk
 -include scripts/power.mk
+-include eco/eco.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf.toml

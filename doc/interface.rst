@@ -266,6 +266,53 @@ the radar is timed out and its queue is empty, and whenever the block is
 disarmed. A beat reaches the watermark at most 16 cycles after it leaves the
 input buffer, which is why ``TIMEOUT`` has a lower limit of 64.
 
+Radar enable
+~~~~~~~~~~~~
+
+``RADAR_ENABLE`` arrives with the ECO of release 1.2. In release 1.1 and in
+the base layout of release 1.2, 0x03C is not a register, so an access to it
+gets ``SLVERR``. With every bit set, which is the reset value, the block
+behaves exactly as without the register.
+
+A write of ``RADAR_ENABLE`` follows the other read-write registers: it needs
+``cfg_wstrb`` all ones, it is not drained, bits [31:4] are ignored and read as
+zero, and it takes effect no later than the edge at which its response
+becomes valid. The ``clk`` side takes the register through one register of its
+own clock in every cycle, so a beat that reaches the head of the input buffer
+within two ``clk`` cycles of that edge may see either value.
+
+While bit ``i`` is clear, radar ``i`` is disabled:
+
+- A beat of radar ``i`` at the head of the input buffer leaves it in that
+  cycle, whatever the room in its queue and whether or not the queues stall,
+  and is dropped. It is not written, does not move the watermark, is not
+  compared with ``SNR_MIN[i]``, and no counter counts it. Beats of a disabled
+  radar therefore never hold ``det_tready`` low, and the beats of the other
+  radars keep their order and outcome.
+- The radar's timeout counter is held at zero, as while the block is
+  disarmed, so that setting the bit again starts its count from zero and the
+  merger waits up to ``TIMEOUT`` cycles for the radar's first beat.
+- The radar is timed out from the cycle after its bit is seen clear with its
+  queue empty, counting the entries still inside ingress (the count of the
+  full rule). The merger's release and close rules, the clearing of the
+  watermark valid bit and ``STATUS`` bit 6 read "timed out" this way.
+
+A beat that has left the input buffer before its radar is disabled is
+therefore written or dropped by the usual rules and merged by them, and its
+radar holds the merger until that entry has been released or dropped. A
+disable can never make such a beat late.
+
+The register meets the rest of the block as follows. An epoch may close as
+soon as every disabled radar has emptied its queue, since such a radar no
+longer holds the close. A close still needs a radar with a head or a valid
+watermark at or after the epoch end, so while every radar is disabled with an
+empty queue no epoch closes and ``STATUS`` bit 6 is high; the next close
+follows once an enabled radar's detections reach the epoch end. A write of
+``RADAR_ENABLE`` while a drained write waits is not accepted until that write
+is answered. A ``clk`` reset leaves the register as it is, and after the
+reset the ``clk`` side takes its value again, so a disabled radar stays
+disabled. ``rst_cfg_n`` sets the register to 0xF.
+
 Queues
 ~~~~~~
 
@@ -549,6 +596,11 @@ read back sign-extended.
      - RW shadow
      - 0
      - [15:0] signed yaw rate
+   * - 0x03C
+     - ``RADAR_ENABLE``
+     - RW
+     - 0xF
+     - [3:0] bit ``i`` enables radar ``i`` (release 1.2, see Radar enable)
    * - 0x040 + 0x20 i
      - ``OFFSET[i]``
      - RW shadow
@@ -685,3 +737,9 @@ Where requests meet
      - pending, arms the block when the clear ends
    * - a write while the ``clk`` side is in reset
      - not accepted until that reset ends
+   * - a beat of a disabled radar whose queue is full (release 1.2)
+     - leaves the input buffer at once and is dropped; the stream is not held
+   * - a radar disabled with entries in its queue or inside ingress (release 1.2)
+     - those entries are merged by the usual rules; the radar is timed out once they are gone
+   * - ``RADAR_ENABLE`` written within two ``clk`` cycles of a beat reaching the head (release 1.2)
+     - the beat is taken or dropped by either value

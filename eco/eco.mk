@@ -1,0 +1,44 @@
+# The radar enable of release 1.2, an ECO on the metal layers of the frozen base. The base's RTL, model,
+# generator and testbench stay as they are; the patches in eco/ are applied to a copy of the project in
+# the build folder, which the ECO's synthesis, bench and sign-off configuration read.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
+ECO_COPIED := Makefile design.json rtl tb model tests constraints tools scripts flow signoff
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/egf.v
+ECO_LIST := eco/radar_enable.eco
+
+.PHONY: eco-src eco-synth eco-bench eco-list-proof
+
+$(ECO_DIR)/src.sha256: FORCE
+	$(call hash_inputs,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
+
+$(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
+	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files_from_root.f
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# synthesis of the patched RTL, the netlist that the ECO'd layout is proven against
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/applied tools/synth.tcl tools/tools.mk $(FUNC_SDC)
+	rm -rf $(ECO_SYNTH_DIR) && mkdir -p $(ECO_SYNTH_DIR)
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_SRC)/files_from_root.f,$(FUNC_SDC))
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# the patched testbench on the patched RTL, at eight lanes and at four, in the copy's own build folder
+eco-bench: $(ECO_SRC)/applied
+	$(MAKE) -C $(ECO_SRC) bench bench-lanes4 THREADS=$(THREADS)
+
+# the logic list applied to the base's synthesized netlist with new cells, proven equal to the patched RTL
+$(ECO_DIR)/list/passed: $(ECO_SRC)/applied $(SYNTH_NETLIST) $(ECO_LIST) eco/apply_netlist.py
+	mkdir -p $(ECO_DIR)/list
+	python3 eco/apply_netlist.py $(SYNTH_NETLIST) $(ECO_LIST) $(ECO_DIR)/list/egf.v
+	$(call run_equivalence,$(ECO_DIR)/list/equivalence,$(ECO_DIR)/list/egf.v,$(ECO_SRC)/files_from_root.f,$(SYNTH_DIR)/stages)
+	touch $@
+
+eco-list-proof: $(ECO_DIR)/list/passed

@@ -1,0 +1,122 @@
+# Logic of the radar enable on the nets of the frozen base.
+# A line is either a new net, "NET = KIND PIN=SOURCE ...", or a rewired load pin of the base,
+# "connect INSTANCE PIN SOURCE". A source is a new net, q:REGISTER (the base register's QN),
+# d:REGISTER (the net on the base register's D pin before the ECO) or n:NET (a base net).
+# Registers of the base hold their complement on QN, so q: of a register reads its inverse.
+# The base nets named n: are the synthesized netlist's: _043358_ is the input buffer's leave,
+# the product of the head's room (with a beat held) and no stall; _012675_ is rst; _035170_ is armed out of reset; the AND3 nets
+# named in the timeout section are the low six occupancy bits of each radar at zero.
+
+# word 0x00F on the write channel
+write_low_n = OR4 A=q:u_regs.u_slave.write_word[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[1]$_SDFFE_PP0P_ C=q:u_regs.u_slave.write_word[2]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_word[3]$_SDFFE_PP0P_
+write_middle_zero = AND4 A=q:u_regs.u_slave.write_word[4]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[5]$_SDFFE_PP0P_ C=q:u_regs.u_slave.write_word[6]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_word[7]$_SDFFE_PP0P_
+write_high_zero = AND2 A=q:u_regs.u_slave.write_word[8]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[9]$_SDFFE_PP0P_
+write_high_n = NAND2 A=write_middle_zero B=write_high_zero
+write_word = NOR2 A=write_low_n B=write_high_n
+
+# write applied in the accept state (full strobe) or at the end of a drain
+accept_strobe = NOR2 A=q:u_regs.u_slave.write_state[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_full_strobe$_SDFFE_PP0P_
+write_accept = AND4 A=write_word B=accept_strobe C=q:u_regs.u_slave.write_state[1]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_state[2]$_SDFFE_PP0P_
+drain_done = NOR3 A=q:u_regs.u_slave.write_state[1]$_SDFFE_PP0P_ B=q:u_regs.u_slave.drain_req$_SDFFE_PP0P_ C=q:u_regs.u_slave.drain_ack_seen$_SDFF_PP0_
+write_drain = AND4 A=write_word B=drain_done C=q:u_regs.u_slave.write_state[0]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_state[2]$_SDFFE_PP0P_
+write_enable = OR2 A=write_accept B=write_drain
+write_enable_n = INV A=write_enable
+
+# RADAR_ENABLE, reset to ones by rst_cfg (the QN of the synchronizer's second stage)
+enable_n[0] = FLOP clk_cfg u_regs.radar_enable[0] D=enable_next[0]
+enable_n[1] = FLOP clk_cfg u_regs.radar_enable[1] D=enable_next[1]
+enable_n[2] = FLOP clk_cfg u_regs.radar_enable[2] D=enable_next[2]
+enable_n[3] = FLOP clk_cfg u_regs.radar_enable[3] D=enable_next[3]
+enable[0] = INV A=enable_n[0]
+enable[1] = INV A=enable_n[1]
+enable[2] = INV A=enable_n[2]
+enable[3] = INV A=enable_n[3]
+enable_held[0] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[0]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[0]
+enable_held[1] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[1]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[1]
+enable_held[2] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[2]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[2]
+enable_held[3] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[3]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[3]
+enable_next[0] = OR2 A=enable_held[0] B=q:u_sync_cfg.stage2_n$_DFF_P_
+enable_next[1] = OR2 A=enable_held[1] B=q:u_sync_cfg.stage2_n$_DFF_P_
+enable_next[2] = OR2 A=enable_held[2] B=q:u_sync_cfg.stage2_n$_DFF_P_
+enable_next[3] = OR2 A=enable_held[3] B=q:u_sync_cfg.stage2_n$_DFF_P_
+
+# write response: OKAY for a full-strobe write of the word
+write_accept_n = INV A=write_accept
+write_error_next = AND2 A=d:u_regs.u_slave.write_slave_error$_SDFFE_PP0P_ B=write_accept_n
+connect u_regs.u_slave.write_slave_error$_SDFFE_PP0P_ D write_error_next
+
+# word 0x00F on the read channel, read in the accept state out of reset
+read_low_n = OR4 A=q:u_regs.u_slave.read_word[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[1]$_SDFFE_PP0P_ C=q:u_regs.u_slave.read_word[2]$_SDFFE_PP0P_ D=q:u_regs.u_slave.read_word[3]$_SDFFE_PP0P_
+read_middle_zero = AND4 A=q:u_regs.u_slave.read_word[4]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[5]$_SDFFE_PP0P_ C=q:u_regs.u_slave.read_word[6]$_SDFFE_PP0P_ D=q:u_regs.u_slave.read_word[7]$_SDFFE_PP0P_
+read_high_zero = AND2 A=q:u_regs.u_slave.read_word[8]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[9]$_SDFFE_PP0P_
+read_high_n = NAND2 A=read_middle_zero B=read_high_zero
+read_word = NOR2 A=read_low_n B=read_high_n
+read_accept = NOR2 A=q:u_regs.u_slave.read_state[0]$_SDFFE_PP0P_ B=q:u_sync_cfg.stage2_n$_DFF_P_
+read_enable = AND3 A=read_word B=read_accept C=q:u_regs.u_slave.read_state[1]$_SDFFE_PP0P_
+read_data_next[0] = AO21 A1=read_enable A2=enable[0] B=d:u_regs.u_slave.cfg_rdata[0]$_SDFFE_PP0P_
+read_data_next[1] = AO21 A1=read_enable A2=enable[1] B=d:u_regs.u_slave.cfg_rdata[1]$_SDFFE_PP0P_
+read_data_next[2] = AO21 A1=read_enable A2=enable[2] B=d:u_regs.u_slave.cfg_rdata[2]$_SDFFE_PP0P_
+read_data_next[3] = AO21 A1=read_enable A2=enable[3] B=d:u_regs.u_slave.cfg_rdata[3]$_SDFFE_PP0P_
+connect u_regs.u_slave.cfg_rdata[0]$_SDFFE_PP0P_ D read_data_next[0]
+connect u_regs.u_slave.cfg_rdata[1]$_SDFFE_PP0P_ D read_data_next[1]
+connect u_regs.u_slave.cfg_rdata[2]$_SDFFE_PP0P_ D read_data_next[2]
+connect u_regs.u_slave.cfg_rdata[3]$_SDFFE_PP0P_ D read_data_next[3]
+read_enable_n = INV A=read_enable
+read_error_next = AND2 A=d:u_regs.u_slave.read_slave_error$_SDFFE_PP0P_ B=read_enable_n
+connect u_regs.u_slave.read_slave_error$_SDFFE_PP0P_ D read_error_next
+
+# the enable in clk, one register a radar; QN is the radar's disable
+disabled[0] = FLOP clk u_ingress.radar_on[0] D=enable[0]
+disabled[1] = FLOP clk u_ingress.radar_on[1] D=enable[1]
+disabled[2] = FLOP clk u_ingress.radar_on[2] D=enable[2]
+disabled[3] = FLOP clk u_ingress.radar_on[3] D=enable[3]
+
+# the head's enable, selected by its radar number (slot_head bits 74:73)
+head_radar_low = INV A=q:u_ingress.slot_head[73]$_DFF_P_
+head_radar_high = INV A=q:u_ingress.slot_head[74]$_DFF_P_
+head_disabled_low = AO22 A1=q:u_ingress.slot_head[73]$_DFF_P_ A2=disabled[0] B1=head_radar_low B2=disabled[1]
+head_disabled_high = AO22 A1=q:u_ingress.slot_head[73]$_DFF_P_ A2=disabled[2] B1=head_radar_low B2=disabled[3]
+head_on = AOI22 A1=q:u_ingress.slot_head[74]$_DFF_P_ A2=head_disabled_low B1=head_radar_high B2=head_disabled_high
+
+# leave and pass of the input buffer
+buffer_empty = AND2 A=q:u_ingress.slot_count[0]$_SDFF_PP0_ B=q:u_ingress.slot_count[1]$_SDFF_PP0_
+discard = NOR2 A=buffer_empty B=head_on
+pass = AND2 A=n:_043358_ B=head_on
+pass_n = NAND2 A=n:_043358_ B=head_on
+leave = OR2 A=n:_043358_ B=discard
+leave_n = NOR2 A=n:_043358_ B=discard
+connect _095275_ B2 pass
+connect _095322_ A pass
+connect _101831_ A pass_n
+connect _101832_ B pass_n
+connect _101834_ B pass_n
+connect _102114_ B pass_n
+connect _089808_ B leave
+head_open = OR2 A=leave B=n:_012675_
+connect _095323_ B head_open
+connect _095324_ B leave_n
+connect _095707_ A leave_n
+
+# timeout counters held while disabled (the restart's disarm term)
+restart_hold[0] = OR2 A=q:u_merger.armed$_SDFFE_PP0P_ B=disabled[0]
+restart_hold[1] = OR2 A=q:u_merger.armed$_SDFFE_PP0P_ B=disabled[1]
+restart_hold[2] = OR2 A=q:u_merger.armed$_SDFFE_PP0P_ B=disabled[2]
+restart_hold[3] = OR2 A=q:u_merger.armed$_SDFFE_PP0P_ B=disabled[3]
+connect _096694_ B restart_hold[0]
+connect _096854_ B restart_hold[1]
+connect _096801_ B restart_hold[2]
+connect _096748_ B restart_hold[3]
+
+# timed out while disabled with nothing past the input buffer
+disabled_empty[0] = AND4 A=n:_015160_ B=q:u_ingress.occupancy[0]$_SDFF_PP0_ C=q:u_ingress.occupancy[7]$_SDFF_PP0_ D=disabled[0]
+disabled_empty[1] = AND4 A=n:_033064_ B=q:u_ingress.occupancy[8]$_SDFF_PP0_ C=q:u_ingress.occupancy[15]$_SDFF_PP0_ D=disabled[1]
+disabled_empty[2] = AND4 A=n:_015152_ B=q:u_ingress.occupancy[16]$_SDFF_PP0_ C=q:u_ingress.occupancy[23]$_SDFF_PP0_ D=disabled[2]
+disabled_empty[3] = AND4 A=n:_015156_ B=q:u_ingress.occupancy[24]$_SDFF_PP0_ C=q:u_ingress.occupancy[31]$_SDFF_PP0_ D=disabled[3]
+timed_out_next[0] = AO21 A1=disabled_empty[0] A2=n:_035170_ B=d:u_ingress.timed_out[0]$_SDFF_PP0_
+timed_out_next[1] = AO21 A1=disabled_empty[1] A2=n:_035170_ B=d:u_ingress.timed_out[1]$_SDFF_PP0_
+timed_out_next[2] = AO21 A1=disabled_empty[2] A2=n:_035170_ B=d:u_ingress.timed_out[2]$_SDFF_PP0_
+timed_out_next[3] = AO21 A1=disabled_empty[3] A2=n:_035170_ B=d:u_ingress.timed_out[3]$_SDFF_PP0_
+connect u_ingress.timed_out[0]$_SDFF_PP0_ D timed_out_next[0]
+connect u_ingress.timed_out[1]$_SDFF_PP0_ D timed_out_next[1]
+connect u_ingress.timed_out[2]$_SDFF_PP0_ D timed_out_next[2]
+connect u_ingress.timed_out[3]$_SDFF_PP0_ D timed_out_next[3]
