@@ -11,7 +11,6 @@ include scripts/own.mk
 -include tests/gates.mk
 -include flow/views.mk
 -include scripts/power.mk
--include eco/eco.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf.toml
@@ -155,3 +154,6 @@ signoff: $(SYNTH_NETLIST)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates
+
+# the ECO of release 1.2 on the frozen base
+-include eco/eco.mk

@@ -58,6 +58,7 @@ def main():
     parser.add_argument('netlist')
     parser.add_argument('eco_list')
     parser.add_argument('output')
+    parser.add_argument('--names-from', help='netlist whose register names the new flops take')
     args = parser.parse_args()
     text = open(args.netlist).read()
     nets, connects = read_list(args.eco_list)
@@ -67,6 +68,11 @@ def main():
         name = match.group(3).lstrip('\\').strip()
         cells[name] = (match.group(2), dict(PIN.findall(match.group(4))), match.span(4))
 
+    register_names = {}
+    if args.names_from:
+        for match in INSTANCE.finditer(open(args.names_from).read()):
+            name = match.group(3).lstrip('\\').strip()
+            register_names.setdefault(name.split('$')[0], name)
     new_names = {net: 'eco_' + re.sub(r'\W', '_', net).strip('_') for net, *_ in nets}
 
     def source(value):
@@ -107,7 +113,7 @@ def main():
     for number, (net, kind, clock, register, pins) in enumerate(nets):
         connections = [f'.{pin}({source(value)})' for pin, value in pins.items()]
         if kind == 'FLOP':
-            instance = verilog_name(register + '$_DFF_P_')
+            instance = verilog_name(register_names.get(register, register + '$_DFF_P_'))
             connections += [f'.CLK({clock})', f'.QN({new_names[net]})']
             lines.append(f'  DFFHQNx1_ASAP7_75t_L {instance} ({", ".join(connections)});')
         else:

@@ -9,7 +9,7 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/egf.v
 ECO_LIST := eco/radar_enable.eco
 
-.PHONY: eco-src eco-synth eco-bench eco-list-proof
+.PHONY: eco-src eco-synth eco-bench eco-list-proof eco-list-proof-bad
 
 $(ECO_DIR)/src.sha256: FORCE
 	$(call hash_inputs,$@,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort))
@@ -34,11 +34,39 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 eco-bench: $(ECO_SRC)/applied
 	$(MAKE) -C $(ECO_SRC) bench bench-lanes4 THREADS=$(THREADS)
 
-# the logic list applied to the base's synthesized netlist with new cells, proven equal to the patched RTL
-$(ECO_DIR)/list/passed: $(ECO_SRC)/applied $(SYNTH_NETLIST) $(ECO_LIST) eco/apply_netlist.py
-	mkdir -p $(ECO_DIR)/list
-	python3 eco/apply_netlist.py $(SYNTH_NETLIST) $(ECO_LIST) $(ECO_DIR)/list/egf.v
-	$(call run_equivalence,$(ECO_DIR)/list/equivalence,$(ECO_DIR)/list/egf.v,$(ECO_SRC)/files_from_root.f,$(SYNTH_DIR)/stages)
+# The patched RTL's synthesis is proven equal to the patched RTL. The logic list, applied to the base's
+# synthesized netlist with new cells in place of spares, is then proven equal to that synthesis register
+# by register, since both keep the RTL's register names.
+$(ECO_DIR)/synth.passed: $(ECO_SYNTH_NETLIST)
+	$(call run_equivalence,$(ECO_DIR)/synth_equivalence,$(ECO_SYNTH_NETLIST),$(ECO_SRC)/files_from_root.f,$(ECO_SYNTH_DIR)/stages)
 	touch $@
 
-eco-list-proof: $(ECO_DIR)/list/passed
+define run_list_equivalence
+rm -rf $(1) && mkdir -p $(1)/in/lib
+@for lib in $(EQUIV_LIBS); do name=$$(basename $$lib .gz); \
+  case $$lib in *.gz) gzip -dc $$lib > $(1)/in/lib/$$name ;; *) cp $$lib $(1)/in/lib/$$name ;; esac; done
+python3 tools/drop_ports.py scan_out < $(2) > $(1)/in/golden.v
+python3 tools/drop_ports.py scan_out < $(3) > $(1)/in/net.v
+@sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/eco_list.yaml > $(1)/job.yaml
+cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+endef
+
+$(ECO_DIR)/list.passed: $(ECO_DIR)/synth.passed $(SYNTH_NETLIST) $(ECO_LIST) eco/apply_netlist.py tools/eco_list.yaml
+	mkdir -p $(ECO_DIR)/list
+	python3 eco/apply_netlist.py $(SYNTH_NETLIST) $(ECO_LIST) $(ECO_DIR)/list/egf.v --names-from $(ECO_SYNTH_NETLIST)
+	$(call run_list_equivalence,$(ECO_DIR)/list/equivalence,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/list/egf.v)
+	touch $@
+
+eco-list-proof: $(ECO_DIR)/list.passed
+
+# the proof must fail on a wrong list: here the pass of the input buffer taken as an OR
+$(ECO_DIR)/list_bad.failed: $(ECO_DIR)/synth.passed $(SYNTH_NETLIST) $(ECO_LIST) eco/apply_netlist.py tools/eco_list.yaml
+	mkdir -p $(ECO_DIR)/list_bad
+	sed -e 's/^pass = AND2 /pass = OR2 /' $(ECO_LIST) > $(ECO_DIR)/list_bad/bad.eco
+	! cmp -s $(ECO_LIST) $(ECO_DIR)/list_bad/bad.eco
+	python3 eco/apply_netlist.py $(SYNTH_NETLIST) $(ECO_DIR)/list_bad/bad.eco $(ECO_DIR)/list_bad/egf.v --names-from $(ECO_SYNTH_NETLIST)
+	if ( $(call run_list_equivalence,$(ECO_DIR)/list_bad/equivalence,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/list_bad/egf.v) ); then \
+	  echo "eco: the proof passed a wrong list"; exit 1; fi
+	touch $@
+
+eco-list-proof-bad: $(ECO_DIR)/list_bad.failed
