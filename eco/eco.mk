@@ -65,8 +65,31 @@ $(ECO_DIR)/list_bad.failed: $(ECO_DIR)/synth.passed $(SYNTH_NETLIST) $(ECO_LIST)
 	sed -e 's/^pass = AND2 /pass = OR2 /' $(ECO_LIST) > $(ECO_DIR)/list_bad/bad.eco
 	! cmp -s $(ECO_LIST) $(ECO_DIR)/list_bad/bad.eco
 	python3 eco/apply_netlist.py $(SYNTH_NETLIST) $(ECO_DIR)/list_bad/bad.eco $(ECO_DIR)/list_bad/egf.v --names-from $(ECO_SYNTH_NETLIST)
-	if ( $(call run_list_equivalence,$(ECO_DIR)/list_bad/equivalence,$(ECO_SYNTH_NETLIST),$(ECO_DIR)/list_bad/egf.v) ); then \
-	  echo "eco: the proof passed a wrong list"; exit 1; fi
+	if $(MAKE) --no-print-directory eco-list-run LIST_RUN_DIR=$(ECO_DIR)/list_bad/equivalence \
+	  LIST_RUN_NETLIST=$(ECO_DIR)/list_bad/egf.v; then echo "eco: the proof passed a wrong list"; exit 1; fi
 	touch $@
 
 eco-list-proof-bad: $(ECO_DIR)/list_bad.failed
+
+eco-list-run:
+	$(call run_list_equivalence,$(LIST_RUN_DIR),$(ECO_SYNTH_NETLIST),$(LIST_RUN_NETLIST))
+
+# the ECO on the base's final database, as a flow variant of its own
+radar_results = $(layout_work)/results/asap7/egf/radar_enable
+radar_reports = $(layout_work)/reports/asap7/egf/radar_enable
+ECO_LAYOUT_INPUTS = $(eco_results)/6_1_fill.odb $(eco_results)/6_1_fill.sdc $(ECO_LIST) eco/radar_enable.tcl \
+	eco/spare_map.tcl flow/clock_report.tcl $(FLOW_FILES)
+
+.PHONY: eco-layout
+
+$(radar_results)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,$(ECO_LAYOUT_INPUTS),$(ORFS_MAKE))
+
+$(radar_results)/6_final.def: $(radar_results)/inputs.sha256
+	cp $(eco_results)/6_1_fill.odb $(radar_results)/6_0_base.odb
+	cp $(eco_results)/6_1_fill.sdc $(radar_results)/6_0_base.sdc
+	$(ORFS_MAKE) FLOW_VARIANT=radar_enable run RUN_SCRIPT=$(abspath eco/radar_enable.tcl) RUN_LOG_NAME_STEM=6_0_radar_enable
+	$(ORFS_MAKE) FLOW_VARIANT=radar_enable do-6_report do-gds
+	cat $(radar_reports)/6_0_radar_enable.rpt
+
+eco-layout: $(radar_results)/6_final.def

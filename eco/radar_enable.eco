@@ -8,18 +8,23 @@
 # named in the timeout section are the low six occupancy bits of each radar at zero.
 
 # word 0x00F on the write channel
-write_low_n = OR4 A=q:u_regs.u_slave.write_word[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[1]$_SDFFE_PP0P_ C=q:u_regs.u_slave.write_word[2]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_word[3]$_SDFFE_PP0P_
+write_bits_01 = NOR2 A=q:u_regs.u_slave.write_word[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[1]$_SDFFE_PP0P_
+write_bits_23 = NOR2 A=q:u_regs.u_slave.write_word[2]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[3]$_SDFFE_PP0P_
+write_low_n = NAND2 A=write_bits_01 B=write_bits_23
 write_middle_zero = AND4 A=q:u_regs.u_slave.write_word[4]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[5]$_SDFFE_PP0P_ C=q:u_regs.u_slave.write_word[6]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_word[7]$_SDFFE_PP0P_
 write_high_zero = AND2 A=q:u_regs.u_slave.write_word[8]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_word[9]$_SDFFE_PP0P_
 write_high_n = NAND2 A=write_middle_zero B=write_high_zero
 write_word = NOR2 A=write_low_n B=write_high_n
 
-# write applied in the accept state (full strobe) or at the end of a drain
+# write applied in the accept state with a full strobe (state 1), or at the end of a drain (state 2)
+write_word_low_state = AND2 A=write_word B=q:u_regs.u_slave.write_state[2]$_SDFFE_PP0P_
 accept_strobe = NOR2 A=q:u_regs.u_slave.write_state[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.write_full_strobe$_SDFFE_PP0P_
-write_accept = AND4 A=write_word B=accept_strobe C=q:u_regs.u_slave.write_state[1]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_state[2]$_SDFFE_PP0P_
-drain_done = NOR3 A=q:u_regs.u_slave.write_state[1]$_SDFFE_PP0P_ B=q:u_regs.u_slave.drain_req$_SDFFE_PP0P_ C=q:u_regs.u_slave.drain_ack_seen$_SDFF_PP0_
-write_drain = AND4 A=write_word B=drain_done C=q:u_regs.u_slave.write_state[0]$_SDFFE_PP0P_ D=q:u_regs.u_slave.write_state[2]$_SDFFE_PP0P_
-write_enable = OR2 A=write_accept B=write_drain
+accept_state = AND2 A=accept_strobe B=q:u_regs.u_slave.write_state[1]$_SDFFE_PP0P_
+write_accept_n = NAND2 A=write_word_low_state B=accept_state
+drain_acknowledged = NOR2 A=q:u_regs.u_slave.drain_req$_SDFFE_PP0P_ B=q:u_regs.u_slave.drain_ack_seen$_SDFF_PP0_
+drain_state_n = NAND2 A=drain_acknowledged B=q:u_regs.u_slave.write_state[0]$_SDFFE_PP0P_
+drain_state = NOR2 A=q:u_regs.u_slave.write_state[1]$_SDFFE_PP0P_ B=drain_state_n
+write_enable = AO22 A1=write_word_low_state A2=accept_state B1=write_word_low_state B2=drain_state
 write_enable_n = INV A=write_enable
 
 # RADAR_ENABLE, reset to ones by rst_cfg (the QN of the synchronizer's second stage)
@@ -31,28 +36,31 @@ enable[0] = INV A=enable_n[0]
 enable[1] = INV A=enable_n[1]
 enable[2] = INV A=enable_n[2]
 enable[3] = INV A=enable_n[3]
+cfg_running = INV A=q:u_sync_cfg.stage2_n$_DFF_P_
 enable_held[0] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[0]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[0]
 enable_held[1] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[1]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[1]
-enable_held[2] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[2]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[2]
-enable_held[3] = AOI22 A1=write_enable A2=q:u_regs.u_slave.write_data[3]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[3]
+enable_held_n[2] = AO22 A1=write_enable A2=q:u_regs.u_slave.write_data[2]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[2]
+enable_held_n[3] = AO22 A1=write_enable A2=q:u_regs.u_slave.write_data[3]$_SDFFE_PP0P_ B1=write_enable_n B2=enable_n[3]
 enable_next[0] = OR2 A=enable_held[0] B=q:u_sync_cfg.stage2_n$_DFF_P_
 enable_next[1] = OR2 A=enable_held[1] B=q:u_sync_cfg.stage2_n$_DFF_P_
-enable_next[2] = OR2 A=enable_held[2] B=q:u_sync_cfg.stage2_n$_DFF_P_
-enable_next[3] = OR2 A=enable_held[3] B=q:u_sync_cfg.stage2_n$_DFF_P_
+enable_next[2] = NAND2 A=enable_held_n[2] B=cfg_running
+enable_next[3] = NAND2 A=enable_held_n[3] B=cfg_running
 
 # write response: OKAY for a full-strobe write of the word
-write_accept_n = INV A=write_accept
 write_error_next = AND2 A=d:u_regs.u_slave.write_slave_error$_SDFFE_PP0P_ B=write_accept_n
 connect u_regs.u_slave.write_slave_error$_SDFFE_PP0P_ D write_error_next
 
-# word 0x00F on the read channel, read in the accept state out of reset
-read_low_n = OR4 A=q:u_regs.u_slave.read_word[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[1]$_SDFFE_PP0P_ C=q:u_regs.u_slave.read_word[2]$_SDFFE_PP0P_ D=q:u_regs.u_slave.read_word[3]$_SDFFE_PP0P_
+# word 0x00F on the read channel, read in the accept state (state 1) out of reset
+read_bits_01 = NOR2 A=q:u_regs.u_slave.read_word[0]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[1]$_SDFFE_PP0P_
+read_bits_23 = NOR2 A=q:u_regs.u_slave.read_word[2]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[3]$_SDFFE_PP0P_
+read_low_n = NAND2 A=read_bits_01 B=read_bits_23
 read_middle_zero = AND4 A=q:u_regs.u_slave.read_word[4]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[5]$_SDFFE_PP0P_ C=q:u_regs.u_slave.read_word[6]$_SDFFE_PP0P_ D=q:u_regs.u_slave.read_word[7]$_SDFFE_PP0P_
 read_high_zero = AND2 A=q:u_regs.u_slave.read_word[8]$_SDFFE_PP0P_ B=q:u_regs.u_slave.read_word[9]$_SDFFE_PP0P_
 read_high_n = NAND2 A=read_middle_zero B=read_high_zero
 read_word = NOR2 A=read_low_n B=read_high_n
 read_accept = NOR2 A=q:u_regs.u_slave.read_state[0]$_SDFFE_PP0P_ B=q:u_sync_cfg.stage2_n$_DFF_P_
-read_enable = AND3 A=read_word B=read_accept C=q:u_regs.u_slave.read_state[1]$_SDFFE_PP0P_
+read_accept_state = AND2 A=read_accept B=q:u_regs.u_slave.read_state[1]$_SDFFE_PP0P_
+read_enable = AND2 A=read_word B=read_accept_state
 read_data_next[0] = AO21 A1=read_enable A2=enable[0] B=d:u_regs.u_slave.cfg_rdata[0]$_SDFFE_PP0P_
 read_data_next[1] = AO21 A1=read_enable A2=enable[1] B=d:u_regs.u_slave.cfg_rdata[1]$_SDFFE_PP0P_
 read_data_next[2] = AO21 A1=read_enable A2=enable[2] B=d:u_regs.u_slave.cfg_rdata[2]$_SDFFE_PP0P_

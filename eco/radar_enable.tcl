@@ -15,6 +15,12 @@ set cells [resolve_sources $cells]
 set places [cell_places $cells $connects]
 set mapping [map_on_spares $cells $places]
 
+# a trial on the placed base stops at the mapping, with each cell's distance from its place
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  write_trial_report $::env(REPORTS_DIR)/6_0_radar_enable_trial.rpt $cells $places $mapping
+  exit
+}
+
 global_route -start_incremental
 set touched [apply_eco $cells $connects $mapping]
 

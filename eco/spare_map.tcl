@@ -502,3 +502,23 @@ proc write_eco_report {path cells connects mapping} {
   close $channel
   puts "eco: report in $path"
 }
+
+# the trial mapping: each cell's spare and its distance from the place that its connections give
+proc write_trial_report {path cells places mapping} {
+  set db_units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set channel [open $path w]
+  set worst 0
+  set total 0
+  puts $channel [format "%-22s %-6s %-28s %10s" function kind spare distance_um]
+  dict for {name cell} $cells {
+    set inst [dict get $mapping $name]
+    set d [expr {double([distance [dict get $places $name] [inst_center $inst]]) / $db_units}]
+    set worst [expr {max($worst, $d)}]
+    set total [expr {$total + $d}]
+    puts $channel [format "%-22s %-6s %-28s %10.1f" $name [lindex $cell 0] [$inst getName] $d]
+  }
+  puts $channel [format "trial: %d cells mapped, distance from place %.1f um at most, %.1f um on average" \
+    [dict size $cells] $worst [expr {$total / [dict size $cells]}]]
+  close $channel
+  puts "eco: trial report in $path"
+}
