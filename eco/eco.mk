@@ -93,3 +93,16 @@ $(radar_results)/6_final.def: $(radar_results)/inputs.sha256
 	cat $(radar_reports)/6_0_radar_enable.rpt
 
 eco-layout: $(radar_results)/6_final.def
+
+# trial mapping of the list onto the spares of the placed base, before the base is frozen
+trial_results = $(layout_work)/results/asap7/egf/radar_trial
+TRIAL_ODB ?= $(layout_results)/3_place.odb
+
+.PHONY: eco-trial
+
+eco-trial:
+	mkdir -p $(trial_results)
+	cp $(TRIAL_ODB) $(trial_results)/6_0_base.odb
+	cp $(TRIAL_ODB:.odb=.sdc) $(trial_results)/6_0_base.sdc
+	ECO_TRIAL=1 $(ORFS_MAKE) FLOW_VARIANT=radar_trial run RUN_SCRIPT=$(abspath eco/radar_enable.tcl) RUN_LOG_NAME_STEM=6_0_radar_trial
+	cat $(layout_work)/reports/asap7/egf/radar_trial/6_0_radar_enable_trial.rpt

@@ -4,7 +4,7 @@
 # d:REGISTER (the net on the base register's D pin before the ECO) or n:NET (a base net).
 # Registers of the base hold their complement on QN, so q: of a register reads its inverse.
 # The base nets named n: are the synthesized netlist's: _043358_ is the input buffer's leave,
-# the product of the head's room (with a beat held) and no stall; _012675_ is rst; _035170_ is armed out of reset; the AND3 nets
+# the product of the head's room (with a beat held) and no stall; _035170_ is armed out of reset; the AND3 nets
 # named in the timeout section are the low six occupancy bits of each radar at zero.
 
 # word 0x00F on the write channel
@@ -100,7 +100,7 @@ connect _101832_ B pass_n
 connect _101834_ B pass_n
 connect _102114_ B pass_n
 connect _089808_ B leave
-head_open = OR2 A=leave B=n:_012675_
+head_open = NAND2 A=leave_n B=q:rst$_SDFF_PP1_
 connect _095323_ B head_open
 connect _095324_ B leave_n
 connect _095707_ A leave_n
