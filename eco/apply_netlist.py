@@ -29,6 +29,10 @@ def read_list(path):
             if len(words) != 4:
                 sys.exit(f'{path}:{number}: connect needs an instance, a pin and a source')
             connects.append((words[1], words[2], words[3]))
+        elif words[0] == 'loads':
+            if len(words) != 3:
+                sys.exit(f'{path}:{number}: loads needs a register and a source')
+            connects.append((words[1], '*', words[2]))
         elif len(words) >= 3 and words[1] == '=':
             kind = words[2]
             if kind == 'FLOP':
@@ -91,6 +95,24 @@ def main():
                 sys.exit(f'register {name} has no pin {pin}')
             return cells[name][1][pin].strip()
         sys.exit(f'source {value} not understood')
+
+    # every functional load of a register's output, for a loads line
+    outputs = {'Y', 'QN', 'Q', 'GCLK', 'CON', 'SN'}
+    expanded = []
+    for instance, pin, value in connects:
+        if pin != '*':
+            expanded.append((instance, pin, value))
+            continue
+        if instance not in cells:
+            sys.exit(f'register {instance} is not in the netlist')
+        net = cells[instance][1]['QN'].strip()
+        moved = [(name, load_pin) for name, (kind, pins, span) in cells.items()
+                 for load_pin, load_net in pins.items()
+                 if load_net.strip() == net and load_pin not in outputs and load_pin != 'SI']
+        if not moved or re.search(r'assign\s+\S+\s*=\s*' + re.escape(net) + r'\s*;', text):
+            sys.exit(f'loads of {instance}: none, or a port reads the register')
+        expanded += [(name, load_pin, value) for name, load_pin in moved]
+    connects = expanded
 
     # rewire load pins, from the end of the text so that spans stay valid
     for instance, pin, value in connects:

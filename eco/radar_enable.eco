@@ -1,6 +1,7 @@
 # Logic of the radar enable on the nets of the frozen base.
-# A line is either a new net, "NET = KIND PIN=SOURCE ...", or a rewired load pin of the base,
-# "connect INSTANCE PIN SOURCE". A source is a new net, q:REGISTER (the base register's QN),
+# A line is either a new net, "NET = KIND PIN=SOURCE ...", a rewired load pin of the base,
+# "connect INSTANCE PIN SOURCE", or "loads REGISTER SOURCE", which moves every functional load of the
+# register's QN (all but a scan input) to the source. A source is a new net, q:REGISTER (the base register's QN),
 # d:REGISTER (the net on the base register's D pin before the ECO) or n:NET (a base net).
 # Registers of the base hold their complement on QN, so q: of a register reads its inverse.
 # The base nets named n: are the synthesized netlist's: _043358_ is the input buffer's leave,
@@ -74,10 +75,16 @@ read_error_next = AND2 A=d:u_regs.u_slave.read_slave_error$_SDFFE_PP0P_ B=read_e
 connect u_regs.u_slave.read_slave_error$_SDFFE_PP0P_ D read_error_next
 
 # the enable in clk, one register a radar; QN is the radar's disable
-disabled[0] = FLOP clk u_ingress.radar_on[0] D=enable[0]
-disabled[1] = FLOP clk u_ingress.radar_on[1] D=enable[1]
-disabled[2] = FLOP clk u_ingress.radar_on[2] D=enable[2]
-disabled[3] = FLOP clk u_ingress.radar_on[3] D=enable[3]
+# A spare buffer on each crossing from clk_cfg holds these paths' hold at FF,
+# where clk_cfg may arrive 15 ps after clk.
+enable_late[0] = BUF A=enable[0]
+enable_late[1] = BUF A=enable[1]
+enable_late[2] = BUF A=enable[2]
+enable_late[3] = BUF A=enable[3]
+disabled[0] = FLOP clk u_ingress.radar_on[0] D=enable_late[0]
+disabled[1] = FLOP clk u_ingress.radar_on[1] D=enable_late[1]
+disabled[2] = FLOP clk u_ingress.radar_on[2] D=enable_late[2]
+disabled[3] = FLOP clk u_ingress.radar_on[3] D=enable_late[3]
 
 # the head's enable, selected by its radar number (slot_head bits 74:73)
 head_radar_low = INV A=q:u_ingress.slot_head[73]$_DFF_P_
@@ -115,16 +122,25 @@ connect _096854_ B restart_hold[1]
 connect _096801_ B restart_hold[2]
 connect _096748_ B restart_hold[3]
 
-# timed out while disabled with nothing past the input buffer
-disabled_empty[0] = AND4 A=n:_015160_ B=q:u_ingress.occupancy[0]$_SDFF_PP0_ C=q:u_ingress.occupancy[7]$_SDFF_PP0_ D=disabled[0]
-disabled_empty[1] = AND4 A=n:_033064_ B=q:u_ingress.occupancy[8]$_SDFF_PP0_ C=q:u_ingress.occupancy[15]$_SDFF_PP0_ D=disabled[1]
-disabled_empty[2] = AND4 A=n:_015152_ B=q:u_ingress.occupancy[16]$_SDFF_PP0_ C=q:u_ingress.occupancy[23]$_SDFF_PP0_ D=disabled[2]
-disabled_empty[3] = AND4 A=n:_015156_ B=q:u_ingress.occupancy[24]$_SDFF_PP0_ C=q:u_ingress.occupancy[31]$_SDFF_PP0_ D=disabled[3]
-timed_out_next[0] = AO21 A1=disabled_empty[0] A2=n:_035170_ B=d:u_ingress.timed_out[0]$_SDFF_PP0_
-timed_out_next[1] = AO21 A1=disabled_empty[1] A2=n:_035170_ B=d:u_ingress.timed_out[1]$_SDFF_PP0_
-timed_out_next[2] = AO21 A1=disabled_empty[2] A2=n:_035170_ B=d:u_ingress.timed_out[2]$_SDFF_PP0_
-timed_out_next[3] = AO21 A1=disabled_empty[3] A2=n:_035170_ B=d:u_ingress.timed_out[3]$_SDFF_PP0_
-connect u_ingress.timed_out[0]$_SDFF_PP0_ D timed_out_next[0]
-connect u_ingress.timed_out[1]$_SDFF_PP0_ D timed_out_next[1]
-connect u_ingress.timed_out[2]$_SDFF_PP0_ D timed_out_next[2]
-connect u_ingress.timed_out[3]$_SDFF_PP0_ D timed_out_next[3]
+# timed out while disabled with nothing past the input buffer, a register a radar ORed with the
+# counter's timed-out register on every functional load of its output
+disabled_zero[0] = AND4 A=n:_015160_ B=q:u_ingress.occupancy[0]$_SDFF_PP0_ C=q:u_ingress.occupancy[7]$_SDFF_PP0_ D=disabled[0]
+disabled_zero[1] = AND4 A=n:_033064_ B=q:u_ingress.occupancy[8]$_SDFF_PP0_ C=q:u_ingress.occupancy[15]$_SDFF_PP0_ D=disabled[1]
+disabled_zero[2] = AND4 A=n:_015152_ B=q:u_ingress.occupancy[16]$_SDFF_PP0_ C=q:u_ingress.occupancy[23]$_SDFF_PP0_ D=disabled[2]
+disabled_zero[3] = AND4 A=n:_015156_ B=q:u_ingress.occupancy[24]$_SDFF_PP0_ C=q:u_ingress.occupancy[31]$_SDFF_PP0_ D=disabled[3]
+disabled_empty_next[0] = AND2 A=disabled_zero[0] B=n:_035170_
+disabled_empty_next[1] = AND2 A=disabled_zero[1] B=n:_035170_
+disabled_empty_next[2] = AND2 A=disabled_zero[2] B=n:_035170_
+disabled_empty_next[3] = AND2 A=disabled_zero[3] B=n:_035170_
+disabled_empty_n[0] = FLOP clk u_ingress.disabled_empty[0] D=disabled_empty_next[0]
+disabled_empty_n[1] = FLOP clk u_ingress.disabled_empty[1] D=disabled_empty_next[1]
+disabled_empty_n[2] = FLOP clk u_ingress.disabled_empty[2] D=disabled_empty_next[2]
+disabled_empty_n[3] = FLOP clk u_ingress.disabled_empty[3] D=disabled_empty_next[3]
+timed_out_n[0] = AND2 A=q:u_ingress.timed_out[0]$_SDFF_PP0_ B=disabled_empty_n[0]
+timed_out_n[1] = AND2 A=q:u_ingress.timed_out[1]$_SDFF_PP0_ B=disabled_empty_n[1]
+timed_out_n[2] = AND2 A=q:u_ingress.timed_out[2]$_SDFF_PP0_ B=disabled_empty_n[2]
+timed_out_n[3] = AND2 A=q:u_ingress.timed_out[3]$_SDFF_PP0_ B=disabled_empty_n[3]
+loads u_ingress.timed_out[0]$_SDFF_PP0_ timed_out_n[0]
+loads u_ingress.timed_out[1]$_SDFF_PP0_ timed_out_n[1]
+loads u_ingress.timed_out[2]$_SDFF_PP0_ timed_out_n[2]
+loads u_ingress.timed_out[3]$_SDFF_PP0_ timed_out_n[3]

@@ -9,11 +9,13 @@ set report_file $::env(REPORTS_DIR)/6_0_radar_enable.rpt
 
 # the logic list, its base sources resolved before any pin moves
 lassign [read_eco_list $list_file] cells connects
+set anchors [load_anchors $connects]
+set connects [expand_loads $connects]
 set cells [resolve_sources $cells]
 
 # each new cell on the nearest free spare of its kind, from the places of what it connects to
-set places [cell_places $cells $connects]
-set mapping [map_on_spares $cells $places]
+set places [cell_places $cells $connects $anchors]
+set mapping [map_on_spares $cells $places [dict keys $anchors]]
 
 # a trial on the placed base stops at the mapping, with each cell's distance from its place
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {

@@ -76,6 +76,15 @@
      .timeout_cycles(timeout_cycles),
      .pop_valid(pop_valid),
      .pop_radar(pop_radar),
+@@ -207,7 +210,7 @@
+     .wr_range(write_range),
+     .watermark(watermark),
+     .watermark_valid(watermark_valid),
+-    .timed_out(timed_out),
++    .radar_timed_out(timed_out),
+     .drop_old(drop_old),
+     .drop_weak(drop_weak)
+   );
 --- a/rtl/egf_ingress.sv
 +++ b/rtl/egf_ingress.sv
 @@ -20,6 +20,7 @@
@@ -86,7 +95,16 @@
    input  logic [23:0]          timeout_cycles,
  
    input  logic                 pop_valid,
-@@ -56,6 +57,10 @@
+@@ -34,7 +35,7 @@
+ 
+   output logic [3:0][31:0]     watermark,
+   output logic [3:0]           watermark_valid,
+-  output logic [3:0]           timed_out,
++  output logic [3:0]           radar_timed_out,
+   output logic [3:0][15:0]     drop_old,
+   output logic [3:0][15:0]     drop_weak
+ );
+@@ -56,6 +57,12 @@
    logic [1:0]  slot_count_next;
    logic        accept;
    logic        leave;
@@ -94,10 +112,12 @@
 +  logic        discard;
 +  logic        head_on;
 +  logic [3:0]  radar_on;
++  logic [3:0]  timed_out;
++  logic [3:0]  disabled_empty;
    logic        faint;
    logic        stall;
    logic [3:0]  room;
-@@ -69,10 +74,20 @@
+@@ -69,10 +76,20 @@
    assign incoming.azimuth = det_tdata[47:32];
    assign incoming.timestamp = det_tdata[31:0];
  
@@ -119,7 +139,7 @@
  
    always_comb begin
      slot_count_next = slot_count;
-@@ -133,7 +148,7 @@
+@@ -133,7 +150,7 @@
    for (genvar r = 0; r < RADARS; r++) begin : g_occupancy
      logic enter;
  
@@ -128,7 +148,7 @@
      assign room[r] = occupancy[r] < 8'(ENTRY_LIMIT);
  
      always_ff @(posedge clk) begin
-@@ -148,7 +163,7 @@
+@@ -148,7 +165,7 @@
    // stage clocks
    // A stage's data registers load only when a beat enters the stage (the valid
    // of the stage before, without a stall), since the data is read only with
@@ -137,7 +157,7 @@
    logic        s1_clk;
    logic        s2_clk;
    logic        s3_clk;
-@@ -162,7 +177,7 @@
+@@ -162,7 +179,7 @@
  
    egf_clock_gate u_s1_gate (
      .clk         (clk),
@@ -146,7 +166,7 @@
      .test_enable (scan_en),
      .force_open  (rst),
      .gated_clk   (s1_clk)
-@@ -214,7 +229,7 @@
+@@ -214,7 +231,7 @@
      if (rst) begin
        s1_valid <= 1'b0;
      end else if (~stall) begin
@@ -155,7 +175,7 @@
      end
    end
  
-@@ -389,7 +404,8 @@
+@@ -389,7 +406,8 @@
      logic [23:0] silence_next;
  
      assign mine = s4_radar == 2'(r);
@@ -165,12 +185,30 @@
      // a weak beat was never counted in the occupancy
      assign stale[r] = move & mine & old & ~s4_faint;
      assign popped[r] = pop_valid & (pop_radar == 2'(r));
-@@ -434,7 +450,7 @@
-         timed_out[r] <= 1'b0;
-       end else begin
-         silence <= silence_next;
--        timed_out[r] <= armed & (silence_next >= timeout_cycles);
-+        timed_out[r] <= armed & ((silence_next >= timeout_cycles) | (~radar_on[r] & (occupancy[r] == 8'd0)));
+@@ -399,7 +417,7 @@
+         watermark_valid[r] <= 1'b0;
+       end else if (move & mine & ~old) begin
+         watermark_valid[r] <= 1'b1;
+-      end else if (~armed | (timed_out[r] & (occupancy[r] == 8'd0))) begin
++      end else if (~armed | (radar_timed_out[r] & (occupancy[r] == 8'd0))) begin
+         watermark_valid[r] <= 1'b0;
+       end
+     end
+@@ -438,6 +456,17 @@
        end
      end
  
++    // a disabled radar is timed out once nothing of it is past the input buffer
++    always_ff @(posedge clk) begin
++      if (rst) begin
++        disabled_empty[r] <= 1'b0;
++      end else begin
++        disabled_empty[r] <= armed & ~radar_on[r] & (occupancy[r] == 8'd0);
++      end
++    end
++
++    assign radar_timed_out[r] = timed_out[r] | disabled_empty[r];
++
+     always_ff @(posedge clk) begin
+       if (rst) begin
+         drop_old[r] <= 16'd0;

@@ -52,6 +52,13 @@ proc read_eco_list {path} {
       lappend connects [lrange $words 1 3]
       continue
     }
+    if {[lindex $words 0] eq "loads"} {
+      if {[llength $words] != 3} {
+        error "eco: $path:$number: loads needs a register and a source"
+      }
+      lappend connects [list [lindex $words 1] * [lindex $words 2]]
+      continue
+    }
     if {[lindex $words 1] ne "=" || [llength $words] < 4} {
       error "eco: $path:$number: line not understood"
     }
@@ -78,6 +85,44 @@ proc read_eco_list {path} {
   }
   close $channel
   return [list $cells $connects]
+}
+
+# A cell that takes over every load of a register's output stands at that
+# register, since the register's loads are spread over the block.
+proc load_anchors {connects} {
+  set anchors [dict create]
+  foreach connect $connects {
+    lassign $connect instance pin value
+    if {$pin eq "*"} {
+      dict set anchors $value [inst_center [find_instance $instance]]
+    }
+  }
+  return $anchors
+}
+
+# each loads line as the functional loads of the register's QN, read before any pin moves
+proc expand_loads {connects} {
+  set expanded {}
+  foreach connect $connects {
+    lassign $connect instance pin value
+    if {$pin ne "*"} {
+      lappend expanded $connect
+      continue
+    }
+    set net [[find_pin [find_instance $instance] QN] getNet]
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      lappend expanded [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $value]
+      incr count
+    }
+    if {$count == 0 || [llength [$net getBTerms]] > 0} {
+      error "eco: loads of $instance: none, or a port reads the register"
+    }
+  }
+  return $expanded
 }
 
 # a base source as its net, read before any pin moves
@@ -115,7 +160,7 @@ proc resolve_sources {cells} {
         }
         dict set sources $pin [list new $value]
       } else {
-        dict set sources $pin [list base $net]
+        dict set sources $pin [list base $net [string index $value 0]]
       }
     }
     dict set resolved $name [list $kind $clock $register $sources]
@@ -143,7 +188,7 @@ proc net_driver_place {net} {
 
 # a place for each new cell: the mean of what it connects to, new cells taken
 # at their last estimate, repeated until the chains through new cells settle
-proc cell_places {cells connects} {
+proc cell_places {cells connects anchors} {
   set neighbors [dict create]
   set fixed [dict create]
   dict for {name cell} $cells {
@@ -155,18 +200,27 @@ proc cell_places {cells connects} {
     dict for {pin source} $sources {
       lassign $source type value
       if {$type eq "base"} {
-        dict lappend fixed $name [net_driver_place $value]
+        # a base net's new load counts three times, since its wire slows a
+        # path of the base
+        set place [net_driver_place $value]
+        dict lappend fixed $name $place $place $place
       } else {
         dict lappend neighbors $name $value
         dict lappend neighbors $value $name
       }
     }
   }
+  # a rewired load counts three times, so that a cell put in front of a
+  # register's D pin stands near the register
   foreach connect $connects {
     lassign $connect instance pin value
-    if {[dict exists $cells $value]} {
-      dict lappend fixed $value [inst_center [find_instance $instance]]
+    if {[dict exists $cells $value] && ![dict exists $anchors $value]} {
+      set place [inst_center [find_instance $instance]]
+      dict lappend fixed $value $place $place $place
     }
+  }
+  dict for {name place} $anchors {
+    dict set fixed $name [list $place]
   }
   set places [dict create]
   dict for {name cell} $cells {
@@ -217,20 +271,43 @@ proc free_spares {} {
   return $spares
 }
 
-# flops first, then gates, each on the nearest free spare of its master
-proc map_on_spares {cells places} {
+# Cells put in front of a register's D pin go first, since they lengthen a
+# path of the base, then the flops, then the gates that load a base net, then
+# the other gates, each on the nearest free spare of its master.
+proc map_on_spares {cells places anchored} {
   set spares [free_spares]
   set mapping [dict create]
+  set inserted {}
   set flops {}
+  set readers {}
   set gates {}
   dict for {name cell} $cells {
-    if {[lindex $cell 0] eq "FLOP"} {
+    set old_data 0
+    foreach source [dict values [lindex $cell 3]] {
+      if {[lindex $source 0] eq "base" && [lindex $source 2] eq "d"} {
+        set old_data 1
+      }
+    }
+    if {[lsearch -exact $anchored $name] >= 0} {
+      set old_data 1
+    }
+    set base_input 0
+    foreach source [dict values [lindex $cell 3]] {
+      if {[lindex $source 0] eq "base"} {
+        set base_input 1
+      }
+    }
+    if {$old_data} {
+      lappend inserted $name
+    } elseif {[lindex $cell 0] eq "FLOP"} {
       lappend flops $name
+    } elseif {$base_input} {
+      lappend readers $name
     } else {
       lappend gates $name
     }
   }
-  set order [concat $flops $gates]
+  set order [concat $inserted $flops $readers $gates]
   foreach name $order {
     set kind [lindex [dict get $cells $name] 0]
     set master "[dict get $::spare_kinds $kind]_ASAP7_75t_L"
@@ -312,15 +389,23 @@ proc new_net {name} {
   return $net
 }
 
+# Spares are held dont_touch, and so are their tie nets, so the hold is
+# lifted for the move and put back on the spare after it.
 proc move_pin {iterm net} {
   set touched {}
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     lappend touched $old
+    $old setDoNotTouch 0
     $iterm disconnect
   }
+  $net setDoNotTouch 0
   $iterm connect $net
   lappend touched $net
+  $inst setDoNotTouch $held
   return $touched
 }
 
