@@ -422,6 +422,21 @@ def mixed_increments(case):
         set_increments(case, radar, table, settle=False)
 
 
+def commit_ego(case, ego):
+    case.write(m.REG_EGO_VX, ego[0], settle=False)
+    case.write(m.REG_EGO_VY, ego[1], settle=False)
+    case.write(m.REG_EGO_YAW_RATE, ego[2], settle=False)
+    case.write(m.REG_CONTROL, m.COMMIT_EGO)
+
+
+def weak_closers(case, after, snr=0x10):
+    """One weak beat of every radar just after a time, which moves its watermark and queues nothing."""
+    for radar in range(m.RADARS):
+        if snr >= case.model.snr_min[radar]:
+            raise RuntimeError(f"{case.name}: a closing beat of radar {radar} would not be weak")
+        case.det_at(radar, (after + 10 + 7 * radar) & 0xFFFFFFFF, 128, 64, snr=snr)
+
+
 # runs
 
 def case_workload():
@@ -979,6 +994,39 @@ def case_epochs():
         case.emit("sync", 20000)
         case.emit("wait", 100)
         closers(case, rng, end)
+    case.counters()
+
+    case.comment("an empty first epoch after a clk reset, closed by weak beats with every queue empty")
+    case.settle()
+    case.emit("reset", 1, 8, 8, 0, case.bench_passes, 0)
+    case.broadcast("reset_clk")
+    for radar in range(m.RADARS):
+        case.write(m.radar_register(radar, m.RADAR_SNR_MIN), 0x20, settle=False)
+    commit_ego(case, (-9000, 2500, 4000))
+    case.write(m.REG_EPOCH_END0, 0x40000000, settle=False)
+    case.start()
+    end = case.model.epoch_end
+    case.comment("the ego set committed during the empty epoch is the one that the next epoch takes")
+    commit_ego(case, (20000, -6000, -5000))
+    weak_closers(case, end)
+    if case.model.epoch_count != 1 or any(case.model.queues) or case.model.release_count:
+        raise RuntimeError("epochs: the first epoch after the reset did not close empty")
+    case.emit("waitpass", case.completed, 200000)
+    case.emit("read", m.REG_UPDATE_ROWS, 0, 0xFFFFFFFF, m.OKAY)
+    case.emit("read", m.REG_UPDATE_CYCLES, 0, 0xFFFFFFFF, m.OKAY)
+    end = (end + case.model.epoch_len) & 0xFFFFFFFF
+    epoch_traffic(case, rng, end, 30, inside_cell)
+
+    case.comment("an ego set committed after the last release of an epoch and before its close")
+    weak_closers(case, (end - 60) & 0xFFFFFFFF)
+    released = case.model.release_count
+    commit_ego(case, (-15000, 4000, 6500))
+    if released != 30 or any(case.model.queues) or case.model.epoch_count != 1:
+        raise RuntimeError("epochs: the second epoch was not released whole before the commit")
+    weak_closers(case, end)
+    end = (end + case.model.epoch_len) & 0xFFFFFFFF
+    epoch_traffic(case, rng, end, 30, inside_cell)
+    closers(case, rng, end)
     case.counters()
     case.finish()
 
