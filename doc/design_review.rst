@@ -383,3 +383,40 @@ run list of the layout runs.
        and its inputs keep their hold without buffers.
      - runs route-strips-rebuilt and sram-clock, run recovery (SRAM clock
        report of the ECO)
+
+Review of the release 1.1 testbench
+-----------------------------------
+
+The testbench of release 1.1 was read against its wrong clock gate enables and
+the survivor of the mutant check, for situations that no run reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - No run closed an epoch with every queue empty or committed an ego set
+       that only a close with no release after the commit would take, so the
+       merger's next ego set loaded at each release instead of at the close
+       passed every run.
+     - major
+     - ``epochs`` ends with a ``clk`` reset, an empty first epoch and an
+       epoch whose last release comes well before its close, each closed by
+       weak beats with every queue empty and each with an ego set committed
+       before the close. The wrong enable is in ``tests/patches``.
+     - ``epochs``, ``make bench-gates`` (``gate_merger_next_ego``)
+   * - 42
+     - The forced opening of the clock gate of radar 2's second queue head
+       entry stuck at 0 survives the mutant check. That entry has no reset
+       and is read only after the arrival that loads it, so the value that it
+       keeps while the reset is held never reaches an output, and no test can
+       show the mutant.
+     - minor
+     - None. The design is not changed for it, and the mutant check passes
+       with it.
+     - sign-off's mutant check (survivor 109 of the default draw)

@@ -535,8 +535,7 @@ Wrong enables
 
 ``make bench-gates`` gives each gated group a wrong enable from a patch in
 ``tests/patches`` and requires every patch to fail at least one run of the
-testbench. The runs below failed in ``make bench-gates`` at commit
-``691a469``, all thirteen in Verilator.
+testbench. The runs below failed in ``make bench-gates``, in Verilator.
 
 .. list-table:: Runs that catch a wrong enable
    :header-rows: 1
@@ -577,6 +576,9 @@ testbench. The runs below failed in ``make bench-gates`` at commit
    * - ``gate_merger_ego``
      - epoch ego set loaded at arming only
      - ``epochs``
+   * - ``gate_merger_next_ego``
+     - next epoch's ego set loaded at each release instead of at the close
+     - ``epochs``
    * - ``gate_compensation_stage``
      - first stage of the ``xr`` and ``yr`` products on cycle 6's enable
      - all
@@ -607,9 +609,9 @@ for this count, and not kept, counted them in each run of the testbench.
      - grid origin terms one stage late
      - ``columns``
    * - a close with every queue empty
-     - none
-     - none found
-     -
+     - ``epochs`` (2 closes, after a ``clk`` reset)
+     - next ego set loaded at each release
+     - ``epochs``
    * - back-pressure on both streams (``det_tready`` and ``grid_tready``
        low while their valid is high)
      - ``epochs`` (6,273 cycles), ``late`` (4)
@@ -622,21 +624,22 @@ for this count, and not kept, counted them in each run of the testbench.
 The ``tables`` run accepts a drained write at any split point of the
 detections, so a lag of one detection behind a ``GRID_ORIGIN_X`` write looks
 like a later split, and only the epochs of ``columns``, which change the
-origin between epochs, catch it. No run closes an epoch with every queue
-empty, and the registers that a close loads are caught through other closes:
-the epoch end in every run and the floor in ``late``. Taking the next epoch's
-ego set at each release instead of at the close (``next_vx`` on
-``release_now``) is caught by no run, because no run commits an ego set that
-only a close with no release after the commit would take. A case written for
-this check and not kept (the set-up of ``epochs``, then one detection from
-each radar beyond the first epoch end and one beyond the second, so that the
-first epoch closes empty) gave a second pass whose footprints were one row
-off.
+origin between epochs, catch it. The registers that a close loads are caught
+through closes with entries queued, the epoch end in every run and the floor in
+``late``, and through the two closes of ``epochs`` with every queue empty. Those
+follow a ``clk`` reset: the first epoch ends without a detection, and a later
+one after its last release, each closed by weak beats of every radar and each
+with an ego set committed before the close. The next ego set loaded at each
+release instead of at the close (``gate_merger_next_ego``) then keeps the set
+loaded while the reset held its gate open, or the set of the last release, and
+both following passes fail. No run of release 1.1 caught it, because no run
+committed an ego set that only a close with no release after the commit would
+take.
 
 The target was seen to fail once on a correct enable, stage 4 of ingress on
 the stall alone, which is the load condition of those registers before they
 were gated (``FAIL gate_ingress_stall_alone: no run fails``). It takes about
-seven minutes, most of it in the fourteen Verilator builds.
+seven minutes, most of it in the fifteen Verilator builds.
 
 The gated RTL was also run in lockstep with the RTL of commit ``e3a7a14`` on
 the twelve runs of the testbench and ``forward``, with every output compared at

@@ -40,3 +40,5 @@ route-strips-rebuilt,synthesis 55220 cells at commit 28881d7,ECO,,,,,,44343,,reb
 recovery,synthesis 54880 cells,ECO with hold buffers taken out at 15 ps and setup repaired on the extracted layout; whole sign-off with record,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks; 6743 cells added; hold buffers 1816 (scan 89 SRAM 5 data 1722); logic 12.52 mW and power_mw 71.99; cell area 9038.5 um2; IR 1.86%; own checks views check and copies proof passed; see Power and area recovery
 recovery-clean,synthesis 54880 cells,make signoff from a clean checkout of 1bb1984 with an empty build folder,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks and the record check passed; figures equal to run recovery; copies proven; own checks and views check passed; 35 min; see Release 1.1
 release-1.1,synthesis 54880 cells,whole sign-off with --release on the layout of run recovery at commit e52646d,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 30 checks including lock and record; nothing open; see Release 1.1
+bench-gates-1.1-cases,RTL at commit 512cab0,make bench-gates on the case files of release 1.1 (failed),,,,,,,,the next ego set loaded at each release passed all 13 runs; see Testbench of the release 1.2 base
+bench-base,RTL at commit 512cab0,make bench and bench-lanes4 and bench-gates; sign-off design bench coverage mutants,,,,,,,,24 and 26 runs pass; 15 of 15 wrong enables caught; coverage 99.28% lines 98.76% branches; mutants 30 of 30 and 19 of 20 (survivor 109); release 1.1's 96 passes unchanged; see Testbench of the release 1.2 base

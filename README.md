@@ -101,10 +101,6 @@ CI runs `.ci/run`, which calls `make ci`.
   the equivalence checker's reset sets only the registers one step from the
   held inputs (runs copies-gated and copies-cut). The copies of run recovery
   are of registers on the free-running clocks and are proven.
-- No bench run catches a wrong enable of the merger's next ego set taken at
-  each release rather than at the close: a close with empty queues is in no
-  run, and the testbench is locked in this release. A scratch case with an
-  empty first epoch showed the footprints one row off with that enable.
 - One mutant of the clock gates survives (the forced opening stuck at 0 on
   the gate of radar 2's second queue head entry), which no output can show
   because that entry is read only after the arrival that loads it; the
