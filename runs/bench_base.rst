@@ -65,7 +65,9 @@ grids``).
 Results
 -------
 
-Run bench-base, at commit ``512cab0`` with four threads:
+Run bench-base, at commit ``512cab0`` with four threads. The column of release
+1.1's cases was run on commit ``d6735c5``, which has the RTL and cases of
+release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -77,10 +79,10 @@ Run bench-base, at commit ``512cab0`` with four threads:
      - 24 of 24 pass
      - 24 of 24 pass (12 s with the builds)
    * - ``make bench-lanes4``
-     - 26 of 26 pass
+     - not run again (26 of 26 in release 1.1)
      - 26 of 26 pass, lane use 1.000, latency 19 (22 s)
    * - ``make bench-gates``
-     - 14 patches caught; ``gate_merger_next_ego`` passed every run
+     - only ``gate_merger_next_ego`` run, which passed all 13 runs
      - 15 of 15 caught, ``gate_merger_next_ego`` by ``epochs`` (400 s)
    * - sign-off ``design``, ``bench``
      - pass, 12 runs
