@@ -42,3 +42,4 @@ recovery-clean,synthesis 54880 cells,make signoff from a clean checkout of 1bb19
 release-1.1,synthesis 54880 cells,whole sign-off with --release on the layout of run recovery at commit e52646d,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 30 checks including lock and record; nothing open; see Release 1.1
 bench-gates-1.1-cases,RTL at commit 512cab0,make bench-gates on the case files of release 1.1 (failed),,,,,,,,the next ego set loaded at each release passed all 13 runs; see Testbench of the release 1.2 base
 bench-base,RTL at commit 512cab0,make bench and bench-lanes4 and bench-gates; sign-off design bench coverage mutants,,,,,,,,24 and 26 runs pass; 15 of 15 wrong enables caught; coverage 99.28% lines 98.76% branches; mutants 30 of 30 and 19 of 20 (survivor 109); release 1.1's 96 passes unchanged; see Testbench of the release 1.2 base
+bench-eco,patched RTL (ECO RTL patch of main) at commit 0febd58,patched bench in the ECO copy; sign-off design bench coverage mutants (default draw and seeds 2 and 3),,,,,,,,24 and 26 runs pass with lane use 1.000 and latency 17 and 19; coverage 99.29% lines 98.77% branches; mutants 30 of 30 and 19 of 20; 10 wrong variants of which 9 caught and 1 not visible at the ports; base passes unchanged; see Testbench of the radar enable
