@@ -139,6 +139,7 @@ ci-floorplan: $(PLACED_NETLIST)
 
 ci: ci-front
 	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
+	$(MAKE) ci-eco
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
 

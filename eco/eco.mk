@@ -4,7 +4,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch $(filter-out eco/rtl.patch,$(sort $(wildcard eco/*.patch)))
-ECO_COPIED := Makefile design.json rtl tb model tests constraints tools scripts flow signoff
+ECO_COPIED := Makefile design.json rtl tb model tests constraints tools scripts flow signoff doc
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/egf.v
 ECO_LIST := eco/radar_enable.eco
@@ -19,6 +19,8 @@ $(ECO_SRC)/applied: $(ECO_DIR)/src.sha256
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; done
 	sed -e 's|^rtl/|$(ECO_SRC)/rtl/|' $(ECO_SRC)/rtl/files.f > $(ECO_SRC)/files_from_root.f
+	cd $(ECO_SRC) && python3 tests/gen_cases.py > $(ECO_DIR)/cases.log
+	python3 eco/design_from_root.py $(ECO_SRC)/design.json build/eco/src > $(ECO_DIR)/design.json
 	touch $@
 
 eco-src: $(ECO_SRC)/applied
@@ -106,3 +108,12 @@ eco-trial:
 	cp $(TRIAL_ODB:.odb=.sdc) $(trial_results)/6_0_base.sdc
 	ECO_TRIAL=1 $(ORFS_MAKE) FLOW_VARIANT=radar_trial run RUN_SCRIPT=$(abspath eco/radar_enable.tcl) RUN_LOG_NAME_STEM=6_0_radar_trial
 	cat $(layout_work)/reports/asap7/egf/radar_trial/6_0_radar_enable_trial.rpt
+
+# CI: the patched copy's lock, design and bench checks, the patched bench at four lanes, and the proof of
+# the logic list with its failing case
+.PHONY: ci-eco
+
+ci-eco: $(ECO_SRC)/applied
+	signoff run signoff/egf_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_front
+	$(MAKE) -C $(ECO_SRC) bench-lanes4 THREADS=$(THREADS)
+	$(MAKE) eco-list-proof eco-list-proof-bad

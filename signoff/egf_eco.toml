@@ -1,5 +1,5 @@
 include = "signoff/egf_eco.limits.toml"
-design = "build/eco/src/design.json"
+design = "build/eco/design.json"
 related_clocks = [["clk", "clk_cfg"]]
 
 [vars]
