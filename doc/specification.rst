@@ -875,3 +875,80 @@ cycle, and four lanes take two passes a row in consecutive cycles, where the
 second pass takes the first's result from the update register, so that the
 forwarding loop (select and saturating add across a 256-bit word) closes in
 one cycle.
+
+Radar enable ECO
+----------------
+
+Release 1.2 adds ``RADAR_ENABLE`` (see the interface's Radar enable section)
+to the frozen base as a change of the metal layers alone. The base keeps
+release 1.1's RTL and scripts, so that ``make`` rebuilds it as it was signed
+off, and every change of the RTL, the model, the case generator and the
+testbench is a patch in ``eco/`` that ``make`` applies to a copy of the
+project in ``build/eco/src``. The copy is what the ECO's configuration,
+``signoff/egf_eco.toml``, reads as the design, and its RTL is synthesized
+on its own to give the netlist that the ECO'd layout is proven against.
+
+RTL change
+~~~~~~~~~~
+
+The register block holds the four enable bits on ``clk_cfg``, reset to ones
+by ``rst_cfg``. Ingress takes them into four registers on ``clk`` each cycle.
+The input buffer's leave is split into a pass, which needs the head's radar
+enabled, room in its queue and no stall, and a discard, which takes a beat of
+a disabled radar with neither. Both empty the buffer's head, and only the
+pass loads the first pipeline stage and counts in the occupancy. A disabled
+radar's timeout counter is restarted every cycle, as while disarmed. A
+disabled radar with an occupancy of zero sets a register of its own, and the
+radar's timed-out output is that register ORed with the counter's timed-out
+register, which is left as it was.
+
+The second register keeps the OR off the counter's compare, which is the
+critical path into the timed-out register. On a trial base the same term
+put in front of that register's D pin missed setup by 15 to 40 ps at SS,
+while the paths from the timed-out registers have more than 100 ps to spare.
+
+Logic list
+~~~~~~~~~~
+
+No tool computes a functional patch, and the patched RTL's synthesis differs
+from the base's in whole cones (53,888 cells against 54,880). The patch is
+therefore written by hand in ``eco/radar_enable.eco`` as a list of 78 gates
+and 12 flops on named nets of the base: register outputs, the D pins of the
+registers whose next state changes, the load pins of the buffer's leave (the
+synthesized net ``_043358_`` and its complement) and of the timeout restart,
+and every functional load of the four timed-out registers. Base registers
+have only QN outputs, so the list reads their complements. It uses only the
+kinds that a spare group holds.
+
+The list is proven in two steps before any layout work, by
+``make eco-list-proof``. The patched RTL's synthesis is proven equal to the
+patched RTL, and the list applied to the base's synthesized netlist with new
+cells (``eco/apply_netlist.py``) is proven equal to that synthesis register
+by register. ``make eco-list-proof-bad`` shows the second proof fail on a
+list whose pass is an OR.
+
+Mapping and routing
+~~~~~~~~~~~~~~~~~~~
+
+``eco/radar_enable.tcl`` runs on the base's final database as a flow variant
+of its own (``radar_enable``). Each cell of the list is given a place, the
+mean of the places of what it connects to, where a new load on a base net
+and a rewired load count three times, since their wires lengthen paths of the
+base, and a cell that takes over every load of a register stands at that
+register. Cells in front of a register and those that take over its loads
+are mapped first, then the flops, then the gates that load a base net, each
+onto the nearest free spare of its master. A spare flop keeps the ``clk``
+leaf that the tree builder gave it, or moves to the nearest leaf of
+``clk_cfg``. The new flops of each clock are stitched as one run into a chain
+of that clock, between the two flops of a chain link nearest to them, so
+that two chains grow by the flops that the ECO adds.
+
+Only the nets whose pins changed lose their wires, and the router then routes
+them again in an incremental pass. The router may move the wires of
+neighbouring nets, which the frozen base layers allow, and the nets routed
+again are counted in the ECO's report. No cell is added, moved, removed or
+resized, and the fill cells stay as placed.
+
+Each crossing from ``clk_cfg`` into the ``clk`` registers passes a spare
+buffer, which holds its hold at FF, where ``clk_cfg`` may arrive 15 ps after
+``clk``.

@@ -2,7 +2,9 @@
 
 views_dir := $(abspath build)/views
 views_work := $(views_dir)/work
-views_database = $(eco_results)/6_final.odb
+# the final layout whose views are written, by default the base's
+views_results ?= $(eco_results)
+views_database = $(views_results)/6_final.odb
 views_corners := ss tt ff
 views_modes := func shift
 views_tech_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -24,7 +26,7 @@ views_files := $(views_dir)/egf.gds $(views_dir)/egf.lef $(views_dir)/egf.v $(vi
 
 views: $(views_files)
 
-$(views_dir)/egf.gds: $(eco_results)/6_final.gds
+$(views_dir)/egf.gds: $(views_results)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
