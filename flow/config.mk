@@ -54,6 +54,13 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
 
+# spare cells, placed once the chains are stitched and legalized with the rest
+export PRE_DETAIL_PLACE_TCL = $(flow_dir)/spares.tcl
+export SPARE_PITCH = 28
+export SPARE_REACH = 20
+export SPARE_GROUP = SDFHx1:3 INVx1:3 BUFx2:2 NAND2x1:2 NOR2x1:2 AND2x2:2 OR2x2:2 AND4x1:1 AO21x1:2 \
+  AO22x1:1 AOI22x1:1 XOR2x2:1 AO32x1:1 TIELOx1:1 TIEHIx1:1
+
 # clock tree and repair
 # The tree is built of the larger buffers, with its skew bounded to 30 ps so
 # that the registers on port paths stay near the mean arrival that the port

@@ -11,7 +11,7 @@ $(error ORFS_MAKE is not set: the tool settings must be included before flow/flo
 endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
-	layout-finish layout-eco layout-def layout-check layout-picture layout-picture-routed \
+	layout-finish layout-eco layout-spares-bad layout-spares-final layout-def layout-check layout-check-spares-bad layout-picture layout-picture-routed layout-spares-picture \
 	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes layout-sram-lead
 
 # each stage starts from the database that the stage before saved
@@ -29,6 +29,8 @@ layout-global-place:
 layout-place:
 	$(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_MAKE) run RUN_SCRIPT=$(layout_dir)/report_place.tcl RUN_LOG_NAME_STEM=3_report_place
+	$(ORFS_MAKE) run RUN_SCRIPT=$(layout_dir)/spares_report.tcl RUN_LOG_NAME_STEM=3_spares \
+		SPARES_ODB=3_place.odb SPARES_SDC=3_place.sdc SPARES_REPORT=3_spares.txt
 
 layout-cts:
 	$(ORFS_MAKE) do-cts
@@ -49,6 +51,19 @@ layout-eco:
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
+# The spare check must fail on the database before the spares are inserted.
+layout-spares-bad:
+	@if $(ORFS_MAKE) run RUN_SCRIPT=$(layout_dir)/spares_report.tcl RUN_LOG_NAME_STEM=3_spares_bad \
+		SPARES_ODB=3_4_place_resized.odb SPARES_SDC=2_floorplan.sdc SPARES_REPORT=3_spares_bad.txt > /dev/null 2>&1; then \
+	  echo "spare check passed on a layout without spares"; exit 1; fi
+	@grep -h 'FAIL the layout holds no spare cells' $(layout_work)/logs/asap7/egf/base/3_spares_bad.log \
+	  || { echo "spare check failed for another cause"; exit 1; }
+
+# spare cells of the final layout against their plan
+layout-spares-final:
+	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/spares_report.tcl RUN_LOG_NAME_STEM=6_spares \
+		SPARES_ODB=6_final.odb SPARES_SDC=6_final.sdc SPARES_REPORT=6_spares.txt
+
 # checks and picture of the placed design
 LAYOUT_DEF ?= $(layout_results)/3_place.def
 
@@ -56,12 +71,29 @@ layout-check:
 	python3 $(layout_dir)/check_floorplan.py --def $(LAYOUT_DEF) --config $(layout_dir)/config.mk \
 		$(addprefix --lef ,$(layout_lefs))
 
+# The check must fail on a copy of the layout with one spare cell resized.
+layout-check-spares-bad:
+	@mkdir -p $(layout_work)/check_bad
+	sed -e 's/^\( *- spare_g00_nand2_0 \)NAND2x1_ASAP7_75t_L/\1NAND2x2_ASAP7_75t_L/' $(LAYOUT_DEF) > $(layout_work)/check_bad/resized.def
+	@if python3 $(layout_dir)/check_floorplan.py --def $(layout_work)/check_bad/resized.def --config $(layout_dir)/config.mk \
+		$(addprefix --lef ,$(layout_lefs)) > $(layout_work)/check_bad/resized.log; then \
+	  echo "floorplan check passed with a resized spare"; exit 1; fi
+	@grep '^FAIL  every spare group' $(layout_work)/check_bad/resized.log || { echo "floorplan check failed for another cause"; exit 1; }
+
 # The README's copy is cut to 32 colors, which keeps it near 130 KB.
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(layout_reports)/egf_placed.png \
 		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7" \
 		openroad -exit -no_splash $(layout_dir)/picture.tcl
 	convert $(layout_reports)/egf_placed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_placed.png
+
+# spare groups on the placed layout, over the cells alone
+layout-spares-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(layout_reports)/egf_spares_cells.png \
+		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9" PICTURE_DIE=1 \
+		openroad -exit -no_splash $(layout_dir)/picture.tcl
+	python3 $(layout_dir)/spares_picture.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(layout_lefs)) \
+		--picture $(layout_reports)/egf_spares_cells.png --config $(layout_dir)/config.mk --out $(layout_dir)/../runs/egf_spares.png
 
 # the routed layout with its signal layers, under the rails
 layout-picture-routed:
