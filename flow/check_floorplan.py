@@ -18,6 +18,9 @@ ASYNCHRONOUS_PORTS = ("rst_n", "rst_cfg_n")
 PASS_THROUGH = re.compile(r"(CK)?(BUF|INV)|HB")
 # each chain's end is gated with scan_en on its B input
 SCAN_OUT_GATE = re.compile(r"AND2x")
+# spare cells and their tie nets, named by group
+SPARE = re.compile(r"^spare_g(\d+)_([a-z0-9]+)_\d+$")
+SPARE_NET = re.compile(r"^spare_g(\d+)_tie_(lo|hi)$")
 SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYERS = ("M1", "M8", "M9")
 WEST_PORTS = re.compile(r"^(cfg_.*|clk|clk_cfg|rst_n|rst_cfg_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
@@ -69,10 +72,16 @@ def read_config(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise CheckError(f"cannot read {path}: {error}")
+    joined = []
     for line in lines:
+        if joined and joined[-1].endswith("\\"):
+            joined[-1] = joined[-1][:-1] + " " + line.strip()
+        else:
+            joined.append(line)
+    for line in joined:
         match = re.match(r"^(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*)$", line)
         if match:
-            settings[match.group(1)] = match.group(2).strip()
+            settings[match.group(1)] = " ".join(match.group(2).split())
     return settings
 
 
@@ -193,11 +202,15 @@ def utilization(design, macros, core_area, report):
             cell_area += cell["width"] * cell["height"]
     buffer = macros[HOLD_BUFFER]
     hold_area = macro_inputs * HOLD_BUFFERS_PER_INPUT * buffer["width"] * buffer["height"]
+    spare_area = sum(macros[master]["width"] * macros[master]["height"]
+                     for name, (master, *_rest) in design["components"].items() if SPARE.match(name))
     # the clock tree and the setup repair behind it, measured on a trial tree of the placed block
-    tree_area = TREE_AND_REPAIR_SHARE * cell_area
+    tree_area = TREE_AND_REPAIR_SHARE * (cell_area - spare_area)
     used = (cell_area + macro_area + hold_area + tree_area) / core_area * 100
-    print(f"      core {core_area:.1f} um2, cells and taps {cell_area:.1f}, macros {macro_area:.1f}, "
-          f"hold buffers for {macro_inputs} macro inputs {hold_area:.1f}, clock tree and repair {tree_area:.1f}")
+    print(f"      core {core_area:.1f} um2, cells and taps {cell_area:.1f} with {spare_area:.1f} of spares, "
+          f"macros {macro_area:.1f}, hold buffers for {macro_inputs} macro inputs {hold_area:.1f}, "
+          f"clock tree and repair {tree_area:.1f}")
+    print(f"      utilization without the spares {used - spare_area / core_area * 100:.1f} %")
     report.check(abs(used - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
                  f"utilization over the L-shaped core {used:.1f} % (target {UTILIZATION_TARGET} %)")
     slvt = sum(1 for master, *_rest in design["components"].values()
@@ -342,7 +355,9 @@ def chains(design, macros, report):
             net = pin_net.get((driver[0], "A"))
         return False
 
-    scan_flops = {name for name, (master, *_rest) in design["components"].items() if master.startswith("SDFH")}
+    spares = {name for name in design["components"] if SPARE.match(name)}
+    scan_flops = {name for name, (master, *_rest) in design["components"].items()
+                  if master.startswith("SDFH") and name not in spares}
     plain_flops = [name for name, (master, *_rest) in design["components"].items()
                    if re.match(r"DFF[HL]Q", master)]
     report.check(not plain_flops, f"every flop is a scan flop ({len(scan_flops)} scan, {len(plain_flops)} plain)")
@@ -387,12 +402,63 @@ def chains(design, macros, report):
         report.check(not fed_by_port(order[-1]), f"chain {index} does not end on a synchronizer's first stage")
         if len(domains) == 1:
             lengths[domains.pop()].append(len(order))
-    report.check(seen == scan_flops, f"chains hold {len(seen)} of {len(scan_flops)} scan flops")
+    report.check(seen == scan_flops, f"chains hold {len(seen)} of {len(scan_flops)} scan flops, spares left out")
+    report.check(not seen & spares, f"no spare cell on a chain ({len(seen & spares)} found)")
     for clock, counts in sorted(lengths.items()):
         report.check(max(counts) - min(counts) <= 1, f"{clock} chains balanced: {counts}")
     enable = ports.get("scan_en")
     direct = sum(1 for load in loads.get(enable, []) if load[1] == "SE")
     report.check(direct <= 64, f"scan_en drives {direct} scan enables directly, the rest through its buffer tree")
+
+
+def spare_cells(design, macros, settings, report):
+    plan = {}
+    for entry in settings.get("SPARE_GROUP", "").split():
+        cell, count = entry.split(":")
+        plan[re.match(r"([A-Za-z]+\d*)x\d", cell).group(1).lower()] = (f"{cell}_ASAP7_75t_L", int(count))
+    if not plan:
+        raise CheckError("the flow settings give no SPARE_GROUP")
+    groups = defaultdict(lambda: defaultdict(list))
+    for name, (master, *_rest) in design["components"].items():
+        match = SPARE.match(name)
+        if match:
+            groups[int(match.group(1))][match.group(2)].append(master)
+    report.check(bool(groups) and sorted(groups) == list(range(len(groups))),
+                 f"{len(groups)} spare groups, numbered from g00 without a gap")
+    wrong = []
+    for group, kinds in sorted(groups.items()):
+        for kind, (master, count) in plan.items():
+            found = kinds.get(kind, [])
+            if len(found) != count or any(cell != master for cell in found):
+                wrong.append(f"g{group:02d} {kind}: {len(found)} of {count}, {sorted(set(found))}")
+        wrong += [f"g{group:02d} {kind}: not planned" for kind in kinds if kind not in plan]
+    cells = sum(count for _master, count in plan.values())
+    area = sum(macros[master]["width"] * macros[master]["height"] * count for master, count in plan.values())
+    report.check(not wrong, f"every spare group holds its {cells} planned cells of {area:.2f} um2"
+                 + (f", not {wrong[0]} and {len(wrong) - 1} more" if wrong else ""))
+
+    # inputs only on the group's tie nets, outputs open, flop clocks on clk
+    ports = {name: net for name, (_layer, _box, net) in design["pins"].items()}
+    stray = []
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            match = SPARE.match(inst)
+            if not match:
+                continue
+            tie = SPARE_NET.match(net)
+            if match.group(2) == "sdfh" and pin == "CLK":
+                if tie:
+                    stray.append(f"{inst}/{pin} on {net}")
+            elif not tie or tie.group(1) != match.group(1):
+                stray.append(f"{inst}/{pin} on {net}")
+        if SPARE_NET.match(net):
+            stray += [f"{net} reaches {inst}/{pin}" for inst, pin in connections
+                      if not SPARE.match(inst) or SPARE.match(inst).group(1) != SPARE_NET.match(net).group(1)]
+    report.check(not stray, "spare inputs tied within their groups and outputs open"
+                 + (f", not {stray[0]} and {len(stray) - 1} more" if stray else ""))
+    clocked = sum(1 for inst, pin in design["nets"].get(ports.get("clk"), []) if SPARE.match(inst) and pin == "CLK")
+    flops = sum(len(kinds.get("sdfh", [])) for kinds in groups.values())
+    print(f"      {clocked} of {flops} spare flops hang on the clk port net itself, the rest on its tree")
 
 
 def routing_layers(design, settings, report):
@@ -420,6 +486,7 @@ def main():
         macro_placement(design, macros, settings, notch, core, core_notch, report)
         pin_sides(design, layers, notch, report)
         chains(design, macros, report)
+        spare_cells(design, macros, settings, report)
         routing_layers(design, settings, report)
     except (CheckError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  the check could not run: {error!r}")

@@ -367,7 +367,8 @@ set candidates {}
 foreach cell [all_registers -cells] {
   set name [get_full_name $cell]
   set inst [$block findInst $name]
-  if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || [$inst findITerm D] eq "NULL"
+  if {[[$inst getMaster] getType] ne "CORE" || [$inst isDoNotTouch] || [string match spare_* $name]
+      || [$inst findITerm D] eq "NULL"
       || [$inst findITerm SI] eq "NULL" || [[$inst findITerm SI] getNet] eq "NULL"} {
     continue
   }

@@ -2,6 +2,18 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# spare flops kept from here on
+# The tree builder has given each spare flop a leaf, and from now on no
+# repair may resize, buffer or copy them, as none may the spare gates.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_sdfh_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+puts "spares: $held spare flops set dont_touch after the tree"
+
 # SRAM clocks, ahead of their registers
 source [file join [file dirname [info script]] sram_clock.tcl]
 

@@ -1,6 +1,8 @@
 namespace eval scan_order {
+  # Spare flops hang on the clk tree with their scan pins tied, and stay off the chains.
   proc is_scan_flop {inst} {
-    return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"}]
+    return [expr {[$inst findITerm SI] ne "NULL" && [$inst findITerm CLK] ne "NULL" && [$inst findITerm QN] ne "NULL"
+      && ![string match spare_* [$inst getName]]}]
   }
 
   proc passes_through {inst} {
@@ -452,6 +454,9 @@ read_shift_constraints
 estimate_parasitics -placement
 set timed 0
 foreach pin [get_pins -hierarchical */SI] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   set slack [get_property $pin slack_min]
   if {[string is double -strict $slack] && abs($slack) < 1e6} {
     incr timed

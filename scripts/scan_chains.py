@@ -8,6 +8,8 @@ from collections import defaultdict
 
 CHAIN_COUNT = 8
 SCAN_FLOP = re.compile(r"^SDFH")
+# spare flops, which stand off the chains
+SPARE = re.compile(r"^spare_g\d+_")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
 # the gate that holds a scan output low in functional mode, with scan_en on B
@@ -95,7 +97,9 @@ def trace(cells, aliases):
             if pin == "A" and PASS_THROUGH.match(master) and "Y" in pins:
                 frontier.append((source(pins["Y"]), inverted ^ bool(INVERTING.match(master))))
 
-    scan_flops = {name for name, (master, _pins) in cells.items() if SCAN_FLOP.match(master)}
+    spares = {name for name, (master, _pins) in cells.items() if SCAN_FLOP.match(master) and SPARE.match(name)}
+    scan_flops = {name for name, (master, _pins) in cells.items()
+                  if SCAN_FLOP.match(master) and name not in spares}
     seen = set()
     chains = []
     for index in range(CHAIN_COUNT):
@@ -142,6 +146,8 @@ def trace(cells, aliases):
             raise TraceError(f"chain {index} stops after {length} flops at net {net}: "
                              f"{len(found)} scan inputs follow, port {end} {port}")
         chains.append((length, inversions % 2))
+    if seen & spares:
+        raise TraceError(f"spare flops on the chains: {sorted(seen & spares)[:4]}")
     if seen != scan_flops:
         raise TraceError(f"the chains hold {len(seen)} of {len(scan_flops)} scan flops")
     return chains
