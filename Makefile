@@ -11,6 +11,7 @@ include scripts/own.mk
 -include tests/gates.mk
 -include flow/views.mk
 -include scripts/power.mk
+-include scripts/base.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf.toml
@@ -149,7 +150,8 @@ signoff: $(SYNTH_NETLIST)
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
 	$(MAKE) layout-cts layout-route layout-finish layout-eco
 	$(MAKE) views
-	status=0; $(MAKE) copies-equivalence copies-check || status=1; signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	status=0; $(MAKE) layout-spares-final base-digest || status=1; \
+	  $(MAKE) copies-equivalence copies-check || status=1; signoff run $(CONFIG) -j $(THREADS) || status=1; \
 	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; exit $$status
 
 clean:
