@@ -62,7 +62,7 @@ layout-spares-bad:
 # spare cells of the final layout against their plan
 layout-spares-final:
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/spares_report.tcl RUN_LOG_NAME_STEM=6_spares \
-		SPARES_ODB=6_final.odb SPARES_SDC=6_final.sdc SPARES_REPORT=6_spares.txt
+		SPARES_ODB=6_final.odb SPARES_SDC=6_1_fill.sdc SPARES_REPORT=6_spares.txt
 
 # checks and picture of the placed design
 LAYOUT_DEF ?= $(layout_results)/3_place.def

@@ -83,11 +83,15 @@ set lines [expr {int(ceil(double([$core dy]) / $pitch))}]
 set origin_x [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2.0}]
 set origin_y [expr {[$core yMin] + ([$core dy] - ($lines - 1) * $pitch) / 2.0}]
 set points {}
+set in_notch 0
+set moved 0
+set dropped 0
 for {set line 0} {$line < $lines} {incr line} {
   for {set column 0} {$column < $columns} {incr column} {
     set x [expr {$origin_x + $column * $pitch}]
     set y [expr {$origin_y + $line * $pitch}]
     if {$x > $notch_x && $y > $notch_y} {
+      incr in_notch
       continue
     }
     if {[on_row $x $y]} {
@@ -97,6 +101,9 @@ for {set line 0} {$line < $lines} {incr line} {
     lassign [nearest_row_point $x $y] row_x row_y
     if {hypot($row_x - $x, $row_y - $y) < $pitch / 2 && [nearest_group $row_x $row_y $points] > $pitch / 2} {
       lappend points [list $row_x $row_y]
+      incr moved
+    } else {
+      incr dropped
     }
   }
 }
@@ -219,8 +226,9 @@ foreach point $points {
 }
 global_connect
 
-puts [format "spares: %d groups, %d on the %.0f um grid and %d added for the reach" [llength $points] \
-  $grid_groups [expr {double($pitch) / $dbu}] [expr {[llength $points] - $grid_groups}]]
+puts [format "spares: %d by %d points on the %.0f um grid, %d in the notch, %d on rows, %d moved to a row, %d dropped" \
+  $columns $lines [expr {double($pitch) / $dbu}] $in_notch [expr {$grid_groups - $moved}] $moved $dropped]
+puts [format "spares: %d groups, %d of them added for the reach" [llength $points] [expr {[llength $points] - $grid_groups}]]
 puts [format "spares: farthest site %.1f um from a group, reach %.0f um" [expr {$farthest / $dbu}] \
   [expr {double($reach) / $dbu}]]
 puts [format "spares: %d cells, %.1f um2" $created [expr {$area / $dbu / $dbu}]]
