@@ -857,6 +857,231 @@ state beyond the synchronizers, so such a copy could not be proven and is
 not made. The netlist with the copies is proven equal to the placed netlist,
 which is proven equal to the RTL, after one tick of each clock.
 
+Spare cells
+-----------
+
+The base layers hold spare cells, so that a change of function after
+tape-out can be made on the metal layers alone. They stand in groups of equal
+contents spread over the core, with every input tied to a constant and every
+output open, and they take no part in the function, the scan chains or the
+timing of the block. A change reconnects the inputs of the spares that it
+takes from their tie nets to its own signals, and their outputs to its loads.
+The inputs that it leaves unused stay on the tie nets, which carry both
+constants through every group.
+
+Groups
+~~~~~~
+
+Every group holds the 25 cells below, all of the LVT flavour that the block
+uses, with 2.99 um2 of area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area (um2)
+     - use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - 1.094
+     - register on either clock
+   * - ``INVx1_ASAP7_75t_L``
+     - 3
+     - 0.131
+     - inversion, and the inverted inputs of a four-input NOR
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 0.146
+     - hold delay at FF, fan-out
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 0.175 each
+     - two-input logic
+   * - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``
+     - 2 each
+     - 0.175 each
+     - two-input logic with a stronger output
+   * - ``AND4x1_ASAP7_75t_L``
+     - 1
+     - 0.102
+     - four-input AND, or a four-input NOR on inverted inputs
+   * - ``AO21x1_ASAP7_75t_L``
+     - 2
+     - 0.175
+     - select and hold terms
+   * - ``AO22x1_ASAP7_75t_L``, ``AOI22x1_ASAP7_75t_L``
+     - 1 each
+     - 0.131, 0.146
+     - two-way select
+   * - ``AO32x1_ASAP7_75t_L``
+     - 1
+     - 0.117
+     - enable and select terms of the control logic
+   * - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 0.160
+     - compare, toggle
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - 0.044 each
+     - the group's constants
+
+The contents are sized for a change of the scale of a new control register
+with its synchronization and its use in ingress and the merger, about 8
+registers and 70 gates near the register block and ingress. Their kinds
+follow the control logic of the synthesized netlist. The fan-in cones of the
+registers of ``u_regs``, ``u_ingress``, ``u_merger`` and ``u_queues`` hold 13,235
+gates, of which 34% are ``INVx1``, 10% ``AND2x2``, 10% ``AO32x1``, 5% ``AO332x1``,
+4% each ``OR2x2`` and ``AO221x1``, 3% ``AO21x1`` and 3% ``NOR2x1`` (the 6% of full
+adders are counters and time arithmetic). ``AO32x1`` is therefore added to the
+basic kinds, and the rarer ``AO332x1`` and ``AO221x1`` are left to be built from
+an ``AO32x1`` or ``AO22x1`` and an ``AO21x1``. The four-input NOR of the kit
+exists only at the barred xp25 and xp75 drives, so it is built as an
+``AND4x1`` on three inverters and the gate's own inverted input, which is why
+a group holds three inverters. ``AOI22x1`` is the smallest AOI22 that the
+flow allows.
+
+Place and pitch
+~~~~~~~~~~~~~~~
+
+Every standard-cell row site must lie within 20 um of a group, so that a
+spare gate can be spliced into a net with a detour of at most 40 um (below).
+On a square grid of pitch ``p`` the site farthest from every group lies at
+the centre of a grid square, ``p / sqrt(2)`` from its corners, so ``p`` must
+not exceed 28.3 um, and the grid pitch is 28 um. On the L-shaped core the
+grid is laid over the core's bounding box, centred, in 10 columns and 7
+lines. Of its 70 points 6 fall in the notch and are dropped and 43 fall on
+rows. A point on a macro, its halo or a channel without rows moves to the
+nearest row site when that site lies within half a pitch of it and no group
+stands within half a pitch of that site. This moves 9 points to row sites
+beside the macros and drops 12, and gives 52 groups. The sites of
+every other row, one micron apart, are then read against the groups. The
+farthest lies 19.8 um from a group point (19.7 um from the centre of a
+legalized group), so no group is added for the reach, and a point would be
+added at the farthest site were one over.
+
+The grid places a group, and so three registers and 20 gates, in every
+28 um square, and 15 groups (45 registers, 300 gates) stand over the
+register block, the per-radar ingress control and the merger (x 30 to 150,
+y 80 to 175 um).
+
+Timing of a spare path
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow prices signal wires at 32.3 ohm and 0.173 fF a micron
+(``set_wire_rc -signal`` of the platform). At SS an x1 gate of the kit adds
+about 5 ps for each fF of load and an x2 gate about 2.3 ps, so a micron of
+wire costs an x1 driver 0.88 ps and an x2 driver 0.4 ps, and the wire's own
+delay, ``r c L^2 / 2``, adds 1.1 ps at 20 um and 4.5 ps at 40 um.
+
+A path that runs from a spare register through spare gates into a register
+has the period less 28 ps of setup uncertainty, 25 ps of setup at SS and 30
+ps of skew, the tree's bound, which is 813 ps of delay before the 5% late
+derate. A spare register and six spare gates (``INVx1``, ``AND4x1``,
+``AO21x1``, ``NOR2x1``, ``AO22x1``, ``AND2x2``) into a register take, from the
+Liberty tables at SS with slews carried from stage to stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire between stages (um)
+     - 0
+     - 10
+     - 20
+     - 28
+     - 40
+     - 60
+   * - path delay at SS (ps)
+     - 189
+     - 287
+     - 380
+     - 457
+     - 570
+     - 780
+
+Such a path meets 937 ps with up to 60 um of wire a stage, about 420 um in
+all, so a change built of spares from neighbouring groups is bound by the
+existing paths that it joins, not by its own. A spare gate spliced into an
+existing net, with a group ``L`` away, adds its own delay, the delay of the
+detour of ``2 L`` and the extra load on the net's driver. At SS this is 37 to
+39 ps at 5 um, 45 to 48 ps at 10 um and 55 to 66 ps at 20 um, the reach. A
+spare gate is therefore put only on a path that keeps 70 ps of setup slack at
+SS, the cost at the reach with the 5% late derate. Release 1.1's worst setup
+slack at SS is 31.5 ps, so a change that must alter a path with less moves
+its new term into the cycle before, through a spare register.
+
+Hold at FF is met by delay from the spare buffers and the detour. The
+fastest path, from one register into another, starts at 34 ps (clock to
+output of ``SDFHx1`` at FF with the 5% early derate), and a ``BUFx2`` adds
+14 ps. A path from ``clk_cfg`` into ``clk`` must arrive 15 ps of source
+latency allowance, 8 ps of hold uncertainty and 5 ps of register hold after
+the capturing edge, and the flow keeps a further 5 ps, 33 ps in all, which
+the register meets by 1 ps with both leaves at the same insertion. Against a
+capturing leaf later by up to the tree's 30 ps bound, two ``BUFx2`` a bit
+meet it, so a four-bit crossing needs at most eight, the buffers of the four
+groups nearest its capturing registers. Paths within one clock need none
+while the leaves differ by less than 16 ps.
+
+Area
+~~~~
+
+The spare cells take between 1% and 3% of the cell area. The 52 groups hold
+1,300 cells of 155.4 um2, 1.7% of the 9,038.5 um2 of cells of release 1.1,
+and raise the placed utilization over the L-shaped core from 52.9% to 53.2%.
+
+Connections and names
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+     - connections
+   * - spare cell
+     - ``spare_gNN_KIND_K``
+     - ``NN`` the group from ``00``, ``KIND`` the master's name before its drive
+       in lower case (``sdfh``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``and2``,
+       ``or2``, ``and4``, ``ao21``, ``ao22``, ``aoi22``, ``ao32``, ``xor2``,
+       ``tielo``, ``tiehi``), ``K`` from 0
+   * - tie nets
+     - ``spare_gNN_tie_lo``, ``spare_gNN_tie_hi``
+     - driven by the group's ``TIELOx1`` and ``TIEHIx1``, and loaded only by
+       the group's own cells
+   * - gate inputs
+     -
+     - ``NAND2``, ``AND2`` and ``AND4`` inputs high, every other input low
+   * - register
+     -
+     - ``CLK`` on the ``clk`` tree, ``D``, ``SI`` and ``SE`` low, ``QN`` open
+
+The gates, the tie cells and the tie nets are marked dont_touch from their
+insertion on. A register marked dont_touch stops the clock tree builder, so
+the registers are left free until the tree has given each of them a leaf of
+``clk`` and are marked dont_touch then. No later step resizes, buffers,
+removes or copies them. A register taken by a change for ``clk_cfg`` moves
+its ``CLK`` pin to the nearest ``clk_cfg`` leaf, which over the register
+block lies a few microns away.
+
+The spares are inserted after global placement, once the scan chains are
+stitched and the placement-stage repair has run, and before detailed
+placement. Each group is laid as a block four rows high around its point and
+legalized with the rest of the block. No cell ends farther than 2.1 um from
+its group's centre. The re-stitch of the chains along the clock tree and the
+register copies leave cells named ``spare_`` out, and sign-off and the
+equivalence proof need no entry for them. The proof of the placed netlist
+passes with the spares in it, since they reach no output and no compared
+register.
+
+The floorplan check counts the groups and their cells against the flow's
+settings, and fails where a spare is missing, resized, connected outside its
+group or on a chain. The same holds, with the reach from the groups'
+centres, for the report of every spare after placement and on the final
+layout, and a digest of the base layers (every instance's master, place and
+orientation, fill included, and the die) is compared with the committed one
+after each rebuild of the base.
+
 Vt use
 ------
 
