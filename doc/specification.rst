@@ -964,7 +964,7 @@ added at the farthest site were one over.
 The grid places a group, and so three registers and 20 gates, in every
 28 um square, and 15 groups (45 registers, 300 gates) stand over the
 register block, the per-radar ingress control and the merger (x 30 to 150,
-y 80 to 175 um).
+y 80 to 175 um). The registers of 14 of them are on ``clk`` (below).
 
 Timing of a spare path
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1054,15 +1054,26 @@ Connections and names
      - ``NAND2``, ``AND2`` and ``AND4`` inputs high, every other input low
    * - register
      -
-     - ``CLK`` on the ``clk`` tree, ``D``, ``SI`` and ``SE`` low, ``QN`` open
+     - ``CLK`` on the free-running ``clk`` tree or low (below), ``D``, ``SI``
+       and ``SE`` low, ``QN`` open
+
+The registers of a group go on ``clk`` where a free-running ``clk`` register
+stands within 25 um of the group's point, the span of a leaf of the tree, so
+that the tree builder takes them into a leaf that it builds anyway. That
+holds for 32 groups (96 registers). In the other 20 groups, in the corners
+of the core that only gated registers or none reach, the registers have
+``CLK`` on the group's low tie net. With every spare register on ``clk`` the
+tree builder drew branches of their own to them and balanced every leaf to
+the latest, and the ``clk`` tree came out 32 ps longer at SS with 99 more
+buffers. A change that takes a register with a tied clock moves its ``CLK``
+pin to a leaf of the clock that it needs, and one that takes a register for
+``clk_cfg`` moves it from its ``clk`` leaf to the nearest ``clk_cfg`` leaf,
+which over the register block lies a few microns away.
 
 The gates, the tie cells and the tie nets are marked dont_touch from their
 insertion on. A register marked dont_touch stops the clock tree builder, so
-the registers are left free until the tree has given each of them a leaf of
-``clk`` and are marked dont_touch then. No later step resizes, buffers,
-removes or copies them. A register taken by a change for ``clk_cfg`` moves
-its ``CLK`` pin to the nearest ``clk_cfg`` leaf, which over the register
-block lies a few microns away.
+the registers are left free until the tree is built and are marked
+dont_touch then. No later step resizes, buffers, removes or copies them.
 
 The spares are inserted after global placement, once the scan chains are
 stitched and the placement-stage repair has run, and before detailed

@@ -447,7 +447,7 @@ def spare_cells(design, macros, settings, report):
                 continue
             tie = SPARE_NET.match(net)
             if match.group(2) == "sdfh" and pin == "CLK":
-                if tie:
+                if tie and (tie.group(1) != match.group(1) or tie.group(2) != "lo"):
                     stray.append(f"{inst}/{pin} on {net}")
             elif not tie or tie.group(1) != match.group(1):
                 stray.append(f"{inst}/{pin} on {net}")
@@ -457,8 +457,11 @@ def spare_cells(design, macros, settings, report):
     report.check(not stray, "spare inputs tied within their groups and outputs open"
                  + (f", not {stray[0]} and {len(stray) - 1} more" if stray else ""))
     clocked = sum(1 for inst, pin in design["nets"].get(ports.get("clk"), []) if SPARE.match(inst) and pin == "CLK")
+    tied = sum(1 for net, connections in design["nets"].items() if SPARE_NET.match(net)
+               for inst, pin in connections if pin == "CLK")
     flops = sum(len(kinds.get("sdfh", [])) for kinds in groups.values())
-    print(f"      {clocked} of {flops} spare flops hang on the clk port net itself, the rest on its tree")
+    print(f"      of {flops} spare flops {tied} have their clock tied low, {clocked} hang on the clk port net itself "
+          f"and {flops - tied - clocked} on its tree")
 
 
 def routing_layers(design, settings, report):

@@ -58,6 +58,7 @@ export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(flow_dir)/spares.tcl
 export SPARE_PITCH = 28
 export SPARE_REACH = 20
+export SPARE_CLOCK_REACH = 25
 export SPARE_GROUP = SDFHx1:3 INVx1:3 BUFx2:2 NAND2x1:2 NOR2x1:2 AND2x2:2 OR2x2:2 AND4x1:1 AO21x1:2 \
   AO22x1:1 AOI22x1:1 XOR2x2:1 AO32x1:1 TIELOx1:1 TIEHIx1:1
 

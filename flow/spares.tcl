@@ -148,10 +148,25 @@ while {1} {
 }
 set farthest [tcl::mathfunc::max {*}$nearest]
 
-# cells of a group in a block four rows high around its point
-# The block is only a start: detailed placement legalizes it among the
-# placed cells.
+# registers on the clk port itself, the free-running ones
+# A spare flop goes on clk only where such a register stands within the
+# span of a tree leaf, so that the tree builder takes it into a leaf that
+# it builds anyway. Elsewhere a spare flop on clk would draw a branch of
+# its own, and the builder balances every leaf to the latest, which in a
+# trial lengthened the clk tree by 32 ps. Those flops have their clock pin
+# tied low.
 set clock_net [[$block findBTerm clk] getNet]
+set clock_reach [expr {$::env(SPARE_CLOCK_REACH) * $dbu}]
+set free_registers {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    lappend free_registers [$inst getLocation]
+  }
+}
+
+# cells of a group in a block four rows high around its point, which
+# detailed placement then legalizes among the placed cells
 set block_rows 4
 set total_width 0
 foreach entry $group {
@@ -163,9 +178,17 @@ set row_width [expr {int(ceil(double($total_width) / $block_rows / $site_width))
 set index 0
 set created 0
 set area 0
+set clocked 0
 foreach point $points {
   lassign $point x y
   set tag [format g%02d $index]
+  set nearest_register inf
+  foreach location $free_registers {
+    lassign $location register_x register_y
+    set nearest_register [expr {min($nearest_register, abs($register_x - $x) + abs($register_y - $y))}]
+  }
+  set group_clock [expr {$nearest_register <= $clock_reach}]
+  incr clocked $group_clock
   set row_index [expr {int($y / $row_height) - 1}]
   set left [expr {(int($x - $row_width / 2) / $site_width) * $site_width}]
   set tie_lo [odb::dbNet_create $block spare_${tag}_tie_lo]
@@ -187,9 +210,9 @@ foreach point $points {
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
       incr created
 
-      # ties: the AND kinds high, every other input low; outputs open
-      # Both tie nets then reach every group, so a patch finds either
-      # constant beside the spare that it takes.
+      # inputs tied, the AND kinds high and the rest low, outputs open
+      # Both constants then run through every group, so a change finds
+      # either beside the spare that it takes.
       switch -- $kind {
         tielo {
           [$inst findITerm L] connect $tie_lo
@@ -200,10 +223,9 @@ foreach point $points {
           $inst setDoNotTouch 1
         }
         sdfh {
-          # The tree builder gives the flop a leaf of clk, and stops on a
-          # flop marked dont_touch, so the flop stays free until the tree
-          # is built (flow/post_cts.tcl).
-          [$inst findITerm CLK] connect $clock_net
+          # The tree builder stops on a flop marked dont_touch, so the flop
+          # stays free until the tree is built (flow/post_cts.tcl).
+          [$inst findITerm CLK] connect [expr {$group_clock ? $clock_net : $tie_lo}]
           foreach pin {D SI SE} {
             [$inst findITerm $pin] connect $tie_lo
           }
@@ -232,3 +254,5 @@ puts [format "spares: %d groups, %d of them added for the reach" [llength $point
 puts [format "spares: farthest site %.1f um from a group, reach %.0f um" [expr {$farthest / $dbu}] \
   [expr {double($reach) / $dbu}]]
 puts [format "spares: %d cells, %.1f um2" $created [expr {$area / $dbu / $dbu}]]
+puts [format "spares: flops of %d groups on clk, of %d groups with no free-running register within %.0f um tied" \
+  $clocked [expr {[llength $points] - $clocked}] [expr {double($clock_reach) / $dbu}]]

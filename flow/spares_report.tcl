@@ -16,7 +16,7 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
-# input port behind a clock pin, through the tree's buffers, inverters and gates
+# input port behind a clock pin, through the tree's buffers alone
 proc clock_source {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -33,14 +33,10 @@ proc clock_source {net} {
     if {$driver eq ""} {
       return ""
     }
-    set next NULL
-    foreach pin {A CLK} {
-      if {[$driver findITerm $pin] ne "NULL"} {
-        set next [[$driver findITerm $pin] getNet]
-        break
-      }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
     }
-    set net $next
+    set net [[$driver findITerm A] getNet]
   }
   return ""
 }
@@ -84,6 +80,7 @@ set spreads {}
 set centers {}
 set flops_free 0
 set flops_held 0
+set flops_tied 0
 foreach group [lsort -integer [dict keys $groups]] {
   if {$group != $index} {
     fail [format "group g%02d is missing" $index]
@@ -128,7 +125,7 @@ foreach group [lsort -integer [dict keys $groups]] {
     }
   }
 
-  # inputs tied within the group, outputs open, flops on clk
+  # inputs tied within the group, outputs open, flops on the free-running clk or tied
   foreach inst $insts {
     set name [$inst getName]
     regexp {^spare_g[0-9]+_([a-z0-9]+)_[0-9]+$} $name -> kind
@@ -150,8 +147,10 @@ foreach group [lsort -integer [dict keys $groups]] {
         continue
       }
       if {$kind eq "sdfh" && $pin eq "CLK"} {
-        if {$net eq "NULL" || [clock_source $net] ne "clk"} {
-          fail "$name/CLK is not on the clk tree"
+        if {$net eq $tie_lo} {
+          incr flops_tied
+        } elseif {$net eq "NULL" || [clock_source $net] ne "clk"} {
+          fail "$name/CLK is neither on the free-running clk tree nor tied low"
         }
         continue
       }
@@ -235,7 +234,7 @@ set summary [list \
     $spare_count $spare_area [expr {100.0 * $spare_area / $cell_area}] $cell_area] \
   [format "spares: farthest row site %.1f um from a group centre (reach %s um), farthest cell %.2f um from its centre" \
     $farthest $::env(SPARE_REACH) [expr {[llength $spreads] ? [tcl::mathfunc::max {*}$spreads] : 0}]] \
-  "spares: flops $flops_free free and $flops_held dont_touch, every gate and tie cell dont_touch" \
+  "spares: flops $flops_free free and $flops_held dont_touch, [expr {$flops_free + $flops_held - $flops_tied}] on clk and $flops_tied with the clock tied, every gate and tie cell dont_touch" \
   "spares: [llength $failures] failures"]
 set report [open $::env(REPORTS_DIR)/$::env(SPARES_REPORT) w]
 puts $report [join $summary "\n"]
