@@ -1058,32 +1058,35 @@ Connections and names
        and ``SE`` low, ``QN`` open
 
 The registers of a group go on ``clk`` where a free-running ``clk`` register
-stands within 25 um of the group's point, the span of a leaf of the tree, so
-that the tree builder takes them into a leaf that it builds anyway. That
-holds for 32 groups (96 registers). In the other 20 groups, in the corners
-of the core that only gated registers or none reach, the registers have
-``CLK`` on the group's low tie net. With every spare register on ``clk`` the
-tree builder drew branches of their own to them and balanced every leaf to
+stands within 25 um of the group's point, the span of a leaf of the tree.
+That holds for 32 groups (96 registers). They are taken off ``clk`` before
+the tree is built, and each is then hung on the leaf of the free-running
+register nearest to it, at most 18.8 um away. Given to the tree builder, the
+spare registers drew branches of their own and every leaf was balanced to
 the latest, and the ``clk`` tree came out 32 ps longer at SS with 99 more
-buffers. A change that takes a register with a tied clock moves its ``CLK``
-pin to a leaf of the clock that it needs, and one that takes a register for
-``clk_cfg`` moves it from its ``clk`` leaf to the nearest ``clk_cfg`` leaf,
-which over the register block lies a few microns away.
+buffers. In the other 20 groups, in the corners of the core that only gated
+registers or none reach, the registers have ``CLK`` on the group's low tie
+net, since a leaf reaching them would draw such a branch. A change that
+takes a register with a tied clock moves its ``CLK`` pin to a leaf of the
+clock that it needs, and one that takes a register for ``clk_cfg`` moves it
+from its ``clk`` leaf to the nearest ``clk_cfg`` leaf, which over the
+register block lies a few microns away.
 
 The gates, the tie cells and the tie nets are marked dont_touch from their
-insertion on. A register marked dont_touch stops the clock tree builder, so
-the registers are left free until the tree is built and are marked
-dont_touch then. No later step resizes, buffers, removes or copies them.
+insertion on, and the registers once they hang on the built tree, since a
+register marked dont_touch stops the clock tree builder. No later step
+resizes, buffers, removes or copies them.
 
 The spares are inserted after global placement, once the scan chains are
 stitched and the placement-stage repair has run, and before detailed
 placement. Each group is laid as a block four rows high around its point and
-legalized with the rest of the block. No cell ends farther than 2.1 um from
-its group's centre. The re-stitch of the chains along the clock tree and the
-register copies leave cells named ``spare_`` out, and sign-off and the
+legalized with the rest of the block. Every cell stays within 3 um of its
+group's centre (2.1 um after placement, 2.6 um on the final layout). The
+re-stitch of the chains along the clock tree and the register copies leave
+cells named ``spare_`` out, and sign-off and the
 equivalence proof need no entry for them. The proof of the placed netlist
-passes with the spares in it, since they reach no output and no compared
-register.
+reads the spare registers with the others and passes, since no output and
+no compared point depends on them.
 
 The floorplan check counts the groups and their cells against the flow's
 settings, and fails where a spare is missing, resized, connected outside its

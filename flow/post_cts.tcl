@@ -2,9 +2,46 @@ source [file join [file dirname [info script]] clock_report.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# spare flops kept from here on
-# The tree builder has given each spare flop a leaf, and from now on no
-# repair may resize, buffer or copy them, as none may the spare gates.
+# spare flops on the leaf of the nearest free-running register
+# The walk from the clk port follows buffers alone, so no leaf behind a clock
+# gate is taken. From then on every spare flop is kept, as the spare gates
+# are, from every repair.
+set sinks {}
+set frontier [list [[$block findBTerm clk] getNet]]
+while {[llength $frontier] > 0} {
+  set frontier [lassign $frontier net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      lappend frontier [[$inst findITerm Y] getNet]
+    } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list {*}[$inst getLocation] $net]
+    }
+  }
+}
+set farthest 0
+foreach name $::spare_flops {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set best inf
+  foreach sink $sinks {
+    lassign $sink sink_x sink_y net
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set leaf $net
+    }
+  }
+  if {$best == inf} {
+    utl::error FLW 786 "no free-running clk leaf for the spare flop $name"
+  }
+  [$inst findITerm CLK] connect $leaf
+  set farthest [expr {max($farthest, $best)}]
+}
 set held 0
 foreach inst [$block getInsts] {
   if {[string match spare_g*_sdfh_* [$inst getName]]} {
@@ -12,7 +49,8 @@ foreach inst [$block getInsts] {
     incr held
   }
 }
-puts "spares: $held spare flops set dont_touch after the tree"
+puts [format "spares: %d spare flops hung on clk leaves, the farthest %.1f um from the leaf's register, %d set dont_touch" \
+  [llength $::spare_flops] [expr {double($farthest) / [$block getDbUnitsPerMicron]}] $held]
 
 # SRAM clocks, ahead of their registers
 source [file join [file dirname [info script]] sram_clock.tcl]

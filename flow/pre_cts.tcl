@@ -25,3 +25,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "clock tree: [llength $::sram_clocks] SRAM clock pins taken off the tree"
+
+# spare flops off the tree
+# Given the spare flops, the tree builder drew branches to them and balanced
+# every leaf to the latest, which in a trial lengthened the clk tree by 32 ps.
+# They are hung on the built tree instead (flow/post_cts.tcl).
+set ::spare_flops {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {[string match spare_g*_sdfh_* [$inst getName]] && ![string match spare_* [[$clock_pin getNet] getName]]} {
+    $clock_pin disconnect
+    lappend ::spare_flops [$inst getName]
+  }
+}
+puts "clock tree: [llength $::spare_flops] spare flop clock pins taken off the tree"

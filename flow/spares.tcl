@@ -150,11 +150,9 @@ set farthest [tcl::mathfunc::max {*}$nearest]
 
 # registers on the clk port itself, the free-running ones
 # A spare flop goes on clk only where such a register stands within the
-# span of a tree leaf, so that the tree builder takes it into a leaf that
-# it builds anyway. Elsewhere a spare flop on clk would draw a branch of
-# its own, and the builder balances every leaf to the latest, which in a
-# trial lengthened the clk tree by 32 ps. Those flops have their clock pin
-# tied low.
+# span of a tree leaf, and joins that register's leaf once the tree is built
+# (flow/post_cts.tcl). Farther out it would need a leaf of its own, so its
+# clock pin is tied low.
 set clock_net [[$block findBTerm clk] getNet]
 set clock_reach [expr {$::env(SPARE_CLOCK_REACH) * $dbu}]
 set free_registers {}
