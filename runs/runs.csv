@@ -40,3 +40,8 @@ route-strips-rebuilt,synthesis 55220 cells at commit 28881d7,ECO,,,,,,44343,,reb
 recovery,synthesis 54880 cells,ECO with hold buffers taken out at 15 ps and setup repaired on the extracted layout; whole sign-off with record,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks; 6743 cells added; hold buffers 1816 (scan 89 SRAM 5 data 1722); logic 12.52 mW and power_mw 71.99; cell area 9038.5 um2; IR 1.86%; own checks views check and copies proof passed; see Power and area recovery
 recovery-clean,synthesis 54880 cells,make signoff from a clean checkout of 1bb1984 with an empty build folder,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 29 checks and the record check passed; figures equal to run recovery; copies proven; own checks and views check passed; 35 min; see Release 1.1
 release-1.1,synthesis 54880 cells,whole sign-off with --release on the layout of run recovery at commit e52646d,+31.5,0.0,+8.4,0 tracks,0,44343,52.9,SIGNOFF PASS with 30 checks including lock and record; nothing open; see Release 1.1
+release-1.1-rebuilt,synthesis 54880 cells,flow of commit e52646d through the ECO stage in a scratch folder (no sign-off),+19.0,0.0,+8.3,0 tracks,0,44343,52.9,flow figures equal run recovery; hold buffers 1816; cell area 9038.5 um2; 6743 cells added; see Spare cells in the base layers
+spares-tree,synthesis 54880 cells,52 spare groups with every spare flop given to the tree builder; through the ECO stage (no sign-off),+15.6,0.0,+8.9,0 tracks,0,44343,53.2,clk tree 813 buffers and 32 ps longer at SS; hold buffers 2441; 7605 cells added without spares; see Spare cells in the base layers
+spares-hung,synthesis 54880 cells,spare flops hung after the tree on the nearest free-running leaf; through the ECO stage (no sign-off),+15.1,0.0,+8.1,0 tracks,0,44343,53.2,flops up to 99.5 um from their leaf; clock pin slew 92.9 ps at SS on a spare flop; hold buffers 1936; see Spare cells in the base layers
+spares-near,synthesis 54880 cells,spare flops on clk for the tree builder in 32 groups and tied in 20; through the ECO stage (no sign-off),+15.2,0.0,+7.1,0 tracks,0,44343,53.2,hold buffers 2331; 7874 cells added without spares; see Spare cells in the base layers
+spares-leaf,synthesis 54880 cells,committed flow: spare flops of 32 groups hung after the tree within 18.8 um of their leaf and 20 groups tied; through the ECO stage; sign-off structure clocks and electrical only,+20.3,0.0,+8.2,0 tracks,0,44343,53.2,hold buffers 1962; 7517 cells added and 9070.7 um2 without spares; 1300 spares of 155.4 um2; spare check floorplan check scan shift and placed proof passed; see Spare cells in the base layers
