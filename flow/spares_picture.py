@@ -99,7 +99,9 @@ def main():
     drawing += ["-stroke", "none", "-fill", "white", "-font", "DejaVu-Sans", "-pointsize", "13"]
     for group, (x, y) in sorted(centres.items()):
         px, py = pixel(x, y)
-        drawing += ["-draw", f"text {px + 11:.0f},{py - 6:.0f} 'g{group:02d}'"]
+        # labels at the east edge go west of their ring
+        label_x = px + 11 if px + 45 < width else px - 40
+        drawing += ["-draw", f"text {label_x:.0f},{py - 6:.0f} 'g{group:02d}'"]
     title = (f"{len(centres)} spare groups of the placed layout, each a red ring at the centre of its cells, "
              f"with its reach of {reach_um:g} um in cyan")
     command = ["convert", args.picture, *drawing, "-background", "white", "-fill", "black", "-font", "DejaVu-Sans",
