@@ -43,3 +43,8 @@ release-1.1,synthesis 54880 cells,whole sign-off with --release on the layout of
 bench-gates-1.1-cases,RTL at commit 512cab0,make bench-gates on the case files of release 1.1 (failed),,,,,,,,the next ego set loaded at each release passed all 13 runs; see Testbench of the release 1.2 base
 bench-base,RTL at commit 512cab0,make bench and bench-lanes4 and bench-gates; sign-off design bench coverage mutants,,,,,,,,24 and 26 runs pass; 15 of 15 wrong enables caught; coverage 99.28% lines 98.76% branches; mutants 30 of 30 and 19 of 20 (survivor 109); release 1.1's 96 passes unchanged; see Testbench of the release 1.2 base
 bench-eco,patched RTL (ECO RTL patch of main) at commit 0febd58,patched bench in the ECO copy; sign-off design bench coverage mutants (default draw and seeds 2 and 3),,,,,,,,24 and 26 runs pass with lane use 1.000 and latency 17 and 19; coverage 99.29% lines 98.77% branches; mutants 30 of 30 and 19 of 20; 10 wrong variants of which 9 caught and 1 not visible at the ports; base passes unchanged; see Testbench of the radar enable
+release-1.1-rebuilt,synthesis 54880 cells,flow of commit e52646d through the ECO stage in a scratch folder (no sign-off),+19.0,0.0,+8.3,0 tracks,0,44343,52.9,flow figures equal run recovery; hold buffers 1816; cell area 9038.5 um2; 6743 cells added; see Spare cells in the base layers
+spares-tree,synthesis 54880 cells,52 spare groups with every spare flop given to the tree builder; through the ECO stage (no sign-off),+15.6,0.0,+8.9,0 tracks,0,44343,53.2,clk tree 813 buffers and 32 ps longer at SS; hold buffers 2441; 7605 cells added without spares; see Spare cells in the base layers
+spares-hung,synthesis 54880 cells,spare flops hung after the tree on the nearest free-running leaf; through the ECO stage (no sign-off),+15.1,0.0,+8.1,0 tracks,0,44343,53.2,flops up to 99.5 um from their leaf; clock pin slew 92.9 ps at SS on a spare flop; hold buffers 1936; see Spare cells in the base layers
+spares-near,synthesis 54880 cells,spare flops on clk for the tree builder in 32 groups and tied in 20; through the ECO stage (no sign-off),+15.2,0.0,+7.1,0 tracks,0,44343,53.2,hold buffers 2331; 7874 cells added without spares; see Spare cells in the base layers
+spares-leaf,synthesis 54880 cells,committed flow: spare flops of 32 groups hung after the tree within 18.8 um of their leaf and 20 groups tied; through the ECO stage; sign-off structure clocks and electrical only,+20.3,0.0,+8.2,0 tracks,0,44343,53.2,hold buffers 1962; 7517 cells added and 9070.7 um2 without spares; 1300 spares of 155.4 um2; spare check floorplan check scan shift and placed proof passed; see Spare cells in the base layers
