@@ -150,10 +150,22 @@ signoff: $(SYNTH_NETLIST)
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
 	$(MAKE) layout-cts layout-route layout-finish layout-eco
-	$(MAKE) views
+	$(MAKE) views $(BASE_VIEWS)
 	status=0; $(MAKE) layout-spares-final base-digest || status=1; \
 	  $(MAKE) copies-equivalence copies-check || status=1; signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; exit $$status
+	  $(MAKE) own-checks $(BASE_OWN) || status=1; $(MAKE) views-check $(BASE_VIEWS) || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
+
+# The base of release 1.2 keeps views of its own, beside the release's views from the ECO'd layout.
+BASE_VIEWS = views_dir=$(BUILD)/views_base views_committed=views/base
+BASE_OWN = $(foreach corner,SS TT FF,CLOCK_SPEF_$(corner)=$(BUILD)/views_base/egf_$(shell echo $(corner) | tr A-Z a-z).spef)
+
+.PHONY: views-base views-base-update
+views-base:
+	$(MAKE) views $(BASE_VIEWS)
+
+views-base-update:
+	$(MAKE) views-update $(BASE_VIEWS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates

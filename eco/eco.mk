@@ -117,3 +117,21 @@ ci-eco: $(ECO_SRC)/applied
 	signoff run signoff/egf_eco.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/eco_front
 	$(MAKE) -C $(ECO_SRC) bench-lanes4 THREADS=$(THREADS)
 	$(MAKE) eco-list-proof eco-list-proof-bad
+
+# the ECO, its views and its sign-off, after the base's
+ECO_OWN = SCAN_NETLIST=$(radar_results)/6_final.v RESET_NETLIST=$(radar_results)/6_final.v \
+	LATENCY_NETLIST=$(radar_results)/6_final.v SHARES_FINAL_DEF=$(radar_results)/6_final.def \
+	CLOCK_NETLIST=$(radar_results)/6_final.v
+
+.PHONY: eco-signoff eco-views
+
+eco-views:
+	$(MAKE) views views_results=$(radar_results)
+
+eco-signoff:
+	$(MAKE) eco-src eco-synth eco-list-proof
+	$(MAKE) eco-layout
+	$(MAKE) eco-views
+	status=0; signoff run signoff/egf_eco.toml -j $(THREADS) || status=1; \
+	  $(MAKE) own-checks $(ECO_OWN) || status=1; $(MAKE) views-check views_results=$(radar_results) || status=1; \
+	  exit $$status

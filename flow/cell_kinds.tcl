@@ -85,6 +85,7 @@ set kinds {
   repair "timing and slew repair buffers"
   rebuilt "logic rebuilt by timing repair"
   ties "tie cells"
+  spares "spare cells and their tie cells"
   physical "taps, edge cells, fill and decap"
 }
 set counts [dict create]
@@ -95,7 +96,9 @@ set unknown {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set type [[$inst getMaster] getType]
-  if {$type ne "CORE" && $type ne "BLOCK" && ![string match CORE_TIE* $type]} {
+  if {[string match spare_* $name]} {
+    set kind spares
+  } elseif {$type ne "CORE" && $type ne "BLOCK" && ![string match CORE_TIE* $type]} {
     set kind physical
   } elseif {[string match CORE_TIE* $type]} {
     set kind ties
@@ -129,7 +132,7 @@ if {[llength $unknown] > 0} {
 
 set logic 0
 foreach {kind title} $kinds {
-  if {$kind ne "physical"} {
+  if {$kind ne "physical" && $kind ne "spares"} {
     incr logic [dict get $counts $kind]
   }
 }
@@ -137,4 +140,4 @@ puts "cell kinds: $::env(KINDS_ODB)"
 foreach {kind title} $kinds {
   puts [format "cell kinds: %-45s %7d" $title [dict get $counts $kind]]
 }
-puts [format "cell kinds: %-45s %7d" "cells, physical cells aside" $logic]
+puts [format "cell kinds: %-45s %7d" "cells, physical and spare cells aside" $logic]

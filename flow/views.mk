@@ -1,6 +1,8 @@
 .PHONY: views views-check views-check-bad views-update
 
-views_dir := $(abspath build)/views
+# views of the release in views/; the base of release 1.2 keeps its own in views/base
+views_dir ?= $(abspath build)/views
+views_committed ?= views
 views_work := $(views_dir)/work
 # the final layout whose views are written, by default the base's
 views_results ?= $(eco_results)
@@ -104,5 +106,5 @@ views-check-bad: $(views_files)
 
 # copies of the abstract and the timing models for the repository
 views-update: $(views_dir)/egf.lef $(foreach corner,$(views_corners),$(views_dir)/egf_$(corner).lib)
-	mkdir -p views
-	cp $^ views/
+	mkdir -p $(views_committed)
+	cp $^ $(views_committed)/
