@@ -420,3 +420,88 @@ the survivor of the mutant check, for situations that no run reaches.
      - None. The design is not changed for it, and the mutant check passes
        with it.
      - sign-off's mutant check (survivor 109 of the default draw)
+
+Review of release 1.2
+---------------------
+
+The base of release 1.2 and its ECO were read for what a metal-only change
+needs: spare cells in the base layers, a patch that fits them, and a proof
+and timing of the patch without new cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 43
+     - Release 1.1 holds no spare cells, so any change to its function after
+       tape-out needs every mask again.
+     - major
+     - 52 groups of 25 spare cells on a 28 um grid in the base layers (the
+       specification's Spare cells section), checked after placement and on
+       the final layout, and a digest of the base layers.
+     - ``make layout-spares-final``, ``make base-digest``, run base-1.2
+   * - 44
+     - The stage slack table of the register duplication record was release
+       1.0's, not that of the released layout.
+     - minor
+     - The table is given again for the base of release 1.2, with the
+       columns after routing of the base and of the ECO.
+     - the duplication record, runs base-1.2 and radar-enable
+   * - 45
+     - The DRC deck samples 104 of the 520 windows of the die, so one draw
+       leaves most of the die unread.
+     - minor
+     - Four more draws on release 1.2's GDS, each with its own seed.
+     - the release record, runs drc-seed-4 to drc-seed-7
+   * - 46
+     - A diff of netlists as the patch: the patched RTL's synthesis differs
+       from the base's in whole cones, about a thousand cells more than the
+       spares hold.
+     - major
+     - The patch is a hand-written list of 78 gates and 12 flops on named
+       nets of the base, proven against the patched RTL's synthesis register
+       by register and mapped onto spares alone.
+     - ``make eco-list-proof``, the ECO's report, ``frozen`` with no cell
+       added
+   * - 47
+     - A beat inside ingress when its radar is disabled: the merger passes
+       that beat's time at once, and the beat is dropped as late or not by a
+       few cycles.
+     - major
+     - A disabled radar is timed out only once its occupancy, which counts
+       the entries inside ingress, is zero.
+     - ``resets`` (the beat inside ingress, 29 trials)
+   * - 48
+     - ``clk_cfg`` paths straight into ``clk`` logic: dozens of crossing paths
+       need hold at FF with 15 ps of source latency, and the ECO may add no
+       cell.
+     - major
+     - The enable crosses into four ``clk`` registers alone, each behind a
+       spare buffer, and all other logic reads those registers.
+     - the ECO's report at FF, sign-off's hold on ``egf_eco``
+   * - 49
+     - New bench runs: the bench allows twelve runs at most, all under 40 s.
+     - major
+     - Every new check is a phase of an existing run.
+     - ``design`` and ``bench`` on both configurations
+   * - 50
+     - RTL changed in place: the base could no longer be rebuilt as frozen,
+       and its ``rtl`` check would read the new RTL.
+     - major
+     - The base's RTL and scripts stay as release 1.1's, and the ECO's
+       changes are patches that make applies to a copy.
+     - the base digest and both sign-offs from a clean checkout
+   * - 51
+     - The disabled radar's timed-out term put in front of the timed-out
+       register's D pin lengthens the timeout counter's compare, the
+       critical path into that register, and missed setup by 15 to 40 ps at
+       SS on a trial base.
+     - major
+     - The term is a register of its own, ORed on the timed-out register's
+       loads, whose paths have more than 100 ps to spare.
+     - the ECO's report at SS, sign-off's setup on ``egf_eco``

@@ -137,6 +137,13 @@ Registers
 The AXI4-Lite slave is on the west edge, with 840 ps of budget outside the
 block each way against ``clk_cfg``. It serves one access at a time.
 
+Release 1.2 adds ``RADAR_ENABLE`` at 0x03C (see the interface's Radar enable
+section) by an ECO of the metal layers. With its reset value of 0xF the block
+behaves as release 1.1. Software can take one radar out of the merge by
+clearing its bit and put it back by setting it, without a reset and without
+stopping the other radars. In release 1.1 and in the base layout of release
+1.2 the address gets ``SLVERR``, so software can tell the releases apart.
+
 Scan
 ----
 
@@ -239,7 +246,9 @@ Hand-off views
 The block is delivered as a GDS, a LEF abstract, a Liberty view per corner, a
 netlist, extracted parasitics and the constraints of both modes. ``make views``
 writes them from the final layout into ``build/views``. The abstract and the
-Liberty views are also kept in ``views/``.
+Liberty views are also kept in ``views/``. For release 1.2 they are written
+from the ECO'd layout; the base's own views, which its sign-off compares, are
+in ``views/base``.
 
 .. list-table::
    :header-rows: 1
@@ -282,6 +291,16 @@ The Liberty views and the constraints time the clock ports with no driving
 cell, so their arcs start at the block's clock pins. The port delays of the
 constraints are numbers from the ideal clock edge that include the register
 clock arrival of their corner, so each corner has its own file.
+
+Spare cells
+-----------
+
+The base layers of release 1.2 hold 52 groups of spare cells (the
+specification's Spare cells section). The ECO of release 1.2 used 90 of
+them. The tables below give what each group has left for the next change,
+from the ECO'd layout.
+
+.. include:: spares.rst
 
 Pins
 ----

@@ -135,3 +135,9 @@ eco-signoff:
 	status=0; signoff run signoff/egf_eco.toml -j $(THREADS) || status=1; \
 	  $(MAKE) own-checks $(ECO_OWN) || status=1; $(MAKE) views-check views_results=$(radar_results) || status=1; \
 	  exit $$status
+
+# the integration notes' table of spare cells left, from the ECO'd layout of a named run
+.PHONY: doc-spares
+doc-spares:
+	@test -n "$(SPARES_RUN)" || { echo "name the run that made $(radar_results)/6_final.def with SPARES_RUN"; exit 1; }
+	python3 scripts/spare_table.py --def $(radar_results)/6_final.def --run $(SPARES_RUN) --out doc/spares.rst

@@ -1,16 +1,16 @@
 name,figure,value
 egf,bench_lane_cells_per_cycle,1
 egf,bench_release_latency_cycles,17
-egf,cell_area_um2,9038.49
+egf,cell_area_um2,9226.09
 egf,core_area_um2,48461.7
 egf,die_area_um2,49427.2
 egf,excepted_endpoints,8
 egf,exceptions,10
-egf,hold_slack_ns,0.00837
+egf,hold_slack_ns,0.007671
 egf,max_delays_ns,2.811
 egf,period_ns,0.937
-egf,power_mw,71.9877
-egf,setup_slack_ns,0.031536
+egf,power_mw,71.9889
+egf,setup_slack_ns,0.02837
 egf,synth_cells,54880
-egf,timed_endpoints,42870
-egf,wire_length_um,550295
+egf,timed_endpoints,42858
+egf,wire_length_um,553076

@@ -60,9 +60,20 @@ proc mean_arrival {pin what} {
 
 set latencies {clk {} clk_cfg {}}
 set slews {clk {} clk_cfg {}}
+# A spare flop of a group that no free-running register reaches has its clock
+# tied low until an ECO takes it, so it is left out, and only such a flop.
+set spares_tied 0
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set reaching [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[string match spare_g* $name] && [llength $reaching] == 0} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 1 && [string match TIELO* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      incr spares_tied
+      continue
+    }
+  }
   if {[llength $reaching] != 1 || ![dict exists $latencies [lindex $reaching 0]]} {
     fail "$name is reached by clocks {$reaching}"
   }
@@ -144,6 +155,7 @@ foreach clock {clk clk_cfg} {
 }
 close $result
 file rename -force $::env(CLOCK_RESULT).new $::env(CLOCK_RESULT)
+puts "clock insertion: $spares_tied spare flops with their clock tied left out"
 
 # mismatch of the two trees, where a limit is given
 if {[info exists ::env(CLOCK_LIMIT_PS)] && $::env(CLOCK_LIMIT_PS) ne ""} {
