@@ -141,3 +141,9 @@ eco-signoff:
 doc-spares:
 	@test -n "$(SPARES_RUN)" || { echo "name the run that made $(radar_results)/6_final.def with SPARES_RUN"; exit 1; }
 	python3 scripts/spare_table.py --def $(radar_results)/6_final.def --run $(SPARES_RUN) --out doc/spares.rst
+
+# the ECO's report of the record, from the last ECO layout
+.PHONY: eco-report
+eco-report:
+	{ echo "# Written by eco/radar_enable.tcl in make eco-layout and copied by make eco-report; do not edit."; \
+	  cat $(radar_reports)/6_0_radar_enable.rpt; } > runs/eco_radar_enable.rpt

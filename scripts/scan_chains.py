@@ -8,7 +8,7 @@ from collections import defaultdict
 
 CHAIN_COUNT = 8
 SCAN_FLOP = re.compile(r"^SDFH")
-# spare flops, which stand off the chains
+# spare flops, which stand off the chains until an ECO takes them
 SPARE = re.compile(r"^spare_g\d+_")
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
@@ -97,7 +97,10 @@ def trace(cells, aliases):
             if pin == "A" and PASS_THROUGH.match(master) and "Y" in pins:
                 frontier.append((source(pins["Y"]), inverted ^ bool(INVERTING.match(master))))
 
-    spares = {name for name, (master, _pins) in cells.items() if SCAN_FLOP.match(master) and SPARE.match(name)}
+    # A spare flop that an ECO has taken drives logic from its QN and belongs on a chain like any other
+    # register; one still free has QN open and must stay off the chains.
+    spares = {name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master) and SPARE.match(name)
+              and not ("QN" in pins and loads[source(pins["QN"])])}
     scan_flops = {name for name, (master, _pins) in cells.items()
                   if SCAN_FLOP.match(master) and name not in spares}
     seen = set()
