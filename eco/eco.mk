@@ -147,3 +147,11 @@ doc-spares:
 eco-report:
 	{ echo "# Written by eco/radar_enable.tcl in make eco-layout and copied by make eco-report; do not edit."; \
 	  cat $(radar_reports)/6_0_radar_enable.rpt; } > runs/eco_radar_enable.rpt
+
+# the duplication record's stage table on the ECO'd layout, by default with sign-off's SS extraction of it
+ECO_STAGE_SPEF ?= $(abspath build/signoff/egf_eco/parasitics/SS.spef)
+.PHONY: eco-stage-slack
+eco-stage-slack:
+	$(ORFS_MAKE) FLOW_VARIANT=radar_enable run RUN_SCRIPT=$(layout_dir)/stage_slack.tcl RUN_LOG_NAME_STEM=6_stage_slack \
+	  STAGE_ODB=6_final.odb STAGE_SDC=6_1_fill.sdc STAGE_SPEF=$(ECO_STAGE_SPEF) > /dev/null
+	cat $(radar_reports)/6_stage_slack.rpt

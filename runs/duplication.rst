@@ -462,3 +462,209 @@ sign-off alone on the copied layout.
   logic, which copies cannot shorten. They fail at placement and meet after the repairs of the clock
   tree stage.
 - The stage table stops at cycle 16, as above, and cycle 17 is read from the grid bank pins.
+
+Stage table of release 1.2
+--------------------------
+
+The table above is release 1.0's. For the base of release 1.2 (run base-1.2)
+the columns before and after the copies come from the copy stage's report at
+placement (``4_0_copies.rpt``, estimated wires, ideal clocks), where one
+register was copied once (``u_grid.g_update[2].u_update.slot[2]``, its stage
+slack from 4.2 to 79.9 ps). The columns after routing are read by
+``make layout-stage-slack`` on the base and ``make eco-stage-slack`` on the
+ECO'd layout (run radar-enable), each with sign-off's SS extraction of that
+layout and the flow's timer. After routing every stage meets, the lowest by
+28.0 ps (cycle 2). The ECO moves the stages set by logic by 0.6 ps at most.
+Its one new load on the reset register's output, the forced opening of the
+input buffer's head gate, takes 20 to 47 ps from the stages whose worst path
+starts at that register, which keep 280 ps or more; in cycle 13 of the row
+scheduler that path becomes the worst. The last column gives what sets each
+stage on the base.
+
+.. list-table:: Worst setup slack of each stage at SS, ps, release 1.2
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - endpoints
+     - before the copies
+     - after the copies
+     - base, routed
+     - ECO, routed
+     - set by (routed)
+   * - 1
+     - compensation
+     - 137
+     - 22.2
+     - 22.2
+     - 78.6
+     - 78.0
+     - logic
+   * - 2
+     - compensation
+     - 350
+     - 3.3
+     - 3.3
+     - 28.4
+     - 28.0
+     - logic
+   * - 3
+     - compensation
+     - 179
+     - -10.7
+     - -10.7
+     - 28.3
+     - 28.5
+     - logic
+   * - 4
+     - compensation
+     - 155
+     - 8.0
+     - 8.0
+     - 40.0
+     - 39.8
+     - logic
+   * - 5
+     - compensation
+     - 178
+     - 5.5
+     - 5.5
+     - 33.9
+     - 33.9
+     - logic
+   * - 6
+     - compensation
+     - 120
+     - 2.5
+     - 2.5
+     - 43.3
+     - 43.5
+     - logic
+   * - 7
+     - compensation
+     - 216
+     - 15.5
+     - 15.5
+     - 40.1
+     - 39.9
+     - logic
+   * - 8
+     - compensation
+     - 88
+     - 5.2
+     - 5.2
+     - 38.2
+     - 38.2
+     - logic
+   * - 9
+     - compensation
+     - 32
+     - 19.8
+     - 19.8
+     - 33.1
+     - 33.1
+     - logic
+   * - 10
+     - compensation
+     - 66
+     - 72.9
+     - 72.9
+     - 75.6
+     - 75.3
+     - logic
+   * - 11
+     - compensation
+     - 30
+     - 160.9
+     - 160.9
+     - 146.2
+     - 146.1
+     - logic
+   * - 12
+     - sensor model
+     - 92
+     - 17.5
+     - 17.5
+     - 34.5
+     - 33.9
+     - logic
+   * - 13
+     - bank update units
+     - 136
+     - 137.9
+     - 137.9
+     - 137.5
+     - 137.5
+     - logic
+   * - 13
+     - lanes
+     - 64
+     - 16.5
+     - 16.5
+     - 46.6
+     - 46.5
+     - logic
+   * - 13
+     - row scheduler
+     - 102
+     - 529.5
+     - 529.5
+     - 506.8
+     - 486.3
+     - logic
+   * - 14
+     - bank update units
+     - 1284
+     - 4.2
+     - 4.9
+     - 45.7
+     - 45.7
+     - logic
+   * - 14
+     - grid banks
+     - 40
+     - 351.2
+     - 351.2
+     - 326.3
+     - 280.2
+     - fan-out
+   * - 14
+     - row scheduler
+     - 2
+     - 553.4
+     - 553.4
+     - 526.3
+     - 480.2
+     - fan-out
+   * - 15
+     - bank update units
+     - 5
+     - 488.3
+     - 488.3
+     - 463.8
+     - 417.5
+     - fan-out
+   * - 15
+     - grid banks
+     - 1024
+     - 586.4
+     - 586.4
+     - 455.0
+     - 455.1
+     - fan-out
+   * - 15
+     - row scheduler
+     - 2
+     - 562.5
+     - 562.5
+     - 532.6
+     - 486.5
+     - fan-out
+   * - 16
+     - row scheduler
+     - 2
+     - 520.0
+     - 520.0
+     - 505.1
+     - 458.0
+     - fan-out

@@ -140,3 +140,33 @@ to 2.70 mW. The detection path, ingress to the sensor model, fell from 7.31
 to 2.34 mW with the queues' SRAMs aside. The grid's logic is unchanged at
 about 8.8 mW, because its registers and banks were already behind gates or
 load in every cycle of an epoch.
+
+Release 1.2
+-----------
+
+From the whole sign-off runs on the base of release 1.2 (run base-1.2), with
+the 1,300 spare cells in the base layers, and on its ECO (run radar-enable).
+The spares are counted with the registers and the combinational cells, so the
+registers number 156 more than the design's. The spare flops of 32 groups
+sit on ``clk`` leaves and load the tree, and those of the other 20 have their
+clock tied, so the registers draw 0.14 mW more than in release 1.1 while the
+clock tree buffers draw 0.13 mW less. The logic draws 12.53 mW in both runs.
+The table is the base's; the ECO's differs in no figure shown here.
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          10,071     5.51 
+   clock tree buffers                 905        2.57 
+   clock gates                        106        0.04 
+   combinational cells and inverters  48,118     3.89 
+   hold buffers                       1,962      0.13 
+   other buffers                      2,535      0.39 
+   SRAMs                              6          19.46
+   logic without the SRAMs                       12.53
+   all instances                                 31.99
+   =================================  =========  =====
