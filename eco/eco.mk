@@ -155,3 +155,11 @@ eco-stage-slack:
 	$(ORFS_MAKE) FLOW_VARIANT=radar_enable run RUN_SCRIPT=$(layout_dir)/stage_slack.tcl RUN_LOG_NAME_STEM=6_stage_slack \
 	  STAGE_ODB=6_final.odb STAGE_SDC=6_1_fill.sdc STAGE_SPEF=$(ECO_STAGE_SPEF) > /dev/null
 	cat $(radar_reports)/6_stage_slack.rpt
+
+# the routed picture of the README, from the ECO'd layout
+.PHONY: eco-picture
+eco-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(radar_results)/6_final.def PICTURE_PNG=$(radar_reports)/egf_routed.png \
+		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1" \
+		openroad -exit -no_splash $(layout_dir)/picture.tcl
+	convert $(radar_reports)/egf_routed.png -colors 32 PNG8:runs/egf_routed.png

@@ -48,3 +48,13 @@ spares-tree,synthesis 54880 cells,52 spare groups with every spare flop given to
 spares-hung,synthesis 54880 cells,spare flops hung after the tree on the nearest free-running leaf; through the ECO stage (no sign-off),+15.1,0.0,+8.1,0 tracks,0,44343,53.2,flops up to 99.5 um from their leaf; clock pin slew 92.9 ps at SS on a spare flop; hold buffers 1936; see Spare cells in the base layers
 spares-near,synthesis 54880 cells,spare flops on clk for the tree builder in 32 groups and tied in 20; through the ECO stage (no sign-off),+15.2,0.0,+7.1,0 tracks,0,44343,53.2,hold buffers 2331; 7874 cells added without spares; see Spare cells in the base layers
 spares-leaf,synthesis 54880 cells,committed flow: spare flops of 32 groups hung after the tree within 18.8 um of their leaf and 20 groups tied; through the ECO stage; sign-off structure clocks and electrical only,+20.3,0.0,+8.2,0 tracks,0,44343,53.2,hold buffers 1962; 7517 cells added and 9070.7 um2 without spares; 1300 spares of 155.4 um2; spare check floorplan check scan shift and placed proof passed; see Spare cells in the base layers
+eco-trial-placed,synthesis 54880 cells with spares (placed base of the spare runs),trial mapping of the first logic list (70 gates 8 flops) onto the spares of a placed base (make eco-trial),,,,,,44343,53.2,78 cells mapped at most 39.7 um and on average 18.1 um from their places; the plan of 52 groups kept; see Trial mapping of the radar enable ECO record
+eco-trial-d-pin,routed base of run spares-leaf,ECO with the disabled-and-empty term in front of the timed-out registers' D pins (failed),-39.6,,+2.6,,0,44343,,the AO21 in front of timed_out[2]/D 43 um away added 59 ps on the counter's compare; hold of a clk_cfg to clk crossing +2.6 ps; see Trials on a routed base
+eco-trial-buffers,routed base of run spares-leaf,ECO with a spare buffer on each clk_cfg to clk crossing and D-pin cells mapped first (failed),-39.9,,+8.9,,0,44343,,the timed-out D paths still missed; hold met
+eco-trial-register,routed base of run spares-leaf,ECO with the term as a register of its own ORed on the timed-out loads (failed),-32.5,,+6.6,,0,44343,,the OR placed by the mean of its spread loads 62 um from the register; a path into u_queues.pending missed
+eco-trial-anchored,routed base of run spares-leaf,ECO with the OR placed at its register (failed),-2.0,,+8.2,,0,44343,,a base path from drain_req slowed by a new load 58 um away
+eco-trial-near,routed base of run spares-leaf,ECO with cells that load a base net placed nearest to it,+14.6,,+8.1,,0,44343,,every new path met; the layout's worst path the base's own (flow timer)
+base-1.2,synthesis 54880 cells with 1300 spares at commit 5786cd1,whole sign-off of the base with --record (SIGNOFF PASS 29 checks),+28.4,0.0,+7.7,0 tracks,0,44343,53.2,logic 12.53 mW; 7523 cells added and 9070.7 um2 without spares; 1962 hold buffers; IR 1.87% VSS; digest committed; see the release record
+radar-enable,ECO on the base of run base-1.2 (patched RTL synthesis 54022 cells),whole sign-off of the ECO'd layout with --record (SIGNOFF PASS 30 checks),+28.1,0.0,+7.7,incremental,0,44343,53.2,90 spares used (78 gates 12 flops); frozen with 0 cells added removed moved or resized; 194 nets rerouted; logic 12.53 mW; see Radar enable ECO
+drc-seed-4,GDS of run radar-enable,signoff --only drc --seed 4,,,,,0,,,104 of 520 windows; 0 violations; 55003 stock markers not judged
+drc-seed-5,GDS of run radar-enable,signoff --only drc --seed 5,,,,,0,,,104 of 520 windows; 0 violations; 56406 stock markers not judged

@@ -6,45 +6,53 @@ time stamps, merges them in corrected-time order, moves them to the epoch end
 by ego motion and writes each as an 8-by-8 footprint of log-odds increments
 into a 256-by-128 grid of 0.4 m cells. At each epoch close the grid leaves on
 a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
-`egf`, at 1.067 GHz, with six SRAM macros and about 55,000 cells.
+`egf`, at 1.067 GHz, with six SRAM macros and about 55,000 cells, and spare
+cells in its base layers for changes made on the metal layers alone.
 
 ![routed layout](runs/egf_routed.png)
 
 ## Status
 
-Release 1.1 is commit `e52646d`. It recovers power and area on the outline,
-constraints, clocks and latency of release 1.0: the data registers of the
-detection path are clock gated in the RTL, the scan chains are stitched again
-along the clock tree, each SRAM is clocked early by its slack, and the ECO
-takes out the hold buffers that the extracted wires do not need and repairs
-setup on the extracted layout. The sign-off command with `--release` gave
-SIGNOFF PASS with 30 checks and nothing open on the routed layout of run
-recovery (`runs/release.rst`), and `make signoff` from a clean checkout of
-`1bb1984` with an empty build folder rebuilt that layout with the same verdict
-and figures. The commit after `1bb1984` changed the specification only. Release
-1.0 is commit `a071c3e`; `git checkout a071c3e` and `make signoff` rebuild it
-and its sign-off.
+Release 1.2 adds the register `RADAR_ENABLE`, with which software takes one
+radar out of the merge and puts it back, as an ECO on the metal layers of a
+frozen base. The base of release 1.2 is release 1.1's RTL with 52 groups of
+spare cells in its base layers (1,300 cells, 155.4 um2). The ECO maps a
+hand-written logic list of 78 gates and 12 flops onto 90 of those spares,
+rewires the base's pins and routes the changed nets again, with no cell
+added, moved, removed or resized. The base's RTL and scripts are those of
+the repository, and the ECO's RTL, model, generator and testbench changes
+are the patches in `eco/`, which `make` applies to a copy in `build/eco/src`.
 
-| target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) |
-|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; release 1.1 at least +20 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) |
-| hold at SS, TT and FF | >= 0; release 1.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW | 18.41 mW | 12.52 mW |
-| `power_mw` with the SRAMs' estimate | below 77.9 mW | 77.88 mW | 71.99 mW |
-| cells that the layout adds | release 1.1 at most 7,800 | 10,846 | 6,743 |
-| cell area | release 1.1 at most 9,200 um2 | 9,399.4 um2 | 9,038.5 um2 |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 (250, 200, about 1,850) | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) |
-| clock gates, registers behind them | | 65, 3,900 of 9,914 | 106, 7,480 of 9,914 |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four |
-| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2 | 49,427 um2 |
-| utilization over the L-shaped core | 53% fixed the outline | 53.1% placed | 52.9% placed, 51.9% routed (cells and macros) |
-| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check), +2.3 ps (sign-off's sinks) | -0.1 ps (own check), +4.1 ps (sign-off's sinks) |
-| global routing | no overflow | none after every repair | none after every repair |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers, proven | 4 copies of 2 registers on the free-running clocks, proven; no copy behind a gate (see Open) |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout; 30 with `--release`, nothing open |
+Each configuration gave SIGNOFF PASS with `--record`: `signoff/egf.toml` on
+the base (run base-1.2, 29 checks) and `signoff/egf_eco.toml` on the ECO'd
+layout (run radar-enable, 30 checks, its `frozen` check with no change to
+the base layers, placement, ports, pins, pin order or outline). The
+figures below come from those runs, on the layout built at `5786cd1` and
+recorded at `42855ea` and `44f3e32`. Release 1.1 is commit `e52646d` and
+release 1.0 commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and
+`make signoff` rebuild either one and its sign-off.
+
+| target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) |
+|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 and 1.2 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW, release 1.2 at most 13.0 mW | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW |
+| `power_mw` with the SRAMs' estimate | below 77.9 mW | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW |
+| cells that the layout adds, spares aside | at most 7,800 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO |
+| cell area, spares aside | at most 9,200 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left (`doc/spares.rst`) |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four |
+| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 |
+| utilization over the L-shaped core at placement | 53% fixed the outline | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base |
+| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; the router reports no overflow for that pass, and detailed routing left no violation |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base |
+| frozen base (ECO) | no cell added, removed, moved or resized; fill unchanged | | | digest in `views/egf_base.digest` | 0 cells added, removed, moved, resized; 194 nets rerouted |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record` | 30 checks with `--record` |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`). The cells that a layout adds are
@@ -68,12 +76,16 @@ checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-lane bench, the bank schedule check and the wrong clock gate enables, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-lane bench, the bank schedule check and the wrong clock gate enables, the ECO configuration's lock, design and bench checks with the patched four-lane bench and the list proofs, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
 | `make bench` | the testbench in Verilator and in the four-state simulator |
 | `make synth` | synthesis at the slow corner |
 | `make placed` | floorplan, scan, placement with the spare cells, and the spare check |
 | `make bench-lanes4` | the testbench at four lanes, from a copy of the package |
-| `make signoff` | every stage to GDS with the register copies and the ECO, the hand-off views, the spare check and the base digest of the final layout, the proof of the copies, then the sign-off command and the project's own scripts |
+| `make signoff` | every stage of the base to GDS with the register copies and the timing ECO, the base's views, the spare check and the base digest, the proof of the copies, the sign-off command on `signoff/egf.toml` and the project's own scripts; then the radar enable ECO (`make eco-signoff`) |
+| `make eco-signoff` | the patched copy, its synthesis, the proof of the logic list, the ECO on the base's final database, the release's views from the ECO'd layout, the sign-off command on `signoff/egf_eco.toml` and the own scripts on the ECO'd layout |
+| `make eco-src`, `make eco-bench` | the copy of the project with the patches in `eco/` applied, and its testbench at eight and four lanes |
+| `make eco-list-proof`, `make eco-list-proof-bad` | the patched RTL's synthesis against the patched RTL, and the logic list on the base's netlist against that synthesis; the second must fail on a wrong list |
+| `make eco-trial`, `make eco-layout`, `make eco-report` | the list mapped onto the spares of a placed base; the ECO on the final base; its report copied to `runs/` |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
@@ -94,7 +106,8 @@ CI runs `.ci/run`, which calls `make ci`.
 - `doc/design_review.rst`: the review findings and what covers each
 - `tests/README.rst`: the testbench runs
 - `runs/`: the layout runs and their records
-- `views/`: the abstract and the timing models of the hand-off, generated by `make views`, and the digest of the base layers, by `make base-digest-update`
+- `views/`: the abstract and the timing models of the hand-off, from the ECO'd layout (`make eco-views`, `make views-update`), the base's own in `views/base` (`make views-base-update`), and the digest of the base layers (`make base-digest-update`)
+- `eco/`: the ECO's patches, logic list and scripts
 
 ## Open
 
@@ -102,21 +115,31 @@ CI runs `.ci/run`, which calls `make ci`.
   apart from its original until the gate first opens, and a proof from the
   reset held beyond the synchronizers, which opens every gate, had no answer:
   the equivalence checker's reset sets only the registers one step from the
-  held inputs (runs copies-gated and copies-cut). The copies of run recovery
-  are of registers on the free-running clocks and are proven.
+  held inputs (runs copies-gated and copies-cut). The copy of the base is of
+  a register on a free-running clock and is proven.
 - One mutant of the clock gates survives (the forced opening stuck at 0 on
   the gate of radar 2's second queue head entry), which no output can show
-  because that entry is read only after the arrival that loads it; the
-  mutant check passes with it.
-- Most of the remaining data-input hold buffers serve paths from `clk_cfg`
-  into `clk`, where the constraints carry the SoC's 15 ps port-to-port skew
-  as early and late source latency, and paths from the input ports.
-- The DRC deck ran on 104 of the die's 520 windows, as the sign-off command
-  samples them. In release 1.0 two more draws (seeds 2 and 3) passed as well;
-  their overlap was not measured.
-- 1,205 of the 31,422 of the compare points of sign-off's RTL check rest on random
-  cycles and not on a proof.
+  because that entry is read only after the arrival that loads it (review
+  finding 42); the mutant check passes with it.
+- The spare flops of 32 groups are hung on the nearest free-running `clk`
+  leaf after the tree is built, and those of the other 20 groups have their
+  clock tied low until an ECO takes them. Given to the tree builder, every
+  spare flop on `clk` made the tree 32 ps longer and took the hold buffers to
+  2,441 (run spares-tree, `runs/spares.rst`).
+- The ECO routes only the nets whose pins changed, with the router's
+  incremental pass, which may move the wires of neighbouring nets (194 nets
+  rerouted by sign-off's count). The method of holding every other net's
+  wires as special nets and splicing the new wiring into the DEF was not
+  used.
+- The DRC deck runs on 104 of the die's 520 windows, as the sign-off command
+  samples them. Release 1.2's GDS passed four more draws (seeds 4 to 7,
+  `runs/release.rst`); their overlap was not measured.
+- 1,214 of the 9,948 registers' next states in sign-off's RTL check of the
+  ECO'd layout rest on random cycles and not on a proof (1,209 of 9,936 on
+  the base).
 - An equivalence check of a broken netlist against the RTL ends without an
   answer after about 20 minutes rather than with a difference, so a faulty
   netlist in CI costs that long before it fails.
 - The bank schedule checker runs on the RTL only, not on the netlists.
+- The bench cannot tell which way a beat that races an enable write went,
+  so it accepts both outcomes (`runs/bench_eco.rst`).
