@@ -1099,6 +1099,13 @@ layout, and a digest of the base layers (every instance's master, place and
 orientation, fill included, and the die) is compared with the committed one
 after each rebuild of the base.
 
+Before the base was frozen, the first logic list of the radar enable (70
+gates and 8 flops, see Radar enable ECO) was mapped onto the spares of a
+placed base by ``make eco-trial``. Every cell found a spare of its kind, at
+most 39.7 um and on average 18.1 um from the place that its connections give,
+so the plan was kept as it is. The ECO of release 1.2 used 90 spares, and
+the integration notes list those left by group.
+
 Vt use
 ------
 
