@@ -58,3 +58,5 @@ base-1.2,synthesis 54880 cells with 1300 spares at commit 5786cd1,whole sign-off
 radar-enable,ECO on the base of run base-1.2 (patched RTL synthesis 54022 cells),whole sign-off of the ECO'd layout with --record (SIGNOFF PASS 30 checks),+28.1,0.0,+7.7,incremental,0,44343,53.2,90 spares used (78 gates 12 flops); frozen with 0 cells added removed moved or resized; 194 nets rerouted; logic 12.53 mW; see Radar enable ECO
 drc-seed-4,GDS of run radar-enable,signoff --only drc --seed 4,,,,,0,,,104 of 520 windows; 0 violations; 55003 stock markers not judged
 drc-seed-5,GDS of run radar-enable,signoff --only drc --seed 5,,,,,0,,,104 of 520 windows; 0 violations; 56406 stock markers not judged
+drc-seed-6,GDS of run radar-enable,signoff --only drc --seed 6,,,,,0,,,104 of 520 windows; 0 violations; 54323 stock markers not judged
+drc-seed-7,GDS of run radar-enable,signoff --only drc --seed 7,,,,,0,,,104 of 520 windows; 0 violations; 53938 stock markers not judged
