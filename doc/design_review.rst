@@ -460,8 +460,8 @@ and timing of the patch without new cells.
      - the release record, runs drc-seed-4 to drc-seed-7
    * - 46
      - A diff of netlists as the patch: the patched RTL's synthesis differs
-       from the base's in whole cones, about a thousand cells more than the
-       spares hold.
+       from the base's in whole cones (54,022 cells against 54,880), far
+       more than the spares hold.
      - major
      - The patch is a hand-written list of 78 gates and 12 flops on named
        nets of the base, proven against the patched RTL's synthesis register

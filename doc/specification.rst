@@ -1157,7 +1157,7 @@ Logic list
 ~~~~~~~~~~
 
 No tool computes a functional patch, and the patched RTL's synthesis differs
-from the base's in whole cones (53,888 cells against 54,880). The patch is
+from the base's in whole cones (54,022 cells against 54,880). The patch is
 therefore written by hand in ``eco/radar_enable.eco`` as a list of 78 gates
 and 12 flops on named nets of the base: register outputs, the D pins of the
 registers whose next state changes, the load pins of the buffer's leave (the

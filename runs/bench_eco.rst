@@ -7,6 +7,13 @@ patches in ``eco/``, applied with ``patch -p1 --fuzz=0`` to a copy of the
 project beside the RTL patch. The cases of the copy are generated there by
 ``python3 tests/gen_cases.py``.
 
+The runs below were made on the first RTL patch, in which the disabled radar's
+timed-out term fed the timed-out register itself. The RTL patch of the release
+keeps that term in a register of its own (see the ECO's run record); the same
+bench, coverage and mutant checks and the gate-level runs passed on it in the
+whole sign-off of run radar-enable (lines 99.29%, branches 98.78%, mutants
+30 of 30 and 19 of 20), and at four lanes in ``make ci``.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Sabaean-EGF is commit ``2e0631c``: the base of run base-1.2,
+release 1.1's RTL with 1,300 spare cells in its base layers, and on it the
+radar enable ECO of run radar-enable. Both were signed off with ``--record``
+(``signoff/egf.toml`` with 29 checks, ``signoff/egf_eco.toml`` with 30),
+and their own checks (scan shift, four-state reset, latency, utilization and
+SLVT share, clock insertion) and the read-back of their views passed.
+
+``make signoff`` from a clean clone of ``478767b`` (the commits after it
+change records, documents and run rows only) with an empty build folder and
+an empty ``HOME`` rebuilt the base, found its digest equal to the committed
+one, proved the copies, applied the ECO and gave SIGNOFF PASS on both
+configurations with the record checks passing and the same figures to the
+last digit; every own check and both views checks passed (runs base-1.2-clean
+and radar-enable-clean). The lock check was not applicable in that clone,
+which has no locked limits beside it. It took 46 minutes at 8 threads:
+
+.. code-block:: text
+
+   base digest passed: .../eco/6_final.def matches views/egf_base.digest, macros 6, cells 62397,
+     spares 1300, physical 106614, all 170317
+   SIGNOFF PASS egf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   eco: 90 spare cells used, 182 nets routed again
+   SIGNOFF PASS egf_eco: 30 passed; not applicable: lock, antenna, levels, faults
+
+RELEASE_BLOCK
+
+The DRC deck samples 104 of the die's 520 windows. Four more draws on
+release 1.2's GDS, each with its own ``--seed`` and ``--out`` (runs
+drc-seed-4 to drc-seed-7), passed with no violation; the windows that they
+share were not counted.
+
+.. list-table:: DRC draws on release 1.2's GDS
+   :header-rows: 1
+
+   * - run
+     - seed
+     - result
+     - stock markers, not judged
+   * - radar-enable
+     - default
+     - 0 violations
+     - 54,798
+   * - drc-seed-4
+     - 4
+     - 0 violations
+     - 55,003
+   * - drc-seed-5
+     - 5
+     - 0 violations
+     - 56,406
+   * - drc-seed-6
+     - 6
+     - 0 violations
+     - 54,323
+   * - drc-seed-7
+     - 7
+     - 0 violations
+     - 53,938
+
+Release 1.1 is still built by ``git checkout e52646d`` and ``make signoff``,
+and release 1.0 by ``git checkout a071c3e``.
+
 Release 1.1
 -----------
 

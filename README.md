@@ -23,14 +23,21 @@ added, moved, removed or resized. The base's RTL and scripts are those of
 the repository, and the ECO's RTL, model, generator and testbench changes
 are the patches in `eco/`, which `make` applies to a copy in `build/eco/src`.
 
-Each configuration gave SIGNOFF PASS with `--record`: `signoff/egf.toml` on
-the base (run base-1.2, 29 checks) and `signoff/egf_eco.toml` on the ECO'd
-layout (run radar-enable, 30 checks, its `frozen` check with no change to
-the base layers, placement, ports, pins, pin order or outline). The
-figures below come from those runs, on the layout built at `5786cd1` and
-recorded at `42855ea` and `44f3e32`. Release 1.1 is commit `e52646d` and
-release 1.0 commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and
-`make signoff` rebuild either one and its sign-off.
+Release 1.2 is commit `2e0631c`. Each configuration gave SIGNOFF PASS with
+`--record`: `signoff/egf.toml` on the base (run base-1.2, 29 checks) and
+`signoff/egf_eco.toml` on the ECO'd layout (run radar-enable, 30 checks, its
+`frozen` check with no change to the base layers, placement, ports, pins,
+pin order or outline). The figures below come from those runs, on the
+layout built at `5786cd1` and recorded at `42855ea` and `44f3e32`.
+`make signoff` from a clean clone of `478767b` with an empty build folder
+rebuilt the base, matched its digest, applied the ECO and gave both verdicts
+and every figure again (`runs/release.rst`), and `signoff/egf_eco.toml` with
+`--release` RELEASE_SENTENCE The commits after `478767b` change records,
+documents and run rows only. CI (`.ci/run`) passed from a clean clone of
+`4f0ebe1` in 1,154 s. Release 1.1 is commit `e52646d` and release 1.0
+commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and `make signoff`
+rebuild either one and its sign-off. `runs/egf_spares.png` marks the spare
+groups on the placed base.
 
 | target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) |
 |---|---|---|---|---|---|
