@@ -1183,11 +1183,13 @@ and a rewired load count three times, since their wires lengthen paths of the
 base, and a cell that takes over every load of a register stands at that
 register. Cells in front of a register and those that take over its loads
 are mapped first, then the flops, then the gates that load a base net, each
-onto the nearest free spare of its master. A spare flop keeps the ``clk``
-leaf that the tree builder gave it, or moves to the nearest leaf of
-``clk_cfg``. The new flops of each clock are stitched as one run into a chain
+onto the nearest free spare of its master. A spare flop that is already on
+a leaf of the clock it needs keeps it, and any other moves to the nearest
+free-running leaf of its clock, which for the ECO's four ``clk_cfg``
+registers is a leaf over the register block. The new flops of each clock are stitched as one run into a chain
 of that clock, between the two flops of a chain link nearest to them, so
-that two chains grow by the flops that the ECO adds.
+that one ``clk`` chain grows by 8 flops (1,290 to 1,298) and one ``clk_cfg``
+chain by 4 (1,087 to 1,091).
 
 Only the nets whose pins changed lose their wires, and the router then routes
 them again in an incremental pass. The router may move the wires of
