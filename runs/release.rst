@@ -28,7 +28,35 @@ which has no locked limits beside it. It took 46 minutes at 8 threads:
    eco: 90 spare cells used, 182 nets routed again
    SIGNOFF PASS egf_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
-RELEASE_BLOCK
+``signoff run signoff/egf_eco.toml --release`` was then run on ``2e0631c`` in
+the project's checkout beside its locked limits (run release-1.2), on the
+ECO'd layout of run radar-enable. Nothing is listed as pending:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 166 s
+   PASS  frozen       6 of 6 items passed, 175 s
+   PASS  clocks       16 of 16 items passed, 444 s
+   PASS  gatesim      24 of 24 items passed, 589 s
+   PASS  equiv        6 of 6 items passed, 708 s
+   PASS  drc          3 of 3 items passed, 723 s
+   PASS  rtl          7 of 7 items passed, 929 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_lane_cells_per_cycle=1 bench_release_latency_cycles=17 synth_cells=54022
+     die_area_um2=49427 core_area_um2=48462 cell_area_um2=9226.1 wire_length_um=5.5694e+05
+     power_mw=71.988 period_ns=0.937 setup_slack_ns=0.028067 hold_slack_ns=0.007671
+   SIGNOFF PASS egf_eco: 31 passed; not applicable: antenna, levels, faults
+
+The ``frozen`` check compares the ECO'd layout with the base's final DEF and
+found no change in the base layers, placement, ports, pins, pin order or
+outline, with no cell added, removed, moved or resized and 194 nets rerouted.
+The committed abstract and timing models are the ECO'd layout's
+(``make eco-views``, ``make views-update``) and equal the ones that the run
+built; the base's own are in ``views/base``. One mutant of the control logic
+survives, as in release 1.1 (review finding 42).
 
 The DRC deck samples 104 of the die's 520 windows. Four more draws on
 release 1.2's GDS, each with its own ``--seed`` and ``--out`` (runs

@@ -32,7 +32,8 @@ layout built at `5786cd1` and recorded at `42855ea` and `44f3e32`.
 `make signoff` from a clean clone of `478767b` with an empty build folder
 rebuilt the base, matched its digest, applied the ECO and gave both verdicts
 and every figure again (`runs/release.rst`), and `signoff/egf_eco.toml` with
-`--release` RELEASE_SENTENCE The commits after `478767b` change records,
+`--release` gave SIGNOFF PASS with 31 checks and nothing open (run
+release-1.2). The commits after `478767b` change records,
 documents and run rows only. CI (`.ci/run`) passed from a clean clone of
 `4f0ebe1` in 1,154 s. Release 1.1 is commit `e52646d` and release 1.0
 commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and `make signoff`
@@ -59,7 +60,7 @@ groups on the placed base.
 | global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; the router reports no overflow for that pass, and detailed routing left no violation |
 | register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base |
 | frozen base (ECO) | no cell added, removed, moved or resized; fill unchanged | | | digest in `views/egf_base.digest` | 0 cells added, removed, moved, resized; 194 nets rerouted |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record` | 30 checks with `--record` |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`). The cells that a layout adds are
