@@ -12,7 +12,8 @@ and their own checks (scan shift, four-state reset, latency, utilization and
 SLVT share, clock insertion) and the read-back of their views passed.
 
 ``make signoff`` from a clean clone of ``478767b`` (the commits after it
-change records, documents and run rows only) with an empty build folder and
+change records, documents and run rows, and add the make target of the
+README's picture) with an empty build folder and
 an empty ``HOME`` rebuilt the base, found its digest equal to the committed
 one, proved the copies, applied the ECO and gave SIGNOFF PASS on both
 configurations with the record checks passing and the same figures to the

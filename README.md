@@ -33,8 +33,8 @@ layout built at `5786cd1` and recorded at `42855ea` and `44f3e32`.
 rebuilt the base, matched its digest, applied the ECO and gave both verdicts
 and every figure again (`runs/release.rst`), and `signoff/egf_eco.toml` with
 `--release` gave SIGNOFF PASS with 31 checks and nothing open (run
-release-1.2). The commits after `478767b` change records,
-documents and run rows only. CI (`.ci/run`) passed from a clean clone of
+release-1.2). The commits after `478767b` change records, documents and
+run rows, and add the make target that draws the README's picture. CI (`.ci/run`) passed from a clean clone of
 `4f0ebe1` in 1,154 s. Release 1.1 is commit `e52646d` and release 1.0
 commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and `make signoff`
 rebuild either one and its sign-off. `runs/egf_spares.png` marks the spare
