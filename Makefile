@@ -45,6 +45,11 @@ lint: $(RTL_LIST)
 # testbench, in Verilator and in the simulator, once for each run that design.json lists and at the period
 # of its first clock
 BENCH_DIR := $(BUILD)/bench
+
+# After a Verilator build only its executable is kept: the precompiled headers and objects take about
+# 150 MB per build, and the bench, gate, lane and ECO builds together would fill a small CI disk. Make
+# depends on the executable alone, so a later run does not rebuild: folder, executable
+verilator_slim = find $(1) -type f ! -name $(2) -delete
 bench_field = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print(" ".join(bench["$(1)"]) if isinstance(bench["$(1)"], list) else bench["$(1)"])')
 BENCH_TOP := $(call bench_field,top)
 BENCH_FILES := $(call bench_field,files)
@@ -61,6 +66,7 @@ $(BENCH_DIR)/bench.f: $(BENCH_DIR)/inputs.sha256
 $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/bench.f
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/verilator \
 	  -o $(BENCH_TOP) -f $< > $(BENCH_DIR)/verilator.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
+	$(call verilator_slim,$(BENCH_DIR)/verilator,$(BENCH_TOP))
 
 # A run passes when it exits cleanly, prints no BENCH FAIL, and its last line before the simulators' own
 # closing report is BENCH PASS.

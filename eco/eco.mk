@@ -50,7 +50,7 @@ rm -rf $(1) && mkdir -p $(1)/in/lib
 python3 tools/drop_ports.py scan_out < $(2) > $(1)/in/golden.v
 python3 tools/drop_ports.py scan_out < $(3) > $(1)/in/net.v
 @sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/eco_list.yaml > $(1)/job.yaml
-cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; rm -rf in/lib; exit $$status; }
 endef
 
 $(ECO_DIR)/list.passed: $(ECO_DIR)/synth.passed $(SYNTH_NETLIST) $(ECO_LIST) eco/apply_netlist.py tools/eco_list.yaml

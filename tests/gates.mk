@@ -23,6 +23,7 @@ $(GATES_DIR)/%/verilator/bench: $(GATES_DIR)/%/inputs.sha256
 	verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(GATES_DIR)/$*/verilator \
 	  -o bench -f $(GATES_DIR)/$*/bench.f > $(GATES_DIR)/$*/verilator.log 2>&1 \
 	  || { tail -30 $(GATES_DIR)/$*/verilator.log; exit 1; }
+	$(call verilator_slim,$(GATES_DIR)/$*/verilator,bench)
 
 # Every run is made, so that the list of the runs that fail is whole. A run that fails, hangs past its
 # watchdog or crashes counts as caught.

@@ -15,6 +15,7 @@ lanes_bench_sources = $(MACRO_MODELS) '-v $(ICG_MODEL)' $(BENCH_FILES) $(SCHEDUL
 define build_lanes_bench
 verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -Mdir $(1)/verilator -o bench \
   -f $(2) > $(1)/verilator.log 2>&1 || { tail -30 $(1)/verilator.log; exit 1; }
+$(call verilator_slim,$(1)/verilator,bench)
 endef
 
 # one run in Verilator: folder, plusargs with ~ for spaces; sets name and log

@@ -50,7 +50,7 @@ rm -rf $(1) && mkdir -p $(1)/in/lib
 python3 tools/drop_ports.py scan_out < $(2) > $(1)/in/net.v
 cp -r $(4) $(1)/in/stages
 @sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/equivalence.yaml > $(1)/job.yaml
-cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; rm -rf in/lib; exit $$status; }
 endef
 
 # equivalence of a netlist with register copies and the netlist that they were made from: work folder,
@@ -65,5 +65,5 @@ rm -rf $(1) && mkdir -p $(1)/in/lib
 cp $(2) $(1)/in/before.v
 cp $(3) $(1)/in/copies.v
 @sed -e "s|@LIBS@|$(equiv_lib_list)|" -e "s|@THREADS@|$(THREADS)|" tools/copies.yaml > $(1)/job.yaml
-cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status; }
+cd $(1) && { $(EQUIV_EXE) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; rm -rf in/lib; exit $$status; }
 endef
