@@ -1194,8 +1194,10 @@ chain by 4 (1,087 to 1,091).
 Only the nets whose pins changed lose their wires, and the router then routes
 them again in an incremental pass. The router may move the wires of
 neighbouring nets, which the frozen base layers allow, and the nets routed
-again are counted in the ECO's report. No cell is added, moved, removed or
-resized, and the fill cells stay as placed.
+again are counted in the ECO's report. In run radar-enable it moved 12
+(``make eco-net-changes``), on layers that the patch's own nets change too.
+No cell is added, moved, removed or resized, and the fill cells stay as
+placed.
 
 Each crossing from ``clk_cfg`` into the ``clk`` registers passes a spare
 buffer, which holds its hold at FF, where ``clk_cfg`` may arrive 15 ps after

@@ -156,6 +156,22 @@ eco-stage-slack:
 	  STAGE_ODB=6_final.odb STAGE_SDC=6_1_fill.sdc STAGE_SPEF=$(ECO_STAGE_SPEF) > /dev/null
 	cat $(radar_reports)/6_stage_slack.rpt
 
+# the signal nets that the ECO changed against the base, by kind (new, rewired, moved only) and layer; the
+# comparison must fail on a DEF whose net count disagrees with its NETS header
+NET_CHANGES_BAD := $(BUILD)/eco/net_changes_bad
+.PHONY: eco-net-changes eco-net-changes-bad
+eco-net-changes:
+	python3 scripts/net_changes.py $(eco_results)/6_final.def $(radar_results)/6_final.def --list moved
+
+eco-net-changes-bad:
+	mkdir -p $(NET_CHANGES_BAD)
+	awk '/^NETS [0-9]+ ;/ { $$2 = $$2 + 1 } { print }' $(radar_results)/6_final.def > $(NET_CHANGES_BAD)/count.def
+	! cmp -s $(radar_results)/6_final.def $(NET_CHANGES_BAD)/count.def
+	python3 scripts/net_changes.py $(eco_results)/6_final.def $(NET_CHANGES_BAD)/count.def \
+	  > $(NET_CHANGES_BAD)/count.log; status=$$?; cat $(NET_CHANGES_BAD)/count.log; \
+	  test $$status -ne 0 && grep -q '^FAIL net changes: .*nets read, the section' $(NET_CHANGES_BAD)/count.log
+	echo "eco-net-changes-bad: the comparison failed on a wrong net count, as it must"
+
 # the routed picture of the README, from the ECO'd layout
 .PHONY: eco-picture
 eco-picture:

@@ -113,3 +113,33 @@ more at SS and 14.6 ps or more at FF. Its lowest lines:
    eco: 4 flops of clk_cfg put into a chain between u_regs.u_slave.write_word\[3\]$_SDFFE_PP0P_ and u_regs.u_slave.write_word\[5\]$_SDFFE_PP0P_
    eco: 8 flops of clk put into a chain between u_merger.all_silent$_SDFF_PP0_ and u_merger.idle\[3\]$_SDFFE_PP1P_
    eco: 90 spare cells used, 182 nets routed again
+
+Wires that the ECO changed
+--------------------------
+
+``make eco-net-changes`` compares the signal nets of the base's final DEF
+(run base-1.2) with those of the ECO'd layout (run radar-enable), the two
+DEFs whose hashes sign-off's reports of runs radar-enable and release-1.2
+list. A net is new, rewired (its pins differ) or moved (the same pins,
+other wires); each cell gives the wire statements by layer that differ, in
+the base and in the ECO:
+
+.. code-block:: text
+
+   kind      nets         M1         M2         M3         M4         M5         M6         M7
+   new         90     0/211      0/678      0/563      0/597      0/748      0/296      0/59
+   removed      0     0/0        0/0        0/0        0/0        0/0        0/0        0/0
+   rewired     92   377/256   1191/1062   705/868    302/650    140/685     32/303      6/64
+   moved       12     3/3       16/19      10/15      13/18      11/21       4/12       1/3
+   net changes: 194 nets differ; layers with differing wires: M1 M2 M3 M4 M5 M6 M7; segments per layer as start/end
+   moved: _008006_ _015095_ _016742_ _022823_ _034148_ _035586_ _040681_ _054111_ net1519 net1562 net2432 net853
+
+The 194 nets are sign-off's ``nets_rerouted``: the 182 that the ECO routed
+again (90 new, 92 whose pins it changed) and 12 neighbours whose wires the
+router's incremental pass moved. The moved segments lie on M1 to M7, and
+the patch's own nets change wires on each of those layers, so holding the
+12 neighbours (the method of making every other net special, routing the
+changed nets alone and splicing their wiring into the DEF) would have left
+no further metal layer unchanged; it was not used. No signal wire on M8 or
+M9 differs. ``make eco-net-changes-bad`` shows the comparison failing on a
+DEF whose net count disagrees with its section header.

@@ -94,6 +94,7 @@ checker are the team tools named in `tools/README.rst`.
 | `make eco-src`, `make eco-bench` | the copy of the project with the patches in `eco/` applied, and its testbench at eight and four lanes |
 | `make eco-list-proof`, `make eco-list-proof-bad` | the patched RTL's synthesis against the patched RTL, and the logic list on the base's netlist against that synthesis; the second must fail on a wrong list |
 | `make eco-trial`, `make eco-layout`, `make eco-report` | the list mapped onto the spares of a placed base; the ECO on the final base; its report copied to `runs/` |
+| `make eco-net-changes`, `make eco-net-changes-bad` | the signal nets that the ECO made new, rewired or moved, by layer, against the base; the comparison must fail on a DEF with a wrong net count |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
@@ -138,10 +139,13 @@ change the wrong-enable builds alone took 2.3 GB and a CI run ran out of disk in
   spare flop on `clk` made the tree 32 ps longer and took the hold buffers to
   2,441 (run spares-tree, `runs/spares.rst`).
 - The ECO routes only the nets whose pins changed, with the router's
-  incremental pass, which may move the wires of neighbouring nets (194 nets
-  rerouted by sign-off's count). The method of holding every other net's
-  wires as special nets and splicing the new wiring into the DEF was not
-  used.
+  incremental pass, which moved the wires of 12 neighbouring nets (194 nets
+  rerouted by sign-off's count: 90 new, 92 rewired, 12 moved, by
+  `make eco-net-changes` on runs base-1.2 and radar-enable). The method of
+  holding every other net's wires as special nets and splicing the new
+  wiring into the DEF was not used; the moved wires lie on M1 to M7, which
+  the patch's own nets change too, so it would have held no further metal
+  layer (`runs/eco_radar_enable.rst`, Wires that the ECO changed).
 - The DRC deck runs on 104 of the die's 520 windows, as the sign-off command
   samples them. Release 1.2's GDS passed four more draws (seeds 4 to 7,
   `runs/release.rst`); their overlap was not measured.
