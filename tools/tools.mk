@@ -1,6 +1,10 @@
 # team tools, with thread counts pinned for a shared machine
 THREADS ?= 4
 
+# the flow scripts where this machine keeps them, unless the environment names them
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 SYNTH_EXE := gatesyn
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
