@@ -35,7 +35,7 @@ and every figure again (`runs/release.rst`), and `signoff/egf_eco.toml` with
 `--release` gave SIGNOFF PASS with 31 checks and nothing open (run
 release-1.2). The commits after `478767b` change records, documents and
 run rows, and add the make target that draws the README's picture. CI (`.ci/run`) passed from a clean clone of
-`1967750` in 898 s (and of `4f0ebe1`, before the disk change below, in 1,154 s). Release 1.1 is commit `e52646d` and release 1.0
+`85eb705` in 900 s with an environment of PATH and an empty HOME alone (and of `4f0ebe1`, before the disk change below, in 1,154 s). Release 1.1 is commit `e52646d` and release 1.0
 commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and `make signoff`
 rebuild either one and its sign-off. `runs/egf_spares.png` marks the spare
 groups on the placed base.
@@ -107,7 +107,8 @@ checker are the team tools named in `tools/README.rst`.
 
 CI runs `.ci/run`, which calls `make ci`. Each Verilator build keeps only its executable and each
 equivalence run drops its copy of the cell libraries, so that the build folder peaks at about 1.3 GB
-(1,254,688 KB sampled every 20 s in a CI run from a clean clone of `1967750`, 898 s); before that
+(1,254,688 KB sampled every 20 s in a CI run from a clean clone of `1967750`, 898 s; 1,187 MB at the end
+of the run of `85eb705`); before that
 change the wrong-enable builds alone took 2.3 GB and a CI run ran out of disk in `bench-gates`.
 
 ## Documents
