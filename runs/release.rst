@@ -29,6 +29,19 @@ which has no locked limits beside it. It took 46 minutes at 8 threads:
    eco: 90 spare cells used, 182 nets routed again
    SIGNOFF PASS egf_eco: 30 passed; not applicable: lock, antenna, levels, faults
 
+After the Verilator builds were made to keep only their executables and the
+equivalence runs to drop their copied libraries (for CI's disk), ``make
+signoff`` was run again from a clean clone of ``82a40f8`` with an empty build
+folder and an empty ``HOME`` (runs base-1.2-clean2 and radar-enable-clean2,
+45 minutes at 8 threads). Both configurations gave SIGNOFF PASS (29 and 30
+checks) with every figure of runs base-1.2 and radar-enable except the
+simulation's run time, the base digest passed, and the own checks and views
+checks passed on both. The base's and the ECO's final DEFs have the sha256
+of those that sign-off's reports of runs base-1.2 and radar-enable list; the
+GDS files differ from the earlier build in 1,158 bytes, every one inside the
+library's and the cells' header records (BGNLIB and BGNSTR, which hold the
+dates of writing).
+
 ``signoff run signoff/egf_eco.toml --release`` was then run on ``2e0631c`` in
 the project's checkout beside its locked limits (run release-1.2), on the
 ECO'd layout of run radar-enable. Nothing is listed as pending:

@@ -63,3 +63,5 @@ drc-seed-7,GDS of run radar-enable,signoff --only drc --seed 7,,,,,0,,,104 of 52
 base-1.2-clean,synthesis 54880 cells with 1300 spares,make signoff from a clean clone of 478767b with an empty build folder and HOME: the base,+28.4,0.0,+7.7,0 tracks,0,44343,53.2,SIGNOFF PASS 29 checks with the record; base digest equal; copies proven; own checks and views check pass; same figures
 radar-enable-clean,ECO on the base of run base-1.2-clean,make signoff from the same clean clone: the ECO,+28.1,0.0,+7.7,incremental,0,44343,53.2,SIGNOFF PASS 30 checks with the record; 90 spares and 182 nets as in run radar-enable; own checks and views check pass; same figures
 release-1.2,ECO'd layout of run radar-enable at commit 2e0631c,whole sign-off of signoff/egf_eco.toml with --release,+28.1,0.0,+7.7,incremental,0,44343,53.2,SIGNOFF PASS 31 checks with nothing open; frozen record rebuilt and goals pass
+base-1.2-clean2,synthesis 54880 cells with 1300 spares,make signoff from a clean clone of 82a40f8 with an empty build folder and HOME: the base,+28.4,0.0,+7.7,0 tracks,0,44343,53.2,SIGNOFF PASS 29 checks with the record; base digest equal; final DEF sha256 equal to run base-1.2's; own checks and views check pass; figures equal but the simulation's run time
+radar-enable-clean2,ECO on the base of run base-1.2-clean2,make signoff from the same clean clone: the ECO,+28.1,0.0,+7.7,incremental,0,44343,53.2,SIGNOFF PASS 30 checks with the record; final DEF sha256 equal to run radar-enable's; own checks and views check pass; figures equal but the simulation's run time

@@ -34,7 +34,12 @@ rebuilt the base, matched its digest, applied the ECO and gave both verdicts
 and every figure again (`runs/release.rst`), and `signoff/egf_eco.toml` with
 `--release` gave SIGNOFF PASS with 31 checks and nothing open (run
 release-1.2). The commits after `478767b` change records, documents and
-run rows, and add the make target that draws the README's picture. CI (`.ci/run`) passed from a clean clone of
+run rows, add the make target that draws the README's picture and the ECO's
+net comparison, and change how the build keeps its Verilator and
+equivalence files and where CI finds the flow; `make signoff` from a clean
+clone of `82a40f8` gave both verdicts again, with final DEFs whose sha256
+equal those of runs base-1.2 and radar-enable (runs base-1.2-clean2 and
+radar-enable-clean2). CI (`.ci/run`) passed from a clean clone of
 `85eb705` in 900 s with an environment of PATH and an empty HOME alone (and of `4f0ebe1`, before the disk change below, in 1,154 s). Release 1.1 is commit `e52646d` and release 1.0
 commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and `make signoff`
 rebuild either one and its sign-off. `runs/egf_spares.png` marks the spare
