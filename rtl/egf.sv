@@ -90,6 +90,7 @@ module egf (
   logic [3:0][15:0][7:0] increment;
   logic                  start_req;
   logic                  drain_req;
+  logic [3:0]            radar_enable;
 
   // clk side status
   logic                  start_ack;
@@ -150,6 +151,7 @@ module egf (
     .increment(increment),
     .start_req(start_req),
     .drain_req(drain_req),
+    .radar_enable(radar_enable),
     .clk_in_reset(rst),
     .start_ack(start_ack),
     .drain_ack(drain_ack),
@@ -196,6 +198,7 @@ module egf (
     .time_drift(time_drift),
     .time_ref(time_ref),
     .snr_min(snr_min),
+    .radar_enable(radar_enable),
     .timeout_cycles(timeout_cycles),
     .pop_valid(pop_valid),
     .pop_radar(pop_radar),
@@ -207,7 +210,7 @@ module egf (
     .wr_range(write_range),
     .watermark(watermark),
     .watermark_valid(watermark_valid),
-    .timed_out(timed_out),
+    .radar_timed_out(timed_out),
     .drop_old(drop_old),
     .drop_weak(drop_weak)
   );

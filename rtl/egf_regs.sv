@@ -45,6 +45,7 @@ module egf_regs
   output logic [3:0][15:0][7:0]    increment,
   output logic                     start_req,
   output logic                     drain_req,
+  output logic [3:0]               radar_enable,
 
   input  logic                     clk_in_reset,
   input  logic                     start_ack,
@@ -80,6 +81,7 @@ module egf_regs
   localparam logic [9:0] WORD_EGO_VX = 10'h00c;
   localparam logic [9:0] WORD_EGO_VY = 10'h00d;
   localparam logic [9:0] WORD_EGO_YAW_RATE = 10'h00e;
+  localparam logic [9:0] WORD_RADAR_ENABLE = 10'h00f;
   localparam logic [9:0] WORD_UPDATE_ROWS = 10'h038;
   localparam logic [9:0] WORD_UPDATE_CYCLES = 10'h039;
 
@@ -172,7 +174,8 @@ module egf_regs
       WORD_AGING,
       WORD_EGO_VX,
       WORD_EGO_VY,
-      WORD_EGO_YAW_RATE: write_writable = 1'b1;
+      WORD_EGO_YAW_RATE,
+      WORD_RADAR_ENABLE: write_writable = 1'b1;
       WORD_GRID_ORIGIN_X,
       WORD_GRID_ORIGIN_Y: begin
         write_writable = 1'b1;
@@ -248,6 +251,15 @@ module egf_regs
       if (write_apply & (write_word == WORD_GRID_ORIGIN_Y)) begin
         grid_origin_y <= write_data[17:0];
       end
+    end
+  end
+
+  // radar enable, taken by the clk side through registers of its own
+  always_ff @(posedge clk_cfg) begin
+    if (rst_cfg) begin
+      radar_enable <= 4'hf;
+    end else if (write_apply & (write_word == WORD_RADAR_ENABLE)) begin
+      radar_enable <= write_data[3:0];
     end
   end
 
@@ -464,6 +476,7 @@ module egf_regs
       WORD_EGO_VX: read_value = 32'(signed'(ego_vx_shadow));
       WORD_EGO_VY: read_value = 32'(signed'(ego_vy_shadow));
       WORD_EGO_YAW_RATE: read_value = 32'(signed'(ego_yaw_rate_shadow));
+      WORD_RADAR_ENABLE: read_value = 32'(radar_enable);
       WORD_UPDATE_ROWS: read_value = update_rows;
       WORD_UPDATE_CYCLES: read_value = update_cycles;
       default: read_error = 1'b1;

@@ -19,6 +19,7 @@ read 2c 0 ffffffff 0
 read 30 0 ffffffff 0
 read 34 0 ffffffff 0
 read 38 0 ffffffff 0
+read 3c f ffffffff 0
 read e0 0 ffffffff 0
 read e4 0 ffffffff 0
 read 100 ffc06020 ffffffff 0
@@ -750,6 +751,45 @@ read 230 8000 ffffffff 0
 read 234 8000 ffffffff 0
 read 238 8000 ffffffff 0
 read 23c 8000 ffffffff 0
+# RADAR_ENABLE keeps bits 3:0, takes only whole words and ignores the low address bits
+write 3c ffffffff 0
+read 3c f ffffffff 0
+write 3c 0 0
+read 3c 0 ffffffff 0
+write 3c a5a5a5a5 0
+read 3c 5 ffffffff 0
+write 3c 5a5a5a5a 0
+read 3c a ffffffff 0
+write 3c 20000 0
+read 3c 0 ffffffff 0
+write 3c 8000 0
+read 3c 0 ffffffff 0
+write 3c 1 0
+read 3c 1 ffffffff 0
+write 3c 2 0
+read 3c 2 ffffffff 0
+write 3c 4 0
+read 3c 4 ffffffff 0
+write 3c 8 0
+read 3c 8 ffffffff 0
+write 3c e 0
+read 3c e ffffffff 0
+write 3c d 0
+read 3c d ffffffff 0
+write 3c b 0
+read 3c b ffffffff 0
+write 3c 7 0
+read 3c 7 ffffffff 0
+writestrb 3c f 1 2
+writestrb 3c f e 2
+writestrb 3c f 0 2
+read 3c 7 ffffffff 0
+write 3f fffffff5 0
+read 3e 5 ffffffff 0
+read 38 ffff8000 ffffffff 0
+read 40 8000 ffffffff 0
+readwrite 3c 5 3c f
+read 3c f ffffffff 0
 write 10 fffff 0
 read 10 fffff ffffffff 0
 write 10 1 0
@@ -779,8 +819,6 @@ write cc 12345678 2
 read cc 0 ffffffff 0
 write d8 12345678 2
 read d8 0 ffffffff 0
-write 3c deadbeef 2
-read 3c 0 ffffffff 2
 write 5c deadbeef 2
 read 5c 0 ffffffff 2
 write bc deadbeef 2
