@@ -14,10 +14,10 @@ include scripts/own.mk
 -include scripts/base.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
-CONFIG := signoff/egf.toml
+CONFIG := signoff/egf_1200.toml
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
-FUNC_SDC := constraints/egf_func.sdc
+FUNC_SDC := constraints/egf_1200_func.sdc
 MACRO_MODELS := tests/models/fakeram_256x128.v tests/models/fakeram7_256x256.v
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -43,21 +43,24 @@ lint: $(RTL_LIST)
 	  $(LINT_DIR)/exempt.vlt -f $(RTL_LIST) $(MACRO_MODELS) -v $(ICG_MODEL)
 
 # testbench, in Verilator and in the simulator, once for each run that design.json lists and at the period
-# of its first clock
+# of each grade's first clock, with the logs of a period in a folder of its own
 BENCH_DIR := $(BUILD)/bench
+BENCH_DESIGNS := design.json design_1200.json
 
 # After a Verilator build only its executable is kept: the precompiled headers and objects take about
-# 150 MB per build, and the bench, gate, lane and ECO builds together would fill a small CI disk. Make
-# depends on the executable alone, so a later run does not rebuild: folder, executable
+# 150 MB per build, and the bench, gate and lane builds together would fill a small CI disk. Make depends
+# on the executable alone, so a later run does not rebuild: folder, executable
 verilator_slim = find $(1) -type f ! -name $(2) -delete
 bench_field = $(shell python3 -c 'import json; bench = json.load(open("design.json"))["bench"]; print(" ".join(bench["$(1)"]) if isinstance(bench["$(1)"], list) else bench["$(1)"])')
+design_period = $(shell python3 -c 'import json; print(json.load(open("$(1)"))["clocks"][0]["period_ns"])')
 BENCH_TOP := $(call bench_field,top)
 BENCH_FILES := $(call bench_field,files)
-BENCH_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_PERIODS := $(foreach design,$(BENCH_DESIGNS),$(call design_period,$(design)))
+BENCH_PERIOD := $(firstword $(BENCH_PERIODS))
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "~") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	$(call hash_inputs,$@,design.json $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*))
+	$(call hash_inputs,$@,$(BENCH_DESIGNS) $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*))
 
 $(BENCH_DIR)/bench.f: $(BENCH_DIR)/inputs.sha256
 	sed -e 's|//.*||' $(RTL_LIST) > $@
@@ -72,19 +75,55 @@ $(BENCH_DIR)/verilator/$(BENCH_TOP): $(BENCH_DIR)/bench.f
 # closing report is BENCH PASS.
 bench_verdict = ! grep -q 'BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | tail -1)" = 'BENCH PASS' ]
 
+# every run at every period, so that the list of failures is whole
 $(BENCH_DIR)/passed: $(BENCH_DIR)/verilator/$(BENCH_TOP) $(BENCH_DIR)/bench.f
-	@failed=0; for run in $(BENCH_RUNS); do \
-	  args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$(BENCH_PERIOD)"; \
-	  log=$(BENCH_DIR)/verilator_$$name.log; \
-	  if $(BENCH_DIR)/verilator/$(BENCH_TOP) $$args > $$log 2>&1 && $(call bench_verdict,$$log); \
-	  then echo "pass verilator $$name"; else echo "FAIL verilator $$name"; failed=1; fi; \
-	  log=$(BENCH_DIR)/simulator_$$name.log; \
-	  if ( $(call run_simulation,$$log,$(BENCH_TOP),$(BENCH_DIR)/bench.f,$$args,1,$(BENCH_DIR)/simulator_cache) ) && $(call bench_verdict,$$log); \
-	  then echo "pass simulator $$name"; else echo "FAIL simulator $$name"; failed=1; fi; \
+	@rm -f $@; failed=0; for period in $(BENCH_PERIODS); do \
+	  folder=$(BENCH_DIR)/$${period}ns; mkdir -p $$folder; \
+	  for run in $(BENCH_RUNS); do \
+	    args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$$period"; \
+	    log=$$folder/verilator_$$name.log; \
+	    if $(BENCH_DIR)/verilator/$(BENCH_TOP) $$args > $$log 2>&1 && $(call bench_verdict,$$log); \
+	    then echo "pass verilator $${period} ns $$name"; else echo "FAIL verilator $${period} ns $$name"; failed=1; fi; \
+	    log=$$folder/simulator_$$name.log; \
+	    if ( $(call run_simulation,$$log,$(BENCH_TOP),$(BENCH_DIR)/bench.f,$$args,1,$(BENCH_DIR)/simulator_cache) ) && $(call bench_verdict,$$log); \
+	    then echo "pass simulator $${period} ns $$name"; else echo "FAIL simulator $${period} ns $$name"; failed=1; fi; \
+	  done; \
+	  grep -H '^FIGURE' $$folder/verilator_test=workload.log || failed=1; \
 	done; exit $$failed
 	touch $@
 
 bench: $(BENCH_DIR)/passed
+
+# The generator must write the committed case files byte for byte. It writes into a scratch folder,
+# which is compared with tests/cases (the hand-written arithmetic examples aside), and the comparison
+# must fail on a copy with one byte changed.
+CASES_CHECK_DIR := $(BUILD)/cases_check
+CASES_MANUAL := arithmetic.txt
+
+# generated folder, committed folder
+compare_cases = diff -r -q -x $(CASES_MANUAL) $(1) $(2)
+
+.PHONY: cases-check cases-check-bad
+
+$(CASES_CHECK_DIR)/generated/workload.cmd: tests/gen_cases.py model/egf_model.py FORCE
+	rm -rf $(CASES_CHECK_DIR)/generated
+	mkdir -p $(CASES_CHECK_DIR)
+	python3 tests/gen_cases.py --out $(CASES_CHECK_DIR)/generated > $(CASES_CHECK_DIR)/generated.log 2>&1 \
+	  || { tail -20 $(CASES_CHECK_DIR)/generated.log; exit 1; }
+
+cases-check: $(CASES_CHECK_DIR)/generated/workload.cmd
+	@$(call compare_cases,$(CASES_CHECK_DIR)/generated,tests/cases) \
+	  || { echo "FAIL cases-check: the generator does not write tests/cases"; exit 1; }
+	@echo "cases-check: the generator writes the $$(ls $(CASES_CHECK_DIR)/generated | wc -l) case files of tests/cases byte for byte"
+
+cases-check-bad: $(CASES_CHECK_DIR)/generated/workload.cmd
+	rm -rf $(CASES_CHECK_DIR)/damaged
+	cp -r tests/cases $(CASES_CHECK_DIR)/damaged
+	sed -i -e '$$s/.$$/x/' $(CASES_CHECK_DIR)/damaged/workload.grid
+	! cmp -s tests/cases/workload.grid $(CASES_CHECK_DIR)/damaged/workload.grid
+	@if $(call compare_cases,$(CASES_CHECK_DIR)/generated,$(CASES_CHECK_DIR)/damaged); \
+	then echo "FAIL cases-check-bad: the comparison passed a damaged copy"; exit 1; fi
+	@echo "cases-check-bad: the comparison failed on a copy with one byte changed, as it must"
 
 # synthesis at the slow corner
 SYNTH_DIR := $(BUILD)/synth
@@ -146,35 +185,25 @@ ci-floorplan: $(PLACED_NETLIST)
 
 ci: ci-front
 	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
-	$(MAKE) ci-eco
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
 
-# every level from a clean checkout to GDS, then the whole sign-off
+# every level from a clean checkout to GDS, then the whole sign-off of each grade on the same layout
+GRADE_CONFIGS := signoff/egf_1200.toml signoff/egf.toml
+
 signoff: $(SYNTH_NETLIST)
 	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
 	$(MAKE) layout-cts layout-route layout-finish layout-eco
-	$(MAKE) views $(BASE_VIEWS)
+	$(MAKE) views
 	status=0; $(MAKE) layout-spares-final base-digest || status=1; \
-	  $(MAKE) copies-equivalence copies-check || status=1; signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	  $(MAKE) own-checks $(BASE_OWN) || status=1; $(MAKE) views-check $(BASE_VIEWS) || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
-
-# The base of release 1.2 keeps views of its own, beside the release's views from the ECO'd layout.
-BASE_VIEWS = views_dir=$(BUILD)/views_base views_committed=views/base
-BASE_OWN = $(foreach corner,SS TT FF,CLOCK_SPEF_$(corner)=$(BUILD)/views_base/egf_$(shell echo $(corner) | tr A-Z a-z).spef)
-
-.PHONY: views-base views-base-update
-views-base:
-	$(MAKE) views $(BASE_VIEWS)
-
-views-base-update:
-	$(MAKE) views-update $(BASE_VIEWS)
+	  $(MAKE) copies-equivalence copies-check || status=1; \
+	  for config in $(GRADE_CONFIGS); do signoff run $$config -j $(THREADS) || status=1; done; \
+	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates
 
-# the ECO of release 1.2 on the frozen base
+# the method of a metal-only change on the spare cells
 -include eco/eco.mk

@@ -7,8 +7,8 @@ export DESIGN_NICKNAME = egf
 
 # netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(project_dir)/build/synth/egf.v
-export FUNC_SDC_FILE = $(project_dir)/constraints/egf_func.sdc
-export SHIFT_SDC_FILE = $(project_dir)/constraints/egf_shift.sdc
+export FUNC_SDC_FILE = $(project_dir)/constraints/egf_1200_func.sdc
+export SHIFT_SDC_FILE = $(project_dir)/constraints/egf_1200_shift.sdc
 export SDC_FILE ?= $(FUNC_SDC_FILE)
 
 # libraries

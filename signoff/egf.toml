@@ -89,11 +89,11 @@ what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is low"
 
-# the base's views, rebuilt by make views-base; the release's hand-off views are the ECO's
+# hand-off views, rebuilt by make views
 [[rebuilt]]
-committed = "views/base/egf.lef"
-built = "build/views_base/egf.lef"
+committed = "views/egf.lef"
+built = "build/views/egf.lef"
 
 [[rebuilt]]
-committed = "views/base/egf_*.lib"
-built = "build/views_base/egf_*.lib"
+committed = "views/egf_*.lib"
+built = "build/views/egf_*.lib"
