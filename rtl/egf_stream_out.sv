@@ -68,6 +68,12 @@ module egf_stream_out (
   logic         take_skid;
   logic         take_input;
   logic         push;
+  logic         skid_held;
+  logic         take_skid_wait;
+  logic         take_input_wait;
+  logic         push_ready;
+  logic         push_wait;
+  logic [2:0]   owed_kept;
 
   // read sequence, one bank at a time in raster order
   assign read_bank = index[3:2];
@@ -97,11 +103,13 @@ module egf_stream_out (
     end
   end
 
+  assign owed_kept = owed + {2'b0, read_valid};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       owed <= '0;
     end else begin
-      owed <= owed + {2'b0, read_valid} - {2'b0, pop};
+      owed <= pop ? owed_kept - 3'd1 : owed_kept;
     end
   end
 
@@ -179,11 +187,19 @@ module egf_stream_out (
   assign busy = reading | (|stage_valid) | write_done;
 
   // output register and skid buffer
+  // grid_tready arrives late in the cycle, so every load condition is formed
+  // for both of its values and the port only selects between them.
+  assign skid_held = skid_count != 2'd0;
+  assign take_skid_wait = ~grid_tvalid & skid_held;
+  assign take_input_wait = ~grid_tvalid & ~skid_held & stage_valid[1];
+  assign push_ready = stage_valid[1] & skid_held;
+  assign push_wait = stage_valid[1] & ~take_input_wait;
+
   assign pop = grid_tvalid & grid_tready;
-  assign out_free = ~grid_tvalid | pop;
-  assign take_skid = out_free & (skid_count != 2'd0);
-  assign take_input = out_free & (skid_count == 2'd0) & stage_valid[1];
-  assign push = stage_valid[1] & ~take_input;
+  assign out_free = grid_tready | ~grid_tvalid;
+  assign take_skid = grid_tready ? skid_held : take_skid_wait;
+  assign take_input = grid_tready ? ~skid_held & stage_valid[1] : take_input_wait;
+  assign push = grid_tready ? push_ready : push_wait;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +220,7 @@ module egf_stream_out (
   for (genvar entry = 0; entry < 3; entry++) begin : g_skid
     egf_clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (push && skid_tail == 2'(entry)),
+      .enable      (grid_tready ? push_ready && skid_tail == 2'(entry) : push_wait && skid_tail == 2'(entry)),
       .test_enable (scan_en),
       .force_open  (rst),
       .gated_clk   (skid_clk[entry])
@@ -259,7 +275,7 @@ module egf_stream_out (
   // keeps the ready input off the enable of every data bit
   egf_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (take_skid | take_input),
+    .enable      (grid_tready ? skid_held | stage_valid[1] : ~grid_tvalid & (skid_held | stage_valid[1])),
     .test_enable (scan_en),
     .force_open  (rst),
     .gated_clk   (out_clk)
