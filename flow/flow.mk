@@ -133,3 +133,19 @@ layout-hold-causes:
 layout-sram-lead:
 	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/sram_lead.tcl RUN_LOG_NAME_STEM=6_sram_lead > /dev/null
 	cat $(layout_work)/reports/asap7/egf/eco/6_sram_lead.rpt
+
+# worst setup slack of every path group (units before the merger, each stage after it, the crossings and
+# the port groups) at the slow corner: database, constraints, parasitics (placement, global_route or an
+# extraction's SPEF) and flow variant
+GROUP_ODB ?= 3_place.odb
+GROUP_SDC ?= 3_place.sdc
+GROUP_PARASITICS ?= placement
+GROUP_SPEF ?=
+GROUP_VARIANT ?= base
+.PHONY: layout-group-slack
+layout-group-slack:
+	$(ORFS_MAKE) FLOW_VARIANT=$(GROUP_VARIANT) run RUN_SCRIPT=$(layout_dir)/group_slack.tcl \
+	  RUN_LOG_NAME_STEM=$(basename $(GROUP_ODB))_group_slack GROUP_ODB=$(GROUP_ODB) GROUP_SDC=$(GROUP_SDC) \
+	  GROUP_PARASITICS=$(GROUP_PARASITICS) GROUP_SPEF=$(GROUP_SPEF) \
+	  GROUP_REPORT=$(layout_work)/reports/asap7/egf/$(GROUP_VARIANT)/$(basename $(GROUP_ODB))_group_slack.rpt > /dev/null
+	cat $(layout_work)/reports/asap7/egf/$(GROUP_VARIANT)/$(basename $(GROUP_ODB))_group_slack.rpt

@@ -40,3 +40,18 @@ puts "scan swap: $swapped flops replaced by scan flops"
 if {[llength $kept] > 0} {
   utl::error FLW 712 "flops without a scan twin: [lrange $kept 0 9]"
 }
+
+# clock gates in LVT
+# The RTL instantiates the kit's RVT gate, the one flavour that the kit models
+# for simulation, while the logic is LVT throughout. The LVT twin has the same
+# footprint and function and needs its enable 15 to 20 ps later at the slow
+# corner, which the gates behind grid_tready and the compensation chain use.
+set gates 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regsub {^(ICGx[0-9]+)_ASAP7_75t_R$} $name {\1_ASAP7_75t_L} twin]} {
+    $inst swapMaster [$db findMaster $twin]
+    incr gates
+  }
+}
+puts "scan swap: $gates clock gates taken to LVT"
