@@ -1,14 +1,17 @@
 .PHONY: views views-check views-check-bad views-update
 
-# views of the release in views/; the base of release 1.2 keeps its own in views/base
+# views of the release in views/
 views_dir ?= $(abspath build)/views
 views_committed ?= views
 views_work := $(views_dir)/work
-# the final layout whose views are written, by default the base's
+# the final layout whose views are written
 views_results ?= $(eco_results)
 views_database = $(views_results)/6_final.odb
 views_corners := ss tt ff
 views_modes := func shift
+# constraints of each grade, by the prefix of their files; the timing models come from the 1.2 GHz grade
+views_grades := egf egf_1200
+views_model_grade := egf_1200
 views_tech_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
 # the platform's name of each corner
@@ -24,7 +27,8 @@ views_session = VIEWS_DATABASE=$(views_database) VIEWS_DIR=$(views_dir) VIEWS_WO
 
 views_files := $(views_dir)/egf.gds $(views_dir)/egf.lef $(views_dir)/egf.v $(views_dir)/egf_pg.v \
   $(foreach corner,$(views_corners),$(views_dir)/egf_$(corner).lib $(views_dir)/egf_$(corner).spef \
-    $(foreach mode,$(views_modes),$(views_dir)/egf_$(mode)_$(corner).sdc $(views_work)/egf_$(mode)_$(corner).timed))
+    $(foreach grade,$(views_grades),$(foreach mode,$(views_modes),$(views_dir)/$(grade)_$(mode)_$(corner).sdc \
+      $(views_work)/$(grade)_$(mode)_$(corner).timed)))
 
 views: $(views_files)
 
@@ -47,38 +51,39 @@ $(views_dir)/egf_ss.spef: $(views_database) flow/views_parasitics.tcl
 $(views_dir)/egf_tt.spef $(views_dir)/egf_ff.spef: $(views_dir)/egf_ss.spef
 	cp $< $@
 
-# Constraints of each mode and corner: the committed file on the final layout, written out with the
+# Constraints of each grade, mode and corner: the committed file on the final layout, written out with the
 # reference pins that its port budgets count from, then with those resolved to numbers, and then read
-# alone and compared. The functional session writes the corner's timing model from it.
+# alone and compared. The functional session of the 1.2 GHz grade writes the corner's timing model.
 define views_corner_mode
-$(views_work)/egf_$(2)_$(1)_referenced.sdc: $(views_dir)/egf_$(1).spef $(views_database) constraints/egf_$(2).sdc \
+$(views_work)/$(3)_$(2)_$(1)_referenced.sdc: $(views_dir)/egf_$(1).spef $(views_database) constraints/$(3)_$(2).sdc \
   flow/views_constraints.tcl
-	VIEWS_SPEF=$(views_dir)/egf_$(1).spef VIEWS_MODE_SDC=$(abspath constraints/egf_$(2).sdc) VIEWS_OUT=$$@ \
-	  $$(call views_session,$(1),views_constraints.tcl,constraints_$(2)_$(1))
+	VIEWS_SPEF=$(views_dir)/egf_$(1).spef VIEWS_MODE_SDC=$(abspath constraints/$(3)_$(2).sdc) VIEWS_OUT=$$@ \
+	  $$(call views_session,$(1),views_constraints.tcl,constraints_$(3)_$(2)_$(1))
 
-$(views_dir)/egf_$(2)_$(1).sdc $(views_work)/egf_$(2)_$(1).slacks &: $(views_work)/egf_$(2)_$(1)_referenced.sdc \
+$(views_dir)/$(3)_$(2)_$(1).sdc $(views_work)/$(3)_$(2)_$(1).slacks &: $(views_work)/$(3)_$(2)_$(1)_referenced.sdc \
   flow/views_resolve.tcl
-	VIEWS_SPEF=$(views_dir)/egf_$(1).spef VIEWS_REFERENCED_SDC=$$< VIEWS_SDC=$(views_dir)/egf_$(2)_$(1).sdc \
-	  VIEWS_SLACKS=$(views_work)/egf_$(2)_$(1).slacks VIEWS_CORNER=$(1) VIEWS_MODE=$(2) \
-	  $$(call views_session,$(1),views_resolve.tcl,resolve_$(2)_$(1))
+	VIEWS_SPEF=$(views_dir)/egf_$(1).spef VIEWS_REFERENCED_SDC=$$< VIEWS_SDC=$(views_dir)/$(3)_$(2)_$(1).sdc \
+	  VIEWS_SLACKS=$(views_work)/$(3)_$(2)_$(1).slacks VIEWS_CORNER=$(1) VIEWS_MODE=$(2) \
+	  $$(call views_session,$(1),views_resolve.tcl,resolve_$(3)_$(2)_$(1))
 
-$(views_work)/egf_$(2)_$(1).timed $(if $(filter func,$(2)),$(views_dir)/egf_$(1).lib) &: \
-  $(views_dir)/egf_$(2)_$(1).sdc $(views_work)/egf_$(2)_$(1).slacks flow/views_timing.tcl
-	VIEWS_SPEF=$(views_dir)/egf_$(1).spef VIEWS_SDC=$(views_dir)/egf_$(2)_$(1).sdc \
-	  VIEWS_SLACKS=$(views_work)/egf_$(2)_$(1).slacks VIEWS_CORNER=$(1) VIEWS_MODE=$(2) \
-	  $(if $(filter func,$(2)),VIEWS_LIB=$(views_dir)/egf_$(1).lib) \
-	  $$(call views_session,$(1),views_timing.tcl,timing_$(2)_$(1))
-	@grep '^views:' $(views_work)/timing_$(2)_$(1).log
-	touch $(views_work)/egf_$(2)_$(1).timed
+$(views_work)/$(3)_$(2)_$(1).timed $(if $(filter func-$(views_model_grade),$(2)-$(3)),$(views_dir)/egf_$(1).lib) &: \
+  $(views_dir)/$(3)_$(2)_$(1).sdc $(views_work)/$(3)_$(2)_$(1).slacks flow/views_timing.tcl
+	VIEWS_SPEF=$(views_dir)/egf_$(1).spef VIEWS_SDC=$(views_dir)/$(3)_$(2)_$(1).sdc \
+	  VIEWS_SLACKS=$(views_work)/$(3)_$(2)_$(1).slacks VIEWS_CORNER=$(1) VIEWS_MODE=$(2) \
+	  $(if $(filter func-$(views_model_grade),$(2)-$(3)),VIEWS_LIB=$(views_dir)/egf_$(1).lib) \
+	  $$(call views_session,$(1),views_timing.tcl,timing_$(3)_$(2)_$(1))
+	@grep '^views:' $(views_work)/timing_$(3)_$(2)_$(1).log
+	touch $(views_work)/$(3)_$(2)_$(1).timed
 endef
-$(foreach corner,$(views_corners),$(foreach mode,$(views_modes),$(eval $(call views_corner_mode,$(corner),$(mode)))))
+$(foreach grade,$(views_grades),$(foreach corner,$(views_corners),$(foreach mode,$(views_modes),\
+  $(eval $(call views_corner_mode,$(corner),$(mode),$(grade))))))
 
 # read-back check of the views, by default the built ones
 VIEWS_CHECK_LEF ?= $(views_dir)/egf.lef
 VIEWS_CHECK_LIBS ?= $(foreach corner,$(views_corners),$(views_dir)/egf_$(corner).lib)
 views_check = python3 scripts/check_views.py --lef $(1) --tech-lef $(views_tech_lef) --work $(views_work)/check \
   $(foreach corner,$(views_corners),--lib $(corner)=$(or $(filter %_$(corner).lib,$(2)),$(views_dir)/egf_$(corner).lib) \
-    --sdc $(corner)=$(views_dir)/egf_func_$(corner).sdc)
+    --sdc $(corner)=$(views_dir)/$(views_model_grade)_func_$(corner).sdc)
 
 views-check: $(views_files)
 	$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS))

@@ -15,7 +15,7 @@ CLOCK_NETLIST ?= $(eco_results)/6_final.v
 CLOCK_SPEF_SS ?= $(abspath build/views/egf_ss.spef)
 CLOCK_SPEF_TT ?= $(abspath build/views/egf_tt.spef)
 CLOCK_SPEF_FF ?= $(abspath build/views/egf_ff.spef)
-CLOCK_SDC ?= constraints/egf_func.sdc
+CLOCK_SDC ?= constraints/egf_1200_func.sdc
 CLOCK_LIMIT_PS ?= 5
 
 # every check runs, and the target fails if any of them failed
