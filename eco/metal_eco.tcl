@@ -3,9 +3,12 @@ load_design 6_0_base.odb 6_0_base.sdc
 source [file join [file dirname [info script]] .. flow clock_report.tcl]
 source [file join [file dirname [info script]] spare_map.tcl]
 
-set block [ord::get_db_block]
-set list_file [file join [file dirname [info script]] radar_enable.eco]
-set report_file $::env(REPORTS_DIR)/6_0_radar_enable.rpt
+# the logic list of the change, named by make
+if {![info exists ::env(ECO_LIST)] || ![file isfile $::env(ECO_LIST)]} {
+  error "eco: ECO_LIST must name the logic list of the change"
+}
+set list_file $::env(ECO_LIST)
+set report_file $::env(REPORTS_DIR)/6_0_metal_eco.rpt
 
 # the logic list, its base sources resolved before any pin moves
 lassign [read_eco_list $list_file] cells connects
@@ -19,7 +22,7 @@ set mapping [map_on_spares $cells $places [dict keys $anchors]]
 
 # a trial on the placed base stops at the mapping, with each cell's distance from its place
 if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
-  write_trial_report $::env(REPORTS_DIR)/6_0_radar_enable_trial.rpt $cells $places $mapping
+  write_trial_report $::env(REPORTS_DIR)/6_0_metal_eco_trial.rpt $cells $places $mapping
   exit
 }
 
@@ -41,7 +44,7 @@ foreach net [lsort -unique $touched] {
 }
 puts "eco: [dict size $cells] spare cells used, $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_0_radar_enable_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_metal_eco_drc.rpt -droute_end_iter 64 -verbose 1
 global_connect
 
 # the report: each function, its spare, its reach and its worst slack at SS and FF

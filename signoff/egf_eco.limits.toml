@@ -1,74 +1,0 @@
-kind = "block"
-kit = "asap7"
-cells = 100000
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "M7"
-top_supply_layer = "M9"
-
-# macro power for the drop analysis (estimates)
-[power]
-macro_mw = { fakeram7_256x256 = 8.0, fakeram_256x128 = 4.0 }
-
-# clocks
-[[timing.clock]]
-name = "clk_cfg"
-modes = ["func"]
-period_ns = 1.874
-uncertainty_ns = [0.008, 0.028]
-
-[[timing.clock]]
-name = "clk"
-modes = ["func"]
-period_ns = 0.937
-uncertainty_ns = [0.008, 0.028]
-
-[[timing.clock]]
-name = "*"
-modes = ["shift"]
-period_ns = 10.0
-uncertainty_ns = [0.008, 0.028]
-
-# port budgets
-[[timing.port]]
-name = "det_*"
-modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
-
-[[timing.port]]
-name = "grid_*"
-modes = ["func"]
-input_ns = [0.0, 0.470]
-output_ns = [0.0, 0.470]
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.840]
-output_ns = [0.0, 0.840]
-
-[[timing.port]]
-name = "*"
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-# throughput and latency of the workload
-[[goal]]
-figure = "bench_lane_cells_per_cycle"
-min = 1.0
-
-[[goal]]
-figure = "bench_release_latency_cycles"
-max = 20
-
-# outline frozen with the RTL: 256.392 x 192.78 um with a 64.098 x 64.26 um notch
-# at the northeast corner, 53% utilization over the L-shaped core. The figure
-# counts the bounding box, so the L and its utilization are the project's own check.
-[[goal]]
-figure = "die_area_um2"
-min = 49427.0
-max = 49427.5

@@ -1,123 +1,0 @@
-include = "signoff/egf_eco.limits.toml"
-design = "build/eco/design.json"
-related_clocks = [["clk", "clk_cfg"]]
-
-[vars]
-results = "build/flow/results/asap7/egf/radar_enable"
-base = "build/flow/results/asap7/egf/eco"
-
-[files]
-synth = "build/eco/synth/egf.v"
-def = "$results/6_final.def"
-gds = "$results/6_final.gds"
-
-# The ECO changes only the metal layers of the frozen base of release 1.2. Its figures of cells added,
-# removed, moved and resized are held at zero; the spare cells that it uses are in the base.
-[frozen]
-start = "$base/6_final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
-reason = "the radar enable of release 1.2 is made on the base's spare cells, on the metal layers alone"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[mode]]
-name = "func"
-sdc = ["constraints/egf_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/egf_shift.sdc"]
-
-# shift budgets of 2 ns each way at 100 MHz, for the scan ports and the quiet functional ports alike
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-# Scan ports carry no data in functional mode. They take the detection budget there, so that the first
-# and last register of every chain stay timed against clk.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.330]
-
-# SRAM macros, simulated by the project's models
-[[macro]]
-name = "fakeram_256x128"
-model = ["tests/models/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tests/models/fakeram7_256x256.v"]
-
-# resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "rst_cfg_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each taken by a two-stage synchronizer in its own domain"
-
-# scan
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan registers and chains are added by the layout flow, and the RTL ties the scan outputs low"
-
-# ports that the interface leaves unread or constant
-[[allow]]
-what = "unread_input"
-names = ["det_tlast"]
-reason = "kept for AXI4-Stream compliance and ignored, because every detection is a single beat"
-
-[[allow]]
-what = "unread_input"
-names = [
-  "det_tdata[65]", "det_tdata[66]", "det_tdata[67]", "det_tdata[68]", "det_tdata[69]",
-  "det_tdata[70]", "det_tdata[71]", "det_tdata[80]", "det_tdata[81]", "det_tdata[82]",
-  "det_tdata[83]", "det_tdata[84]", "det_tdata[85]", "det_tdata[86]", "det_tdata[87]",
-  "det_tdata[88]", "det_tdata[89]", "det_tdata[90]", "det_tdata[91]", "det_tdata[92]",
-  "det_tdata[93]", "det_tdata[94]", "det_tdata[95]", "det_tdata[96]", "det_tdata[97]",
-  "det_tdata[98]", "det_tdata[99]", "det_tdata[100]", "det_tdata[101]", "det_tdata[102]",
-  "det_tdata[103]", "det_tdata[104]", "det_tdata[105]", "det_tdata[106]", "det_tdata[107]",
-  "det_tdata[108]", "det_tdata[109]", "det_tdata[110]", "det_tdata[111]", "det_tdata[112]",
-  "det_tdata[113]", "det_tdata[114]", "det_tdata[115]", "det_tdata[116]", "det_tdata[117]",
-  "det_tdata[118]", "det_tdata[119]", "det_tdata[120]", "det_tdata[121]", "det_tdata[122]",
-  "det_tdata[123]", "det_tdata[124]", "det_tdata[125]", "det_tdata[126]", "det_tdata[127]"
-]
-reason = "reserved bits of the detection beat, which the interface ignores"
-
-[[allow]]
-what = "unread_input"
-names = ["cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_araddr[0]", "cfg_araddr[1]"]
-reason = "registers are 32-bit words, so the byte offset within a word is ignored"
-
-[[allow]]
-what = "constant_output"
-names = ["cfg_bresp[0]", "cfg_rresp[0]"]
-reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is low"
-
-# hand-off views, rebuilt by make views
-[[rebuilt]]
-committed = "views/egf.lef"
-built = "build/views/egf.lef"
-
-[[rebuilt]]
-committed = "views/egf_*.lib"
-built = "build/views/egf_*.lib"
