@@ -125,6 +125,9 @@ cases-check-bad: $(CASES_CHECK_DIR)/generated/workload.cmd
 	then echo "FAIL cases-check-bad: the comparison passed a damaged copy"; exit 1; fi
 	@echo "cases-check-bad: the comparison failed on a copy with one byte changed, as it must"
 
+# the cycles of every run against a reference revision of the RTL
+-include tests/cycles.mk
+
 # synthesis at the slow corner
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/egf.v

@@ -18,15 +18,16 @@ verilator --binary --timing -Wno-fatal -j $(THREADS) --top-module $(BENCH_TOP) -
 $(call verilator_slim,$(1)/verilator,bench)
 endef
 
-# one run in Verilator: folder, plusargs with ~ for spaces; sets name and log
+# one run in Verilator of the plusargs in run, with ~ for spaces: build folder, log folder, period; sets
+# name, args and log
 define lanes_run
-args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$(BENCH_PERIOD)"; \
-log=$(1)/verilator_$$name.log; $(1)/verilator/bench $$args > $$log 2>&1
+args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$(3)"; \
+mkdir -p $(2); log=$(2)/verilator_$$name.log; $(1)/verilator/bench $$args > $$log 2>&1
 endef
 
 # four lanes
 $(LANES4_DIR)/inputs.sha256: FORCE
-	$(call hash_inputs,$@,design.json $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(SCHEDULE_CHECK) $(MACRO_MODELS) tests/lanes.mk)
+	$(call hash_inputs,$@,$(BENCH_DESIGNS) $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(SCHEDULE_CHECK) $(MACRO_MODELS) tests/lanes.mk)
 
 $(LANES4_DIR)/bench.f: $(LANES4_DIR)/inputs.sha256
 	sed -e 's/parameter int LANES = 8;/parameter int LANES = 4;/' rtl/egf_pkg.sv > $(LANES4_DIR)/egf_pkg.sv
@@ -39,17 +40,19 @@ $(LANES4_DIR)/bench.f: $(LANES4_DIR)/inputs.sha256
 $(LANES4_DIR)/verilator/bench: $(LANES4_DIR)/bench.f
 	$(call build_lanes_bench,$(LANES4_DIR),$<)
 
+# every run at the period of each grade, with the logs of a period in a folder of its own
 bench-lanes4: $(LANES4_DIR)/verilator/bench
-	@failed=0; for run in $(BENCH_RUNS) +test=forward; do \
-	  if $(call lanes_run,$(LANES4_DIR)) && $(call bench_verdict,$$log); \
-	  then echo "pass verilator lanes=4 $$name"; else echo "FAIL verilator lanes=4 $$name"; failed=1; fi; \
-	  log=$(LANES4_DIR)/simulator_$$name.log; \
-	  if ( $(call run_simulation,$$log,$(BENCH_TOP),$(LANES4_DIR)/bench.f,$$args,1,$(LANES4_DIR)/simulator_cache) ) \
-	    && $(call bench_verdict,$$log); \
-	  then echo "pass simulator lanes=4 $$name"; else echo "FAIL simulator lanes=4 $$name"; failed=1; fi; \
-	done; \
-	grep -h -e '^FIGURE' -e '^epoch figures' $(LANES4_DIR)/verilator_test=workload.log || failed=1; \
-	exit $$failed
+	@failed=0; for period in $(BENCH_PERIODS); do folder=$(LANES4_DIR)/$${period}ns; \
+	  for run in $(BENCH_RUNS) +test=forward; do \
+	    if $(call lanes_run,$(LANES4_DIR),$$folder,$$period) && $(call bench_verdict,$$log); \
+	    then echo "pass verilator lanes=4 $$period ns $$name"; else echo "FAIL verilator lanes=4 $$period ns $$name"; failed=1; fi; \
+	    log=$$folder/simulator_$$name.log; \
+	    if ( $(call run_simulation,$$log,$(BENCH_TOP),$(LANES4_DIR)/bench.f,$$args,1,$(LANES4_DIR)/simulator_cache) ) \
+	      && $(call bench_verdict,$$log); \
+	    then echo "pass simulator lanes=4 $$period ns $$name"; else echo "FAIL simulator lanes=4 $$period ns $$name"; failed=1; fi; \
+	  done; \
+	  grep -H -e '^FIGURE' -e '^epoch figures' $$folder/verilator_test=workload.log || failed=1; \
+	done; exit $$failed
 
 # schedule check: quiet on the frozen RTL, and required to fire on a copy with the broken schedule
 $(SCHEDULE_DIR)/inputs.sha256: FORCE
@@ -73,10 +76,10 @@ $(SCHEDULE_DIR)/broken/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
 
 bench-schedule-check: $(SCHEDULE_DIR)/frozen/verilator/bench $(SCHEDULE_DIR)/broken/verilator/bench
 	@failed=0; for run in $(BENCH_RUNS) +test=forward; do \
-	  if $(call lanes_run,$(SCHEDULE_DIR)/frozen) && $(call bench_verdict,$$log); \
+	  if $(call lanes_run,$(SCHEDULE_DIR)/frozen,$(SCHEDULE_DIR)/frozen,$(BENCH_PERIOD)) && $(call bench_verdict,$$log); \
 	  then echo "pass frozen schedule $$name"; else echo "FAIL frozen schedule $$name"; failed=1; fi; \
 	done; \
-	run=+test=forward; $(call lanes_run,$(SCHEDULE_DIR)/broken); \
+	run=+test=forward; $(call lanes_run,$(SCHEDULE_DIR)/broken,$(SCHEDULE_DIR)/broken,$(BENCH_PERIOD)); \
 	if grep -q 'BENCH FAIL' $$log && grep -q '$(SCHEDULE_MESSAGE)' $$log; \
 	then echo "pass broken schedule $$name: the schedule check fired"; \
 	  grep -m 1 '$(SCHEDULE_MESSAGE)' $$log; grep 'errors in run' $$log; \
