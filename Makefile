@@ -128,6 +128,21 @@ cases-check-bad: $(CASES_CHECK_DIR)/generated/workload.cmd
 # the cycles of every run against a reference revision of the RTL
 -include tests/cycles.mk
 
+# each grade's constraints against their templates; the check must fail on a copy with one changed delay
+CONSTRAINTS_BAD_DIR := $(BUILD)/constraints_bad
+.PHONY: constraints-check constraints-check-bad
+constraints-check:
+	python3 scripts/constraints.py --check
+
+constraints-check-bad:
+	rm -rf $(CONSTRAINTS_BAD_DIR) && mkdir -p $(CONSTRAINTS_BAD_DIR)
+	cp constraints/*.sdc $(CONSTRAINTS_BAD_DIR)/
+	sed -i -e 's/-max 470 \$$grid_outputs/-max 471 $$grid_outputs/' $(CONSTRAINTS_BAD_DIR)/egf_1200_func.sdc
+	! cmp -s constraints/egf_1200_func.sdc $(CONSTRAINTS_BAD_DIR)/egf_1200_func.sdc
+	@if python3 scripts/constraints.py --check --dir $(CONSTRAINTS_BAD_DIR); then \
+	  echo "FAIL constraints-check-bad: the check passed a changed delay"; exit 1; fi
+	@echo "constraints-check-bad: the check failed on a changed delay, as it must"
+
 # synthesis at the slow corner
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/egf.v
@@ -188,6 +203,7 @@ ci-floorplan: $(PLACED_NETLIST)
 
 ci: ci-front
 	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
+	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
 
@@ -203,7 +219,8 @@ signoff: $(SYNTH_NETLIST)
 	status=0; $(MAKE) layout-spares-final base-digest || status=1; \
 	  $(MAKE) copies-equivalence copies-check || status=1; \
 	  for config in $(GRADE_CONFIGS); do signoff run $$config -j $(THREADS) || status=1; done; \
-	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; $(MAKE) cycles-check || status=1; \
+	  exit $$status
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates

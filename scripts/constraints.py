@@ -8,6 +8,7 @@ difference fails.
 
   python3 scripts/constraints.py           write constraints/egf_*.sdc
   python3 scripts/constraints.py --check   fail where a committed file differs
+  python3 scripts/constraints.py --check --dir DIR   the same for the files in DIR
 """
 import argparse
 import pathlib
@@ -40,16 +41,17 @@ def render(template, grade, clk_ps, cfg_ps):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--check", action="store_true")
+    parser.add_argument("--dir", type=pathlib.Path, default=ROOT / "constraints")
     args = parser.parse_args()
     differ = []
     for grade, (prefix, clk_ps, cfg_ps) in GRADES.items():
         for mode in ("func", "shift"):
             template = TEMPLATES / f"{mode}.sdc.in"
-            out = ROOT / "constraints" / f"{prefix}_{mode}.sdc"
+            out = args.dir / f"{prefix}_{mode}.sdc"
             text = render(template, grade, clk_ps, cfg_ps)
             if args.check:
                 if not out.exists() or out.read_text() != text:
-                    differ.append(out.relative_to(ROOT))
+                    differ.append(out)
             else:
                 out.write_text(text)
     if args.check:
