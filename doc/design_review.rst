@@ -426,7 +426,10 @@ Review of release 1.2
 
 The base of release 1.2 and its ECO were read for what a metal-only change
 needs: spare cells in the base layers, a patch that fits them, and a proof
-and timing of the patch without new cells.
+and timing of the patch without new cells. Release 2.0 has the radar enable
+in its RTL in the same form, so rows 47 and 51 hold for it too. The ECO's own
+checks named in rows 46, 48 and 50 cover release 1.2 and are run from its
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -505,3 +508,99 @@ and timing of the patch without new cells.
      - The term is a register of its own, ORed on the timed-out register's
        loads, whose paths have more than 100 ps to spare.
      - the ECO's report at SS, sign-off's setup on ``egf_eco``
+
+Review of release 2.0
+---------------------
+
+The plan of the 1.2 GHz grade was read against its targets: the budgets at
+833 ps with the port delays unchanged in picoseconds, the thresholds and their
+power at both clocks, and what software and the SoC see at either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 52
+     - Port budgets at 833 ps taken as the period less the outside delay
+       (503, 363 and 826 ps) leave out the 28 ps of setup uncertainty. With
+       it they are 475, 335 and 798 ps, and ``grid_tready``, at +56.7 ps at
+       SS at 937 ps, falls to about -47 ps.
+     - major
+     - The specification's Timing budgets derive the port budgets at both
+       grades with the uncertainty, and ``grid_tready`` reaches its
+       registers through the last select before them.
+     - the port groups at SS in the 1.2 GHz closure record; sign-off's slack
+       on ``egf_1200``
+   * - 53
+     - The timeout compare in ingress (occupancy, input buffer leave and
+       timeout restart into the compare), at about +20 ps at 937 ps and
+       loaded further by the radar enable's terms, is at about -85 ps at
+       833 ps. It lies before the merger, in no stage table, so a closure
+       judged by the stage table alone would not see it.
+     - major
+     - Every path group is read at each step of the closure: each stage
+       after the merger, ingress, the queues, the merger, the register file,
+       the stream-out, the crossings and every port group.
+     - every path group in the 1.2 GHz closure record; sign-off's slack
+   * - 54
+     - Release 1.2's routed stage slacks less 104 ps leave the stages of
+       cycles 1 to 10, 12, 13 (lanes) and 14 short of the +10 ps goal by 36
+       to 86 ps, while moving logic across a stage boundary recovers at most
+       the 32 and 24 ps that cycle 11 and the bank update units of cycle 13
+       hold above it. With SLVT barred until after
+       the clock tree, placement never nears the goal.
+     - major
+     - The threshold plan gives SLVT by unit (compensation, sensor model,
+       lanes and bank update units), bounded by 28% of the cells and both
+       power bounds, and the first placement at 833 ps is judged before any
+       logic is restructured. The case was not borne out: the netlist
+       synthesized for 833 ps came within 5% of the period at placement with
+       LVT sizing (-35.2 ps), and the release layout closed with 2.2% SLVT.
+     - the specification's threshold plan; runs place-833 and closure-833
+       in the 1.2 GHz closure record
+   * - 55
+     - The same layout at 1.067 GHz: a logic power of 15.6 mW at 1.2 GHz
+       allows about 13.9 mW at 1.067 GHz, over release 1.2's 13.0 mW, and
+       ``signoff/egf.toml`` bounds no power. Even 14.7 mW at 1.2 GHz with
+       0.3 mW of leakage is about 13.1 mW at 1.067 GHz.
+     - major
+     - Logic power is bounded at 14.7 mW at 1.2 GHz and at 13.0 mW at
+       1.067 GHz, the tighter of the two, and the one layout's power is
+       measured under both configurations.
+     - the power table under both configurations
+   * - 56
+     - ``TIMEOUT`` counts ``clk`` cycles, so its reset value is 937 us at
+       1.067 GHz and 833 us at 1.2 GHz. Under one driver a radar silent for
+       900 us times out at 1.2 GHz and not at 1.067 GHz.
+     - major
+     - The interface and the integration notes give ``TIMEOUT`` by grade,
+       and software sets it from the clock rate.
+     - the interface's Timeout by grade section; the integration notes'
+       Registers section
+   * - 57
+     - SLVT on every cell of the lanes and the bank update units, which
+       switch in every cycle of a saturated epoch. The SLVT twins have about
+       20% more internal energy and ten times the leakage, and the grid's
+       combinational cells drew 3.53 mW in release 1.1, so the swap could
+       add up to about 0.7 mW, against 0.47 mW of room under 13.0 mW at
+       1.067 GHz.
+     - major
+     - Within the listed units SLVT goes only to the cells of paths that
+       miss, and its leakage and internal power are counted against both
+       bounds.
+     - the power table under both configurations; the own SLVT share check
+   * - 58
+     - The 1.067 GHz design file and constraints used for the 1.2 GHz grade:
+       the reset wires stay bounded to 937 and 1874 ps instead of one period
+       of their synchronizer's clock, and the bench and power runs of the
+       grade run at 937 ps, so its logic power reads about 11% low.
+     - major
+     - Each grade has its own design file and constraints, written from one
+       template by the period, with the reset bounds following it.
+     - ``scripts/constraints.py --check``; sign-off's ``sdc`` and ``power``
+       checks on each configuration

@@ -21,28 +21,50 @@ is obstructed during the layout.
 The abstract blocks M1 to M9 over the whole L, apart from an opening at each
 pin, so the SoC routes nothing across the block. The notch is free on every
 layer for the MAC and its wires. The detection pins end 0.096 um (two M4
-tracks) short of the notch edge on the layouts of runs closure and recovery, and the
+tracks) short of the notch edge on the layout of run closure-833, as on those before it, and the
 abstract leaves that strip open, so a wire from the MAC enters the outline by
 that much on M4 to reach them.
 
 Clocks
 ------
 
-``clk`` is 937 ps. ``clk_cfg`` is derived from the same source, divided by two,
-so that its rising edges coincide with every other rising edge of ``clk``. The
-block times every path between the two clocks as synchronous. The skew between
-the two clock ports, from the common source, must stay within 15 ps early or
-late at every corner. The block's constraints carry that figure as source
-latency on ``clk_cfg``, so setup and hold between the clocks hold for any skew
-inside it. A larger skew needs the constraints and the layout to be closed
-again.
+The block is made in two speed grades, which differ in their clocks alone.
+``clk`` is shared with the NoC and runs at one eighth of the SoC memory's data
+rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - ``clk_cfg``
+     - SoC memory
+   * - 1.067 GHz
+     - 937 ps
+     - 1874 ps
+     - LPDDR5X-8533
+   * - 1.2 GHz
+     - 833 ps
+     - 1666 ps
+     - LPDDR5X-9600
+
+``clk_cfg`` is derived from the same source as ``clk``, divided by two, so
+that its rising edges coincide with every other rising edge of ``clk``. The
+block times every path between the two clocks as synchronous, in one ``clk``
+period. The skew between the two clock ports, from the common source, must
+stay within 15 ps early or late at every corner, at either grade. The block's
+constraints carry that figure as source latency on ``clk_cfg``, so setup and
+hold between the clocks hold for any skew inside it. A larger skew needs the
+constraints and the layout to be closed again.
 
 The port budgets of the stream and register interfaces count from the mean
 clock arrival at the block's registers, which is the clock edge at the port
 plus the mean insertion delay below. The SoC balances the registers that face
 each interface against that arrival. Insertion is the clock latency from the
 port to every register clock pin and SRAM clock pin, taken as the mean of
-early and late arrival, on the routed and extracted layout of run recovery.
+early and late arrival, on the routed and extracted layout of release 2.0
+(run closure-833). One layout serves both grades, so the
+figures hold for both.
 
 .. list-table::
    :header-rows: 1
@@ -55,59 +77,102 @@ early and late arrival, on the routed and extracted layout of run recovery.
      - worst clock pin slew (ps)
    * - ``clk``
      - SS
-     - 254.3
-     - 146.0 to 263.4
-     - 117.4
-     - 32.8
+     - 239.5
+     - 144.9 to 258.1
+     - 113.2
+     - 39.4
    * - ``clk``
      - TT
-     - 190.3
-     - 109.7 to 196.8
-     - 87.0
-     - 24.0
+     - 181.6
+     - 110.1 to 196.0
+     - 86.0
+     - 27.6
    * - ``clk``
      - FF
-     - 154.5
-     - 89.1 to 161.3
-     - 72.2
-     - 20.3
+     - 149.4
+     - 89.8 to 161.8
+     - 72.0
+     - 21.9
    * - ``clk_cfg``
      - SS
-     - 254.5
-     - 249.5 to 260.1
-     - 10.6
-     - 32.7
+     - 239.1
+     - 235.9 to 243.0
+     - 7.1
+     - 32.9
    * - ``clk_cfg``
      - TT
-     - 189.1
-     - 185.0 to 195.2
-     - 10.2
-     - 24.1
+     - 177.8
+     - 174.9 to 180.7
+     - 5.8
+     - 23.8
    * - ``clk_cfg``
      - FF
-     - 152.5
-     - 148.6 to 158.2
-     - 9.6
-     - 20.1
+     - 143.3
+     - 140.4 to 146.6
+     - 6.2
+     - 20.8
 
 The figures include the driving cell that the constraints put on each clock
-port, which takes 5 to 6 ps at SS up to the first buffer of the tree. The
-timing models start at the clock pins and leave it out. The six SRAM clock
-pins are on ``clk`` and are clocked 41 to 68 ps ahead of the registers that
+port, up to the first buffer of the tree. The timing models start at the
+clock pins and leave it out. The six SRAM clock pins are on ``clk`` and are
+clocked 28 to 57 ps ahead of the mean of the registers that
 write them at FF, so they set the minimum and the skew of that tree.
 
 The two trees are matched within 5 ps at SS on the extracted routed layout,
-which ``make own-clock`` checks on every routed layout. In run recovery
-``clk`` ends 0.1 ps before ``clk_cfg`` at SS, 1.2 ps after it at TT and 2.0 ps
-after it at FF.
+which ``make own-clock`` checks on every routed layout. In run closure-833 ``clk``
+ends 0.4 ps after ``clk_cfg`` at SS, 3.8 ps after at TT and 6.1 ps after at FF.
+
+Port timing
+-----------
+
+The port delays outside the block are the neighbours' own timing, and stay
+the same in picoseconds at both grades. The block takes the rest of the
+period less 28 ps of setup uncertainty, counted from the mean clock arrival
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - outside the block, each way (ps)
+     - inside at 1.067 GHz (ps)
+     - inside at 1.2 GHz (ps)
+   * - ``det_``
+     - ``clk``
+     - 330
+     - 579
+     - 475
+   * - ``grid_``
+     - ``clk``
+     - 470
+     - 439
+     - 335
+   * - ``cfg_``
+     - ``clk_cfg``
+     - 840
+     - 1006
+     - 798
+
+Cycle behaviour
+---------------
+
+Both grades behave the same in every cycle, as release 1.2 does. The latency
+from a release to the first written footprint row (17 cycles at eight lanes,
+19 at four), the spacing of releases and closes, the interval by which the
+close trails the last detection, every register with its address, access and reset value,
+every format and every rule are the same. One software driver and one
+verification of the block in the SoC therefore serve both grades. The driver
+sets only ``TIMEOUT`` by grade (below).
 
 Resets
 ------
 
 ``rst_n`` and ``rst_cfg_n`` are active low and may be asserted and released at
 any time, each alone or both together, with both clocks running. ``rst_n``
-must stay low for at least 8 cycles of ``clk`` and ``rst_cfg_n`` for at least
-8 cycles of ``clk_cfg``. After either reset the block is disarmed and
+must stay low for at least 8 cycles of ``clk`` (7.5 ns at 1.067 GHz, 6.7 ns
+at 1.2 GHz) and ``rst_cfg_n`` for at least 8 cycles of ``clk_cfg`` (15.0 ns
+and 13.3 ns). After either reset the block is disarmed and
 clears its grid. Software then writes the tables, poses, time corrections and
 ego set, commits them and writes ``START``.
 
@@ -118,7 +183,7 @@ The detection stream comes from the radar-link Ethernet MAC, which sits in the
 notch at the block's northeast corner. The ``det_`` pins lie on the notch's
 inner vertical edge. The MAC must present ``det_tdata`` and its control 330 ps
 after ``clk`` at the block's ports, and take ``det_tready`` within 330 ps
-before the next edge. The MAC may hold a beat for any time: ``det_tready``
+before the next edge, at either grade. The MAC may hold a beat for any time: ``det_tready``
 stays low while the queue of the beat's radar is full, and a silent or blocked
 radar delays the others for at most the programmed timeout.
 
@@ -126,7 +191,7 @@ Grid stream
 -----------
 
 The grid stream goes to the NoC from the south edge, with 470 ps of budget
-outside the block each way. The NoC may back-pressure it without limit. One
+outside the block each way at either grade. The NoC may back-pressure it without limit. One
 pass is 1024 beats, and a new epoch's detections wait in the queues and then
 at ``det_tready`` until the pass ends, so back-pressure for longer than the
 queues can absorb stalls the radars' stream.
@@ -135,14 +200,21 @@ Registers
 ---------
 
 The AXI4-Lite slave is on the west edge, with 840 ps of budget outside the
-block each way against ``clk_cfg``. It serves one access at a time.
+block each way against ``clk_cfg`` at either grade. It serves one access at a
+time.
 
-Release 1.2 adds ``RADAR_ENABLE`` at 0x03C (see the interface's Radar enable
-section) by an ECO of the metal layers. With its reset value of 0xF the block
-behaves as release 1.1. Software can take one radar out of the merge by
-clearing its bit and put it back by setting it, without a reset and without
-stopping the other radars. In release 1.1 and in the base layout of release
-1.2 the address gets ``SLVERR``, so software can tell the releases apart.
+``RADAR_ENABLE`` at 0x03C (see the interface's Radar enable section) came
+with the ECO of release 1.2 and is in the RTL from release 2.0. With its
+reset value of 0xF the block behaves as release 1.1. Software can take one
+radar out of the merge by clearing its bit and put it back by setting it,
+without a reset and without stopping the other radars. In releases 1.0 and
+1.1 the address gets ``SLVERR``, so software can tell those releases apart.
+
+``TIMEOUT`` counts ``clk`` cycles, so the same value stands for a shorter time
+in the faster grade. Its reset value of 1,000,000 is 937 us at 1.067 GHz and
+833 us at 1.2 GHz. Software sets it from the clock rate (the interface's
+Timeout by grade section), and it is the one register whose value differs by
+grade.
 
 Scan
 ----
@@ -160,20 +232,15 @@ gated with ``scan_en`` and is low in the functional mode.
      - clock
      - flops
      - bit at the output
-   * - 0 and 3
+   * - 0 to 5
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 1,290 each
-     - as shifted in
-   * - 1, 2, 4 and 5
-     - ``scan_in[k]``, ``scan_out[k]``
-     - ``clk``
-     - 1,291 each
-     - inverted
+     - 1,294, 1,294, 1,295, 1,294, 1,294 and 1,295
+     - inverted on chains 2 and 5, true on the others
    * - 6 and 7
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk_cfg``
-     - 1,087 each
+     - 1,089 each
      - inverted
 
 The flops of each domain are stitched by location at placement
@@ -183,8 +250,8 @@ the layout. It is given by the delivered netlist alone, in which each chain
 runs from ``scan_in[k]`` through the ``SI`` and ``QN`` pins of its ``SDFH``
 flops to ``scan_out[k]``. ``scripts/scan_chains.py`` traces it and writes
 each chain's length and polarity. The figures above come from that trace on
-the netlist of run recovery, and the scan shift simulation passed through
-all eight chains of that netlist. The register copies of the layout stand on
+the netlist of run closure-833, and the scan shift
+simulation passed through all eight chains of that netlist. The register copies of the layout stand on
 the chains as well, so the lengths and polarities change with the layout.
 
 Power
@@ -194,8 +261,8 @@ The block is fed through its M9 straps, which are the supply pins of the
 abstract. The abstract also gives the M8 straps over the SRAMs as supply pins,
 but the grid is made to be fed at M9 alone. The straps of
 ``VDD`` and ``VSS`` alternate 2.7 um apart, 0.96 um wide, with a pitch of
-5.4 um for each net (``flow/pdn.tcl``, 47 straps of each net in runs
-closure and recovery). They run north to south from 1.07 um above the south edge to
+5.4 um for each net (``flow/pdn.tcl``, 47 straps of each net in run
+closure-833). They run north to south from 1.07 um above the south edge to
 1.07 um below the north edge, or to 0.5 um below the notch east of it. The
 table of supply straps under Pins gives their positions. The SoC's grid must
 connect to every M9 strap, because the block's drop was analysed with each of
@@ -204,7 +271,8 @@ them held at the supply.
 The static drop limit of 3% per rail covers the whole path from the SoC's
 supply to a cell, and the drops of the two levels add. The block's own grid
 takes the measured share below, and the SoC's grid down to the block's straps
-gets the rest.
+gets the rest. The block draws more at 1.2 GHz, so its share is taken from
+the 1.2 GHz configuration, which holds for the slower grade as well.
 
 .. list-table::
    :header-rows: 1
@@ -214,16 +282,18 @@ gets the rest.
      - at 0.7 V (TT)
      - source
    * - block, from the M9 straps to the cells
-     - 1.86% on ``VSS``, 1.51% on ``VDD``
-     - 13.0 mV
-     - run recovery, sign-off's static drop at the workload's power
+     - 1.71% on ``VSS``, 1.55% on ``VDD``
+     - 12.0 mV
+     - run release-2.0-1200, sign-off's static drop of the 1.2 GHz configuration at the
+       workload's power
    * - SoC, from its supply to the block's M9 straps
-     - at most 1.14%
-     - 8.0 mV
+     - at most 1.29%
+     - 9.0 mV
      - the rest of the limit
 
-The block's drop rests on the estimated SRAM power (8 mW for each grid bank and
-4 mW for each queue SRAM), so it is an estimate. The block's sign-off holds its
+The block's drop rests on the estimated SRAM power, 9.0 mW for each grid bank
+and 4.5 mW for each queue SRAM at 1.2 GHz (8 and 4 mW at 1.067 GHz), so it is
+an estimate. The block's sign-off holds its
 own grid to the whole 3%, so the split above follows the measured figure and
 must be taken again from each new layout.
 
@@ -244,11 +314,16 @@ Hand-off views
 --------------
 
 The block is delivered as a GDS, a LEF abstract, a Liberty view per corner, a
-netlist, extracted parasitics and the constraints of both modes. ``make views``
-writes them from the final layout into ``build/views``. The abstract and the
-Liberty views are also kept in ``views/``. For release 1.2 they are written
-from the ECO'd layout; the base's own views, which its sign-off compares, are
-in ``views/base``.
+netlist, extracted parasitics and the constraints of both modes at both
+grades. ``make views`` writes them from the final layout into
+``build/views``. The abstract and the Liberty views are also kept in
+``views/``. Release 2.0 has one final layout for both grades, so every view
+but the constraints serves both. The Liberty views are one a corner, not one
+a grade, because their arcs start at the block's clock pins and do not depend
+on the period. The ``minimum_period`` of each clock pin is a figure of the
+layout, and for the 1.2 GHz grade it must not exceed 833 ps on ``clk`` and
+1666 ps on ``clk_cfg``. The constraints are one a mode, corner and grade,
+since their clocks and reset bounds follow the grade.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +352,14 @@ in ``views/base``.
      - SS, TT, FF
      - all
      - ``egf_ss.spef``, ``egf_tt.spef``, ``egf_ff.spef``
-   * - constraints, one file a mode and corner
+   * - constraints at 1.067 GHz, one file a mode and corner
      - SS, TT, FF
      - functional and shift
      - ``egf_func_ss.sdc`` to ``egf_shift_ff.sdc``
+   * - constraints at 1.2 GHz, one file a mode and corner
+     - SS, TT, FF
+     - functional and shift
+     - ``egf_1200_func_ss.sdc`` to ``egf_1200_shift_ff.sdc``
 
 The abstract's size is the bounding box. The L-shaped outline is stated by an
 ``OVERLAP`` polygon, so the technology LEF must declare an ``OVERLAP`` layer,
@@ -295,10 +374,11 @@ clock arrival of their corner, so each corner has its own file.
 Spare cells
 -----------
 
-The base layers of release 1.2 hold 52 groups of spare cells (the
-specification's Spare cells section). The ECO of release 1.2 used 90 of
-them. The tables below give what each group has left for the next change,
-from the ECO'd layout.
+The base layers of release 2.0 hold 52 groups of spare cells (the
+specification's Spare cells section). The radar enable, which release 1.2
+made on 90 spares, is in the RTL of release 2.0, so every spare is free for
+the next metal-only change. The tables below give each group's cells on the
+final layout of release 2.0.
 
 .. include:: spares.rst
 

@@ -23,12 +23,13 @@ Ports
      - in
      - 1
      -
-     - main clock, 1.067 GHz (937 ps)
+     - main clock, 1.067 GHz (937 ps) or 1.2 GHz (833 ps) by speed grade
    * - ``clk_cfg``
      - in
      - 1
      -
-     - register clock, ``clk`` divided by two outside the block (1874 ps)
+     - register clock, ``clk`` divided by two outside the block (1874 or
+       1666 ps)
    * - ``rst_n``
      - in
      - 1
@@ -269,9 +270,9 @@ input buffer, which is why ``TIMEOUT`` has a lower limit of 64.
 Radar enable
 ~~~~~~~~~~~~
 
-``RADAR_ENABLE`` arrives with the ECO of release 1.2. In release 1.1 and in
-the base layout of release 1.2, 0x03C is not a register, so an access to it
-gets ``SLVERR``. With every bit set, which is the reset value, the block
+``RADAR_ENABLE`` came with the ECO of release 1.2 and is in the RTL from
+release 2.0. In releases 1.0 and 1.1, 0x03C is not a register, so an access
+to it gets ``SLVERR``. With every bit set, which is the reset value, the block
 behaves exactly as without the register.
 
 A write of ``RADAR_ENABLE`` follows the other read-write registers: it needs
@@ -550,7 +551,7 @@ read back sign-extended.
      - RW
      - 1000000
      - [23:0] cycles of ``clk`` of silence after which a radar is timed out,
-       64 or more; a lower value is refused
+       64 or more; a lower value is refused (see Timeout by grade)
    * - 0x018
      - ``AGING``
      - RW
@@ -600,7 +601,8 @@ read back sign-extended.
      - ``RADAR_ENABLE``
      - RW
      - 0xF
-     - [3:0] bit ``i`` enables radar ``i`` (release 1.2, see Radar enable)
+     - [3:0] bit ``i`` enables radar ``i`` (from release 1.2, see Radar
+       enable)
    * - 0x040 + 0x20 i
      - ``OFFSET[i]``
      - RW shadow
@@ -675,6 +677,39 @@ read back sign-extended.
 
 ``i`` is the radar number 0 to 3 and ``q`` is 0 to 3.
 
+Timeout by grade
+~~~~~~~~~~~~~~~~
+
+``TIMEOUT`` is the one register that software sets in ``clk`` cycles, so the
+time that it stands for depends on the speed grade. ``EPOCH_LEN`` and the
+other times that software sets are microseconds of corrected time, and the
+cycle counts that the block reports (``LATENCY``, ``UPDATE_CYCLES``) are the
+same at both grades. Software sets ``TIMEOUT``
+from the clock rate, as the wanted time divided by the ``clk`` period and
+rounded up. A silence of 900 us, for example, is 960,513 cycles at 1.067 GHz
+and 1,080,433 at 1.2 GHz. Left at its reset value, a radar silent for 900 us
+times out at 1.2 GHz and not at 1.067 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TIMEOUT``
+     - cycles
+     - at 1.067 GHz (937 ps)
+     - at 1.2 GHz (833 ps)
+   * - reset value
+     - 1,000,000
+     - 937 us
+     - 833 us
+   * - lowest accepted
+     - 64
+     - 60.0 ns
+     - 53.3 ns
+   * - highest
+     - 16,777,215
+     - 15.72 ms
+     - 13.98 ms
+
 Shadow registers read back what was written. ``COMMIT_TIME`` copies every
 radar's ``OFFSET``, ``DRIFT`` and ``REF`` into the set that ingress uses, and
 each detection uses one set whole. ``COMMIT_EGO`` copies the three ego
@@ -737,9 +772,9 @@ Where requests meet
      - pending, arms the block when the clear ends
    * - a write while the ``clk`` side is in reset
      - not accepted until that reset ends
-   * - a beat of a disabled radar whose queue is full (release 1.2)
+   * - a beat of a disabled radar whose queue is full
      - leaves the input buffer at once and is dropped; the stream is not held
-   * - a radar disabled with entries in its queue or inside ingress (release 1.2)
+   * - a radar disabled with entries in its queue or inside ingress
      - those entries are merged by the usual rules; the radar is timed out once they are gone
-   * - ``RADAR_ENABLE`` written within two ``clk`` cycles of a beat reaching the head (release 1.2)
+   * - ``RADAR_ENABLE`` written within two ``clk`` cycles of a beat reaching the head
      - the beat is taken or dropped by either value

@@ -7,9 +7,10 @@ AXI4-Stream, are corrected to a common time base, queued per radar, merged in
 corrected-time order, moved to the epoch end by ego motion and written into
 the grid as an 8-by-8 footprint of log-odds increments. At each epoch close
 the grid leaves on a 256-bit AXI4-Stream and is aged in the same pass. The
-block is one flat ASAP7 macro, ``egf``, clocked at 1.067 GHz, with six SRAM
-macros. Two instances sit in the zonal radar fusion SoC, one for the front
-radars and one for the rear.
+block is one flat ASAP7 macro, ``egf``, with six SRAM macros. It is clocked at
+1.067 GHz, or at 1.2 GHz in the speed grade of release 2.0, and behaves the
+same in every cycle at either clock. Two instances sit in the zonal radar
+fusion SoC, one for the front radars and one for the rear.
 
 The ports, formats, registers and the exact arithmetic are given in the
 Interface document. This document gives the structure, the clocking, the
@@ -203,17 +204,120 @@ multiplied by 1639, which is ``(2^13 + 3) / 5``, and the product is shifted
 right by 13 bits. Since ``3 w`` stays below ``2^13`` for every ``w`` up to 2239,
 the quotient equals ``floor(w / 5)`` over the whole clamped range.
 
+Speed grades
+------------
+
+``clk`` is shared with the SoC's NoC and runs at one eighth of its memory's
+data rate. The block is made in two speed grades, which differ in their clocks
+alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - ``clk``
+     - ``clk_cfg``
+     - SoC memory
+     - design file
+     - constraints
+     - sign-off configuration
+   * - 1.067 GHz
+     - 937 ps
+     - 1874 ps
+     - LPDDR5X-8533
+     - ``design.json``
+     - ``egf_func.sdc``, ``egf_shift.sdc``
+     - ``signoff/egf.toml``
+   * - 1.2 GHz
+     - 833 ps
+     - 1666 ps
+     - LPDDR5X-9600
+     - ``design_1200.json``
+     - ``egf_1200_func.sdc``, ``egf_1200_shift.sdc``
+     - ``signoff/egf_1200.toml``
+
+Release 2.0 is synthesized, placed and routed at 833 ps, and its one final
+layout is signed off under both configurations. Releases 1.0 to 1.2 are the
+1.067 GHz grade only.
+
+The constraints of both grades are written by ``scripts/constraints.py`` from
+one template a mode (``constraints/templates``), with the two periods as the
+only fields. Port delays, uncertainty, derates, driving cells and loads are
+the same in picoseconds in both grades, because they are the neighbours' own
+timing. The reset bounds follow the period: the wire from each reset port to
+its synchronizer is bounded to one period of the clock whose synchronizer it
+enters, so ``rst_n`` to 937 or 833 ps and ``rst_cfg_n`` to 1874 or 1666 ps.
+Each design file gives its grade's periods, so the testbench and the power
+run of each configuration run at that grade's clock.
+
+Every cycle behaves as in release 1.2 at either grade. The stage count, and so
+the latency of 17 cycles at eight lanes and 19 at four, the spacing of
+releases and closes, the interval by which the close trails the last
+detection, every register with its address, access and reset value, every
+format and every rule stay as they are. One software driver and one SoC
+verification therefore serve both grades. ``TIMEOUT`` counts ``clk`` cycles,
+so the time that a value stands for depends on the grade, and software sets
+it from the clock rate (the interface's Timeout by grade section).
+
+The targets of the 1.2 GHz grade are given below. The 1.067 GHz
+configuration keeps the targets of release 1.2, and the layout of release 2.0
+must also pass it.
+
+.. list-table:: Targets of the 1.2 GHz grade
+   :header-rows: 1
+
+   * - target
+     - limit
+   * - setup in ``func`` at SS, 0.63 V, 100 C, with 5% OCV and 28 ps of
+       uncertainty
+     - at least +10 ps, so that a metal-only change on the spares has room
+   * - hold with 8 ps of uncertainty, at every corner in both modes
+     - at least +5 ps
+   * - scan shift
+     - 100 MHz on both clocks
+   * - SLVT cells
+     - at most 28% of the cells
+   * - logic power, sign-off's instances without the SRAMs, TT, workload
+     - at most 14.7 mW at 1.2 GHz and at most 13.0 mW at 1.067 GHz
+   * - cells that the layout adds, spares aside
+     - at most 9,500, with the spares' count beside
+   * - cell area, spares aside
+     - at most 9,800 um2, with the spares' area beside
+   * - ``clk`` against ``clk_cfg`` insertion at SS
+     - within 5 ps
+   * - clock-pin slew at TT
+     - at most 60 ps
+   * - static drop, with 9.0 mW for each 256x256 and 4.5 mW for each 256x128
+       SRAM
+     - within 3% per rail
+   * - global routing
+     - no overflow
+   * - register copies
+     - made from placed timing at 833 ps, traced to their originals and
+       proven
+   * - latency and lane use at eight lanes
+     - 17 cycles on the RTL and on the routed netlist, lane use 1.000
+   * - latency and lane use at four lanes
+     - 19 cycles and lane use 1.000 on the RTL testbench; the four-lane
+       configuration is not laid out at 833 ps
+   * - outline
+     - frozen as in Floorplan, with the utilization over the L-shaped core
+       given with and without the spares
+
 Clocking
 --------
 
-``clk`` runs at 1.067 GHz (937 ps), one eighth of the LPDDR5X-8533 data rate
-and shared with the NoC. ``clk_cfg`` is the same source divided by two outside
-the block (1874 ps). Both clocks are defined on their ports with a common
+``clk`` runs at 1.067 GHz (937 ps) or 1.2 GHz (833 ps), by grade.
+``clk_cfg`` is the same source divided by two outside the block (1874 or
+1666 ps). Both clocks are defined on their ports with a common
 origin, so every path between them is timed as synchronous: a ``clk_cfg`` to
 ``clk`` path has one ``clk`` period, and a ``clk`` to ``clk_cfg`` path has one
 ``clk`` period as well, from the ``clk`` edge that precedes the ``clk_cfg``
-edge. The port-to-port skew that the SoC may add is given in the Integration
-notes and is in the constraints as source latency on ``clk_cfg``.
+edge. The port-to-port skew that the SoC may add, 15 ps either way, is given
+in the Integration notes and is in the constraints as source latency on
+``clk_cfg``. A path between the clocks therefore has one ``clk`` period less
+15 ps at setup (see Timing budgets), and must arrive 15 ps later at hold, at
+either grade.
 
 The two trees are built to the same insertion delay, so that the skew between
 the ports is all that paths between the clocks see. The tree builder's
@@ -255,6 +359,33 @@ register block, which takes no write while it lasts. Clock gates are the
 kit's integrated clock gate behind a wrapper. The wrapper opens the gate while
 its domain is in reset, so every register behind it is reset, and its test
 enable is ``scan_en``.
+
+Clock scheduling
+~~~~~~~~~~~~~~~~
+
+The tree is built balanced, within its skew bound of 30 ps. At 833 ps a leaf
+may then be made later on purpose where its registers end paths that miss and
+start paths with slack to spare. The delay is a buffer put on the leaf net
+(``insert_buffer``) after the tree is built, chosen from timing with the
+propagated clocks. The following limits apply:
+
+- Only leaves of ``clk`` are delayed. The ``clk_cfg`` tree stays balanced.
+- Every path that starts at the leaf's registers keeps at least the +10 ps of
+  setup at SS with the delay added.
+- Every hold path into the leaf's registers keeps at least +5 ps at FF with
+  the delay in. A leaf buffer that adds ``d`` at SS adds about ``0.6 d`` at FF
+  (``BUFx4f``, 20 ps of slew, 5.76 fF), so a delay that gains ``d`` of setup
+  costs about ``0.6 d`` of hold.
+- The leaves of the ``det_`` and ``grid_`` port registers and the SRAM clock
+  chains are not delayed, because the port budgets count from the mean clock
+  arrival and the SRAMs are clocked by their own slack.
+- A delay moves the mean insertion of ``clk`` by its share of the registers.
+  The two trees must stay matched within 5 ps at SS, which the root matching
+  of the ECO stage restores on the extracted layout.
+
+Every delayed leaf is listed with its delay at SS and FF in the run record of
+the closure that made it. The RTL, placement, thresholds and sizing come
+first, and scheduling closes only what they leave.
 
 Clock gating of the detection path
 ----------------------------------
@@ -807,37 +938,172 @@ Power
 Signals use M1 to M7. Power uses M8 and M9 straps above the M1 followpins,
 joined by via stacks at the strap crossings and to the macros' M4 supply pins.
 The grid is fed from its M9 straps. The static drop budget is 3% of the
-supply per rail, with 8 mW for each grid bank and 4 mW for each queue SRAM
-(estimates of the macros' power).
+supply per rail. The SRAMs' power is estimated, and scales with the clock:
+8 mW for each grid bank and 4 mW for each queue SRAM at 1.067 GHz, and 9.0 and
+4.5 mW at 1.2 GHz.
+
+Release 1.2 measured 1.87% on ``VSS`` and 1.48% on ``VDD`` at 1.067 GHz, with
+12.53 mW of logic power (run base-1.2). A static drop is linear in the
+currents drawn. At 1.2 GHz the SRAMs draw 12.5% more and the logic at most
+17.3% more, its bound of 14.7 mW, so the same grid under the same cells would
+drop at most 2.19% on ``VSS`` and 1.74% on ``VDD``. That leaves the grid as
+it is. The cells of release 2.0 move with its closure, so its drop is measured
+again on its final layout, and both figures rest on the estimated SRAM power.
 
 Timing budgets
 --------------
 
-.. list-table::
+Setup closes at SS, 0.63 V, 100 C, with 28 ps of setup uncertainty and 5%
+on-chip variation (cell and net delays 5% late on the data path), and hold
+closes at SS, TT and FF with 8 ps of hold uncertainty. The figures are the
+same at both grades, so the budgets below differ by the period alone. Every
+input and output of the block is driven straight from or into a register.
+
+Registers
+~~~~~~~~~
+
+Synthesis maps every register to ``DFFHQNx1``, and the flow swaps each for
+its scan twin ``SDFHx1`` before placement, so the layout's budgets are those
+of ``SDFHx1``. The figures below are read from the kit's SS Liberty tables at
+40 ps of clock slew (above release 1.1's worst clock pin at SS, 32.8 ps),
+20 ps of data slew and 2.88 fF of load, as the worse of rise and fall. The setup of
+``SDFHx1`` is its ``D`` pin's with ``SE`` low.
+
+.. list-table:: Registers at SS (ps)
+   :header-rows: 1
+
+   * - register
+     - clock to ``QN``, LVT
+     - clock to ``QN``, SLVT
+     - setup, LVT
+     - setup, SLVT
+   * - ``DFFHQNx1``
+     - 75.9
+     - 60.8
+     - 8.2
+     - 10.0
+   * - ``SDFHx1``
+     - 77.5
+     - 62.1
+     - 23.0
+     - 16.5
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+A stage has ``(T - 28 - setup) / 1.05 - clock to output`` of nominal delay
+for its logic and wires, where ``T`` is the period. The clock skew and the
+derate of the clock branches below their common point come out of the same
+figure, and the tree bounds the skew to 30 ps.
+
+.. list-table:: Logic and wire of one stage (ps)
+   :header-rows: 1
+
+   * - registers at both ends
+     - at 937 ps
+     - at 833 ps
+   * - ``SDFHx1``, LVT
+     - 766
+     - 667
+   * - ``SDFHx1``, SLVT
+     - 788
+     - 689
+   * - ``DFFHQNx1``, LVT (synthesis)
+     - 782
+     - 683
+   * - ``DFFHQNx1``, SLVT (synthesis)
+     - 795
+     - 696
+
+At 833 ps every stage has 99 ps less for its logic, 13% of its budget at
+937 ps, and no stage is added. SLVT registers at both ends give back 22 ps.
+Release 1.2's worst routed slack of each stage at 937 ps (the duplication
+record, ECO'd layout) less 104 ps puts cycles 2 to 9 at -76 to -60 ps, cycle
+12 at -70 ps, the lanes of cycle 13 and the bank update units of cycle 14 at
+-58 ps, and cycles 1 and 10 at -26 and -29 ps. Only cycle 11 (+42 ps) and the
+bank update units of cycle 13 (+34 ps) keep slack. Against the +10 ps goal the
+stages are 36 to 86 ps short, while logic moved across a stage boundary can
+recover only the 32 and 24 ps that those two neighbours hold above the goal.
+The threshold plan (Vt use) is therefore the first means, before the logic
+of the stages is restructured.
+
+Ports and crossings
+~~~~~~~~~~~~~~~~~~~
+
+The port delays outside the block stay in picoseconds at both grades, so a
+port path loses the whole 104 ps at 833 ps. Inside is the period less the
+outside delay and the 28 ps of uncertainty. The last column takes off the
+clock to output or the setup of an LVT ``SDFHx1`` and the 5% derate, which
+leaves the input cell, the wires, the logic and the register's distance from
+the mean clock arrival.
+
+.. list-table:: Port and crossing budgets (ps)
    :header-rows: 1
 
    * - path
-     - budget
-     - left inside the block at 937 ps
-   * - ``det_`` input to first register
-     - 330 ps outside
-     - 579 ps less setup, derate and clock skew
+     - outside
+     - inside at 937 ps
+     - inside at 833 ps
+     - logic and wire at 833 ps
+   * - ``det_`` inputs to their registers
+     - 330
+     - 579
+     - 475
+     - 431
    * - register to ``det_tready``
-     - 330 ps outside
-     - 579 ps less clock-to-output and derate
-   * - register to ``grid_`` outputs
-     - 470 ps outside
-     - 439 ps less clock-to-output and derate
-   * - ``cfg_`` ports at 1874 ps
-     - 840 ps outside
-     - 1006 ps
-   * - SRAM read to update register
-     - 240 ps read with derate
-     - about 640 ps for the select and saturating add
+     - 330
+     - 579
+     - 475
+     - 375
+   * - ``grid_tready`` to its registers
+     - 470
+     - 439
+     - 335
+     - 297
+   * - registers to the ``grid_`` outputs
+     - 470
+     - 439
+     - 335
+     - 242
+   * - ``cfg_`` inputs to their registers, at 1874 or 1666 ps
+     - 840
+     - 1006
+     - 798
+     - 738
+   * - registers to the ``cfg_`` outputs, at 1874 or 1666 ps
+     - 840
+     - 1006
+     - 798
+     - 683
+   * - ``clk_cfg`` to ``clk`` and ``clk`` to ``clk_cfg``, one ``clk``
+       period
+     - 15 of port skew
+     - 894
+     - 790
+     - 653
+   * - SRAM read to the update register
+     - 240 of read with the derate
+     - about 640
+     - about 540
+     - about 515 for the select and saturating add
 
-Setup uncertainty is 28 ps and hold uncertainty 8 ps. Setup closes at SS,
-0.63 V, 100 C with 5% on-chip variation, and hold at SS and FF. Every input
-and output of the block is therefore driven straight from or into a register.
+``grid_tready`` is the tightest. Its path into the skid control and the clock
+gate enables kept +56.7 ps at SS at 937 ps (the views record), and would fall
+to about -47 ps, so at 833 ps it must reach those registers through the last
+select before them. The paths before the merger are in no stage of the
+pipeline and lose the same 104 ps. The timeout compare in ingress, whose cone
+takes in the occupancy, the input buffer's leave and the timeout restart, kept
+about +20 ps at 937 ps and falls to about -85 ps, with the radar enable's terms
+on the leave and the restart. Every path group is therefore read at each step
+of the closure, not the stages alone.
+
+The crossings between the clocks carry the tables, poses and epoch
+parameters that fan out to every multiplier and lane. Like every crossing
+they are timed in one ``clk`` period at either grade, with no multicycle
+exception, so at 833 ps their fan-out is closed by placement and sizing as
+that of any stage. At hold a ``clk_cfg`` to ``clk`` path must arrive 33 ps
+after the capturing edge at FF (15 ps of port skew, 8 ps of uncertainty, 5 ps
+of register hold and the flow's 5 ps), which does not depend on the period.
 
 Register copies
 ---------------
@@ -848,6 +1114,8 @@ clock tree stage before the tree is built. A register is copied when its
 output is within 5% of the period of failing, its loads are 16 or more or
 span 30 um or more, and its worst path takes more than a tenth of the period
 to reach its first logic cell, so that the fan-out and not the logic sets it.
+The limits follow the period of the layout: 41.7 and 83.3 ps at 833 ps, where
+release 2.0 makes its copies, and 46.9 and 93.7 ps at 937 ps.
 Each copy takes the original's data, clock and scan enable nets and its name
 with the suffix ``_dup1``, ``_dup2`` and so on, drives one cluster of the
 loads, and stands on a scan chain of its own clock domain. Only registers on
@@ -964,6 +1232,12 @@ farthest lies 19.8 um from a group point (19.7 um from the centre of a
 legalized group), so no group is added for the reach, and a point would be
 added at the farthest site were one over.
 
+The pitch holds at 833 ps. The reach is set by the cost of a splice into an
+existing path, which does not depend on the period, a path of spares still
+affords about 53 um of wire a stage (below), more than the 40 um detour at the
+reach, and hold at FF does not depend on the period either. The 52 groups
+therefore stay as they are in release 2.0.
+
 The grid places a group, and so three registers and 20 gates, in every
 28 um square, and 15 groups (45 registers, 300 gates) stand over the
 register block, the per-radar ingress control and the merger (x 30 to 150,
@@ -981,7 +1255,7 @@ delay, ``r c L^2 / 2``, adds 1.1 ps at 20 um and 4.5 ps at 40 um.
 A path that runs from a spare register through spare gates into a register
 has the period less 28 ps of setup uncertainty, 25 ps of setup at SS and 30
 ps of skew, the tree's bound, which is 813 ps of delay before the 5% late
-derate. A spare register and six spare gates (``INVx1``, ``AND4x1``,
+derate at 937 ps and 714 ps at 833 ps. A spare register and six spare gates (``INVx1``, ``AND4x1``,
 ``AO21x1``, ``NOR2x1``, ``AO22x1``, ``AND2x2``) into a register take, from the
 Liberty tables at SS with slews carried from stage to stage:
 
@@ -1004,15 +1278,17 @@ Liberty tables at SS with slews carried from stage to stage:
      - 780
 
 Such a path meets 937 ps with up to 60 um of wire a stage, about 420 um in
-all, so a change built of spares from neighbouring groups is bound by the
-existing paths that it joins, not by its own. A spare gate spliced into an
+all, and 833 ps with up to about 53 um a stage, about 370 um in all, so a
+change built of spares from neighbouring groups is bound by the existing
+paths that it joins, not by its own. A spare gate spliced into an
 existing net, with a group ``L`` away, adds its own delay, the delay of the
 detour of ``2 L`` and the extra load on the net's driver. At SS this is 37 to
 39 ps at 5 um, 45 to 48 ps at 10 um and 55 to 66 ps at 20 um, the reach. A
 spare gate is therefore put only on a path that keeps 70 ps of setup slack at
-SS, the cost at the reach with the 5% late derate. Release 1.1's worst setup
-slack at SS is 31.5 ps, so a change that must alter a path with less moves
-its new term into the cycle before, through a spare register.
+SS, the cost at the reach with the 5% late derate, at either grade. The
+worst setup slack at SS was 31.5 ps in release 1.1, and the 1.2 GHz grade
+keeps at least 10 ps, so a change that must alter a path with less than 70 ps
+moves its new term into the cycle before, through a spare register.
 
 Hold at FF is met by delay from the spare buffers and the detour. The
 fastest path, from one register into another, starts at 34 ps (clock to
@@ -1024,7 +1300,9 @@ the register meets by 1 ps with both leaves at the same insertion. Against a
 capturing leaf later by up to the tree's 30 ps bound, two ``BUFx2`` a bit
 meet it, so a four-bit crossing needs at most eight, the buffers of the four
 groups nearest its capturing registers. Paths within one clock need none
-while the leaves differ by less than 16 ps.
+while the leaves differ by less than 16 ps. A leaf delayed by clock
+scheduling adds its delay at FF to the difference, and a crossing into it
+takes one more ``BUFx2`` a bit for each 14 ps of that delay.
 
 Area
 ~~~~
@@ -1099,18 +1377,204 @@ layout, and a digest of the base layers (every instance's master, place and
 orientation, fill included, and the die) is compared with the committed one
 after each rebuild of the base.
 
-Before the base was frozen, the first logic list of the radar enable (70
-gates and 8 flops, see Radar enable ECO) was mapped onto the spares of a
-placed base by ``make eco-trial``. Every cell found a spare of its kind, at
-most 39.7 um and on average 18.1 um from the place that its connections give,
-so the plan was kept as it is. The ECO of release 1.2 used 90 spares, and
-the integration notes list those left by group.
+The plan was tried on the radar enable of release 1.2 before that base was
+frozen. Each of the 70 gates and 8 flops of its first logic list found a
+spare of its kind on a placed base, at most 39.7 um and on average 18.1 um
+from the place that its connections give, so the plan was kept as it is.
+Release 1.2 made that change on 90 spares. From release 2.0 the radar enable
+is in the RTL, and every spare of the base layers is free for the next
+metal-only change. The integration notes list them by group.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+A change of function after tape-out leaves the released RTL and scripts as
+they are, so that ``make`` rebuilds the frozen database, and is a script run
+on that database. Its RTL, model and testbench changes are kept as patches
+in ``eco/`` and applied to a copy of the project, and its sign-off
+configuration has the same limits, a ``frozen`` table and its own targets.
+The patched RTL's synthesis differs from the base's in whole cones, so the
+change is written by hand as a logic list on named nets of the base
+(register outputs, the ``D`` pins whose next state changes and the loads
+that it takes over), in the kinds that a group holds. Base registers have
+only ``QN`` outputs, so the list reads their complements. The list is proven
+in two steps before any layout work: the patched RTL's synthesis against the
+patched RTL, and the list applied to the base's synthesized netlist
+(``eco/apply_netlist.py``) against that synthesis, register by register
+(``tools/eco_list.yaml``). Release 1.2 ran both steps from make targets of
+its own, which left the tree with its radar enable; the next change adds
+targets of the same form for its list.
+
+``make eco-trial`` maps a list onto the spares of a placed base, and
+``make eco-layout`` makes the change on the routed base (``eco/metal_eco.tcl``
+with ``eco/spare_map.tcl``). Each cell of the list is given a place, the mean
+of the places of what it connects to, where a new load on a base net and a
+rewired load count three times, and is mapped onto the nearest free spare of
+its master. A spare flop keeps its ``clk`` leaf or moves to the nearest leaf
+of the clock that it needs, and the new flops are stitched into a chain of
+their clock. Only the nets whose pins changed are routed again, in an
+incremental pass, and no cell is added, moved, removed or resized. Release
+1.2 showed two rules for such a change. A term that must join a register's
+next state on a path with little slack is a register of its own, ORed on
+that register's loads. A ``clk_cfg`` signal crosses into ``clk`` registers
+alone, each behind a spare buffer, which holds its hold at FF.
 
 Vt use
 ------
 
 LVT cells are used throughout. SLVT cells are allowed on at most 28% of the
-cells and are given to the timing repair for the paths that need them.
+cells. At 937 ps they were given out only after the clock tree, by a bounded
+swap on the paths that still missed, and release 1.0 used them on less than
+1% of the cells. At 833 ps most stages of the compensation chain, the sensor
+model, the lanes and the bank update units fall 36 to 86 ps short of the
++10 ps goal (Timing budgets), so the thresholds are planned by unit before
+placement.
+
+Threshold plan
+~~~~~~~~~~~~~~
+
+The kit's SLVT cells are 15 to 20% faster than their LVT twins at SS and leak
+about ten times as much at TT. The table reads the SS delay as the worst arc
+at 20 ps of input slew and 2.88 fF of load (clock to ``QN`` at 40 ps of clock
+slew for the registers), and the leakage as the TT Liberty's default
+leakage (0.7 V, 25 C).
+
+.. list-table:: Threshold twins
+   :header-rows: 1
+
+   * - cell
+     - delay at SS, LVT (ps)
+     - delay at SS, SLVT (ps)
+     - leakage at TT, LVT (nW)
+     - leakage at TT, SLVT (nW)
+     - added by SLVT (nW)
+   * - ``INVx1``
+     - 23.7
+     - 20.0
+     - 0.50
+     - 5.10
+     - 4.60
+   * - ``BUFx2``
+     - 29.2
+     - 24.2
+     - 1.34
+     - 13.62
+     - 12.27
+   * - ``NAND2x1``
+     - 27.9
+     - 23.7
+     - 0.85
+     - 8.54
+     - 7.69
+   * - ``AND2x2``
+     - 31.1
+     - 26.0
+     - 1.46
+     - 14.87
+     - 13.41
+   * - ``AO21x1``
+     - 36.1
+     - 30.1
+     - 1.17
+     - 11.86
+     - 10.69
+   * - ``XOR2x2``
+     - 45.6
+     - 37.7
+     - 2.33
+     - 23.70
+     - 21.37
+   * - ``FAx1``
+     - 93.9
+     - 75.0
+     - 2.01
+     - 20.38
+     - 18.37
+   * - ``DFFHQNx1``
+     - 75.9
+     - 60.8
+     - 2.22
+     - 22.54
+     - 20.32
+   * - ``SDFHx1``
+     - 77.5
+     - 62.1
+     - 2.61
+     - 26.41
+     - 23.81
+
+A path of about 600 ps of cells therefore gains about 100 ps when every cell
+on it takes SLVT, which covers the shortfall of any stage. The SLVT twins also
+have about 20% more internal energy a transition and about 4% more input
+capacitance (``NAND2x1``, ``XOR2x2`` and ``FAx1`` at TT), so a swapped cell that
+switches often costs dynamic power as well as leakage.
+
+SLVT is given to these units, whose stages miss at 833 ps (Timing
+budgets):
+
+- the compensation chain ``u_comp`` with its sine and product units,
+- the sensor model ``u_sensor``,
+- the lanes ``u_grid.g_lane`` and the bank update units ``u_grid.g_update``.
+
+Ingress, the queues, the merger, the register file, the row scheduler, the
+grid clear and the stream-out stay LVT, unless the closure shows a path there
+that restructuring, placement and sizing cannot close. Such a unit is then
+added to this list with its reason. Within the listed units SLVT goes only to
+the cells of paths that miss, and not to whole units. The lanes and the bank
+update units switch in every cycle of a saturated epoch, and the grid
+unit's combinational cells drew 3.53 mW of release 1.1's logic power, so SLVT on all
+of them would cost up to about 0.7 mW of internal power alone, more than the
+room below. The flow applies the plan in three steps. Synthesis may give a
+cell its SLVT twin where its estimate finds the path late. The placement
+repair is held to LVT, so that no SLVT is spent on paths that placement and
+sizing close. After the clock tree, a bounded swap gives SLVT to the cells of
+the paths that still miss, the worst endpoints first, up to 26% of the cells,
+which leaves two points of the limit for a later repair. The swap follows the
+failing paths and not the unit list. The share is counted over all the cells
+of the final layout. At 833 ps the first placement came within 5% of the
+period with LVT sizing alone, and the release layout holds 2.2% SLVT
+(the run record of the closure at 833 ps).
+
+``N`` SLVT cells add about ``N`` times 12.6 nW of leakage at TT, the mean of
+the seven logic cells above, and at most ``N`` times 23.8 nW, that of a scan
+flop. Release 1.2's layout holds about 63,700 cells with the spares, so the
+28% is about 17,800 cells, which add about 0.22 mW, and at most 0.42 mW. The
+power table of release 1.2 gives no split into switching, internal and
+leakage power, so its leakage is taken from the Liberty: about 1.4 nW a logic
+cell and 2.6 nW a register at TT, about 0.10 mW in all, which leaves 12.43 mW
+of dynamic power at 1.067 GHz. The dynamic power scales with the clock, by
+937 / 833, since every cycle does the same work at both grades.
+
+.. list-table:: Logic power against the bounds (mW, TT, workload)
+   :header-rows: 1
+
+   * - part
+     - at 1.067 GHz
+     - at 1.2 GHz
+   * - release 1.2's dynamic power
+     - 12.43
+     - 13.98
+   * - LVT leakage (estimate)
+     - 0.10
+     - 0.10
+   * - SLVT leakage at 28% of the cells
+     - 0.22
+     - 0.22
+   * - sum
+     - 12.75
+     - 14.30
+   * - bound
+     - 13.0
+     - 14.7
+   * - left for the cells, sizing and internal power of the closure
+     - 0.25
+     - 0.40
+
+The bound at 1.067 GHz is the tighter of the two. A layout at 14.7 mW at
+1.2 GHz with 0.3 mW of leakage would draw about 13.1 mW at 1.067 GHz, so
+the same layout is measured under both configurations. The share actually
+used, its leakage and the power at both clocks are given in the run record of
+the closure.
 
 Sizing
 ------
@@ -1122,83 +1586,31 @@ second pass takes the first's result from the update register, so that the
 forwarding loop (select and saturating add across a 256-bit word) closes in
 one cycle.
 
-Radar enable ECO
-----------------
+Radar enable
+------------
 
-Release 1.2 adds ``RADAR_ENABLE`` (see the interface's Radar enable section)
-to the frozen base as a change of the metal layers alone. The base keeps
-release 1.1's RTL and scripts, so that ``make`` rebuilds it as it was signed
-off, and every change of the RTL, the model, the case generator and the
-testbench is a patch in ``eco/`` that ``make`` applies to a copy of the
-project in ``build/eco/src``. The copy is what the ECO's configuration,
-``signoff/egf_eco.toml``, reads as the design, and its RTL is synthesized
-on its own to give the netlist that the ECO'd layout is proven against.
-
-RTL change
-~~~~~~~~~~
+``RADAR_ENABLE`` (the interface's Radar enable section) came with the ECO of
+release 1.2, as a change of the metal layers on the spares of a frozen base,
+and is in the RTL from release 2.0 in its own form. The spare cells stay in
+the base layers for the next metal-only change.
 
 The register block holds the four enable bits on ``clk_cfg``, reset to ones
-by ``rst_cfg``. Ingress takes them into four registers on ``clk`` each cycle.
-The input buffer's leave is split into a pass, which needs the head's radar
-enabled, room in its queue and no stall, and a discard, which takes a beat of
-a disabled radar with neither. Both empty the buffer's head, and only the
-pass loads the first pipeline stage and counts in the occupancy. A disabled
-radar's timeout counter is restarted every cycle, as while disarmed. A
-disabled radar with an occupancy of zero sets a register of its own, and the
-radar's timed-out output is that register ORed with the counter's timed-out
-register, which is left as it was.
+by ``rst_cfg``. Ingress takes them into four registers on ``clk`` in every
+cycle, and all its logic reads those registers, so the crossing is four paths
+from one register to another. The input buffer's leave is split into a pass,
+which needs the head's radar enabled, room in its queue and no stall, and a
+discard, which takes a beat of a disabled radar with neither. Both empty the
+buffer's head, and only the pass loads the first pipeline stage, opens its
+clock gate and counts in the occupancy. A disabled radar's timeout counter is
+restarted in every cycle, as while disarmed. A register of each radar is
+loaded in every cycle with whether the block is armed and the radar is
+disabled with an occupancy of zero, and the radar's timed-out output is that
+register ORed with the counter's timed-out register.
 
 The second register keeps the OR off the counter's compare, which is the
-critical path into the timed-out register. On a trial base the same term
-put in front of that register's D pin missed setup by 15 to 40 ps at SS,
-while the paths from the timed-out registers have more than 100 ps to spare.
-
-Logic list
-~~~~~~~~~~
-
-No tool computes a functional patch, and the patched RTL's synthesis differs
-from the base's in whole cones (54,022 cells against 54,880). The patch is
-therefore written by hand in ``eco/radar_enable.eco`` as a list of 78 gates
-and 12 flops on named nets of the base: register outputs, the D pins of the
-registers whose next state changes, the load pins of the buffer's leave (the
-synthesized net ``_043358_`` and its complement) and of the timeout restart,
-and every functional load of the four timed-out registers. Base registers
-have only QN outputs, so the list reads their complements. It uses only the
-kinds that a spare group holds.
-
-The list is proven in two steps before any layout work, by
-``make eco-list-proof``. The patched RTL's synthesis is proven equal to the
-patched RTL, and the list applied to the base's synthesized netlist with new
-cells (``eco/apply_netlist.py``) is proven equal to that synthesis register
-by register. ``make eco-list-proof-bad`` shows the second proof fail on a
-list whose pass is an OR.
-
-Mapping and routing
-~~~~~~~~~~~~~~~~~~~
-
-``eco/radar_enable.tcl`` runs on the base's final database as a flow variant
-of its own (``radar_enable``). Each cell of the list is given a place, the
-mean of the places of what it connects to, where a new load on a base net
-and a rewired load count three times, since their wires lengthen paths of the
-base, and a cell that takes over every load of a register stands at that
-register. Cells in front of a register and those that take over its loads
-are mapped first, then the flops, then the gates that load a base net, each
-onto the nearest free spare of its master. A spare flop that is already on
-a leaf of the clock it needs keeps it, and any other moves to the nearest
-free-running leaf of its clock, which for the ECO's four ``clk_cfg``
-registers is a leaf over the register block. The new flops of each clock are stitched as one run into a chain
-of that clock, between the two flops of a chain link nearest to them, so
-that one ``clk`` chain grows by 8 flops (1,290 to 1,298) and one ``clk_cfg``
-chain by 4 (1,087 to 1,091).
-
-Only the nets whose pins changed lose their wires, and the router then routes
-them again in an incremental pass. The router may move the wires of
-neighbouring nets, which the frozen base layers allow, and the nets routed
-again are counted in the ECO's report. In run radar-enable it moved 12
-(``make eco-net-changes``), on layers that the patch's own nets change too.
-No cell is added, moved, removed or resized, and the fill cells stay as
-placed.
-
-Each crossing from ``clk_cfg`` into the ``clk`` registers passes a spare
-buffer, which holds its hold at FF, where ``clk_cfg`` may arrive 15 ps after
-``clk``.
+critical path into the timed-out register. On a trial base of release 1.2
+the same term put in front of that register's ``D`` pin missed setup by 15 to
+40 ps at SS at 937 ps, while the paths from the timed-out registers kept more
+than 100 ps. At 833 ps the compare's cone, with the pass and the restart
+term in it, is among the paths before the merger that fail by most (Timing
+budgets).
