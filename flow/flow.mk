@@ -95,9 +95,9 @@ layout-spares-picture:
 	python3 $(layout_dir)/spares_picture.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(layout_lefs)) \
 		--picture $(layout_reports)/egf_spares_cells.png --config $(layout_dir)/config.mk --out $(layout_dir)/../runs/egf_spares.png
 
-# the routed layout with its signal layers, under the rails
+# the final layout with its signal layers, under the rails
 layout-picture-routed:
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(layout_results)/6_final.def PICTURE_PNG=$(layout_reports)/egf_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(eco_results)/6_final.def PICTURE_PNG=$(layout_reports)/egf_routed.png \
 		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1" \
 		openroad -exit -no_splash $(layout_dir)/picture.tcl
 	convert $(layout_reports)/egf_routed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_routed.png

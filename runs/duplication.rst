@@ -668,3 +668,221 @@ stage on the base.
      - 505.1
      - 458.0
      - fan-out
+
+Stage table of release 2.0
+--------------------------
+
+The layout of release 2.0 (run closure-833, built at ``121c85f``) makes its
+copies at 833 ps. The copy stage's limits follow the period: a register is
+copied when its fan-out tree costs more than a tenth of the period (83.3 ps)
+and its worst load path is within 5% of the period (41.7 ps) of failing. Six
+registers were copied three times each, the bits 0, 1, 2, 5, 6 and 7 of the
+stream-out's aging factor, which reach 286 to 350 loads spread over 132 um:
+
+.. code-block:: text
+
+   6 registers copied 18 times, slack limit 41.7 ps, fan-out delay limit 83.3 ps
+   original                                 loads  spread   delay loads after        before    after
+   u_grid.u_stream.aging_factor[0]$_DFFE_PP_  299  132.0u   173.2 103/104/21/71        15.9     83.2
+   u_grid.u_stream.aging_factor[7]$_DFFE_PP_  322  134.9u   163.0 148/26/84/64         -9.9     29.0
+
+``make copies-equivalence`` proved the netlist with the copies equal to the
+placed netlist (EQUIVALENT, after one tick of each clock), and ``make
+copies-check`` traced each copy to its original's data, clock and scan enable
+nets and found the chains at 1,295, 1,295, 1,294, 1,294, 1,294, 1,294, 1,089
+and 1,089 flops. The aging factor feeds the stream-out, which no stage of the
+table below contains. The copies' buffers and the legalization around them
+moved one stage, cycle 3, by 1.7 ps. The stages were up to 43 ps short at
+placement and are closed by the repairs behind the tree. The routed column is read by ``make layout-stage-slack`` with sign-off's
+SS extraction of the layout (``build/signoff/egf_1200/parasitics/SS.spef``)
+and the flow's timer; the last column but one is release 1.2's routed column
+at 937 ps from the table above. At 833 ps every stage meets by 20.4 ps or
+more after routing, the least in cycles 5, 12 and 7.
+
+.. list-table:: Worst setup slack of each stage at SS, ps, release 2.0 at 833 ps and release 1.2 at 937 ps
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - endpoints
+     - placed, before the copies (833 ps)
+     - placed, after the copies (833 ps)
+     - routed (833 ps)
+     - release 1.2 ECO, routed (937 ps)
+     - set by (routed)
+   * - 1
+     - compensation
+     - 137
+     - -36.9
+     - -36.9
+     - 40.5
+     - 78.0
+     - logic
+   * - 2
+     - compensation
+     - 350
+     - -17.0
+     - -17.0
+     - 23.7
+     - 28.0
+     - logic
+   * - 3
+     - compensation
+     - 179
+     - -38.5
+     - -40.2
+     - 24.3
+     - 28.5
+     - logic
+   * - 4
+     - compensation
+     - 155
+     - -29.8
+     - -29.8
+     - 26.4
+     - 39.8
+     - logic
+   * - 5
+     - compensation
+     - 178
+     - -30.2
+     - -30.2
+     - 20.4
+     - 33.9
+     - logic
+   * - 6
+     - compensation
+     - 120
+     - -27.5
+     - -27.5
+     - 26.9
+     - 43.5
+     - logic
+   * - 7
+     - compensation
+     - 216
+     - -22.7
+     - -22.7
+     - 20.9
+     - 39.9
+     - logic
+   * - 8
+     - compensation
+     - 88
+     - 8.5
+     - 8.5
+     - 22.3
+     - 38.2
+     - logic
+   * - 9
+     - compensation
+     - 32
+     - -1.5
+     - -1.5
+     - 30.7
+     - 33.1
+     - logic
+   * - 10
+     - compensation
+     - 66
+     - 22.2
+     - 22.2
+     - 37.3
+     - 75.3
+     - logic
+   * - 11
+     - compensation
+     - 30
+     - 28.6
+     - 28.6
+     - 35.5
+     - 146.1
+     - logic
+   * - 12
+     - sensor model
+     - 92
+     - -6.6
+     - -6.6
+     - 20.8
+     - 33.9
+     - logic
+   * - 13
+     - bank update units
+     - 136
+     - 100.0
+     - 100.0
+     - 103.9
+     - 137.5
+     - logic
+   * - 13
+     - lanes
+     - 64
+     - -21.6
+     - -21.6
+     - 24.5
+     - 46.5
+     - logic
+   * - 13
+     - row scheduler
+     - 102
+     - 381.8
+     - 381.8
+     - 390.1
+     - 486.3
+     - logic
+   * - 14
+     - bank update units
+     - 1284
+     - -42.5
+     - -42.5
+     - 30.3
+     - 45.7
+     - logic
+   * - 14
+     - grid banks
+     - 40
+     - 177.1
+     - 177.1
+     - 297.2
+     - 280.2
+     - logic
+   * - 14
+     - row scheduler
+     - 2
+     - 492.8
+     - 492.8
+     - 549.7
+     - 480.2
+     - fan-out
+   * - 15
+     - bank update units
+     - 4
+     - 312.0
+     - 312.0
+     - 405.5
+     - 417.5
+     - fan-out
+   * - 15
+     - grid banks
+     - 1024
+     - 489.8
+     - 489.8
+     - 406.1
+     - 455.1
+     - fan-out
+   * - 15
+     - row scheduler
+     - 2
+     - 492.9
+     - 492.9
+     - 550.2
+     - 486.5
+     - fan-out
+   * - 16
+     - row scheduler
+     - 2
+     - 435.2
+     - 435.2
+     - 551.8
+     - 458.0
+     - fan-out

@@ -65,3 +65,16 @@ radar-enable-clean,ECO on the base of run base-1.2-clean,make signoff from the s
 release-1.2,ECO'd layout of run radar-enable at commit 2e0631c,whole sign-off of signoff/egf_eco.toml with --release,+28.1,0.0,+7.7,incremental,0,44343,53.2,SIGNOFF PASS 31 checks with nothing open; frozen record rebuilt and goals pass
 base-1.2-clean2,synthesis 54880 cells with 1300 spares,make signoff from a clean clone of 82a40f8 with an empty build folder and HOME: the base,+28.4,0.0,+7.7,0 tracks,0,44343,53.2,SIGNOFF PASS 29 checks with the record; base digest equal; final DEF sha256 equal to run base-1.2's; own checks and views check pass; figures equal but the simulation's run time
 radar-enable-clean2,ECO on the base of run base-1.2-clean2,make signoff from the same clean clone: the ECO,+28.1,0.0,+7.7,incremental,0,44343,53.2,SIGNOFF PASS 30 checks with the record; final DEF sha256 equal to run radar-enable's; own checks and views check pass; figures equal but the simulation's run time
+synth-833,RTL with the radar enable at b4532cc,synthesis at 833 ps,-168,,,,,,,"55746 cells, 21490.6 um2; the estimate of the layout met 833 ps by 6 ps; 9189 SLVT cells; see the closure record at 833 ps"
+place-833,synthesis of b4532cc (55746 cells),placement (ideal clocks),-35.2,-966.5,,,,44343,,"4.2% of the period; 99 failing endpoints; SLVT 1.4% after the placement's repair; register copies 13 of 5 registers"
+cts-833,placement of run place-833,clock tree and repair (estimates),+0.3,0.0,,,,44343,,"LVT repair and 6 SLVT swaps; worst grid_tready into a skid gate enable"
+route-833-m6-full,clock tree of run cts-833,detailed route (52 violations),,,,0 tracks,52,44343,,"every M6 track counted: 49 shorts on M6 over the lower halves of banks 1 and 2; rejected"
+route-833-m6-tenth,clock tree of run cts-833,ECO,+15.1,0.0,+2.9,214 tracks,0,44343,,"a tenth of M6 kept: detailed routing clean; sign-off slack +14.7 ps setup and +2.4 ps hold (FF, det_tdata into ingress)"
+place-stream-region,synthesis of 88449ba,placement (ideal clocks),-198.7,-9414.7,,,,44343,,"stream-out held in a placement region: placed apart at 15% density, other cells kept out, spares pushed 62 um; rejected"
+route-region-025,clock tree of run cts-833,global route,,,,2234 tracks,,44343,,"a quarter of M6 kept over the lower halves of banks 1 and 2 only; rejected"
+place-weight-2,synthesis of b4532cc,placement (ideal clocks),-34.5,-1378.4,,,,44343,,"timing net weight capped at 2: 88 stream-out registers still in pair B's channel; rejected"
+route-833-stream,synthesis of 88449ba (55506 cells),ECO,+3.2,0.0,+6.4,218 tracks,0,44343,53.5,"grid_tready selected last in the RTL; grid_tready into the output register's RVT gate +3.0 ps routed"
+closure-833,synthesis of 88449ba with LVT clock gates at 121c85f,ECO,+15.0,0.0,+8.2,172 tracks,0,44343,53.5,"the release 2.0 layout; sign-off +20.4 ps setup and +7.6 ps hold; SLVT 2.2%; logic 14.54 mW at 1.2 GHz and 12.93 mW at 1.067 GHz; 18 copies of 6 registers"
+route-region-010,clock tree of run closure-833,detailed route,,,,273 tracks,0,44343,,"a tenth of M6 kept over the lower halves of banks 1 and 2 only; rejected"
+route-pair-select,read select by pair in the RTL,global route,-48.0,-1634.8,,151 tracks,,44343,,"synthesis merged both select levels into AO221 cells in the middle channel; RTL change reverted"
+power-recover,placement of run closure-833,clock tree and repair (estimates),+1.5,0.0,,,,44343,,"repair_timing -recover_power with a 30 ps setup margin changed no cell; dropped"
