@@ -170,3 +170,125 @@ The table is the base's; the ECO's differs in no figure shown here.
    logic without the SRAMs                       12.53
    all instances                                 31.99
    =================================  =========  =====
+
+Release 2.0
+-----------
+
+From the whole sign-off runs of the release 2.0 layout (run closure-833)
+under ``signoff/egf_1200.toml`` (run release-2.0-1200) and under
+``signoff/egf.toml`` (run release-2.0-937). Each configuration runs the
+workload at its own clock, 833 or 937 ps, and the SRAMs' estimates follow the
+clock (9.0 and 4.5 mW at 1.2 GHz, 8.0 and 4.0 mW at 1.067 GHz). The logic
+draws 14.54 mW at 1.2 GHz, against the bound of 14.7 mW, and 12.93 mW at
+1.067 GHz, against release 1.2's bound of 13.0 mW. The ratio of the two,
+1.125, is that of the clocks, since every cycle does the same work.
+
+At 1.2 GHz:
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          10,100     6.27 
+   clock tree buffers                 1,063      2.96 
+   clock gates                        106        0.06 
+   combinational cells and inverters  49,916     4.54 
+   hold buffers                       2,129      0.13 
+   other buffers                      2,301      0.57 
+   SRAMs                              6          21.80
+   logic without the SRAMs                       14.54
+   all instances                                 36.34
+   =================================  =========  =====
+
+   Power by unit and kind (mW)
+
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     0.58       0.15   0.01   0.14           0.11  0.10   0.00   1.09 
+   queues                      0.25       0.14   0.01   0.04           0.00  0.01   6.73   7.18 
+   merger                      0.33       0.03   0.00   0.02           0.00  0.00   0.00   0.39 
+   compensation                0.31       0.11   0.01   0.25           0.01  0.02   0.00   0.70 
+   sensor model                0.02       0.00   0.00   0.03           0.00  0.00   0.00   0.06 
+   grid                        4.34       1.00   0.02   4.03           0.01  0.37   15.07  24.85
+   register file               0.20       0.22   0.01   0.01           0.00  0.00   0.00   0.45 
+   latency counter             0.08       0.00   0.00   0.02           0.00  0.00   0.00   0.10 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   top level and ports         0.15       0.00   0.00   0.01           0.01  0.06   0.00   0.23 
+   clock trunks                0.00       1.30   0.00   0.00           0.00  0.00   0.00   1.30 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   6.27       2.96   0.06   4.54           0.13  0.57   21.80  36.34
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+
+   Hold buffers by what they drive
+
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  86     
+   sram inputs  70     
+   data inputs  1,973  
+   all          2,129  
+   ===========  =======
+
+   Sign-off's power_mw: 81.34 (macro share 66.80)
+
+   Source: run release-2.0-1200
+
+At 1.067 GHz:
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          10,100     5.58 
+   clock tree buffers                 1,063      2.63 
+   clock gates                        106        0.05 
+   combinational cells and inverters  49,916     4.05 
+   hold buffers                       2,129      0.12 
+   other buffers                      2,301      0.51 
+   SRAMs                              6          19.47
+   logic without the SRAMs                       12.93
+   all instances                                 32.40
+   =================================  =========  =====
+
+   Power by unit and kind (mW)
+
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     0.52       0.14   0.01   0.13           0.09  0.09   0.00   0.97 
+   queues                      0.22       0.13   0.01   0.03           0.00  0.01   6.01   6.41 
+   merger                      0.29       0.02   0.00   0.02           0.00  0.00   0.00   0.34 
+   compensation                0.28       0.10   0.01   0.22           0.01  0.02   0.00   0.63 
+   sensor model                0.02       0.00   0.00   0.02           0.00  0.00   0.00   0.05 
+   grid                        3.86       0.89   0.02   3.59           0.01  0.33   13.45  22.15
+   register file               0.18       0.19   0.01   0.01           0.00  0.00   0.00   0.40 
+   latency counter             0.08       0.00   0.00   0.01           0.00  0.00   0.00   0.09 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   top level and ports         0.13       0.00   0.00   0.01           0.01  0.06   0.00   0.21 
+   clock trunks                0.00       1.15   0.00   0.00           0.00  0.00   0.00   1.15 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   5.58       2.63   0.05   4.05           0.12  0.51   19.47  32.40
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+
+   Hold buffers by what they drive
+
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  86     
+   sram inputs  70     
+   data inputs  1,973  
+   all          2,129  
+   ===========  =======
+
+   Sign-off's power_mw: 72.40 (macro share 59.47)
+
+   Source: run release-2.0-937

@@ -6,79 +6,95 @@ time stamps, merges them in corrected-time order, moves them to the epoch end
 by ego motion and writes each as an 8-by-8 footprint of log-odds increments
 into a 256-by-128 grid of 0.4 m cells. At each epoch close the grid leaves on
 a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
-`egf`, at 1.067 GHz, with six SRAM macros and about 55,000 cells, and spare
-cells in its base layers for changes made on the metal layers alone.
+`egf`, with six SRAM macros and about 55,000 cells, and spare cells in its
+base layers for changes made on the metal layers alone. It comes in two speed
+grades, `clk` at 1.067 GHz or at 1.2 GHz, which behave alike in every cycle.
 
 ![routed layout](runs/egf_routed.png)
 
 ## Status
 
-Release 1.2 adds the register `RADAR_ENABLE`, with which software takes one
-radar out of the merge and puts it back, as an ECO on the metal layers of a
-frozen base. The base of release 1.2 is release 1.1's RTL with 52 groups of
-spare cells in its base layers (1,300 cells, 155.4 um2). The ECO maps a
-hand-written logic list of 78 gates and 12 flops onto 90 of those spares,
-rewires the base's pins and routes the changed nets again, with no cell
-added, moved, removed or resized. The base's RTL and scripts are those of
-the repository, and the ECO's RTL, model, generator and testbench changes
-are the patches in `eco/`, which `make` applies to a copy in `build/eco/src`.
+Release 2.0 is the 1.2 GHz grade (`clk` 833 ps, `clk_cfg` 1,666 ps), cycle
+for cycle release 1.2, with the register `RADAR_ENABLE` of release 1.2's ECO
+folded into the RTL. One layout, synthesized and laid out at 833 ps, is signed
+off under both grades: `signoff/egf_1200.toml` at 1.2 GHz and `signoff/egf.toml`
+at 1.067 GHz, each with its own design file and constraints
+(`design_1200.json`, `design.json`, and `constraints/egf_1200_*.sdc`,
+`constraints/egf_*.sdc`, written from one template by
+`scripts/constraints.py`). The closure is recorded in `runs/closure_1200.rst`.
 
-Release 1.2 is commit `2e0631c`. Each configuration gave SIGNOFF PASS with
-`--record`: `signoff/egf.toml` on the base (run base-1.2, 29 checks) and
-`signoff/egf_eco.toml` on the ECO'd layout (run radar-enable, 30 checks, its
-`frozen` check with no change to the base layers, placement, ports, pins,
-pin order or outline). The figures below come from those runs, on the
-layout built at `5786cd1` and recorded at `42855ea` and `44f3e32`.
-`make signoff` from a clean clone of `478767b` with an empty build folder
-rebuilt the base, matched its digest, applied the ECO and gave both verdicts
-and every figure again (`runs/release.rst`), and `signoff/egf_eco.toml` with
-`--release` gave SIGNOFF PASS with 31 checks and nothing open (run
-release-1.2). The commits after `478767b` change records, documents and
-run rows, add the make target that draws the README's picture and the ECO's
-net comparison, and change how the build keeps its Verilator and
-equivalence files and where CI finds the flow; `make signoff` from a clean
-clone of `82a40f8` gave both verdicts again, with final DEFs whose sha256
-equal those of runs base-1.2 and radar-enable (runs base-1.2-clean2 and
-radar-enable-clean2). CI (`.ci/run`) passed from a clean clone of
-`85eb705` in 900 s with an environment of PATH and an empty HOME alone (and of `4f0ebe1`, before the disk change below, in 1,154 s). Release 1.1 is commit `e52646d` and release 1.0
-commit `a071c3e`; `git checkout e52646d` (or `a071c3e`) and `make signoff`
-rebuild either one and its sign-off. `runs/egf_spares.png` marks the spare
-groups on the placed base.
+The layout was built from the RTL of `88449ba` by the flow of `121c85f`
+(run closure-833). Whole sign-offs with `--record` gave SIGNOFF PASS with 29
+checks under each configuration (runs release-2.0-1200 and release-2.0-937),
+and the own checks (`make own-checks`), the views check, the proof of the
+register copies and the cycle check against release 1.2's function passed
+on it. The table gives their figures.
+`signoff run signoff/egf_1200.toml --release` had not yet been run when
+these figures were recorded.
 
-| target | specification or job | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) |
-|---|---|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) |
-| hold at SS, TT and FF | >= 0; releases 1.1 and 1.2 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW, release 1.2 at most 13.0 mW | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW |
-| `power_mw` with the SRAMs' estimate | below 77.9 mW | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW |
-| cells that the layout adds, spares aside | at most 7,800 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO |
-| cell area, spares aside | at most 9,200 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) |
-| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left (`doc/spares.rst`) |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four |
-| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 |
-| utilization over the L-shaped core at placement | 53% fixed the outline | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base |
-| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) |
-| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; the router reports no overflow for that pass, and detailed routing left no violation |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base |
-| frozen base (ECO) | no cell added, removed, moved or resized; fill unchanged | | | digest in `views/egf_base.digest` | 0 cells added, removed, moved, resized; 194 nets rerouted |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open |
+Release 2.0 misses one target: global routing ends with 172 tracks over the
+capacity that it keeps on M6, all on gcell edges over bank 2 that still have
+free tracks, and detailed routing leaves no violation. With every M6 track
+counted, global routing ends clean but detailed routing leaves 52 shorts over
+the inner banks, where two banks' read data cross the lower 37 um of each.
+Five further attempts (a placement region for the stream-out, reserves over
+the lower halves of the inner banks alone, a lower timing weight in
+placement, and a two-level read select in the RTL) are in the closure
+record; none ended both routers clean. The figure stays open (see Open).
+
+Release 1.2 is commit `2e0631c`, release 1.1 commit `e52646d` and release 1.0
+commit `a071c3e`. `git checkout` of one of them and `make signoff` rebuild it
+and its sign-off as it was released (release 1.2's ECO from the patches in
+its `eco/`); `runs/release.rst` records each. Their figures below come from
+their own runs. Against today's locked files, which hold release 1.2's
+function (the testbench and cases with the radar enable) and the limits of
+both grades, the lock check and the bench were run on each of the three
+commits with today's lock copied in (`signoff run signoff/egf.toml --only
+lock,design,bench`): lock and design pass, and 5 of the 12 bench runs (late,
+order, regs, resets, tables) fail on each, because the base RTL of every
+earlier release answers the `RADAR_ENABLE` address with an error; without the
+copy, the lock check fails on 13 (1.0, 1.1) or 11 (1.2) changed or missing
+files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
+has left the lock, so its lock check fails too. No other check was run against
+today's lock on the earlier releases.
+
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) |
+|---|---|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; release 2.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 to 2.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; release 2.0 at most 14.7 mW at 1.2 GHz and 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW |
+| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) |
+| cells that the layout adds, spares aside | at most 7,800; release 2.0 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz |
+| cell area, spares aside | at most 9,200 um2; release 2.0 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz |
+| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four |
+| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 |
+| utilization over the L-shaped core at placement | 53% fixed the outline | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz |
+| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
-by `make power-table` (`runs/power.rst`). The cells that a layout adds are
-counted by `make layout-cell-kinds` against the synthesized netlist (55,220
-cells in release 1.0, 54,880 in release 1.1); `runs/power_area.rst` gives the
-kinds, their reasons and the runs between the two releases. Timing that
-touches the SRAMs, power and IR drop rest on the SRAMs' typical-only models
-and estimated power, so they are estimates.
+by `make power-table` (`runs/power.rst`); each configuration runs the workload
+at its own clock. The cells that a layout adds are counted by `make
+layout-cell-kinds` against the synthesized netlist (55,220 cells in release
+1.0, 54,880 in releases 1.1 and 1.2, 55,506 in release 2.0);
+`runs/power_area.rst` gives the kinds and their reasons. Timing that touches
+the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
+estimated power, so they are estimates. The SLVT share and the insertion
+match are the project's own checks (`make own-checks`).
 
 The outline is 256.392 by 192.78 um with a 64.098 by 64.26 um notch at the
 northeast corner, an L of 45,308 um2 of die and 44,343 um2 of core. Eight
 lanes were kept because four lanes give more cells, not fewer. The
-four-lane configuration is run through the top-level bench in CI.
+four-lane configuration is run through the top-level bench at both periods
+in CI; it is not laid out at 833 ps.
 
 ## Using it
 
@@ -89,25 +105,25 @@ checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the four-lane bench, the bank schedule check and the wrong clock gate enables, the ECO configuration's lock, design and bench checks with the patched four-lane bench and the list proofs, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
-| `make bench` | the testbench in Verilator and in the four-state simulator |
-| `make synth` | synthesis at the slow corner |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check, the wrong clock gate enables, the generated cases and each grade's constraints against their sources, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
+| `make bench` | the testbench in Verilator and in the four-state simulator, every run at 937 ps and at 833 ps |
+| `make bench-lanes4` | the testbench at four lanes at both periods, from a copy of the package |
+| `make cases-check`, `make cases-check-bad` | the generator's cases against `tests/cases` byte for byte; the second must fail on a damaged copy |
+| `make cycles-check`, `make cycles-check-bad` | every run's output ports, cycle by cycle, on the tree's RTL against release 1.2's function (`b4532cc`); the second must fail on an RTL that the bench passes one cycle late |
+| `make constraints-check`, `make constraints-check-bad` | each grade's constraints against what `scripts/constraints.py` writes from `constraints/templates` |
+| `make synth` | synthesis at 833 ps at the slow corner |
 | `make placed` | floorplan, scan, placement with the spare cells, and the spare check |
-| `make bench-lanes4` | the testbench at four lanes, from a copy of the package |
-| `make signoff` | every stage of the base to GDS with the register copies and the timing ECO, the base's views, the spare check and the base digest, the proof of the copies, the sign-off command on `signoff/egf.toml` and the project's own scripts; then the radar enable ECO (`make eco-signoff`) |
-| `make eco-signoff` | the patched copy, its synthesis, the proof of the logic list, the ECO on the base's final database, the release's views from the ECO'd layout, the sign-off command on `signoff/egf_eco.toml` and the own scripts on the ECO'd layout |
-| `make eco-src`, `make eco-bench` | the copy of the project with the patches in `eco/` applied, and its testbench at eight and four lanes |
-| `make eco-list-proof`, `make eco-list-proof-bad` | the patched RTL's synthesis against the patched RTL, and the logic list on the base's netlist against that synthesis; the second must fail on a wrong list |
-| `make eco-trial`, `make eco-layout`, `make eco-report` | the list mapped onto the spares of a placed base; the ECO on the final base; its report copied to `runs/` |
-| `make eco-net-changes`, `make eco-net-changes-bad` | the signal nets that the ECO made new, rewired or moved, by layer, against the base; the comparison must fail on a DEF with a wrong net count |
-| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) |
+| `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
+| `make signoff` | every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command on `signoff/egf_1200.toml` and on `signoff/egf.toml`, the project's own scripts, the views check and the cycle check |
+| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner) |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
 | `make power-table` | sign-off's instance power summed by unit and kind, with the hold buffers by what they drive |
 | `make layout-cell-kinds` | the cells that the layout added, by kind |
 | `make base-digest`, `make base-digest-update` | the digest of the final layout's base layers against `views/egf_base.digest`, or written to it |
+| `make eco-trial`, `make eco-layout`, `make eco-net-changes` | a metal-only change: the logic list `ECO_LIST` mapped onto the spares of the base `ECO_BASE`, on a placed base or on the final one, and the nets that it changed against the base |
 | `make layout-spares-picture` | the spare groups on the placed layout (`runs/egf_spares.png`) |
-| `make layout-spares-bad`, `make layout-check-spares-bad`, `make base-digest-bad` | the spare check, the floorplan check and the base digest must fail on a layout without spares, a resized spare and a moved cell |
+| `make layout-spares-bad`, `make layout-check-spares-bad`, `make base-digest-bad`, `make eco-net-changes-bad` | the spare check, the floorplan check, the base digest and the net comparison must fail on a layout without spares, a resized spare, a moved cell and a wrong net count |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
 CI runs `.ci/run`, which calls `make ci`. Each Verilator build keeps only its executable and each
@@ -118,49 +134,65 @@ change the wrong-enable builds alone took 2.3 GB and a CI run ran out of disk in
 
 ## Documents
 
-- `doc/specification.rst`: the plan, with floorplan, clocking and budgets
+- `doc/specification.rst`: the plan, with floorplan, clocking, the speed grades and budgets
 - `doc/interface.rst`: ports, formats, registers and the behaviour to verify against
-- `doc/integration.rst`: what the SoC must provide
+- `doc/integration.rst`: what the SoC must provide, for either grade
 - `doc/design_review.rst`: the review findings and what covers each
 - `tests/README.rst`: the testbench runs
-- `runs/`: the layout runs and their records
-- `views/`: the abstract and the timing models of the hand-off, from the ECO'd layout (`make eco-views`, `make views-update`), the base's own in `views/base` (`make views-base-update`), and the digest of the base layers (`make base-digest-update`)
-- `eco/`: the ECO's patches, logic list and scripts
+- `runs/`: the layout runs and their records; `runs/closure_1200.rst` is the closure at 833 ps
+- `views/`: the abstract and the timing models of the hand-off (`make views-update`), and the digest of the base layers (`make base-digest-update`)
+- `eco/`: the scripts of a metal-only change on the spare cells
+
+The next metal-only change writes its logic list in the form of release 1.2's
+(in commit `2e0631c`, `eco/radar_enable.eco`), keeps its RTL, model and
+testbench changes as patches applied to a copy, proves the list with
+`eco/apply_netlist.py` and the equivalence job in `tools/`, maps it with
+`make eco-trial ECO_LIST=... ECO_BASE=...` on a placed base, and makes it
+with `make eco-layout` on the final one (specification, Metal-only change).
 
 ## Open
 
+- Global routing of release 2.0 ends with 172 tracks over the capacity that
+  it keeps on M6, on gcell edges over bank 2 that all have free tracks; the
+  target of no overflow is missed and stands in `signoff/pending`. Detailed
+  routing leaves no violation. Every bank's read data leaves its pins in the
+  lower 37 um of its pin edge, and the read data of two banks crosses each
+  inner bank on M6, the one horizontal layer over a macro, to the
+  stream-out's read select and the update logic in the middle channel: about
+  600 nets over about 580 tracks, less the tenth that global routing keeps
+  so that detailed routing closes. The attempts and their figures are in
+  `runs/closure_1200.rst`. A cure would change the floorplan (a bank's
+  orientation or the channels), which is frozen.
 - Registers behind a clock gate are not copied. Such a copy would start
   apart from its original until the gate first opens, and a proof from the
-  reset held beyond the synchronizers, which opens every gate, had no answer:
-  the equivalence checker's reset sets only the registers one step from the
-  held inputs (runs copies-gated and copies-cut). The copy of the base is of
-  a register on a free-running clock and is proven.
-- One mutant of the clock gates survives (the forced opening stuck at 0 on
-  the gate of radar 2's second queue head entry), which no output can show
+  reset held beyond the synchronizers, which opens every gate, had no answer
+  (runs copies-gated and copies-cut). The 18 copies of release 2.0 are of
+  registers on a free-running clock and are proven.
+- Two mutants survive sign-off's draw (29 of 30 and 19 of 20 caught), and
+  the bench is locked, so neither gets a better test there. Mutant 25 takes
+  the direct path from the stream-out's read into the output register away
+  while `grid_tready` is low, so a beat leaves through the skid buffer one
+  cycle later; the locked bench checks the stream's timing only through the
+  latency, the lane use and a pass at full rate, and passes it.
+  `make cycles-check` catches it (the records of `backpressure` and `random`
+  differ), but it needs the repository's history for its reference and runs
+  in `make signoff`, not in CI. Mutant 108 holds the forced opening of the
+  gate of radar 2's second queue head entry at 0, which no output can show
   because that entry is read only after the arrival that loads it (review
-  finding 42); the mutant check passes with it.
-- The spare flops of 32 groups are hung on the nearest free-running `clk`
-  leaf after the tree is built, and those of the other 20 groups have their
-  clock tied low until an ECO takes them. Given to the tree builder, every
-  spare flop on `clk` made the tree 32 ps longer and took the hold buffers to
-  2,441 (run spares-tree, `runs/spares.rst`).
-- The ECO routes only the nets whose pins changed, with the router's
-  incremental pass, which moved the wires of 12 neighbouring nets (194 nets
-  rerouted by sign-off's count: 90 new, 92 rewired, 12 moved, by
-  `make eco-net-changes` on runs base-1.2 and radar-enable). The method of
-  holding every other net's wires as special nets and splicing the new
-  wiring into the DEF was not used; the moved wires lie on M1 to M7, which
-  the patch's own nets change too, so it would have held no further metal
-  layer (`runs/eco_radar_enable.rst`, Wires that the ECO changed).
+  finding 42).
+- The spare flops of 33 groups are hung on the nearest free-running `clk`
+  leaf after the tree is built, and those of the other 19 groups have their
+  clock tied low until a change takes them (`runs/spares.rst`).
 - The DRC deck runs on 104 of the die's 520 windows, as the sign-off command
-  samples them. Release 1.2's GDS passed four more draws (seeds 4 to 7,
-  `runs/release.rst`); their overlap was not measured.
-- 1,214 of the 9,948 registers' next states in sign-off's RTL check of the
-  ECO'd layout rest on random cycles and not on a proof (1,209 of 9,936 on
-  the base).
+  samples them.
+- 1,211 of the 9,965 registers' next states in sign-off's RTL check of
+  release 2.0 rest on random cycles and not on a proof.
 - An equivalence check of a broken netlist against the RTL ends without an
   answer after about 20 minutes rather than with a difference, so a faulty
   netlist in CI costs that long before it fails.
 - The bank schedule checker runs on the RTL only, not on the netlists.
 - The bench cannot tell which way a beat that races an enable write went,
   so it accepts both outcomes (`runs/bench_eco.rst`).
+- Timing that touches the SRAMs, power and IR drop rest on the SRAMs'
+  typical-only views and estimated power.
+- No locked limit was found to misstate the requirements.
