@@ -219,7 +219,7 @@ signoff: $(SYNTH_NETLIST)
 	status=0; $(MAKE) layout-spares-final base-digest || status=1; \
 	  $(MAKE) copies-equivalence copies-check || status=1; \
 	  for config in $(GRADE_CONFIGS); do signoff run $$config -j $(THREADS) || status=1; done; \
-	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; $(MAKE) cycles-check || status=1; \
+	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; $(MAKE) cycles-check cycles-check-bad || status=1; \
 	  exit $$status
 
 clean:

@@ -604,3 +604,38 @@ power at both clocks, and what software and the SoC see at either grade.
        template by the period, with the reset bounds following it.
      - ``scripts/constraints.py --check``; sign-off's ``sdc`` and ``power``
        checks on each configuration
+   * - 59
+     - A clock gate is the first cell of its branch, so its clock pin sees
+       the edge about 158 ps before the registers that the port budgets
+       count from, and the kit's RVT gate, which the RTL instantiates, needs
+       its enable 57 to 67 ps before that edge at SS. ``grid_tready`` into
+       the output register's gate was at +3.0 ps after routing, with the
+       port already the last select.
+     - major
+     - The flow takes every clock gate to its LVT twin after the floorplan
+       (enable setup 41 to 54 ps); the RTL keeps the RVT gate, the one that
+       the kit models for simulation.
+     - the ``grid_tready`` port group in the 1.2 GHz closure record (+33.5
+       ps); sign-off's slack on ``egf_1200``
+   * - 60
+     - Every bank's read data leaves the lower 37 um of its pin edge, and
+       the read data of two banks crosses each inner bank there on M6, the
+       only horizontal layer over a macro. With every M6 track counted,
+       detailed routing left 52 shorts over banks 1 and 2 at 833 ps.
+     - major
+     - Global routing keeps a tenth of M6, and detailed routing is clean.
+       Global routing then ends 172 tracks over the capacity that it keeps,
+       on edges with free tracks; that target is missed and listed, since a
+       cure would change the frozen floorplan.
+     - the 1.2 GHz closure record; sign-off's ``routing`` check;
+       ``signoff/pending``
+   * - 61
+     - The stream-out change that lets ``grid_tready`` select last leaves a
+       mutant that the locked bench passes: without the direct path into the
+       output register while the ready input is low, a beat leaves through
+       the skid buffer one cycle later, and the bench checks the stream's
+       timing only through the latency, the lane use and a full-rate pass.
+     - minor
+     - Every run is recorded port by port and cycle by cycle on the tree's
+       RTL and on release 1.2's function, and the records must be equal.
+     - ``make cycles-check`` and ``cycles-check-bad`` in ``make signoff``
