@@ -906,6 +906,18 @@ south edge and each bank is blocked on M2 to M4, the layers that the bank
 itself blocks, because its 22 tracks would otherwise take the lowest bits of
 the buses and overflow.
 
+Every bank's read data pins lie in the lower 37 um of its pin edge, so the
+read data of two banks, the outer bank's and the inner bank's own, crosses
+each inner bank there on M6, the only horizontal layer over a macro, to the
+stream-out's read select in the middle channel. At 833 ps that is about 600
+nets over about 580 tracks. Detailed routing then needs a tenth of M6 kept
+free in global routing, and global routing ends with tracks over the
+capacity that it keeps, all on edges with free tracks (the run record of the
+closure at 833 ps). Turning an inner bank so that its pins face the
+stream-out would halve those crossings but move its update unit into the
+stream-out's channel; the floorplan is frozen, so this is left to a later
+outline.
+
 Pins
 ----
 
@@ -1569,6 +1581,13 @@ of dynamic power at 1.067 GHz. The dynamic power scales with the clock, by
    * - left for the cells, sizing and internal power of the closure
      - 0.25
      - 0.40
+
+The clock gates are the kit's RVT gate in the RTL, the one flavour that the
+kit models for simulation, and the flow takes each to its LVT twin after the
+floorplan. The twin has the same footprint and function and needs its enable
+15 to 20 ps later at SS. A gate is the first cell of its branch and sees the
+clock about 158 ps before the registers that the port budgets count from,
+so ``grid_tready`` into the stream-out's gates needs that time.
 
 The bound at 1.067 GHz is the tighter of the two. A layout at 14.7 mW at
 1.2 GHz with 0.3 mW of leakage would draw about 13.1 mW at 1.067 GHz, so
