@@ -403,6 +403,24 @@ the synthesized netlist against release 1.2's 7,523 (among them 3,543 timing
 and slew repair buffers, 2,639 cells of logic rebuilt by the repairs and 18
 register copies), and the RTL now holds the radar enable's registers.
 
+Latency
+-------
+
+``make own-latency`` runs the workload on the RTL and on the routed netlist of
+run closure-833 (the kit's cell models, no delays) and compares the release
+latency that each reports:
+
+.. code-block:: text
+
+   release latency on the RTL: 17 cycles
+   release latency on the netlist: 17 cycles
+   latency check passed
+
+Sign-off's bench gave 17 cycles and a lane use of 1.000 at 833 ps, and
+``make bench-lanes4`` 19 cycles and 1.000 at four lanes, at both periods.
+``make cycles-check`` found every run's output ports equal, cycle by cycle,
+to those of release 1.2's function.
+
 What was not done
 -----------------
 
