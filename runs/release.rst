@@ -1,6 +1,60 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Sabaean-EGF is commit ``77a83be``: the 1.2 GHz grade, cycle
+for cycle release 1.2, with the radar enable in the RTL. Its layout (run
+closure-833) was built from the RTL of ``88449ba`` by the flow of
+``121c85f``, at 833 ps, and signed off with ``--record`` under
+``signoff/egf_1200.toml`` (run release-2.0-1200) and ``signoff/egf.toml``
+(run release-2.0-937), each with SIGNOFF PASS and 29 checks. The own checks
+(scan shift through the eight chains, four-state reset, latency 17 on the RTL
+and the routed netlist, utilization and SLVT share, clock insertion), the
+read-back of the views, the proof and trace of the register copies and the
+cycle check against release 1.2's function passed on it.
+
+On commit ``77a83be``, ``signoff run signoff/egf_1200.toml --release`` gave
+SIGNOFF PASS with 30 checks and nothing open; its record check found every
+figure within 2% of run release-2.0-1200 (run release-2.0):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 869 s
+   PASS  rtl          7 of 7 items passed, 1008 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS egf_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own row in ``signoff/pending``, global routing's 172 tracks over
+the capacity kept on M6, is no check of the sign-off command, so the release
+run does not judge it. It stays a missed target of the grade (README, Open).
+
+CI (``.ci/run``) passed from a clean clone of ``77a83be`` with an environment
+of PATH and an empty HOME alone, in 944 s.
+
+``make signoff`` from a clean clone of ``0288bd1`` (the commits after
+``77a83be`` add review findings and make the cycle check's failing case part
+of ``make signoff``) with an empty build folder and an empty ``HOME`` rebuilt
+every stage, found the base digest equal to the committed one, proved and
+traced the copies, and gave SIGNOFF PASS under both configurations with the
+record checks passing and every figure equal; the final DEF's sha256 equals
+that of run closure-833. The own checks, the views check, the cycle check and
+its failing case passed. The lock check was not applicable in that clone,
+which has no locked limits beside it. It took 40 minutes at 8 threads (runs
+release-2.0-1200-clean and release-2.0-937-clean):
+
+.. code-block:: text
+
+   base digest passed: .../eco/6_final.def matches views/egf_base.digest, macros 6, cells 64315,
+     spares 1300, physical 106514, all 172135
+   SIGNOFF PASS egf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS egf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   own checks passed
+   views check passed
+   cycles-check: every run has the reference's cycles
+
 Release 1.2
 -----------
 

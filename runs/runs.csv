@@ -81,3 +81,5 @@ power-recover,placement of run closure-833,clock tree and repair (estimates),+1.
 release-2.0-1200,layout of run closure-833,whole sign-off of signoff/egf_1200.toml with --record (SIGNOFF PASS 29 checks),+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"logic 14.54 mW at 1.2 GHz; 8815 cells added and 9323.5 um2 without spares; 2129 hold buffers; IR 1.71% VSS; own checks, views check, copies proof and cycle check pass"
 release-2.0-937,layout of run closure-833,whole sign-off of signoff/egf.toml with --record (SIGNOFF PASS 29 checks),+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"logic 12.93 mW at 1.067 GHz; IR 1.52% VSS; the same layout as run release-2.0-1200"
 release-2.0,layout of run closure-833 at commit 77a83be,whole sign-off of signoff/egf_1200.toml with --release,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 30 checks with nothing open; record passes against runs release-2.0-1200"
+release-2.0-1200-clean,synthesis 55506 cells from a clean clone of 0288bd1,make signoff with an empty build folder and HOME: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-833's; own checks, views check and cycle check pass; 40 minutes at 8 threads"
+release-2.0-937-clean,layout of run release-2.0-1200-clean,make signoff from the same clean clone: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"

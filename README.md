@@ -29,8 +29,18 @@ checks under each configuration (runs release-2.0-1200 and release-2.0-937),
 and the own checks (`make own-checks`), the views check, the proof of the
 register copies and the cycle check against release 1.2's function passed
 on it. The table gives their figures.
-`signoff run signoff/egf_1200.toml --release` had not yet been run when
-these figures were recorded.
+
+Release 2.0 is commit `77a83be`. On it, `signoff run signoff/egf_1200.toml
+--release` gave SIGNOFF PASS with 30 checks and nothing open (run
+release-2.0), and CI passed from a clean clone. The commits after it add
+review findings 59 to 61, make `make signoff` show the cycle check failing on
+its bad input, and record these runs.
+`make signoff` from a clean clone of `0288bd1`, with an empty build folder
+and HOME, rebuilt every stage in 40 minutes at 8 threads, gave SIGNOFF PASS
+under both configurations with the record checks passing and the same
+figures, a final DEF equal by sha256 to run closure-833's, and passed the own
+checks, the views check and the cycle check (runs release-2.0-1200-clean and
+release-2.0-937-clean).
 
 Release 2.0 misses one target: global routing ends with 172 tracks over the
 capacity that it keeps on M6, all on gcell edges over bank 2 that still have
@@ -78,7 +88,7 @@ today's lock on the earlier releases.
 | `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz |
 | global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz |
 | register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
@@ -126,11 +136,12 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-spares-bad`, `make layout-check-spares-bad`, `make base-digest-bad`, `make eco-net-changes-bad` | the spare check, the floorplan check, the base digest and the net comparison must fail on a layout without spares, a resized spare, a moved cell and a wrong net count |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. Each Verilator build keeps only its executable and each
-equivalence run drops its copy of the cell libraries, so that the build folder peaks at about 1.3 GB
-(1,254,688 KB sampled every 20 s in a CI run from a clean clone of `1967750`, 898 s; 1,187 MB at the end
-of the run of `85eb705`); before that
-change the wrong-enable builds alone took 2.3 GB and a CI run ran out of disk in `bench-gates`.
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `77a83be`, with
+an environment of PATH and an empty HOME alone, it passed in 944 s and left
+975 MB in its build folder. Each Verilator build keeps only its executable and
+each equivalence run drops its copy of the cell libraries, which keeps the
+build folder near 1 GB. `make cycles-check` needs the repository's history for
+its reference revision, so it runs in `make signoff` and not in CI.
 
 ## Documents
 
