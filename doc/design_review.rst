@@ -625,8 +625,9 @@ power at both clocks, and what software and the SoC see at either grade.
      - major
      - Global routing keeps a tenth of M6, and detailed routing is clean.
        Global routing then ends 172 tracks over the capacity that it keeps,
-       on edges with free tracks; that target is missed and listed, since a
-       cure would change the frozen floorplan.
+       on edges with free tracks; that target is missed and listed. Turning
+       the inner banks toward the stream-out cleared both routers but missed
+       setup by 0.5 ps and the 1.067 GHz power bound by 0.06 mW.
      - the 1.2 GHz closure record; sign-off's ``routing`` check;
        ``signoff/pending``
    * - 61

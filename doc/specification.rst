@@ -913,10 +913,13 @@ stream-out's read select in the middle channel. At 833 ps that is about 600
 nets over about 580 tracks. Detailed routing then needs a tenth of M6 kept
 free in global routing, and global routing ends with tracks over the
 capacity that it keeps, all on edges with free tracks (the run record of the
-closure at 833 ps). Turning an inner bank so that its pins face the
-stream-out would halve those crossings but move its update unit into the
-stream-out's channel; the floorplan is frozen, so this is left to a later
-outline.
+closure at 833 ps). With the inner banks turned so that their pins face the
+stream-out, one bank's read data crosses each inner bank, and both routers
+ended clean with every M6 track counted. That floorplan moves the inner
+banks' update units into the stream-out's channel, and on the release's
+netlist it missed the setup goal by 0.5 ps and the power bound at 1.067 GHz
+by 0.06 mW, with a larger clock tree, so the release keeps the banks as they
+are.
 
 Pins
 ----

@@ -75,7 +75,7 @@ still have free tracks:
 
    [INFO GRT-9010] 214 gcell edges exceed the adjusted capacity by 214 tracks; all have free tracks.
 
-Four further attempts to end global routing without overflow failed, and
+Six further attempts to end global routing without overflow failed, and
 each was dropped:
 
 .. list-table::
@@ -104,9 +104,22 @@ each was dropped:
        the pairs, so that one word a pair would cross the inner bank
      - synthesis merged both levels into one level of AO221 cells in the
        middle channel; 151 tracks; the RTL change was reverted
+   * - route-turned-banks
+     - the inner banks turned so that their pins face the stream-out (bank 1
+       mirrored, bank 2 unmirrored), with every M6 track counted
+     - both routers clean (no overflow, no violation), but sign-off read
+       +9.5 ps of setup at SS on ``grid_tready`` into a skid gate, short of
+       the +10 ps goal, and the logic drew 13.06 mW at 1.067 GHz, over
+       13.0 mW, with 1,351 clock tree buffers against 1,063; not adopted
 
-The release keeps a tenth of M6, with detailed routing clean and 172 tracks
-over the adjusted capacity on the release's layout. "No global route overflow"
+The last attempt shows the cause: with the inner banks turned toward the
+stream-out, only one bank's read data crosses each inner bank, and both
+routers end clean with every M6 track counted. That floorplan moves the inner
+banks' update units into the stream-out's channel, and on this netlist it
+missed the setup goal by 0.5 ps and the power bound at 1.067 GHz by
+0.06 mW, so it was not taken. The release keeps a tenth of M6, with detailed
+routing clean and 172 tracks over the adjusted capacity on the release's
+layout. "No global route overflow"
 is listed as missed in the README, with this figure and cause. The demand is
 set by the floorplan: two banks' read data over the lower 37 um of an inner
 bank, about 600 nets on about 580 tracks less the reserve.

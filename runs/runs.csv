@@ -83,3 +83,4 @@ release-2.0-937,layout of run closure-833,whole sign-off of signoff/egf.toml wit
 release-2.0,layout of run closure-833 at commit 77a83be,whole sign-off of signoff/egf_1200.toml with --release,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 30 checks with nothing open; record passes against runs release-2.0-1200"
 release-2.0-1200-clean,synthesis 55506 cells from a clean clone of 0288bd1,make signoff with an empty build folder and HOME: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-833's; own checks, views check and cycle check pass; 40 minutes at 8 threads"
 release-2.0-937-clean,layout of run release-2.0-1200-clean,make signoff from the same clean clone: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"
+route-turned-banks,synthesis of 88449ba with the inner banks turned toward the stream-out,ECO,+12.9,0.0,+7.4,0 tracks,0,44343,,"every M6 track counted: both routers clean; sign-off setup +9.5 ps (grid_tready into a skid gate) and hold +6.0 ps; logic 13.06 mW at 1.067 GHz with 1351 clock buffers; not adopted"

@@ -47,10 +47,12 @@ capacity that it keeps on M6, all on gcell edges over bank 2 that still have
 free tracks, and detailed routing leaves no violation. With every M6 track
 counted, global routing ends clean but detailed routing leaves 52 shorts over
 the inner banks, where two banks' read data cross the lower 37 um of each.
-Five further attempts (a placement region for the stream-out, reserves over
-the lower halves of the inner banks alone, a lower timing weight in
-placement, and a two-level read select in the RTL) are in the closure
-record; none ended both routers clean. The figure stays open (see Open).
+Six further attempts are in the closure record: a placement region for the
+stream-out, reserves over the lower halves of the inner banks alone, a lower
+timing weight in placement and a two-level read select in the RTL ended
+neither router clean, and the inner banks turned toward the stream-out ended
+both clean but missed the setup goal by 0.5 ps and the power bound at
+1.067 GHz by 0.06 mW. The figure stays open (see Open).
 
 Release 1.2 is commit `2e0631c`, release 1.1 commit `e52646d` and release 1.0
 commit `a071c3e`. `git checkout` of one of them and `make signoff` rebuild it
@@ -172,8 +174,10 @@ with `make eco-layout` on the final one (specification, Metal-only change).
   stream-out's read select and the update logic in the middle channel: about
   600 nets over about 580 tracks, less the tenth that global routing keeps
   so that detailed routing closes. The attempts and their figures are in
-  `runs/closure_1200.rst`. A cure would change the floorplan (a bank's
-  orientation or the channels), which is frozen.
+  `runs/closure_1200.rst`. With the inner banks turned toward the
+  stream-out both routers end clean, but that floorplan missed setup by
+  0.5 ps and the 1.067 GHz power bound by 0.06 mW on this netlist (run
+  route-turned-banks), so it was not taken.
 - Registers behind a clock gate are not copied. Such a copy would start
   apart from its original until the gate first opens, and a proof from the
   reset held beyond the synchronizers, which opens every gate, had no answer
