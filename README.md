@@ -33,8 +33,10 @@ on it. The table gives their figures.
 Release 2.0 is commit `77a83be`. On it, `signoff run signoff/egf_1200.toml
 --release` gave SIGNOFF PASS with 30 checks and nothing open (run
 release-2.0), and CI passed from a clean clone. The commits after it add
-review findings 59 to 61, make `make signoff` show the cycle check failing on
-its bad input, and record these runs.
+review findings 59 to 61, records of these runs and of a sixth routing
+attempt, and make `make signoff` show the cycle check failing on its bad
+input; none changes the RTL, the flow or the constraints.
+
 `make signoff` from a clean clone of `0288bd1`, with an empty build folder
 and HOME, rebuilt every stage in 40 minutes at 8 threads, gave SIGNOFF PASS
 under both configurations with the record checks passing and the same
