@@ -203,6 +203,7 @@ ci-floorplan: $(PLACED_NETLIST)
 
 ci: ci-front
 	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
+	$(MAKE) cycles-check cycles-check-bad
 	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan

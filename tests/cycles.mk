@@ -1,15 +1,19 @@
 # cycle behaviour against a reference revision of the RTL
 CYCLES_DIR := $(abspath build)/bench_cycles
 CYCLES_REFERENCE ?= b4532cc
+CYCLES_RECORDS ?= tests/cycles/reference
+CYCLES_MANIFEST = $(CYCLES_RECORDS)/manifest.txt
 CYCLES_RECORD := tests/cycles/egf_port_record.sv
 CYCLES_BAD_PATCH := tests/patches/cycles_clear_longer.patch
 CYCLES_RUNS = $(BENCH_RUNS) +test=forward
+CYCLES_CASES = $(sort $(wildcard tests/cases/*.cmd tests/cases/*.grid))
 
-.PHONY: cycles-check cycles-check-bad
+.PHONY: cycles-check cycles-check-bad cycles-records cycles-records-check
 
 # The bench checks cycle timing only through LATENCY, the lane use and the rate of a pass with
-# grid_tready held high. Every run is therefore also made on the reference's RTL, with the output ports
-# recorded at each clk cycle in which one changes, and the records must be equal. The records count clk
+# grid_tready held high. Every run therefore records the output ports at each clk cycle in which one
+# changes, and the records must equal those of the reference's RTL. The reference's records are
+# committed, compressed, in CYCLES_RECORDS, so that the check needs no history. The records count clk
 # cycles, so one period serves both grades.
 cycles_sources = $(MACRO_MODELS) '-v $(ICG_MODEL)' $(BENCH_FILES) $(CYCLES_RECORD)
 
@@ -17,19 +21,54 @@ cycles_sources = $(MACRO_MODELS) '-v $(ICG_MODEL)' $(BENCH_FILES) $(CYCLES_RECOR
 cycles_list = sed -e 's|//.*||' -e 's|^rtl/|$(1)/rtl/|' $(1)/rtl/files.f > $(1)/bench.f \
   && printf '%s\n' $(cycles_sources) >> $(1)/bench.f
 
-# the reference's RTL from the repository, fetched again when the name points elsewhere
-$(CYCLES_DIR)/reference/revision: FORCE
-	@mkdir -p $(@D)
-	git rev-parse --verify '$(CYCLES_REFERENCE)^{commit}' > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+# file name of a run's record, from run with ~ for spaces; sets name
+cycles_name = args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ',').record
 
-$(CYCLES_DIR)/reference/verilator/bench: $(CYCLES_DIR)/reference/revision $(BENCH_FILES) $(CYCLES_RECORD) $(MACRO_MODELS)
-	rm -rf $(CYCLES_DIR)/reference/rtl $(CYCLES_DIR)/reference/verilator
-	git archive $$(cat $<) rtl | tar -x -C $(CYCLES_DIR)/reference
-	$(call cycles_list,$(CYCLES_DIR)/reference)
-	$(call build_lanes_bench,$(CYCLES_DIR)/reference,$(CYCLES_DIR)/reference/bench.f)
+# every run on one copy, with a record and a log each; sets failed: copy folder
+define cycles_run
+failed=0; for run in $(CYCLES_RUNS); do \
+  $(cycles_name); log=$(1)/$${name%.record}.log; rm -f $(1)/$$name $$log; \
+  $(1)/verilator/bench $$args +period_ns=$(BENCH_PERIOD) +port_record=$(1)/$$name > $$log 2>&1 \
+    && $(call bench_verdict,$$log) || { echo "bench FAIL $${name%.record} in $(1)"; failed=1; }; \
+done
+endef
 
-# the tree's RTL, copied so that a change during the runs cannot mix two versions
+# The manifest's input lines name the bench files that the records were made with, so that a failing
+# comparison can tell a changed bench from changed cycles.
+cycles_inputs = for file in $(BENCH_FILES) $(CYCLES_RECORD) $(MACRO_MODELS); do \
+  echo "input $$file $$(sha256sum < $$file | cut -c1-64)"; done; \
+  echo "input tests/cases $$(sha256sum $(CYCLES_CASES) | sha256sum | cut -c1-64)"
+
+# the records of one copy against the committed ones; sets broken when a committed record is missing,
+# unreadable or not the one that the manifest lists, and differed to the runs whose records differ: copy
+# folder
+define cycles_compare
+broken=0; differed=""; runs="$(CYCLES_RUNS)"; \
+if [ ! -f $(CYCLES_MANIFEST) ]; then echo "FAIL cycles: $(CYCLES_MANIFEST) is missing"; broken=1; runs=""; else \
+  expected=$$(git rev-parse -q --verify '$(CYCLES_REFERENCE)^{commit}' 2>/dev/null || echo '$(CYCLES_REFERENCE)'); \
+  revision=$$(sed -n 's/^revision //p' $(CYCLES_MANIFEST)); \
+  case "$$revision" in "$$expected"?*|"$$expected") ;; \
+    *) echo "FAIL cycles: the records in $(CYCLES_RECORDS) are of '$$revision', not of $(CYCLES_REFERENCE)"; broken=1;; esac; \
+  listed=$$(grep -c '^record ' $(CYCLES_MANIFEST)); \
+  if [ "$$listed" != $(words $(CYCLES_RUNS)) ] || [ $$(ls $(CYCLES_RECORDS) | grep -c '\.record\.gz$$') != $(words $(CYCLES_RUNS)) ]; \
+  then echo "FAIL cycles: $(CYCLES_RECORDS) does not hold one record for each of the $(words $(CYCLES_RUNS)) runs"; broken=1; fi; \
+fi; \
+for run in $$runs; do \
+  $(cycles_name); reference=$(1)/$${name%.record}.reference; \
+  if ! gzip -dc $(CYCLES_RECORDS)/$$name.gz > $$reference; \
+  then echo "FAIL cycles $${name%.record}: $(CYCLES_RECORDS)/$$name.gz cannot be read"; broken=1; continue; fi; \
+  if ! grep -qxF "record $$name $$(sha256sum < $$reference | cut -c1-64) $$(wc -l < $$reference)" $(CYCLES_MANIFEST); \
+  then echo "FAIL cycles $${name%.record}: $(CYCLES_RECORDS)/$$name.gz is not the record that the manifest lists"; broken=1; continue; fi; \
+  if cmp -s $$reference $(1)/$$name; \
+  then echo "pass cycles $${name%.record}: $$(wc -l < $$reference) changes recorded, equal"; \
+  else echo "FAIL cycles $${name%.record}: the records differ, first at"; differed="$$differed $${name%.record}"; \
+    diff $$reference $(1)/$$name | head -4 | cut -c1-160; fi; \
+done; \
+if [ -n "$$differed" ] && ! diff -q <(grep '^input ' $(CYCLES_MANIFEST)) <($(cycles_inputs)) > /dev/null; \
+then echo "note: the bench inputs differ from those in $(CYCLES_MANIFEST), so the records may need make cycles-records"; fi
+endef
+
+# tree's RTL, copied so that a change during the runs cannot mix two versions
 $(CYCLES_DIR)/tree/inputs.sha256: FORCE
 	$(call hash_inputs,$@,$(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(CYCLES_RECORD) $(MACRO_MODELS) tests/cycles.mk)
 
@@ -39,26 +78,11 @@ $(CYCLES_DIR)/tree/verilator/bench: $(CYCLES_DIR)/tree/inputs.sha256
 	$(call cycles_list,$(CYCLES_DIR)/tree)
 	$(call build_lanes_bench,$(CYCLES_DIR)/tree,$(CYCLES_DIR)/tree/bench.f)
 
-# the reference and one other side run every run; sets failed, and differed to the runs whose records
-# differ: other side's folder
-define cycles_compare
-failed=0; differed=""; for run in $(CYCLES_RUNS); do \
-  args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); \
-  for side in $(CYCLES_DIR)/reference $(1); do \
-    log=$$side/$$name.log; \
-    $$side/verilator/bench $$args +period_ns=$(BENCH_PERIOD) +port_record=$$side/$$name.record > $$log 2>&1 \
-      && $(call bench_verdict,$$log) || { echo "bench FAIL $$name in $$side"; failed=1; }; \
-  done; \
-  if cmp -s $(CYCLES_DIR)/reference/$$name.record $(1)/$$name.record; \
-  then echo "pass cycles $$name: $$(wc -l < $(1)/$$name.record) changes recorded, equal"; \
-  else echo "FAIL cycles $$name: the records differ, first at"; differed="$$differed $$name"; \
-    diff $(CYCLES_DIR)/reference/$$name.record $(1)/$$name.record | head -4 | cut -c1-160; fi; \
-done
-endef
-
-cycles-check: $(CYCLES_DIR)/reference/verilator/bench $(CYCLES_DIR)/tree/verilator/bench
-	@echo "cycles-check: reference $$(cat $(CYCLES_DIR)/reference/revision)"
-	@$(call cycles_compare,$(CYCLES_DIR)/tree); \
+cycles-check: $(CYCLES_DIR)/tree/verilator/bench
+	@echo "cycles-check: records of $$(sed -n 's/^revision //p' $(CYCLES_MANIFEST) 2>/dev/null) in $(CYCLES_RECORDS)"
+	@$(call cycles_run,$(CYCLES_DIR)/tree); \
+	$(call cycles_compare,$(CYCLES_DIR)/tree); \
+	if [ $$broken = 1 ]; then echo "FAIL cycles-check: the committed records cannot be used"; exit 1; fi; \
 	if [ -n "$$differed" ]; then echo "FAIL cycles-check: the cycles differ in$$differed"; exit 1; fi; \
 	if [ $$failed = 1 ]; then echo "FAIL cycles-check: a bench run failed"; exit 1; fi; \
 	echo "cycles-check: every run has the reference's cycles"
@@ -71,7 +95,55 @@ $(CYCLES_DIR)/bad/verilator/bench: $(CYCLES_DIR)/tree/inputs.sha256 $(CYCLES_BAD
 	$(call cycles_list,$(CYCLES_DIR)/bad)
 	$(call build_lanes_bench,$(CYCLES_DIR)/bad,$(CYCLES_DIR)/bad/bench.f)
 
-cycles-check-bad: $(CYCLES_DIR)/reference/verilator/bench $(CYCLES_DIR)/bad/verilator/bench
-	@$(call cycles_compare,$(CYCLES_DIR)/bad); \
+cycles-check-bad: $(CYCLES_DIR)/bad/verilator/bench
+	@$(call cycles_run,$(CYCLES_DIR)/bad); \
+	$(call cycles_compare,$(CYCLES_DIR)/bad); \
+	if [ $$broken = 1 ]; then echo "FAIL cycles-check-bad: the committed records cannot be used"; exit 1; fi; \
 	if [ -z "$$differed" ]; then echo "FAIL cycles-check-bad: no record differs on the longer clear"; exit 1; fi; \
 	echo "cycles-check-bad: the records differ in$$differed, as they must"
+
+# The records are written from the reference's RTL in the repository's history, fetched again when the
+# name points elsewhere. gzip -n leaves the name and date out, so equal records compress to equal files.
+$(CYCLES_DIR)/reference/revision: FORCE
+	@mkdir -p $(@D)
+	git rev-parse --verify '$(CYCLES_REFERENCE)^{commit}' > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(CYCLES_DIR)/reference/verilator/bench: $(CYCLES_DIR)/reference/revision $(BENCH_FILES) $(CYCLES_RECORD) $(MACRO_MODELS)
+	rm -rf $(CYCLES_DIR)/reference/rtl $(CYCLES_DIR)/reference/verilator
+	git archive $$(cat $<) rtl | tar -x -C $(CYCLES_DIR)/reference
+	$(call cycles_list,$(CYCLES_DIR)/reference)
+	$(call build_lanes_bench,$(CYCLES_DIR)/reference,$(CYCLES_DIR)/reference/bench.f)
+
+$(CYCLES_DIR)/generated/manifest.txt: $(CYCLES_DIR)/reference/verilator/bench FORCE
+	@$(call cycles_run,$(CYCLES_DIR)/reference); \
+	if [ $$failed = 1 ]; then echo "FAIL cycles-records: a bench run failed on the reference"; exit 1; fi
+	rm -rf $(@D) && mkdir -p $(@D)
+	@{ echo "# generated by make cycles-records, with the NAME.gz records beside it, from the RTL of the revision below"; \
+	  echo "# a record line gives the sha256 and line count of NAME, the uncompressed record"; \
+	  echo "revision $$(cat $(CYCLES_DIR)/reference/revision)"; \
+	  for run in $(CYCLES_RUNS); do \
+	    $(cycles_name); gzip -n -c $(CYCLES_DIR)/reference/$$name > $(@D)/$$name.gz; \
+	    echo "record $$name $$(sha256sum < $(CYCLES_DIR)/reference/$$name | cut -c1-64) $$(wc -l < $(CYCLES_DIR)/reference/$$name)"; \
+	  done; \
+	  $(cycles_inputs); } > $@.new
+	@mv $@.new $@
+
+cycles-records: $(CYCLES_DIR)/generated/manifest.txt
+	mkdir -p $(CYCLES_RECORDS)
+	rm -f $(CYCLES_RECORDS)/*.record.gz $(CYCLES_MANIFEST)
+	cp $(<D)/* $(CYCLES_RECORDS)/
+	@echo "cycles-records: $(CYCLES_RECORDS) holds $(words $(CYCLES_RUNS)) records of $$(cat $(CYCLES_DIR)/reference/revision), $$(du -cb $(CYCLES_RECORDS)/*.gz | tail -1 | cut -f1) bytes"
+
+# The committed records must be what the generator writes now. The compressed files are compared by
+# their content, so that another gzip build cannot fail the check.
+cycles-records-check: $(CYCLES_DIR)/generated/manifest.txt
+	@failed=0; \
+	diff $< $(CYCLES_MANIFEST) || { echo "FAIL cycles-records-check: $(CYCLES_MANIFEST) is not what make cycles-records writes"; failed=1; }; \
+	diff <(ls $(<D)) <(ls $(CYCLES_RECORDS)) || { echo "FAIL cycles-records-check: $(CYCLES_RECORDS) holds other files"; failed=1; }; \
+	for file in $(<D)/*.gz; do \
+	  cmp <(gzip -dc $$file) <(gzip -dc $(CYCLES_RECORDS)/$${file##*/}) \
+	    || { echo "FAIL cycles-records-check: $(CYCLES_RECORDS)/$${file##*/} differs"; failed=1; }; \
+	done; \
+	[ $$failed = 0 ] || exit 1; \
+	echo "cycles-records-check: $(CYCLES_RECORDS) holds what make cycles-records writes from $$(cat $(CYCLES_DIR)/reference/revision)"
