@@ -176,10 +176,10 @@ PLACED_DEF = $(layout_results)/3_place.def
 PLACED_NETLIST = $(layout_results)/3_place.v
 FLOW_FILES = $(wildcard flow/*.mk flow/*.tcl flow/*.py)
 
-$(BUILD)/flow/placed.sha256: $(SYNTH_NETLIST) FORCE
+$(layout_work)/placed.sha256: $(SYNTH_NETLIST) FORCE
 	$(call hash_inputs,$@,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_FILES),$(ORFS_MAKE))
 
-$(PLACED_NETLIST): $(BUILD)/flow/placed.sha256
+$(PLACED_NETLIST): $(layout_work)/placed.sha256
 	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$@ > /dev/null

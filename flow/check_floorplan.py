@@ -6,7 +6,6 @@ import re
 import sys
 from collections import defaultdict
 
-UTILIZATION_TARGET = 53.0
 UTILIZATION_TOLERANCE = 1.5
 HOLD_BUFFERS_PER_INPUT = 5
 HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
@@ -26,8 +25,20 @@ SUPPLY_LAYERS = ("M1", "M8", "M9")
 WEST_PORTS = re.compile(r"^(cfg_.*|clk|clk_cfg|rst_n|rst_cfg_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 BANK = re.compile(r"u_bank(\d)\W+u_ram$")
 QUEUE = re.compile(r"u_q(\d)\W+u_ram$")
-BANK_ORIENT = {0: "FN", 1: "N", 2: "FN", 3: "N"}
+# DEF orientations: N is R0, FN is MY, FS is MX and S is R180
+BANK_ORIENT = {
+    "pairs": {0: "FN", 1: "N", 2: "FN", 3: "N"},
+    "tiers": {0: "S", 1: "FS", 2: "FN", 3: "N"},
+}
 QUEUE_ORIENT = {0: "FN", 1: "N"}
+TURNED = ("E", "W", "FE", "FW")
+STREAM_BAND_MIN = 25.0
+PIN_GROUPS = {
+    "PIN_DETECTIONS": re.compile(r"^det_"),
+    "PIN_GRID": re.compile(r"^grid_"),
+    "PIN_WEST": WEST_PORTS,
+}
+EDGE_COMPASS = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
 
 
 class CheckError(Exception):
@@ -36,6 +47,8 @@ class CheckError(Exception):
 
 def read_lefs(paths):
     layers = {}
+    pitches = {}
+    sites = {}
     macros = {}
     for path in paths:
         try:
@@ -45,8 +58,15 @@ def read_lefs(paths):
         for name, body in re.findall(r"^LAYER (\w+)\s*\n(.*?)^END \1", text, re.M | re.S):
             direction = re.search(r"DIRECTION (\w+)", body)
             kind = re.search(r"TYPE (\w+)", body)
+            pitch = re.search(r"PITCH ([\d.]+)", body)
             if kind and kind.group(1) == "ROUTING":
                 layers[name] = direction.group(1) if direction else ""
+                if pitch:
+                    pitches[name] = float(pitch.group(1))
+        for name, body in re.findall(r"^SITE (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sites[name] = (float(size.group(1)), float(size.group(2)))
         for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+(?: \w+)?)", body)
@@ -63,26 +83,34 @@ def read_lefs(paths):
             }
     if not layers or not macros:
         raise CheckError("the LEF files give no routing layers or no cells")
-    return layers, macros
+    return layers, pitches, sites, macros
 
 
-def read_config(path):
+# a later file sets what it names over the earlier ones
+def read_config(paths):
     settings = {}
-    try:
-        lines = open(path).read().splitlines()
-    except OSError as error:
-        raise CheckError(f"cannot read {path}: {error}")
-    joined = []
-    for line in lines:
-        if joined and joined[-1].endswith("\\"):
-            joined[-1] = joined[-1][:-1] + " " + line.strip()
-        else:
-            joined.append(line)
-    for line in joined:
-        match = re.match(r"^(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*)$", line)
-        if match:
-            settings[match.group(1)] = " ".join(match.group(2).split())
+    for path in paths:
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            raise CheckError(f"cannot read {path}: {error}")
+        joined = []
+        for line in lines:
+            if joined and joined[-1].endswith("\\"):
+                joined[-1] = joined[-1][:-1] + " " + line.strip()
+            else:
+                joined.append(line)
+        for line in joined:
+            match = re.match(r"^(?:override\s+)?(?:export\s+)?(\w+)\s*\??=\s*(.*)$", line)
+            if match:
+                settings[match.group(1)] = " ".join(match.group(2).split())
     return settings
+
+
+def setting(settings, name):
+    if not settings.get(name):
+        raise CheckError(f"the flow settings give no {name}")
+    return settings[name]
 
 
 def sections(text, name):
@@ -105,11 +133,14 @@ def read_def(path):
     dbu = float(units.group(1))
     design["die"] = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
     design["rows"] = []
-    for x, y, orient, count, step in re.findall(
-            r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+    sites = set()
+    for site, x, y, orient, count, step in re.findall(
+            r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
         design["rows"].append((int(x) / dbu, int(y) / dbu, (int(x) + int(count) * int(step)) / dbu))
-    if not design["rows"]:
-        raise CheckError("the DEF has no rows")
+        sites.add(site)
+    if not design["rows"] or len(sites) != 1:
+        raise CheckError(f"the DEF has no rows, or rows of several sites: {sorted(sites)}")
+    design["site"] = sites.pop()
     design["components"] = {}
     for item in sections(text, "COMPONENTS"):
         match = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
@@ -163,30 +194,55 @@ class Report:
             self.failures.append(message)
 
 
-def outline(design, report):
+def outline(design, sites, settings, report):
     points = design["die"]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
     xs = sorted({x for x, _ in points})
     ys = sorted({y for _, y in points})
-    report.check(len(points) == 6 and len(xs) == 3 and len(ys) == 3,
-                 f"die is an L of six corners ({len(points)} given)")
-    if len(xs) != 3 or len(ys) != 3:
-        raise CheckError("the die is not an L, so no notch can be measured")
-    width, height = xs[2] - xs[0], ys[2] - ys[0]
-    notch = (xs[1], ys[1], xs[2], ys[2])
-    report.check(abs(width / height - 4 / 3) < 0.05, f"outline {width:.2f} by {height:.2f} um, ratio {width / height:.3f}")
-    report.check(abs((xs[2] - xs[1]) / width - 0.25) < 0.01 and abs((ys[2] - ys[1]) / height - 1 / 3) < 0.01,
-                 f"notch {xs[2] - xs[1]:.2f} by {ys[2] - ys[1]:.2f} um at the northeast corner")
+    if design["site"] not in sites:
+        raise CheckError(f"no LEF for the row site {design['site']}")
+    site_width, row_height = sites[design["site"]]
     core_x0 = min(row[0] for row in design["rows"])
     core_y0 = min(row[1] for row in design["rows"])
     core_x1 = max(row[2] for row in design["rows"])
-    core_y1 = max(row[1] for row in design["rows"]) + 0.27
-    margin_x, margin_y = xs[2] - core_x1, ys[2] - core_y1
-    core_notch = (xs[1] - margin_x, ys[1] - margin_y)
-    core_area = (core_x1 - core_x0) * (core_y1 - core_y0) - (core_x1 - core_notch[0]) * (core_y1 - core_notch[1])
-    return notch, (core_x0, core_y0, core_x1, core_y1), core_notch, core_area
+    core_y1 = max(row[1] for row in design["rows"]) + row_height
+    shape = {"die": (xs[0], ys[0], xs[-1], ys[-1]), "core": (core_x0, core_y0, core_x1, core_y1),
+             "notch": None, "core_notch": None, "site_width": site_width, "row_height": row_height}
+    core_area = (core_x1 - core_x0) * (core_y1 - core_y0)
+    is_l = len(points) == 6 and len(xs) == 3 and len(ys) == 3
+    if is_l:
+        margin_x, margin_y = xs[2] - core_x1, ys[2] - core_y1
+        core_notch = (xs[1] - margin_x, ys[1] - margin_y)
+        core_area -= (core_x1 - core_notch[0]) * (core_y1 - core_notch[1])
+        shape.update(notch=(xs[1], ys[1], xs[2], ys[2]), core_notch=core_notch)
+    shape["core_area"] = core_area
+
+    planned = [float(value) for value in setting(settings, "DIE_AREA").split()]
+    if len(planned) == 12:
+        report.check(is_l, f"die is an L of six corners ({len(points)} given)")
+        if is_l:
+            width, height = xs[2] - xs[0], ys[2] - ys[0]
+            report.check(abs(width / height - 4 / 3) < 0.05,
+                         f"outline {width:.2f} by {height:.2f} um, ratio {width / height:.3f}")
+            report.check(abs((xs[2] - xs[1]) / width - 0.25) < 0.01 and abs((ys[2] - ys[1]) / height - 1 / 3) < 0.01,
+                         f"notch {xs[2] - xs[1]:.2f} by {ys[2] - ys[1]:.2f} um at the northeast corner")
+        shape["matched"] = is_l
+    elif len(planned) == 4:
+        is_rectangle = len(points) == 4 and len(xs) == 2 and len(ys) == 2
+        shape["matched"] = is_rectangle and all(abs(a - b) < 0.001 for a, b in zip(shape["die"], planned))
+        given = " ".join(f"{value:g}" for value in shape["die"]) if is_rectangle else f"{len(points)} corners"
+        report.check(shape["matched"], f"die is the rectangle {' '.join(f'{value:g}' for value in planned)} "
+                     f"of DIE_AREA ({given} given)")
+    else:
+        raise CheckError(f"DIE_AREA gives {len(planned)} numbers, neither a rectangle nor an L")
+    return shape
 
 
-def utilization(design, macros, core_area, report):
+def utilization(design, macros, settings, shape, report):
+    target = float(setting(settings, "CHECK_UTILIZATION"))
+    core_area = shape["core_area"]
     cell_area = 0.0
     macro_area = 0.0
     macro_inputs = 0
@@ -211,8 +267,9 @@ def utilization(design, macros, core_area, report):
           f"macros {macro_area:.1f}, hold buffers for {macro_inputs} macro inputs {hold_area:.1f}, "
           f"clock tree and repair {tree_area:.1f}")
     print(f"      utilization without the spares {used - spare_area / core_area * 100:.1f} %")
-    report.check(abs(used - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                 f"utilization over the L-shaped core {used:.1f} % (target {UTILIZATION_TARGET} %)")
+    core = "L-shaped core" if shape["notch"] else "core"
+    report.check(abs(used - target) <= UTILIZATION_TOLERANCE,
+                 f"utilization over the {core} {used:.1f} % (target {target} %)")
     slvt = sum(1 for master, *_rest in design["components"].values()
                if master.endswith("_ASAP7_75t_SL") and macros[master]["class"] == "CORE")
     cells = sum(1 for master, *_rest in design["components"].values() if macros[master]["class"] == "CORE")
@@ -223,35 +280,17 @@ def placed_box(design, macros, name):
     master, x, y, orient = design["components"][name]
     cell = macros[master]
     width, height = cell["width"], cell["height"]
-    if orient in ("E", "W", "FE", "FW"):
+    if orient in TURNED:
         width, height = height, width
     return (x, y, x + width, y + height)
 
 
-def macro_placement(design, macros, settings, notch, core, core_notch, report):
-    banks, queues = {}, {}
-    for name, (master, *_rest) in design["components"].items():
-        if macros[master]["class"] != "BLOCK":
-            continue
-        bank, queue = BANK.search(name), QUEUE.search(name)
-        if master == "fakeram7_256x256" and bank:
-            banks[int(bank.group(1))] = name
-        elif master == "fakeram_256x128" and queue:
-            queues[int(queue.group(1))] = name
-        else:
-            report.check(False, f"macro {name} ({master}) is known to the floorplan")
-    report.check(sorted(banks) == [0, 1, 2, 3] and sorted(queues) == [0, 1], "four grid banks and two queue SRAMs")
-    if sorted(banks) != [0, 1, 2, 3] or sorted(queues) != [0, 1]:
-        return
-    for index, name in banks.items():
-        orient = design["components"][name][3]
-        report.check(orient == BANK_ORIENT[index], f"bank {index} orientation {orient}")
-    for index, name in queues.items():
-        orient = design["components"][name][3]
-        report.check(orient == QUEUE_ORIENT[index], f"queue SRAM {index} orientation {orient}")
-    box = {("B", index): placed_box(design, macros, name) for index, name in banks.items()}
-    box.update({("Q", index): placed_box(design, macros, name) for index, name in queues.items()})
-    report.check(all(0 <= box[("B", index)][1] - core[1] < 0.05 for index in banks),
+# bank pairs along the south edge of the L, queue pair at the notch's inner corner
+def pairs_plan(box, shape, track, report):
+    core, core_notch = shape["core"], shape["core_notch"]
+    if core_notch is None:
+        raise CheckError("the macro plan pairs needs the notch of an L")
+    report.check(all(0 <= box[("B", index)][1] - core[1] < track for index in range(4)),
                  "banks on the south edge, within one M4 track")
     report.check(box[("B", 0)][2] < box[("B", 1)][0] < box[("B", 2)][0] < box[("B", 3)][0],
                  "banks from west to east in the order 0 to 3")
@@ -262,6 +301,76 @@ def macro_placement(design, macros, settings, notch, core, core_notch, report):
                  "queue pair under the top edge at the notch's inner corner")
     report.check(box[("Q", 0)][1] > max(b[3] for key, b in box.items() if key[0] == "B"),
                  "queue pair above the lower band")
+
+
+# bank tiers with the stream-out band between them, queue pair under the ingress band
+def tiers_plan(box, settings, shape, track, report):
+    core, row = shape["core"], shape["row_height"]
+    bank = {index: box[("B", index)] for index in range(4)}
+    queue = {index: box[("Q", index)] for index in range(2)}
+    report.check(all(0 <= bank[index][1] - core[1] < track for index in (0, 1)),
+                 "banks 0 and 1 on the south edge, within one M4 track")
+    report.check(all(0 <= core[3] - bank[index][3] < row + track for index in (2, 3)),
+                 "banks 2 and 3 under the north edge, within one row and one M4 track")
+    report.check(abs(bank[0][0] - bank[2][0]) < 0.001 and abs(bank[1][0] - bank[3][0]) < 0.001,
+                 "west banks 0 and 2 aligned, and east banks 1 and 3")
+    channels = (bank[1][0] - bank[0][2], bank[3][0] - bank[2][2])
+    report.check(min(channels) > 0, f"bank channels {channels[0]:.2f} and {channels[1]:.2f} um, "
+                 "banks 0 and 2 west of them and banks 1 and 3 east")
+    band = min(bank[2][1], bank[3][1]) - max(bank[0][3], bank[1][3])
+    report.check(band >= STREAM_BAND_MIN, f"stream-out band {band:.2f} um between the tiers "
+                 f"(at least {STREAM_BAND_MIN:g} um)")
+    stream_column = float(setting(settings, "STREAM_COLUMN"))
+    column = core[2] - max(bank[1][2], bank[3][2])
+    report.check(abs(column - stream_column) < shape["site_width"],
+                 f"column of {column:.3f} um east of the banks (STREAM_COLUMN {stream_column:g} um, within one site)")
+
+    ingress_band = float(setting(settings, "INGRESS_BAND"))
+    band_bottom = core[3] - ingress_band
+    report.check(queue[0][2] < queue[1][0] and abs(queue[0][1] - queue[1][1]) < 0.001,
+                 f"queue SRAMs 0 and 1 from west to east, channel {queue[1][0] - queue[0][2]:.2f} um")
+    report.check(all(0 <= band_bottom - queue[index][3] < row + track for index in (0, 1)),
+                 f"queue pair under the {ingress_band:g} um ingress band, within one row and one M4 track")
+    report.check(queue[1][2] < min(bank[0][0], bank[2][0]), "queue pair west of the banks")
+    report.check(min(queue[0][1], queue[1][1]) > max(bank[0][3], bank[1][3]), "queue pair above the south tier")
+
+
+def macro_placement(design, macros, pitches, settings, shape, report):
+    plan = setting(settings, "MACRO_PLAN")
+    if plan not in BANK_ORIENT:
+        raise CheckError(f"unknown macro plan {plan}")
+    if "M4" not in pitches:
+        raise CheckError("the LEF files give no M4 pitch")
+    banks, queues = {}, {}
+    turned = []
+    for name, (master, *_rest, orient) in design["components"].items():
+        if macros[master]["class"] != "BLOCK":
+            continue
+        if orient in TURNED:
+            turned.append(f"{name} {orient}")
+        bank, queue = BANK.search(name), QUEUE.search(name)
+        if master == "fakeram7_256x256" and bank:
+            banks[int(bank.group(1))] = name
+        elif master == "fakeram_256x128" and queue:
+            queues[int(queue.group(1))] = name
+        else:
+            report.check(False, f"macro {name} ({master}) is known to the floorplan")
+    report.check(sorted(banks) == [0, 1, 2, 3] and sorted(queues) == [0, 1], "four grid banks and two queue SRAMs")
+    report.check(not turned, "no macro turned by 90 degrees" + (f", not {turned[0]}" if turned else ""))
+    if sorted(banks) != [0, 1, 2, 3] or sorted(queues) != [0, 1]:
+        return
+    for index, name in banks.items():
+        orient = design["components"][name][3]
+        report.check(orient == BANK_ORIENT[plan][index], f"bank {index} orientation {orient}")
+    for index, name in queues.items():
+        orient = design["components"][name][3]
+        report.check(orient == QUEUE_ORIENT[index], f"queue SRAM {index} orientation {orient}")
+    box = {("B", index): placed_box(design, macros, name) for index, name in banks.items()}
+    box.update({("Q", index): placed_box(design, macros, name) for index, name in queues.items()})
+    if plan == "pairs":
+        pairs_plan(box, shape, pitches["M4"], report)
+    else:
+        tiers_plan(box, settings, shape, pitches["M4"], report)
     names = list(box)
     for first in range(len(names)):
         for second in range(first + 1, len(names)):
@@ -270,8 +379,9 @@ def macro_placement(design, macros, settings, notch, core, core_notch, report):
                 report.check(False, f"macros {names[first]} and {names[second]} overlap")
 
     # keep-outs: no cell within the row halo of a macro
-    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
-    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    halo_x = float(setting(settings, "MACRO_ROWS_HALO_X"))
+    halo_y = float(setting(settings, "MACRO_ROWS_HALO_Y"))
+    core_notch = shape["core_notch"]
     inside = 0
     for name, (master, x, y, orient) in design["components"].items():
         if macros[master]["class"] != "CORE":
@@ -281,15 +391,43 @@ def macro_placement(design, macros, settings, notch, core, core_notch, report):
         for b in box.values():
             if b[0] - halo_x < cx < b[2] + halo_x and b[1] - halo_y < cy < b[3] + halo_y:
                 inside += 1
-        if cx > core_notch[0] and cy > core_notch[1]:
+        if core_notch and cx > core_notch[0] and cy > core_notch[1]:
             inside += 1
-    report.check(inside == 0, f"cells inside macro keep-outs or the notch: {inside}")
+    report.check(inside == 0, f"cells inside macro keep-outs{' or the notch' if core_notch else ''}: {inside}")
 
 
-def pin_sides(design, layers, notch, report):
+def on_edge(box, die, edge):
+    return {"left": abs(box[0] - die[0]), "bottom": abs(box[1] - die[1]),
+            "right": abs(box[2] - die[2]), "top": abs(box[3] - die[3])}[edge] < 0.001
+
+
+# each group on the span of an edge that the settings give, or the L's edges without them
+def pin_sides(design, layers, settings, shape, report):
+    spans = {}
+    for group in PIN_GROUPS:
+        if settings.get(group):
+            edge, start, end = settings[group].split()
+            if edge not in EDGE_COMPASS:
+                raise CheckError(f"{group} names no edge of the die: {settings[group]}")
+            spans[group] = (edge, float(start), float(end))
+    if spans and len(spans) != len(PIN_GROUPS):
+        raise CheckError(f"the flow settings give {', '.join(spans)} but not every pin group")
+    notch, die = shape["notch"], shape["die"]
+    if not spans and notch is None:
+        raise CheckError("the flow settings give no pin spans and the die has no notch")
     misplaced = defaultdict(list)
+    extent = defaultdict(list)
     for name, (layer, box, _net) in design["pins"].items():
-        if name.startswith("det_"):
+        if spans:
+            group = next((group for group, pattern in PIN_GROUPS.items() if pattern.match(name)), None)
+            side, direction = False, ""
+            if group:
+                edge, start, end = spans[group]
+                along = (box[0], box[2]) if edge in ("top", "bottom") else (box[1], box[3])
+                side = on_edge(box, die, edge) and start <= along[0] and along[1] <= end
+                direction = "VERTICAL" if edge in ("top", "bottom") else "HORIZONTAL"
+                extent[group] += along
+        elif name.startswith("det_"):
             # two M4 tracks short of the notch, which the router takes for an obstruction
             side, direction = 0 <= notch[0] - box[2] < 0.1 and notch[1] <= box[1] < box[3] <= notch[3], "HORIZONTAL"
         elif name.startswith("grid_"):
@@ -299,14 +437,25 @@ def pin_sides(design, layers, notch, report):
         else:
             side, direction = False, ""
         if not side:
-            misplaced["off its edge"].append(name)
+            misplaced["off its edge" + (" or span" if spans else "")].append(name)
         if layers.get(layer) != direction:
             misplaced["on a layer that does not run across its edge"].append(name)
         if layer not in SIGNAL_LAYERS:
             misplaced["outside M2 to M7"].append(name)
+    for group, (edge, start, end) in spans.items():
+        if extent[group]:
+            print(f"      {group}: {len(extent[group]) // 2} pins on the {edge} edge from {min(extent[group]):.2f} "
+                  f"to {max(extent[group]):.2f} um, span {start:g} to {end:g} um")
     for problem, names in misplaced.items():
         report.check(False, f"{len(names)} pins {problem}, such as {names[0]}")
-    report.check(not misplaced, f"{len(design['pins'])} signal pins on their edges and layers")
+    if spans:
+        report.check(not misplaced, f"{len(design['pins'])} signal pins on their edges, spans and layers")
+        for edge in set(EDGE_COMPASS) - {edge for edge, _start, _end in spans.values()}:
+            found = [name for name, (_layer, box, _net) in design["pins"].items() if on_edge(box, die, edge)]
+            report.check(not found, f"no pin on the {EDGE_COMPASS[edge]} edge"
+                         + (f", not {len(found)} such as {found[0]}" if found else ""))
+    else:
+        report.check(not misplaced, f"{len(design['pins'])} signal pins on their edges and layers")
 
 
 def chains(design, macros, report):
@@ -464,33 +613,37 @@ def spare_cells(design, macros, settings, report):
           f"and {flops - tied - clocked} on its tree")
 
 
-def routing_layers(design, settings, report):
+def routing_layers(design, settings, shape, report):
     report.check(settings.get("MIN_ROUTING_LAYER") == "M2" and settings.get("MAX_ROUTING_LAYER") == "M7",
                  f"signal routing from {settings.get('MIN_ROUTING_LAYER')} to {settings.get('MAX_ROUTING_LAYER')}")
     report.check(design["special_layers"] and design["special_layers"] <= set(SUPPLY_LAYERS),
                  f"supply wires on {', '.join(sorted(design['special_layers']))}")
-    closed = {f"M{index}" for index in range(1, 10)} <= design["blockage_layers"]
-    report.check(closed, "notch obstructed on M1 to M9")
+    if shape["notch"]:
+        closed = {f"M{index}" for index in range(1, 10)} <= design["blockage_layers"]
+        report.check(closed, "notch obstructed on M1 to M9")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True,
+                        help="flow settings, each file over the ones before it")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
     report = Report()
     try:
-        layers, macros = read_lefs(args.lef)
+        layers, pitches, sites, macros = read_lefs(args.lef)
         settings = read_config(args.config)
         design = read_def(args.def_file)
-        notch, core, core_notch, core_area = outline(design, report)
-        utilization(design, macros, core_area, report)
-        macro_placement(design, macros, settings, notch, core, core_notch, report)
-        pin_sides(design, layers, notch, report)
+        shape = outline(design, sites, settings, report)
+        utilization(design, macros, settings, shape, report)
+        if not shape["matched"]:
+            raise CheckError("the die is not the outline of DIE_AREA, so the placement is not checked against its plan")
+        macro_placement(design, macros, pitches, settings, shape, report)
+        pin_sides(design, layers, settings, shape, report)
         chains(design, macros, report)
         spare_cells(design, macros, settings, report)
-        routing_layers(design, settings, report)
+        routing_layers(design, settings, shape, report)
     except (CheckError, KeyError, ValueError, AttributeError) as error:
         print(f"FAIL  the check could not run: {error!r}")
         return 1

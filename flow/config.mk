@@ -28,10 +28,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # after the clock tree, on the paths that still miss.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDFL* ICG* *_ASAP7_75t_R *_ASAP7_75t_SL
 
-# outline: a 256.392 by 192.78 um die without its northeast 64.098 by 64.26 um corner
-export DIE_AREA = 0 0 256.392 0 256.392 128.52 192.294 128.52 192.294 192.78 0 192.78
-export CORE_AREA = 1.08 1.08 255.312 1.08 255.312 127.44 191.214 127.44 191.214 191.7 1.08 191.7
-
 # floorplan
 export PRE_FLOORPLAN_TCL = $(flow_dir)/dont_use.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
@@ -42,6 +38,10 @@ export MACRO_ROWS_HALO_X = 3.24
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(flow_dir)/pdn.tcl
 
+# outline, macro plan, pins, placement, spares and routing of the layout
+LAYOUT ?= egf
+include $(flow_dir)/$(LAYOUT).mk
+
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -50,17 +50,11 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
 # placement
-export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
 
 # spare cells, placed once the chains are stitched and legalized with the rest
 export PRE_DETAIL_PLACE_TCL = $(flow_dir)/spares.tcl
-export SPARE_PITCH = 28
-export SPARE_REACH = 20
-export SPARE_CLOCK_REACH = 25
-export SPARE_GROUP = SDFHx1:3 INVx1:3 BUFx2:2 NAND2x1:2 NOR2x1:2 AND2x2:2 OR2x2:2 AND4x1:1 AO21x1:2 \
-  AO22x1:1 AOI22x1:1 XOR2x2:1 AO32x1:1 TIELOx1:1 TIEHIx1:1
 
 # clock tree and repair
 # The tree is built of the larger buffers, with its skew bounded to 30 ps so

@@ -1,5 +1,11 @@
 layout_dir := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-layout_work ?= $(abspath $(layout_dir)/../build/flow)
+
+# The layout is release 2.0's L (egf) unless another is named, such as the square (egf_sq). Each has its own
+# settings in flow/LAYOUT.mk and its own work folder.
+LAYOUT ?= egf
+export LAYOUT
+layout_tag := $(patsubst egf%,%,$(LAYOUT))
+layout_work ?= $(abspath $(layout_dir)/../build/flow$(layout_tag))
 layout_results = $(layout_work)/results/asap7/egf/base
 layout_reports = $(layout_work)/reports/asap7/egf/base
 layout_lefs = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7*.lef) \
@@ -11,7 +17,7 @@ $(error ORFS_MAKE is not set: the tool settings must be included before flow/flo
 endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
-	layout-finish layout-eco layout-spares-bad layout-spares-final layout-def layout-check layout-check-spares-bad layout-picture layout-picture-routed layout-spares-picture \
+	layout-finish layout-eco layout-spares-bad layout-spares-final layout-def layout-check layout-check-spares-bad layout-check-bad layout-picture layout-picture-routed layout-spares-picture \
 	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes layout-sram-lead
 
 # each stage starts from the database that the stage before saved
@@ -66,26 +72,38 @@ layout-spares-final:
 
 # checks and picture of the placed design
 LAYOUT_DEF ?= $(layout_results)/3_place.def
+layout_check = python3 $(layout_dir)/check_floorplan.py --def $(2) \
+	--config $(layout_dir)/config.mk --config $(layout_dir)/$(1).mk $(addprefix --lef ,$(layout_lefs))
 
 layout-check:
-	python3 $(layout_dir)/check_floorplan.py --def $(LAYOUT_DEF) --config $(layout_dir)/config.mk \
-		$(addprefix --lef ,$(layout_lefs))
+	$(call layout_check,$(LAYOUT),$(LAYOUT_DEF))
 
 # The check must fail on a copy of the layout with one spare cell resized.
 layout-check-spares-bad:
 	@mkdir -p $(layout_work)/check_bad
 	sed -e 's/^\( *- spare_g00_nand2_0 \)NAND2x1_ASAP7_75t_L/\1NAND2x2_ASAP7_75t_L/' $(LAYOUT_DEF) > $(layout_work)/check_bad/resized.def
-	@if python3 $(layout_dir)/check_floorplan.py --def $(layout_work)/check_bad/resized.def --config $(layout_dir)/config.mk \
-		$(addprefix --lef ,$(layout_lefs)) > $(layout_work)/check_bad/resized.log; then \
+	@if $(call layout_check,$(LAYOUT),$(layout_work)/check_bad/resized.def) > $(layout_work)/check_bad/resized.log; then \
 	  echo "floorplan check passed with a resized spare"; exit 1; fi
 	@grep '^FAIL  every spare group' $(layout_work)/check_bad/resized.log || { echo "floorplan check failed for another cause"; exit 1; }
+
+# The check must fail on the square's placed layout held to the L's settings, on its outline and its utilization.
+OUTLINE_BAD_DEF ?= $(abspath $(layout_dir)/../build/flow_sq)/results/asap7/egf/base/3_place.def
+
+layout-check-bad:
+	@mkdir -p $(layout_work)/check_bad
+	@test -f $(OUTLINE_BAD_DEF) || { echo "no placed DEF of the square at $(OUTLINE_BAD_DEF)"; exit 1; }
+	@if $(call layout_check,egf,$(OUTLINE_BAD_DEF)) > $(layout_work)/check_bad/outline.log; then \
+	  echo "floorplan check passed on the square with the settings of the L"; exit 1; fi
+	@grep '^FAIL  die is an L of six corners' $(layout_work)/check_bad/outline.log \
+	  && grep '^FAIL  utilization over the core' $(layout_work)/check_bad/outline.log \
+	  || { echo "floorplan check failed for another cause"; exit 1; }
 
 # The README's copy is cut to 32 colors, which keeps it near 130 KB.
 layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(layout_reports)/egf_placed.png \
 		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7" \
 		openroad -exit -no_splash $(layout_dir)/picture.tcl
-	convert $(layout_reports)/egf_placed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_placed.png
+	convert $(layout_reports)/egf_placed.png -colors 32 PNG8:$(layout_dir)/../runs/$(LAYOUT)_placed.png
 
 # spare groups on the placed layout, over the cells alone
 layout-spares-picture:
@@ -93,14 +111,14 @@ layout-spares-picture:
 		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1 M2 M3 M4 M5 M6 M7 M8 M9" PICTURE_DIE=1 \
 		openroad -exit -no_splash $(layout_dir)/picture.tcl
 	python3 $(layout_dir)/spares_picture.py --def $(LAYOUT_DEF) $(addprefix --lef ,$(layout_lefs)) \
-		--picture $(layout_reports)/egf_spares_cells.png --config $(layout_dir)/config.mk --out $(layout_dir)/../runs/egf_spares.png
+		--picture $(layout_reports)/egf_spares_cells.png --config $(layout_dir)/$(LAYOUT).mk --out $(layout_dir)/../runs/$(LAYOUT)_spares.png
 
 # the final layout with its signal layers, under the rails
 layout-picture-routed:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(eco_results)/6_final.def PICTURE_PNG=$(layout_reports)/egf_routed.png \
 		PICTURE_LEFS="$(layout_lefs)" PICTURE_HIDDEN="M1" \
 		openroad -exit -no_splash $(layout_dir)/picture.tcl
-	convert $(layout_reports)/egf_routed.png -colors 32 PNG8:$(layout_dir)/../runs/egf_routed.png
+	convert $(layout_reports)/egf_routed.png -colors 32 PNG8:$(layout_dir)/../runs/$(LAYOUT)_routed.png
 
 # cells that the layout added, by kind, on the final database
 layout-cell-kinds:

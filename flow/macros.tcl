@@ -98,13 +98,16 @@ proc channel_width {master} {
 # Every macro pin is an M4 stub on the pin edge, and the router reaches none
 # that lies off an M4 track, so each macro's y is moved to the nearest place,
 # up or down, where its first signal pin is on a track.
-proc on_track {y master direction} {
+proc on_track {y master direction {flipped 0}} {
   set block [ord::get_db_block]
   foreach mterm [$master getMTerms] {
     if {[$mterm getSigType] eq "SIGNAL"} {
       set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
       set layer [$box getTechLayer]
       set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$flipped} {
+        set pin_y [expr {[$master getHeight] - $pin_y}]
+      }
       break
     }
   }
@@ -126,28 +129,59 @@ set queue_channel [snap [channel_width $queue_master] $site_width]
 set bank_width [$bank_master getWidth]
 set queue_width [$queue_master getWidth]
 
-# lower band: bank pairs on the south edge, pins facing their channels
-set bottom [on_track [$core yMin] $bank_master up]
-set bank_x [dict create \
-  0 [$core xMin] \
-  1 [expr {[$core xMin] + $bank_width + $bank_channel}] \
-  3 [expr {[$core xMax] - $bank_width}] \
-  2 [expr {[$core xMax] - 2 * $bank_width - $bank_channel}]]
-set bank_orient [dict create 0 MY 1 R0 2 MY 3 R0]
+if {$::env(MACRO_PLAN) eq "pairs"} {
+  # lower band: bank pairs on the south edge, pins facing their channels
+  set bottom [on_track [$core yMin] $bank_master up]
+  set bank_x [dict create \
+    0 [$core xMin] \
+    1 [expr {[$core xMin] + $bank_width + $bank_channel}] \
+    3 [expr {[$core xMax] - $bank_width}] \
+    2 [expr {[$core xMax] - 2 * $bank_width - $bank_channel}]]
+  set bank_y [dict create 0 $bottom 1 $bottom 2 $bottom 3 $bottom]
+  set bank_orient [dict create 0 MY 1 R0 2 MY 3 R0]
 
-# queue pair under the top edge, at the notch's inner corner
-# The ingress strip between the pair and the notch holds the detection
-# registers and the time correction.
-set ingress_width [snap [expr {17.28 * $dbu}] $site_width]
-set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$queue_master getHeight]) / $row_height) * $row_height}]
-set queue_bottom [on_track $queue_bottom $queue_master down]
-set queue_x [dict create \
-  1 [expr {$notch_x - $ingress_width - $queue_width}] \
-  0 [expr {$notch_x - $ingress_width - 2 * $queue_width - $queue_channel}]]
-set queue_orient [dict create 0 MY 1 R0]
+  # queue pair under the top edge, at the notch's inner corner
+  # The ingress strip between the pair and the notch holds the detection
+  # registers and the time correction.
+  set ingress_width [snap [expr {17.28 * $dbu}] $site_width]
+  set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$queue_master getHeight]) / $row_height) * $row_height}]
+  set queue_bottom [on_track $queue_bottom $queue_master down]
+  set queue_x [dict create \
+    1 [expr {$notch_x - $ingress_width - $queue_width}] \
+    0 [expr {$notch_x - $ingress_width - 2 * $queue_width - $queue_channel}]]
+  set queue_orient [dict create 0 MY 1 R0]
+} elseif {$::env(MACRO_PLAN) eq "tiers"} {
+  # bank tiers east of centre: pair A on the south edge, pair B under the
+  # north edge, each facing its channel, and the stream-out band between them
+  # The south tier is mirrored top to bottom, so that every bank's read data,
+  # in the lower part of its pin edge, faces the band. A column along the east
+  # edge keeps the grid stream's pins and registers off the banks.
+  set column [snap [expr {$::env(STREAM_COLUMN) * $dbu}] $site_width]
+  set east_x [expr {[$core xMax] - $column - $bank_width}]
+  set west_x [expr {$east_x - $bank_channel - $bank_width}]
+  set bottom [on_track [$core yMin] $bank_master up 1]
+  set top [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$bank_master getHeight]) / $row_height) * $row_height}]
+  set top [on_track $top $bank_master down]
+  set bank_x [dict create 0 $west_x 1 $east_x 2 $west_x 3 $east_x]
+  set bank_y [dict create 0 $bottom 1 $bottom 2 $top 3 $top]
+  set bank_orient [dict create 0 R180 1 MX 2 MY 3 R0]
+
+  # queue pair in the west region, under the ingress band along the north edge
+  set ingress_height [expr {round($::env(INGRESS_BAND) / [to_um $row_height]) * $row_height}]
+  set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - $ingress_height - [$queue_master getHeight]) / $row_height) * $row_height}]
+  set queue_bottom [on_track $queue_bottom $queue_master down]
+  set row_halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
+  set region_end [expr {$west_x - $row_halo_x}]
+  set pair_width [expr {2 * $queue_width + $queue_channel}]
+  set pair_x [snap [expr {[$core xMin] + ($region_end - [$core xMin] - $pair_width) / 2}] $site_width]
+  set queue_x [dict create 0 $pair_x 1 [expr {$pair_x + $queue_width + $queue_channel}]]
+  set queue_orient [dict create 0 MY 1 R0]
+} else {
+  utl::error FLW 725 "unknown macro plan $::env(MACRO_PLAN)"
+}
 
 foreach {index inst} $banks {
-  place_macro -macro_name [$inst getName] -location [list [to_um [dict get $bank_x $index]] [to_um $bottom]] \
+  place_macro -macro_name [$inst getName] -location [list [to_um [dict get $bank_x $index]] [to_um [dict get $bank_y $index]]] \
     -orientation [dict get $bank_orient $index] -exact
 }
 foreach {index inst} $queues {
@@ -173,32 +207,42 @@ foreach inst [concat [dict values $banks] [dict values $queues]] {
     [$inst getName] [$inst getOrient] [to_um [$box xMin]] [to_um [$box yMin]] [to_um $halo_pin] [to_um $row_halo]]
 }
 
-# strips under the banks
+# strips between the banks and the die edge
 # The 1.1 um between the die edge and each bank holds 22 tracks on M2 and M4,
 # and the router takes them for the lowest bits of the buses that cross a bank
-# (the read data of bank 3 and the write data that the stream-out side
-# computes for it), which overflowed the strip under bank 2. The strips are
-# blocked on the layers that the banks themselves block, so that those buses
-# cross on M5 to M7 above the bank, where over a thousand tracks are free.
-# The lowest bank pin starts at the bank's lower edge, so each strip stops
-# 0.2 um short of the pin edge, which keeps the pin's metal spacing.
+# (on the L, the read data of bank 3 and the write data that the stream-out
+# side computes for it), which overflowed the strip under bank 2. The strips
+# are blocked on the layers that the banks themselves block, so that those
+# buses cross on M5 to M7 above the bank, where over a thousand tracks are
+# free. A bank pin can start at the bank's edge, so each strip stops 0.2 um
+# short of the pin edge, which keeps the pin's metal spacing.
 set die [$block getDieArea]
 set pin_gap [expr {round(0.2 * $dbu)}]
 foreach inst [dict values $banks] {
   set box [$inst getBBox]
-  set pin_west [expr {[$inst getOrient] eq "R0"}]
+  set pin_west [expr {[$inst getOrient] in {R0 MX}}]
   set x_min [expr {[$box xMin] + ($pin_west ? $pin_gap : 0)}]
   set x_max [expr {[$box xMax] - ($pin_west ? 0 : $pin_gap)}]
+  if {[$box yMin] - [$die yMin] < [$die yMax] - [$box yMax]} {
+    set strip [list [$die yMin] [$box yMin]]
+  } else {
+    set strip [list [$box yMax] [$die yMax]]
+  }
   foreach layer_name {M2 M3 M4} {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
-      $x_min [$die yMin] $x_max [$box yMin]
+      $x_min [lindex $strip 0] $x_max [lindex $strip 1]
   }
-  puts [format "macros: strip under %s blocked on M2 to M4, %.2f um high" [$inst getName] \
-    [to_um [expr {[$box yMin] - [$die yMin]}]]]
+  puts [format "macros: strip beside %s blocked on M2 to M4, %.2f um high" [$inst getName] \
+    [to_um [expr {[lindex $strip 1] - [lindex $strip 0]}]]]
 }
 
-# stream-out between the pairs
-set stream_start [[[dict get $banks 1] getBBox] xMax]
-set stream_end [[[dict get $banks 2] getBBox] xMin]
+# stream-out between the pairs or the tiers
+if {$::env(MACRO_PLAN) eq "pairs"} {
+  set stream_start [[[dict get $banks 1] getBBox] xMax]
+  set stream_end [[[dict get $banks 2] getBBox] xMin]
+} else {
+  set stream_start [[[dict get $banks 0] getBBox] yMax]
+  set stream_end [[[dict get $banks 2] getBBox] yMin]
+}
 puts [format "macros: stream-out %.2f um wide, bank channels %.2f um, queue channel %.2f um" \
   [to_um [expr {$stream_end - $stream_start}]] [to_um $bank_channel] [to_um $queue_channel]]

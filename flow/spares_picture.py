@@ -68,7 +68,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--picture", required=True, help="picture of the die, from its origin")
     parser.add_argument("--resolution", type=float, default=0.25, help="um per pixel of the picture")
-    parser.add_argument("--config", required=True, help="flow settings, which give SPARE_REACH")
+    parser.add_argument("--config", required=True, help="the layout's settings, which give SPARE_REACH")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 

@@ -8,15 +8,17 @@ import subprocess
 import sys
 
 FLOORPLAN_CHECK = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "check_floorplan.py")
-UTILIZATION = re.compile(r"^(ok|FAIL)\s+utilization over the L-shaped core ([\d.]+) % \(target ([\d.]+) %\)$")
+UTILIZATION = re.compile(r"^(ok|FAIL)\s+utilization over the (?:L-shaped )?core ([\d.]+) % \(target ([\d.]+) %\)$")
 SLVT = re.compile(r"^(ok|FAIL)\s+SLVT share ([\d.]+) % of (\d+) cells$")
 TIME_LIMIT_S = 600
 
 
-def measure(def_file, pattern, config, lefs):
+def measure(def_file, pattern, configs, lefs):
     if not os.path.isfile(def_file):
         return None, f"no DEF at {def_file}"
-    command = [sys.executable, FLOORPLAN_CHECK, "--def", def_file, "--config", config]
+    command = [sys.executable, FLOORPLAN_CHECK, "--def", def_file]
+    for config in configs:
+        command += ["--config", config]
     for lef in lefs:
         command += ["--lef", lef]
     try:
@@ -37,7 +39,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True, help="DEF after placement")
     parser.add_argument("--final", required=True, help="DEF after routing")
-    parser.add_argument("--config", required=True)
+    parser.add_argument("--config", action="append", required=True)
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
     failures = []
@@ -46,7 +48,7 @@ def main():
     if problem:
         failures.append(problem)
     else:
-        print(f"utilization over the L-shaped core at placement: {utilization.group(2)} % "
+        print(f"utilization over the core at placement: {utilization.group(2)} % "
               f"(target {utilization.group(3)} %)")
         if utilization.group(1) != "ok":
             failures.append("utilization is off its target")

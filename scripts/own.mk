@@ -104,7 +104,7 @@ own-latency: $(OWN_DIR)/cells/models.f
 # utilization at placement and the SLVT share of the final layout, as the floorplan check measures them
 own-shares:
 	@python3 scripts/layout_shares.py --placed $(SHARES_PLACED_DEF) --final $(SHARES_FINAL_DEF) \
-	  --config flow/config.mk $(addprefix --lef ,$(layout_lefs))
+	  --config flow/config.mk --config flow/$(LAYOUT).mk $(addprefix --lef ,$(layout_lefs))
 
 # insertion delay, skew and clock pin slew of clk and clk_cfg on the routed layout, one session per corner,
 # with the platform's cell libraries of that corner and the typical SRAM views
