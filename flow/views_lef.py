@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Give the router's abstract of egf its L-shaped outline and obstructions that leave the pins open."""
+"""Give the router's abstract of egf its die outline (an L or a rectangle) and obstructions that leave the pins open."""
 
 import argparse
 import re
@@ -85,8 +85,9 @@ def main():
     text = open(args.abstract).read()
     points = [kdb.Point(to_dbu(x), to_dbu(y)) for x, y in (line.split() for line in open(args.outline) if line.strip())]
     outline = kdb.Polygon(points)
-    if outline.num_points() < 6:
-        raise SystemExit(f"views_lef: outline {outline} is not the L of the notched die")
+    rectangle = outline.is_box()
+    if not rectangle and (outline.num_points() != 6 or not outline.is_rectilinear()):
+        raise SystemExit(f"views_lef: outline {outline} is neither a rectangle nor an L")
     pitches = tech_pitches(args.tech_lef)
     layer_order = re.findall(r"^LAYER (\w+)\s*$", open(args.tech_lef).read(), re.M)
     top = layer_order.index(args.top_layer)
@@ -103,8 +104,12 @@ def main():
     if not obstruction:
         raise SystemExit("views_lef: the abstract has no obstructions")
     layers = re.findall(r"^\s*LAYER (\S+) ;", obstruction.group(1), re.M)
-    lines = ["  OBS", "    LAYER OVERLAP ;",
-             "     POLYGON " + " ".join(f"{to_um(p.x)} {to_um(p.y)}" for p in outline.each_point_hull()) + " ;"]
+    lines = ["  OBS", "    LAYER OVERLAP ;"]
+    if rectangle:
+        box = outline.bbox()
+        lines.append(f"     RECT  {to_um(box.left)} {to_um(box.bottom)} {to_um(box.right)} {to_um(box.top)} ;")
+    else:
+        lines.append("     POLYGON " + " ".join(f"{to_um(p.x)} {to_um(p.y)}" for p in outline.each_point_hull()) + " ;")
     for layer in layers:
         # the block draws nothing above its top supply layer
         if layer in layer_order and layer_order.index(layer) > top:

@@ -1,9 +1,10 @@
 read_db $::env(VIEWS_DATABASE)
 set block [ord::get_db_block]
+set prefix $::env(VIEWS_PREFIX)
 
 # netlists
-write_verilog $::env(VIEWS_DIR)/egf.v
-write_verilog -include_pwr_gnd $::env(VIEWS_DIR)/egf_pg.v
+write_verilog $::env(VIEWS_DIR)/$prefix.v
+write_verilog -include_pwr_gnd $::env(VIEWS_DIR)/${prefix}_pg.v
 
 # M8 straps as supply pins
 # Only the M9 straps are pins of the grid. The M8 straps over the SRAMs get
@@ -29,10 +30,10 @@ foreach name {VDD VSS} {
   puts "views: $count M8 straps of $name"
 }
 
-write_abstract_lef -bloat_occupied_layers $::env(VIEWS_WORK)/egf_abstract.lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEWS_WORK)/${prefix}_abstract.lef
 
-# outline, for the obstructions and the overlap shapes
-set output [open $::env(VIEWS_WORK)/egf_outline.txt w]
+# outline of the die, an L or a rectangle, for the obstructions and the overlap shape
+set output [open $::env(VIEWS_WORK)/${prefix}_outline.txt w]
 set unit [$block getDbUnitsPerMicron]
 foreach point [[$block getDieAreaPolygon] getPoints] {
   puts $output [format "%.4f %.4f" [expr {double([lindex $point 0]) / $unit}] [expr {double([lindex $point 1]) / $unit}]]

@@ -2,7 +2,7 @@
 
 # digest of the base layers of the final layout against the committed one
 BASE_DEF ?= $(eco_results)/6_final.def
-BASE_DIGEST := views/egf_base.digest
+BASE_DIGEST := $(views_committed)/$(views_prefix)_base.digest
 BASE_BAD_DIR := $(abspath build/base_digest)
 
 base-digest:

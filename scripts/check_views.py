@@ -11,8 +11,13 @@ import sys
 import klayout.db as kdb
 
 UNIT = 1000
-# detection pins end two M4 tracks (96 nm) short of the notch edge
+# detection pins of the L end two M4 tracks (96 nm) short of the notch edge
 MAX_EDGE_GAP = 0.1
+# edge of each pin group on the L and on the rectangle, the west edge for all other pins
+PIN_EDGES = {
+    "L": {"det_": "notch", "grid_": "south"},
+    "rectangle": {"det_": "north", "grid_": "east"},
+}
 
 
 class Report:
@@ -70,6 +75,14 @@ def shapes(text):
     return found
 
 
+def outline_kind(outline):
+    if outline.is_box():
+        return "rectangle"
+    if outline.num_points() == 6 and outline.is_rectilinear():
+        return "L"
+    return None
+
+
 def outline_checks(lef, report):
     overlaps = [polygon for layer, polygon in lef["obstructions"] if layer == "OVERLAP"]
     report.check(len(overlaps) == 1, f"one OVERLAP shape states the outline ({len(overlaps)} found)")
@@ -79,6 +92,15 @@ def outline_checks(lef, report):
     box = outline.bbox()
     report.check(lef["size"] == (box.width(), box.height()) and box.left == 0 and box.bottom == 0,
                  f"SIZE {lef['size']} is the outline's bounding box {box}")
+    kind = outline_kind(outline)
+    if kind == "rectangle":
+        die = kdb.Polygon(kdb.Box(0, 0, *lef["size"])) if lef["size"] else None
+        report.check(outline == die, f"the outline is a rectangle equal to the die, {box.width() / UNIT} by "
+                     f"{box.height() / UNIT} um")
+        return outline
+    if kind is None:
+        report.check(False, f"the outline {outline} is neither a rectangle nor an L")
+        return None
     notch = kdb.Region(box) - kdb.Region(outline)
     report.check(outline.num_points() == 6 and not notch.is_empty(), f"the outline is an L with the notch {notch.bbox()}")
     covering = kdb.Region()
@@ -91,7 +113,8 @@ def outline_checks(lef, report):
 
 
 def edges(outline):
-    # west, south and the notch's inner vertical edge, which is the vertical edge off the bounding box
+    # On the L: west, south and the notch's inner vertical edge, which is the vertical edge off the bounding
+    # box. On the rectangle: its four sides.
     box = outline.bbox()
     found = {}
     for edge in outline.each_edge():
@@ -101,14 +124,17 @@ def edges(outline):
             found["south"] = edge
         elif edge.dx() == 0 and box.left < edge.p1.x < box.right:
             found["notch"] = edge
+        elif outline.is_box() and edge.dx() == 0:
+            found["east"] = edge
+        elif outline.is_box():
+            found["north"] = edge
     return found
 
 
-def required_edge(name):
-    if name.startswith("det_"):
-        return "notch"
-    if name.startswith("grid_"):
-        return "south"
+def required_edge(name, kind):
+    for prefix, edge in PIN_EDGES[kind].items():
+        if name.startswith(prefix):
+            return edge
     return "west"
 
 
@@ -118,24 +144,33 @@ def on_edge(box, edge, gap):
     if edge.dx() == 0:
         reach = min(abs(box.right - edge.p1.x), abs(box.left - edge.p1.x))
         return reach <= gap and low_y <= box.bottom and box.top <= high_y
-    return abs(box.bottom - edge.p1.y) <= gap and low_x <= box.left and box.right <= high_x
+    reach = min(abs(box.top - edge.p1.y), abs(box.bottom - edge.p1.y))
+    return reach <= gap and low_x <= box.left and box.right <= high_x
 
 
 def pin_checks(lef, outline, report):
+    kind = outline_kind(outline)
     sides = edges(outline)
-    report.check(set(sides) == {"west", "south", "notch"}, f"outline edges found: {sorted(sides)}")
+    expected = {"west", "south", "notch"} if kind == "L" else {"west", "south", "east", "north"}
+    report.check(set(sides) == expected, f"outline edges found: {sorted(sides)}")
     gap = to_dbu(MAX_EDGE_GAP)
     off = []
+    south = []
     signals = 0
     for name, pin in lef["pins"].items():
         if pin["use"] != "SIGNAL":
             continue
         signals += 1
-        edge = sides.get(required_edge(name))
+        edge = sides.get(required_edge(name, kind))
         if not pin["shapes"] or edge is None or not all(on_edge(polygon.bbox(), edge, gap) for _, polygon in pin["shapes"]):
             off.append(name)
+        if kind == "rectangle" and any(on_edge(polygon.bbox(), sides["south"], gap) for _, polygon in pin["shapes"]):
+            south.append(name)
     report.check(signals > 0 and not off, f"{signals} signal pins on their edges"
                  + (f"; off their edge: {len(off)}, such as {', '.join(off[:3])}" if off else ""))
+    if kind == "rectangle":
+        report.check(not south, f"{len(south)} signal pins on the south edge"
+                     + (f", such as {', '.join(south[:3])}" if south else ""))
     for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         pin = lef["pins"].get(name)
         layers = sorted({layer for layer, _ in pin["shapes"]}) if pin else []

@@ -12,9 +12,9 @@ LATENCY_NETLIST ?= $(eco_results)/6_final.v
 SHARES_PLACED_DEF ?= $(layout_results)/3_place.def
 SHARES_FINAL_DEF ?= $(eco_results)/6_final.def
 CLOCK_NETLIST ?= $(eco_results)/6_final.v
-CLOCK_SPEF_SS ?= $(abspath build/views/egf_ss.spef)
-CLOCK_SPEF_TT ?= $(abspath build/views/egf_tt.spef)
-CLOCK_SPEF_FF ?= $(abspath build/views/egf_ff.spef)
+CLOCK_SPEF_SS ?= $(views_stem)_ss.spef
+CLOCK_SPEF_TT ?= $(views_stem)_tt.spef
+CLOCK_SPEF_FF ?= $(views_stem)_ff.spef
 CLOCK_SDC ?= constraints/egf_1200_func.sdc
 CLOCK_LIMIT_PS ?= 5
 
@@ -131,10 +131,14 @@ own-clock:
 	if [ $$failed = 1 ]; then echo "clock check failed, logs in $(CLOCK_DIR)"; exit 1; fi
 	@echo "clock check passed"
 
-# pin table of the integration notes, from the final DEF of a named run
+# pin table of the integration notes, from the final DEF of a named run, one for each layout
+pins_table_egf := doc/pins.rst
+pins_table_egf_sq := doc/pins_square.rst
 PINS_DEF ?= $(eco_results)/6_final.def
+PINS_TABLE ?= $(pins_table_$(LAYOUT))
 
 .PHONY: doc-pins
 doc-pins:
 	@test -n "$(PINS_RUN)" || { echo "name the run that made $(PINS_DEF) with PINS_RUN"; exit 1; }
-	python3 scripts/pin_table.py --def $(PINS_DEF) --run $(PINS_RUN) --out doc/pins.rst
+	@test -n "$(PINS_TABLE)" || { echo "no pin table is named for the layout $(LAYOUT)"; exit 1; }
+	python3 scripts/pin_table.py --def $(PINS_DEF) --run $(PINS_RUN) --out $(PINS_TABLE)
