@@ -10,15 +10,16 @@ export CORE_AREA = 1.08 1.08 198.882 198.72
 # an ingress band along the north edge of the west region
 export MACRO_PLAN = tiers
 export STREAM_COLUMN = 12.96
+export BANK_CHANNEL_MARGIN = 5.4
 export INGRESS_BAND = 12.96
 
 # pins: edge and span in um
 export PIN_DETECTIONS = top 4 78
-export PIN_GRID = right 40 160
+export PIN_GRID = right 70 130
 export PIN_WEST = left 20 180
 
 # placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.70
 
 # spare groups
 export SPARE_PITCH = 28

@@ -156,6 +156,10 @@ if {$::env(MACRO_PLAN) eq "pairs"} {
   # The south tier is mirrored top to bottom, so that every bank's read data,
   # in the lower part of its pin edge, faces the band. A column along the east
   # edge keeps the grid stream's pins and registers off the banks.
+  # The buses that fan out to all four update units (the write-back data and
+  # the lane outputs) also run between the tiers along each bank channel, so
+  # the channel is widened by the layout's margin for them.
+  set bank_channel [expr {$bank_channel + [snap [expr {$::env(BANK_CHANNEL_MARGIN) * $dbu}] $site_width]}]
   set column [snap [expr {$::env(STREAM_COLUMN) * $dbu}] $site_width]
   set east_x [expr {[$core xMax] - $column - $bank_width}]
   set west_x [expr {$east_x - $bank_channel - $bank_width}]
