@@ -207,11 +207,21 @@ ci: ci-front
 	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad
 	$(MAKE) placed
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
+	$(MAKE) placed ci-floorplan LAYOUT=egf_sq
+	$(MAKE) layout-check-bad layout-check-spares-bad LAYOUT=egf_sq
 
-# every level from a clean checkout to GDS, then the whole sign-off of each grade on the same layout
-GRADE_CONFIGS := signoff/egf_1200.toml signoff/egf.toml
+# every level from a clean checkout to GDS for each layout, the sign-off of each configuration on its layout,
+# and the cycle check
+LAYOUTS := egf egf_sq
+LAYOUT_CONFIGS_egf := signoff/egf_1200.toml signoff/egf.toml
+LAYOUT_CONFIGS_egf_sq := signoff/egf_sq.toml
 
 signoff: $(SYNTH_NETLIST)
+	status=0; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
+	  $(MAKE) cycles-check cycles-check-bad || status=1; exit $$status
+
+.PHONY: signoff-layout
+signoff-layout: $(SYNTH_NETLIST)
 	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null
@@ -219,8 +229,8 @@ signoff: $(SYNTH_NETLIST)
 	$(MAKE) views
 	status=0; $(MAKE) layout-spares-final base-digest || status=1; \
 	  $(MAKE) copies-equivalence copies-check || status=1; \
-	  for config in $(GRADE_CONFIGS); do signoff run $$config -j $(THREADS) || status=1; done; \
-	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; $(MAKE) cycles-check cycles-check-bad || status=1; \
+	  for config in $(LAYOUT_CONFIGS_$(LAYOUT)); do signoff run $$config -j $(THREADS) || status=1; done; \
+	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; \
 	  exit $$status
 
 clean:

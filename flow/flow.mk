@@ -125,11 +125,16 @@ layout-cell-kinds:
 	KINDS_ODB=$(eco_results)/6_1_fill.odb $(OPENROAD_EXE) -exit -no_splash $(layout_dir)/cell_kinds.tcl \
 		| grep '^cell kinds:' | tee $(layout_reports)/cell_kinds.txt
 
-# demand on M2 and M4 under bank 2 and the channel of bank pair B, from the route guides
+# demand from the route guides: on the L, on M2 and M4 under bank 2 and the channel of bank pair B; on the
+# square, on the vertical layers over the whole die, red at the 27 tracks that a gcell keeps on them
+congestion_args_egf := --area 140 0 225 6 --scale 6 --title "nets per gcell on M2 and M4, x 140 to 225 um, y 0 to 6 um, red at 24" \
+	--out $(layout_reports)/congestion_pair_b.png
+congestion_args_egf_sq := --layers M3 M5 M7 --area 0 0 199.962 199.8 --scale 2 --full 27 \
+	--title "nets per gcell on M3, M5 and M7 at global route, red at 27" --out $(layout_dir)/../runs/egf_sq_congestion.png
+
 layout-congestion-picture:
 	python3 $(layout_dir)/congestion_picture.py --guide $(layout_results)/route.guide --def $(layout_results)/3_place.def \
-		$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x256.lef,$(layout_lefs))) --area 140 0 225 6 --scale 6 \
-		--title "nets per gcell on M2 and M4, x 140 to 225 um, y 0 to 6 um, red at 24" --out $(layout_reports)/congestion_pair_b.png
+		$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x256.lef,$(layout_lefs))) $(congestion_args_$(LAYOUT))
 
 # worst setup slack of each clock gate's enable at the slow corner, at placement on estimates and on the
 # routed layout of the ECO pass with its extraction

@@ -12,13 +12,13 @@ copies-equivalence:
 	@for file in $(COPIES_BEFORE) $(COPIES_NETLIST) $(PLACED_NETLIST); do \
 	  test -f $$file || { echo "copy equivalence failed: no $$file"; exit 1; }; done
 	@cmp -s $(PLACED_NETLIST) $(COPIES_BEFORE) || { echo "copy equivalence failed: $(COPIES_BEFORE) is not the placed netlist"; exit 1; }
-	$(call run_copy_equivalence,$(BUILD)/equivalence/copies,$(COPIES_BEFORE),$(COPIES_NETLIST))
+	$(call run_copy_equivalence,$(BUILD)/equivalence/copies$(layout_tag),$(COPIES_BEFORE),$(COPIES_NETLIST))
 
 copies-check:
 	@test -f $(COPIES_DEF) || { echo "copy check failed: no $(COPIES_DEF)"; exit 1; }
 	$(MAKE) --no-print-directory layout-check LAYOUT_DEF=$(COPIES_DEF)
-	@mkdir -p $(BUILD)/copies
-	python3 scripts/scan_chains.py $(COPIES_NETLIST) --plusargs $(BUILD)/copies/chains.args
+	@mkdir -p $(BUILD)/copies$(layout_tag)
+	python3 scripts/scan_chains.py $(COPIES_NETLIST) --plusargs $(BUILD)/copies$(layout_tag)/chains.args
 
 # worst slack of the stages after the merger on the routed layout of the ECO pass, with its extracted
 # parasitics, for the column after routing in the duplication record

@@ -2,7 +2,7 @@ include tools/own.mk
 
 .PHONY: own-checks own-scan own-reset own-latency own-shares own-clock
 
-OWN_DIR := $(abspath build/own)
+OWN_DIR := $(abspath build/own$(layout_tag))
 OWN_CHECKS := own-scan own-reset own-latency own-shares own-clock
 
 # inputs, each of which can be pointed at another layout
