@@ -156,6 +156,28 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
+# Both layouts take release 2.0's synthesized netlist, so its digest is held to the committed one, which
+# make synth-digest-update writes. The check must fail on a copy with one cell changed.
+SYNTH_DIGEST := views/egf_synth.sha256
+SYNTH_DIGEST_BAD := $(BUILD)/synth_digest_bad
+synth_digest_check = expected=$$(grep -v '^\#' $(SYNTH_DIGEST) | cut -d' ' -f1); actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+  [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]
+
+.PHONY: synth-digest synth-digest-update synth-digest-bad
+synth-digest: $(SYNTH_NETLIST)
+	@$(call synth_digest_check,$(SYNTH_NETLIST)) || { echo "FAIL synth-digest: $(SYNTH_NETLIST) is not release 2.0's netlist"; exit 1; }
+	@echo "synth-digest: $(SYNTH_NETLIST) is release 2.0's netlist ($$(cut -c1-16 <(sha256sum < $(SYNTH_NETLIST))))"
+
+synth-digest-update: $(SYNTH_NETLIST)
+	{ echo '# written by make synth-digest-update: sha256 of the synthesized netlist that both layouts take'; \
+	  sha256sum < $(SYNTH_NETLIST) | sed -e 's| -$$| build/synth/egf.v|'; } > $(SYNTH_DIGEST)
+
+synth-digest-bad: $(SYNTH_NETLIST)
+	@mkdir -p $(SYNTH_DIGEST_BAD)
+	sed -e '0,/_ASAP7_75t_L/s/_ASAP7_75t_L/_ASAP7_75t_SL/' $(SYNTH_NETLIST) > $(SYNTH_DIGEST_BAD)/egf.v
+	@if $(call synth_digest_check,$(SYNTH_DIGEST_BAD)/egf.v); then echo "FAIL synth-digest-bad: a changed netlist passed"; exit 1; fi
+	@echo "synth-digest-bad: a netlist with one cell changed fails the digest, as it must"
+
 # equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= synth
@@ -205,7 +227,7 @@ ci: ci-front
 	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
 	$(MAKE) cycles-check cycles-check-bad
 	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad
-	$(MAKE) placed
+	$(MAKE) placed synth-digest synth-digest-bad
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
 	$(MAKE) placed ci-floorplan LAYOUT=egf_sq
 	$(MAKE) layout-check-bad layout-check-spares-bad LAYOUT=egf_sq
@@ -217,7 +239,7 @@ LAYOUT_CONFIGS_egf := signoff/egf_1200.toml signoff/egf.toml
 LAYOUT_CONFIGS_egf_sq := signoff/egf_sq.toml
 
 signoff: $(SYNTH_NETLIST)
-	status=0; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
+	status=0; $(MAKE) synth-digest synth-digest-bad || status=1; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
 	  $(MAKE) cycles-check cycles-check-bad || status=1; exit $$status
 
 .PHONY: signoff-layout
