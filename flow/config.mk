@@ -37,6 +37,8 @@ export MACRO_PLACEMENT_TCL = $(flow_dir)/macros.tcl
 export MACRO_ROWS_HALO_X = 3.24
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(flow_dir)/pdn.tcl
+# M9 straps of the core grid: width, spacing to the other net's strap, pitch and offset from the core (um)
+export PDN_STRAPS = 0.96 1.74 5.4 2.7
 
 # outline, macro plan, pins, placement, spares and routing of the layout
 LAYOUT ?= egf

@@ -178,6 +178,38 @@ if {$::env(MACRO_PLAN) eq "pairs"} {
   set region_end [expr {$west_x - $row_halo_x}]
   set pair_width [expr {2 * $queue_width + $queue_channel}]
   set pair_x [snap [expr {[$core xMin] + ($region_end - [$core xMin] - $pair_width) / 2}] $site_width]
+
+  # The rows beside the queues end at their halos, and the M1 rail between a
+  # row's end and the last strap of its net feeds the cells there alone. The
+  # queue control's clock buffers sit at the channel's row ends, so the pair
+  # is moved by up to half a strap pitch to where the longest such tail of
+  # the four row ends beside it is shortest.
+  lassign $::env(PDN_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+  set pitch [expr {round($strap_pitch * $dbu)}]
+  set straps [list [expr {[$core xMin] + round($strap_offset * $dbu)}] \
+    [expr {[$core xMin] + round(($strap_offset + $strap_width + $strap_spacing) * $dbu)}]]
+  set best_tail inf
+  set best_shift 0
+  set reach [expr {$pitch / 2 / $site_width}]
+  for {set step -$reach} {$step <= $reach} {incr step} {
+    set x [expr {$pair_x + $step * $site_width}]
+    set tail 0
+    foreach {end side} [list [expr {$x - $row_halo_x}] left [expr {$x + $queue_width + $row_halo_x}] right \
+        [expr {$x + $queue_width + $queue_channel - $row_halo_x}] left \
+        [expr {$x + 2 * $queue_width + $queue_channel + $row_halo_x}] right] {
+      foreach strap $straps {
+        set distance [expr {$side eq "right" ? ($strap - $end) % $pitch : ($end - $strap) % $pitch}]
+        set tail [expr {max($tail, $distance)}]
+      }
+    }
+    if {$tail < $best_tail || ($tail == $best_tail && abs($step) < abs($best_shift))} {
+      set best_tail $tail
+      set best_shift $step
+    }
+  }
+  set pair_x [expr {$pair_x + $best_shift * $site_width}]
+  puts [format "macros: queue pair moved %.3f um, longest rail tail beside it %.2f um" \
+    [to_um [expr {$best_shift * $site_width}]] [to_um $best_tail]]
   set queue_x [dict create 0 $pair_x 1 [expr {$pair_x + $queue_width + $queue_channel}]]
   set queue_orient [dict create 0 MY 1 R0]
 } else {

@@ -11,7 +11,8 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 # The M1 rails are 18 nm wide, at about 70 ohm/um, so the drop is set by the
 # longest run of rail from a strap: the straps of each net stand 5.4 um apart.
-add_pdn_stripe -grid core -layer M9 -width 0.96 -spacing 1.74 -pitch 5.4 -offset 2.7
+lassign $::env(PDN_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {M1 M9} -max_rows 1 -max_columns 1
 
 # SRAMs: M8 straps across each macro, and stacks from its M4 supply pins
