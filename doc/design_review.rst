@@ -640,3 +640,75 @@ power at both clocks, and what software and the SoC see at either grade.
      - Every run is recorded port by port and cycle by cycle on the tree's
        RTL and on release 1.2's function, and the records must be equal.
      - ``make cycles-check`` and ``cycles-check-bad`` in ``make signoff``
+   * - 62
+     - The square's core is 197.8 um wide, and two facing bank pairs with
+       the L's channels need 207.3 um. A 30 um stream-out column at the
+       east edge beside two tiers leaves 61 um of rows west of the banks for
+       a queue pair that takes 59 um with its halos, with no strip left for
+       the register file, and puts each tier's west bank's read data over its
+       east neighbour's lower 37 um on M6, the L's routing miss twice over.
+     - serious
+     - The banks stand in two tiers of facing pairs, and the stream-out takes
+       the band between them, so the read data reaches it along the channels
+       without crossing a macro.
+     - the fit and wide-bus tables of the specification's Square derivative
+       section; the congestion picture at global route of run closure-sq
+   * - 63
+     - A change of the RTL made for the square moves release 2.0's netlist,
+       views and base digest, and its power at 1.067 GHz, 0.07 mW inside its
+       bound, can fail.
+     - serious
+     - The square takes release 2.0's synthesized netlist, and only the
+       layout's settings differ.
+     - ``make synth-digest`` (the netlist against release 2.0's digest, in
+       CI); release 2.0's final DEF by sha256 in ``make signoff``
+   * - 64
+     - Release 2.0's configurations match ``views/egf_*.lib``, which takes
+       ``views/egf_sq_ss.lib`` of the square and fails their views check.
+     - major
+     - The square's views are built in ``build/views_sq`` and kept in
+       ``views/square``, where no pattern of release 2.0's reaches.
+     - sign-off's ``rebuilt`` check under all three configurations;
+       ``make views-check`` on each layout
+   * - 65
+     - The floorplan check holds 53% and an L, so the square at 60.7% fails
+       CI.
+     - major
+     - The check takes the outline, macro plan, pin spans and utilization
+       from each layout's settings.
+     - CI's floorplan check on both placed layouts; ``make
+       layout-check-bad`` (the square against the L's settings must fail)
+   * - 66
+     - The lock's pending list holds ``*``, so a pending row for ``egf_1200``
+       or ``egf`` is accepted by the lock and that sign-off ends OPEN, not
+       PASS.
+     - major
+     - ``signoff/pending`` holds no row keyed by a configuration, only the
+       project's own rows for the global route overflow of each layout.
+     - the verdicts of ``make signoff``, SIGNOFF PASS for all three
+       configurations
+   * - 67
+     - The cycle check reads release 1.2's RTL from the repository's history,
+       which CI's checkout may lack, so the stream-out mutant that holds a
+       beat back one cycle passes CI.
+     - major
+     - The reference is committed as records of release 1.2's function,
+       written by ``make cycles-records`` and held to it by ``make
+       cycles-records-check``.
+     - ``make cycles-check`` and ``cycles-check-bad`` in CI
+   * - 68
+     - With the grid pins on 120 um of the east edge, the registers that
+       ``grid_tready`` reaches spread along the column and the port missed
+       by 52.7 ps at placement.
+     - major
+     - The grid pins stand on 60 um of the east edge around the band.
+     - the ``grid_tready`` group in the closure record of the square
+   * - 69
+     - Both tiers' read data, the write-back bus and the lane outputs run
+       along the bank channels, whose vertical layers are near their
+       capacity, and global routing ends a few tracks over on single edges.
+     - minor
+     - Channels 5.4 um wider and a placement density of 0.70 leave 3 edges
+       one track over; detailed routing is clean. The target is missed and
+       listed.
+     - the closure record of the square (eight runs); ``signoff/pending``

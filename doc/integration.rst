@@ -392,3 +392,115 @@ slave, clocks, resets and scan ports are on the west edge. The pins on the west 
 M4 and M6, and those on the south edge on the vertical layers M5 and M7.
 
 .. include:: pins.rst
+
+Square derivative
+-----------------
+
+Release 3.0 is the same block laid out in a square for the central compute
+SoC, where the radar-link MAC sits north of it and the NoC east of it. Its
+RTL, netlist, registers, software interface and cycle behaviour are release
+2.0's at 1.2 GHz, with the same port budgets, resets and scan chains, so the
+sections above hold for it apart from the outline, the pins, the clock
+figures, the power figures and the views, which this section gives. Both
+abstracts carry the cell name ``egf``, and an SoC takes one of them: the front
+and rear zonal SoCs take release 2.0's L, and the central SoC takes the
+square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - abstract
+     - cell
+     - size (um)
+     - pin edges
+     - files
+   * - release 2.0, L
+     - ``egf``
+     - 256.392 by 192.78, notch 64.098 by 64.26 at the northeast
+     - ``det_`` on the notch's inner vertical edge, ``grid_`` south, the
+       rest west
+     - ``views/egf.lef``, ``views/egf_*.lib``
+   * - release 3.0, square
+     - ``egf``
+     - 199.962 by 199.8
+     - ``det_`` north, ``grid_`` east, the rest west, none south
+     - ``views/square/egf_sq.lef``, ``views/square/egf_sq_*.lib``
+
+The square keeps its cell rows 1.08 um inside every edge. Its abstract blocks
+M1 to M9 over the whole die apart from an opening at each pin, so the SoC
+routes nothing across it. ``make views LAYOUT=egf_sq`` writes its views into
+``build/views_sq`` with the prefix ``egf_sq`` (``egf_sq.gds``,
+``egf_sq.lef``, ``egf_sq_ss.lib`` to ``egf_sq_ff.lib``, ``egf_sq.v``,
+``egf_sq_pg.v``, ``egf_sq_ss.spef`` to ``egf_sq_ff.spef``), with the
+constraints of the 1.2 GHz grade by mode and corner
+(``egf_1200_func_ss.sdc`` to ``egf_1200_shift_ff.sdc``). The abstract and the
+Liberty views are kept in ``views/square``, apart from release 2.0's, whose
+file patterns do not reach into it.
+
+The detection pins are on the north edge from x = 4 to 78 um on M5 and M7,
+the grid stream on the east edge from y = 70 to 130 um on M4 and M6, and the
+register slave, clocks, resets and scan ports on the west edge from y = 20
+to 180 um on M4 and M6. The order along each edge is the IO placer's, and the
+table below gives every pin.
+
+.. include:: pins_square.rst
+
+The square's clock insertion, on its routed and extracted layout (run
+closure-sq, ``make own-clock LAYOUT=egf_sq``), replaces the L's table under
+Clocks. ``clk`` ends 0.2 ps after ``clk_cfg`` at SS. The SRAM clock pins set
+the minimum of ``clk``, as on the L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - min to max (ps)
+     - skew (ps)
+     - worst clock pin slew (ps)
+   * - ``clk``
+     - SS
+     - 242.4
+     - 125.2 to 255.6
+     - 130.4
+     - 42.5
+   * - ``clk``
+     - TT
+     - 181.3
+     - 90.9 to 192.0
+     - 101.2
+     - 30.2
+   * - ``clk``
+     - FF
+     - 147.1
+     - 71.1 to 156.9
+     - 85.7
+     - 24.3
+   * - ``clk_cfg``
+     - SS
+     - 242.3
+     - 237.7 to 245.1
+     - 7.5
+     - 33.0
+   * - ``clk_cfg``
+     - TT
+     - 176.0
+     - 171.8 to 178.4
+     - 6.6
+     - 23.0
+   * - ``clk_cfg``
+     - FF
+     - 138.4
+     - 134.7 to 140.6
+     - 6.0
+     - 18.6
+
+The square is fed through its 36 ``VDD`` and 37 ``VSS`` straps on M9, with the
+L's width and pitch, running north to south and ending 1.04 to 1.07 um inside
+the south and north edges. Its own drop is 2.07% on ``VDD`` and 1.31% on ``VSS`` (run
+release-3.0-sq, sign-off's static drop at the workload's power with the
+estimated SRAM power), so the SoC's grid down to the square's straps gets at
+most 0.93% of the 3% limit. The worst ``VDD`` node is the clock root buffer
+beside the ``clk`` pin, whose row starts 5.4 um before the first ``VDD``
+strap.

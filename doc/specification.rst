@@ -1636,3 +1636,291 @@ the same term put in front of that register's ``D`` pin missed setup by 15 to
 than 100 ps. At 833 ps the compare's cone, with the pass and the restart
 term in it, is among the paths before the merger that fail by most (Timing
 budgets).
+
+Square derivative
+-----------------
+
+Release 3.0 (configuration ``egf_sq``) is a second layout of release 2.0's
+netlist for the central compute SoC, where the block sits in a square slot of
+199.962 by 199.8 um with the radar-link MAC to the north and the NoC to the
+east. It synthesizes release 2.0's RTL with release 2.0's settings, so the
+netlist is the same file, and runs at the 1.2 GHz grade with the same
+constraints. Only the layout differs: the flow reads the outline, macro plan,
+pin spans, placement, spares, routing capacity and floorplan targets from
+``flow/egf_sq.mk``, where the L reads them from ``flow/egf.mk``, and every
+script is shared. The L keeps its placed and final databases bit for bit.
+
+The core keeps the L's 1.08 um margins, 197.80 by 197.64 um (39,094 um2).
+The cells and macros of release 2.0 take about 23,700 um2 with the spares at
+placement, so the utilization follows from the slot at about 60.7%.
+
+Fit
+~~~
+
+The data flow fixes the order of the regions. Detections enter at the north
+edge, the queues and the merger sit under them, the compensation chain, the
+sensor model and the lanes fill the west region, the lanes feed the bank
+update units in the bank channels, and the stream-out between the banks sends
+the grid stream to the east edge. The register file sits at the west edge,
+beside its pins, with its parameters fanning out into the west region.
+
+The release's two facing bank pairs do not fit side by side. Four banks of
+33.25 um and two channels of 37.15 um (the channel that the pin density of a
+bank needs, Floorplan) take 207.3 um of a core width of 197.80 um. The banks
+therefore stand in two tiers of 84 um, 168 of the 197.64 um of height, each
+tier a facing pair with its own channel. A stream-out column at the east edge
+beside both tiers, as in the L, would leave 197.80 - 30.0 - 2 x 33.25 - 37.15
+= 64.2 um west of the banks, less the banks' row halo, for a queue pair of
+52.45 um with its own halos and the register file, and each tier's west bank
+would send its read data across the east bank's lower 37 um on M6, the L's
+routing miss twice over. The stream-out takes the band between the tiers
+instead, where both tiers' read data reaches it along the channels without
+crossing a macro.
+
+.. list-table:: Fit across the width (um)
+   :header-rows: 1
+
+   * - span
+     - width
+     - holds
+   * - west region
+     - 75.79, of which 3.24 is the west banks' row halo
+     - register file, ingress, queue pair, merger, compensation, sensor
+       model, row scheduler, lanes
+   * - west banks (0, 2)
+     - 33.25
+     - pins facing east
+   * - bank channel
+     - 42.55
+     - both banks' update units, the hold buffers of their inputs, and the
+       buses between the tiers
+   * - east banks (1, 3)
+     - 33.25
+     - pins facing west
+   * - grid column
+     - 12.96
+     - escapes of the ``grid_`` pins beside the banks, output registers
+   * - total
+     - 197.80
+     -
+
+.. list-table:: Fit across the height (um)
+   :header-rows: 1
+
+   * - span
+     - in the west region
+     - in the bank block
+   * - south
+     - 100.44 of compensation, sensor model, lanes and register file
+     - tier A, 84.00 (banks 0 and 1)
+   * - middle
+     - queue pair, 84.00
+     - stream-out band, 29.40
+   * - north
+     - ingress band, 12.96, and 0.24 to the track grid
+     - tier B, 84.00 (banks 2 and 3), and 0.24
+   * - total
+     - 197.64
+     - 197.64
+
+The channel of 37.15 um comes from the pin density of a bank (Floorplan). In
+the square each channel also carries the buses that fan out to all four
+update units, the stream-out's write-back data and the lane outputs, between
+the tiers, so it is 5.40 um wider, which adds 260 vertical tracks with the
+reserves below. The grid column is the width that 260 pin escapes need beside
+the banks, and it takes the stream-out's output registers.
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place (um)
+     - contents
+   * - ingress band
+     - x 1 to 74, y 186 to 199
+     - ``det_`` pins above it, detection registers and time correction
+   * - queue pair
+     - x 10 to 62, y 102 to 186
+     - ``Q0`` mirrored with pins east and ``Q1`` unmirrored with pins west,
+       the queue control, heads and merger in the 19 um channel between them
+   * - west region
+     - x 1 to 74, y 1 to 102, and the strips beside the queue pair
+     - register file along the west edge, compensation, sensor model, row
+       scheduler, and the lanes toward the band
+   * - tier A
+     - x 77 to 186, y 1 to 85
+     - bank 0 (R180) and bank 1 (MX) facing a 42.55 um channel with their
+       update units
+   * - stream-out band
+     - x 77 to 199, y 85 to 114.5
+     - read select, aging, write-back and skid buffer; the lane outputs enter
+       it from the west
+   * - tier B
+     - x 77 to 186, y 114.5 to 198.5
+     - bank 2 (MY) and bank 3 (R0) facing their channel
+   * - grid column
+     - x 186 to 199
+     - ``grid_`` pin escapes and output registers
+
+A bank's read data pins lie in the lower 37 um of its pin edge, its write
+data above them and its address and clock pins at the top. Tier A is mirrored
+top to bottom, so that the read data of all four banks faces the band. The
+south tier stands on the core's lower edge and the north tier under its upper
+edge, each on the M4 track grid, so that every macro pin is on a track. The
+strip between each bank and the die edge is blocked on M2 to M4, as on the L.
+No macro is turned by 90 degrees. The queue pair stands under the ingress
+band, near the centre of the west region. The rows beside it end at its
+halos, and the M1 rail between a row's end and the last M9 strap of its net
+feeds the cells there alone, so the pair is moved by up to half a strap pitch
+to where the longest such tail at its four row ends is shortest (3.58 um,
+1.242 um west of the centre). At the centre, a leaf buffer and an SRAM clock
+buffer at the end of a 4.7 um tail read a static drop of 2.80%, against 2.07%
+after the move (the closure record of the square).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - pins
+     - edge and span (um)
+     - density (pins per um)
+     - layers
+   * - ``det_``
+     - 133
+     - north, x 4 to 78, over the ingress band
+     - 1.8
+     - M5, M7
+   * - ``grid_``
+     - 260
+     - east, y 70 to 130, around the stream-out band
+     - 4.3
+     - M4, M6
+   * - ``cfg_``, clocks, resets, scan
+     - 127
+     - west, y 20 to 180
+     - 0.8
+     - M4, M6
+   * - none
+     - 0
+     - south
+     -
+     -
+
+The grid stream's span was 40 to 160 um in the first floorplans, where the
+register of ``grid_tready`` and the output registers were spread along 90 um
+of the column and ``grid_tready`` missed by 52.7 ps at placement (run
+floorplan-sq2). Held to 60 um around the band it kept +11.1 ps (run
+floorplan-sq3). The pin order along each edge is in the pin table of the
+square (Integration notes).
+
+Wide buses
+~~~~~~~~~~
+
+No wide bus crosses a macro in the square. The vertical tracks of a bank
+channel (42.55 um) are 1,182 on M3, 886 on M5 and 665 on M7, 2,050 with the
+reserves below; the band (29.40 um) holds 817 tracks on M2, 612 on M4 and 459
+on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - nets
+     - route
+     - crosses a macro
+   * - banks' read data
+     - 4 x 256
+     - from each bank's lower 37 um along its channel into the band, 512
+       nets a channel on M3 to M7
+     - no
+   * - banks' write data
+     - 4 x 256
+     - from the update unit to the write pins 40 to 76 um from the band,
+       along the pin edge in the channel
+     - no
+   * - stream-out read and write-back buses
+     - 11 and 267
+     - from the band into both channels, on M3 to M7
+     - no
+   * - lane outputs
+     - 94 (64 deltas, row, bank and pass controls)
+     - from the lanes at the west region's east edge along the band into both
+       channels, on M2 to M6
+     - no
+   * - grid stream
+     - 260
+     - from the output registers in the band and the column to the east pins
+       on M4 and M6
+     - no
+   * - detection path
+     - 128 (65 read)
+     - from the north pins into the ingress band, then 128 bits a queue into
+       the queue channel
+     - no
+   * - parameter fan-out
+     - several hundred register bits
+     - from the register file along the west edge into the compensation and
+       lane logic of the west region, and the aging value along the band
+     - no
+
+Release 2.0's routing miss came from read data crossing a bank on M6, the one
+horizontal layer over a macro. Here the buses run along the channels, so the
+load falls on the vertical layers. Both tiers' traffic meets at the channel
+mouths, and the east half of each channel, between the stream-out and the
+east banks' pins, is the most crowded region (the congestion picture of run
+closure-sq).
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The grid is the L's (Power): M1 rails under M9 straps of 0.96 um at 5.4 um
+pitch over the whole core, 36 of ``VDD`` and 37 of ``VSS``, M8 straps across
+each macro with stacks from its M4 supply pins, fed from the M9 straps. The
+static drop of the release layout is 2.07% on ``VDD``, at the clock root
+buffer beside the ``clk`` pin, whose row starts 5.4 um before the first
+``VDD`` strap, and 1.31% on ``VSS`` (run release-3.0-sq).
+
+The clock plan is the L's (Clocking): both trees from the west edge, a root
+buffer ``BUFx16f``, the larger buffers, 30 ps of skew and leaves of 25 um at
+most, the SRAM clock pins hung on the tree after it is built, the insertion
+delays of ``clk`` and ``clk_cfg`` matched within 5 ps at SS by the ECO stage,
+and the register copies made from the square's own placed timing.
+
+Spare cells, routing capacity and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups are the L's 25 cells on the same 28 um grid centred on the
+core (Spare cells), which gives 56 groups of 167.4 um2, 1.9% of the other
+cells, with every row site within 20 um of a group.
+
+.. list-table:: Capacity that global routing keeps back
+   :header-rows: 1
+
+   * - layer
+     - share
+     - reason
+   * - M2
+     - 40%
+     - cell pin access and the rails' vias, as on the L
+   * - M3, M5, M7
+     - 25%
+     - the platform's reserve for the detailed router
+   * - M4
+     - 20%
+     - the escapes of every macro pin into the channels, as on the L
+   * - M6
+     - 25%
+     - the platform's reserve, since no bus crosses a macro; the L keeps a
+       tenth there for its read data over the inner banks
+
+The placement density is 0.70, above the L's 0.62. Each unit is then packed
+closer, which took the global route's demand from 797,730 to 765,932 track
+gcells and its overflow from 6 to 3 (runs floorplan-sq3 and floorplan-sq4). At
+either density the placer puts some of the compensation chain's reciprocal
+logic into the channel of tier A.

@@ -886,3 +886,217 @@ more after routing, the least in cycles 5, 12 and 7.
      - 551.8
      - 458.0
      - fan-out
+
+Stage table of release 3.0
+--------------------------
+
+The square derivative (run closure-sq) makes its copies from its own placed
+timing at 833 ps, with the same limits as release 2.0. Eight registers were
+copied 22 times: bits 0 and 2 to 7 of the stream-out's aging factor, three
+times each, with 274 to 350 loads spread over 59 to 71 um, and bit 50 of the
+row scheduler's weights once:
+
+.. code-block:: text
+
+   8 registers copied 22 times, slack limit 41.7 ps, fan-out delay limit 83.3 ps
+   original                                   loads  spread   delay loads after        before    after
+   u_grid.u_scheduler.weight[50]$_DFF_P_         16    5.4u    83.7 10/6                 30.1     55.4
+   u_grid.u_stream.aging_factor[2]$_DFFE_PP_    350   71.0u   143.6 105/72/93/80         13.8    -41.4
+
+``make copies-equivalence LAYOUT=egf_sq`` proved the netlist with the copies
+equal to the placed netlist (EQUIVALENT), and ``make copies-check
+LAYOUT=egf_sq`` traced each copy to its original's nets and found the chains
+at 1,295 flops each on ``clk`` and 1,089 on ``clk_cfg``. The aging factor spreads half as far as on the L, because the
+stream-out band is 29.4 um high where the L's column was 84 um. The routed
+column is read by ``make layout-stage-slack LAYOUT=egf_sq`` with sign-off's
+SS extraction (``build/signoff/egf_sq/parasitics/SS.spef``), as release
+2.0's, whose routed column stands beside it. Every stage meets by 19.6 ps or
+more after routing, the least in the lanes, cycle 2 and the sensor model.
+
+.. list-table:: Worst setup slack of each stage at SS, ps, release 3.0 and release 2.0 at 833 ps
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - endpoints
+     - placed, before the copies (square)
+     - placed, after the copies (square)
+     - routed (square)
+     - release 2.0, routed
+     - set by (routed, square)
+   * - 1
+     - compensation
+     - 137
+     - 50.2
+     - 50.2
+     - 24.2
+     - 40.5
+     - logic
+   * - 2
+     - compensation
+     - 350
+     - -10.8
+     - -10.8
+     - 22.7
+     - 23.7
+     - logic
+   * - 3
+     - compensation
+     - 179
+     - 4.9
+     - 4.9
+     - 40.6
+     - 24.3
+     - logic
+   * - 4
+     - compensation
+     - 155
+     - -3.2
+     - -3.2
+     - 33.0
+     - 26.4
+     - logic
+   * - 5
+     - compensation
+     - 178
+     - -4.8
+     - -4.8
+     - 35.4
+     - 20.4
+     - logic
+   * - 6
+     - compensation
+     - 120
+     - -10.6
+     - -10.6
+     - 58.6
+     - 26.9
+     - logic
+   * - 7
+     - compensation
+     - 216
+     - -8.3
+     - -8.3
+     - 27.4
+     - 20.9
+     - logic
+   * - 8
+     - compensation
+     - 88
+     - 15.8
+     - 15.8
+     - 74.5
+     - 22.3
+     - logic
+   * - 9
+     - compensation
+     - 32
+     - 10.0
+     - 10.0
+     - 40.1
+     - 30.7
+     - logic
+   * - 10
+     - compensation
+     - 66
+     - 16.3
+     - 16.3
+     - 59.1
+     - 37.3
+     - logic
+   * - 11
+     - compensation
+     - 30
+     - 54.6
+     - 54.6
+     - 42.7
+     - 35.5
+     - logic
+   * - 12
+     - sensor model
+     - 92
+     - -3.0
+     - -3.0
+     - 22.1
+     - 20.8
+     - logic
+   * - 13
+     - row scheduler
+     - 102
+     - 403.9
+     - 403.9
+     - 380.6
+     - 390.1
+     - fan-out
+   * - 13
+     - lanes
+     - 64
+     - -12.3
+     - -12.3
+     - 19.6
+     - 24.5
+     - logic
+   * - 13
+     - bank update units
+     - 136
+     - 90.7
+     - 90.7
+     - 66.3
+     - 103.9
+     - logic
+   * - 14
+     - row scheduler
+     - 2
+     - 452.1
+     - 452.1
+     - 384.1
+     - 549.7
+     - fan-out
+   * - 14
+     - bank update units
+     - 1284
+     - 31.3
+     - 31.3
+     - 32.4
+     - 30.3
+     - logic
+   * - 14
+     - grid banks
+     - 40
+     - 264.4
+     - 264.4
+     - 277.9
+     - 297.2
+     - logic
+   * - 15
+     - row scheduler
+     - 2
+     - 521.9
+     - 521.9
+     - 411.8
+     - 550.2
+     - fan-out
+   * - 15
+     - bank update units
+     - 4
+     - 377.5
+     - 377.5
+     - 363.4
+     - 405.5
+     - fan-out
+   * - 15
+     - grid banks
+     - 1024
+     - 546.6
+     - 542.9
+     - 484.1
+     - 406.1
+     - logic
+   * - 16
+     - row scheduler
+     - 2
+     - 408.0
+     - 408.0
+     - 401.7
+     - 551.8
+     - fan-out

@@ -84,3 +84,13 @@ release-2.0,layout of run closure-833 at commit 77a83be,whole sign-off of signof
 release-2.0-1200-clean,synthesis 55506 cells from a clean clone of 0288bd1,make signoff with an empty build folder and HOME: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-833's; own checks, views check and cycle check pass; 40 minutes at 8 threads"
 release-2.0-937-clean,layout of run release-2.0-1200-clean,make signoff from the same clean clone: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"
 route-turned-banks,synthesis of 88449ba with the inner banks turned toward the stream-out,ECO,+12.9,0.0,+7.4,0 tracks,0,44343,,"every M6 track counted: both routers clean; sign-off setup +9.5 ps (grid_tready into a skid gate) and hold +6.0 ps; logic 13.06 mW at 1.067 GHz with 1351 clock buffers; not adopted"
+floorplan-sq1,release 2.0's synthesized netlist (88449ba),whole sign-off of signoff/egf_sq.toml before the square's views existed (SIGNOFF FAIL on rebuilt and record alone),+19.6,0.0,+7.8,5 tracks,0,39094,60.7,"first floorplan: channels 37.15 um, grid column 12.96 um, grid pins y 40 to 160, density 0.62; placed -48.0 ps; logic 13.83 mW; IR 1.42%; see the closure record of the square"
+grt-sq-reserve,tree of run floorplan-sq1,global route,,,,10 tracks,,39094,,"M3 and M5 keep a fifth in place of a quarter; the overflow moved to M7 and M4"
+floorplan-sq2,release 2.0's synthesized netlist,detailed route,,,,3 tracks,0,39094,,"channels 5.4 um wider; placed -52.7 ps at grid_tready, +7.8 ps at global route"
+floorplan-sq3,release 2.0's synthesized netlist,ECO,+15.0,0.0,,6 tracks,0,39094,,"grid pins y 70 to 130; placed -20.7 ps; routed on the flow's extraction"
+grt-sq-rounds,tree of run floorplan-sq3,detailed route,,,,6 tracks,0,39094,,"300 rounds of congestion repair in place of 100; the same edges"
+floorplan-sq4,release 2.0's synthesized netlist,whole sign-off of signoff/egf_sq.toml with --record (SIGNOFF PASS 29 checks),+20.7,0.0,+7.6,3 tracks,0,39094,60.7,"placement density 0.70; placed -25.8 ps; logic 13.59 mW; IR 2.80% VDD at a queue channel rail tail, so not taken"
+floorplan-sq5,release 2.0's synthesized netlist,detailed route,,,,8 tracks,0,39094,,"no grid column, channels 55.51 um, grid pins y 86 to 113.5; placed -42.8 ps; vertical overflow gone, horizontal among the update units"
+floorplan-sq6,release 2.0's synthesized netlist,detailed route,,,,4 tracks,0,39094,,"floorplan-sq5 at density 0.62; placed -100.5 ps"
+closure-sq,release 2.0's synthesized netlist,ECO,+15.0,0.0,,1 track,0,39094,60.7,"floorplan-sq4 with the queue pair moved 1.242 um west for the rail tails; placed -12.3 ps, +10.4 ps at global route; routed on the flow's extraction; the release's layout"
+release-3.0-sq,layout of run closure-sq,whole sign-off of signoff/egf_sq.toml with --record (SIGNOFF PASS 29 checks),+20.6,0.0,+8.7,1 track,0,39094,60.7,"logic 13.61 mW; IR 2.07% VDD and 1.31% VSS; SLVT 1.9%; 8878 cells added and 9345.4 um2 without the 1400 spares; clk against clk_cfg +0.2 ps"

@@ -29,3 +29,18 @@ egf_1200,setup_slack_ns,0.020435
 egf_1200,synth_cells,55500
 egf_1200,timed_endpoints,42974
 egf_1200,wire_length_um,583844
+egf_sq,bench_lane_cells_per_cycle,1
+egf_sq,bench_release_latency_cycles,17
+egf_sq,cell_area_um2,9512.76
+egf_sq,core_area_um2,39093.6
+egf_sq,die_area_um2,39952.4
+egf_sq,excepted_endpoints,8
+egf_sq,exceptions,10
+egf_sq,hold_slack_ns,0.008739
+egf_sq,max_delays_ns,2.499
+egf_sq,period_ns,0.833
+egf_sq,power_mw,79.5808
+egf_sq,setup_slack_ns,0.020624
+egf_sq,synth_cells,55500
+egf_sq,timed_endpoints,42990
+egf_sq,wire_length_um,442227
