@@ -8,11 +8,39 @@ into a 256-by-128 grid of 0.4 m cells. At each epoch close the grid leaves on
 a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 `egf`, with six SRAM macros and about 55,000 cells, and spare cells in its
 base layers for changes made on the metal layers alone. It comes in two speed
-grades, `clk` at 1.067 GHz or at 1.2 GHz, which behave alike in every cycle.
+grades, `clk` at 1.067 GHz or at 1.2 GHz, which behave alike in every cycle,
+and two layouts of one netlist: an L for the front and rear zonal SoCs and a
+square for the central compute SoC.
 
-![routed layout](runs/egf_routed.png)
+![routed layout of release 2.0's L](runs/egf_routed.png)
+![routed layout of release 3.0's square](runs/egf_sq_routed.png)
 
 ## Status
+
+Release 3.0 is a square derivative for the central compute SoC
+(configuration `egf_sq`): release 2.0's RTL, synthesized netlist and 1.2 GHz
+grade, cycle for cycle, laid out anew in a 199.962 by 199.8 um slot with the
+detections on the north edge, the grid stream on the east edge and the
+register slave, clocks, resets and scan on the west edge. The front and rear
+zonal SoCs take release 2.0's L (`views/egf.lef`, `views/egf_*.lib`), and the
+central SoC takes the square (`views/square/egf_sq.lef`,
+`views/square/egf_sq_*.lib`). Both abstracts carry the cell name `egf`, and
+an SoC takes one of them. The two layouts are built from one tree: the flow's
+scripts are shared, and each layout's outline, macro plan, pins, placement,
+spares, routing capacity and floorplan targets stand in `flow/egf.mk` and
+`flow/egf_sq.mk` (`make ... LAYOUT=egf_sq`). `make synth-digest` holds the
+synthesized netlist to release 2.0's. The square's floorplan is in the
+specification's Square derivative section and its closure in
+`runs/closure_sq.rst`.
+
+The square's layout is run closure-sq (flow of `83cce54`). `signoff run
+signoff/egf_sq.toml --record` on it gave SIGNOFF PASS with 29 checks (run
+release-3.0-sq), and the own checks, the views check, the proof of the
+register copies and the latency check on its routed netlist passed. Release
+3.0 misses one target: global routing ends with one gcell edge one track
+over the capacity that it keeps (M3, in a bank channel), with detailed
+routing clean, after eight runs on the floorplan and the router's settings,
+so release 3.0 is not signed off at that target (see Open).
 
 Release 2.0 is the 1.2 GHz grade (`clk` 833 ps, `clk_cfg` 1,666 ps), cycle
 for cycle release 1.2, with the register `RADAR_ENABLE` of release 1.2's ECO
@@ -22,27 +50,13 @@ at 1.067 GHz, each with its own design file and constraints
 (`design_1200.json`, `design.json`, and `constraints/egf_1200_*.sdc`,
 `constraints/egf_*.sdc`, written from one template by
 `scripts/constraints.py`). The closure is recorded in `runs/closure_1200.rst`.
-
-The layout was built from the RTL of `88449ba` by the flow of `121c85f`
-(run closure-833). Whole sign-offs with `--record` gave SIGNOFF PASS with 29
-checks under each configuration (runs release-2.0-1200 and release-2.0-937),
-and the own checks (`make own-checks`), the views check, the proof of the
-register copies and the cycle check against release 1.2's function passed
-on it. The table gives their figures.
-
-Release 2.0 is commit `77a83be`. On it, `signoff run signoff/egf_1200.toml
---release` gave SIGNOFF PASS with 30 checks and nothing open (run
-release-2.0), and CI passed from a clean clone. The commits after it add
-review findings 59 to 61, records of these runs and of a sixth routing
-attempt, and make `make signoff` show the cycle check failing on its bad
-input; none changes the RTL, the flow or the constraints.
-
-`make signoff` from a clean clone of `0288bd1`, with an empty build folder
-and HOME, rebuilt every stage in 40 minutes at 8 threads, gave SIGNOFF PASS
-under both configurations with the record checks passing and the same
-figures, a final DEF equal by sha256 to run closure-833's, and passed the own
-checks, the views check and the cycle check (runs release-2.0-1200-clean and
-release-2.0-937-clean).
+Release 2.0 is commit `77a83be`, and its layout (run closure-833) was built
+from the RTL of `88449ba` by the flow of `121c85f`. Whole sign-offs with
+`--record` gave SIGNOFF PASS with 29 checks under each configuration (runs
+release-2.0-1200 and release-2.0-937), and `--release` on `77a83be` gave
+SIGNOFF PASS with 30 checks and nothing open (run release-2.0). The commits
+since make the scripts serve both layouts; release 2.0's placed DEF is
+unchanged by sha256.
 
 Release 2.0 misses one target: global routing ends with 172 tracks over the
 capacity that it keeps on M6, all on gcell edges over bank 2 that still have
@@ -72,40 +86,42 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) |
-|---|---|---|---|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; release 2.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) |
-| hold at SS, TT and FF | >= 0; releases 1.1 to 2.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; release 2.0 at most 14.7 mW at 1.2 GHz and 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW |
-| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) |
-| cells that the layout adds, spares aside | at most 7,800; release 2.0 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz |
-| cell area, spares aside | at most 9,200 um2; release 2.0 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz |
-| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz |
-| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four |
-| outline | 256.392 by 192.78 um bounding box, frozen | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 |
-| utilization over the L-shaped core at placement | 53% fixed the outline | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz |
-| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz |
-| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq) |
+|---|---|---|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 and 3.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 to 3.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 and 3.0 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 13.61 mW |
+| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) |
+| cells that the layout adds, spares aside | at most 7,800; releases 2.0 and 3.0 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 8,872, and 1,400 spares |
+| cell area, spares aside | at most 9,200 um2; releases 2.0 and 3.0 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares |
+| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 1.9% (own check) |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,895 (79, 359, 2,457) |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 |
+| outline | 256.392 by 192.78 um bounding box, frozen; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) |
+| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without |
+| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 2.07% VDD, 1.31% VSS |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 29.1 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
 at its own clock. The cells that a layout adds are counted by `make
 layout-cell-kinds` against the synthesized netlist (55,220 cells in release
-1.0, 54,880 in releases 1.1 and 1.2, 55,506 in release 2.0);
+1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0 and 3.0);
 `runs/power_area.rst` gives the kinds and their reasons. Timing that touches
 the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
 estimated power, so they are estimates. The SLVT share and the insertion
 match are the project's own checks (`make own-checks`).
 
-The outline is 256.392 by 192.78 um with a 64.098 by 64.26 um notch at the
-northeast corner, an L of 45,308 um2 of die and 44,343 um2 of core. Eight
+Release 2.0's outline is 256.392 by 192.78 um with a 64.098 by 64.26 um
+notch at the northeast corner, an L of 45,308 um2 of die and 44,343 um2 of
+core. Release 3.0's is the central SoC's square slot of 199.962 by 199.8 um,
+39,952 um2 of die and 39,094 um2 of core. Eight
 lanes were kept because four lanes give more cells, not fewer. The
 four-lane configuration is run through the top-level bench at both periods
 in CI; it is not laid out at 833 ps.
@@ -119,43 +135,46 @@ checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check, the wrong clock gate enables, the generated cases and each grade's constraints against their sources, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks and the floorplan check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check, the wrong clock gate enables, the cycle check, the generated cases and each grade's constraints against their sources, the netlist's digest, the flow of the L through placement, equivalence of its placed netlist with the RTL, sign-off's early checks and the floorplan check, and the square through placement with its floorplan check and the check's bad inputs |
 | `make bench` | the testbench in Verilator and in the four-state simulator, every run at 937 ps and at 833 ps |
 | `make bench-lanes4` | the testbench at four lanes at both periods, from a copy of the package |
 | `make cases-check`, `make cases-check-bad` | the generator's cases against `tests/cases` byte for byte; the second must fail on a damaged copy |
-| `make cycles-check`, `make cycles-check-bad` | every run's output ports, cycle by cycle, on the tree's RTL against release 1.2's function (`b4532cc`); the second must fail on an RTL that the bench passes one cycle late |
+| `make cycles-check`, `make cycles-check-bad` | every run's output ports, cycle by cycle, on the tree's RTL against the committed records of release 1.2's function (`tests/cycles/reference`, written by `make cycles-records` from `b4532cc`); the second must fail on an RTL that the bench passes one cycle late |
 | `make constraints-check`, `make constraints-check-bad` | each grade's constraints against what `scripts/constraints.py` writes from `constraints/templates` |
 | `make synth` | synthesis at 833 ps at the slow corner |
-| `make placed` | floorplan, scan, placement with the spare cells, and the spare check |
+| `make synth-digest`, `make synth-digest-bad` | the synthesized netlist against release 2.0's digest (`views/egf_synth.sha256`); the second must fail on a netlist with one cell changed |
+| `make placed` | floorplan, scan, placement with the spare cells, and the spare check; every layout target takes `LAYOUT=egf_sq` for the square, with its work in `build/flow_sq` |
 | `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
-| `make signoff` | every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command on `signoff/egf_1200.toml` and on `signoff/egf.toml`, the project's own scripts, the views check and the cycle check |
-| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner) |
+| `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square), the project's own scripts and the views check, and last the cycle check |
+| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq` |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
 | `make power-table` | sign-off's instance power summed by unit and kind, with the hold buffers by what they drive |
 | `make layout-cell-kinds` | the cells that the layout added, by kind |
-| `make base-digest`, `make base-digest-update` | the digest of the final layout's base layers against `views/egf_base.digest`, or written to it |
+| `make base-digest`, `make base-digest-update` | the digest of the final layout's base layers against `views/egf_base.digest` (the square's `views/square/egf_sq_base.digest`), or written to it |
 | `make eco-trial`, `make eco-layout`, `make eco-net-changes` | a metal-only change: the logic list `ECO_LIST` mapped onto the spares of the base `ECO_BASE`, on a placed base or on the final one, and the nets that it changed against the base |
 | `make layout-spares-picture` | the spare groups on the placed layout (`runs/egf_spares.png`) |
-| `make layout-spares-bad`, `make layout-check-spares-bad`, `make base-digest-bad`, `make eco-net-changes-bad` | the spare check, the floorplan check, the base digest and the net comparison must fail on a layout without spares, a resized spare, a moved cell and a wrong net count |
+| `make layout-spares-bad`, `make layout-check-spares-bad`, `make layout-check-bad`, `make base-digest-bad`, `make eco-net-changes-bad` | the spare check, the floorplan check, the base digest and the net comparison must fail on a layout without spares, a resized spare, the square against the L's settings, a moved cell and a wrong net count |
+| `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
 CI runs `.ci/run`, which calls `make ci`. From a clean clone of `77a83be`, with
 an environment of PATH and an empty HOME alone, it passed in 944 s and left
-975 MB in its build folder. Each Verilator build keeps only its executable and
-each equivalence run drops its copy of the cell libraries, which keeps the
-build folder near 1 GB. `make cycles-check` needs the repository's history for
-its reference revision, so it runs in `make signoff` and not in CI.
+975 MB in its build folder, before the cycle check and the square joined it.
+Each Verilator build keeps only its executable and each equivalence run drops
+its copy of the cell libraries, which keeps the build folder near 1 GB. The
+cycle check compares with committed records, so it needs no history and runs
+in CI.
 
 ## Documents
 
 - `doc/specification.rst`: the plan, with floorplan, clocking, the speed grades and budgets
 - `doc/interface.rst`: ports, formats, registers and the behaviour to verify against
-- `doc/integration.rst`: what the SoC must provide, for either grade
+- `doc/integration.rst`: what the SoC must provide, for either grade and either abstract
 - `doc/design_review.rst`: the review findings and what covers each
 - `tests/README.rst`: the testbench runs
-- `runs/`: the layout runs and their records; `runs/closure_1200.rst` is the closure at 833 ps
-- `views/`: the abstract and the timing models of the hand-off (`make views-update`), and the digest of the base layers (`make base-digest-update`)
+- `runs/`: the layout runs and their records; `runs/closure_1200.rst` is the closure at 833 ps, `runs/closure_sq.rst` the square's
+- `views/`: the abstract and the timing models of the hand-off (`make views-update`), the digest of the base layers (`make base-digest-update`) and of the synthesized netlist; `views/square/` holds the square's
 - `eco/`: the scripts of a metal-only change on the spare cells
 
 The next metal-only change writes its logic list in the form of release 1.2's
@@ -167,6 +186,21 @@ with `make eco-layout` on the final one (specification, Metal-only change).
 
 ## Open
 
+- Global routing of release 3.0, the square, ends with one gcell edge one
+  track over the capacity that it keeps, on M3 in the channel of the south
+  bank tier; the target of no overflow is missed and stands in
+  `signoff/pending`, and release 3.0 is not signed off at that target.
+  Detailed routing leaves no violation. Both tiers' read data, the
+  write-back bus and the lane outputs run along the bank channels, whose
+  vertical layers are near their capacity. Eight runs are in
+  `runs/closure_sq.rst`: wider channels, a lower reserve on M3 and M5, more
+  rounds of congestion repair, a denser placement, a third wider channels
+  without the grid column, and the queue pair moved for the rails each left
+  one to ten single-track edges, on different layers and places.
+- The square's own static drop is 2.07% on `VDD`, at the clock root buffer
+  whose row starts 5.4 um before the first `VDD` strap, so the central SoC's
+  grid gets at most 0.93% of the 3% limit, less than the front and rear
+  SoCs' 1.29%.
 - Global routing of release 2.0 ends with 172 tracks over the capacity that
   it keeps on M6, on gcell edges over bank 2 that all have free tracks; the
   target of no overflow is missed and stands in `signoff/pending`. Detailed
@@ -183,25 +217,25 @@ with `make eco-layout` on the final one (specification, Metal-only change).
 - Registers behind a clock gate are not copied. Such a copy would start
   apart from its original until the gate first opens, and a proof from the
   reset held beyond the synchronizers, which opens every gate, had no answer
-  (runs copies-gated and copies-cut). The 18 copies of release 2.0 are of
-  registers on a free-running clock and are proven.
+  (runs copies-gated and copies-cut). The 18 copies of release 2.0 and the
+  22 of release 3.0 are of registers on a free-running clock and are proven.
 - Two mutants survive sign-off's draw (29 of 30 and 19 of 20 caught), and
   the bench is locked, so neither gets a better test there. Mutant 25 takes
   the direct path from the stream-out's read into the output register away
   while `grid_tready` is low, so a beat leaves through the skid buffer one
   cycle later; the locked bench checks the stream's timing only through the
   latency, the lane use and a pass at full rate, and passes it.
-  `make cycles-check` catches it (the records of `backpressure` and `random`
-  differ), but it needs the repository's history for its reference and runs
-  in `make signoff`, not in CI. Mutant 108 holds the forced opening of the
+  `make cycles-check` catches it (with it, the records of `backpressure`,
+  `epochs`, `late`, `resets` and `random` differ from the committed ones),
+  and runs in CI. Mutant 108 holds the forced opening of the
   gate of radar 2's second queue head entry at 0, which no output can show
   because that entry is read only after the arrival that loads it (review
   finding 42).
-- The spare flops of 33 groups are hung on the nearest free-running `clk`
+- The spare flops of 33 of release 2.0's groups are hung on the nearest free-running `clk`
   leaf after the tree is built, and those of the other 19 groups have their
   clock tied low until a change takes them (`runs/spares.rst`).
-- The DRC deck runs on 104 of the die's 520 windows, as the sign-off command
-  samples them.
+- The DRC deck runs on 104 of the L's 520 windows and 80 of the square's
+  400, as the sign-off command samples them.
 - 1,211 of the 9,965 registers' next states in sign-off's RTL check of
   release 2.0 rest on random cycles and not on a proof.
 - An equivalence check of a broken netlist against the RTL ends without an
