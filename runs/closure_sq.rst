@@ -365,7 +365,7 @@ gave SIGNOFF PASS with 29 checks and wrote the square's rows of
      - 13.61 mW
      - 14.54 mW
    * - cells that the layout adds, at most 9,500, spares aside
-     - 8,878, and 1,400 spares
+     - 8,872, and 1,400 spares
      - 8,815, and 1,300 spares
    * - cell area, at most 9,800 um2, spares aside
      - 9,345.4 um2, and 167.4 um2 of spares (1.79%)
