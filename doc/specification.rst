@@ -1727,8 +1727,10 @@ The channel of 37.15 um comes from the pin density of a bank (Floorplan). In
 the square each channel also carries the buses that fan out to all four
 update units, the stream-out's write-back data and the lane outputs, between
 the tiers, so it is 5.40 um wider, which adds 260 vertical tracks with the
-reserves below. The grid column is the width that 260 pin escapes need beside
-the banks, and it takes the stream-out's output registers.
+reserves below. The grid column holds the escapes of the grid pins that stand
+beside the east banks, and the stream-out's output registers. Without it (run
+floorplan-sq5), every grid pin must stand on the band's 27.5 um of the east
+edge.
 
 Regions and macros
 ~~~~~~~~~~~~~~~~~~
@@ -1897,7 +1899,9 @@ Spare cells, routing capacity and utilization
 
 The spare groups are the L's 25 cells on the same 28 um grid centred on the
 core (Spare cells), which gives 56 groups of 167.4 um2, 1.9% of the other
-cells, with every row site within 20 um of a group.
+cells at placement and 1.8% on the final layout, with every row site within
+20 um of a group. The utilization over the core at placement is 60.7% with
+the spares and 60.3% without (run closure-sq).
 
 .. list-table:: Capacity that global routing keeps back
    :header-rows: 1
@@ -1924,3 +1928,16 @@ closer, which took the global route's demand from 797,730 to 765,932 track
 gcells and its overflow from 6 to 3 (runs floorplan-sq3 and floorplan-sq4). At
 either density the placer puts some of the compensation chain's reciprocal
 logic into the channel of tier A.
+
+Closure of the square
+~~~~~~~~~~~~~~~~~~~~~
+
+The square is judged at placement by every path group, as release 2.0
+(Timing budgets), and its fixes are made in the floorplan first. The grid
+pins' span, the channels' width and the queue pair's place come from the
+placed and routed reports above. The flow's steps after placement are the
+L's: LVT sizing under a bar on SLVT, the bounded SLVT swap after the tree and
+the ECO stage's repair on its extraction. The release layout placed at
+-12.3 ps with ideal clocks, 1.5% of the period, and 1.9% of its cells are
+SLVT. No leaf is delayed (Clock scheduling). The figures are in the closure
+record of the square.
