@@ -1,6 +1,37 @@
 Releases
 ========
 
+Release 3.0
+-----------
+
+Release 3.0 of Sabaean-EGF is commit ``842f8ab``: a square derivative of
+release 2.0 for the central compute SoC (configuration ``egf_sq``), with
+release 2.0's RTL, synthesized netlist (``make synth-digest``) and 1.2 GHz
+grade, laid out anew in a 199.962 by 199.8 um slot. Its layout (run
+closure-sq) was built by the flow of ``83cce54`` and signed off with
+``--record`` under ``signoff/egf_sq.toml`` (run release-3.0-sq, SIGNOFF PASS
+with 29 checks). The own checks (scan shift through the eight chains,
+four-state reset, latency 17 on the RTL and the routed netlist, utilization
+and SLVT share, clock insertion), the read-back of the views, and the proof
+and trace of the register copies passed on it.
+
+On commit ``842f8ab``, ``signoff run signoff/egf_sq.toml --release`` gave
+SIGNOFF PASS with 30 checks and nothing open; its record check found every
+figure within 2% of run release-3.0-sq (run release-3.0):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 912 s
+   PASS  rtl          7 of 7 items passed, 1042 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS egf_sq: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own row in ``signoff/pending`` for the square, global routing's
+one edge one track over the capacity that it keeps, is no check of the
+sign-off command, so the release run does not judge it. Release 3.0 is not
+signed off at that target (README, Open).
+
 Release 2.0
 -----------
 

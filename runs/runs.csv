@@ -94,3 +94,4 @@ floorplan-sq5,release 2.0's synthesized netlist,detailed route,,,,8 tracks,0,390
 floorplan-sq6,release 2.0's synthesized netlist,detailed route,,,,4 tracks,0,39094,,"floorplan-sq5 at density 0.62; placed -100.5 ps"
 closure-sq,release 2.0's synthesized netlist,ECO,+15.0,0.0,,1 track,0,39094,60.7,"floorplan-sq4 with the queue pair moved 1.242 um west for the rail tails; placed -12.3 ps, +10.4 ps at global route; routed on the flow's extraction; the release's layout"
 release-3.0-sq,layout of run closure-sq,whole sign-off of signoff/egf_sq.toml with --record (SIGNOFF PASS 29 checks),+20.6,0.0,+8.7,1 track,0,39094,60.7,"logic 13.61 mW; IR 2.07% VDD and 1.31% VSS; SLVT 1.9%; 8872 cells added and 9345.4 um2 without the 1400 spares; clk against clk_cfg +0.2 ps"
+release-3.0,layout of run closure-sq at commit 842f8ab,whole sign-off of signoff/egf_sq.toml with --release,+20.6,0.0,+8.7,1 track,0,39094,60.7,"SIGNOFF PASS 30 checks with nothing open; record passes against run release-3.0-sq"

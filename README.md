@@ -36,8 +36,12 @@ specification's Square derivative section and its closure in
 The square's layout is run closure-sq (flow of `83cce54`). `signoff run
 signoff/egf_sq.toml --record` on it gave SIGNOFF PASS with 29 checks (run
 release-3.0-sq), and the own checks, the views check, the proof of the
-register copies and the latency check on its routed netlist passed. Release
-3.0 misses one target: global routing ends with one gcell edge one track
+register copies and the latency check on its routed netlist passed.
+Release 3.0 is commit `842f8ab`. On it, `signoff run signoff/egf_sq.toml
+--release` gave SIGNOFF PASS with 30 checks and nothing open (run
+release-3.0). The commits after it add to the specification, the records
+and this file, and change no RTL, flow script, setting or constraint.
+Release 3.0 misses one target: global routing ends with one gcell edge one track
 over the capacity that it keeps (M3, in a bank channel), with detailed
 routing clean, after eight runs on the floorplan and the router's settings,
 so release 3.0 is not signed off at that target (see Open).
@@ -106,7 +110,7 @@ today's lock on the earlier releases.
 | `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) |
 | global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean |
 | register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
