@@ -253,6 +253,7 @@ signoff-layout: $(SYNTH_NETLIST)
 	  $(MAKE) copies-equivalence copies-check || status=1; \
 	  for config in $(LAYOUT_CONFIGS_$(LAYOUT)); do signoff run $$config -j $(THREADS) || status=1; done; \
 	  $(MAKE) own-checks || status=1; $(MAKE) views-check || status=1; \
+	  $(MAKE) cycles-check-netlist || status=1; \
 	  exit $$status
 
 clean:

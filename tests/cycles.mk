@@ -41,9 +41,9 @@ cycles_inputs = for file in $(BENCH_FILES) $(CYCLES_RECORD) $(MACRO_MODELS); do 
 
 # the records of one copy against the committed ones; sets broken when a committed record is missing,
 # unreadable or not the one that the manifest lists, and differed to the runs whose records differ: copy
-# folder
+# folder, runs if not all
 define cycles_compare
-broken=0; differed=""; runs="$(CYCLES_RUNS)"; \
+broken=0; differed=""; runs="$(or $(2),$(CYCLES_RUNS))"; \
 if [ ! -f $(CYCLES_MANIFEST) ]; then echo "FAIL cycles: $(CYCLES_MANIFEST) is missing"; broken=1; runs=""; else \
   expected=$$(git rev-parse -q --verify '$(CYCLES_REFERENCE)^{commit}' 2>/dev/null || echo '$(CYCLES_REFERENCE)'); \
   revision=$$(sed -n 's/^revision //p' $(CYCLES_MANIFEST)); \
@@ -101,6 +101,96 @@ cycles-check-bad: $(CYCLES_DIR)/bad/verilator/bench
 	if [ $$broken = 1 ]; then echo "FAIL cycles-check-bad: the committed records cannot be used"; exit 1; fi; \
 	if [ -z "$$differed" ]; then echo "FAIL cycles-check-bad: no record differs on the longer clear"; exit 1; fi; \
 	echo "cycles-check-bad: the records differ in$$differed, as they must"
+
+# The same runs on a routed netlist, by default the layout's final one, in Verilator as the records were
+# made. The four-state simulator cannot serve here, because it shows the SRAM models' undefined read data and
+# the registers before reset as unknown where Verilator shows zeros.
+CYCLES_NETLIST ?= $(eco_results)/6_final.v
+CYCLES_NETLIST_DIR ?= $(CYCLES_DIR)/netlist$(layout_tag)
+CYCLES_NETLIST_BAD_DIR = $(CYCLES_DIR)/netlist$(layout_tag)_bad
+
+# The runs that hold grid_tready to a random share draw from Verilator's single random stream in two bench
+# processes at one falling edge, the command process and the grid_tready process. Their order follows
+# Verilator's schedule, which a netlist can change, so these runs can get other stimulus than the RTL build
+# that made the records although the bench passes them. They run only when named.
+CYCLES_NETLIST_ORDERED := +test=backpressure +test=epochs +test=random~+seed=1
+CYCLES_NETLIST_RUNS ?= $(filter-out $(CYCLES_NETLIST_ORDERED),$(CYCLES_RUNS))
+
+.PHONY: cycles-check-netlist cycles-check-netlist-bad
+
+# Verilator updates the kit's register tables at once, in an order of its own, so that behind the zero-delay
+# clock tree a register can take the new value of another one clocked at the same edge. Copies of the
+# register models store with a nonblocking assignment instead, as the RTL does. Each register starts at zero
+# like the RTL's, so a table that holds the inverted output starts at one.
+$(CYCLES_NETLIST_DIR)/cells/models.f: tests/cycles.mk | $(OWN_DIR)/cells/models.f
+	rm -rf $(@D) && mkdir -p $(@D)
+	printf '%s\n' 'module cycles_register #(parameter START = 0) (output reg q, input notifier, input clock,' \
+	  '  input data, input check);' '  initial q = START;' '  always @(posedge clock)' '    q <= data;' \
+	  'endmodule' > $(@D)/register.v
+	@while read -r option model; do case $$model in \
+	  *_SEQ_*) copy=$(@D)/$${model##*/}; \
+	    sed -E -e 's/^(\s*)altos_dff \((int_fwire_IQN),/\1cycles_register #(1) register (\2,/' \
+	      -e 's/^(\s*)altos_dff \((int_fwire_IQ),/\1cycles_register #(0) register (\2,/' $$model > $$copy || exit 1; \
+	    if grep -qE '^\s*altos_dff \(' $$copy || ! grep -q 'cycles_register' $$copy; \
+	    then echo "FAIL cycles-check-netlist: not every register of $$model is replaced"; exit 1; fi; \
+	    echo "-v $$copy" >> $@.new;; \
+	  *) echo "$$option $$model" >> $@.new;; \
+	esac; done < $|
+	echo "-v $(@D)/register.v" >> $@.new
+	mv $@.new $@
+
+$(CYCLES_NETLIST_DIR)/inputs.sha256: FORCE
+	@test -f $(CYCLES_NETLIST) || { echo "FAIL cycles-check-netlist: no $(CYCLES_NETLIST)"; exit 1; }
+	$(call hash_inputs,$@,$(CYCLES_NETLIST) rtl/egf_pkg.sv $(BENCH_FILES) $(CYCLES_RECORD) $(MACRO_MODELS) tests/cycles.mk)
+
+$(CYCLES_NETLIST_DIR)/verilator/bench: $(CYCLES_NETLIST_DIR)/inputs.sha256 $(CYCLES_NETLIST_DIR)/cells/models.f
+	rm -rf $(@D)
+	printf '%s\n' rtl/egf_pkg.sv $(CYCLES_NETLIST) $(MACRO_MODELS) > $(CYCLES_NETLIST_DIR)/bench.f
+	cat $(CYCLES_NETLIST_DIR)/cells/models.f >> $(CYCLES_NETLIST_DIR)/bench.f
+	printf '%s\n' $(BENCH_FILES) $(CYCLES_RECORD) >> $(CYCLES_NETLIST_DIR)/bench.f
+	$(call build_lanes_bench,$(CYCLES_NETLIST_DIR),$(CYCLES_NETLIST_DIR)/bench.f)
+
+# runs of a list side by side, THREADS at a time, each with a record, a log and an exit status; sets failed:
+# copy folder, runs
+define cycles_run_parallel
+for run in $(2); do \
+  $(cycles_name); log=$(1)/$${name%.record}.log; rm -f $(1)/$$name $$log $$log.status; \
+  { $(1)/verilator/bench $$args +period_ns=$(BENCH_PERIOD) +port_record=$(1)/$$name > $$log 2>&1; echo $$? > $$log.status; } & \
+  while [ $$(jobs -rp | wc -l) -ge $(THREADS) ]; do wait -n; done; \
+done; wait; \
+failed=0; for run in $(2); do \
+  $(cycles_name); log=$(1)/$${name%.record}.log; \
+  [ "$$(cat $$log.status 2>/dev/null)" = 0 ] && $(call bench_verdict,$$log) \
+    || { echo "bench FAIL $${name%.record} in $(1)"; failed=1; }; \
+done
+endef
+
+cycles-check-netlist: $(CYCLES_NETLIST_DIR)/verilator/bench
+	@echo "cycles-check-netlist: $(CYCLES_NETLIST) against the records of $$(sed -n 's/^revision //p' $(CYCLES_MANIFEST) 2>/dev/null)"
+	@start=$$SECONDS; $(call cycles_run_parallel,$(CYCLES_NETLIST_DIR),$(CYCLES_NETLIST_RUNS)); \
+	echo "cycles-check-netlist: $(words $(CYCLES_NETLIST_RUNS)) runs in $$((SECONDS - start)) s, $(THREADS) at a time"; \
+	$(call cycles_compare,$(CYCLES_NETLIST_DIR),$(CYCLES_NETLIST_RUNS)); \
+	if [ $$broken = 1 ]; then echo "FAIL cycles-check-netlist: the committed records cannot be used"; exit 1; fi; \
+	if [ -n "$$differed" ]; then echo "FAIL cycles-check-netlist: the cycles differ in$$differed"; exit 1; fi; \
+	if [ $$failed = 1 ]; then echo "FAIL cycles-check-netlist: a bench run failed"; exit 1; fi; \
+	echo "cycles-check-netlist: every run has the reference's cycles"
+
+# The comparison must fail on a copy of the netlist whose first scan output is gated with an OR instead of an
+# AND, so that it shows the last register of its chain in functional runs. The bench ignores scan outputs.
+cycles-check-netlist-bad:
+	@test -f $(CYCLES_NETLIST) || { echo "FAIL cycles-check-netlist-bad: no $(CYCLES_NETLIST)"; exit 1; }
+	mkdir -p $(CYCLES_NETLIST_BAD_DIR)
+	sed -e 's/^ AND2x2_ASAP7_75t_\([A-Z]*\) scan_out_gate_0 / OR2x2_ASAP7_75t_\1 scan_out_gate_0 /' $(CYCLES_NETLIST) \
+	  > $(CYCLES_NETLIST_BAD_DIR)/netlist.v
+	@! cmp -s $(CYCLES_NETLIST) $(CYCLES_NETLIST_BAD_DIR)/netlist.v \
+	  || { echo "FAIL cycles-check-netlist-bad: $(CYCLES_NETLIST) has no AND gate scan_out_gate_0"; exit 1; }
+	@log=$(CYCLES_NETLIST_BAD_DIR)/check.log; \
+	$(MAKE) --no-print-directory cycles-check-netlist CYCLES_NETLIST=$(CYCLES_NETLIST_BAD_DIR)/netlist.v \
+	  CYCLES_NETLIST_DIR=$(CYCLES_NETLIST_BAD_DIR) CYCLES_NETLIST_RUNS=+test=forward > $$log 2>&1; \
+	sed -n '/^cycles-check-netlist: .* against /,$$p' $$log | grep -v '^make'; \
+	if ! grep -q '^FAIL cycles-check-netlist: the cycles differ in test=forward$$' $$log; \
+	then echo "FAIL cycles-check-netlist-bad: the records of the gated copy do not differ, log $$log"; exit 1; fi; \
+	echo "cycles-check-netlist-bad: the records differ on the scan output, as they must"
 
 # The records are written from the reference's RTL in the repository's history, fetched again when the
 # name points elsewhere. gzip -n leaves the name and date out, so equal records compress to equal files.

@@ -144,6 +144,7 @@ checker are the team tools named in `tools/README.rst`.
 | `make bench-lanes4` | the testbench at four lanes at both periods, from a copy of the package |
 | `make cases-check`, `make cases-check-bad` | the generator's cases against `tests/cases` byte for byte; the second must fail on a damaged copy |
 | `make cycles-check`, `make cycles-check-bad` | every run's output ports, cycle by cycle, on the tree's RTL against the committed records of release 1.2's function (`tests/cycles/reference`, written by `make cycles-records` from `b4532cc`); the second must fail on an RTL that the bench passes one cycle late |
+| `make cycles-check-netlist`, `make cycles-check-netlist-bad` | the cycle check on the layout's routed netlist (10 of the 13 runs unless `CYCLES_NETLIST_RUNS` names more); the second must fail on a netlist whose first scan output shows its chain |
 | `make constraints-check`, `make constraints-check-bad` | each grade's constraints against what `scripts/constraints.py` writes from `constraints/templates` |
 | `make synth` | synthesis at 833 ps at the slow corner |
 | `make synth-digest`, `make synth-digest-bad` | the synthesized netlist against release 2.0's digest (`views/egf_synth.sha256`); the second must fail on a netlist with one cell changed |
@@ -246,6 +247,16 @@ with `make eco-layout` on the final one (specification, Metal-only change).
   answer after about 20 minutes rather than with a difference, so a faulty
   netlist in CI costs that long before it fails.
 - The bank schedule checker runs on the RTL only, not on the netlists.
+- The cycle check on a routed netlist leaves out by default the three runs
+  that hold `grid_tready` to a random share (`backpressure`, `epochs`,
+  `random`). In them the bench's command process and its `grid_tready`
+  process draw from the simulator's one random stream at the same edge, in
+  an order that the build's schedule sets, so a netlist can get other
+  stimulus than the RTL. On release 2.0's routed netlist those three differ
+  from the records from cycle 2,900 on although the bench passes them; the
+  four-state simulator gives equal records there. On release 3.0's routed
+  netlist all 13 runs give the reference's records. The fix is a stream of
+  its own for that process in the testbench, which is locked.
 - The bench cannot tell which way a beat that races an enable write went,
   so it accepts both outcomes (`runs/bench_eco.rst`).
 - Timing that touches the SRAMs, power and IR drop rest on the SRAMs'
