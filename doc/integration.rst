@@ -438,7 +438,8 @@ Liberty views are kept in ``views/square``, apart from release 2.0's, whose
 file patterns do not reach into it.
 
 The detection pins are on the north edge from x = 4 to 78 um on M5 and M7,
-the grid stream on the east edge from y = 70 to 130 um on M4 and M6, and the
+the grid stream on the east edge within y = 70 to 130 um (85.5 to 120.1 um on
+the release layout) on M4 and M6, and the
 register slave, clocks, resets and scan ports on the west edge from y = 20
 to 180 um on M4 and M6. The order along each edge is the IO placer's, and the
 table below gives every pin.

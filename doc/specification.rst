@@ -1800,8 +1800,9 @@ Pins
      - M5, M7
    * - ``grid_``
      - 260
-     - east, y 70 to 130, around the stream-out band
-     - 4.3
+     - east, y 70 to 130 around the stream-out band; placed at y 85.5 to
+       120.1
+     - 7.5 where placed
      - M4, M6
    * - ``cfg_``, clocks, resets, scan
      - 127
@@ -1818,7 +1819,8 @@ The grid stream's span was 40 to 160 um in the first floorplans, where the
 register of ``grid_tready`` and the output registers were spread along 90 um
 of the column and ``grid_tready`` missed by 52.7 ps at placement (run
 floorplan-sq2). Held to 60 um around the band it kept +11.1 ps (run
-floorplan-sq3). The pin order along each edge is in the pin table of the
+floorplan-sq3), and the IO placer put the pins on 34.6 um of it in the
+release layout, against 43.9 um of the L's south edge. The pin order along each edge is in the pin table of the
 square (Integration notes).
 
 Wide buses
