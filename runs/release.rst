@@ -32,6 +32,39 @@ one edge one track over the capacity that it keeps, is no check of the
 sign-off command, so the release run does not judge it. Release 3.0 is not
 signed off at that target (README, Open).
 
+CI (``.ci/run``) passed from a clean clone of ``8e0152e`` with an environment
+of PATH and an empty HOME alone, in 1,142 s, with the square's placement and
+floorplan check and the cycle check in it.
+
+``make signoff`` from a clean clone of ``f3de69b`` (the commits after
+``842f8ab`` up to it change the specification and records alone) with an
+empty build folder and an empty ``HOME`` found the synthesized netlist equal
+to release 2.0's by digest, rebuilt both layouts, found both base digests
+equal to the committed ones, proved and traced the copies of both, and gave
+SIGNOFF PASS under all three configurations with the record checks passing
+and every figure equal. Release 2.0's final DEF has the sha256 of run
+closure-833's and the square's that of run closure-sq's. The own checks and
+views checks of both layouts, the cycle check and its failing case passed.
+It took 70 minutes at 8 threads (runs release-2.0-1200-clean2,
+release-2.0-937-clean2 and release-3.0-sq-clean):
+
+.. code-block:: text
+
+   synth-digest: .../build/synth/egf.v is release 2.0's netlist (fad720457b213c2a)
+   SIGNOFF PASS egf_1200: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS egf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   base digest passed: .../flow_sq/results/asap7/egf/eco/6_final.def matches views/square/egf_sq_base.digest,
+     macros 6, cells 64372, spares 1400, physical 80342, all 146120
+   SIGNOFF PASS egf_sq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   cycles-check: every run has the reference's cycles
+
+The cycle check on the routed netlist came after that commit. Run by hand on
+the square's final netlist with all 13 runs, it gave the reference's records
+in every run (``make cycles-check-netlist LAYOUT=egf_sq
+'CYCLES_NETLIST_RUNS=$(CYCLES_RUNS)'``, 96 s at 4 threads); on release 2.0's,
+the ten runs of its default pass and the three left out differ (README,
+Open).
+
 Release 2.0
 -----------
 

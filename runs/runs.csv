@@ -95,3 +95,6 @@ floorplan-sq6,release 2.0's synthesized netlist,detailed route,,,,4 tracks,0,390
 closure-sq,release 2.0's synthesized netlist,ECO,+15.0,0.0,,1 track,0,39094,60.7,"floorplan-sq4 with the queue pair moved 1.242 um west for the rail tails; placed -12.3 ps, +10.4 ps at global route; routed on the flow's extraction; the release's layout"
 release-3.0-sq,layout of run closure-sq,whole sign-off of signoff/egf_sq.toml with --record (SIGNOFF PASS 29 checks),+20.6,0.0,+8.7,1 track,0,39094,60.7,"logic 13.61 mW; IR 2.07% VDD and 1.31% VSS; SLVT 1.9%; 8872 cells added and 9345.4 um2 without the 1400 spares; clk against clk_cfg +0.2 ps"
 release-3.0,layout of run closure-sq at commit 842f8ab,whole sign-off of signoff/egf_sq.toml with --release,+20.6,0.0,+8.7,1 track,0,39094,60.7,"SIGNOFF PASS 30 checks with nothing open; record passes against run release-3.0-sq"
+release-3.0-sq-clean,synthesis 55506 cells from a clean clone of f3de69b (digest of release 2.0's netlist),make signoff with an empty build folder and HOME: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 track,0,39094,60.7,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-sq's; own checks and views check pass; 70 minutes at 8 threads for all three configurations"
+release-2.0-1200-clean2,layout of the same clean clone of f3de69b,make signoff: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; release 2.0's final DEF sha256 equal to run closure-833's from the tree that also builds the square"
+release-2.0-937-clean2,layout of run release-2.0-1200-clean2,make signoff: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"

@@ -39,7 +39,13 @@ release-3.0-sq), and the own checks, the views check, the proof of the
 register copies and the latency check on its routed netlist passed.
 Release 3.0 is commit `842f8ab`. On it, `signoff run signoff/egf_sq.toml
 --release` gave SIGNOFF PASS with 30 checks and nothing open (run
-release-3.0). The commits after it add to the specification, the records
+release-3.0). `make signoff` from a clean clone of `f3de69b`, with an empty
+build folder and HOME, rebuilt both layouts in 70 minutes at 8 threads and
+gave SIGNOFF PASS under all three configurations with the record checks
+passing and the same figures; release 2.0's final DEF equals run
+closure-833's by sha256 and the square's equals run closure-sq's, and the
+own checks, views checks and cycle check passed (runs
+release-2.0-1200-clean2, release-2.0-937-clean2, release-3.0-sq-clean). The commits after it add to the specification, the records
 and this file, and change no RTL, flow script, setting or constraint.
 Release 3.0 misses one target: global routing ends with one gcell edge one track
 over the capacity that it keeps (M3, in a bank channel), with detailed
@@ -90,7 +96,7 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq) |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) |
 |---|---|---|---|---|---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 and 3.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) |
 | hold at SS, TT and FF | >= 0; releases 1.1 to 3.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) |
