@@ -661,7 +661,8 @@ power at both clocks, and what software and the SoC see at either grade.
      - The square takes release 2.0's synthesized netlist, and only the
        layout's settings differ.
      - ``make synth-digest`` (the netlist against release 2.0's digest, in
-       CI); release 2.0's final DEF by sha256 in ``make signoff``
+       CI and ``make signoff``); release 2.0's base digest in ``make
+       signoff``, and its final DEF by sha256 (run release-2.0-1200-clean2)
    * - 64
      - Release 2.0's configurations match ``views/egf_*.lib``, which takes
        ``views/egf_sq_ss.lib`` of the square and fails their views check.
