@@ -45,10 +45,13 @@ gave SIGNOFF PASS under all three configurations with the record checks
 passing and the same figures; release 2.0's final DEF equals run
 closure-833's by sha256 and the square's equals run closure-sq's, and the
 own checks, views checks and cycle check passed (runs
-release-2.0-1200-clean2, release-2.0-937-clean2, release-3.0-sq-clean). The commits after it add to the specification, the records
-and this file, and change no RTL, flow script, setting or constraint.
-Release 3.0 misses one target: global routing ends with one gcell edge one track
-over the capacity that it keeps (M3, in a bank channel), with detailed
+release-2.0-1200-clean2, release-2.0-937-clean2, release-3.0-sq-clean). The
+commits after `842f8ab` add to the specification, the records and this file,
+and put the cycle check on the routed netlist into `make signoff`; none
+changes the RTL, a flow script or setting, or a constraint.
+
+Release 3.0 misses one target: global routing ends with one gcell edge one
+track over the capacity that it keeps (M3, in a bank channel), with detailed
 routing clean, after eight runs on the floorplan and the router's settings,
 so release 3.0 is not signed off at that target (see Open).
 
