@@ -32,9 +32,9 @@ one edge one track over the capacity that it keeps, is no check of the
 sign-off command, so the release run does not judge it. Release 3.0 is not
 signed off at that target (README, Open).
 
-CI (``.ci/run``) passed from a clean clone of ``8e0152e`` with an environment
-of PATH and an empty HOME alone, in 1,142 s, with the square's placement and
-floorplan check and the cycle check in it.
+CI (``.ci/run``) passed from clean clones of ``8e0152e`` and ``e5854d9`` with
+an environment of PATH and an empty HOME alone, in 1,142 s and 1,130 s, with
+the square's placement and floorplan check and the cycle check in it.
 
 ``make signoff`` from a clean clone of ``f3de69b`` (the commits after
 ``842f8ab`` up to it change the specification and records alone) with an

@@ -172,10 +172,10 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `8e0152e`,
-with an environment of PATH and an empty HOME alone, it passed in 1,142 s and
-left 1,561 MB in its build folder; the square's placement and the cycle check
-added about 200 s to release 2.0's 944 s.
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `e5854d9`,
+with an environment of PATH and an empty HOME alone, it passed in 1,130 s and
+left 1,562 MB in its build folder; the square's placement and the cycle check
+added about 190 s to release 2.0's 944 s.
 Each Verilator build keeps only its executable and each equivalence run drops
 its copy of the cell libraries, which keeps the build folder near 1 GB. The
 cycle check compares with committed records, so it needs no history and runs
