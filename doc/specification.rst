@@ -1820,7 +1820,7 @@ register of ``grid_tready`` and the output registers were spread along 90 um
 of the column and ``grid_tready`` missed by 52.7 ps at placement (run
 floorplan-sq2). Held to 60 um around the band it kept +11.1 ps (run
 floorplan-sq3), and the IO placer put the pins on 34.6 um of it in the
-release layout, against 43.9 um of the L's south edge. The pin order along each edge is in the pin table of the
+release layout, against 46.85 um of the L's south edge (x 104.75 to 151.60 um). The pin order along each edge is in the pin table of the
 square (Integration notes).
 
 Wide buses
