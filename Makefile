@@ -12,12 +12,22 @@ include scripts/own.mk
 -include flow/views.mk
 -include scripts/power.mk
 -include scripts/base.mk
+include scripts/pins.mk
 
 BUILD := $(shell mkdir -p build && realpath build)
 CONFIG := signoff/egf_1200.toml
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 FUNC_SDC := constraints/egf_1200_func.sdc
+SYNTH_NAME := synth
+
+# The split-bank derivative differs in its bank wrapper alone, so it has a file list, a synthesis and a
+# configuration of its own, and the other layouts keep release 2.0's netlist.
+ifeq ($(LAYOUT),egf_split)
+CONFIG := signoff/egf_split.toml
+RTL_LIST := rtl/split/files.f
+SYNTH_NAME := synth_split
+endif
 MACRO_MODELS := tests/models/fakeram_256x128.v tests/models/fakeram7_256x256.v
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -44,7 +54,7 @@ lint: $(RTL_LIST)
 
 # testbench, in Verilator and in the simulator, once for each run that design.json lists and at the period
 # of each grade's first clock, with the logs of a period in a folder of its own
-BENCH_DIR := $(BUILD)/bench
+BENCH_DIR := $(BUILD)/bench$(SYNTH_NAME:synth%=%)
 BENCH_DESIGNS := design.json design_1200.json
 
 # After a Verilator build only its executable is kept: the precompiled headers and objects take about
@@ -144,7 +154,7 @@ constraints-check-bad:
 	@echo "constraints-check-bad: the check failed on a changed delay, as it must"
 
 # synthesis at the slow corner
-SYNTH_DIR := $(BUILD)/synth
+SYNTH_DIR := $(BUILD)/$(SYNTH_NAME)
 SYNTH_NETLIST := $(SYNTH_DIR)/egf.v
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
@@ -180,7 +190,7 @@ synth-digest-bad: $(SYNTH_NETLIST)
 
 # equivalence of a netlist with the RTL, by default the synthesized one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_NAME ?= synth
+EQUIV_NAME ?= $(SYNTH_NAME)
 EQUIV_DIR := $(BUILD)/equivalence/$(EQUIV_NAME)
 
 $(BUILD)/equivalence/$(EQUIV_NAME).sha256: $(EQUIV_NETLIST) FORCE
@@ -218,7 +228,7 @@ ci-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
 
 ci-equivalence: $(PLACED_NETLIST)
-	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed
+	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed$(layout_tag)
 
 ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
