@@ -11,6 +11,10 @@ module egf_bank_schedule (
   bit outstanding [0:255];
   longint read_cycle [0:255];
 
+  // the schedule target counts these lines, so that a bind that matches no bank cannot pass
+  initial
+    $display("bank schedule check in %m");
+
   always @(posedge clk) begin
     if (!(egf_tb.rst_n && egf_tb.rst_cfg_n)) begin
       foreach (outstanding[word])
@@ -30,9 +34,10 @@ module egf_bank_schedule (
 
 endmodule
 
-bind fakeram7_256x256 egf_bank_schedule u_schedule (
+// The wrapper's chip enable is what every macro of the bank takes, so one checker serves either macro set.
+bind egf_sram_bank egf_bank_schedule u_schedule (
   .clk     (clk),
-  .ce      (ce_in),
-  .we      (we_in),
-  .address (addr_in)
+  .ce      (chip_enable),
+  .we      (we),
+  .address (addr)
 );

@@ -54,34 +54,58 @@ bench-lanes4: $(LANES4_DIR)/verilator/bench
 	  grep -H -e '^FIGURE' -e '^epoch figures' $$folder/verilator_test=workload.log || failed=1; \
 	done; exit $$failed
 
-# schedule check: quiet on the frozen RTL, and required to fire on a copy with the broken schedule
+# schedule check under each file list: quiet on the frozen RTL, and required to fire on a copy with the broken
+# schedule, with one checker in each of the four banks
+SCHEDULE_LISTS := rtl/files.f rtl/split/files.f
+SCHEDULE_BANKS := 4
+schedule_sources = $(foreach list,$(SCHEDULE_LISTS),$(list) $(shell sed -e 's|//.*||' $(list) 2>/dev/null))
+
 $(SCHEDULE_DIR)/inputs.sha256: FORCE
-	$(call hash_inputs,$@,$(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(SCHEDULE_CHECK) $(SCHEDULE_PATCH) $(MACRO_MODELS) tests/lanes.mk)
+	$(call hash_inputs,$@,$(schedule_sources) $(BENCH_FILES) $(SCHEDULE_CHECK) $(SCHEDULE_PATCH) $(MACRO_MODELS) tests/lanes.mk)
+
+# frozen and broken builds: folder, file list
+define schedule_frozen
+rm -rf $(1) && mkdir -p $(1)
+sed -e 's|//.*||' $(2) > $(1)/bench.f
+printf '%s\n' $(lanes_bench_sources) >> $(1)/bench.f
+$(call build_lanes_bench,$(1),$(1)/bench.f)
+endef
+
+define schedule_broken
+rm -rf $(1) && mkdir -p $(1)
+cp -r rtl $(1)/rtl
+patch -p1 --batch --forward -d $(1) < $(SCHEDULE_PATCH)
+sed -e 's|//.*||' -e 's|^rtl/|$(1)/rtl/|' $(2) > $(1)/bench.f
+printf '%s\n' $(lanes_bench_sources) >> $(1)/bench.f
+$(call build_lanes_bench,$(1),$(1)/bench.f)
+endef
 
 $(SCHEDULE_DIR)/frozen/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
-	rm -rf $(SCHEDULE_DIR)/frozen
-	mkdir -p $(SCHEDULE_DIR)/frozen
-	sed -e 's|//.*||' $(RTL_LIST) > $(SCHEDULE_DIR)/frozen/bench.f
-	printf '%s\n' $(lanes_bench_sources) >> $(SCHEDULE_DIR)/frozen/bench.f
-	$(call build_lanes_bench,$(SCHEDULE_DIR)/frozen,$(SCHEDULE_DIR)/frozen/bench.f)
+	$(call schedule_frozen,$(SCHEDULE_DIR)/frozen,rtl/files.f)
 
 $(SCHEDULE_DIR)/broken/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
-	rm -rf $(SCHEDULE_DIR)/broken
-	mkdir -p $(SCHEDULE_DIR)/broken
-	cp -r rtl $(SCHEDULE_DIR)/broken/rtl
-	patch -p1 --batch --forward -d $(SCHEDULE_DIR)/broken < $(SCHEDULE_PATCH)
-	sed -e 's|//.*||' -e 's|^rtl/|$(SCHEDULE_DIR)/broken/rtl/|' $(RTL_LIST) > $(SCHEDULE_DIR)/broken/bench.f
-	printf '%s\n' $(lanes_bench_sources) >> $(SCHEDULE_DIR)/broken/bench.f
-	$(call build_lanes_bench,$(SCHEDULE_DIR)/broken,$(SCHEDULE_DIR)/broken/bench.f)
+	$(call schedule_broken,$(SCHEDULE_DIR)/broken,rtl/files.f)
 
-bench-schedule-check: $(SCHEDULE_DIR)/frozen/verilator/bench $(SCHEDULE_DIR)/broken/verilator/bench
-	@failed=0; for run in $(BENCH_RUNS) +test=forward; do \
-	  if $(call lanes_run,$(SCHEDULE_DIR)/frozen,$(SCHEDULE_DIR)/frozen,$(BENCH_PERIOD)) && $(call bench_verdict,$$log); \
-	  then echo "pass frozen schedule $$name"; else echo "FAIL frozen schedule $$name"; failed=1; fi; \
-	done; \
-	run=+test=forward; $(call lanes_run,$(SCHEDULE_DIR)/broken,$(SCHEDULE_DIR)/broken,$(BENCH_PERIOD)); \
-	if grep -q 'BENCH FAIL' $$log && grep -q '$(SCHEDULE_MESSAGE)' $$log; \
-	then echo "pass broken schedule $$name: the schedule check fired"; \
-	  grep -m 1 '$(SCHEDULE_MESSAGE)' $$log; grep 'errors in run' $$log; \
-	else echo "FAIL broken schedule $$name: the schedule check did not fire"; failed=1; fi; \
-	exit $$failed
+$(SCHEDULE_DIR)/frozen_split/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
+	$(call schedule_frozen,$(SCHEDULE_DIR)/frozen_split,rtl/split/files.f)
+
+$(SCHEDULE_DIR)/broken_split/verilator/bench: $(SCHEDULE_DIR)/inputs.sha256
+	$(call schedule_broken,$(SCHEDULE_DIR)/broken_split,rtl/split/files.f)
+
+# a run counts only with one checker line for each bank: log
+schedule_bound = [ "$$(grep -c '^bank schedule check in ' $(1))" = $(SCHEDULE_BANKS) ]
+
+bench-schedule-check: $(foreach build,frozen broken frozen_split broken_split,$(SCHEDULE_DIR)/$(build)/verilator/bench)
+	@failed=0; for list in $(SCHEDULE_LISTS); do \
+	  case $$list in rtl/files.f) tag="";; *) tag=_$$(basename $$(dirname $$list));; esac; \
+	  frozen=$(SCHEDULE_DIR)/frozen$$tag; broken=$(SCHEDULE_DIR)/broken$$tag; \
+	  for run in $(BENCH_RUNS) +test=forward; do \
+	    if $(call lanes_run,$$frozen,$$frozen,$(BENCH_PERIOD)) && $(call bench_verdict,$$log) && $(call schedule_bound,$$log); \
+	    then echo "pass frozen schedule $$list $$name"; else echo "FAIL frozen schedule $$list $$name"; failed=1; fi; \
+	  done; \
+	  run=+test=forward; $(call lanes_run,$$broken,$$broken,$(BENCH_PERIOD)); \
+	  if grep -q 'BENCH FAIL' $$log && grep -q '$(SCHEDULE_MESSAGE)' $$log && $(call schedule_bound,$$log); \
+	  then echo "pass broken schedule $$list $$name: the schedule check fired"; \
+	    grep -m 1 '$(SCHEDULE_MESSAGE)' $$log; grep 'errors in run' $$log; \
+	  else echo "FAIL broken schedule $$list $$name: the schedule check did not fire, or is not bound in $(SCHEDULE_BANKS) banks"; failed=1; fi; \
+	done; exit $$failed
