@@ -2,9 +2,11 @@
 """Hold a placed DEF of egf and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import os
 import re
 import sys
 from collections import defaultdict
+from decimal import Decimal, InvalidOperation
 
 UTILIZATION_TOLERANCE = 1.5
 HOLD_BUFFERS_PER_INPUT = 5
@@ -24,12 +26,16 @@ SIGNAL_LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 SUPPLY_LAYERS = ("M1", "M8", "M9")
 WEST_PORTS = re.compile(r"^(cfg_.*|clk|clk_cfg|rst_n|rst_cfg_n|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
 BANK = re.compile(r"u_bank(\d)\W+u_ram$")
+BANK_HALF = re.compile(r"u_bank(\d)\W+u_ram_(lo|hi)$")
 QUEUE = re.compile(r"u_q(\d)\W+u_ram$")
 # DEF orientations: N is R0, FN is MY, FS is MX and S is R180
 BANK_ORIENT = {
     "pairs": {0: "FN", 1: "N", 2: "FN", 3: "N"},
     "tiers": {0: "S", 1: "FS", 2: "FN", 3: "N"},
+    "halves": {"0 lo": "S", "0 hi": "FS", "1 lo": "FN", "1 hi": "N",
+               "2 lo": "FN", "2 hi": "N", "3 lo": "S", "3 hi": "FS"},
 }
+BANK_MASTER = {"pairs": "fakeram7_256x256", "tiers": "fakeram7_256x256", "halves": "fakeram_256x128"}
 QUEUE_ORIENT = {0: "FN", 1: "N"}
 TURNED = ("E", "W", "FE", "FW")
 STREAM_BAND_MIN = 25.0
@@ -43,6 +49,21 @@ EDGE_COMPASS = {"top": "north", "bottom": "south", "left": "west", "right": "eas
 
 class CheckError(Exception):
     pass
+
+
+# LEF rectangles of one pin in um, each with its layer
+def pin_rects(body):
+    rects = []
+    layer = None
+    for match in re.finditer(r"LAYER (\w+)|RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;", body):
+        if match.group(1):
+            layer = match.group(1)
+            continue
+        x0, y0, x1, y1 = (Decimal(value) for value in match.groups()[1:])
+        rects.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    if re.search(r"\b(POLYGON|VIA)\b", body):
+        raise CheckError("a LEF pin has a polygon or via, which the check does not read")
+    return rects
 
 
 def read_lefs(paths):
@@ -71,15 +92,20 @@ def read_lefs(paths):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             kind = re.search(r"CLASS (\w+(?: \w+)?)", body)
             pins = {}
+            shapes = {}
             for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1", body, re.M | re.S):
                 direction = re.search(r"DIRECTION (\w+)", pin_body)
                 use = re.search(r"USE (\w+)", pin_body)
                 pins[pin] = (direction.group(1) if direction else "", use.group(1) if use else "SIGNAL")
+                if kind and kind.group(1) == "BLOCK":
+                    shapes[pin] = pin_rects(pin_body)
             macros[name] = {
                 "width": float(size.group(1)),
                 "height": float(size.group(2)),
+                "size": (Decimal(size.group(1)), Decimal(size.group(2))),
                 "class": kind.group(1) if kind else "",
                 "pins": pins,
+                "shapes": shapes,
             }
     if not layers or not macros:
         raise CheckError("the LEF files give no routing layers or no cells")
@@ -120,6 +146,23 @@ def sections(text, name):
     return [item.strip() for item in match.group(1).split(";") if item.strip()]
 
 
+# every rectangle of a DEF pin, on the die in database units
+def def_pin_rects(name, item):
+    if re.search(r"\+ (POLYGON|VIA) ", item):
+        raise CheckError(f"pin {name} has a polygon or via, which the check does not read")
+    rects = []
+    for port in re.split(r"\+ PORT\b", item)[1:] or [item]:
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        shapes = re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port)
+        if not place or place.group(4) != "N" or not shapes:
+            raise CheckError(f"a port of pin {name} is not placed, is placed turned, or has no shape")
+        x, y = int(place.group(2)), int(place.group(3))
+        for layer, x0, y0, x1, y1 in shapes:
+            x0, y0, x1, y1 = x + int(x0), y + int(y0), x + int(x1), y + int(y1)
+            rects.append((layer, min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)))
+    return sorted(rects)
+
+
 def read_def(path):
     try:
         text = open(path).read()
@@ -131,6 +174,7 @@ def read_def(path):
     if not units or not die:
         raise CheckError("the DEF has no units or die area")
     dbu = float(units.group(1))
+    design["dbu"] = int(units.group(1))
     design["die"] = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
     design["rows"] = []
     sites = set()
@@ -141,6 +185,10 @@ def read_def(path):
     if not design["rows"] or len(sites) != 1:
         raise CheckError(f"the DEF has no rows, or rows of several sites: {sorted(sites)}")
     design["site"] = sites.pop()
+    design["tracks"] = {}
+    for axis, origin, count, step, layer in re.findall(
+            r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\w+)", text, re.M):
+        design["tracks"][(axis, layer)] = (int(origin), int(count), int(step))
     design["components"] = {}
     for item in sections(text, "COMPONENTS"):
         match = re.match(r"- (\S+) (\S+)(.*)", item, re.S)
@@ -150,6 +198,7 @@ def read_def(path):
         design["components"][match.group(1)] = (
             match.group(2), int(place.group(2)) / dbu, int(place.group(3)) / dbu, place.group(4))
     design["pins"] = {}
+    design["pin_shapes"] = {}
     for item in sections(text, "PINS"):
         name = re.match(r"- (\S+)", item).group(1)
         if "+ USE POWER" in item or "+ USE GROUND" in item or "+ SPECIAL" in item:
@@ -163,6 +212,7 @@ def read_def(path):
         box = [(x + int(layer.group(2))) / dbu, (y + int(layer.group(3))) / dbu,
                (x + int(layer.group(4))) / dbu, (y + int(layer.group(5))) / dbu]
         design["pins"][name] = (layer.group(1), box, net.group(1) if net else name)
+        design["pin_shapes"][name] = def_pin_rects(name, item)
     design["nets"] = {}
     for item in sections(text, "NETS"):
         match = re.match(r"- (\S+)(.*)", item, re.S)
@@ -296,11 +346,98 @@ def pairs_plan(box, shape, track, report):
                  "banks from west to east in the order 0 to 3")
     report.check(box[("B", 3)][0] >= core_notch[0], "bank 3 under the notch")
     report.check(box[("B", 1)][2] < box[("B", 2)][0], "stream-out between the bank pairs")
+    queues_at_notch(box, shape, report)
+
+
+def queues_at_notch(box, shape, report):
+    core, core_notch = shape["core"], shape["core_notch"]
     report.check(box[("Q", 0)][2] < box[("Q", 1)][0] and box[("Q", 1)][2] <= core_notch[0]
                  and core_notch[0] - box[("Q", 1)][2] < 25 and core[3] - box[("Q", 1)][3] < 1,
                  "queue pair under the top edge at the notch's inner corner")
     report.check(box[("Q", 0)][1] > max(b[3] for key, b in box.items() if key[0] == "B"),
                  "queue pair above the lower band")
+
+
+# signal pin rectangles of a placed macro, on the die in database units
+def placed_pins(design, macros, name):
+    master, x, y, orient = design["components"][name]
+    cell = macros[master]
+    dbu = design["dbu"]
+    if orient in TURNED:
+        return []
+    width, height = cell["size"][0] * dbu, cell["size"][1] * dbu
+    x, y = round(x * dbu), round(y * dbu)
+    placed = []
+    for pin, rects in cell["shapes"].items():
+        if cell["pins"][pin][1] != "SIGNAL":
+            continue
+        for layer, x0, y0, x1, y1 in rects:
+            x0, y0, x1, y1 = x0 * dbu, y0 * dbu, x1 * dbu, y1 * dbu
+            if orient in ("FN", "S"):
+                x0, x1 = width - x1, width - x0
+            if orient in ("FS", "S"):
+                y0, y1 = height - y1, height - y0
+            placed.append((pin, layer, x + x0, y + y0, x + x1, y + y1))
+    return placed
+
+
+def pin_edge(design, macros, name):
+    pins = placed_pins(design, macros, name)
+    west = round(design["components"][name][1] * design["dbu"])
+    east = west + macros[design["components"][name][0]]["size"][0] * design["dbu"]
+    if pins and all(pin[2] == west for pin in pins):
+        return "west"
+    if pins and all(pin[4] == east for pin in pins):
+        return "east"
+    return "neither"
+
+
+# bank halves in facing pairs along the south edge of the L, stream-out between banks 1 and 2
+def halves_plan(box, banks, design, macros, settings, shape, track, report):
+    core, core_notch = shape["core"], shape["core_notch"]
+    if core_notch is None:
+        raise CheckError("the macro plan halves needs the notch of an L")
+    order = list(BANK_ORIENT["halves"])
+    half = {key: box[("B", key)] for key in order}
+    report.check(all(0 <= half[key][1] - core[1] < track for key in order),
+                 "bank halves on the south edge, within one M4 track")
+
+    origin, count, step = design["tracks"].get(("Y", "M4"), (None, None, None))
+    if origin is None:
+        raise CheckError("the DEF has no horizontal M4 tracks")
+    pins, off = 0, []
+    for key in order:
+        for pin, layer, _x0, y0, _x1, y1 in placed_pins(design, macros, banks[key]):
+            pins += 1
+            position = ((y0 + y1) / 2 - origin) / step
+            if layer != "M4" or position != int(position) or not 0 <= position < count:
+                off.append(f"{pin} of bank {key}")
+    report.check(pins and not off, f"{pins} signal pins of the bank halves on M4 tracks"
+                 + (f", not {len(off)} such as {off[0]}" if off else ""))
+
+    report.check(all(half[west][2] <= half[east][0] for west, east in zip(order, order[1:])),
+                 "bank halves from west to east in the order " + ", ".join(order))
+    edges = {key: pin_edge(design, macros, banks[key]) for key in order}
+    wrong = [f"{key} {edges[key]}" for key in order if edges[key] != ("east" if key.endswith("lo") else "west")]
+    report.check(not wrong, "pins of each lo half on its east edge and of each hi half on its west edge"
+                 + (f", not bank {wrong[0]}" if wrong else ""))
+    channels = [half[f"{index} hi"][0] - half[f"{index} lo"][2] for index in range(4)]
+    report.check(min(channels) > 0 and max(channels) - min(channels) < 0.0005,
+                 f"each bank's halves face one channel, equal for the four banks: "
+                 + ", ".join(f"{channel:.3f}" for channel in channels) + " um")
+    report.check(min(half["3 lo"][0], half["3 hi"][0]) >= core_notch[0], "bank 3 under the notch")
+
+    stream_band = float(setting(settings, "STREAM_BAND"))
+    start, end = half["1 hi"][2], half["2 lo"][0]
+    report.check(end - start > stream_band - 0.0005, f"stream-out between banks 1 and 2 from {start:.3f} to "
+                 f"{end:.3f} um, {end - start:.3f} um wide (STREAM_BAND {stream_band:g} um)")
+    grid = [pin_box for name, (_layer, pin_box, _net) in design["pins"].items() if name.startswith("grid_")]
+    if not grid:
+        raise CheckError("the DEF has no grid_ pins")
+    low, high = min(pin_box[0] for pin_box in grid), max(pin_box[2] for pin_box in grid)
+    report.check(start <= low and high <= end,
+                 f"{len(grid)} grid pins from {low:.3f} to {high:.3f} um, within the stream-out")
+    queues_at_notch(box, shape, report)
 
 
 # bank tiers with the stream-out band between them, queue pair under the ingress band
@@ -348,20 +485,25 @@ def macro_placement(design, macros, pitches, settings, shape, report):
             continue
         if orient in TURNED:
             turned.append(f"{name} {orient}")
-        bank, queue = BANK.search(name), QUEUE.search(name)
-        if master == "fakeram7_256x256" and bank:
+        bank, bank_half, queue = BANK.search(name), BANK_HALF.search(name), QUEUE.search(name)
+        if master == BANK_MASTER[plan] and bank and plan != "halves":
             banks[int(bank.group(1))] = name
+        elif master == BANK_MASTER[plan] and bank_half and plan == "halves":
+            banks[f"{bank_half.group(1)} {bank_half.group(2)}"] = name
         elif master == "fakeram_256x128" and queue:
             queues[int(queue.group(1))] = name
         else:
             report.check(False, f"macro {name} ({master}) is known to the floorplan")
-    report.check(sorted(banks) == [0, 1, 2, 3] and sorted(queues) == [0, 1], "four grid banks and two queue SRAMs")
+    complete = sorted(banks) == sorted(BANK_ORIENT[plan]) and sorted(queues) == [0, 1]
+    report.check(complete, f"{'eight grid bank halves' if plan == 'halves' else 'four grid banks'} "
+                 "and two queue SRAMs")
     report.check(not turned, "no macro turned by 90 degrees" + (f", not {turned[0]}" if turned else ""))
-    if sorted(banks) != [0, 1, 2, 3] or sorted(queues) != [0, 1]:
+    if not complete:
         return
-    for index, name in banks.items():
-        orient = design["components"][name][3]
-        report.check(orient == BANK_ORIENT[plan][index], f"bank {index} orientation {orient}")
+    for index, planned in BANK_ORIENT[plan].items():
+        orient = design["components"][banks[index]][3]
+        report.check(orient == planned, f"bank {index} orientation {orient}"
+                     + (f", planned {planned}" if orient != planned else ""))
     for index, name in queues.items():
         orient = design["components"][name][3]
         report.check(orient == QUEUE_ORIENT[index], f"queue SRAM {index} orientation {orient}")
@@ -369,6 +511,8 @@ def macro_placement(design, macros, pitches, settings, shape, report):
     box.update({("Q", index): placed_box(design, macros, name) for index, name in queues.items()})
     if plan == "pairs":
         pairs_plan(box, shape, pitches["M4"], report)
+    elif plan == "halves":
+        halves_plan(box, banks, design, macros, settings, shape, pitches["M4"], report)
     else:
         tiers_plan(box, settings, shape, pitches["M4"], report)
     names = list(box)
@@ -456,6 +600,63 @@ def pin_sides(design, layers, settings, shape, report):
                          + (f", not {len(found)} such as {found[0]}" if found else ""))
     else:
         report.check(not misplaced, f"{len(design['pins'])} signal pins on their edges and layers")
+
+
+def dictionary_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def whole(value):
+    return int(value) if value == value.to_integral_value() else value.normalize()
+
+
+def describe(rects):
+    return " ".join(f"{layer} ({' '.join(f'{value:g}' for value in rect)})" for layer, *rect in rects)
+
+
+# a drop-in for the slot: every signal pin exactly as the abstract has it
+def abstract_pins(design, settings, shape, report):
+    project = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    path = setting(settings, "PIN_ABSTRACT").replace("$(project_dir)", project)
+    if "$" in path:
+        raise CheckError(f"PIN_ABSTRACT names a make variable that the check does not know: {path}")
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise CheckError(f"cannot read the abstract {path}: {error}")
+    macro = re.search(r"^MACRO (\S+)\s*\n(.*?)^END \1\s*$", text, re.M | re.S)
+    size = re.search(r"^\s*SIZE (\S+) BY (\S+)", macro.group(2), re.M) if macro else None
+    if not size:
+        raise CheckError(f"the abstract {path} has no macro or no size")
+    name = os.path.relpath(path, project)
+    dbu = design["dbu"]
+    die = shape["die"]
+    width, height = Decimal(size.group(1)), Decimal(size.group(2))
+    report.check(round((die[2] - die[0]) * dbu) == width * dbu and round((die[3] - die[1]) * dbu) == height * dbu,
+                 f"die {die[2] - die[0]:g} by {die[3] - die[1]:g} um, the size of the abstract {name}")
+
+    expected = {}
+    for pin, body in re.findall(r"^\s*PIN (\S+)\s*\n(.*?)^\s*END \1\s*$", macro.group(2), re.M | re.S):
+        use = re.search(r"USE (\w+)", body)
+        if use and use.group(1) != "SIGNAL":
+            continue
+        rects = [(layer, *(whole(value * dbu) for value in rect)) for layer, *rect in pin_rects(body)]
+        if not rects:
+            raise CheckError(f"pin {pin} of {name} has no shape")
+        expected[pin] = sorted(rects)
+    placed = design["pin_shapes"]
+    missing = sorted(set(expected) - set(placed), key=dictionary_order)
+    extra = sorted(set(placed) - set(expected), key=dictionary_order)
+    report.check(not missing and not extra, f"the DEF holds exactly the {len(expected)} signal pins of {name}"
+                 + (f", not {', '.join(missing[:3])}{' and more' if len(missing) > 3 else ''} "
+                    f"({len(missing)} missing)" if missing else "")
+                 + (f", not {', '.join(extra[:3])}{' and more' if len(extra) > 3 else ''} "
+                    f"({len(extra)} extra)" if extra else ""))
+    moved = [pin for pin in sorted(set(expected) & set(placed), key=dictionary_order) if placed[pin] != expected[pin]]
+    report.check(not moved, f"{len(expected)} signal pins at the place, layer and size of {name} in database units"
+                 + (f", not {len(moved)}: {', '.join(moved[:3])}{' and more' if len(moved) > 3 else ''}, "
+                    f"first {moved[0]} at {describe(placed[moved[0]])} against {describe(expected[moved[0]])}"
+                    if moved else ""))
 
 
 def chains(design, macros, report):
@@ -641,10 +842,12 @@ def main():
             raise CheckError("the die is not the outline of DIE_AREA, so the placement is not checked against its plan")
         macro_placement(design, macros, pitches, settings, shape, report)
         pin_sides(design, layers, settings, shape, report)
+        if settings.get("PIN_ABSTRACT"):
+            abstract_pins(design, settings, shape, report)
         chains(design, macros, report)
         spare_cells(design, macros, settings, report)
         routing_layers(design, settings, shape, report)
-    except (CheckError, KeyError, ValueError, AttributeError) as error:
+    except (CheckError, KeyError, ValueError, AttributeError, InvalidOperation) as error:
         print(f"FAIL  the check could not run: {error!r}")
         return 1
     if report.failures:
