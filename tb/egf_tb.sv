@@ -256,11 +256,23 @@ module egf_tb;
   int ready_arg = 0;
   int ready_count = 0;
 
+  // The random share draws from a generator of its own (xorshift32, seeded from the seed). Drawn from
+  // $urandom, it shared one stream with the detection driver at the same falling edge, so the pattern
+  // followed the simulator's order of the two processes, which a netlist can change.
+  bit [31:0] ready_state = 32'h1;
+
+  function automatic int ready_draw();
+    ready_state ^= ready_state << 13;
+    ready_state ^= ready_state >> 17;
+    ready_state ^= ready_state << 5;
+    return int'(ready_state % 100);
+  endfunction
+
   always @(negedge clk) begin
     case (ready_mode)
       0: grid_tready = 1'b1;
       1: grid_tready = ~grid_tready;
-      2: grid_tready = $urandom_range(99) < ready_arg;
+      2: grid_tready = ready_draw() < ready_arg;
       3: begin
         ready_count = (ready_count + 1) % ready_arg;
         grid_tready = ready_count == 0;
@@ -1031,6 +1043,9 @@ module egf_tb;
     trace = $test$plusargs("trace");
     trace_bus = $test$plusargs("trace_bus");
     void'($urandom(seed));
+    ready_state = 32'h9e3779b9 ^ 32'(seed);
+    if (ready_state == 0)
+      ready_state = 32'h1;
     if (test_name == "random") begin
       case_path = $sformatf("%s/random_%0d.cmd", CASE_DIR, seed);
       grid_path = $sformatf("%s/random_%0d.grid", CASE_DIR, seed);

@@ -109,12 +109,8 @@ CYCLES_NETLIST ?= $(eco_results)/6_final.v
 CYCLES_NETLIST_DIR ?= $(CYCLES_DIR)/netlist$(layout_tag)
 CYCLES_NETLIST_BAD_DIR = $(CYCLES_DIR)/netlist$(layout_tag)_bad
 
-# The runs that hold grid_tready to a random share draw from Verilator's single random stream in two bench
-# processes at one falling edge, the command process and the grid_tready process. Their order follows
-# Verilator's schedule, which a netlist can change, so these runs can get other stimulus than the RTL build
-# that made the records although the bench passes them. They run only when named.
-CYCLES_NETLIST_ORDERED := +test=backpressure +test=epochs +test=random~+seed=1
-CYCLES_NETLIST_RUNS ?= $(filter-out $(CYCLES_NETLIST_ORDERED),$(CYCLES_RUNS))
+# every run, as on the RTL
+CYCLES_NETLIST_RUNS ?= $(CYCLES_RUNS)
 
 .PHONY: cycles-check-netlist cycles-check-netlist-bad
 
