@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/split_checks.mk
 include scripts/own.mk
 -include scripts/duplicate.mk
 -include tests/lanes.mk

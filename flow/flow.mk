@@ -16,7 +16,7 @@ ifndef ORFS_MAKE
 $(error ORFS_MAKE is not set: the tool settings must be included before flow/flow.mk)
 endif
 
-.PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route \
+.PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route layout-global-route \
 	layout-finish layout-eco layout-spares-bad layout-spares-final layout-def layout-check layout-check-spares-bad layout-check-bad layout-picture layout-picture-routed layout-spares-picture \
 	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes layout-sram-lead
 
@@ -43,6 +43,10 @@ layout-cts:
 
 layout-route:
 	$(ORFS_MAKE) do-route
+
+# global route alone, to judge congestion and timing before detailed routing
+layout-global-route:
+	$(ORFS_MAKE) do-5_1_grt
 
 layout-finish:
 	$(ORFS_MAKE) do-finish

@@ -41,7 +41,7 @@ foreach cell [get_cells *] {
     }
     foreach pin [get_pins -of_objects $cell -filter "direction==input"] {
       set port [get_name [get_property $pin liberty_port]]
-      set macro [string match *.u_ram $name]
+      set macro [regexp {\.u_ram(_lo|_hi)?$} $name]
       if {$port in {D ENA} || ($macro && ![string match clk* $port])} {
         dict lappend unit_pins $unit $pin
       }

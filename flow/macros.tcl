@@ -36,14 +36,17 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master getName] eq "fakeram7_256x256" && [regexp {u_bank([0-3])\W+u_ram$} $name -> index]} {
     dict set banks $index $inst
+  } elseif {[$master getName] eq "fakeram_256x128" && [regexp {u_bank([0-3])\W+u_ram_(lo|hi)$} $name -> index half]} {
+    dict set banks $index$half $inst
   } elseif {[$master getName] eq "fakeram_256x128" && [regexp {u_q([01])\W+u_ram$} $name -> index]} {
     dict set queues $index $inst
   } else {
     utl::error FLW 721 "macro $name ([$master getName]) has no place in the floorplan"
   }
 }
-if {[dict size $banks] != 4 || [dict size $queues] != 2} {
-  utl::error FLW 722 "expected four grid banks and two queue SRAMs"
+set bank_macros [expr {$::env(MACRO_PLAN) eq "halves" ? 8 : 4}]
+if {[dict size $banks] != $bank_macros || [dict size $queues] != 2} {
+  utl::error FLW 722 "expected $bank_macros grid bank macros and two queue SRAMs"
 }
 
 # cells that serve one macro pin
@@ -122,7 +125,7 @@ proc on_track {y master direction {flipped 0}} {
   return [expr {$y - $offset}]
 }
 
-set bank_master [[dict get $banks 0] getMaster]
+set bank_master [[lindex [dict values $banks] 0] getMaster]
 set queue_master [[dict get $queues 0] getMaster]
 set bank_channel [snap [channel_width $bank_master] $site_width]
 set queue_channel [snap [channel_width $queue_master] $site_width]
@@ -143,6 +146,43 @@ if {$::env(MACRO_PLAN) eq "pairs"} {
   # queue pair under the top edge, at the notch's inner corner
   # The ingress strip between the pair and the notch holds the detection
   # registers and the time correction.
+  set ingress_width [snap [expr {17.28 * $dbu}] $site_width]
+  set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$queue_master getHeight]) / $row_height) * $row_height}]
+  set queue_bottom [on_track $queue_bottom $queue_master down]
+  set queue_x [dict create \
+    1 [expr {$notch_x - $ingress_width - $queue_width}] \
+    0 [expr {$notch_x - $ingress_width - 2 * $queue_width - $queue_channel}]]
+  set queue_orient [dict create 0 MY 1 R0]
+} elseif {$::env(MACRO_PLAN) eq "halves"} {
+  # lower band: each bank's two halves facing its channel, the stream-out
+  # between banks 1 and 2 under the grid pins
+  # The channels give way to the stream-out, which keeps release 2.0's width.
+  # The outer banks are mirrored top to bottom, so that their read data, at
+  # the top of their pin edge, crosses the inner banks on M6 above the inner
+  # banks' own read data rather than over it.
+  set rule_channel $bank_channel
+  set stream_width [expr {round($::env(STREAM_BAND) * $dbu)}]
+  set bank_channel [expr {int(([$core dx] - 8 * $bank_width - $stream_width) / 4 / $site_width) * $site_width}]
+  puts [format "macros: bank channels %.2f um against the rule's %.2f um" [to_um $bank_channel] [to_um $rule_channel]]
+  set pair_width [expr {2 * $bank_width + $bank_channel}]
+  set west_x [dict create 0 [$core xMin] 1 [expr {[$core xMin] + $pair_width}] \
+    3 [expr {[$core xMax] - $pair_width}] 2 [expr {[$core xMax] - 2 * $pair_width}]]
+  set bank_x {}
+  set bank_y {}
+  set bank_orient {}
+  foreach index {0 1 2 3} {
+    set mirrored [expr {$index in {0 3}}]
+    set x [dict get $west_x $index]
+    dict set bank_x ${index}lo $x
+    dict set bank_x ${index}hi [expr {$x + $bank_width + $bank_channel}]
+    dict set bank_orient ${index}lo [expr {$mirrored ? "R180" : "MY"}]
+    dict set bank_orient ${index}hi [expr {$mirrored ? "MX" : "R0"}]
+    foreach half {lo hi} {
+      dict set bank_y $index$half [on_track [$core yMin] $bank_master up $mirrored]
+    }
+  }
+
+  # queue pair under the top edge, at the notch's inner corner, as in release 2.0
   set ingress_width [snap [expr {17.28 * $dbu}] $site_width]
   set queue_bottom [expr {[$core yMin] + int(([$core yMax] - [$core yMin] - [$queue_master getHeight]) / $row_height) * $row_height}]
   set queue_bottom [on_track $queue_bottom $queue_master down]
@@ -276,9 +316,82 @@ foreach inst [dict values $banks] {
 if {$::env(MACRO_PLAN) eq "pairs"} {
   set stream_start [[[dict get $banks 1] getBBox] xMax]
   set stream_end [[[dict get $banks 2] getBBox] xMin]
+} elseif {$::env(MACRO_PLAN) eq "halves"} {
+  set stream_start [[[dict get $banks 1hi] getBBox] xMax]
+  set stream_end [[[dict get $banks 2lo] getBBox] xMin]
 } else {
   set stream_start [[[dict get $banks 0] getBBox] yMax]
   set stream_end [[[dict get $banks 2] getBBox] yMin]
 }
 puts [format "macros: stream-out %.2f um wide, bank channels %.2f um, queue channel %.2f um" \
   [to_um [expr {$stream_end - $stream_start}]] [to_um $bank_channel] [to_um $queue_channel]]
+
+
+# each bank's update logic between its halves during global placement
+# Left free, the placer spreads a bank's update logic over both sides of the
+# inner banks, and the nets between its parts cross the inner halves on M6,
+# the one horizontal layer over a macro. A bank's update registers and every
+# cell whose outputs reach only them are held to the bank's pair and a strip
+# above it, and the regions are taken off after global placement
+# (flow/fences.tcl), so that legalization and later buffers use every row.
+if {$::env(MACRO_PLAN) eq "halves" && [info exists ::env(UPDATE_REGION_REACH)]} {
+  set owner [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_grid\.g_update\\?\[(\d)\\?\]\.} [$inst getName] -> unit]} {
+      dict set owner [$inst getName] $unit
+    }
+  }
+
+  # cells in the input cones of each unit's registers, stopping at registers
+  set frontier [dict keys $owner]
+  set registers [llength $frontier]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach name $frontier {
+      set unit [dict get $owner $name]
+      foreach iterm [[$block findInst $name] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} {
+            continue
+          }
+          set source [$driver getInst]
+          set master [$source getMaster]
+          if {[$master isSequential] || [$master getType] ne "CORE"} {
+            continue
+          }
+          set source_name [$source getName]
+          if {![dict exists $owner $source_name]} {
+            dict set owner $source_name $unit
+            lappend next $source_name
+          } elseif {[dict get $owner $source_name] ne $unit && [dict get $owner $source_name] ne "shared"} {
+            dict set owner $source_name shared
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+
+  set reach [expr {round($::env(UPDATE_REGION_REACH) * $dbu)}]
+  foreach index {0 1 2 3} {
+    set lo [[dict get $banks ${index}lo] getBBox]
+    set hi [[dict get $banks ${index}hi] getBBox]
+    set region [odb::dbRegion_create $block update_$index]
+    odb::dbBox_create $region [$lo xMin] [$core yMin] [$hi xMax] [expr {max([$lo yMax], [$hi yMax]) + $reach}]
+    set group [odb::dbGroup_create $region update_$index]
+    set members 0
+    dict for {name unit} $owner {
+      if {$unit eq $index} {
+        $group addInst [$block findInst $name]
+        incr members
+      }
+    }
+    puts [format "macros: %d cells of bank %d's update logic held to its pair and %.2f um above it" \
+      $members $index $::env(UPDATE_REGION_REACH)]
+  }
+  puts [format "macros: %d update registers, %d cells shared between units left free" $registers \
+    [llength [lsearch -all -exact [dict values $owner] shared]]]
+}

@@ -20,7 +20,52 @@ set edge_margin [expr {2 * $dbu}]
 set detection_ports [ports det_*]
 set west_ports [concat [ports cfg_*] clk clk_cfg rst_n rst_cfg_n scan_en [ports scan_in*] [ports scan_out*]]
 
-if {[info exists ::env(PIN_DETECTIONS)]} {
+if {[info exists ::env(PIN_ABSTRACT)]} {
+  # every signal pin where the abstract of the slot has it, on its layer and in its size
+  set lef [open $::env(PIN_ABSTRACT)]
+  set pin ""
+  set placed 0
+  foreach line [split [read $lef] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set use ""; set layer ""; set shapes {} }
+      USE { set use [lindex $words 1] }
+      LAYER { set layer [lindex $words 1] }
+      RECT { if {$pin ne ""} { lappend shapes [list $layer {*}[lrange $words 1 4]] } }
+      END {
+        if {$pin ne "" && [lindex $words 1] eq $pin} {
+          if {$use eq "SIGNAL"} {
+            if {[llength $shapes] != 1} {
+              utl::error FLW 732 "pin $pin has [llength $shapes] shapes in $::env(PIN_ABSTRACT)"
+            }
+            lassign [lindex $shapes 0] layer x0 y0 x1 y1
+            if {[$block findBTerm $pin] eq "NULL"} {
+              utl::error FLW 733 "pin $pin of $::env(PIN_ABSTRACT) is not a port of the block"
+            }
+            # place_pin centres a pin on a grid point, which would make the
+            # abstract's 69 nm pins on M6 and M7 70 nm long
+            set bterm [$block findBTerm $pin]
+            foreach old [$bterm getBPins] {
+              odb::dbBPin_destroy $old
+            }
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {round($x0 * $dbu)}] \
+              [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+            $bpin setPlacementStatus FIRM
+            incr placed
+          }
+          set pin ""
+        }
+      }
+    }
+  }
+  close $lef
+  set signals [llength [lsearch -all -exact [lmap bterm [$block getBTerms] {$bterm getSigType}] SIGNAL]]
+  if {$placed != $signals} {
+    utl::error FLW 734 "$placed of $signals signal ports placed from $::env(PIN_ABSTRACT)"
+  }
+  puts [format "pins: %d ports placed from %s" $placed $::env(PIN_ABSTRACT)]
+} elseif {[info exists ::env(PIN_DETECTIONS)]} {
   # each group on its span of an edge, given in um by the layout
   foreach {group names} [list PIN_DETECTIONS $detection_ports PIN_GRID [ports grid_*] PIN_WEST $west_ports] {
     lassign $::env($group) edge from to

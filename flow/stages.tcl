@@ -19,7 +19,7 @@ set ::stage_units {
   u_grid.u_scheduler.* "row scheduler"
   u_grid.g_lane* lanes
   u_grid.g_update* "bank update units"
-  u_grid.u_bank*.u_ram "grid banks"
+  u_grid.u_bank*.u_ram* "grid banks"
 }
 
 proc post_merge_stages {{last_cycle 17}} {
@@ -40,7 +40,7 @@ proc post_merge_stages {{last_cycle 17}} {
       }
       set cell [get_property $pin instance]
       set name [get_full_name $cell]
-      set macro [string match *.u_ram $name]
+      set macro [regexp {\.u_ram(_lo|_hi)?$} $name]
       if {!$macro && [get_name [get_property $pin liberty_port]] ne "D"} {
         continue
       }

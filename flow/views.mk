@@ -1,9 +1,11 @@
 .PHONY: views views-check views-check-bad views-update
 
 # Each layout has its own views: the L's (egf) in build/views and views/, the square's (egf_sq) in
-# build/views_sq and views/square/, with the layout's name as the prefix of their files.
+# build/views_sq and views/square/, the split-bank L's (egf_split) in build/views_split and views/split/,
+# with the layout's name as the prefix of their files.
 views_committed_egf := views
 views_committed_egf_sq := views/square
+views_committed_egf_split := views/split
 views_dir ?= $(abspath build)/views$(layout_tag)
 views_committed ?= $(or $(views_committed_$(LAYOUT)),$(error no committed folder for the views of $(LAYOUT)))
 views_prefix := $(LAYOUT)

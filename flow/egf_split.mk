@@ -1,0 +1,42 @@
+# release 4.0's L for the front and rear SoCs of the next platform: release 2.0's
+# slot, pins and M9 straps, with each grid bank in two 256x128 macros
+export SYNTH_NETLIST_FILES := $(project_dir)/build/synth_split/egf.v
+
+# outline: release 2.0's
+export DIE_AREA = 0 0 256.392 0 256.392 128.52 192.294 128.52 192.294 192.78 0 192.78
+export CORE_AREA = 1.08 1.08 255.312 1.08 255.312 127.44 191.214 127.44 191.214 191.7 1.08 191.7
+
+# bank halves in facing pairs along the south edge, the outer pairs mirrored top
+# to bottom, the stream-out between the inner pairs at release 2.0's width under
+# the grid pins, and the queue pair at the notch's inner corner
+export MACRO_PLAN = halves
+export STREAM_BAND = 46.93
+
+# Every macro here has the 256x128's 3.17 pins a micron, which need 1.62 um free
+# beside the pin edge (flow/macros.tcl), half of what the 256x256 needs, so the
+# rows come that much closer and the four channels keep release 2.0's row width.
+export MACRO_ROWS_HALO_X = 1.62
+
+# each bank's update logic held to its pair and 8 um above it during global
+# placement (flow/macros.tcl), and set free after it (flow/fences.tcl)
+export UPDATE_REGION_REACH = 8
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/fences.tcl
+
+# pins: release 2.0's, from its abstract
+export PIN_ABSTRACT = $(project_dir)/views/egf.lef
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# spare groups
+export SPARE_PITCH = 28
+export SPARE_REACH = 20
+export SPARE_CLOCK_REACH = 25
+export SPARE_GROUP = SDFHx1:3 INVx1:3 BUFx2:2 NAND2x1:2 NOR2x1:2 AND2x2:2 OR2x2:2 AND4x1:1 AO21x1:2 \
+  AO22x1:1 AOI22x1:1 XOR2x2:1 AO32x1:1 TIELOx1:1 TIEHIx1:1
+
+# capacity that global routing keeps back on each layer (flow/global_route.tcl)
+export ROUTING_ADJUSTMENTS = M2 0.4 M3 0.25 M4 0.2 M5 0.25 M6 0.1 M7 0.25
+
+# floorplan check: utilization over the core with the spares
+export CHECK_UTILIZATION = 53.6

@@ -1,0 +1,16 @@
+set block [ord::get_db_block]
+
+# regions of the update logic, which guide global placement alone
+set removed 0
+foreach group [$block getGroups] {
+  if {[string match update_* [$group getName]]} {
+    odb::dbGroup_destroy $group
+    incr removed
+  }
+}
+foreach region [$block getRegions] {
+  if {[string match update_* [$region getName]]} {
+    odb::dbRegion_destroy $region
+  }
+}
+puts "fences: $removed update regions taken off after global placement"
