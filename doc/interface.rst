@@ -196,6 +196,49 @@ epoch, before aging. ``grid_tvalid`` stays high until the beat is taken, and
 waits. Back-pressure of any length and pattern is allowed. With ``grid_tready`` held high,
 the 1024 beats of a pass leave on consecutive cycles.
 
+Stream timing
+~~~~~~~~~~~~~
+
+A pass reads the grid ahead of its beats. From the cycle in which the pass
+starts, the block reads one word a cycle in beat order, except in two cases.
+No word is read in a cycle that begins with four words held, where a word is
+held from the cycle after its read until its beat is taken. No word is read
+four cycles after the read of a word in the same bank, because that cycle
+writes the earlier word back aged. Row ``r`` lies in bank ``r mod 4``, so the
+four words of a row share a bank.
+
+The beat of a word read in cycle ``c`` is presented in cycle ``c + 3``, or in
+the cycle after the beat before it is taken if that is later. It is then
+taken in the first cycle with ``grid_tready`` high. ``grid_tready`` therefore
+moves a beat only through the takes, and a word that reaches an empty output
+is presented in cycle ``c + 3`` whether ``grid_tready`` is high or low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - beats seen at the port
+   * - ``grid_tready`` held high
+     - a word is read every cycle, and the 1024 beats leave on consecutive
+       cycles
+   * - a beat waits while four words have been held for four cycles, then
+       ``grid_tready`` stays high
+     - the waiting beat and the three behind it leave on four consecutive
+       cycles, the reads resume in the cycle after the first of them, and
+       the stream goes on without a gap
+   * - ``grid_tready`` low in some cycles and high in others
+     - reads spread out, and a read that meets the write-back of its bank
+       waits one cycle, so the stream can show a gap while ``grid_tready`` is
+       high; the gap ends three cycles after the read whatever
+       ``grid_tready`` does
+   * - first beat of a pass
+     - presented three cycles after the first read. The cycle in which a pass
+       starts is not seen at the ports, so the first read is known only when
+       the first beat does not follow the last beat of the previous pass at
+       once
+
+Releases 2.0 and 3.0 have this timing at both grades.
+
 Grid geometry
 -------------
 
