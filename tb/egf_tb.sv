@@ -120,6 +120,9 @@ module egf_tb;
   int det_extra_gap = 0;
   int response_delay = 0;
 
+  // grid passes that the stream timing check could not time
+  int stream_untimed_passes = 0;
+
   // workload figures
   real lane_use_min = 0.0;
   int latency_max = 0;
@@ -132,6 +135,8 @@ module egf_tb;
   endtask
 
   task automatic finish_run();
+    if (stream_untimed_passes > 0)
+      $display("%0d grid passes not timed, since their first beat followed the pass before at once", stream_untimed_passes);
     if (figures_taken) begin
       $display("FIGURE lane_cells_per_cycle %0.3f", lane_use_min);
       $display("FIGURE release_latency_cycles %0d", latency_max);
@@ -369,6 +374,106 @@ module egf_tb;
         beat_index = 0;
         pass_index++;
         passes_done++;
+      end
+    end
+  end
+
+  // grid stream timing
+  // The start of a pass is not seen at the ports, so its first beat places the first read three cycles
+  // earlier. A first beat that follows the last beat of the pass before at once leaves its read open, and
+  // that pass is not timed.
+  localparam int STREAM_HELD_WORDS = 4;
+  localparam int STREAM_READ_DELAY = 3;
+
+  longint stream_read[$];
+  int stream_word[$];
+  bit stream_reading = 1'b0;
+  int stream_next_word = 0;
+  int stream_bank_read [0:3];
+  bit stream_untimed = 1'b0;
+  longint stream_last_take = -8;
+
+  function automatic int stream_bank(input int word);
+    return (word / 4) % 4;
+  endfunction
+
+  task automatic stream_clear();
+    stream_read.delete();
+    stream_word.delete();
+    stream_reading = 1'b0;
+    stream_untimed = 1'b0;
+    foreach (stream_bank_read[i])
+      stream_bank_read[i] = -1;
+  endtask
+
+  initial
+    stream_clear();
+
+  always @(negedge clk) begin
+    bit expected;
+    int held;
+    longint cycle;
+    #(SETTLE_NS);
+    cycle = clk_cycle;
+    if (!(rst_n && rst_cfg_n) || clk_settled <= CFG_TO_CLK_RESET_MARGIN || !checks_enabled) begin
+      stream_clear();
+      stream_last_take = -8;
+    end else begin
+      expected = stream_read.size() > 0 && stream_read[0] + STREAM_READ_DELAY <= cycle;
+
+      // first beat of a pass, or a beat out of time
+      if (!stream_untimed && grid_tvalid === 1'b1 && !expected) begin
+        if (!stream_reading && stream_read.size() == 0) begin
+          if (stream_last_take >= cycle - 1) begin
+            stream_untimed = 1'b1;
+            stream_untimed_passes++;
+          end else begin
+            for (int word = 0; word < STREAM_READ_DELAY; word++) begin
+              stream_read.push_back(cycle - STREAM_READ_DELAY + word);
+              stream_word.push_back(word);
+              stream_bank_read[(cycle - STREAM_READ_DELAY + word) % 4] = 0;
+            end
+            stream_bank_read[cycle % 4] = -1;
+            stream_reading = 1'b1;
+            stream_next_word = STREAM_READ_DELAY;
+            expected = 1'b1;
+          end
+        end else begin
+          fail($sformatf("grid beat presented in cycle %0d, where beat %0d of the pass is due in cycle %0d",
+                         cycle, stream_word.size() > 0 ? stream_word[0] : stream_next_word,
+                         stream_read.size() > 0 ? stream_read[0] + STREAM_READ_DELAY : -1));
+          stream_clear();
+          stream_untimed = 1'b1;
+        end
+      end else if (!stream_untimed && grid_tvalid !== 1'b1 && expected) begin
+        fail($sformatf("beat %0d of the pass not presented in cycle %0d, %0d cycles after its read and after the beat before it was taken",
+                       stream_word[0], cycle, cycle - stream_read[0]));
+        stream_clear();
+        stream_untimed = 1'b1;
+      end
+
+      // the beat taken at the next rising edge, and the read in this cycle
+      held = stream_read.size();
+      if (grid_tvalid === 1'b1 && grid_tready) begin
+        stream_last_take = cycle;
+        if (stream_untimed) begin
+          if (grid_tlast === 1'b1)
+            stream_clear();
+        end else begin
+          void'(stream_read.pop_front());
+          void'(stream_word.pop_front());
+        end
+      end
+      if (!stream_untimed) begin
+        if (stream_reading && held < STREAM_HELD_WORDS && stream_bank_read[cycle % 4] != stream_bank(stream_next_word)) begin
+          stream_read.push_back(cycle);
+          stream_word.push_back(stream_next_word);
+          stream_bank_read[cycle % 4] = stream_bank(stream_next_word);
+          stream_next_word++;
+          if (stream_next_word == PASS_BEATS)
+            stream_reading = 1'b0;
+        end else
+          stream_bank_read[cycle % 4] = -1;
       end
     end
   end
