@@ -167,21 +167,24 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-# Both layouts take release 2.0's synthesized netlist, so its digest is held to the committed one, which
-# make synth-digest-update writes. The check must fail on a copy with one cell changed.
-SYNTH_DIGEST := views/egf_synth.sha256
-SYNTH_DIGEST_BAD := $(BUILD)/synth_digest_bad
+# The L and the square take release 2.0's synthesized netlist, and the split-bank derivative its own, so
+# each netlist's digest is held to the committed one, which make synth-digest-update writes. The check must
+# fail on a copy with one cell changed.
+SYNTH_DIGEST := $(if $(filter synth_split,$(SYNTH_NAME)),views/split/egf_split_synth.sha256,views/egf_synth.sha256)
+SYNTH_OWNER := $(if $(filter synth_split,$(SYNTH_NAME)),release 4.0's split-bank netlist,release 2.0's netlist)
+SYNTH_DIGEST_BAD := $(BUILD)/synth_digest_bad$(SYNTH_NAME:synth%=%)
 synth_digest_check = expected=$$(grep -v '^\#' $(SYNTH_DIGEST) | cut -d' ' -f1); actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
   [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]
 
 .PHONY: synth-digest synth-digest-update synth-digest-bad
 synth-digest: $(SYNTH_NETLIST)
-	@$(call synth_digest_check,$(SYNTH_NETLIST)) || { echo "FAIL synth-digest: $(SYNTH_NETLIST) is not release 2.0's netlist"; exit 1; }
-	@echo "synth-digest: $(SYNTH_NETLIST) is release 2.0's netlist ($$(cut -c1-16 <(sha256sum < $(SYNTH_NETLIST))))"
+	@$(call synth_digest_check,$(SYNTH_NETLIST)) || { echo "FAIL synth-digest: $(SYNTH_NETLIST) is not $(SYNTH_OWNER)"; exit 1; }
+	@echo "synth-digest: $(SYNTH_NETLIST) is $(SYNTH_OWNER) ($$(cut -c1-16 <(sha256sum < $(SYNTH_NETLIST))))"
 
 synth-digest-update: $(SYNTH_NETLIST)
-	{ echo '# written by make synth-digest-update: sha256 of the synthesized netlist that both layouts take'; \
-	  sha256sum < $(SYNTH_NETLIST) | sed -e 's| -$$| build/synth/egf.v|'; } > $(SYNTH_DIGEST)
+	@mkdir -p $(dir $(SYNTH_DIGEST))
+	{ echo '# written by make synth-digest-update: sha256 of the synthesized netlist that the layouts of its file list take'; \
+	  sha256sum < $(SYNTH_NETLIST) | sed -e 's| -$$| build/$(SYNTH_NAME)/egf.v|'; } > $(SYNTH_DIGEST)
 
 synth-digest-bad: $(SYNTH_NETLIST)
 	@mkdir -p $(SYNTH_DIGEST_BAD)
@@ -245,12 +248,13 @@ ci: ci-front
 
 # every level from a clean checkout to GDS for each layout, the sign-off of each configuration on its layout,
 # and the cycle check
-LAYOUTS := egf egf_sq
+LAYOUTS := egf egf_sq egf_split
 LAYOUT_CONFIGS_egf := signoff/egf_1200.toml signoff/egf.toml
 LAYOUT_CONFIGS_egf_sq := signoff/egf_sq.toml
+LAYOUT_CONFIGS_egf_split := signoff/egf_split.toml
 
 signoff: $(SYNTH_NETLIST)
-	status=0; $(MAKE) synth-digest synth-digest-bad || status=1; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
+	status=0; $(MAKE) synth-digest synth-digest-bad || status=1; $(MAKE) synth synth-digest LAYOUT=egf_split || status=1; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
 	  $(MAKE) cycles-check cycles-check-bad || status=1; exit $$status
 
 .PHONY: signoff-layout

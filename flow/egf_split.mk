@@ -11,6 +11,7 @@ export CORE_AREA = 1.08 1.08 255.312 1.08 255.312 127.44 191.214 127.44 191.214 
 # the grid pins, and the queue pair at the notch's inner corner
 export MACRO_PLAN = halves
 export STREAM_BAND = 46.93
+export MIRRORED_BANKS = 0 3
 
 # Every macro here has the 256x128's 3.17 pins a micron, which need 1.62 um free
 # beside the pin edge (flow/macros.tcl), half of what the 256x256 needs, so the

@@ -130,9 +130,13 @@ layout-cell-kinds:
 		| grep '^cell kinds:' | tee $(layout_reports)/cell_kinds.txt
 
 # demand from the route guides: on the L, on M2 and M4 under bank 2 and the channel of bank pair B; on the
-# square, on the vertical layers over the whole die, red at the 27 tracks that a gcell keeps on them
+# square, on the vertical layers over the whole die, red at the 27 tracks that a gcell keeps on them; on the
+# split-bank L, on M6 over the lower band, red at 7 nets, one over the 6 that a gcell keeps there beside a
+# supply stack column
 congestion_args_egf := --area 140 0 225 6 --scale 6 --title "nets per gcell on M2 and M4, x 140 to 225 um, y 0 to 6 um, red at 24" \
 	--out $(layout_reports)/congestion_pair_b.png
+congestion_args_egf_split := --layers M6 --area 0 0 256.392 96 --scale 3 --full 7 \
+	--title "nets per gcell on M6 over the lower band at global route, red at 7" --out $(layout_dir)/../runs/egf_split_congestion.png
 congestion_args_egf_sq := --layers M3 M5 M7 --area 0 0 199.962 199.8 --scale 2 --full 27 \
 	--title "nets per gcell on M3, M5 and M7 at global route, red at 27" --out $(layout_dir)/../runs/egf_sq_congestion.png
 

@@ -157,9 +157,9 @@ if {$::env(MACRO_PLAN) eq "pairs"} {
   # lower band: each bank's two halves facing its channel, the stream-out
   # between banks 1 and 2 under the grid pins
   # The channels give way to the stream-out, which keeps release 2.0's width.
-  # The outer banks are mirrored top to bottom, so that their read data, at
-  # the top of their pin edge, crosses the inner banks on M6 above the inner
-  # banks' own read data rather than over it.
+  # One bank of each side is mirrored top to bottom (MIRRORED_BANKS), so that
+  # the read data of the two banks of a side, at the top of one's pin edge and
+  # the bottom of the other's, cross the inner banks on M6 in separate bands.
   set rule_channel $bank_channel
   set stream_width [expr {round($::env(STREAM_BAND) * $dbu)}]
   set bank_channel [expr {int(([$core dx] - 8 * $bank_width - $stream_width) / 4 / $site_width) * $site_width}]
@@ -171,12 +171,17 @@ if {$::env(MACRO_PLAN) eq "pairs"} {
   set bank_y {}
   set bank_orient {}
   foreach index {0 1 2 3} {
-    set mirrored [expr {$index in {0 3}}]
+    set mirrored [expr {$index in $::env(MIRRORED_BANKS)}]
     set x [dict get $west_x $index]
     dict set bank_x ${index}lo $x
     dict set bank_x ${index}hi [expr {$x + $bank_width + $bank_channel}]
     dict set bank_orient ${index}lo [expr {$mirrored ? "R180" : "MY"}]
     dict set bank_orient ${index}hi [expr {$mirrored ? "MX" : "R0"}]
+    foreach half {lo hi} {
+      if {[info exists ::env(STREAM_FACING_HALVES)] && "$index$half" in $::env(STREAM_FACING_HALVES)} {
+        dict set bank_orient $index$half [dict get {R0 MY MY R0 R180 MX MX R180} [dict get $bank_orient $index$half]]
+      }
+    }
     foreach half {lo hi} {
       dict set bank_y $index$half [on_track [$core yMin] $bank_master up $mirrored]
     }
@@ -334,11 +339,18 @@ puts [format "macros: stream-out %.2f um wide, bank channels %.2f um, queue chan
 # cell whose outputs reach only them are held to the bank's pair and a strip
 # above it, and the regions are taken off after global placement
 # (flow/fences.tcl), so that legalization and later buffers use every row.
+# The stream-out's registers and their input cones can be held in the same way
+# to the stream-out band above a floor (STREAM_REGION_FLOOR), so that the outer
+# banks' read data, at the top of their pin edge, meets them without dropping
+# into the band that the inner banks' own read data crosses.
 if {$::env(MACRO_PLAN) eq "halves" && [info exists ::env(UPDATE_REGION_REACH)]} {
   set owner [dict create]
+  set streamed [info exists ::env(STREAM_REGION_FLOOR)]
   foreach inst [$block getInsts] {
     if {[regexp {^u_grid\.g_update\\?\[(\d)\\?\]\.} [$inst getName] -> unit]} {
       dict set owner [$inst getName] $unit
+    } elseif {$streamed && [string match u_grid.u_stream.* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      dict set owner [$inst getName] stream
     }
   }
 
@@ -376,22 +388,44 @@ if {$::env(MACRO_PLAN) eq "halves" && [info exists ::env(UPDATE_REGION_REACH)]} 
   }
 
   set reach [expr {round($::env(UPDATE_REGION_REACH) * $dbu)}]
+  set bank_top 0
+  foreach inst [dict values $banks] {
+    set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
+  }
+  set boxes {}
   foreach index {0 1 2 3} {
-    set lo [[dict get $banks ${index}lo] getBBox]
-    set hi [[dict get $banks ${index}hi] getBBox]
-    set region [odb::dbRegion_create $block update_$index]
-    odb::dbBox_create $region [$lo xMin] [$core yMin] [$hi xMax] [expr {max([$lo yMax], [$hi yMax]) + $reach}]
-    set group [odb::dbGroup_create $region update_$index]
+    set west [[[dict get $banks ${index}lo] getBBox] xMin]
+    set east [[[dict get $banks ${index}hi] getBBox] xMax]
+    if {[info exists ::env(STREAM_FACING_HALVES)]} {
+      set facing [expr {round($::env(STREAM_FACING_REACH) * $dbu)}]
+      if {"${index}hi" in $::env(STREAM_FACING_HALVES)} {
+        set east [expr {$east + $facing}]
+      }
+      if {"${index}lo" in $::env(STREAM_FACING_HALVES)} {
+        set west [expr {$west - $facing}]
+      }
+    }
+    dict set boxes $index [list $west [$core yMin] $east [expr {$bank_top + $reach}]]
+  }
+  if {$streamed} {
+    dict set boxes stream [list [[[dict get $banks 1hi] getBBox] xMax] \
+      [expr {[$core yMin] + round($::env(STREAM_REGION_FLOOR) * $dbu)}] \
+      [[[dict get $banks 2lo] getBBox] xMin] [expr {$bank_top + $reach}]]
+  }
+  dict for {unit box} $boxes {
+    set region [odb::dbRegion_create $block region_$unit]
+    odb::dbBox_create $region {*}$box
+    set group [odb::dbGroup_create $region region_$unit]
     set members 0
-    dict for {name unit} $owner {
-      if {$unit eq $index} {
+    dict for {name owned} $owner {
+      if {$owned eq $unit} {
         $group addInst [$block findInst $name]
         incr members
       }
     }
-    puts [format "macros: %d cells of bank %d's update logic held to its pair and %.2f um above it" \
-      $members $index $::env(UPDATE_REGION_REACH)]
+    puts [format "macros: %d cells of unit %s held to x %.2f to %.2f um, y %.2f to %.2f um" $members $unit \
+      {*}[lmap value [list [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3]] {to_um $value}]]
   }
-  puts [format "macros: %d update registers, %d cells shared between units left free" $registers \
+  puts [format "macros: %d registers, %d cells shared between units left free" $registers \
     [llength [lsearch -all -exact [dict values $owner] shared]]]
 }

@@ -19,7 +19,8 @@ views_modes := func shift
 # constraints of each grade, by the prefix of their files; the timing models come from the 1.2 GHz grade
 views_grades_egf := egf egf_1200
 views_grades_egf_sq := egf_1200
-views_model_grade := egf_1200
+views_grades_egf_split := egf_split
+views_model_grade := $(if $(filter egf_split,$(LAYOUT)),egf_split,egf_1200)
 views_grades := $(or $(views_grades_$(LAYOUT)),$(views_model_grade))
 views_tech_lef := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 

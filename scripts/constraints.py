@@ -3,7 +3,8 @@
 
 The grades differ only in the clock periods and in the reset bounds, which are one period of the clock
 whose synchronizer the reset enters; port delays, uncertainty, derates and loads are the same in
-picoseconds for both. With --check the committed files are compared with what would be written, and a
+picoseconds for both. The split-bank derivative takes the 1.2 GHz grade with the derate of its one
+SRAM macro. With --check the committed files are compared with what would be written, and a
 difference fails.
 
   python3 scripts/constraints.py           write constraints/egf_*.sdc
@@ -17,19 +18,32 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TEMPLATES = ROOT / "constraints" / "templates"
 
-# grade: (file prefix, clk period in ps, clk_cfg period in ps)
+# grade: (file prefix, clk period in ps, clk_cfg period in ps, SRAM macros)
+# The split-bank derivative has the 256x128 macro alone, and a timer that has not read a library
+# rejects a derate on its cells.
+BOTH_MACROS = ("fakeram_256x128", "fakeram7_256x256")
 GRADES = {
-    "1.067 GHz": ("egf", 937, 1874),
-    "1.2 GHz": ("egf_1200", 833, 1666),
+    "1.067 GHz": ("egf", 937, 1874, BOTH_MACROS),
+    "1.2 GHz": ("egf_1200", 833, 1666, BOTH_MACROS),
+    "1.2 GHz split-bank": ("egf_split", 833, 1666, ("fakeram_256x128",)),
 }
 
 
-def render(template, grade, clk_ps, cfg_ps):
+def macro_derates(macros):
+    lines = []
+    for macro in macros:
+        lines.append(f"set_timing_derate -early -cell_delay 0.90 [get_lib_cells */{macro}]")
+        lines.append(f"set_timing_derate -late -cell_delay 1.10 [get_lib_cells */{macro}]")
+    return "\n".join(lines)
+
+
+def render(template, grade, clk_ps, cfg_ps, macros):
     text = template.read_text()
-    for key in ("@CLK_PS@", "@CFG_PS@"):
+    for key in ("@CLK_PS@", "@CFG_PS@", "@MACRO_DERATES@"):
         if key not in text:
             raise SystemExit(f"constraints: {template.name} holds no {key}")
     text = text.replace("@CLK_PS@", str(clk_ps)).replace("@CFG_PS@", str(cfg_ps))
+    text = text.replace("@MACRO_DERATES@", macro_derates(macros))
     if "@" in text.replace("@ ", ""):
         leftover = [line for line in text.splitlines() if "@" in line]
         raise SystemExit(f"constraints: unreplaced field in {template.name}: {leftover[0]}")
@@ -44,11 +58,11 @@ def main():
     parser.add_argument("--dir", type=pathlib.Path, default=ROOT / "constraints")
     args = parser.parse_args()
     differ = []
-    for grade, (prefix, clk_ps, cfg_ps) in GRADES.items():
+    for grade, (prefix, clk_ps, cfg_ps, macros) in GRADES.items():
         for mode in ("func", "shift"):
             template = TEMPLATES / f"{mode}.sdc.in"
             out = args.dir / f"{prefix}_{mode}.sdc"
-            text = render(template, grade, clk_ps, cfg_ps)
+            text = render(template, grade, clk_ps, cfg_ps, macros)
             if args.check:
                 if not out.exists() or out.read_text() != text:
                     differ.append(out)

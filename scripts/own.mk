@@ -15,7 +15,7 @@ CLOCK_NETLIST ?= $(eco_results)/6_final.v
 CLOCK_SPEF_SS ?= $(views_stem)_ss.spef
 CLOCK_SPEF_TT ?= $(views_stem)_tt.spef
 CLOCK_SPEF_FF ?= $(views_stem)_ff.spef
-CLOCK_SDC ?= constraints/egf_1200_func.sdc
+CLOCK_SDC ?= constraints/$(if $(filter egf_split,$(LAYOUT)),egf_split,egf_1200)_func.sdc
 CLOCK_LIMIT_PS ?= 5
 
 # every check runs, and the target fails if any of them failed

@@ -12,11 +12,11 @@ gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/egf_1200_func.sdc"]
+sdc = ["constraints/egf_split_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/egf_1200_shift.sdc"]
+sdc = ["constraints/egf_split_shift.sdc"]
 
 # shift budgets of 2 ns each way at 100 MHz, for the scan ports and the quiet functional ports alike
 [[timing.port]]
