@@ -10,6 +10,7 @@ include scripts/own.mk
 -include scripts/duplicate.mk
 -include tests/lanes.mk
 -include tests/gates.mk
+-include tests/bench_checks.mk
 -include flow/views.mk
 -include scripts/power.mk
 -include scripts/base.mk
@@ -238,7 +239,7 @@ ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
 
 ci: ci-front
-	$(MAKE) bench-lanes4 bench-schedule-check bench-gates
+	$(MAKE) bench-lanes4 bench-schedule-check bench-gates bench-stream-check
 	$(MAKE) cycles-check cycles-check-bad
 	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad
 	$(MAKE) placed synth-digest synth-digest-bad
@@ -272,7 +273,8 @@ signoff-layout: $(SYNTH_NETLIST)
 	  exit $$status
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates
+	rm -rf $(BUILD)/synth $(BUILD)/equivalence $(BUILD)/bench $(BUILD)/signoff $(BUILD)/bench_lanes4 $(BUILD)/bench_schedule $(BUILD)/bench_gates \
+	  $(BUILD)/bench_split $(BUILD)/bench_stream
 
 # the method of a metal-only change on the spare cells
 -include eco/eco.mk
