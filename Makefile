@@ -238,14 +238,36 @@ ci-equivalence: $(PLACED_NETLIST)
 ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
 
+# Each layout runs in a make of its own at the pinned THREADS, side by side with the others: synthesis of
+# the two netlists, then placement of the three layouts, then the proofs of the placed netlists of release
+# 2.0 and of the split-bank derivative with the checks of every floorplan.
+ci_layouts := egf egf_sq egf_split
+ci_synth_layouts := egf egf_split
+.PHONY: $(addprefix ci-synth-,$(ci_synth_layouts)) $(addprefix ci-place-,$(ci_layouts)) ci-checks-egf ci-checks-egf_sq \
+	ci-checks-egf_split
+$(addprefix ci-synth-,$(ci_synth_layouts)): ci-synth-%:
+	$(MAKE) synth synth-digest synth-digest-bad LAYOUT=$*
+
+$(addprefix ci-place-,$(ci_layouts)): ci-place-%:
+	$(MAKE) placed LAYOUT=$*
+
+ci-checks-egf:
+	$(MAKE) -j 3 ci-equivalence early ci-floorplan
+
+ci-checks-egf_sq:
+	$(MAKE) ci-floorplan layout-check-bad layout-check-spares-bad LAYOUT=egf_sq
+
+ci-checks-egf_split:
+	$(MAKE) -j 2 ci-equivalence ci-floorplan LAYOUT=egf_split
+	$(MAKE) layout-check-pins-bad layout-check-plan-bad LAYOUT=egf_split
+
 ci: ci-front
 	$(MAKE) bench-lanes4 bench-schedule-check bench-gates bench-stream-check
 	$(MAKE) cycles-check cycles-check-bad
-	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad
-	$(MAKE) placed synth-digest synth-digest-bad
-	$(MAKE) -j 3 ci-equivalence early ci-floorplan
-	$(MAKE) placed ci-floorplan LAYOUT=egf_sq
-	$(MAKE) layout-check-bad layout-check-spares-bad LAYOUT=egf_sq
+	$(MAKE) cases-check cases-check-bad constraints-check constraints-check-bad pins-check pins-check-bad
+	$(MAKE) -j 2 $(addprefix ci-synth-,$(ci_synth_layouts))
+	$(MAKE) -j 3 $(addprefix ci-place-,$(ci_layouts))
+	$(MAKE) -j 3 $(addprefix ci-checks-,$(ci_layouts))
 
 # every level from a clean checkout to GDS for each layout, the sign-off of each configuration on its layout,
 # and the cycle check

@@ -23,6 +23,10 @@ export MACRO_ROWS_HALO_X = 1.62
 export UPDATE_REGION_REACH = 8
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/fences.tcl
 
+# large clock buffers apart on the supply stacks after the tree (flow/clock_supply.tcl),
+# since ten SRAM clocks and the narrow channels put two on one stack
+export CLOCK_SUPPLY_SPREAD = 1
+
 # pins: release 2.0's, from its abstract
 export PIN_ABSTRACT = $(project_dir)/views/egf.lef
 

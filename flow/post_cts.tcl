@@ -89,6 +89,9 @@ for {set step 0} {$step < 8} {incr step} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+if {[info exists ::env(CLOCK_SUPPLY_SPREAD)]} {
+  source [file join [file dirname [info script]] clock_supply.tcl]
+}
 detailed_placement
 read_constraints
 estimate_parasitics -placement
