@@ -134,6 +134,7 @@ own-clock:
 # pin table of the integration notes, from the final DEF of a named run, one for each layout
 pins_table_egf := doc/pins.rst
 pins_table_egf_sq := doc/pins_square.rst
+pins_table_egf_split := doc/pins_split.rst
 PINS_DEF ?= $(eco_results)/6_final.def
 PINS_TABLE ?= $(pins_table_$(LAYOUT))
 

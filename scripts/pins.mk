@@ -3,6 +3,9 @@
 # committed pin tables and the abstract that each must match, one pair a line
 PIN_TABLES += doc/pins.rst:views/egf.lef
 PIN_TABLES += doc/pins_square.rst:views/square/egf_sq.lef
+PIN_TABLES += doc/pins_split.rst:views/split/egf_split.lef
+# the split-bank derivative is a drop-in for release 2.0, so its abstract must also match release 2.0's table
+PIN_TABLES += doc/pins.rst:views/split/egf_split.lef
 
 pins_unlisted = $(filter-out $(foreach pair,$(PIN_TABLES),$(firstword $(subst :, ,$(pair)))),$(wildcard doc/pins*.rst))
 
