@@ -713,3 +713,149 @@ power at both clocks, and what software and the SoC see at either grade.
        one track over; detailed routing is clean. The target is missed and
        listed.
      - the closure record of the square (eight runs); ``signoff/pending``
+
+Review of the split-bank derivative
+-----------------------------------
+
+The order of release 4.0 (release 2.0's function in release 2.0's L slot at
+1.2 GHz, each grid bank in two 256x128 macros, release 2.0's pins and M9
+straps, and the testbench out of the locked set) was read against the
+requirements, the locked limits, release 2.0's specification, closure and
+power records, its abstract, the bank update and stream-out RTL, the bench
+and the macros' abstracts and timing models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 70
+     - Sign-off adds each macro's Liberty power to its estimate, and the
+       kit's models charge both macros alike (1.345 pJ a clock edge and
+       128.9 uW of leakage, about 3.2 mW at 1.2 GHz). Ten macros in place of
+       six raise ``power_mw`` from 81.34 mW to about 94 mW, so a drop-in
+       claim of equal power and a drop plan on equal current are wrong.
+     - serious
+     - The specification states the added current, the drop is read on the
+       first routed layout and held to release 2.0's figures on both rails,
+       and the integration notes give the measured total.
+     - the power and drop figures of runs route-split1 and closure-split in
+       the closure record of the split-bank derivative; the integration
+       notes
+   * - 71
+     - Eight macros, four channels at the channel rule (19.01 um) and
+       release 2.0's grid pin span of 46.85 um need 256.65 um of a core
+       width of 254.23 um. With facing pairs and the stream-out between them,
+       the outer bank's read data and the inner bank's own put 512 nets over
+       an inner macro's lower 36.6 um, where M6 has 572 tracks.
+     - serious
+     - The channels give way (18.36 um, 3.4% under the rule) and the
+       stream-out keeps release 2.0's width. The outer banks are mirrored
+       top to bottom, so that their read data crosses the inner banks in the
+       upper 36.6 um and the inner banks' own in the lower.
+     - the fit and crossing tables of the specification's Split-bank
+       derivative section; ``runs/egf_split_congestion.png``
+   * - 72
+     - Left free, the placer spread each bank's update logic over both sides
+       of the inner halves and put the outer banks' update registers into
+       the inner channels, and global routing ended 465 tracks over on M6.
+     - serious
+     - Each bank's update registers and their input cones are held to the
+       bank's pair during global placement and set free after it.
+     - runs floorplan-split2 to floorplan-split4 in the closure record
+   * - 73
+     - Ten SRAM clock chains and the narrow channels put two large clock
+       buffers on one single-cut supply stack, and the clock root at a row
+       start fed by one ``VDD`` strap, so the first routed layout dropped
+       2.11% on ``VDD`` and 1.81% on ``VSS``, over release 2.0's 1.55% and
+       1.71%.
+     - serious
+     - After the tree, each large clock buffer that shares a stack with
+       another, or stands beyond reach of a strap at a row end, is moved to
+       the nearest place where neither holds.
+     - runs route-split1 and route-split3 in the closure record; sign-off's
+       ``ir`` check on ``signoff/egf_split.toml``
+   * - 74
+     - The interface specification allowed back-pressure of any pattern and
+       did not say in which cycle a waiting beat leaves, so a bench written
+       from it passed mutant 25, a beat held back one cycle by the skid
+       buffer while ``grid_tready`` is low.
+     - serious
+     - The interface specification gives the stream's cycle timing under
+       back-pressure, as releases 2.0 and 3.0 behave, and the bench checks
+       it in every run.
+     - ``make bench-stream-check``; sign-off's mutant draw on
+       ``signoff/egf_1200.toml`` (30 of 30 caught)
+   * - 75
+     - With the bench out of the locked set, the engineers who write the
+       derivative's RTL could change the bench that judges it, and a
+       loosened check would pass every configuration.
+     - serious
+     - The bench's changes are in commits of their own by an engineer who
+       wrote none of the derivative's RTL, none loosens a check, and each is
+       listed in the test notes.
+     - the bench commits (``93e04f0``, ``19f54ef``, ``57a3776``,
+       ``f0c498a``, ``e315c94``) and ``tests/README.rst``
+   * - 76
+     - The bank schedule check bound to the 256x256 macro, which the
+       derivative does not have, so it would have passed the split RTL
+       without checking a bank.
+     - major
+     - The check binds to the bank wrapper's chip enable under either macro
+       set, and a run counts only with a checker in each of the four banks.
+     - ``make bench-schedule-check`` under both file lists, with its broken
+       RTL failing under both
+   * - 77
+     - The random ``grid_tready`` share drew from the simulator's one random
+       stream in a second process, so release 2.0's routed netlist got other
+       stimulus than the RTL in three runs.
+     - major
+     - The share comes from a generator of the bench's own, and the netlist
+       cycle check compares all 13 runs.
+     - ``make cycles-check-netlist`` on the routed netlists of releases 2.0,
+       3.0 and 4.0
+   * - 78
+     - ``doc/pins.rst`` was written from release 1.1's layout, differed from
+       release 2.0's abstract in 378 of its 520 pins, and gave the Square
+       section a grid span of 43.9 um against the abstract's 46.85 um.
+     - minor
+     - The table is written from run closure-833, and every committed pin
+       table is held to its committed abstract, the split-bank abstract to
+       release 2.0's table as well.
+     - ``make pins-check`` and ``make pins-check-bad`` in CI
+   * - 79
+     - The square's pending row gave 3 edges and seven attempts, against the
+       released layout's 1 edge after eight runs.
+     - minor
+     - The row states release 3.0's figure.
+     - ``signoff/pending`` and the README
+   * - 80
+     - The halves were said to share only the address, the enables and a
+       forwarding compare, but both take the lane outputs (94 nets), and the
+       bank update unit has no forwarding compare.
+     - minor
+     - The lane outputs to all eight halves are a row of the crossing table.
+     - the crossing table of the Split-bank derivative section
+   * - 81
+     - The derivative's placed netlist had no proof in CI, and a second
+       synthesis and a third placement run one after another would push CI
+       past its 20-minute aim.
+     - minor
+     - CI synthesizes both netlists side by side, places the three layouts
+       side by side at a pinned thread count each, and proves the placed
+       netlists of releases 2.0 and 4.0 against their RTL.
+     - CI's log and the README
+   * - 82
+     - ``place_pin`` centres a pin on a grid point, which made the
+       abstract's 69 nm pins on M6 and M7 70 nm long, so 157 pins differed
+       from release 2.0's abstract by 1 nm.
+     - minor
+     - The flow writes each pin's rectangle from the abstract directly, and
+       the floorplan check holds every signal pin to the abstract in
+       database units.
+     - ``make layout-check LAYOUT=egf_split`` and ``make
+       layout-check-pins-bad``

@@ -402,9 +402,10 @@ RTL, netlist, registers, software interface and cycle behaviour are release
 2.0's at 1.2 GHz, with the same port budgets, resets and scan chains, so the
 sections above hold for it apart from the outline, the pins, the clock
 figures, the power figures and the views, which this section gives. Both
-abstracts carry the cell name ``egf``, and an SoC takes one of them: the front
-and rear zonal SoCs take release 2.0's L, and the central SoC takes the
-square.
+abstracts carry the cell name ``egf``, and an SoC takes one of them: today's
+front and rear zonal SoCs take release 2.0's L, the central SoC takes the
+square, and the front and rear SoCs of the next platform take release 4.0's
+split-bank L (Split-bank derivative below).
 
 .. list-table::
    :header-rows: 1
@@ -412,19 +413,26 @@ square.
    * - abstract
      - cell
      - size (um)
-     - pin edges
+     - pin edges and order
      - files
    * - release 2.0, L
      - ``egf``
      - 256.392 by 192.78, notch 64.098 by 64.26 at the northeast
-     - ``det_`` on the notch's inner vertical edge, ``grid_`` south, the
-       rest west
+     - ``det_`` on the notch's inner vertical edge in bit order from the
+       south, ``grid_`` south, the rest west, in the order of the L's pin
+       table
      - ``views/egf.lef``, ``views/egf_*.lib``
    * - release 3.0, square
      - ``egf``
      - 199.962 by 199.8
-     - ``det_`` north, ``grid_`` east, the rest west, none south
+     - ``det_`` north, ``grid_`` east, the rest west, none south, in the
+       order of the square's pin table
      - ``views/square/egf_sq.lef``, ``views/square/egf_sq_*.lib``
+   * - release 4.0, split-bank L
+     - ``egf``
+     - release 2.0's
+     - release 2.0's, pin for pin
+     - ``views/split/egf_split.lef``, ``views/split/egf_split_*.lib``
 
 The square keeps its cell rows 1.08 um inside every edge. Its abstract blocks
 M1 to M9 over the whole die apart from an opening at each pin, so the SoC
@@ -505,3 +513,112 @@ estimated SRAM power), so the SoC's grid down to the square's straps gets at
 most 0.93% of the 3% limit. The worst ``VDD`` node is the clock root buffer
 beside the ``clk`` pin, whose row starts 5.4 um before the first ``VDD``
 strap.
+
+Split-bank derivative
+---------------------
+
+Release 4.0 (configuration ``egf_split``) is a drop-in for release 2.0's L in
+the front and rear SoCs of the next platform, whose memory set has the
+256x128 macro but not the 256x256. Each grid bank is built from two 256x128
+macros at one address, so the block holds ten macros of one kind. Its
+registers, software interface, cycle behaviour, port budgets, resets, scan
+chains, clocks and grades are release 2.0's at 1.2 GHz, and so are its
+outline, every signal pin (place, layer and size) and its M9 supply straps
+(places and widths), so the SoC's floorplan, top-level routing and grid stay
+as they are for release 2.0. Its pin table (``doc/pins_split.rst``, run
+closure-split) is release 2.0's, and ``make pins-check`` holds its abstract
+to release 2.0's table pin by pin and strap by strap. The M8 straps over the
+macros, which the abstract also gives as supply pins, follow the macros, and
+the grid is made to be fed at M9 alone, as release 2.0's.
+
+``make views LAYOUT=egf_split`` writes its views into ``build/views_split``
+with the prefix ``egf_split`` (GDS, LEF, Liberty at SS, TT and FF, netlists,
+SPEF, and the constraints ``egf_split_func_ss.sdc`` to
+``egf_split_shift_ff.sdc``). The abstract and the Liberty views are kept in
+``views/split``, which no pattern of the other configurations reaches. Its
+constraints are those of the 1.2 GHz grade with the derate of its one SRAM
+macro (``constraints/egf_split_func.sdc``, ``constraints/egf_split_shift.sdc``).
+
+The derivative draws more than release 2.0. Sign-off adds each macro's
+Liberty power, about 3.2 mW at 1.2 GHz for either macro, to its estimate of
+4.5 mW, so its ten macros draw 80.40 mW where release 2.0's six drew 66.80 mW.
+The SoC must plan for the measured figures below, not release 2.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (TT, workload, 1.2 GHz)
+     - release 4.0 (run closure-split)
+     - release 2.0 (run release-2.0-1200)
+   * - ``power_mw``, all instances with the SRAMs' estimates
+     - 95.98 mW
+     - 81.34 mW
+   * - of which the SRAMs
+     - 80.40 mW
+     - 66.80 mW
+   * - logic without the SRAMs
+     - 15.58 mW
+     - 14.54 mW
+   * - block's static drop, ``VDD``
+     - 1.45%
+     - 1.55%
+   * - block's static drop, ``VSS``
+     - 1.69%
+     - 1.71%
+
+The block's drop is within release 2.0's on both rails, so the SoC's share of
+the limit (at most 1.29%, Power) holds for the derivative unchanged, with the
+SoC's grid carrying the higher current. The worst ``VSS`` node is a clock
+tree buffer in the channel of bank 0 (x = 33.9, y = 31.9 um), and the worst
+``VDD`` node an SRAM clock buffer at the south edge under bank 3 (x = 236.5,
+y = 1.9 um).
+
+The derivative's clock insertion, on its routed and extracted layout (run
+closure-split, ``make own-clock LAYOUT=egf_split``), replaces the L's table
+under Clocks. ``clk`` ends 1.1 ps before ``clk_cfg`` at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - mean insertion (ps)
+     - min to max (ps)
+     - skew (ps)
+     - worst clock pin slew (ps)
+   * - ``clk``
+     - SS
+     - 246.4
+     - 178.3 to 263.8
+     - 85.4
+     - 40.3
+   * - ``clk``
+     - TT
+     - 185.5
+     - 131.8 to 196.4
+     - 64.5
+     - 28.0
+   * - ``clk``
+     - FF
+     - 151.6
+     - 104.6 to 164.4
+     - 59.8
+     - 21.9
+   * - ``clk_cfg``
+     - SS
+     - 247.4
+     - 242.3 to 254.7
+     - 12.4
+     - 32.8
+   * - ``clk_cfg``
+     - TT
+     - 183.2
+     - 179.8 to 187.5
+     - 7.7
+     - 24.9
+   * - ``clk_cfg``
+     - FF
+     - 146.8
+     - 143.8 to 149.7
+     - 5.9
+     - 22.0

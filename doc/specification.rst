@@ -1943,3 +1943,340 @@ the ECO stage's repair on its extraction. The release layout placed at
 -12.3 ps with ideal clocks, 1.5% of the period, and 1.9% of its cells are
 SLVT. No leaf is delayed (Clock scheduling). The figures are in the closure
 record of the square.
+
+Split-bank derivative
+---------------------
+
+Release 4.0 (configuration ``egf_split``) is release 2.0's function in
+release 2.0's L slot, for the front and rear SoCs of the next platform, whose
+memory set offers the 256x128 macro of the queues but not the 256x256 macro
+of the grid. Each grid bank of 256 words of 256 bits is built from two
+256x128 macros at one address, ``u_ram_lo`` for cells 0 to 15 of the word and
+``u_ram_hi`` for cells 16 to 31, behind the bank wrapper, which keeps the chip
+enable low in reset and scan shift as before. The RTL differs from release
+2.0's in that wrapper alone (``rtl/split/egf_sram_bank.sv``, which replaces
+``rtl/egf_sram_bank.sv`` in the file list ``rtl/split/files.f``), so the macro
+set is chosen at synthesis. The derivative has its own synthesized netlist
+and digest, and release 2.0's netlist keeps its digest. The block holds ten
+macros of one kind. Registers, cycle behaviour and software are release
+2.0's, and so are the 1.2 GHz grade and its limits.
+
+The derivative is a drop-in for release 2.0. The die and the core are release
+2.0's, the flow places every signal pin at the rectangle and on the layer
+that release 2.0's abstract gives it, and the M9 straps keep release 2.0's
+places and widths. The flow reads its settings from ``flow/egf_split.mk``.
+
+Each 256x128 macro is 16.72 by 84.0 um with every pin on its west edge in
+M4: 128 read data pins in the lower 36.6 um at 0.288 um pitch, the write data
+from 39.2 to 75.8 um, and the address, enables and clock at the top. Each
+half of a word is read, updated and aged by logic that touches no bit of the
+other half, but both halves take the bank's address and enables and the lane
+outputs (the 64-bit rotated deltas, the offset and the slot and pass
+controls, 94 nets).
+
+Sign-off adds each macro's Liberty power to its estimate, and the kit's models
+give both macros 1.345 pJ a clock edge and 128.9 uW of leakage, about 3.2 mW
+at 1.2 GHz whatever the width. The estimates stay at release 2.0's total of
+45 mW (4.5 mW for each 256x128), but ten macros in place of six add about
+13 mW to ``power_mw``, and the drop analysis carries that current. The static
+drop must stay within 3% per rail and no larger than release 2.0's (1.71% on
+``VSS``, 1.55% on ``VDD``, run release-2.0-1200), because the SoC's share of
+the limit was set from those figures.
+
+Fit
+~~~
+
+The data flow is release 2.0's (RTL freeze): detections enter at the notch,
+the queues and the merger sit at its inner corner, the compensation pipeline
+runs west along the upper band, the sensor model and the lanes turn down at
+the west end, and the grid banks and the stream-out fill the lower band along
+the south edge, with the grid pins between the inner banks.
+
+Each bank's two halves face one channel that holds the bank's update unit and
+the hold buffers of both macros' inputs. The channel rule of the floorplan
+(Floorplan, ``flow/macros.tcl``) gives 19.01 um for two facing 256x128
+macros, half release 2.0's pin density in half its width. Eight macros, four
+such channels and release 2.0's grid pin span of 46.85 um (x 104.75 to
+151.60 um in release 2.0's abstract) need 256.65 um of a core width of
+254.23 um. The channels give way: the stream-out keeps release 2.0's width,
+47.03 um, which holds the whole pin span, and the four channels take the rest,
+18.36 um each (340 sites), 3.4% under the rule. The 256x128's pins need
+1.62 um free beside the pin edge (half a micron for each pin per micron of
+edge), half what the 256x256 needs, so the row halo beside the macros is
+1.62 um rather than release 2.0's 3.24 um. A channel then holds 15.12 um of
+rows for one bank, where release 2.0's 37.15 um channel held 30.67 um for two.
+
+.. list-table:: Fit across the width of the lower band (um)
+   :header-rows: 1
+
+   * - span
+     - x
+     - width
+     - holds
+   * - bank 0, lower half (R180, pins east)
+     - 1.08 to 17.80
+     - 16.72
+     -
+   * - channel 0
+     - 17.80 to 36.16
+     - 18.36
+     - bank 0's update unit and hold buffers
+   * - bank 0, upper half (MX, pins west)
+     - 36.16 to 52.88
+     - 16.72
+     -
+   * - bank 1, lower half (MY, pins east)
+     - 52.88 to 69.60
+     - 16.72
+     -
+   * - channel 1
+     - 69.60 to 87.96
+     - 18.36
+     - bank 1's update unit and hold buffers
+   * - bank 1, upper half (R0, pins west)
+     - 87.96 to 104.68
+     - 16.72
+     -
+   * - stream-out
+     - 104.68 to 151.71
+     - 47.03
+     - read select, aging, write-back, skid buffer and output registers, the
+       ``grid_`` pins on the south edge
+   * - bank 2, lower half (MY, pins east)
+     - 151.71 to 168.43
+     - 16.72
+     -
+   * - channel 2
+     - 168.43 to 186.79
+     - 18.36
+     - bank 2's update unit and hold buffers
+   * - bank 2, upper half (R0, pins west)
+     - 186.79 to 203.51
+     - 16.72
+     -
+   * - bank 3, lower half (R180, pins east)
+     - 203.51 to 220.23
+     - 16.72
+     - under the notch
+   * - channel 3
+     - 220.23 to 238.59
+     - 18.36
+     - bank 3's update unit and hold buffers
+   * - bank 3, upper half (MX, pins west)
+     - 238.59 to 255.31
+     - 16.72
+     - under the notch
+   * - total
+     - 1.08 to 255.31
+     - 254.23
+     -
+
+.. list-table:: Fit across the height (um)
+   :header-rows: 1
+
+   * - span
+     - west of the notch (core 190.62)
+     - under the notch (core 126.36)
+   * - lower band
+     - banks and channels, 84.00 on the M4 track grid, and the row halo of
+       1.08
+     - banks 2 and 3 and their channels, as west of the notch
+   * - above the banks
+     - 105.54: the sensor model, row scheduler and lanes over the channels,
+       the compensation pipeline and the register file, and the queue pair,
+       84.00 under the top edge from y 107.42, with 21.24 of rows under it
+     - 41.26: the stream-out's register slices and the east ends of the lane
+       band
+
+Regions and macros
+~~~~~~~~~~~~~~~~~~
+
+The regions are release 2.0's (RTL freeze), with the lower band as in the
+width table above. The queue pair is release 2.0's: ``Q0`` mirrored with pins
+east at x 121.49 um and ``Q1`` unmirrored with pins west at x 157.21 um, both
+at y 107.42 um, with the queue control, heads and merger in the 19.01 um
+channel between them and the ingress strip of 17.28 um toward the notch.
+
+Every bank half stands on the core's lower edge, each on the M4 track grid so
+that every pin is on a track, its pins toward its bank's channel. No macro is
+turned by 90 degrees. The outer banks (0 and 3) are mirrored top to bottom,
+so their read data leaves the top of their pin edges and crosses the inner
+banks in their upper 36.6 um, above the inner banks' own read data. The
+strip between each macro and the die edge is blocked on M2 to M4, as in
+release 2.0.
+
+Left free, the placer spread a bank's update logic over both sides of the
+inner banks, so that the nets between its parts crossed them, and put the
+outer banks' update registers into the inner banks' channels. During global
+placement, each bank's update registers and every cell whose outputs reach
+only them are therefore held to the bank's pair and 8 um above it (4 regions
+of 2,506 to 2,664 cells, 721 cells shared between units left free). The
+regions are taken off after global placement, so that legalization, the
+spares and the later buffers use every row.
+
+Pins
+~~~~
+
+The pins are release 2.0's, placed by the flow from ``views/egf.lef`` at the
+rectangle and layer of each, and the floorplan check holds every signal pin
+of the placed layout to that abstract in database units: the ``det_`` pins on
+the notch's inner vertical edge on M4, the ``grid_`` pins on the south edge
+from x 104.75 to 151.60 um on M5 and M7, and the ``cfg_``, clock, reset and
+scan pins on the west edge on M4 and M6. The pin order is in the L's pin
+table (Integration notes).
+
+Wide buses
+~~~~~~~~~~
+
+M6 is the one horizontal signal layer over a macro, since the macros block
+M1 to M4. Over a 256x128 it has 1,312 tracks, 572 of them over the read data
+pins and 572 over the upper 36.6 um, and the supply stacks from the macro's
+M4 pins to the M9 straps, one column under each strap, take about a tenth of
+them. The vertical layers over a channel of 18.36 um hold 510 tracks on M3,
+382 on M5 and 286 on M7.
+
+.. list-table:: Crossings of the wide buses (nets over the inner bank halves
+   on M6, against the tracks of the band that they cross)
+   :header-rows: 1
+
+   * - bus
+     - nets
+     - route
+     - crosses a macro
+   * - each inner half-bank's read data (banks 1 and 2)
+     - 2 x 128 a bank
+     - from the channel to the stream-out over the upper half next to it,
+       in the lower 36.6 um
+     - yes: 256 over the upper half of bank 1 and the lower half of bank 2,
+       against 572 tracks
+   * - each outer half-bank's read data (banks 0 and 3)
+     - 2 x 128 a bank
+     - from the top of the mirrored pin edges over the three halves between
+       the channel and the stream-out, in the upper 36.6 um
+     - yes: 256 over each of those halves, against 572 tracks
+   * - each half-bank's write data
+     - 8 x 128
+     - from the update unit in the channel to the facing pins
+     - no
+   * - stream-out read bus
+     - 1,024 in, the read data above
+     - into the stream-out from both sides
+     - as the read data
+   * - stream-out write-back
+     - 256 data and 11 control
+     - from the stream-out to all four channels, over the inner halves and,
+       for the outer channels, the two halves beyond them
+     - yes: 267 over each inner half, anywhere in its 84 um (1,312 tracks)
+   * - lane outputs to all eight halves
+     - 94
+     - from the lanes in the lane band down into the four channels on the
+       vertical layers
+     - no
+   * - grid stream
+     - 260
+     - from the output registers in the stream-out to the south pins on M5
+       and M7
+     - no
+   * - detection path
+     - 128, 65 of them read
+     - from the notch pins into the ingress strip, and 128 bits a queue into
+       the queue channel
+     - no
+   * - parameter fan-out
+     - several hundred register bits
+     - from the register file along the west edge into the compensation and
+       lane logic of the upper band, and the aging value into the stream-out
+     - no
+
+The inner halves next to the stream-out carry the most: 256 read nets in
+their lower band, 256 in their upper band and the write-back, about 780 of
+1,312 tracks. Release 2.0's inner banks each carried two banks' read data,
+about 600 nets, in their lower 37 um.
+
+Power and clock
+~~~~~~~~~~~~~~~
+
+The grid is release 2.0's (Power): M1 rails under M9 straps of 0.96 um at
+5.4 um pitch over the whole core, fed from the M9 straps, with release 2.0's
+places and widths, so that the SoC's grid meets the block where it meets
+release 2.0. Over each macro, M8 straps of 0.96 um at 10.8 um pitch follow the
+macro, and stacks join its M4 supply pins to the M9 straps.
+
+The clock plan is release 2.0's (Clocking): both trees from the west edge, a
+root buffer ``BUFx16f``, the larger buffers, 30 ps of skew and leaves of
+25 um at most, the insertion delays of ``clk`` and ``clk_cfg`` matched within
+5 ps at SS by the ECO stage, and the register copies made from the
+derivative's own placed timing. The ten SRAM clock pins are kept off the tree
+while it is built and are then driven from it, each through a short chain of
+buffers from the tree net that clocks the SRAM early enough to meet its 50 ps
+of input hold at FF with four times the flow's hold margin, while the write
+paths keep 100 ps of setup at SS. The lead of each SRAM clock over the
+registers that write it sets the hold buffers on the SRAM inputs. On the
+release layout (run closure-split, ``make layout-sram-lead LAYOUT=egf_split``)
+the inner banks' and the queues' SRAMs lead by 33 to 49 ps at FF (mean over
+their launching registers), bank 0's by 26 to 30 ps, and bank 3's trail by 5
+to 6 ps. The mirrored outer banks have their clock pins at the south edge,
+far from the tree, and bank 3 stands under the notch, 200 um from the roots:
+a chain from a tree net early enough for the lead is four stages long, and
+the reset's path to its chip enable bounds how early it may be. Those two
+banks take most of the 1,013 hold buffers on SRAM inputs (release 2.0: 70).
+
+The single-cut stack from each M1 rail to the M9 strap above sets most of a
+cell's static drop, and a large clock buffer draws 20 to 27 uW. After the
+tree, every large clock buffer (``BUFx6f`` and up) that shares a stack of
+either net with another, and each root that a row end leaves beyond reach of
+a strap, is moved to the nearest place within a strap pitch and two rows
+where neither holds (``flow/clock_supply.tcl``). The drop of the release
+layout is 1.45% on ``VDD`` and 1.69% on ``VSS`` (run closure-split), within
+release 2.0's on both rails.
+
+Spare cells, routing capacity and utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups are release 2.0's 25 cells on the same 28 um grid (Spare
+cells). With the narrower halos more row sites lie in the channels, which
+gives 59 groups of 176.3 um2, 2.0% of the other cells at placement, with every
+row site within 20 um of a group.
+
+.. list-table:: Capacity that global routing keeps back
+   :header-rows: 1
+
+   * - layer
+     - share
+     - reason
+   * - M2
+     - 40%
+     - cell pin access and the rails' vias, as in release 2.0
+   * - M3, M5, M7
+     - 25%
+     - the platform's reserve for the detailed router
+   * - M4
+     - 20%
+     - the escapes of every macro pin into the channels, as in release 2.0
+   * - M6
+     - 10%
+     - the read data and write-back over the inner halves, as in release 2.0
+
+The utilization over the core at placement is 53.9% with the spares and 53.5%
+without them.
+
+Closure of the split-bank derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative is judged at placement by every path group, as release 2.0
+(Timing budgets). Its first placements put each bank's update logic on both
+sides of the inner halves, and global routing ended 465 tracks over on M6.
+Holding each bank's update registers and their input cones to the bank's
+pair during global placement took that to 7 gcell edges one track over, at
+the columns of supply stacks next to the stream-out. The release layout
+placed at -46.4 ps on the flow's placement report and -60.3 ps in the group
+report (cycle 14 of the bank update units, the offset's fan-out over the
+84 um of a channel, behind a clock gate and so not copied), and closed at
++22.8 ps at SS after the tree's repair, the bounded SLVT swap and the ECO
+stage. Three targets are missed: global routing without overflow (7 edges),
+the cells that the layout adds (12,669 against 9,500) and the logic power
+(15.58 mW against 14.7 mW), the last two mostly from the repair of the
+timing that the narrow channels and the late SRAM clocks of the mirrored
+banks leave, and the hold buffers on those SRAMs' inputs. The runs are in
+the closure record of the split-bank derivative.
+

@@ -129,8 +129,9 @@ supply pin to the M9 strap above it leaves a 0.96 by 0.096 um pad on M6 every
 neighbours keep 8. The nets on those edges are the outer banks' read data
 (bank 0 and 3, 17 of 55), which drops from the top of the mirrored pin edges
 to the stream-out's read select in the lower band, repair buffers and the
-lane outputs. The target of no overflow is missed with a best of 7 edges one
-track over, and stands in ``signoff/pending``. Detailed routing ends clean
+lane outputs. The target of no overflow is missed with 7 edges one track
+over on the release layout (4 in run route-split2, whose rail stacks broke
+the deck), and stands in ``signoff/pending``. Detailed routing ends clean
 on every run above.
 
 Congestion at global route
@@ -144,3 +145,424 @@ the inner banks' own read data and the write-back cross them, and bank 2's
 lower half also at the top, where bank 3's read data crosses it. The outer
 halves and channels are yellow, and the stream-out band itself is dark.
 ``runs/egf_split_placed.png`` is the placed layout beside it.
+
+Static drop (runs route-split1 and closure-split)
+-------------------------------------------------
+
+The first routed layout (run route-split1) read 2.11% on ``VDD`` and 1.81%
+on ``VSS``, over release 2.0's 1.55% and 1.71%, though sign-off holds the M9
+straps at the supply:
+
+.. code-block:: text
+
+   drop/VDD  2.1079 % (at most 3), 14.8 mV at sram_clock_buffer_2_0 (85.806, 85.05)
+   drop/VSS  1.8149 % (at most 3), 12.7 mV at hold22893 (34.155, 31.86)
+
+Every node over release 2.0's figures lay at one of three places: an SRAM
+clock buffer (``BUFx10``) and a clock leaf buffer (``BUFx6f``) on one rail
+and one supply stack at the top of channel 1, the clock root (``BUFx16f``)
+at the start of a row at the west edge, 2.6 um before the first ``VDD``
+strap, as in release 2.0, and a trunk buffer (``BUFx12f``) with hold buffers
+on one ``VSS`` stack in channel 0. Each such buffer draws 20 to 27 uW, and
+the single-cut stack from a rail to the M9 strap above it sets most of a
+cell's drop. Two cuts in each stack (run route-split2) broke the deck's V1
+corner spacing rule 46 times and lowered no figure. The flow now moves every
+large clock buffer (``BUFx6f`` and up) that shares a stack of either net
+with another, and the two roots where a row end leaves them beyond reach of
+a strap, to the nearest place within a strap pitch and two rows where
+neither holds (``flow/clock_supply.tcl``, 80 of 700 buffers moved). Run
+closure-split then read 1.45% on ``VDD`` and 1.69% on ``VSS``, within
+release 2.0's on both rails, with ten macros drawing 13.6 mW more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``VDD``
+     - ``VSS``
+     - worst node
+   * - route-split1
+     - 2.11%
+     - 1.81%
+     - SRAM clock buffer and leaf buffer on one stack, channel 1
+   * - route-split2
+     - 2.21%
+     - 1.64%
+     - (46 deck markers)
+   * - closure-split
+     - 1.45%
+     - 1.69%
+     - trunk buffer in channel 0 (``VSS``), SRAM clock buffer under bank 3
+       (``VDD``)
+   * - release 2.0 (release-2.0-1200)
+     - 1.55%
+     - 1.71%
+     - clock root at the west edge (``VDD``)
+
+Closure (run closure-split)
+---------------------------
+
+.. list-table:: Worst setup slack by path group (ps)
+   :header-rows: 1
+
+   * - group
+     - placed
+     - global route
+     - routed
+   * - unit ingress
+     - -31.6
+     - -2.9
+     - 21.7
+   * - unit queues
+     - -13.1
+     - 19.3
+     - 29.6
+   * - unit merger
+     - -1.3
+     - 5.8
+     - 24.0
+   * - unit register file
+     - 286.5
+     - 126.7
+     - 165.0
+   * - unit stream-out
+     - -37.2
+     - -0.3
+     - 14.6
+   * - unit grid clear
+     - 420.4
+     - 339.2
+     - 365.5
+   * - unit latency counter
+     - 67.5
+     - 56.5
+     - 58.8
+   * - cycle 1 compensation
+     - -22.9
+     - 17.0
+     - 26.1
+   * - cycle 2 compensation
+     - -36.5
+     - 11.3
+     - 20.3
+   * - cycle 3 compensation
+     - -40.2
+     - 26.2
+     - 33.1
+   * - cycle 4 compensation
+     - -48.7
+     - 17.1
+     - 24.6
+   * - cycle 5 compensation
+     - -42.7
+     - 4.9
+     - 24.6
+   * - cycle 6 compensation
+     - -51.1
+     - 20.4
+     - 39.1
+   * - cycle 7 compensation
+     - -38.6
+     - 3.0
+     - 15.5
+   * - cycle 8 compensation
+     - -43.6
+     - 57.3
+     - 61.1
+   * - cycle 9 compensation
+     - -32.3
+     - 54.9
+     - 54.4
+   * - cycle 10 compensation
+     - -12.4
+     - 50.2
+     - 54.5
+   * - cycle 11 compensation
+     - 42.4
+     - 35.2
+     - 38.9
+   * - cycle 12 sensor model
+     - -33.6
+     - 3.9
+     - 15.0
+   * - cycle 13 lanes
+     - -39.5
+     - 15.2
+     - 23.3
+   * - cycle 13 bank update units
+     - 4.4
+     - 38.5
+     - 77.0
+   * - cycle 13 row scheduler
+     - 328.8
+     - 271.4
+     - 293.1
+   * - cycle 14 bank update units
+     - -60.3
+     - 13.2
+     - 17.6
+   * - cycle 14 grid banks
+     - 110.5
+     - 231.1
+     - 262.1
+   * - cycle 14 row scheduler
+     - 425.2
+     - 428.8
+     - 450.7
+   * - cycle 15 bank update units
+     - 346.7
+     - 349.9
+     - 368.1
+   * - cycle 15 grid banks
+     - 465.2
+     - 335.1
+     - 341.5
+   * - cycle 15 row scheduler
+     - 525.3
+     - 411.5
+     - 434.8
+   * - cycle 16 row scheduler
+     - 525.1
+     - 413.2
+     - 436.6
+   * - crossing ``clk_cfg`` to ``clk``
+     - -30.6
+     - 3.9
+     - 15.0
+   * - crossing ``clk`` to ``clk_cfg``
+     - 286.5
+     - 126.7
+     - 165.0
+   * - port det_ inputs
+     - 91.7
+     - 78.2
+     - 100.6
+   * - port det_tready
+     - 190.5
+     - 220.2
+     - 239.2
+   * - port grid_tready
+     - -37.2
+     - -0.3
+     - 14.6
+   * - port grid_ outputs
+     - 95.5
+     - 85.1
+     - 83.4
+   * - port cfg_ inputs
+     - 486.3
+     - 330.5
+     - 335.1
+   * - port cfg_ outputs
+     - 510.4
+     - 559.4
+     - 579.3
+   * - all paths
+     - -60.3
+     - -2.9
+     - 14.6
+
+The placed column takes the repairs of placement under the flow's bar on
+SLVT. The groups that place furthest from the period are the bank update
+units' cycle 14 (-60.3 ps, the offset's fan-out over the 84 um of a channel),
+the compensation chain's cycles 4 to 8 (-38.6 to -51.1 ps) and the
+stream-out with ``grid_tready`` (-37.2 ps). The compensation chain places
+10 to 20 ps worse than on release 2.0's layout, since the update regions keep
+the pairs' channels and the strip above them free of other cells while the
+placer spreads the rest. The tree's setup repair, a bounded SLVT swap and the
+ECO stage's repair on its own extraction close every group, with
+``grid_tready`` into the skid count the closest (+14.6 ps on the flow's
+extraction, +22.8 ps in sign-off).
+
+Cells, area and power
+---------------------
+
+``make layout-cell-kinds LAYOUT=egf_split`` on the final database counts
+68,317 cells beside the physical and spare cells, 12,669 more than the
+55,648 synthesized, against 8,815 for release 2.0 and the target of 9,500.
+
+.. list-table:: Cells that the layout adds, by kind
+   :header-rows: 1
+
+   * - kind
+     - release 4.0 (closure-split)
+     - release 2.0 (closure-833)
+   * - synthesized cells still in place
+     - 51,904
+     - 53,520
+   * - logic rebuilt by timing repair
+     - 5,808
+     - 2,639
+   * - timing and slew repair buffers
+     - 4,689
+     - 3,543
+   * - hold buffers on data inputs
+     - 2,234
+     - 1,973
+   * - hold buffers on SRAM inputs
+     - 1,013
+     - 70
+   * - clock tree and root delay buffers
+     - 1,062
+     - 1,063
+   * - ``scan_en`` buffer tree
+     - 748
+     - 681
+   * - port buffers
+     - 453
+     - 456
+   * - register copies and their buffers
+     - 173
+     - 133
+   * - hold buffers on scan inputs
+     - 76
+     - 86
+   * - spare cells and their tie cells (not counted)
+     - 1,475
+     - 1,300
+
+The excess lies in the timing repair after the tree, which started from
+1,363 endpoints and -40.9 ns of total negative slack at SS (release 2.0: 513
+and -12.7 ns), and in the hold buffers on the SRAM inputs. Those sit mostly
+at bank 3, whose mirrored halves have their clock pins at the south edge
+under the notch: their SRAM clocks trail the registers that write them by 5
+to 6 ps at FF (``make layout-sram-lead``), since a chain from a tree net early
+enough takes four stages and the reset's path to the chip enables bounds the
+lead. The logic power follows, 15.58 mW against 14.7 mW: the clock tree draws
+3.34 mW (release 2.0: 2.96), the hold buffers 0.43 mW (0.13) and the
+combinational cells 4.97 mW (4.54). The cell area without the spares is
+9,687.4 um2 (sign-off's 9,863.7 less the spares' 176.3 um2), within 9,800.
+
+.. list-table:: Attempts on the added cells and the logic power
+   :header-rows: 1
+
+   * - run
+     - change, and its reason
+     - cells added
+     - SRAM hold buffers
+     - logic power (mW)
+     - result
+   * - closure-split
+     - the release layout
+     - 12,669
+     - 1,013
+     - 15.58
+     - drop 1.45% ``VDD``, 1.69% ``VSS``; 7 edges over
+   * - place-split-reach20
+     - the update regions 20 um above the pairs, to give the update units
+       room next to the lanes
+     - 11,324
+     - 414
+     - not run
+     - placed at -103.0 ps; 17 edges over
+   * - place-split-density
+     - placement density 0.70, to pack each unit closer
+     - 12,898
+     - 2,081
+     - not run
+     - placed at -63.5 ps; 6 edges over
+   * - cts-split-stage120
+     - SRAM clock chains of 120 um stages, to reach early tree nets in
+       fewer stages
+     - 13,369
+     - 1,464
+     - not run
+     - bank 3's SRAMs trail by 14 to 17 ps
+   * - place-split-reach0
+     - the update regions on the pairs alone, which leaves the strip above
+       them to the compensation chain and the lanes
+     - 10,855
+     - 1,291
+     - 14.87
+     - drop 1.91% ``VDD``, over release 2.0's; 7 edges over
+   * - cts-split-floor50
+     - the SRAM clocks' write floor at 50 ps, so that the reset's path to
+       the chip enables holds them less late
+     - 11,057
+     - 425
+     - 15.15
+     - drop 1.81% ``VSS``, over release 2.0's; 11 edges over
+
+No run met the 9,500 cells or the 14.7 mW, and the two that came closest
+broke the drop target, which the SoC's grid depends on. Release 4.0 keeps
+run closure-split, and both targets stand missed with their best figures in
+``signoff/pending`` and the README.
+
+Figures of the release layout (run release-4.0-split)
+-----------------------------------------------------
+
+``signoff run signoff/egf_split.toml --record`` on the layout of run
+closure-split gave SIGNOFF PASS with 29 checks and wrote the derivative's
+rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   slack setup/func/SS 0.0228 ns (at least 0), grid_tready to u_grid.u_stream.skid_count[1]$_SDFF_PP0_/D
+   ir drop/VDD 1.45 % (at most 3), 10.1 mV at sram_clock_buffer_6_2 (236.466, 1.89)
+   ir drop/VSS 1.6924 % (at most 3), 11.8 mV at clkbuf_4_3__f_clk (33.912, 31.86)
+   power total 95.98 mW on the run test=workload, mode func, corner TT
+   SIGNOFF PASS egf_split: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 4.0 (run release-4.0-split)
+     - release 2.0 at 1.2 GHz (run release-2.0-1200)
+   * - setup at SS in ``func``, at least +10 ps
+     - +22.8 ps
+     - +20.4 ps
+   * - hold at every corner, at least +5 ps
+     - +7.6 ps (FF, ``func`` and ``shift``)
+     - +7.6 ps
+   * - logic power at 1.2 GHz, at most 14.7 mW
+     - **missed**: 15.58 mW
+     - 14.54 mW
+   * - ``power_mw`` with the SRAMs
+     - 95.98 mW (SRAMs 80.40 mW)
+     - 81.34 mW (SRAMs 66.80 mW)
+   * - cells that the layout adds, at most 9,500, spares aside
+     - **missed**: 12,669, and 1,475 spares
+     - 8,815, and 1,300 spares
+   * - cell area, at most 9,800 um2, spares aside
+     - 9,687.4 um2, and 176.3 um2 of spares (1.82%)
+     - 9,323.5 um2, and 155.4 um2
+   * - spare groups, every row site within 20 um
+     - 59 groups, farthest site 19.8 um, all free
+     - 52 groups, 19.7 um
+   * - SLVT share, at most 28%
+     - 2.9% (own check)
+     - 2.2%
+   * - hold buffers (scan, SRAM and data inputs)
+     - 3,323 (76, 1,013, 2,234)
+     - 2,129 (86, 70, 1,973)
+   * - ``clk`` against ``clk_cfg`` at SS, within 5 ps
+     - -1.1 ps (own check)
+     - +0.4 ps
+   * - clock-pin slew at TT, at most 60 ps
+     - 27.5 ps
+     - 27.1 ps
+   * - static drop, at most 3% a rail and no more than release 2.0's
+     - 1.45% ``VDD``, 1.69% ``VSS``
+     - 1.55% ``VDD``, 1.71% ``VSS``
+   * - global routing without overflow
+     - **missed**: 7 edges one track over (M6); detailed routing clean
+     - missed: 172 tracks on M6
+   * - register copies
+     - 24 copies of 8 registers, traced and proven
+     - 18 copies of 6 registers
+   * - latency, lane use
+     - 17 on the RTL and the routed netlist, 1.000
+     - 17, 1.000
+   * - cycle check on the routed netlist
+     - all 13 runs equal to the records
+     - all 13 runs equal
+   * - signal pins and M9 straps
+     - release 2.0's (floorplan check in database units; pin tables check)
+     - 
+   * - utilization at placement
+     - 53.9% with the spares, 53.5% without
+     - 53.5%, 53.1%
+
+Not run on this layout: the four-lane configuration (as for releases 2.0 and
+3.0), and the DRC deck's other windows (sign-off samples 104 of 520).

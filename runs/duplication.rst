@@ -1100,3 +1100,219 @@ more after routing, the least in the lanes, cycle 2 and the sensor model.
      - 401.7
      - 551.8
      - fan-out
+
+Stage table of release 4.0
+--------------------------
+
+The split-bank derivative (run closure-split) makes its copies from its own
+placed timing at 833 ps, with the same limits as release 2.0. Eight
+registers were copied 24 times, bits 0 to 7 of the stream-out's aging factor,
+three times each, with 318 to 397 loads spread over 149 to 154 um, since the
+aging multipliers spread along the stream-out and into the lane band:
+
+.. code-block:: text
+
+   8 registers copied 24 times, slack limit 41.7 ps, fan-out delay limit 83.3 ps
+   original                                                 loads  spread   delay loads after        before    after
+   u_grid.u_stream.aging_factor[0]$_DFFE_PP_                  318  150.3u   160.4 72/72/94/80           7.4    105.9
+   u_grid.u_stream.aging_factor[6]$_DFFE_PP_                  336  152.0u   210.7 81/71/106/78        -30.6     54.0
+
+``make copies-equivalence LAYOUT=egf_split`` proved the netlist with the
+copies equal to the placed netlist (EQUIVALENT), and ``make copies-check
+LAYOUT=egf_split`` traced each copy to its original's nets and found the
+chains at 1,295 or 1,296 flops each on ``clk`` and 1,089 on ``clk_cfg``. The
+bank update units' cycle 14 is set by the offset's fan-out over a channel of
+84 um (-60.3 ps placed, 112.1 ps of fan-out delay); the offset registers are
+behind a clock gate and are not copied (README, Open). The routed column is
+read by ``make layout-stage-slack LAYOUT=egf_split`` with sign-off's SS
+extraction (``build/signoff/egf_split/parasitics/SS.spef``), beside release
+2.0's routed column. Every stage meets by 23.0 ps or more after routing, the
+least in the bank update units and the sensor model.
+
+.. list-table:: Worst setup slack of each stage at SS, ps, release 4.0 and release 2.0 at 833 ps
+   :header-rows: 1
+
+   * - cycle
+     - unit
+     - endpoints
+     - placed, before the copies (split)
+     - placed, after the copies (split)
+     - routed (split)
+     - release 2.0, routed
+     - set by (routed, split)
+   * - 1
+     - compensation
+     - 137
+     - -22.9
+     - -22.9
+     - 34.4
+     - 40.5
+     - logic
+   * - 2
+     - compensation
+     - 350
+     - -36.5
+     - -36.5
+     - 26.5
+     - 23.7
+     - logic
+   * - 3
+     - compensation
+     - 179
+     - -40.2
+     - -40.2
+     - 38.2
+     - 24.3
+     - logic
+   * - 4
+     - compensation
+     - 155
+     - -48.7
+     - -48.7
+     - 28.9
+     - 26.4
+     - logic
+   * - 5
+     - compensation
+     - 178
+     - -42.7
+     - -42.7
+     - 32.2
+     - 20.4
+     - logic
+   * - 6
+     - compensation
+     - 120
+     - -51.1
+     - -51.1
+     - 43.4
+     - 26.9
+     - logic
+   * - 7
+     - compensation
+     - 216
+     - -38.6
+     - -38.6
+     - 27.7
+     - 20.9
+     - logic
+   * - 8
+     - compensation
+     - 88
+     - -43.6
+     - -43.6
+     - 67.8
+     - 22.3
+     - logic
+   * - 9
+     - compensation
+     - 32
+     - -32.3
+     - -32.3
+     - 64.9
+     - 30.7
+     - logic
+   * - 10
+     - compensation
+     - 66
+     - -12.4
+     - -12.4
+     - 59.5
+     - 37.3
+     - logic
+   * - 11
+     - compensation
+     - 30
+     - 42.4
+     - 42.4
+     - 44.0
+     - 35.5
+     - logic
+   * - 12
+     - sensor model
+     - 92
+     - -33.6
+     - -33.6
+     - 23.1
+     - 20.8
+     - logic
+   * - 13
+     - row scheduler
+     - 102
+     - 328.8
+     - 328.8
+     - 297.5
+     - 390.1
+     - fan-out
+   * - 13
+     - lanes
+     - 64
+     - -39.5
+     - -39.5
+     - 28.3
+     - 24.5
+     - logic
+   * - 13
+     - bank update units
+     - 136
+     - 4.4
+     - 4.4
+     - 85.1
+     - 103.9
+     - logic
+   * - 14
+     - row scheduler
+     - 2
+     - 425.2
+     - 425.2
+     - 452.9
+     - 549.7
+     - fan-out
+   * - 14
+     - bank update units
+     - 1284
+     - -60.3
+     - -60.3
+     - 23.0
+     - 30.3
+     - logic
+   * - 14
+     - grid banks
+     - 80
+     - 110.5
+     - 110.5
+     - 263.1
+     - 297.2
+     - fan-out
+   * - 15
+     - row scheduler
+     - 2
+     - 525.3
+     - 525.3
+     - 434.5
+     - 550.2
+     - fan-out
+   * - 15
+     - bank update units
+     - 4
+     - 346.7
+     - 346.7
+     - 364.4
+     - 405.5
+     - fan-out
+   * - 15
+     - grid banks
+     - 1024
+     - 465.2
+     - 465.2
+     - 345.4
+     - 406.1
+     - fan-out
+   * - 16
+     - row scheduler
+     - 2
+     - 525.1
+     - 525.1
+     - 436.1
+     - 551.8
+     - fan-out

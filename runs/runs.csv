@@ -98,3 +98,22 @@ release-3.0,layout of run closure-sq at commit 842f8ab,whole sign-off of signoff
 release-3.0-sq-clean,synthesis 55506 cells from a clean clone of f3de69b (digest of release 2.0's netlist),make signoff with an empty build folder and HOME: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 track,0,39094,60.7,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-sq's; own checks and views check pass; 70 minutes at 8 threads for all three configurations"
 release-2.0-1200-clean2,layout of the same clean clone of f3de69b,make signoff: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; release 2.0's final DEF sha256 equal to run closure-833's from the tree that also builds the square"
 release-2.0-937-clean2,layout of run release-2.0-1200-clean2,make signoff: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"
+floorplan-split1,synthesis of rtl/split/files.f (55648 cells),placement,-95.1,-7214.7,,,,44343,,"halves plan, row halo 3.24 um: bank 1's update unit across its upper half (x 108 um)"
+floorplan-split2,as floorplan-split1,global route,-47.5,-4401.8,,465 tracks (M6),,44343,,"row halo 1.62 um: update logic spread over the inner halves, outer banks' update registers in the inner channels"
+floorplan-split3,as floorplan-split1,placement,-208.7,,,,,44343,,"update registers alone held to their pairs during global placement: combinational logic left out"
+floorplan-split4,as floorplan-split1,global route,-46.4,-3294.2,,8 tracks (M6),,44343,53.9,"update registers and their input cones held to their pairs and 8 um above during global placement; group slack +8.8 ps at global route"
+route-split1,layout of floorplan-split4 with pins at the abstract's exact rectangles,whole sign-off (FAIL: sdc for the 256x256 derate; rebuilt; record),+19.6,0.0,+7.7,7 tracks (M6),0,44343,53.9,"IR 2.11% VDD and 1.81% VSS over release 2.0's; power_mw 95.85"
+floorplan-split5,as floorplan-split1,global route,-120.1,-5445.4,,14 tracks (M6),,44343,,"stream-out registers and cones held above y 39 um: compensation displaced"
+floorplan-split6,as floorplan-split1,global route,-120.6,-43174.4,,264 tracks (M6),,44343,,"inner banks mirrored instead of the outer"
+grt-split-m6,layout of route-split1,global route,,,,7 tracks (M6),,44343,53.9,"M6 keeping 5%: derated M6 unchanged (supply stack columns set the capacity)"
+floorplan-split7,as floorplan-split1,global route,-40.9,-4888.0,,13 tracks (M6),,44343,,"stream-side inner halves turned to face the stream-out; crowding at their upper corners; +5.4 ps at global route"
+floorplan-split8,as floorplan-split1,global route,-135.9,-42559.0,,222 tracks (M6),,44343,,"floorplan-split7 without the outer banks mirrored"
+route-split2,layout of route-split1 with two cuts in each rail stack,sign-off ir and drc,,,,4 tracks (M6),46 (V1.S.3),44343,53.9,"IR 2.21% VDD and 1.64% VSS"
+route-split3,layout of route-split1 with large clock buffers apart on the supply stacks,sign-off ir,,,,7 tracks (M6),,44343,53.9,"IR 1.45% VDD and 1.69% VSS; same final DEF as closure-split"
+closure-split,layout of the flow of 8f16591 (synthesis digest cd4d136b),ECO,+14.9,0.0,+7.7,7 tracks (M6),0,44343,53.9,"release 4.0's layout; cells added 12669; 24 copies of 8 registers proven; cycle check 13 of 13 on the routed netlist"
+release-4.0-split,layout of run closure-split,whole sign-off of signoff/egf_split.toml with --record (SIGNOFF PASS 29 checks),+22.8,0.0,+7.6,7 tracks (M6),0,44343,53.9,"logic 15.58 mW (missed 14.7); power_mw 95.98; IR 1.45% VDD and 1.69% VSS; SLVT 2.9%; clk against clk_cfg -1.1 ps; clock-pin slew 27.5 ps"
+place-split-reach20,as closure-split with the update regions 20 um above the pairs,ECO,-103.0,-12271.8,,17 tracks (M6),0,44343,,"cells added 11324, SRAM hold buffers 414"
+place-split-density,as closure-split at a placement density of 0.70,ECO,-63.5,-8685.7,,6 tracks (M6),0,44343,,"cells added 12898, SRAM hold buffers 2081"
+cts-split-stage120,layout of closure-split's placement with SRAM clock stages of 120 um,ECO,,,,,,44343,53.9,"cells added 13369; bank 3's SRAMs trail their registers by 14 to 17 ps at FF"
+place-split-reach0,as closure-split with the update regions on the pairs alone,sign-off power and ir,-53.1,-2637.2,+8.1,7 tracks (M6),0,44343,,"cells added 10855; logic 14.87 mW; IR 1.91% VDD over release 2.0's"
+cts-split-floor50,layout of closure-split's placement with the SRAM clocks' write floor at 50 ps,sign-off power and ir,,,+8.5,11 tracks (M6),0,44343,53.9,"cells added 11057, SRAM hold buffers 425; logic 15.15 mW; IR 1.81% VSS over release 2.0's"

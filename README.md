@@ -9,13 +9,51 @@ a 256-bit AXI4-Stream and is aged in the same pass. It is one flat ASAP7 block,
 `egf`, with six SRAM macros and about 55,000 cells, and spare cells in its
 base layers for changes made on the metal layers alone. It comes in two speed
 grades, `clk` at 1.067 GHz or at 1.2 GHz, which behave alike in every cycle,
-and two layouts of one netlist: an L for the front and rear zonal SoCs and a
-square for the central compute SoC.
+and three layouts: an L for today's front and rear zonal SoCs and a square
+for the central compute SoC, both of one netlist, and a split-bank L for the
+front and rear SoCs of the next platform, whose grid banks are each built
+from two 256x128 macros.
 
 ![routed layout of release 2.0's L](runs/egf_routed.png)
 ![routed layout of release 3.0's square](runs/egf_sq_routed.png)
 
 ## Status
+
+Release 4.0 is the split-bank derivative for the front and rear SoCs of the
+next platform (configuration `egf_split`), whose memory set has the 256x128
+macro but not the 256x256: each grid bank is built from two 256x128 macros at
+one address, so the block holds ten macros of one kind. Its RTL differs from
+release 2.0's in the bank wrapper alone (`rtl/split/egf_sram_bank.sv` in the
+file list `rtl/split/files.f`), so it has its own synthesized netlist and
+digest (`views/split/egf_split_synth.sha256`) while release 2.0's netlist
+keeps its own. It is a drop-in for release 2.0's L: the same outline, every
+signal pin at release 2.0's place on its layer and in its size, the M9 straps
+at release 2.0's places and widths, the 1.2 GHz grade, and a static drop
+within release 2.0's on both rails. Its floorplan is in the specification's
+Split-bank derivative section and its closure in `runs/closure_split.rst`.
+Its views are in `views/split` (`egf_split.lef`, `egf_split_*.lib`, cell name
+`egf`), and it draws 95.98 mW in all against release 2.0's 81.34 mW, since
+sign-off charges each macro's Liberty power on top of its estimate (integration
+notes).
+
+The derivative's layout is run closure-split (flow of `8f16591`). `signoff
+run signoff/egf_split.toml --record` on it gave SIGNOFF PASS with 29 checks
+(run release-4.0-split), and the own checks, the views check, the pin tables
+check, the proof and trace of its 24 register copies and the cycle check on
+its routed netlist (all 13 runs) passed. Release 4.0 misses three targets:
+global routing ends with 7 gcell edges one track over on M6 (detailed routing
+clean), the layout adds 12,669 cells against 9,500, and the logic draws
+15.58 mW against 14.7 mW. Release 4.0 is not signed off at those three
+targets (see Open). Today's front and rear zonal SoCs take release 2.0's L,
+the central SoC the square of release 3.0, and the next platform's front and
+rear SoCs release 4.0's split-bank L.
+
+The testbench left the locked set for this release, and its changes (in
+commits of their own, listed in `tests/README.rst`) bind the bank schedule
+check to the bank wrapper, give the random `grid_tready` share a generator of
+its own, and check the grid stream's cycle timing under back-pressure, which
+the interface specification now gives. With them, sign-off's mutant draw
+catches mutant 25.
 
 Release 3.0 is a square derivative for the central compute SoC
 (configuration `egf_sq`): release 2.0's RTL, synthesized netlist and 1.2 GHz
@@ -99,34 +137,35 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) |
-|---|---|---|---|---|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 and 3.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) |
-| hold at SS, TT and FF | >= 0; releases 1.1 to 3.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 and 3.0 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 13.61 mW |
-| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) |
-| cells that the layout adds, spares aside | at most 7,800; releases 2.0 and 3.0 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 8,872, and 1,400 spares |
-| cell area, spares aside | at most 9,200 um2; releases 2.0 and 3.0 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares |
-| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 1.9% (own check) |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,895 (79, 359, 2,457) |
-| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 |
-| outline | 256.392 by 192.78 um bounding box, frozen; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) |
-| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without |
-| static IR drop | <= 3% per rail | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 2.07% VDD, 1.31% VSS |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 29.1 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) |
-| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `RELEASE_COMMIT`) |
+|---|---|---|---|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 to 4.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.0 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 13.61 mW | **missed**: 15.58 mW |
+| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) |
+| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.0 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares |
+| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.0 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares |
+| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 |
+| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) |
+| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without |
+| static IR drop | <= 3% per rail; release 4.0 no more than release 2.0's 1.55% VDD and 1.71% VSS | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 29.1 ps | 27.5 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 7 gcell edges one track over (M6, inner halves); detailed routing clean |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; RELEASE_VERDICT |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
 at its own clock. The cells that a layout adds are counted by `make
 layout-cell-kinds` against the synthesized netlist (55,220 cells in release
-1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0 and 3.0);
-`runs/power_area.rst` gives the kinds and their reasons. Timing that touches
+1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0 and 3.0, 55,648 in
+release 4.0); `runs/power_area.rst` gives the kinds and their reasons, and
+`runs/closure_split.rst` those of release 4.0. Timing that touches
 the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
 estimated power, so they are estimates. The SLVT share and the insertion
 match are the project's own checks (`make own-checks`).
@@ -134,7 +173,7 @@ match are the project's own checks (`make own-checks`).
 Release 2.0's outline is 256.392 by 192.78 um with a 64.098 by 64.26 um
 notch at the northeast corner, an L of 45,308 um2 of die and 44,343 um2 of
 core. Release 3.0's is the central SoC's square slot of 199.962 by 199.8 um,
-39,952 um2 of die and 39,094 um2 of core. Eight
+39,952 um2 of die and 39,094 um2 of core, and release 4.0's is release 2.0's. Eight
 lanes were kept because four lanes give more cells, not fewer. The
 four-lane configuration is run through the top-level bench at both periods
 in CI; it is not laid out at 833 ps.
@@ -148,19 +187,22 @@ checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check, the wrong clock gate enables, the cycle check, the generated cases and each grade's constraints against their sources, the netlist's digest, the flow of the L through placement, equivalence of its placed netlist with the RTL, sign-off's early checks and the floorplan check, and the square through placement with its floorplan check and the check's bad inputs |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check under both macro sets, the wrong clock gate enables, the stream timing check's bad input, the cycle check, the generated cases, each grade's constraints against their sources and the pin tables against their abstracts; then the two netlists synthesized side by side with their digests, the three layouts placed side by side, and, side by side again, the L's placed netlist proved against the RTL with sign-off's early checks and its floorplan check, the square's floorplan check with its bad inputs, and the split-bank L's placed netlist proved against its RTL with its floorplan and pin check and their bad inputs |
 | `make bench` | the testbench in Verilator and in the four-state simulator, every run at 937 ps and at 833 ps |
 | `make bench-lanes4` | the testbench at four lanes at both periods, from a copy of the package |
+| `make bench-split`, `make bench-stream-check` | the testbench on the split-bank RTL; the stream timing check must fail on an RTL that holds a waiting beat back one cycle (mutant 25) |
 | `make cases-check`, `make cases-check-bad` | the generator's cases against `tests/cases` byte for byte; the second must fail on a damaged copy |
 | `make cycles-check`, `make cycles-check-bad` | every run's output ports, cycle by cycle, on the tree's RTL against the committed records of release 1.2's function (`tests/cycles/reference`, written by `make cycles-records` from `b4532cc`); the second must fail on an RTL that the bench passes one cycle late |
-| `make cycles-check-netlist`, `make cycles-check-netlist-bad` | the cycle check on the layout's routed netlist (10 of the 13 runs unless `CYCLES_NETLIST_RUNS` names more); the second must fail on a netlist whose first scan output shows its chain |
-| `make constraints-check`, `make constraints-check-bad` | each grade's constraints against what `scripts/constraints.py` writes from `constraints/templates` |
+| `make cycles-check-netlist`, `make cycles-check-netlist-bad` | the cycle check on the layout's routed netlist (all 13 runs); the second must fail on a netlist whose first scan output shows its chain |
+| `make constraints-check`, `make constraints-check-bad` | each grade's constraints (and the split-bank derivative's) against what `scripts/constraints.py` writes from `constraints/templates` |
+| `make pins-check`, `make pins-check-bad` | every committed pin table against its committed abstract (`doc/pins.rst` against `views/egf.lef` and `views/split/egf_split.lef`, `doc/pins_square.rst` against `views/square/egf_sq.lef`, `doc/pins_split.rst` against `views/split/egf_split.lef`): each pin's edge, direction, layer and centre, the edge summary and the supply straps; the second must fail on a moved pin, an unreadable line and a missing abstract |
 | `make synth` | synthesis at 833 ps at the slow corner |
-| `make synth-digest`, `make synth-digest-bad` | the synthesized netlist against release 2.0's digest (`views/egf_synth.sha256`); the second must fail on a netlist with one cell changed |
-| `make placed` | floorplan, scan, placement with the spare cells, and the spare check; every layout target takes `LAYOUT=egf_sq` for the square, with its work in `build/flow_sq` |
+| `make synth-digest`, `make synth-digest-bad` | the synthesized netlist against release 2.0's digest (`views/egf_synth.sha256`), or with `LAYOUT=egf_split` the split-bank netlist against its own (`views/split/egf_split_synth.sha256`); the second must fail on a netlist with one cell changed |
+| `make placed` | floorplan, scan, placement with the spare cells, and the spare check; every layout target takes `LAYOUT=egf_sq` for the square, with its work in `build/flow_sq`, or `LAYOUT=egf_split` for the split-bank L, in `build/flow_split` from its own RTL list and synthesis |
+| `make layout-global-route` | global routing alone after the tree, to judge congestion and timing before detailed routing |
 | `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
-| `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square), the project's own scripts and the views check, and last the cycle check |
-| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq` |
+| `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square, `signoff/egf_split.toml` on the split-bank L, after its own synthesis and digest), the project's own scripts and the views check, and last the cycle check |
+| `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq`, or the split-bank L's into `build/views_split` |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
 | `make power-table` | sign-off's instance power summed by unit and kind, with the hold buffers by what they drive |
@@ -168,8 +210,9 @@ checker are the team tools named in `tools/README.rst`.
 | `make base-digest`, `make base-digest-update` | the digest of the final layout's base layers against `views/egf_base.digest` (the square's `views/square/egf_sq_base.digest`), or written to it |
 | `make eco-trial`, `make eco-layout`, `make eco-net-changes` | a metal-only change: the logic list `ECO_LIST` mapped onto the spares of the base `ECO_BASE`, on a placed base or on the final one, and the nets that it changed against the base |
 | `make layout-spares-picture` | the spare groups on the placed layout (`runs/egf_spares.png`) |
+| `make layout-check-pins-bad`, `make layout-check-plan-bad` | the floorplan check must fail on the split-bank L's placed layout with one pin moved by one track, and with bank halves turned or moved into a channel |
 | `make layout-spares-bad`, `make layout-check-spares-bad`, `make layout-check-bad`, `make base-digest-bad`, `make eco-net-changes-bad` | the spare check, the floorplan check, the base digest and the net comparison must fail on a layout without spares, a resized spare, the square against the L's settings, a moved cell and a wrong net count |
-| `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`) |
+| `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
 CI runs `.ci/run`, which calls `make ci`. From a clean clone of `e5854d9`,
@@ -188,8 +231,8 @@ in CI.
 - `doc/integration.rst`: what the SoC must provide, for either grade and either abstract
 - `doc/design_review.rst`: the review findings and what covers each
 - `tests/README.rst`: the testbench runs
-- `runs/`: the layout runs and their records; `runs/closure_1200.rst` is the closure at 833 ps, `runs/closure_sq.rst` the square's
-- `views/`: the abstract and the timing models of the hand-off (`make views-update`), the digest of the base layers (`make base-digest-update`) and of the synthesized netlist; `views/square/` holds the square's
+- `runs/`: the layout runs and their records; `runs/closure_1200.rst` is the closure at 833 ps, `runs/closure_sq.rst` the square's, `runs/closure_split.rst` the split-bank L's
+- `views/`: the abstract and the timing models of the hand-off (`make views-update`), the digest of the base layers (`make base-digest-update`) and of the synthesized netlist; `views/square/` holds the square's and `views/split/` the split-bank L's
 - `eco/`: the scripts of a metal-only change on the spare cells
 
 The next metal-only change writes its logic list in the form of release 1.2's
@@ -201,6 +244,27 @@ with `make eco-layout` on the final one (specification, Metal-only change).
 
 ## Open
 
+- Global routing of release 4.0, the split-bank L, ends with 7 gcell edges
+  one track over the capacity that it keeps, on M6 over the inner halves
+  beside the stream-out, at the columns of supply stacks from the macros' M4
+  pins to the M9 straps, which leave a gcell edge there 6 tracks where its
+  neighbours keep 8. Detailed routing is clean. The target is missed and
+  stands in `signoff/pending`; fifteen runs are in `runs/closure_split.rst`
+  (the fewest, 4 edges, came with two cuts in each rail stack, which broke
+  the deck's V1 spacing rule).
+- Release 4.0's layout adds 12,669 cells against the target of 9,500, and
+  its logic draws 15.58 mW against 14.7 mW. The excess is the timing repair
+  after the tree (5,808 cells of rebuilt logic against release 2.0's 2,639)
+  and 1,013 hold buffers on SRAM inputs, most at bank 3, whose mirrored
+  halves have their clock pins at the south edge under the notch and are
+  clocked 5 to 6 ps after the registers that write them at FF. Five further
+  runs (regions of other reach, a denser placement, longer SRAM clock
+  stages, a lower write floor for the SRAM clocks) came to 10,855 cells and
+  14.87 mW at best, and broke the drop target. Both stand in
+  `signoff/pending`, and release 4.0 is not signed off at them.
+- The bank update units' offset registers in release 4.0 fan out over an
+  84 um channel and place at -60.3 ps; they are behind a clock gate and are
+  not copied (below).
 - Global routing of release 3.0, the square, ends with one gcell edge one
   track over the capacity that it keeps, on M3 in the channel of the south
   bank tier; the target of no overflow is missed and stands in
@@ -234,39 +298,27 @@ with `make eco-layout` on the final one (specification, Metal-only change).
   reset held beyond the synchronizers, which opens every gate, had no answer
   (runs copies-gated and copies-cut). The 18 copies of release 2.0 and the
   22 of release 3.0 are of registers on a free-running clock and are proven.
-- Two mutants survive sign-off's draw (29 of 30 and 19 of 20 caught), and
-  the bench is locked, so neither gets a better test there. Mutant 25 takes
-  the direct path from the stream-out's read into the output register away
-  while `grid_tready` is low, so a beat leaves through the skid buffer one
-  cycle later; the locked bench checks the stream's timing only through the
-  latency, the lane use and a pass at full rate, and passes it.
-  `make cycles-check` catches it (with it, the records of `backpressure`,
-  `epochs`, `late`, `resets` and `random` differ from the committed ones),
-  and runs in CI. Mutant 108 holds the forced opening of the
-  gate of radar 2's second queue head entry at 0, which no output can show
-  because that entry is read only after the arrival that loads it (review
-  finding 42).
+- Mutant 108 survives sign-off's control draw (19 of 20 caught; the main
+  draw catches 30 of 30 on `egf_1200` and on `egf_split`). It holds the
+  forced opening of the gate of radar 2's second queue head entry at 0,
+  which no output can show because that entry is read only after the
+  arrival that loads it (review finding 42). Mutant 25, which holds a
+  waiting beat back one cycle in the skid buffer, is caught by the bench's
+  stream timing check since the interface specification gives that timing.
 - The spare flops of 33 of release 2.0's groups are hung on the nearest free-running `clk`
   leaf after the tree is built, and those of the other 19 groups have their
   clock tied low until a change takes them (`runs/spares.rst`).
-- The DRC deck runs on 104 of the L's 520 windows and 80 of the square's
-  400, as the sign-off command samples them.
+- The DRC deck runs on 104 of the L's 520 windows (either L) and 80 of the
+  square's 400, as the sign-off command samples them.
 - 1,211 of the 9,965 registers' next states in sign-off's RTL check of
   release 2.0 rest on random cycles and not on a proof.
 - An equivalence check of a broken netlist against the RTL ends without an
   answer after about 20 minutes rather than with a difference, so a faulty
   netlist in CI costs that long before it fails.
-- The bank schedule checker runs on the RTL only, not on the netlists.
-- The cycle check on a routed netlist leaves out by default the three runs
-  that hold `grid_tready` to a random share (`backpressure`, `epochs`,
-  `random`). In them the bench's command process and its `grid_tready`
-  process draw from the simulator's one random stream at the same edge, in
-  an order that the build's schedule sets, so a netlist can get other
-  stimulus than the RTL. On release 2.0's routed netlist those three differ
-  from the records from cycle 2,900 on although the bench passes them; the
-  four-state simulator gives equal records there. On release 3.0's routed
-  netlist all 13 runs give the reference's records. The fix is a stream of
-  its own for that process in the testbench, which is locked.
+- The bank schedule checker runs on the RTL only, under both macro sets, not
+  on the netlists, where the bank wrapper is flattened.
+- The testbench is out of the locked set for release 4.0; its changes are
+  listed in `tests/README.rst`.
 - The bench cannot tell which way a beat that races an enable write went,
   so it accepts both outcomes (`runs/bench_eco.rst`).
 - Timing that touches the SRAMs, power and IR drop rest on the SRAMs'
