@@ -37,10 +37,11 @@ ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 
 # A stage is redone when the content of its inputs or its settings changes. Each stage depends on a list of
 # their hashes, which is rewritten only when a hash differs, so that dates alone never start a stage.
+# The list is written under a name of the shell's own, so that makes side by side that share a stage can
+# check it at once.
 define hash_inputs
 @mkdir -p $(dir $(1))
-@{ sha256sum $(2); echo '$(3)' | sha256sum; } > $(1).new
-@cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1)
+@new=$(1).new.$$$$; { sha256sum $(2); echo '$(3)' | sha256sum; } > $$new; cmp -s $$new $(1) && rm $$new || mv $$new $(1)
 endef
 
 # lint of the RTL alone: the kit's cell models and the SRAM models are exempt, and so are package
