@@ -717,12 +717,10 @@ power at both clocks, and what software and the SoC see at either grade.
 Review of the split-bank derivative
 -----------------------------------
 
-The order of release 4.0 (release 2.0's function in release 2.0's L slot at
-1.2 GHz, each grid bank in two 256x128 macros, release 2.0's pins and M9
-straps, and the testbench out of the locked set) was read against the
-requirements, the locked limits, release 2.0's specification, closure and
-power records, its abstract, the bank update and stream-out RTL, the bench
-and the macros' abstracts and timing models.
+The findings on the plan of release 4.0 (release 2.0's function in release
+2.0's L slot at 1.2 GHz, each grid bank in two 256x128 macros, release 2.0's
+pins and M9 straps, and the testbench out of the locked set) and on its first
+runs are listed below, each with the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
