@@ -249,8 +249,9 @@ ci_synth_layouts := egf egf_split
 $(addprefix ci-synth-,$(ci_synth_layouts)): ci-synth-%:
 	$(MAKE) synth synth-digest synth-digest-bad LAYOUT=$*
 
+# The flow's stages of one layout run one after another, though the layouts run side by side.
 $(addprefix ci-place-,$(ci_layouts)): ci-place-%:
-	$(MAKE) placed LAYOUT=$*
+	$(MAKE) -j1 placed LAYOUT=$*
 
 ci-checks-egf:
 	$(MAKE) -j 3 ci-equivalence early ci-floorplan
