@@ -1,6 +1,47 @@
 Releases
 ========
 
+Release 4.0
+-----------
+
+Release 4.0 of Sabaean-EGF is commit ``aa7febd``: the split-bank derivative
+of release 2.0 for the front and rear SoCs of the next platform
+(configuration ``egf_split``), with each grid bank in two 256x128 macros
+behind release 2.0's bank wrapper ports, its own file list and synthesized
+netlist (``make synth-digest LAYOUT=egf_split``), release 2.0's L outline,
+pins and M9 straps, and the 1.2 GHz grade. Its layout (run closure-split) was
+built by the flow of ``8f16591`` and signed off with ``--record`` under
+``signoff/egf_split.toml`` (run release-4.0-split, SIGNOFF PASS with 29
+checks). The own checks (scan shift through the eight chains, four-state
+reset, latency 17 on the RTL and the routed netlist, utilization and SLVT
+share, clock insertion), the read-back of the views, the pin tables check,
+the proof and trace of the register copies and the cycle check on the routed
+netlist (13 of 13 runs) passed on it.
+
+On commit ``aa7febd``, ``signoff run signoff/egf_split.toml --release`` gave
+SIGNOFF PASS with 30 checks and nothing open; its record check found every
+figure within its tolerance of run release-4.0-split (run release-4.0):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1170 s
+   PASS  rtl          7 of 7 items passed, 1185 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS egf_split: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own rows in ``signoff/pending`` for the derivative, global
+routing's 7 edges one track over, the 12,669 cells added against 9,500 and
+the 15.58 mW of logic power against 14.7 mW, are no checks of the sign-off
+command, so the release run does not judge them. Release 4.0 is not signed
+off at those three targets (README, Open).
+
+CI (``.ci/run``) passed from a clean clone of ``aa7febd`` with an environment
+of PATH and an empty HOME alone, in 1,083 s, with both synthesized netlists
+and their digests, the three layouts placed side by side, the proofs of the
+placed netlists of releases 2.0 and 4.0 and the floorplan and pin checks of
+each layout in it.
+
 Release 3.0
 -----------
 

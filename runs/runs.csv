@@ -117,3 +117,4 @@ place-split-density,as closure-split at a placement density of 0.70,ECO,-63.5,-8
 cts-split-stage120,layout of closure-split's placement with SRAM clock stages of 120 um,ECO,,,,,,44343,53.9,"cells added 13369; bank 3's SRAMs trail their registers by 14 to 17 ps at FF"
 place-split-reach0,as closure-split with the update regions on the pairs alone,sign-off power and ir,-53.1,-2637.2,+8.1,7 tracks (M6),0,44343,,"cells added 10855; logic 14.87 mW; IR 1.91% VDD over release 2.0's"
 cts-split-floor50,layout of closure-split's placement with the SRAM clocks' write floor at 50 ps,sign-off power and ir,,,+8.5,11 tracks (M6),0,44343,53.9,"cells added 11057, SRAM hold buffers 425; logic 15.15 mW; IR 1.81% VSS over release 2.0's"
+release-4.0,layout of run closure-split at commit aa7febd,whole sign-off of signoff/egf_split.toml with --release,+22.8,0.0,+7.6,7 tracks (M6),0,44343,53.9,"SIGNOFF PASS 30 checks with nothing open; record passes against run release-4.0-split"

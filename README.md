@@ -38,7 +38,9 @@ notes).
 
 The derivative's layout is run closure-split (flow of `8f16591`). `signoff
 run signoff/egf_split.toml --record` on it gave SIGNOFF PASS with 29 checks
-(run release-4.0-split), and the own checks, the views check, the pin tables
+(run release-4.0-split), and on commit `aa7febd`, which is release 4.0,
+`--release` gave SIGNOFF PASS with 30 checks and nothing open (run
+release-4.0). The own checks, the views check, the pin tables
 check, the proof and trace of its 24 register copies and the cycle check on
 its routed netlist (all 13 runs) passed. Release 4.0 misses three targets:
 global routing ends with 7 gcell edges one track over on M6 (detailed routing
@@ -137,7 +139,7 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `RELEASE_COMMIT`) |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) |
 |---|---|---|---|---|---|---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) |
 | hold at SS, TT and FF | >= 0; releases 1.1 to 4.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) |
@@ -157,7 +159,7 @@ today's lock on the earlier releases.
 | `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) |
 | global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 7 gcell edges one track over (M6, inner halves); detailed routing clean |
 | register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; RELEASE_VERDICT |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets are the project's own rows) |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
@@ -215,12 +217,13 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `e5854d9`,
-with an environment of PATH and an empty HOME alone, it passed in 1,130 s and
-left 1,562 MB in its build folder; the square's placement and the cycle check
-added about 190 s to release 2.0's 944 s.
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `aa7febd`,
+with an environment of PATH and an empty HOME alone, it passed in 1,083 s and
+left 2,403 MB in its build folder. The two synthesized netlists, the three
+placements and the proofs of the two placed netlists each run side by side,
+one make each at THREADS=4.
 Each Verilator build keeps only its executable and each equivalence run drops
-its copy of the cell libraries, which keeps the build folder near 1 GB. The
+its copy of the cell libraries. The
 cycle check compares with committed records, so it needs no history and runs
 in CI.
 
