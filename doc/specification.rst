@@ -2257,8 +2257,11 @@ row site within 20 um of a group.
      - 10%
      - the read data and write-back over the inner halves, as in release 2.0
 
-The utilization over the core at placement is 53.9% with the spares and 53.5%
-without them.
+Over a macro, the columns of supply stacks under the M9 straps take a further
+part of M6, so a gcell edge beside a column keeps 6 tracks where its
+neighbours keep 8; a lower share kept on M6 does not change the global
+router's capacity there (run grt-split-m6). The utilization over the core at
+placement is 53.9% with the spares and 53.5% without them.
 
 Closure of the split-bank derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
