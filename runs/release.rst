@@ -42,6 +42,20 @@ and their digests, the three layouts placed side by side, the proofs of the
 placed netlists of releases 2.0 and 4.0 and the floorplan and pin checks of
 each layout in it.
 
+``make signoff`` from a clean clone of ``aa7febd`` with an empty build folder
+and an empty ``HOME`` (107 minutes at 8 threads) found release 2.0's
+synthesized netlist equal to its digest and the split-bank netlist equal to
+its own, rebuilt the three layouts, found the three base digests equal to the
+committed ones, proved and traced the copies of each, and gave SIGNOFF PASS
+under all four configurations (``egf_1200``, ``egf``, ``egf_sq``,
+``egf_split``) with the record checks passing and every figure equal, under
+the changed testbench. The final DEFs have the sha256 of runs closure-833
+(``3c980298``), closure-sq (``b524df06``) and closure-split (``50f79621``).
+The own checks and views checks of the three layouts, the cycle check on each
+routed netlist (13 of 13 runs), the cycle check on the RTL and its failing
+case passed (runs release-2.0-1200-clean3, release-2.0-937-clean3,
+release-3.0-sq-clean2, release-4.0-split-clean).
+
 Release 3.0
 -----------
 

@@ -118,3 +118,7 @@ cts-split-stage120,layout of closure-split's placement with SRAM clock stages of
 place-split-reach0,as closure-split with the update regions on the pairs alone,sign-off power and ir,-53.1,-2637.2,+8.1,7 tracks (M6),0,44343,,"cells added 10855; logic 14.87 mW; IR 1.91% VDD over release 2.0's"
 cts-split-floor50,layout of closure-split's placement with the SRAM clocks' write floor at 50 ps,sign-off power and ir,,,+8.5,11 tracks (M6),0,44343,53.9,"cells added 11057, SRAM hold buffers 425; logic 15.15 mW; IR 1.81% VSS over release 2.0's"
 release-4.0,layout of run closure-split at commit aa7febd,whole sign-off of signoff/egf_split.toml with --release,+22.8,0.0,+7.6,7 tracks (M6),0,44343,53.9,"SIGNOFF PASS 30 checks with nothing open; record passes against run release-4.0-split"
+release-2.0-1200-clean3,synthesis 55506 cells from a clean clone of aa7febd (digest of release 2.0's netlist),make signoff with an empty build folder and HOME: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record under the changed testbench; final DEF sha256 equal to run closure-833's; own checks, views check and the netlist cycle check (13 of 13) pass"
+release-2.0-937-clean3,layout of run release-2.0-1200-clean3,make signoff: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"
+release-3.0-sq-clean2,synthesis of the same clean clone,make signoff: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 track,0,39094,60.7,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-sq's; own checks, views check and the netlist cycle check (13 of 13) pass"
+release-4.0-split-clean,synthesis 55648 cells from the same clean clone (its own digest),make signoff: signoff/egf_split.toml,+22.8,0.0,+7.6,7 tracks (M6),0,44343,53.9,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-split's; own checks, views check and the netlist cycle check (13 of 13) pass; 107 minutes at 8 threads for all four configurations"

@@ -40,7 +40,13 @@ The derivative's layout is run closure-split (flow of `8f16591`). `signoff
 run signoff/egf_split.toml --record` on it gave SIGNOFF PASS with 29 checks
 (run release-4.0-split), and on commit `aa7febd`, which is release 4.0,
 `--release` gave SIGNOFF PASS with 30 checks and nothing open (run
-release-4.0). The own checks, the views check, the pin tables
+release-4.0). `make signoff` from a clean clone of `aa7febd`, with an empty
+build folder and HOME, rebuilt the three layouts in 107 minutes at 8 threads
+and gave SIGNOFF PASS under all four configurations with the record checks
+passing and the same figures; the final DEFs equal those of runs closure-833,
+closure-sq and closure-split by sha256 (runs release-2.0-1200-clean3,
+release-2.0-937-clean3, release-3.0-sq-clean2, release-4.0-split-clean). The
+own checks, the views check, the pin tables
 check, the proof and trace of its 24 register copies and the cycle check on
 its routed netlist (all 13 runs) passed. Release 4.0 misses three targets:
 global routing ends with 7 gcell edges one track over on M6 (detailed routing
