@@ -2283,3 +2283,85 @@ timing that the narrow channels and the late SRAM clocks of the mirrored
 banks leave, and the hold buffers on those SRAMs' inputs. The runs are in
 the closure record of the split-bank derivative.
 
+Release 4.1 plan
+~~~~~~~~~~~~~~~~
+
+Release 4.1 is release 4.0's netlist, outline, pins, M9 straps and grade laid
+out again to meet the three targets that release 4.0 missed, with every other
+target of release 4.0 kept and the static drop no larger than release 2.0's on
+either rail. This plan was written from release 4.0's routed layout (run
+closure-split: its clock tree at FF, its write paths at SS, its congestion
+report and its supply stacks) before any layout of release 4.1 was run; the
+closure record of the split-bank derivative shows what each part gave. The RTL
+is not changed: no report shows a cause that a layout change cannot remove, so
+the synthesized netlist keeps release 4.0's digest.
+
+*SRAM clocks.* On release 4.0's layout the registers that write the SRAMs are
+clocked 144 to 160 ps after the ``clk`` port at FF. The tree's early nets are
+its first trunk, ``clknet_0_clk``, whose far pin at (104.3, 93.2) um is
+reached at 28.6 ps, and the first-level nets, reached at 56 to 61 ps. Bank 3's
+clock pins at (220.2, 1.5) and (238.6, 1.5) um are about 210 and 224 um of
+Manhattan distance from that trunk pin, and bank 0's at (17.8, 1.5) and (36.2,
+1.5) um 160 to 180 um, while a chain reached at most four stages of 60 um:
+bank 3 took a third-level net reached at 98 ps and trailed its registers, and
+bank 0 a first-level net in four stages of the smallest buffer. In release 4.1
+each chain may take up to six stages of 50 um, which brings the trunk within
+reach of every SRAM. Its buffers stand along the tap's row to the SRAM's
+channel and then down the channel, so that none falls on a macro, and each is
+sized up from the smallest until its slew meets the chain's goal, as before. A
+buffer of the tree's sizes with one 50 um stage of M5 takes about 13 ps at FF,
+so a trunk tap clocks bank 3 at about 95 ps and bank 0 at about 80 ps. The
+flow still takes, for each SRAM, the latest tap that meets its input hold at
+FF with four times the flow's hold margin (20 ps) on placement estimates, so
+the plan's figure is a least lead of 35 ps at FF over every register that
+writes the SRAM on the final layout (``make layout-sram-lead``, least column),
+for all ten SRAMs. The write paths bound the lead from the other side. On
+release 4.0's routed layout the chip enable, which the ``rst`` register drives
+through the bank wrapper's gates, keeps +279 to +316 ps at SS and the write
+data +345 ps and more (banks 0, 1 and 3 read); from placement estimates to the
+routed layout every write path gained over 200 ps (bank 3's upper half: +68.4
+ps at its inputs after the tree, +316.4 ps at its chip enable routed), since
+the repair after the tree buffers the reset's fan-out. The write floor that
+the chain keeps at placement is therefore 50 ps, not 100, and a lead up to 50
+ps larger than release 4.0's leaves the chip enable over +220 ps routed, so
+the reset's path needs no register copy. The hold buffers on SRAM inputs are
+counted against release 2.0's 70 and release 4.0's 1,013.
+
+*Bank update logic and the compensation chain.* The update regions hold each
+bank's update registers (cycles 13 to 15 of the bank update units) and the
+cells whose outputs reach only them to the bank's pair, as before, but no
+longer 8 um above it: the rows above the pairs stay free during global
+placement for the compensation chain (cycles 1 to 11), the sensor model and
+the lanes, which placed 10 to 20 ps worse in release 4.0 than on release 2.0's
+layout because the regions kept that strip. The regions are still taken off
+after global placement. The offset's fan-out in cycle 14 comes from a register
+behind a clock gate, which is not copied (Register copies); with the update
+registers held to their pair it stays within one channel and is driven by the
+buffer tree that the repair builds along it.
+
+*Supply stacks beside the stream-out.* Each stack from a macro's M4 supply pin
+to an M9 strap leaves a 0.96 by 0.096 um pad on M6 every 0.768 um along the
+strap, which takes two of the 8 M6 tracks of each 0.57 um gcell that it falls
+in. Release 4.0's edges over capacity lie on the columns of bank 1's upper
+half at x = 100.98 um and bank 2's lower half at x = 154.98 um, where 5 to 7
+nets crossed gcells that kept 4 to 6 tracks; the column nearest the stream-out
+on each (x = 103.68 and 152.28 um) has the same loss beside it. In release 4.1
+those two columns of each inner half keep no stacks to the macro's M4 pins
+(``flow/stack_cut.tcl``: 1,080 vias, 540 over each half; the M8 straps and
+their vias stay), so every gcell edge there keeps 8 M6 tracks against the 5 to
+7 nets that crossed it. The two halves keep four of their six strap columns,
+two of each net. No stack is added, and no strap is moved. The cost falls on
+those macros' own supply nodes, which in release 4.0 read 0.49% of drop on
+``VDD`` at worst, well under the cells' worst; it is read from sign-off's node
+tables on each routed candidate.
+
+*Static drop.* On release 4.0's layout the worst ``VDD`` node is an SRAM clock
+buffer under bank 3 (``sram_clock_buffer_6_2`` at (236.5, 1.9) um, 1.45%) and
+the worst ``VSS`` node a fourth-level clock buffer in channel 0 (``clkbuf_4_3__f_clk``
+at (33.9, 31.9) um, 1.69%, 0.02 points inside release 2.0's 1.71%). Large
+clock buffers that share a stack are moved apart after the tree
+(``flow/clock_supply.tcl``). On each routed candidate the nodes over release
+2.0's figures are named from sign-off's tables, and a node that rises is fixed
+where it stands: the cells that share its stack are moved to another, or a
+rail stack is added in a channel and the global route's count read again. A
+candidate is not set aside for its drop alone.

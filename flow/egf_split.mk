@@ -18,10 +18,28 @@ export MIRRORED_BANKS = 0 3
 # rows come that much closer and the four channels keep release 2.0's row width.
 export MACRO_ROWS_HALO_X = 1.62
 
-# each bank's update logic held to its pair and 8 um above it during global
-# placement (flow/macros.tcl), and set free after it (flow/fences.tcl)
-export UPDATE_REGION_REACH = 8
+# each bank's update logic held to its pair during global placement
+# (flow/macros.tcl), and set free after it (flow/fences.tcl); the rows above
+# the pairs stay free for the compensation chain and the lanes
+export UPDATE_REGION_REACH = 0
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/fences.tcl
+
+# The two strap columns of each inner half nearest the stream-out keep no
+# stacks to the macro's M4 supply pins (flow/stack_cut.tcl), so that M6 keeps
+# all its tracks over the halves' edges, where the outer banks' read data and
+# the lane outputs cross to the stream-out.
+export SRAM_STACK_CUTS = u_grid.u_bank1.u_ram_hi right 2 u_grid.u_bank2.u_ram_lo left 2
+export POST_PDN_TCL = $(flow_dir)/stack_cut.tcl
+
+# SRAM clock chains (flow/sram_clock.tcl): up to six stages of 50 um, laid
+# along the rows above the banks and then down the pair's channel, from a
+# tree net early enough that every SRAM leads the registers that write it;
+# the write paths keep 50 ps at placement, since on release 4.0's layout every
+# write and chip-enable path gained over 200 ps from there to the routed
+# layout
+export SRAM_CLOCK_REACH = 6 50 8
+export SRAM_CLOCK_PATH = ell
+export SRAM_CLOCK_WRITE_FLOOR = 50
 
 # large clock buffers apart on the supply stacks after the tree (flow/clock_supply.tcl),
 # since ten SRAM clocks and the narrow channels put two on one stack

@@ -76,8 +76,23 @@ proc build_clock_chain {name pin tap approach stages master} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {$stages == 1 ? 1.0 : double($stage) / ($stages - 1)}]
     set buffer [odb::dbInst_create $block $master "${name}_$stage"]
-    $buffer setLocation [expr {round($tap_x + ($end_x - $tap_x) * $share)}] \
-      [expr {round($tap_y + ($end_y - $tap_y) * $share)}]
+    if {[info exists ::env(SRAM_CLOCK_PATH)] && $::env(SRAM_CLOCK_PATH) eq "ell"} {
+      # along the tap's row to the pin's channel, then along the channel, so
+      # that no buffer of the chain falls on a macro
+      set run_x [expr {abs($end_x - $tap_x)}]
+      set run [expr {($run_x + abs($end_y - $tap_y)) * $share}]
+      if {$run <= $run_x} {
+        set x [expr {$tap_x + ($end_x >= $tap_x ? $run : -$run)}]
+        set y $tap_y
+      } else {
+        set x $end_x
+        set y [expr {$tap_y + ($end_y >= $tap_y ? $run - $run_x : $run_x - $run)}]
+      }
+      $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    } else {
+      $buffer setLocation [expr {round($tap_x + ($end_x - $tap_x) * $share)}] \
+        [expr {round($tap_y + ($end_y - $tap_y) * $share)}]
+    }
     $buffer setPlacementStatus PLACED
     lassign [signal_pins $buffer] input output
     $input connect $source
@@ -136,14 +151,25 @@ proc size_clock_chain {chain masters slew_goal} {
 # The slew goal, at the slow corner, stays well inside sign-off's 60 ps at TT.
 # A tap farther than a few um from the pin gets a buffer at each end and one
 # for every 60 um between them.
+# A layout may give the chains a longer reach and a lower write floor
+# (SRAM_CLOCK_REACH: most stages, um a stage, trials; SRAM_CLOCK_WRITE_FLOOR
+# in ps), and a larger first size (SRAM_CLOCK_MIN_BUFFER), where its SRAMs
+# stand far from every early tree net.
 set hold_goal [expr {4.0 * $::env(HOLD_SLACK_MARGIN)}]
 set write_floor 100.0
+if {[info exists ::env(SRAM_CLOCK_WRITE_FLOOR)]} {
+  set write_floor [expr {double($::env(SRAM_CLOCK_WRITE_FLOOR))}]
+}
 set read_floor 20.0
 set slew_goal 35.0
 set near_tap [expr {15 * $unit}]
 set stage_length [expr {60 * $unit}]
 set max_stages 4
 set max_trials 6
+if {[info exists ::env(SRAM_CLOCK_REACH)]} {
+  lassign $::env(SRAM_CLOCK_REACH) max_stages stage_um max_trials
+  set stage_length [expr {round($stage_um * $unit)}]
+}
 
 proc clock_goal_margin {figures hold_goal write_floor read_floor} {
   dict with figures {
@@ -157,6 +183,13 @@ if {![regexp -- {-buf_list \{([^\}]+)\}} $::env(CTS_ARGS) -> sizes]} {
 }
 set masters [lsort -command {apply {{a b} {expr {[$a getWidth] - [$b getWidth]}}}} \
   [lmap size $sizes {[ord::get_db] findMaster $size}]]
+if {[info exists ::env(SRAM_CLOCK_MIN_BUFFER)]} {
+  set first [lsearch -exact [lmap master $masters {$master getName}] $::env(SRAM_CLOCK_MIN_BUFFER)]
+  if {$first < 0} {
+    utl::error FLW 796 "SRAM_CLOCK_MIN_BUFFER $::env(SRAM_CLOCK_MIN_BUFFER) is not in the tree's -buf_list"
+  }
+  set masters [lrange $masters $first end]
+}
 
 read_constraints
 estimate_parasitics -placement
