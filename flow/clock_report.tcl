@@ -50,9 +50,18 @@ proc sram_clock_figures {inst means_name} {
   upvar 1 $means_name means
   set name [$inst getName]
   set clock_pin [macro_clock_sta_pin $inst]
+  # With SRAM_CLOCK_ENABLE_FLOOR set, the chip enable's setup is a figure of
+  # its own (setup_enable), apart from the other inputs.
+  set split_enable [info exists ::env(SRAM_CLOCK_ENABLE_FLOOR)]
   set inputs {}
+  set enables {}
   foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
-    if {[get_full_name $pin] ne [get_full_name $clock_pin]} {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+      continue
+    }
+    if {$split_enable && [get_property $pin lib_pin_name] eq "ce_in"} {
+      lappend enables $pin
+    } else {
       lappend inputs $pin
     }
   }
@@ -71,8 +80,14 @@ proc sram_clock_figures {inst means_name} {
   }
   dict set figures clock $clock
   dict set figures setup_in [worst_path_slack -path_delay max -to $inputs -scenes slow]
+  if {$split_enable} {
+    if {[llength $enables] != 1} {
+      utl::error FLW 801 "$name has [llength $enables] chip enable pins (ce_in)"
+    }
+    dict set figures setup_enable [worst_path_slack -path_delay max -to $enables -scenes slow]
+  }
   dict set figures setup_read [worst_path_slack -path_delay max -from $clock_pin -scenes slow]
-  dict set figures hold_in [worst_path_slack -path_delay min -to $inputs -scenes fast]
+  dict set figures hold_in [worst_path_slack -path_delay min -to [concat $inputs $enables] -scenes fast]
   dict for {key value} $figures {
     if {$value eq ""} {
       utl::error FLW 757 "no timed path for the $key figure of $name"
@@ -84,10 +99,14 @@ proc sram_clock_figures {inst means_name} {
 
 proc format_sram_clock {name figures} {
   dict with figures {
-    format "%s at %+.1f ps (slow) and %+.1f ps (fast) from the mean of %s, setup %+.1f ps at the inputs and\
+    set text [format "%s at %+.1f ps (slow) and %+.1f ps (fast) from the mean of %s, setup %+.1f ps at the inputs and\
       %+.1f ps on the read path (slow), hold %+.1f ps at the inputs (fast), clock pin slew %.1f ps" $name \
-      $latency_slow $latency_fast $clock $setup_in $setup_read $hold_in $slew
+      $latency_slow $latency_fast $clock $setup_in $setup_read $hold_in $slew]
   }
+  if {[dict exists $figures setup_enable]} {
+    append text [format ", chip enable setup %+.1f ps (slow)" [dict get $figures setup_enable]]
+  }
+  return $text
 }
 
 proc report_sram_clocks {title} {

@@ -68,6 +68,25 @@ proc supply_keys {x x_end row} {
   return $keys
 }
 
+# With CLOCK_SUPPLY_ROW_ENDS set, a large clock buffer that stands beyond
+# reach of a strap of either net, on a rail that only one strap of that net
+# feeds because the row ends first, moves as well: at the ends of the channels'
+# rows next to a macro such a buffer set the drop of both rails (run
+# split41-4: clkbuf_4_1__f_clk at 2.25% on VDD, clkbuf_4_0__f_clk at 1.73% on
+# VSS).
+proc rail_end {x x_end row} {
+  lassign $row y_min y_max row_x_min row_x_max orient
+  set centre [expr {($x + $x_end) / 2}]
+  foreach net {VDD VSS} {
+    set below [expr {$::supply_first($net) + int(floor(double($centre - $::supply_first($net)) / $::supply_pitch)) * $::supply_pitch}]
+    set above [expr {$below + $::supply_pitch}]
+    if {$below < $row_x_min || $above > $row_x_max} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set buffers {}
 foreach inst [$block getInsts] {
   if {[large_clock_buffer $inst]} {
@@ -93,7 +112,8 @@ foreach inst $buffers {
       set far 1
     }
   }
-  if {$keys eq "" || $shared || ($far && [$inst getName] in {clkbuf_0_clk clkbuf_0_clk_cfg})} {
+  if {$keys eq "" || $shared || ($far && ([$inst getName] in {clkbuf_0_clk clkbuf_0_clk_cfg}
+      || ([info exists ::env(CLOCK_SUPPLY_ROW_ENDS)] && [rail_end $x [expr {$x + $width}] $row])))} {
     lappend movers $inst
   } else {
     foreach {key distance} $keys {

@@ -337,6 +337,14 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 read_constraints
 set before [cell_states]
 global_route -start_incremental
+# With HOLD_MISSED_ONLY, the repairs before routing mend only the ends that
+# miss on estimates, and the ends that routing leaves under the ECO's margin
+# are mended here on the extracted wires, ahead of the setup repair, which
+# then keeps that margin.
+source [file join [file dirname [info script]] repair_options.tcl]
+if {[::hold_missed_only]} {
+  with_hold_cells {repair_timing -hold -hold_margin $margin -hold_missed_only -verbose}
+}
 repair_timing -setup -setup_margin 15 -hold_margin $margin -verbose
 detailed_placement
 set block [ord::get_db_block]

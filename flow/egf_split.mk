@@ -30,6 +30,12 @@ export POST_GLOBAL_PLACE_TCL = $(flow_dir)/fences.tcl
 # the lane outputs cross to the stream-out.
 export SRAM_STACK_CUTS = u_grid.u_bank1.u_ram_hi right 2 u_grid.u_bank2.u_ram_lo left 2
 export POST_PDN_TCL = $(flow_dir)/stack_cut.tcl
+# With those columns free the next ones inward ran one track over (run
+# split41-4, x = 92.88 and 95.58 um), so over the lower 40 um of the four inner
+# halves, where the read data crosses to the stream-out, each column keeps the
+# stacks of every other supply pin, the columns of a net taking turns.
+export SRAM_STACK_THIN = u_grid.u_bank1.u_ram_lo 0 40 u_grid.u_bank1.u_ram_hi 0 40 \
+  u_grid.u_bank2.u_ram_lo 0 40 u_grid.u_bank2.u_ram_hi 0 40
 
 # SRAM clock chains (flow/sram_clock.tcl): up to six stages of 50 um, laid
 # along the rows above the banks and then down the pair's channel, from a
@@ -40,10 +46,47 @@ export POST_PDN_TCL = $(flow_dir)/stack_cut.tcl
 export SRAM_CLOCK_REACH = 6 50 8
 export SRAM_CLOCK_PATH = ell
 export SRAM_CLOCK_WRITE_FLOOR = 50
+# The chip enable's path starts at the rst register, whose fan-out the repair
+# after the tree rebuilds: it keeps a floor of its own, -40 ps at the tree on
+# placement estimates, since every chip enable gained 90 ps or more from there
+# to the routed layout (run split41-3: bank 1's lower half +82.3 to
+# +172.7 ps, bank 0's +49.6 to +217.9 ps).
+export SRAM_CLOCK_ENABLE_FLOOR = -40
+# Chains of three stages and more are of the tree's largest buffer, since
+# their delay is mostly the drivers' (the root buffer's larger input made
+# bank 3's chains slower, run split41-3). The queues and each bank's
+# lower half are clocked first, and a bank's upper half may tap its lower
+# half's chain.
+export SRAM_CLOCK_MIN_BUFFER = 3 BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_SHARE = 1
+export SRAM_CLOCK_ORDER = descending
+
+# Bank 3's halves, under the notch, stand over 200 um from the trunk, and their
+# chains led their writing registers by 18 and 23 ps at FF at best (run
+# split41-4), where the plan's figure is 35. Those registers, whose outputs
+# keep over 600 ps of setup at SS and whose data inputs over 20 ps of hold at
+# FF, get their clock through one buffer for each of their leaves
+# (flow/write_delay.tcl, Clock scheduling).
+export SRAM_WRITE_DELAY = u_grid.u_bank3.u_ram_hi u_grid.u_bank3.u_ram_lo
+export SRAM_WRITE_DELAY_CELL = BUFx2_ASAP7_75t_L
+# where no chain meets the hold goal, the earliest of those within 2 ps of the least miss
+export SRAM_CLOCK_EARLY_TIES = 2
+
+# Hold repair before routing mends only the ends that miss the flow's margin
+# (flow/repair_options.tcl): on release 4.1's first layouts the global route's
+# repair put 1,561 hold buffers on ends of which 3 missed. The ECO stage
+# mends what routing leaves under its margin on the extracted layout.
+export HOLD_MISSED_ONLY = 1
+
+# Hold repair may use the platform's hold buffers, which its bar on *xp*
+# cells keeps out: HB4xp67 gives 30 ps at FF, where a BUFx2 gives 13.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # large clock buffers apart on the supply stacks after the tree (flow/clock_supply.tcl),
 # since ten SRAM clocks and the narrow channels put two on one stack
 export CLOCK_SUPPLY_SPREAD = 1
+# and those at the ends of rows that one strap of a net feeds (flow/clock_supply.tcl)
+export CLOCK_SUPPLY_ROW_ENDS = 1
 
 # pins: release 2.0's, from its abstract
 export PIN_ABSTRACT = $(project_dir)/views/egf.lef

@@ -9,3 +9,5 @@
 foreach {layer share} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
+
+source [file join [file dirname [info script]] repair_options.tcl]

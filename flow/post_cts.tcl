@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] repair_options.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -54,6 +55,10 @@ puts [format "spares: %d spare flops hung on clk leaves, the farthest %.1f um fr
 
 # SRAM clocks, ahead of their registers
 source [file join [file dirname [info script]] sram_clock.tcl]
+if {[info exists ::env(SRAM_WRITE_DELAY)]} {
+  source [file join [file dirname [info script]] write_delay.tcl]
+  report_sram_clocks "after the write delay"
+}
 
 # constraints again, from the source
 # Port budgets count from the clock tree's mean arrival, so the committed file
@@ -113,7 +118,10 @@ repair_timing_helper
 # and last flop of each chain also meet the earlier clk_cfg edge there.
 read_shift_constraints
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+# Even with HOLD_MISSED_ONLY, the scan paths keep the buffers in hand that
+# this repair gives them: sign-off reads their hold at FF up to 6 ps short of
+# the flow's extraction (flow/eco.tcl).
+with_hold_cells {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose}
 read_constraints
 estimate_parasitics -placement
 

@@ -153,8 +153,10 @@ proc size_clock_chain {chain masters slew_goal} {
 # for every 60 um between them.
 # A layout may give the chains a longer reach and a lower write floor
 # (SRAM_CLOCK_REACH: most stages, um a stage, trials; SRAM_CLOCK_WRITE_FLOOR
-# in ps), and a larger first size (SRAM_CLOCK_MIN_BUFFER), where its SRAMs
-# stand far from every early tree net.
+# in ps), a floor of its own for the chip enable (SRAM_CLOCK_ENABLE_FLOOR, ps),
+# a larger first size for its long chains (SRAM_CLOCK_MIN_BUFFER: stages and
+# size), and taps on the chains built before (SRAM_CLOCK_SHARE), where its
+# SRAMs stand far from every early tree net.
 set hold_goal [expr {4.0 * $::env(HOLD_SLACK_MARGIN)}]
 set write_floor 100.0
 if {[info exists ::env(SRAM_CLOCK_WRITE_FLOOR)]} {
@@ -171,10 +173,20 @@ if {[info exists ::env(SRAM_CLOCK_REACH)]} {
   set stage_length [expr {round($stage_um * $unit)}]
 }
 
+# the flow sources this file inside a procedure, so what the procedures below read is global
+set ::enable_floor ""
+if {[info exists ::env(SRAM_CLOCK_ENABLE_FLOOR)]} {
+  set ::enable_floor [expr {double($::env(SRAM_CLOCK_ENABLE_FLOOR))}]
+}
+
 proc clock_goal_margin {figures hold_goal write_floor read_floor} {
-  dict with figures {
+  set margin [dict with figures {
     expr {min($hold_in - $hold_goal, $setup_in - $write_floor, $setup_read - $read_floor)}
+  }]
+  if {[dict exists $figures setup_enable]} {
+    set margin [expr {min($margin, [dict get $figures setup_enable] - $::enable_floor)}]
   }
+  return $margin
 }
 
 # the tree's own buffer sizes, smallest first
@@ -183,20 +195,42 @@ if {![regexp -- {-buf_list \{([^\}]+)\}} $::env(CTS_ARGS) -> sizes]} {
 }
 set masters [lsort -command {apply {{a b} {expr {[$a getWidth] - [$b getWidth]}}}} \
   [lmap size $sizes {[ord::get_db] findMaster $size}]]
+set ::chain_sizes_all $masters
+set ::long_stages ""
+set ::long_masters $masters
 if {[info exists ::env(SRAM_CLOCK_MIN_BUFFER)]} {
-  set first [lsearch -exact [lmap master $masters {$master getName}] $::env(SRAM_CLOCK_MIN_BUFFER)]
-  if {$first < 0} {
-    utl::error FLW 796 "SRAM_CLOCK_MIN_BUFFER $::env(SRAM_CLOCK_MIN_BUFFER) is not in the tree's -buf_list"
+  lassign $::env(SRAM_CLOCK_MIN_BUFFER) ::long_stages long_size
+  set first [lsearch -exact [lmap master $masters {$master getName}] $long_size]
+  if {$first >= 0} {
+    set ::long_masters [lrange $masters $first end]
+  } elseif {[regexp -- {-root_buf ([^ ]+)} $::env(CTS_ARGS) -> root_size] && $root_size eq $long_size} {
+    set ::long_masters [list [[ord::get_db] findMaster $long_size]]
+  } else {
+    utl::error FLW 796 "SRAM_CLOCK_MIN_BUFFER $long_size is neither in the tree's -buf_list nor its root buffer"
   }
-  set masters [lrange $masters $first end]
 }
+proc chain_masters {stages} {
+  if {$::long_stages ne "" && $stages >= $::long_stages} {
+    return $::long_masters
+  }
+  return $::chain_sizes_all
+}
+# nets of the chains built so far, but for each chain's last, which later SRAMs may tap
+set chain_taps {}
 
 read_constraints
 estimate_parasitics -placement
 set means [dict create]
 
+# SRAM_CLOCK_ORDER = descending takes the SRAMs by name from the last, so
+# that the queues and each bank's lower half, nearer the tree's trunk, come
+# first, and each bank's upper half may tap its lower half's chain.
+set sram_order $::sram_clocks
+if {[info exists ::env(SRAM_CLOCK_ORDER)] && $::env(SRAM_CLOCK_ORDER) eq "descending"} {
+  set sram_order [lsort -index 0 -decreasing $::sram_clocks]
+}
 set index 0
-foreach entry $::sram_clocks {
+foreach entry $sram_order {
   lassign $entry name net_name
   set macro [$block findInst $name]
   set pin [macro_clock_pin $macro]
@@ -207,7 +241,7 @@ foreach entry $::sram_clocks {
   # taps: the pin of each tree net nearest to the SRAM, the root net aside,
   # which the insertion match of the two trees keeps to itself
   set taps {}
-  foreach net [clock_tree_nets $root] {
+  foreach net [concat [clock_tree_nets $root] $chain_taps] {
     if {$net eq $root} {
       continue
     }
@@ -251,9 +285,10 @@ foreach entry $::sram_clocks {
     if {[llength $chain] > 0} {
       remove_clock_chain $pin $chain
     }
+    set chain_sizes [chain_masters [dict get $tap stages]]
     set chain [build_clock_chain sram_clock_buffer_$index $pin [dict get $tap iterm] $approach \
-      [dict get $tap stages] [lindex $masters 0]]
-    size_clock_chain $chain $masters $slew_goal
+      [dict get $tap stages] [lindex $chain_sizes 0]]
+    size_clock_chain $chain $chain_sizes $slew_goal
     set figures [sram_clock_figures $macro means]
     set margin [clock_goal_margin $figures $hold_goal $write_floor $read_floor]
     lappend trials [list $tap $figures [lmap buffer $chain {$buffer getMaster}] $margin]
@@ -267,6 +302,10 @@ foreach entry $::sram_clocks {
       set latest_slow [expr {$arrival_slow + $setup_read - $read_floor}]
       set earliest_slow [expr {$arrival_slow - $setup_in + $write_floor}]
       set current_slow $arrival_slow
+    }
+    if {[dict exists $figures setup_enable]} {
+      set earliest_slow [expr {max($earliest_slow, \
+        [dict get $figures arrival_slow] - [dict get $figures setup_enable] + $::enable_floor)}]
     }
     set tried [lmap entry $trials {lindex $entry 0}]
     set fitting {}
@@ -295,6 +334,10 @@ foreach entry $::sram_clocks {
   }
 
   # the latest trial that met the goals, else the one that missed least
+  # With SRAM_CLOCK_EARLY_TIES set, of the trials that miss, those within that
+  # many ps of the least miss count as equal, and the earliest of them at the
+  # fast corner is taken, since a later clock of the writing registers
+  # (flow/write_delay.tcl) then gains its lead from there.
   set best ""
   foreach entry $trials {
     lassign $entry candidate figures chain_masters margin
@@ -304,6 +347,17 @@ foreach entry $::sram_clocks {
       set best $entry
       set best_margin $margin
       set best_arrival $arrival
+    }
+  }
+  if {$best_margin < 0 && [info exists ::env(SRAM_CLOCK_EARLY_TIES)]} {
+    set least_miss $best_margin
+    foreach entry $trials {
+      lassign $entry candidate figures chain_masters margin
+      if {$margin >= $least_miss - $::env(SRAM_CLOCK_EARLY_TIES)
+          && [dict get $figures arrival_fast] < [dict get [lindex $best 1] arrival_fast]} {
+        set best $entry
+        set best_margin $margin
+      }
     }
   }
   if {$best ne [lindex $trials end]} {
@@ -320,6 +374,11 @@ foreach entry $::sram_clocks {
   }
   puts "sram clock: $name from [[[dict get $tap iterm] getNet] getName] in [llength $chain] stages\
     ([join [lmap buffer $chain {[$buffer getMaster] getName}] {, }])"
+  if {[info exists ::env(SRAM_CLOCK_SHARE)] && $::env(SRAM_CLOCK_SHARE)} {
+    foreach buffer [lrange $chain 0 end-1] {
+      lappend chain_taps [[lindex [signal_pins $buffer] 1] getNet]
+    }
+  }
   incr index
 }
 

@@ -18,8 +18,20 @@ proc via_layers {sbox} {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
+# the M8 straps over the macros
+set straps_all {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m8 && [$sbox xMax] - [$sbox xMin] > 2 * $dbu} {
+        lappend straps_all [list [$sbox yMin] [$sbox yMax]]
+      }
+    }
+  }
+}
+
 set total 0
-foreach {name side count} $::env(SRAM_STACK_CUTS) {
+foreach {name side count} [expr {[info exists ::env(SRAM_STACK_CUTS)] ? $::env(SRAM_STACK_CUTS) : ""}] {
   set macro [$block findInst $name]
   if {$macro eq "NULL"} {
     utl::error FLW 797 "SRAM_STACK_CUTS names $name, which is not in the design"
@@ -35,10 +47,17 @@ foreach {name side count} $::env(SRAM_STACK_CUTS) {
     foreach swire [[$block findNet $net_name] getSWires] {
       foreach sbox [$swire getWires] {
         if {![$sbox isVia]} {
-          if {[$sbox getTechLayer] eq $m8} {
-            lappend straps [list [$sbox yMin] [$sbox yMax]]
+          set layer [[$sbox getTechLayer] getName]
+          # the straps stay; a stack's pads on M5 to M8 are wires of its column
+          if {$layer eq "M9" || [$sbox xMax] - [$sbox xMin] > 2 * $dbu} {
+            if {$layer eq "M8"} {
+              lappend straps [list [$sbox yMin] [$sbox yMax]]
+            }
+            continue
           }
-          continue
+          if {$layer ni {M5 M6 M7 M8}} {
+            continue
+          }
         }
         set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
         set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
@@ -63,7 +82,10 @@ foreach {name side count} $::env(SRAM_STACK_CUTS) {
   set cut 0
   set kept 0
   foreach sbox [dict get $columns $column] {
-    lassign [via_layers $sbox] bottom top
+    set bottom ""
+    if {[$sbox isVia]} {
+      lassign [via_layers $sbox] bottom top
+    }
     if {$bottom eq "M8"} {
       set on_strap 0
       foreach strap $straps {
@@ -82,8 +104,71 @@ foreach {name side count} $::env(SRAM_STACK_CUTS) {
     incr cut
   }
   incr total $cut
-  puts [format "supply stacks: %s, %s column at x = %.3f um: %d vias taken off, %d M8 to M9 vias on straps kept" \
+  puts [format "supply stacks: %s, %s column at x = %.3f um: %d vias and pads taken off, %d M8 to M9 vias on straps kept" \
     $name $side [expr {double($column) / $dbu}] $cut $kept]
   }
 }
-puts "supply stacks: $total vias taken off"
+puts "supply stacks: $total vias and pads taken off"
+
+# every other stack in a band of a macro
+# SRAM_STACK_THIN names, for each macro, a band (y from and to, um): there each
+# strap column over the macro keeps the stacks of every other M4 supply pin,
+# the columns of a net taking turns, so that every pin keeps one stack in the
+# band and each column's pads on M6 stand 1.536 um apart instead of 0.768.
+if {[info exists ::env(SRAM_STACK_THIN)]} {
+  set pitch [expr {round(0.768 * $dbu)}]
+  set thinned 0
+  foreach {name low high} $::env(SRAM_STACK_THIN) {
+    set macro [$block findInst $name]
+    if {$macro eq "NULL"} {
+      utl::error FLW 805 "SRAM_STACK_THIN names $name, which is not in the design"
+    }
+    set box [$macro getBBox]
+    set y_low [expr {round($low * $dbu)}]
+    set y_high [expr {round($high * $dbu)}]
+    foreach net_name {VDD VSS} {
+      # the shapes of each stack of this net over the macro, by column and pin
+      set stacks [dict create]
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {![$sbox isVia]} {
+            set layer [[$sbox getTechLayer] getName]
+            if {$layer ni {M5 M6 M7 M8} || [$sbox xMax] - [$sbox xMin] > 2 * $dbu} {
+              continue
+            }
+          } elseif {[lindex [via_layers $sbox] 0] eq "M8"} {
+            # an M8 to M9 via of a stack stands on its own M8 pad, not on a strap
+            set on_strap 0
+            foreach strap $straps_all {
+              lassign $strap strap_low strap_high
+              if {[$sbox yMin] < $strap_high && [$sbox yMax] > $strap_low} {
+                set on_strap 1
+              }
+            }
+            if {$on_strap} {
+              continue
+            }
+          }
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          if {$x < [$box xMin] || $x > [$box xMax] || $y < max([$box yMin], $y_low) || $y > min([$box yMax], $y_high)} {
+            continue
+          }
+          dict lappend stacks $x [list [expr {($y - [$box yMin]) / $pitch}] $sbox]
+        }
+      }
+      set column_index 0
+      foreach x [lsort -integer [dict keys $stacks]] {
+        foreach entry [dict get $stacks $x] {
+          lassign $entry pin sbox
+          if {($pin + $column_index) % 2 == 1} {
+            odb::dbSBox_destroy $sbox
+            incr thinned
+          }
+        }
+        incr column_index
+      }
+    }
+  }
+  puts "supply stacks: $thinned vias and pads taken off every other pin in the thinned bands"
+}

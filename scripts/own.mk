@@ -1,9 +1,9 @@
 include tools/own.mk
 
-.PHONY: own-checks own-scan own-reset own-latency own-shares own-clock
+.PHONY: own-checks own-scan own-reset own-latency own-shares own-clock own-targets own-targets-bad
 
 OWN_DIR := $(abspath build/own$(layout_tag))
-OWN_CHECKS := own-scan own-reset own-latency own-shares own-clock
+OWN_CHECKS := own-scan own-reset own-latency own-shares own-clock $(if $(filter egf_split,$(LAYOUT)),own-targets)
 
 # inputs, each of which can be pointed at another layout
 SCAN_NETLIST ?= $(eco_results)/6_final.v
@@ -143,3 +143,51 @@ doc-pins:
 	@test -n "$(PINS_RUN)" || { echo "name the run that made $(PINS_DEF) with PINS_RUN"; exit 1; }
 	@test -n "$(PINS_TABLE)" || { echo "no pin table is named for the layout $(LAYOUT)"; exit 1; }
 	python3 scripts/pin_table.py --def $(PINS_DEF) --run $(PINS_RUN) --out $(PINS_TABLE)
+
+# Targets of the split-bank derivative that sign-off gives no figure for, on its final layout
+# (scripts/layout_targets.py): cells added and cell area, both without the spares, the overflow of
+# the global route that detailed routing follows, and the drop of each rail against release 2.0's
+# (run release-2.0-1200). The logic power is a goal of signoff/egf_split.toml.
+TARGETS_MAX_ADDED ?= 9500
+TARGETS_MAX_AREA ?= 9800
+TARGETS_MAX_DROPS ?= VDD=1.55 VSS=1.71
+TARGETS_KINDS ?= $(layout_reports)/cell_kinds.txt
+TARGETS_SPARES ?= $(layout_work)/reports/asap7/egf/eco/6_spares.txt
+TARGETS_SIGNOFF ?= $(BUILD)/signoff/$(LAYOUT)/report.json
+TARGETS_GRT_LOG ?= $(layout_work)/logs/asap7/egf/base/5_1_grt.log
+TARGETS_CONGESTION ?= $(layout_reports)/congestion_post_recover_power.rpt
+layout_targets = python3 scripts/layout_targets.py --synth $(SYNTH_NETLIST) --kinds $(1) --spares $(2) --signoff $(3) \
+  --grt-log $(TARGETS_GRT_LOG) --congestion $(4) --max-added $(TARGETS_MAX_ADDED) --max-area $(TARGETS_MAX_AREA) \
+  $(addprefix --max-drop ,$(TARGETS_MAX_DROPS))
+
+own-targets:
+	@$(MAKE) --no-print-directory layout-cell-kinds > /dev/null
+	@$(call layout_targets,$(TARGETS_KINDS),$(TARGETS_SPARES),$(TARGETS_SIGNOFF),$(TARGETS_CONGESTION)) \
+	  || { echo "layout targets check failed"; exit 1; }
+	@echo "layout targets check passed"
+
+# The check must fail on each of four bad inputs: a cell count far over the bound, an edge over
+# capacity in the congestion report, a drop item over its rail's bound, and no spare report.
+TARGETS_BAD := $(OWN_DIR)/targets_bad
+own-targets-bad:
+	@rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)
+	@echo 'cell kinds: cells, physical and spare cells aside 999999' > $(TARGETS_BAD)/kinds.txt
+	@cp $(TARGETS_CONGESTION) $(TARGETS_BAD)/congestion_post_recover_power.rpt
+	@printf 'violation type: Horizontal congestion\n\tsrcs: net:bad\n\tcomment: capacity:6 usage:7 congestion:1\n\tbbox = (100.3200, 0.5700) - (100.8900, 1.1400) on Layer -\n' \
+	  >> $(TARGETS_BAD)/congestion_post_recover_power.rpt
+	@python3 -c 'import json; r=json.load(open("$(TARGETS_SIGNOFF)")); \
+	  [i.update(text="9.99 % (bad input)") for i in r["checks"]["ir"]["items"] if i["name"]=="drop/VDD"]; \
+	  json.dump(r,open("$(TARGETS_BAD)/report.json","w"))'
+	@failed=0; \
+	for case in "kinds:$(TARGETS_BAD)/kinds.txt $(TARGETS_SPARES) $(TARGETS_SIGNOFF) $(TARGETS_CONGESTION):^FAIL  cells added" \
+	  "congestion:$(TARGETS_KINDS) $(TARGETS_SPARES) $(TARGETS_SIGNOFF) $(TARGETS_BAD)/congestion_post_recover_power.rpt:^FAIL  global route: 1 gcell edges" \
+	  "drop:$(TARGETS_KINDS) $(TARGETS_SPARES) $(TARGETS_BAD)/report.json $(TARGETS_CONGESTION):^FAIL  drop on VDD 9.99%" \
+	  "spares:$(TARGETS_KINDS) $(TARGETS_BAD)/none.txt $(TARGETS_SIGNOFF) $(TARGETS_CONGESTION):^FAIL  layout targets cannot be read"; do \
+	  name=$${case%%:*}; rest=$${case#*:}; files=$${rest%%:*}; want=$${rest#*:}; set -- $$files; \
+	  if python3 scripts/layout_targets.py --synth $(SYNTH_NETLIST) --kinds $$1 --spares $$2 --signoff $$3 \
+	    --grt-log $(TARGETS_GRT_LOG) --congestion $$4 --max-added $(TARGETS_MAX_ADDED) --max-area $(TARGETS_MAX_AREA) \
+	    $(addprefix --max-drop ,$(TARGETS_MAX_DROPS)) > $(TARGETS_BAD)/$$name.log 2>&1; then \
+	    echo "layout targets check passed on the bad input $$name"; failed=1; \
+	  elif grep -q "$$want" $(TARGETS_BAD)/$$name.log; then echo "layout targets check fails on the bad input $$name"; \
+	  else echo "layout targets check failed on $$name for another cause, log $(TARGETS_BAD)/$$name.log"; failed=1; fi; \
+	done; exit $$failed

@@ -86,6 +86,19 @@ what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is low"
 
+# Targets of release 4.1 that sign-off's figures give, held here so that a miss fails: the logic power
+# (sign-off's instances without the SRAMs, TT, workload) at 1.2 GHz, and the static drop no larger than
+# release 2.0's on VSS (1.71%, run release-2.0-1200), the larger of its two rails; sign-off's figure is
+# the worse rail, and the own checks hold VDD to release 2.0's 1.55% (make own-checks LAYOUT=egf_split).
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 14.7
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.71
+
 # hand-off views, rebuilt by make views LAYOUT=egf_split, in a folder of their own
 [[rebuilt]]
 committed = "views/split/egf_split.lef"
