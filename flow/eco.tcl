@@ -295,14 +295,19 @@ if {[llength $unneeded] > 0} {
 # until it clears the margin, because a single buffer has left such a path
 # short of hold in sign-off. The nets that a buffer splits are read without
 # their wires until they are routed again, which errs towards more buffers.
+# A layout may keep a wider margin there (ECO_SCAN_HOLD_MARGIN, ps).
 read_shift_constraints
-set misses [scan_port_misses $margin]
+set scan_margin $margin
+if {[info exists ::env(ECO_SCAN_HOLD_MARGIN)]} {
+  set scan_margin $::env(ECO_SCAN_HOLD_MARGIN)
+}
+set misses [scan_port_misses $scan_margin]
 for {set round 0} {$round < 3 && [llength $misses] > 0} {incr round} {
-  puts "eco: [llength $misses] scan inputs within $margin ps of a hold miss: $misses"
+  puts "eco: [llength $misses] scan inputs within $scan_margin ps of a hold miss: $misses"
   foreach pin $misses {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name eco_hold -net_name eco_hold
   }
-  set misses [scan_port_misses $margin]
+  set misses [scan_port_misses $scan_margin]
 }
 
 # slew on the scan_en tree, on extracted wires
@@ -342,10 +347,15 @@ global_route -start_incremental
 # are mended here on the extracted wires, ahead of the setup repair, which
 # then keeps that margin.
 source [file join [file dirname [info script]] repair_options.tcl]
-if {[::hold_missed_only]} {
-  with_hold_cells {repair_timing -hold -hold_margin $margin -hold_missed_only -verbose}
+# A layout may keep a wider hold margin here (ECO_HOLD_MARGIN, ps).
+set hold_margin $margin
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_margin $::env(ECO_HOLD_MARGIN)
 }
-repair_timing -setup -setup_margin 15 -hold_margin $margin -verbose
+if {[::hold_missed_only]} {
+  with_hold_cells {repair_timing -hold -hold_margin $hold_margin -hold_missed_only -verbose}
+}
+repair_timing -setup -setup_margin 15 -hold_margin $hold_margin -verbose
 detailed_placement
 set block [ord::get_db_block]
 set rerouted 0

@@ -68,7 +68,11 @@ export SRAM_CLOCK_ORDER = descending
 # FF, get their clock through one buffer for each of their leaves
 # (flow/write_delay.tcl, Clock scheduling).
 export SRAM_WRITE_DELAY = u_grid.u_bank3.u_ram_hi u_grid.u_bank3.u_ram_lo
-export SRAM_WRITE_DELAY_CELL = BUFx2_ASAP7_75t_L
+# Through one BUFx2 their SRAMs led them by 31 ps at least on the routed
+# layout (run split41-6), so the clock passes two in series: the writing
+# registers' data inputs keep over 20 ps of hold at FF, and the hold repair
+# mends those that the second buffer takes under the margin.
+export SRAM_WRITE_DELAY_CELL = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
 # where no chain meets the hold goal, the earliest of those within 2 ps of the least miss
 export SRAM_CLOCK_EARLY_TIES = 2
 
@@ -81,6 +85,15 @@ export HOLD_MISSED_ONLY = 1
 # Hold repair may use the platform's hold buffers, which its bar on *xp*
 # cells keeps out: HB4xp67 gives 30 ps at FF, where a BUFx2 gives 13.
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
+# The scan inputs keep 12 ps of hold on the ECO's extraction, since sign-off
+# read scan_in[3] into a writing register of bank 3 at +5.25 ps where the flow
+# read it over +10 (run split41-6).
+export ECO_SCAN_HOLD_MARGIN = 12
+# and the data inputs 15 ps, since sign-off read a path from clk_cfg into clk
+# 6.3 ps short of the flow's extraction (run split41-7: +3.7 ps at FF where
+# the ECO had left 10)
+export ECO_HOLD_MARGIN = 15
 
 # large clock buffers apart on the supply stacks after the tree (flow/clock_supply.tcl),
 # since ten SRAM clocks and the narrow channels put two on one stack

@@ -380,6 +380,16 @@ dict for {clock indices} $domain_chains {
       incr last -1
     }
     set part [concat [lreplace $part $last $last] [list [lindex $part $last]]]
+    # A flop clocked through a leaf buffer of flow/write_delay.tcl starts no
+    # chain: its scan input would make it a port register, later than the
+    # tree's mean by that buffer, which sign-off's port skew bounds.
+    if {[info exists ::env(SRAM_WRITE_DELAY)]} {
+      set first 0
+      while {$first < $last && [string match clknet_write* [[[[lindex $part $first] findITerm CLK] getNet] getName]]} {
+        incr first
+      }
+      set part [concat [list [lindex $part $first]] [lreplace $part $first $first]]
+    }
     lset new_chains $index $part
   }
 }

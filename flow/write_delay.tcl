@@ -11,9 +11,14 @@
 # fan-out reaches the whole block, keeps its clock.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster $::env(SRAM_WRITE_DELAY_CELL)]
-if {$master eq "NULL"} {
-  utl::error FLW 802 "SRAM_WRITE_DELAY_CELL $::env(SRAM_WRITE_DELAY_CELL) is not in the libraries"
+# SRAM_WRITE_DELAY_CELL may name several cells, which then stand in series, the first on the leaf.
+set masters {}
+foreach cell $::env(SRAM_WRITE_DELAY_CELL) {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    utl::error FLW 802 "SRAM_WRITE_DELAY_CELL $cell is not in the libraries"
+  }
+  lappend masters $master
 }
 
 estimate_parasitics -placement
@@ -60,11 +65,16 @@ dict for {leaf registers} $leaves {
   set x [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $unit}]
   set y [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys] / $unit}]
   set pins [lmap register $registers {get_pins "[$register getName]/CLK"}]
-  insert_buffer -buffer_cell [$master getName] -load_pins $pins -location [list $x $y] \
-    -buffer_name clkbuf_write -net_name clknet_write
-  incr count
+  # the last cell of the series goes in first, next to the registers, and each
+  # one before it then drives the one after
+  foreach master [lreverse $masters] {
+    set buffer [insert_buffer -buffer_cell [$master getName] -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_write -net_name clknet_write]
+    set pins [get_pins "[get_full_name $buffer]/A"]
+    incr count
+  }
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "write delay: [dict size $writers] registers that write [llength $::env(SRAM_WRITE_DELAY)] SRAMs clocked through\
-  $count buffers of [$master getName]"
+  $count buffers ([join [lmap master $masters {$master getName}] { then }] on each leaf)"

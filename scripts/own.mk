@@ -166,26 +166,28 @@ own-targets:
 	  || { echo "layout targets check failed"; exit 1; }
 	@echo "layout targets check passed"
 
-# The check must fail on each of four bad inputs: a cell count far over the bound, an edge over
-# capacity in the congestion report, a drop item over its rail's bound, and no spare report.
+# The check must fail on each of four bad inputs: a cell count far over the bound, a last global route
+# that leaves an edge over capacity, a drop item over its rail's bound, and no spare report.
 TARGETS_BAD := $(OWN_DIR)/targets_bad
 own-targets-bad:
 	@rm -rf $(TARGETS_BAD) && mkdir -p $(TARGETS_BAD)
 	@echo 'cell kinds: cells, physical and spare cells aside 999999' > $(TARGETS_BAD)/kinds.txt
-	@cp $(TARGETS_CONGESTION) $(TARGETS_BAD)/congestion_post_recover_power.rpt
 	@printf 'violation type: Horizontal congestion\n\tsrcs: net:bad\n\tcomment: capacity:6 usage:7 congestion:1\n\tbbox = (100.3200, 0.5700) - (100.8900, 1.1400) on Layer -\n' \
-	  >> $(TARGETS_BAD)/congestion_post_recover_power.rpt
+	  > $(TARGETS_BAD)/$(notdir $(TARGETS_CONGESTION))
+	@{ cat $(TARGETS_GRT_LOG); echo 'global_route -end_incremental -congestion_report_file $(TARGETS_BAD)/$(notdir $(TARGETS_CONGESTION))'; \
+	  echo '[INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.'; \
+	  echo 'wrote $(TARGETS_BAD)/$(notdir $(TARGETS_CONGESTION)) sha256=0'; echo 'estimate_parasitics -global_routing'; } > $(TARGETS_BAD)/grt.log
 	@python3 -c 'import json; r=json.load(open("$(TARGETS_SIGNOFF)")); \
 	  [i.update(text="9.99 % (bad input)") for i in r["checks"]["ir"]["items"] if i["name"]=="drop/VDD"]; \
 	  json.dump(r,open("$(TARGETS_BAD)/report.json","w"))'
 	@failed=0; \
-	for case in "kinds:$(TARGETS_BAD)/kinds.txt $(TARGETS_SPARES) $(TARGETS_SIGNOFF) $(TARGETS_CONGESTION):^FAIL  cells added" \
-	  "congestion:$(TARGETS_KINDS) $(TARGETS_SPARES) $(TARGETS_SIGNOFF) $(TARGETS_BAD)/congestion_post_recover_power.rpt:^FAIL  global route: 1 gcell edges" \
-	  "drop:$(TARGETS_KINDS) $(TARGETS_SPARES) $(TARGETS_BAD)/report.json $(TARGETS_CONGESTION):^FAIL  drop on VDD 9.99%" \
-	  "spares:$(TARGETS_KINDS) $(TARGETS_BAD)/none.txt $(TARGETS_SIGNOFF) $(TARGETS_CONGESTION):^FAIL  layout targets cannot be read"; do \
+	for case in "kinds:$(TARGETS_BAD)/kinds.txt $(TARGETS_SPARES) $(TARGETS_SIGNOFF) $(TARGETS_CONGESTION) $(TARGETS_GRT_LOG):^FAIL  cells added" \
+	  "congestion:$(TARGETS_KINDS) $(TARGETS_SPARES) $(TARGETS_SIGNOFF) $(TARGETS_BAD)/$(notdir $(TARGETS_CONGESTION)) $(TARGETS_BAD)/grt.log:^FAIL  global route: 1 gcell edges" \
+	  "drop:$(TARGETS_KINDS) $(TARGETS_SPARES) $(TARGETS_BAD)/report.json $(TARGETS_CONGESTION) $(TARGETS_GRT_LOG):^FAIL  drop on VDD 9.99%" \
+	  "spares:$(TARGETS_KINDS) $(TARGETS_BAD)/none.txt $(TARGETS_SIGNOFF) $(TARGETS_CONGESTION) $(TARGETS_GRT_LOG):^FAIL  layout targets cannot be read"; do \
 	  name=$${case%%:*}; rest=$${case#*:}; files=$${rest%%:*}; want=$${rest#*:}; set -- $$files; \
 	  if python3 scripts/layout_targets.py --synth $(SYNTH_NETLIST) --kinds $$1 --spares $$2 --signoff $$3 \
-	    --grt-log $(TARGETS_GRT_LOG) --congestion $$4 --max-added $(TARGETS_MAX_ADDED) --max-area $(TARGETS_MAX_AREA) \
+	    --congestion $$4 --grt-log $$5 --max-added $(TARGETS_MAX_ADDED) --max-area $(TARGETS_MAX_AREA) \
 	    $(addprefix --max-drop ,$(TARGETS_MAX_DROPS)) > $(TARGETS_BAD)/$$name.log 2>&1; then \
 	    echo "layout targets check passed on the bad input $$name"; failed=1; \
 	  elif grep -q "$$want" $(TARGETS_BAD)/$$name.log; then echo "layout targets check fails on the bad input $$name"; \
