@@ -857,3 +857,140 @@ runs are listed below, each with the test or run that covers it.
        database units.
      - ``make layout-check LAYOUT=egf_split`` and ``make
        layout-check-pins-bad``
+
+Review of release 4.1
+---------------------
+
+The findings on release 4.0's layout that release 4.1 answers (its closure
+record, its missed targets and how they were signed), and those that release
+4.1's own runs raised, are listed below, each with the run or test that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 83
+     - The drop as a veto: a layout that nearly met the cells and the power
+       was set aside for a drop over release 2.0's at a few nodes, which a
+       move at those nodes fixes.
+     - major
+     - Each routed candidate's drop is read with the nodes that set it, and
+       those nodes are fixed where they stand (large clock buffers off the
+       channels' one-sided row ends).
+     - the drop table of the closure record (runs split41-4, split41-6,
+       closure-split41)
+   * - 84
+     - One change a run: release 4.0's two nearest runs removed different
+       causes (the update regions' reach, the SRAM clocks' write floor) and
+       were never run together.
+     - major
+     - Every run carries every fix of the runs before it, and its row says
+       what it adds.
+     - the runs table of the closure record
+   * - 85
+     - Late SRAM clocks: banks 0 and 3 took most of release 4.0's 1,013
+       hold buffers on SRAM inputs; bank 3's SRAMs trailed their writing
+       registers, and a mean lead can hide a farthest register.
+     - major
+     - Chains of up to six stages from the trunk, their own floor for the
+       chip enable, and bank 3's writing registers clocked through two
+       ``BUFx2`` a leaf; the least lead is read for every SRAM.
+     - ``make layout-sram-lead LAYOUT=egf_split`` on the release layout
+       (36.1 ps or more), the hold buffers by what they drive (60 on SRAM
+       inputs)
+   * - 86
+     - The placement reserve: the update regions kept the pairs' channels
+       and the strip above them, the compensation chain placed 10 to 20 ps
+       worse, and the repair after the tree rebuilt 5,808 cells.
+     - major
+     - The update regions hold the pairs alone.
+     - every path group at placement beside releases 2.0 and 4.0, the
+       repair's start (693 endpoints, -18.1 ns) and the cells added by kind
+       in the closure record
+   * - 87
+     - The stack columns: beside the last column of supply stacks before the
+       stream-out M6 kept 6 tracks of 8, and edges ended one over.
+     - major
+     - Two columns off each inner half beside the stream-out, and every other
+       stack in the inner halves' lower 40 um; the global route ends one edge
+       over elsewhere, which stays listed.
+     - the specification's Release 4.1 plan (tracks against nets), the
+       global route's count in the closure record, ``signoff/pending``
+   * - 88
+     - Misses signed off: release 4.0's three missed targets were rows that
+       no check held, so ``--release`` passed with nothing open.
+     - major
+     - Goals in ``signoff/egf_split.toml`` for the logic power and the drop,
+       and ``make own-checks LAYOUT=egf_split`` for the cells added, the cell
+       area without the spares, the global route's overflow and the drop of
+       each rail.
+     - ``make own-targets-bad LAYOUT=egf_split`` (four bad inputs), the goals
+       failing on release 4.0's layout
+   * - 89
+     - The ``VSS`` margin: release 4.0's ``VSS`` drop was 1.69% against
+       1.71%, so a change of stacks or clock buffers can push it over.
+     - minor
+     - The drop of each rail is read on every routed candidate and held by
+       the own check and a goal.
+     - the drop table of the closure record; ``make own-checks
+       LAYOUT=egf_split``
+   * - 90
+     - Release 4.0's record and pending row gave 7 edges over at global
+       route, the M6 share of its 10 (1 on M2, 2 on M4).
+     - minor
+     - The record gives all 10, and the own check counts every edge of the
+       route that detailed routing follows.
+     - the closure record; ``make own-checks LAYOUT=egf_split``
+   * - 91
+     - Taking a stack's vias off left its pads on M5 to M8 floating, which
+       kept M6's loss and stopped the final report's connectivity check
+       (PSM-0069, run split41-2).
+     - major
+     - The cut takes the pads with the vias, and keeps the M8 straps and
+       their vias.
+     - the final report of every later run; sign-off's grid and routing
+       checks
+   * - 92
+     - A global route that stores no markers writes the earlier route's
+       markers into its congestion report (GRT-1279), and a route without
+       overflow writes no report at all, so a count of the report's entries
+       reads a clean route as over, or a missing report as clean.
+     - major
+     - The own check reads the router's own count after the last incremental
+       route, takes the report only where the log says this route wrote it,
+       and fails where the log ends before the next step.
+     - ``scripts/layout_targets.py``; ``make own-targets-bad
+       LAYOUT=egf_split``
+   * - 93
+     - The global route's hold repair put 1,561 hold buffers on ends of which
+       3 missed the margin (run split41-2), padding for wires to come.
+     - major
+     - Repairs before routing mend only missing ends, with the platform's
+       hold buffers; the ECO stage mends hold on the extracted wires.
+     - the cells added by kind in the closure record; sign-off's hold
+   * - 94
+     - With the padding gone, sign-off read a scan input's hold at +4.3 ps
+       (run split41-4), a port path lost setup to a hold buffer that the ECO
+       added after its setup repair, a path from ``clk_cfg`` into ``clk``
+       read +3.7 ps at FF, and a delayed writing register at the head of a
+       scan chain stood 44 ps after the mean, over the port skew bound (run
+       split41-7).
+     - major
+     - The scan paths keep the tree's padding and 12 ps at the ECO, the
+       data inputs 15 ps there; the ECO's hold repair runs before its setup
+       repair, and no scan chain starts at a register whose clock is
+       delayed.
+     - sign-off's hold and setup on the release layout
+   * - 95
+     - The congestion pictures of release 4.1 were made after its candidates
+       were routed, not before detailed routing.
+     - minor
+     - Listed; every candidate was judged by its global route's count before
+       its routing was read.
+     - the closure record

@@ -404,7 +404,7 @@ sections above hold for it apart from the outline, the pins, the clock
 figures, the power figures and the views, which this section gives. Both
 abstracts carry the cell name ``egf``, and an SoC takes one of them: today's
 front and rear zonal SoCs take release 2.0's L, the central SoC takes the
-square, and the front and rear SoCs of the next platform take release 4.0's
+square, and the front and rear SoCs of the next platform take release 4.1's
 split-bank L (Split-bank derivative below).
 
 .. list-table::
@@ -428,7 +428,7 @@ split-bank L (Split-bank derivative below).
      - ``det_`` north, ``grid_`` east, the rest west, none south, in the
        order of the square's pin table
      - ``views/square/egf_sq.lef``, ``views/square/egf_sq_*.lib``
-   * - release 4.0, split-bank L
+   * - release 4.1, split-bank L (release 4.0's abstract)
      - ``egf``
      - release 2.0's
      - release 2.0's, pin for pin
@@ -517,19 +517,24 @@ strap.
 Split-bank derivative
 ---------------------
 
-Release 4.0 (configuration ``egf_split``) is a drop-in for release 2.0's L in
-the front and rear SoCs of the next platform, whose memory set has the
-256x128 macro but not the 256x256. Each grid bank is built from two 256x128
-macros at one address, so the block holds ten macros of one kind. Its
-registers, software interface, cycle behaviour, port budgets, resets, scan
-chains, clocks and grades are release 2.0's at 1.2 GHz, and so are its
-outline, every signal pin (place, layer and size) and its M9 supply straps
-(places and widths), so the SoC's floorplan, top-level routing and grid stay
-as they are for release 2.0. Its pin table (``doc/pins_split.rst``, run
-closure-split) is release 2.0's, and ``make pins-check`` holds its abstract
-to release 2.0's table pin by pin and strap by strap. The M8 straps over the
-macros, which the abstract also gives as supply pins, follow the macros, and
-the grid is made to be fed at M9 alone, as release 2.0's.
+Release 4.1 (configuration ``egf_split``) replaces release 4.0 for the front
+and rear SoCs of the next platform. It is release 4.0's netlist laid out again
+in the same outline, with the same abstract pins and M9 straps
+(``views/split/egf_split.lef`` is unchanged from release 4.0, and ``make
+pins-check`` holds it to release 2.0's table), so an SoC that took release
+4.0 takes release 4.1 without a change to its floorplan, routing or grid; its
+Liberty views, base digest and figures are new. Like release 4.0, it is a
+drop-in for release 2.0's L in SoCs whose memory set has the 256x128 macro but
+not the 256x256. Each grid bank is built from two 256x128 macros at one
+address, so the block holds ten macros of one kind. Its registers, software
+interface, cycle behaviour, port budgets, resets, scan chains, clocks and
+grades are release 2.0's at 1.2 GHz, and so are its outline, every signal pin
+(place, layer and size) and its M9 supply straps (places and widths), so the
+SoC's floorplan, top-level routing and grid stay as they are for release 2.0.
+Its pin table (``doc/pins_split.rst``, run closure-split41) is release
+2.0's. The M8 straps over the macros, which the abstract also gives as supply
+pins, follow the macros, and the grid is made to be fed at M9 alone, as
+release 2.0's.
 
 ``make views LAYOUT=egf_split`` writes its views into ``build/views_split``
 with the prefix ``egf_split`` (GDS, LEF, Liberty at SS, TT and FF, netlists,
@@ -541,41 +546,52 @@ macro (``constraints/egf_split_func.sdc``, ``constraints/egf_split_shift.sdc``).
 
 The derivative draws more than release 2.0. Sign-off adds each macro's
 Liberty power, about 3.2 mW at 1.2 GHz for either macro, to its estimate of
-4.5 mW, so its ten macros draw 80.40 mW where release 2.0's six drew 66.80 mW.
-The SoC must plan for the measured figures below, not release 2.0's.
+4.5 mW, so its ten macros draw about 80.5 mW where release 2.0's six drew
+66.80 mW. The SoC must plan for the measured figures below, not release
+2.0's.
 
 .. list-table::
    :header-rows: 1
 
    * - figure (TT, workload, 1.2 GHz)
-     - release 4.0 (run closure-split)
+     - release 4.1 (run release-4.1-split)
+     - release 4.0 (run release-4.0-split)
      - release 2.0 (run release-2.0-1200)
    * - ``power_mw``, all instances with the SRAMs' estimates
+     - 95.08 mW
      - 95.98 mW
      - 81.34 mW
    * - of which the SRAMs
+     - 80.51 mW
      - 80.40 mW
      - 66.80 mW
    * - logic without the SRAMs
+     - 14.57 mW
      - 15.58 mW
      - 14.54 mW
    * - block's static drop, ``VDD``
+     - 1.52%
      - 1.45%
      - 1.55%
    * - block's static drop, ``VSS``
+     - 1.62%
      - 1.69%
      - 1.71%
 
 The block's drop is within release 2.0's on both rails, so the SoC's share of
 the limit (at most 1.29%, Power) holds for the derivative unchanged, with the
-SoC's grid carrying the higher current. The worst ``VSS`` node is a clock
-tree buffer in the channel of bank 0 (x = 33.9, y = 31.9 um), and the worst
-``VDD`` node an SRAM clock buffer at the south edge under bank 3 (x = 236.5,
-y = 1.9 um).
+SoC's grid carrying the higher current. On release 4.1 the worst ``VDD`` node
+is a cell at the top row end of the channel between bank 1's halves (x =
+85.9, y = 85.1 um), and the worst ``VSS`` node a cell at a row end in the
+channel between bank 0's halves (x = 34.3, y = 30.2 um).
 
 The derivative's clock insertion, on its routed and extracted layout (run
-closure-split, ``make own-clock LAYOUT=egf_split``), replaces the L's table
-under Clocks. ``clk`` ends 1.1 ps before ``clk_cfg`` at SS.
+closure-split41, ``make own-clock LAYOUT=egf_split``), replaces the L's table
+under Clocks. ``clk`` ends 0.6 ps after ``clk_cfg`` at SS. The ``clk``
+sinks include the ten SRAM clock pins, which lead the registers that write
+them, and bank 3's writing registers, which are clocked through two buffers
+a leaf; the port registers keep within 11.7 ps of the mean at SS (sign-off's
+port skew), so the port budgets hold as for release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -588,37 +604,41 @@ under Clocks. ``clk`` ends 1.1 ps before ``clk_cfg`` at SS.
      - worst clock pin slew (ps)
    * - ``clk``
      - SS
-     - 246.4
-     - 178.3 to 263.8
-     - 85.4
-     - 40.3
+     - 253.7
+     - 131.0 to 304.4
+     - 173.4
+     - 60.7
    * - ``clk``
      - TT
-     - 185.5
-     - 131.8 to 196.4
-     - 64.5
-     - 28.0
+     - 193.6
+     - 97.0 to 231.1
+     - 134.1
+     - 41.5
    * - ``clk``
      - FF
-     - 151.6
-     - 104.6 to 164.4
-     - 59.8
-     - 21.9
+     - 160.3
+     - 78.3 to 191.1
+     - 112.7
+     - 31.8
    * - ``clk_cfg``
      - SS
-     - 247.4
-     - 242.3 to 254.7
-     - 12.4
-     - 32.8
+     - 253.1
+     - 248.0 to 259.7
+     - 11.7
+     - 31.9
    * - ``clk_cfg``
      - TT
-     - 183.2
-     - 179.8 to 187.5
-     - 7.7
-     - 24.9
+     - 186.7
+     - 182.4 to 190.9
+     - 8.6
+     - 24.2
    * - ``clk_cfg``
      - FF
-     - 146.8
-     - 143.8 to 149.7
-     - 5.9
-     - 22.0
+     - 149.2
+     - 145.2 to 152.4
+     - 7.2
+     - 21.3
+
+Release 4.0 (commit ``aa7febd``, run closure-split) stays buildable from its
+commit; its figures were 95.98 mW, 1.45% and 1.69% of drop, and ``clk`` 1.1
+ps before ``clk_cfg`` at SS.

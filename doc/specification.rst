@@ -2365,3 +2365,52 @@ clock buffers that share a stack are moved apart after the tree
 where it stands: the cells that share its stack are moved to another, or a
 rail stack is added in a channel and the global route's count read again. A
 candidate is not set aside for its drop alone.
+
+Release 4.1 layout
+~~~~~~~~~~~~~~~~~~
+
+The runs that followed the plan (closure record of the split-bank derivative,
+Release 4.1) kept each part of it and added what their reports showed. The
+release layout is run closure-split41, from the settings in
+``flow/egf_split.mk``.
+
+- *SRAM clocks.* The chip enable keeps a floor of its own, -40 ps at the tree
+  on placement estimates, because its path from the ``rst`` register gained 90
+  ps or more from there to the routed layout on every SRAM, while the write
+  data and address keep the 50 ps floor. Chains of three stages and more are
+  of ``BUFx12f``. The SRAMs are taken by name from the last, so that the
+  queues and each bank's lower half come first, and a bank's upper half may
+  tap its lower half's chain. Where no chain meets the hold goal, the earliest
+  of those within 2 ps of the least miss is taken.
+- *Bank 3's writing registers.* Bank 3's halves stand over 200 um of wire from
+  the trunk, and their best chains led their writing registers by 18 to 31 ps
+  at FF. Those 266 registers, whose outputs keep over 600 ps of setup at SS
+  and whose data inputs over 20 ps of hold at FF, get their clock through two
+  ``BUFx2`` in series on each of their 21 leaves, within the limits of Clock
+  scheduling; no scan chain starts at one of them, since its scan input would
+  make it a port register later than the tree's mean. Every SRAM then leads
+  each register that writes it by 36.1 ps or more at FF on the release layout,
+  over the plan's 35 ps, and 60 hold buffers stand on SRAM inputs (release
+  2.0: 70, release 4.0: 1,013).
+- *Hold repair.* The repairs before routing mend only the ends that miss the
+  flow's 5 ps margin (``-hold_missed_only``), may use the platform's hold
+  buffers ``HB1xp67`` to ``HB4xp67`` (30 ps at FF for ``HB4xp67``, where a
+  ``BUFx2`` gives 13), and the ECO stage mends hold on the extracted wires to
+  15 ps ahead of its setup repair, which keeps that margin, since sign-off
+  read a path from ``clk_cfg`` into ``clk`` 6.3 ps short of the flow's
+  extraction. The scan paths keep the tree's padding, and the ECO keeps 12 ps
+  at the scan inputs, since sign-off reads their hold up to 6 ps short of the
+  flow's extraction.
+- *Supply stacks.* Besides the two columns off each inner half beside the
+  stream-out, every column over the lower 40 um of the four inner halves keeps
+  the stacks of every other supply pin, the columns of a net taking turns, so
+  that each pin keeps one stack there (2,672 vias and pads taken off, 2,160
+  for the columns). The macros' own nodes stay under the cells' worst drop.
+- *Drop.* Large clock buffers that stand beyond reach of a strap on a rail
+  that one strap feeds, at the row ends of the channels next to a macro, are
+  moved like the roots (``flow/clock_supply.tcl``); those row ends set both
+  rails' worst drop before.
+
+Release 4.1 replaces release 4.0's layout and views in the tree. Where the
+subsections above give figures of release 4.0's layout (run closure-split),
+they describe release 4.0, which stays buildable from its commit.

@@ -333,27 +333,27 @@ Closure (run closure-split)
      - 286.5
      - 126.7
      - 165.0
-   * - port det_ inputs
+   * - port ``det_`` inputs
      - 91.7
      - 78.2
      - 100.6
-   * - port det_tready
+   * - port ``det_tready``
      - 190.5
      - 220.2
      - 239.2
-   * - port grid_tready
+   * - port ``grid_tready``
      - -37.2
      - -0.3
      - 14.6
-   * - port grid_ outputs
+   * - port ``grid_`` outputs
      - 95.5
      - 85.1
      - 83.4
-   * - port cfg_ inputs
+   * - port ``cfg_`` inputs
      - 486.3
      - 330.5
      - 335.1
-   * - port cfg_ outputs
+   * - port ``cfg_`` outputs
      - 510.4
      - 559.4
      - 579.3
@@ -566,3 +566,702 @@ rows of ``runs/signoff.csv``:
 
 Not run on this layout: the four-lane configuration (as for releases 2.0 and
 3.0), and the DRC deck's other windows (sign-off samples 104 of 520).
+
+Release 4.1 (run closure-split41)
+---------------------------------
+
+Release 4.1 lays release 4.0's netlist out again (synthesis digest
+``cd4d136b``, unchanged) in the same outline, pins and M9 straps, to meet the
+three targets that release 4.0 missed. The plan is in the specification's
+Split-bank derivative section (Release 4.1 plan), written from release 4.0's
+routed layout before the first of these runs. Each run below carries every fix
+of the runs above it unless its row says otherwise, and was taken through
+global route, and where it was near, through routing and the ECO stage. Runs
+split41-1 to split41-10 ran in folders of their own
+(``build/flow_split_rN``); run closure-split41 is the release layout, built in
+``build/flow_split`` from the committed flow, with a final DEF equal by sha256
+to run split41-10's (``7dd60d6a``).
+
+A correction to release 4.0's record: its global route ended with 10 gcell
+edges over capacity, 7 on M6 (the figure that the record and
+``signoff/pending`` gave), 1 on M2 and 2 on M4 (final congestion report of
+``5_1_grt.log`` in release 4.0's build).
+
+.. list-table:: Runs of release 4.1
+   :header-rows: 1
+
+   * - run
+     - change, and its reason
+     - repair start (endpoints, TNS at SS)
+     - edges over at global route
+     - cells added
+     - result
+   * - split41-1
+     - the plan: update regions on the pairs alone; SRAM clock chains of up to
+       six 50 um stages laid along the rows and then down the channel, write
+       floor 50 ps; two stack columns off each inner half beside the
+       stream-out
+     - 766, -19.1 ns
+     - 10
+     - 11,402 at global route
+     - the stack cut took off the vias but left their pads on M5 to M8, so
+       M6 kept its loss; bank 0's and 3's SRAMs still late (hold +0.8 and
+       -1.6 ps at FF at the tree, goal +20): the chip enable, which the
+       ``rst`` register drives, set the write floor
+   * - split41-2
+     - the chip enable on a floor of its own (0 ps), so that the write data's
+       +380 ps no longer hide behind it; chains of three stages and more of
+       ``BUFx12f``; a bank's second half may tap its first half's chain
+     - 783, -19.7 ns
+     - 3
+     - 10,405 at global route
+     - SRAM hold buffers 470 (bank 3: 400, Q1: 69); the final report's
+       connectivity check stopped on the floating stack pads (PSM-0069), so
+       the cut now takes the pads too
+   * - split41-3
+     - stack pads taken off with their vias; chains of ``BUFx16f``; SRAMs
+       taken from the last name, so that a bank's lower half comes first;
+       hold repair mends only ends that miss (``-hold_missed_only``, the
+       global route's repair had put 1,561 hold buffers on ends of which 3
+       missed), and the ECO stage mends hold on the extracted wires
+     - 837, -20.4 ns
+     - 2
+     - 9,875
+     - data hold buffers 1,289 (2,715 in split41-2), logic power 14.77 mW
+       (sign-off's power check alone); bank 3's ``BUFx16f`` chains were
+       slower than the ``BUFx12f`` ones, 958 SRAM hold buffers
+   * - split41-4
+     - chains back to ``BUFx12f``; the chip enable's floor at -40 ps (every
+       chip enable gained 90 ps or more from the tree to the routed layout
+       in split41-3); hold repair may use the platform's hold buffers
+       ``HB1xp67`` to ``HB4xp67``, which its bar on ``*xp*`` cells kept out
+     - 821, -19.9 ns
+     - 4
+     - 8,445
+     - sign-off (timing, power, drop, clocks, routing): setup +5.7 ps, a hold
+       buffer of the ECO's hold repair on ``grid_tready``'s path; hold +4.3
+       ps at ``scan_in[3]`` in shift; logic 14.51 mW; drop 2.25% ``VDD`` and
+       1.73% ``VSS`` (below); the edges over moved to the next columns
+       inward (x = 92.88 and 95.58 um); bank 3's SRAMs led by 18 and 23 ps
+   * - split41-5
+     - bank 3's 266 writing registers clocked through a ``BUFx2`` on each of
+       their 21 leaves (``flow/write_delay.tcl``, Clock scheduling); every
+       other stack in the lower 40 um of the four inner halves
+     - 700, -18.0 ns
+     - 2
+     - 8,562
+     - bank 3's upper half led by 35.4 ps, its lower half by 21.6 ps: of the
+       trials that missed the hold goal by as much, the flow took the first
+   * - split41-6
+     - of trials within 2 ps of the least miss, the earliest; the ECO stage's
+       hold repair before its setup repair, which then keeps the hold margin;
+       the tree's shift hold repair keeps its buffers in hand; large clock
+       buffers off row ends that one strap of a net feeds
+     - 705, -18.1 ns
+     - 0
+     - 8,651
+     - sign-off (timing, power, drop, clocks, routing, deck): setup +24.2 ps,
+       hold +5.2 ps, logic 14.56 mW, drop 1.33% ``VDD`` and 1.61% ``VSS``;
+       bank 3's SRAMs led by 31.0 ps, short of the plan's 35
+   * - split41-7
+     - two ``BUFx2`` in series on each leaf of bank 3's writing registers;
+       the ECO keeps 12 ps of hold at the scan inputs (sign-off read
+       ``scan_in[3]`` at +5.25 ps where the flow read over +10)
+     - 693, -18.1 ns
+     - 1
+     - 8,218
+     - every SRAM leads by 36.2 ps or more; one edge over, at (114.0, 86.1)
+       um in the stream-out above the banks, away from any stack
+   * - split41-8
+     - split41-7 with every net routed again by a full global route once
+       the repairs were done, and the guides written from it
+     - 693, -18.1 ns
+     - 1 (and 1 after the full route)
+     - 8,226
+     - the full route ended one edge over too, at x = 36.18 um over bank 0's
+       upper half; not kept
+   * - split41-9
+     - split41-7 with every other stack in the bands where each bank's read
+       data crosses a half (the outer banks' in the upper band)
+     - 675, -17.2 ns
+     - 3
+     - 9,318
+     - more edges over, in the stream-out above the banks and at x = 90.18
+       um; not kept
+   * - split41-10
+     - split41-7 (not split41-9) with no chain starting at a register of
+       bank 3's delayed leaves, and 15 ps of hold at the data inputs in the
+       ECO (sign-off read a path from ``clk_cfg`` into ``clk`` 6.3 ps short
+       of the flow's extraction, +3.7 ps at FF, in split41-7's whole
+       sign-off, and ``wdata[160]``, a delayed register at the head of chain
+       3, stood 44.0 ps after the mean, over the port skew bound)
+     - 693, -18.1 ns
+     - 1
+     - 8,963
+     - every SRAM leads by 36.1 ps or more; the hold repair on the extracted
+       wires left 446 hold buffers at scan inputs (67 in split41-7); one edge over on
+       M6 over bank 2's lower half (x = 163.08 um, y = 75.2 um)
+   * - closure-split41
+     - split41-10's flow, built from the committed files in
+       ``build/flow_split``
+     - 693, -18.1 ns
+     - 1
+     - 8,963
+     - the release layout: final DEF equal to split41-10's
+
+The repair after the tree starts from 693 failing endpoints and -18.1 ns of
+total negative slack on the release layout, against release 4.0's 1,363 and
+-40.9 ns and release 2.0's 513 and -12.7 ns.
+
+Global routing
+~~~~~~~~~~~~~~
+
+``runs/egf_split_congestion.png`` (``make layout-congestion-picture
+LAYOUT=egf_split``) is the release layout's demand on M6 over the lower band
+from the route guides, with ``runs/egf_split_placed.png`` the placed layout
+beside it. Both were made from run closure-split41 after it was routed: every
+candidate of this release ran from placement to the ECO stage in one script,
+so no congestion picture was committed before a detailed route. The stack
+columns that release 4.0's edges lay on (x = 100.98 and 154.98 um) and the
+columns beside them keep no stacks, and the lower 40 um of the inner halves
+keeps every other stack, so the edges there keep their 8 M6 tracks, or
+lose two only at every other pin. The demand moved: with the cut alone,
+runs split41-3 and split41-4 ended with edges over at the next columns
+inward; with the band thinned, runs split41-5 to split41-10 ended with 0 to 3
+edges over, at changing places (a column over a half, or the stream-out just
+above the banks, where M2 to M4 carry the read select's inputs), and detailed
+routing was clean on every routed run. Three different attempts at the cause
+are recorded (the columns cut, the lower band thinned, the read-data bands
+thinned on six halves), and a fourth that routes every net again (run
+split41-8). The best figure is 0 edges (run split41-6), on a layout that
+missed the plan's SRAM lead at bank 3, and the release layout ends with 1
+edge one track over, on M6 over bank 2's lower half at the column x = 163.08
+um, y = 75.2 um, where bank 3's read data crosses it (7 nets on 6 tracks, run
+closure-split41), which stays listed in ``signoff/pending`` with that figure
+and cause.
+
+Static drop of each routed candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - ``VDD``
+     - ``VSS``
+     - nodes that set it, and the fix
+   * - split41-4
+     - 2.25%
+     - 1.73%
+     - ``VDD``: ``clkbuf_4_1__f_clk`` (``BUFx12f``) and the cells beside it
+       at (85.5 to 86.2, 35.4) um, the east end of a row of channel 1, and
+       ``sram_clock_buffer_7_1`` at (85.8, 85.1) um, the top of the same
+       channel; ``VSS``: ``clkbuf_4_0__f_clk`` at (33.9, 34.6) um, the east
+       end of a row of channel 0. Each row ends 1.7 um before the macro, so
+       the last VDD (or VSS) strap over the row stands 3.8 um away and the
+       rail beyond it is fed from one side. Fix: such buffers move, as the
+       roots did (``CLOCK_SUPPLY_ROW_ENDS``)
+   * - split41-6
+     - 1.33%
+     - 1.61%
+     - ``VDD``: ``rebuffer6513`` and cells at (85.6, 84.0) um, the same row
+       end, now without a clock buffer; ``VSS``: ``_070399_`` at (34.3,
+       30.2) um, the row end in channel 0
+   * - closure-split41
+     - 1.52%
+     - 1.62%
+     - ``VDD``: ``_076769_`` at (85.9, 85.1) um, the top row end of channel
+       1, within release 2.0's 1.55%; ``VSS``: ``_070399_`` at (34.3, 30.2)
+       um, the row end in channel 0, within 1.71%
+
+Path groups of the release layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each column is ``make layout-group-slack`` on the named layout: placed with
+ideal clocks on placement estimates, global route on its estimates after the
+tree and its repairs, routed on the flow's extraction of the ECO'd layout.
+The placed columns of releases 2.0 and 4.0 are those of runs closure-833 and
+closure-split. With the update regions on the pairs alone the compensation
+chain places 3 to 20 ps better than in release 4.0 (cycles 1 to 10) and the
+bank update units' cycle 14 at -54.7 ps (-60.3), while the queues, the
+ingress and the stream-out with ``grid_tready`` place worse (-53.4, -42.8
+and -51.5 ps); the repair after the tree closes them all.
+
+.. list-table:: Worst setup slack by path group (ps)
+   :header-rows: 1
+
+   * - group
+     - release 2.0 placed (closure-833)
+     - release 4.0 placed (closure-split)
+     - release 4.1 placed
+     - release 4.1 global route
+     - release 4.1 routed
+   * - unit ingress
+     - -20.8
+     - -31.6
+     - -42.8
+     - +23.6
+     - +23.8
+   * - unit queues
+     - -24.0
+     - -13.1
+     - -53.4
+     - +25.2
+     - +35.8
+   * - unit merger
+     - +34.2
+     - -1.3
+     - -1.5
+     - +4.6
+     - +15.8
+   * - unit register file
+     - +245.9
+     - +286.5
+     - +373.2
+     - +202.5
+     - +197.3
+   * - unit stream-out
+     - -33.0
+     - -37.2
+     - -51.5
+     - +11.0
+     - +17.1
+   * - unit grid clear
+     - +327.9
+     - +420.4
+     - +420.1
+     - +421.6
+     - +421.5
+   * - unit latency counter
+     - +80.8
+     - +67.5
+     - +61.8
+     - +59.3
+     - +62.6
+   * - cycle 1 compensation
+     - -36.9
+     - -22.9
+     - -18.6
+     - +28.0
+     - +56.4
+   * - cycle 2 compensation
+     - -17.0
+     - -36.5
+     - -27.2
+     - +17.8
+     - +28.6
+   * - cycle 3 compensation
+     - -38.5
+     - -40.2
+     - -25.6
+     - +36.7
+     - +40.5
+   * - cycle 4 compensation
+     - -29.8
+     - -48.7
+     - -33.5
+     - +25.0
+     - +31.1
+   * - cycle 5 compensation
+     - -30.2
+     - -42.7
+     - -25.4
+     - +19.0
+     - +22.0
+   * - cycle 6 compensation
+     - -27.5
+     - -51.1
+     - -36.7
+     - +36.2
+     - +46.8
+   * - cycle 7 compensation
+     - -22.7
+     - -38.6
+     - -21.1
+     - +12.7
+     - +15.6
+   * - cycle 8 compensation
+     - +8.5
+     - -43.6
+     - -30.8
+     - +79.2
+     - +86.3
+   * - cycle 9 compensation
+     - -1.5
+     - -32.3
+     - -19.9
+     - +38.7
+     - +33.6
+   * - cycle 10 compensation
+     - +22.2
+     - -12.4
+     - +35.0
+     - +38.2
+     - +51.3
+   * - cycle 11 compensation
+     - +28.6
+     - +42.4
+     - +53.9
+     - +40.8
+     - +35.6
+   * - cycle 12 sensor model
+     - -6.6
+     - -33.6
+     - -16.5
+     - +9.9
+     - +15.0
+   * - cycle 13 lanes
+     - -21.6
+     - -39.5
+     - -20.1
+     - +23.9
+     - +29.6
+   * - cycle 13 bank update units
+     - +100.0
+     - +4.4
+     - +28.2
+     - +33.1
+     - +82.4
+   * - cycle 13 row scheduler
+     - +381.8
+     - +328.8
+     - +398.0
+     - +410.7
+     - +416.1
+   * - cycle 14 bank update units
+     - -42.5
+     - -60.3
+     - -54.7
+     - +17.6
+     - +20.2
+   * - cycle 14 grid banks
+     - +177.1
+     - +110.5
+     - +126.9
+     - +173.5
+     - +201.5
+   * - cycle 14 row scheduler
+     - +492.8
+     - +425.2
+     - +460.4
+     - +466.3
+     - +479.0
+   * - cycle 15 bank update units
+     - +312.0
+     - +346.7
+     - +383.6
+     - +342.1
+     - +356.6
+   * - cycle 15 grid banks
+     - +489.8
+     - +465.2
+     - +497.0
+     - +339.6
+     - +364.1
+   * - cycle 15 row scheduler
+     - +492.9
+     - +525.3
+     - +453.2
+     - +459.7
+     - +475.6
+   * - cycle 16 row scheduler
+     - +435.2
+     - +525.1
+     - +462.7
+     - +472.4
+     - +485.7
+   * - crossing ``clk_cfg`` to ``clk``
+     - -5.2
+     - -30.6
+     - -16.5
+     - +4.6
+     - +15.8
+   * - crossing ``clk`` to ``clk_cfg``
+     - +245.9
+     - +286.5
+     - +370.0
+     - +202.5
+     - +197.3
+   * - port ``det_`` inputs
+     - +80.1
+     - +91.7
+     - +6.2
+     - +47.8
+     - +72.4
+   * - port ``det_tready``
+     - +224.2
+     - +190.5
+     - +132.2
+     - +158.8
+     - +168.4
+   * - port ``grid_tready``
+     - -33.0
+     - -37.2
+     - -51.5
+     - +22.6
+     - +19.7
+   * - port ``grid_`` outputs
+     - +128.6
+     - +95.5
+     - +82.9
+     - +68.8
+     - +57.8
+   * - port ``cfg_`` inputs
+     - +302.2
+     - +486.3
+     - +437.0
+     - +292.0
+     - +289.1
+   * - port ``cfg_`` outputs
+     - +583.7
+     - +510.4
+     - +525.7
+     - +572.1
+     - +579.0
+   * - all paths
+     - -42.5
+     - -60.3
+     - -54.7
+     - +4.6
+     - +15.0
+
+Cells, power and SRAM leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make layout-cell-kinds LAYOUT=egf_split`` on the final database of run
+closure-split41 counts 64,611 cells beside the physical and spare cells,
+8,963 more than the 55,648 synthesized.
+
+.. list-table:: Cells that the layout adds, by kind
+   :header-rows: 1
+
+   * - kind
+     - release 4.1 (closure-split41)
+     - release 4.0 (closure-split)
+     - release 2.0 (closure-833)
+   * - synthesized cells still in place
+     - 53,350
+     - 51,904
+     - 53,520
+   * - logic rebuilt by timing repair
+     - 2,969
+     - 5,808
+     - 2,639
+   * - timing and slew repair buffers
+     - 4,124
+     - 4,689
+     - 3,543
+   * - hold buffers on data inputs
+     - 1,112
+     - 2,234
+     - 1,973
+   * - hold buffers on SRAM inputs
+     - 60
+     - 1,013
+     - 70
+   * - hold buffers on scan inputs
+     - 446
+     - 76
+     - 86
+   * - clock tree, root delay, SRAM clock and write delay buffers
+     - 1,075
+     - 1,062
+     - 1,063
+   * - ``scan_en`` buffer tree
+     - 688
+     - 748
+     - 681
+   * - port buffers
+     - 453
+     - 453
+     - 456
+   * - register copies and their buffers
+     - 177
+     - 173
+     - 133
+   * - cells added, spares aside
+     - 8,963
+     - 12,669
+     - 8,815
+
+Sign-off's power check on the workload at TT (``make power-table``), logic
+without the SRAMs:
+
+.. list-table:: Logic power by kind (mW, 1.2 GHz)
+   :header-rows: 1
+
+   * - kind
+     - release 4.1 (release-4.1-split)
+     - release 4.0 (release-4.0-split)
+     - release 2.0 (release-2.0-1200)
+   * - registers
+     - 6.14
+     - 6.27
+     - 
+   * - clock tree buffers
+     - 3.51
+     - 3.34
+     - 2.96
+   * - combinational cells and inverters
+     - 4.45
+     - 4.97
+     - 4.54
+   * - hold buffers
+     - 0.05
+     - 0.43
+     - 0.13
+   * - other buffers and clock gates
+     - 0.42
+     - 0.56
+     - 
+   * - logic without the SRAMs
+     - 14.57
+     - 15.58
+     - 14.54
+
+By unit, the grid draws 9.62 mW of logic (release 4.0: 10.51), of which
+clock 1.35 mW; the clock trunks 1.43 mW (1.54). The clock tree draws more
+than in release 4.0 for the SRAM clock chains of ``BUFx12f`` and the 42
+write delay buffers; the hold buffers draw a tenth of release 4.0's, as most
+are the platform's hold buffers. Release 2.0's registers and other buffers
+are not split out in its table.
+
+``make layout-sram-lead LAYOUT=egf_split`` on the release layout, at FF
+(ps); the least lead is over every register that launches into the SRAM's
+inputs, the plan's figure 35 ps:
+
+.. list-table:: SRAM leads at FF
+   :header-rows: 1
+
+   * - SRAM
+     - clock
+     - least lead, release 4.1
+     - mean lead, release 4.1
+     - mean lead, release 4.0
+   * - bank 0, lower half
+     - 78.3
+     - 79.1
+     - 82.7
+     - 29.9
+   * - bank 0, upper half
+     - 81.0
+     - 76.4
+     - 79.7
+     - 26.4
+   * - bank 1, lower half
+     - 106.4
+     - 49.8
+     - 53.5
+     - 41.4
+   * - bank 1, upper half
+     - 101.5
+     - 54.2
+     - 58.5
+     - 44.5
+   * - bank 2, lower half
+     - 104.2
+     - 50.2
+     - 58.4
+     - 35.7
+   * - bank 2, upper half
+     - 115.6
+     - 36.1
+     - 45.7
+     - 32.7
+   * - bank 3, lower half
+     - 142.9
+     - 39.5
+     - 45.0
+     - -5.9
+   * - bank 3, upper half
+     - 141.7
+     - 42.6
+     - 46.4
+     - -4.5
+   * - queue 0
+     - 106.9
+     - 50.1
+     - 51.3
+     - 35.1
+   * - queue 1
+     - 112.3
+     - 44.5
+     - 45.2
+     - 49.3
+
+Release 2.0's six SRAMs led by 22.9 to 52.3 ps at least (bank 3 the least).
+The hold buffers on SRAM inputs are 60 (release 2.0: 70, release 4.0:
+1,013).
+
+Figures of the release layout (run release-4.1-split)
+-----------------------------------------------------
+
+``signoff run signoff/egf_split.toml --record`` on the layout of run
+closure-split41 gave SIGNOFF PASS with 29 checks and wrote the derivative's
+rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   slack setup/func/SS 0.020509 ns (at least 0), u_comp.cm_inc[2]$_DFF_P_/QN to u_sensor.sm_rowp[54]$_DFF_P_/D
+   slack hold/shift/FF 0.008289 ns (at least 0), scan_in[2] to u_comp.u_y_sin.part_product[1][16]$_DFF_P_/SI
+   ir drop/VDD 1.5174 % (at most 3), 10.6 mV at _076769_ (85.914, 85.05)
+   ir drop/VSS 1.622 % (at most 3), 11.4 mV at _070399_ (34.317, 30.24)
+   goals logic_power_mw 14.571 (at most 14.7)
+   SIGNOFF PASS egf_split: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - release 4.1 (run release-4.1-split)
+     - release 4.0 (run release-4.0-split)
+   * - setup at SS in ``func``, at least +10 ps
+     - +20.5 ps
+     - +22.8 ps
+   * - hold at every corner, at least +5 ps
+     - +8.3 ps (FF, ``shift``), +11.0 ps (FF, ``func``)
+     - +7.6 ps
+   * - logic power at 1.2 GHz, at most 14.7 mW
+     - 14.57 mW (goal of ``signoff/egf_split.toml``)
+     - missed: 15.58 mW
+   * - ``power_mw`` with the SRAMs
+     - 95.08 mW (SRAMs 80.51 mW)
+     - 95.98 mW
+   * - cells that the layout adds, at most 9,500, spares aside
+     - 8,963, and 1,475 spares (own check)
+     - missed: 12,669
+   * - cell area, at most 9,800 um2, spares aside
+     - 9,326.1 um2 (sign-off's 9,502.4 less 176.3 of spares, own check)
+     - 9,687.4 um2
+   * - SLVT share, at most 28%
+     - 0.8% (own check)
+     - 2.9%
+   * - ``clk`` against ``clk_cfg`` at SS, within 5 ps
+     - +0.6 ps (own check)
+     - -1.1 ps
+   * - clock-pin slew at TT, at most 60 ps
+     - 39.0 ps
+     - 27.5 ps
+   * - static drop, at most 3% a rail and no more than release 2.0's
+     - 1.52% ``VDD``, 1.62% ``VSS`` (own check and goal)
+     - 1.45% ``VDD``, 1.69% ``VSS``
+   * - global routing without overflow
+     - **missed**: 1 gcell edge one track over (M6, over bank 2's lower
+       half); detailed routing clean
+     - missed: 10 edges (7 on M6)
+   * - SRAM leads at FF, at least the plan's 35 ps
+     - 36.1 ps and more
+     - -5.9 ps at bank 3
+   * - register copies
+     - 22 copies of 8 registers, traced and proven
+     - 24 copies of 8 registers
+   * - latency, lane use, cycle check
+     - 17 on the RTL and the routed netlist, 1.000, all 13 runs equal
+     - 17, 1.000, 13 runs equal
+   * - utilization at placement
+     - 53.9% with the spares
+     - 53.9%
+
+Not run on this layout: the four-lane configuration, and the DRC deck's other
+windows (sign-off samples 104 of 520).
+

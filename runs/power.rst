@@ -292,3 +292,64 @@ At 1.067 GHz:
    Sign-off's power_mw: 72.40 (macro share 59.47)
 
    Source: run release-2.0-937
+
+Release 4.1
+-----------
+
+From the whole sign-off run with the record on the layout of run
+closure-split41 (run release-4.1-split), at 1.2 GHz, by ``make power-table
+LAYOUT=egf_split``. The split-bank derivative's release 4.0 drew 15.58 mW of
+logic (run release-4.0-split): its clock tree 3.34 mW, its combinational cells
+4.97 mW and its 3,323 hold buffers 0.43 mW.
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          10,125     6.14 
+   clock tree buffers                 1,075      3.51 
+   clock gates                        106        0.05 
+   combinational cells and inverters  50,741     4.45 
+   hold buffers                       1,618      0.05 
+   other buffers                      2,411      0.37 
+   SRAMs                              10         35.51
+   logic without the SRAMs                       14.57
+   all instances                                 50.08
+   =================================  =========  =====
+
+   Power by unit and kind (mW)
+
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     0.58       0.17   0.01   0.15           0.02  0.10   0.00   1.03 
+   queues                      0.25       0.17   0.01   0.04           0.00  0.01   6.73   7.20 
+   merger                      0.33       0.05   0.00   0.03           0.00  0.00   0.00   0.41 
+   compensation                0.31       0.13   0.01   0.25           0.00  0.03   0.00   0.73 
+   sensor model                0.02       0.01   0.00   0.03           0.00  0.00   0.00   0.06 
+   grid                        4.16       1.35   0.02   3.92           0.02  0.15   28.78  38.41
+   register file               0.21       0.19   0.01   0.01           0.00  0.00   0.00   0.42 
+   latency counter             0.08       0.00   0.00   0.02           0.00  0.00   0.00   0.10 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.01 
+   top level and ports         0.18       0.00   0.00   0.02           0.00  0.08   0.00   0.28 
+   clock trunks                0.00       1.43   0.00   0.00           0.00  0.00   0.00   1.43 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   6.14       3.51   0.05   4.45           0.05  0.37   35.51  50.08
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+
+   Hold buffers by what they drive
+
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  446    
+   sram inputs  60     
+   data inputs  1,112  
+   all          1,618  
+   ===========  =======
+
+Sign-off's ``power_mw`` is 95.08 mW, of which the SRAMs 80.51 mW.
+

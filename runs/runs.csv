@@ -122,3 +122,18 @@ release-2.0-1200-clean3,synthesis 55506 cells from a clean clone of aa7febd (dig
 release-2.0-937-clean3,layout of run release-2.0-1200-clean3,make signoff: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks,0,44343,53.5,"SIGNOFF PASS 29 checks with the record; same figures"
 release-3.0-sq-clean2,synthesis of the same clean clone,make signoff: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 track,0,39094,60.7,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-sq's; own checks, views check and the netlist cycle check (13 of 13) pass"
 release-4.0-split-clean,synthesis 55648 cells from the same clean clone (its own digest),make signoff: signoff/egf_split.toml,+22.8,0.0,+7.6,7 tracks (M6),0,44343,53.9,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-split's; own checks, views check and the netlist cycle check (13 of 13) pass; 107 minutes at 8 threads for all four configurations"
+split41-1,layout of release 4.0's netlist with the plan: update regions on the pairs alone; SRAM clock chains of up to six 50 um stages along rows and channels; write floor 50 ps; two stack columns off each inner half beside the stream-out,global route,,,,10 edges,,44343,53.9,repair start 766 endpoints and -19.1 ns; cells added 11402 at global route; the cut left the stacks' pads
+split41-2,"split41-1 with the chip enable on a floor of its own (0 ps), chains of three stages and more of BUFx12f, chains shared by a bank's halves",final report (failed: PSM-0069 on the floating stack pads),,,,3 edges,,44343,53.9,repair start 783 and -19.7 ns; cells added 10405 at global route; SRAM hold buffers 470
+split41-3,"split41-2 with the stack pads taken off, BUFx16f chains, SRAMs from the last name, hold repair of missing ends only and the ECO's hold repair on extracted wires",sign-off power,+12.0,0.0,,2 edges,,44343,53.9,repair start 837 and -20.4 ns; cells added 9875; SRAM hold buffers 958; logic 14.77 mW
+split41-4,"split41-3 with BUFx12f chains, the chip enable's floor at -40 ps, and the platform's hold buffers HB1xp67 to HB4xp67 for hold repair","sign-off timing, power, drop, clocks, routing",+5.7,,+4.3,4 edges,,44343,53.9,cells added 8445; logic 14.51 mW; IR 2.25% VDD and 1.73% VSS at clock buffers on one-sided row ends; bank 3's SRAMs lead by 18.3 and 23.3 ps
+split41-5,split41-4 with bank 3's writing registers clocked through a BUFx2 a leaf and every other stack in the inner halves' lower 40 um,ECO,+15.2,0.0,,2 edges,,44343,53.9,cells added 8562; bank 3's SRAMs lead by 35.4 and 21.6 ps
+split41-6,"split41-5 with the earliest of near-equal chains, the ECO's hold repair before its setup repair, the tree's shift hold padding kept, and large clock buffers off one-sided row ends","sign-off timing, power, drop, clocks, routing, deck",+24.2,0.0,+5.2,0,0,44343,53.9,"cells added 8651; logic 14.56 mW; IR 1.33% VDD and 1.61% VSS; bank 3's SRAMs lead by 31.0 ps, short of the plan's 35"
+split41-7,split41-6 with two BUFx2 a leaf on bank 3's writing registers and 12 ps of hold at the scan inputs in the ECO,"whole sign-off with --record (FAIL: hold, clocks)",+20.1,0.0,+3.7,1 edge,0,44343,53.9,cells added 8218; logic 14.54 mW; IR 1.34% VDD and 1.62% VSS; every SRAM leads by 36.2 ps or more; a path from clk_cfg into clk at +3.7 ps at FF; a delayed register at a chain's head 44.0 ps after the mean (port skew)
+split41-8,split41-7 with every net routed again by a full global route after the repairs,ECO,+14.9,0.0,,1 edge (1 after the full route),,44343,53.9,cells added 8226; not kept
+split41-9,split41-7 with every other stack in each band where a bank's read data crosses a half,ECO,+15.2,0.0,,3 edges,,44343,53.9,cells added 9318; not kept
+split41-10,split41-7 with no scan chain starting at a delayed writing register and 15 ps of hold at data inputs in the ECO,ECO,+15.1,0.0,,1 edge (M6),,44343,53.9,cells added 8963; every SRAM leads by 36.1 ps or more
+closure-split41,layout of the flow of 4ba95a0 (synthesis digest cd4d136b),ECO,+15.1,0.0,,1 edge (M6),0,44343,53.9,"release 4.1's layout; final DEF sha256 7dd60d6a, equal to run split41-10's; cells added 8963; 22 copies of 8 registers proven; cycle check 13 of 13 on the routed netlist"
+release-4.1-split,layout of run closure-split41,whole sign-off of signoff/egf_split.toml with --record (SIGNOFF PASS 29 checks),+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,logic 14.57 mW; power_mw 95.08; IR 1.52% VDD and 1.62% VSS; SLVT 0.8%; clk against clk_cfg +0.6 ps; clock-pin slew 39.0 ps
+release-4.0-lock-today,a checkout of aa7febd with today's lock copied in (no file changed),"sign-off lock, design and bench of signoff/egf_split.toml",,,,,,44343,,"lock 3 of 3, design 14 of 14, bench 16 of 16 passed"
+goals-split40,layout of run closure-split under release 4.1's signoff/egf_split.toml,"sign-off bench, slack, power, ir and goals",+22.8,,+7.6,,,44343,,"goals FAIL: logic_power_mw 15.579 at most 14.7, as it must on release 4.0's layout"
+goals-split41-4,layout of run split41-4 under release 4.1's signoff/egf_split.toml,"sign-off bench, slack, power, ir and goals",+5.7,,+4.3,,,44343,,"goals FAIL: ir_drop_pct 2.247 at most 1.71, with setup and hold under their goals"

@@ -19,7 +19,44 @@ from two 256x128 macros.
 
 ## Status
 
-Release 4.0 is the split-bank derivative for the front and rear SoCs of the
+Release 4.1 replaces release 4.0 as the split-bank derivative for the front
+and rear SoCs of the next platform (configuration `egf_split`): release 4.0's
+netlist (synthesis digest unchanged), outline, signal pins, M9 straps and
+1.2 GHz grade, laid out again to meet the targets that release 4.0 missed.
+Its abstract (`views/split/egf_split.lef`) is release 4.0's, so an SoC that
+took release 4.0 takes it unchanged; its Liberty views and base digest are
+new. The plan is the specification's Release 4.1 plan, written from release
+4.0's routed layout before the first run; the runs, each with the fixes that
+it carries, are in `runs/closure_split.rst` (Release 4.1). The layout is run
+closure-split41 (flow of `4ba95a0`): SRAM clock chains of up to six stages
+from the tree's trunk with the chip enable on a floor of its own, bank 3's
+writing registers clocked through two buffers a leaf, hold repair that mends
+only missing ends and may use the platform's hold buffers, the update regions
+on the bank pairs alone, and supply stacks taken off or thinned over the
+inner halves where the read data crosses to the stream-out. `signoff run
+signoff/egf_split.toml --record` on it gave SIGNOFF PASS with 29 checks (run
+release-4.1-split), with goals that now hold the logic power at 14.7 mW and
+the drop at release 2.0's 1.71%; the own checks hold the cells added, the
+cell area without the spares, the global route's overflow and each rail's
+drop against release 2.0's, and fail on four bad inputs (`make
+own-targets-bad LAYOUT=egf_split`). The views check, the pin tables check,
+the proof and trace of its 22 register copies and the cycle check on its
+routed netlist (all 13 runs) passed. Against release 4.0 it adds 8,963 cells
+(12,669), draws 14.57 mW of logic (15.58), puts 60 hold buffers on SRAM
+inputs (1,013), and every SRAM leads the registers that write it by 36.1 ps
+or more at FF. Release 4.1 misses one target: global routing ends with one
+gcell edge one track over on M6 (release 4.0: 10), with detailed routing
+clean, after three attempts at its cause and a fourth run; it stands in
+`signoff/pending`, the own checks fail on it, and release 4.1 is not signed
+off at that target (see Open).
+
+Release 4.0 (commit `aa7febd`) stays buildable: `git checkout aa7febd` and
+`make signoff` rebuild it and its sign-off as it was released. With today's
+lock copied into a checkout of `aa7febd` (which changes no file), sign-off's
+lock, design and bench checks on `signoff/egf_split.toml` passed (3, 14 and
+16 items; run release-4.0-lock-today). Its description follows.
+
+Release 4.0 was the split-bank derivative for the front and rear SoCs of the
 next platform (configuration `egf_split`), whose memory set has the 256x128
 macro but not the 256x256: each grid bank is built from two 256x128 macros at
 one address, so the block holds ten macros of one kind. Its RTL differs from
@@ -48,13 +85,14 @@ closure-sq and closure-split by sha256 (runs release-2.0-1200-clean3,
 release-2.0-937-clean3, release-3.0-sq-clean2, release-4.0-split-clean). The
 own checks, the views check, the pin tables
 check, the proof and trace of its 24 register copies and the cycle check on
-its routed netlist (all 13 runs) passed. Release 4.0 misses three targets:
-global routing ends with 7 gcell edges one track over on M6 (detailed routing
-clean), the layout adds 12,669 cells against 9,500, and the logic draws
-15.58 mW against 14.7 mW. Release 4.0 is not signed off at those three
-targets (see Open). Today's front and rear zonal SoCs take release 2.0's L,
-the central SoC the square of release 3.0, and the next platform's front and
-rear SoCs release 4.0's split-bank L.
+its routed netlist (all 13 runs) passed. Release 4.0 missed three targets:
+global routing ended with 10 gcell edges one track over (7 on M6, the figure
+that its record gave, 1 on M2 and 2 on M4; detailed routing clean), the
+layout added 12,669 cells against 9,500, and the logic drew 15.58 mW against
+14.7 mW; no check held them, so `--release` passed with nothing open. Today's
+front and rear zonal SoCs take release 2.0's L, the central SoC the square of
+release 3.0, and the next platform's front and rear SoCs release 4.1's
+split-bank L.
 
 The testbench left the locked set for this release, and its changes (in
 commits of their own, listed in `tests/README.rst`) bind the bank schedule
@@ -145,35 +183,35 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) |
-|---|---|---|---|---|---|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.0 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) |
-| hold at SS, TT and FF | >= 0; releases 1.1 to 4.0 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.0 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 13.61 mW | **missed**: 15.58 mW |
-| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) |
-| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.0 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares |
-| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.0 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares |
-| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) |
-| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 |
-| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) |
-| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without |
-| static IR drop | <= 3% per rail; release 4.0 no more than release 2.0's 1.55% VDD and 1.71% VSS | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 29.1 ps | 27.5 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) |
-| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 7 gcell edges one track over (M6, inner halves); detailed routing clean |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets are the project's own rows) |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, flow of `4ba95a0`) |
+|---|---|---|---|---|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.1 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) | +20.5 ps (func), +619.1 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 to 4.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.3 ps worst (FF, shift), +11.0 ps (FF, func) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.1 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 13.61 mW | **missed**: 15.58 mW | 14.57 mW (goal of `signoff/egf_split.toml`) |
+| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) | 95.08 mW (SRAMs 80.51 mW) |
+| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.1 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares | 8,963, and 1,475 spares (own check) |
+| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.1 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares | 9,326.1 um2, and 176.3 um2 of spares (own check) |
+| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) | 0.8% (own check) |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) | 1,618 (446, 60, 1,112) |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free | 59 groups, 1.89%, farthest site 19.8 um, all free |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 | 1.000 |
+| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) | 49,427 um2 (release 2.0's L) |
+| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without | 53.9% with the spares |
+| static IR drop | <= 3% per rail; releases 4.0 and 4.1 no more than release 2.0's 1.55% VDD and 1.71% VSS | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) | 1.52% VDD, 1.62% VSS (within release 2.0's; own check and goal) |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 29.1 ps | 27.5 ps | 39.0 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) | +0.6 ps (own check) |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 10 gcell edges one track over (7 on M6 over the inner halves, 1 on M2, 2 on M4; the record gave the 7); detailed routing clean | **missed**: 1 gcell edge one track over (M6, over bank 2's lower half); detailed routing clean; the own check fails on it |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven | 22 copies of 8 registers, traced and proven |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets were own rows that no check held) | 29 checks with `--record`; 30 with `--release`, nothing open |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
 at its own clock. The cells that a layout adds are counted by `make
 layout-cell-kinds` against the synthesized netlist (55,220 cells in release
 1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0 and 3.0, 55,648 in
-release 4.0); `runs/power_area.rst` gives the kinds and their reasons, and
-`runs/closure_split.rst` those of release 4.0. Timing that touches
+releases 4.0 and 4.1); `runs/power_area.rst` gives the kinds and their reasons, and
+`runs/closure_split.rst` those of releases 4.0 and 4.1. Timing that touches
 the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
 estimated power, so they are estimates. The SLVT share and the insertion
 match are the project's own checks (`make own-checks`).
@@ -194,7 +232,7 @@ project's sign-off. Synthesis, the router, the simulator and the equivalence
 checker are the team tools named in `tools/README.rst`.
 
 | command | what it does |
-|---|---|
+|---|---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check under both macro sets, the wrong clock gate enables, the stream timing check's bad input, the cycle check, the generated cases, each grade's constraints against their sources and the pin tables against their abstracts; then the two netlists synthesized side by side with their digests, the three layouts placed side by side, and, side by side again, the L's placed netlist proved against the RTL with sign-off's early checks and its floorplan check, the square's floorplan check with its bad inputs, and the split-bank L's placed netlist proved against its RTL with its floorplan and pin check and their bad inputs |
 | `make bench` | the testbench in Verilator and in the four-state simulator, every run at 937 ps and at 833 ps |
 | `make bench-lanes4` | the testbench at four lanes at both periods, from a copy of the package |
@@ -211,7 +249,8 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
 | `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square, `signoff/egf_split.toml` on the split-bank L, after its own synthesis and digest), the project's own scripts and the views check, and last the cycle check |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq`, or the split-bank L's into `build/views_split` |
-| `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match |
+| `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match; with `LAYOUT=egf_split` also the layout targets that sign-off gives no figure for (cells added and cell area without the spares, the global route's overflow, each rail's drop against release 2.0's) |
+| `make own-targets-bad` | the layout target check must fail on a cell count over its bound, a global route that ends with an edge over, a drop over its rail's bound and a missing spare report |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
 | `make power-table` | sign-off's instance power summed by unit and kind, with the hold buffers by what they drive |
 | `make layout-cell-kinds` | the cells that the layout added, by kind |
@@ -253,27 +292,27 @@ with `make eco-layout` on the final one (specification, Metal-only change).
 
 ## Open
 
-- Global routing of release 4.0, the split-bank L, ends with 7 gcell edges
-  one track over the capacity that it keeps, on M6 over the inner halves
-  beside the stream-out, at the columns of supply stacks from the macros' M4
-  pins to the M9 straps, which leave a gcell edge there 6 tracks where its
-  neighbours keep 8. Detailed routing is clean. The target is missed and
-  stands in `signoff/pending`; fifteen runs are in `runs/closure_split.rst`
-  (the fewest, 4 edges, came with two cuts in each rail stack, which broke
-  the deck's V1 spacing rule).
-- Release 4.0's layout adds 12,669 cells against the target of 9,500, and
-  its logic draws 15.58 mW against 14.7 mW. The excess is the timing repair
-  after the tree (5,808 cells of rebuilt logic against release 2.0's 2,639)
-  and 1,013 hold buffers on SRAM inputs, most at bank 3, whose mirrored
-  halves have their clock pins at the south edge under the notch and are
-  clocked 5 to 6 ps after the registers that write them at FF. Five further
-  runs (regions of other reach, a denser placement, longer SRAM clock
-  stages, a lower write floor for the SRAM clocks) came to 10,855 cells and
-  14.87 mW at best, and broke the drop target. Both stand in
-  `signoff/pending`, and release 4.0 is not signed off at them.
-- The bank update units' offset registers in release 4.0 fan out over an
-  84 um channel and place at -60.3 ps; they are behind a clock gate and are
-  not copied (below).
+- Global routing of release 4.1, the split-bank L, ends with one gcell edge
+  one track over the capacity that it keeps, on M6 over bank 2's lower half
+  at the strap column x = 163.08 um, y = 75.2 um, where bank 3's read data
+  crosses it (7 nets on 6 tracks beside the stacks). Detailed routing is
+  clean. Taking the stack columns off beside the stream-out moved the edges
+  inward; thinning the stacks in the inner halves' lower band left 0 to 3
+  edges at changing places, more thinning left 3, and a second full global
+  route left 1 (runs split41-3 to split41-10). The best run, split41-6, ended
+  with none on a layout whose bank 3 SRAMs led their registers by 31 ps, short
+  of the plan's 35. The target stands in `signoff/pending`, the own checks
+  fail on it, and release 4.1 is not signed off at it.
+- Release 4.1's congestion pictures were made after its candidates were
+  routed, as each ran from placement to the ECO stage in one script; each
+  was judged by its global route's count.
+- Release 4.1's margins are thin in places: hold +8.3 ps against +5 at a scan
+  input in shift, the `VDD` drop 1.52% against release 2.0's 1.55% at a row
+  end of the channel between bank 1's halves, and 446 hold buffers on scan
+  inputs where release 4.0 had 76.
+- The bank update units' offset registers fan out over an 84 um channel and
+  place at -54.7 ps in release 4.1 (-60.3 in release 4.0); they are behind a
+  clock gate and are not copied (below); the repair closes them.
 - Global routing of release 3.0, the square, ends with one gcell edge one
   track over the capacity that it keeps, on M3 in the channel of the south
   bank tier; the target of no overflow is missed and stands in
