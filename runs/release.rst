@@ -1,6 +1,51 @@
 Releases
 ========
 
+Release 4.1
+-----------
+
+Release 4.1 of Sabaean-EGF is commit ``d51cc88``: the split-bank derivative
+laid out again (configuration ``egf_split``), release 4.0's netlist
+(synthesis digest unchanged), outline, signal pins, M9 straps and 1.2 GHz
+grade, with its abstract unchanged and new Liberty views and base digest. It
+replaces release 4.0 for the front and rear SoCs of the next platform. Its
+layout (run closure-split41) was built by the flow of ``4ba95a0`` and signed
+off with ``--record`` under ``signoff/egf_split.toml`` (run release-4.1-split,
+SIGNOFF PASS with 29 checks), whose goals now hold the logic power (at most
+14.7 mW) and the drop (at most 1.71%). The own checks (scan shift, four-state
+reset, latency 17 on the RTL and the routed netlist, utilization 53.9% and
+SLVT 0.8%, clock insertion +0.6 ps, and the layout targets), the read-back of
+the views, the pin tables check, the proof and trace of the 22 register
+copies and the cycle check on the routed netlist (13 of 13 runs) ran on it.
+The layout targets check passes the cells added (8,963, at most 9,500), the
+cell area without the spares (9,326.1 um2) and both rails' drop against
+release 2.0's (1.52% and 1.62%), and fails on the global route's one edge
+over, which ``signoff/pending`` lists; ``make own-targets-bad
+LAYOUT=egf_split`` showed it failing on each of four bad inputs.
+
+On commit ``d51cc88``, ``signoff run signoff/egf_split.toml --release`` gave
+SIGNOFF PASS with 30 checks and nothing open; its record check found every
+figure within its tolerance of run release-4.1-split (run release-4.1):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 856 s
+   PASS  rtl          7 of 7 items passed, 937 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS egf_split: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own row in ``signoff/pending`` for the derivative, global
+routing's one edge one track over, is no check of the sign-off command, so
+the release run does not judge it; the own checks fail on it, and release 4.1
+is not signed off at that target (README, Open). The goals were seen to fail
+on release 4.0's layout (logic power 15.579 mW, run goals-split40) and on
+run split41-4's (drop 2.247%, run goals-split41-4).
+
+CI (``.ci/run``) passed from a clean clone of ``d51cc88`` with an environment
+of PATH and an empty HOME alone, in 1,009 s, leaving 2,385 MB in its build
+folder, while the release run above shared the machine.
+
 Release 4.0
 -----------
 

@@ -137,3 +137,5 @@ release-4.1-split,layout of run closure-split41,whole sign-off of signoff/egf_sp
 release-4.0-lock-today,a checkout of aa7febd with today's lock copied in (no file changed),"sign-off lock, design and bench of signoff/egf_split.toml",,,,,,44343,,"lock 3 of 3, design 14 of 14, bench 16 of 16 passed"
 goals-split40,layout of run closure-split under release 4.1's signoff/egf_split.toml,"sign-off bench, slack, power, ir and goals",+22.8,,+7.6,,,44343,,"goals FAIL: logic_power_mw 15.579 at most 14.7, as it must on release 4.0's layout"
 goals-split41-4,layout of run split41-4 under release 4.1's signoff/egf_split.toml,"sign-off bench, slack, power, ir and goals",+5.7,,+4.3,,,44343,,"goals FAIL: ir_drop_pct 2.247 at most 1.71, with setup and hold under their goals"
+release-4.1,layout of run closure-split41 at commit d51cc88,whole sign-off of signoff/egf_split.toml with --release,+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,SIGNOFF PASS 30 checks with nothing open; record passes against run release-4.1-split
+release-4.1-ci,"clean clone of d51cc88, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 1009 s; 2385 MB in the build folder; shared the machine with run release-4.1

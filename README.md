@@ -48,7 +48,11 @@ or more at FF. Release 4.1 misses one target: global routing ends with one
 gcell edge one track over on M6 (release 4.0: 10), with detailed routing
 clean, after three attempts at its cause and a fourth run; it stands in
 `signoff/pending`, the own checks fail on it, and release 4.1 is not signed
-off at that target (see Open).
+off at that target (see Open). Release 4.1 is commit `d51cc88`: on it,
+`signoff run signoff/egf_split.toml --release` gave SIGNOFF PASS with 30
+checks and nothing open (run release-4.1), and CI passed from a clean clone
+of it. `make signoff` from a clean clone of it is recorded in
+`runs/release.rst` once it has run; until then no claim is made for it.
 
 Release 4.0 (commit `aa7febd`) stays buildable: `git checkout aa7febd` and
 `make signoff` rebuild it and its sign-off as it was released. With today's
@@ -183,7 +187,7 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, flow of `4ba95a0`) |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, `d51cc88`) |
 |---|---|---|---|---|---|---|---|---|---|---|
 | main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.1 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) | +20.5 ps (func), +619.1 ps (shift) |
 | hold at SS, TT and FF | >= 0; releases 1.1 to 4.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.3 ps worst (FF, shift), +11.0 ps (FF, func) |
@@ -262,9 +266,9 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `aa7febd`,
-with an environment of PATH and an empty HOME alone, it passed in 1,083 s and
-left 2,403 MB in its build folder. The two synthesized netlists, the three
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `d51cc88`,
+with an environment of PATH and an empty HOME alone, it passed in 1,009 s and
+left 2,385 MB in its build folder (from `aa7febd`: 1,083 s, 2,403 MB). The two synthesized netlists, the three
 placements and the proofs of the two placed netlists each run side by side,
 one make each at THREADS=4.
 Each Verilator build keeps only its executable and each equivalence run drops
