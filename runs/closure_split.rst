@@ -1097,7 +1097,7 @@ without the SRAMs:
    * - registers
      - 6.14
      - 6.27
-     - 
+     - 6.27
    * - clock tree buffers
      - 3.51
      - 3.34
@@ -1113,18 +1113,63 @@ without the SRAMs:
    * - other buffers and clock gates
      - 0.42
      - 0.56
-     - 
+     - 0.63
    * - logic without the SRAMs
      - 14.57
      - 15.58
      - 14.54
 
-By unit, the grid draws 9.62 mW of logic (release 4.0: 10.51), of which
-clock 1.35 mW; the clock trunks 1.43 mW (1.54). The clock tree draws more
-than in release 4.0 for the SRAM clock chains of ``BUFx12f`` and the 42
-write delay buffers; the hold buffers draw a tenth of release 4.0's, as most
-are the platform's hold buffers. Release 2.0's registers and other buffers
-are not split out in its table.
+.. list-table:: Logic power by unit, SRAMs aside (mW, 1.2 GHz)
+   :header-rows: 1
+
+   * - unit
+     - release 4.1 (release-4.1-split)
+     - release 4.0 (release-4.0-split)
+     - release 2.0 (release-2.0-1200)
+   * - ingress
+     - 1.03
+     - 1.07
+     - 1.09
+   * - queues
+     - 0.47
+     - 0.46
+     - 0.45
+   * - merger
+     - 0.41
+     - 0.38
+     - 0.39
+   * - compensation
+     - 0.73
+     - 0.74
+     - 0.70
+   * - sensor model
+     - 0.06
+     - 0.06
+     - 0.06
+   * - grid
+     - 9.63
+     - 10.50
+     - 9.78
+   * - register file
+     - 0.42
+     - 0.44
+     - 0.45
+   * - latency counter, reset synchronizers, top level and ports
+     - 0.39
+     - 0.37
+     - 0.33
+   * - clock trunks
+     - 1.43
+     - 1.54
+     - 1.30
+
+The clock tree draws more than in release 2.0 for the ten SRAM clock chains,
+of ``BUFx12f`` where they are three stages and longer, and the 42 write delay
+buffers; the hold buffers draw a tenth of release 4.0's, as most are the
+platform's hold buffers, and the grid's combinational logic 3.92 mW (release
+4.0: 4.44, release 2.0: 4.03). Release 4.0's figures by unit are from its
+sign-off run's instance table (``make power-table``), read before this
+release's run replaced it.
 
 ``make layout-sram-lead LAYOUT=egf_split`` on the release layout, at FF
 (ps); the least lead is over every register that launches into the SRAM's
