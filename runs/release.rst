@@ -46,6 +46,25 @@ CI (``.ci/run``) passed from a clean clone of ``d51cc88`` with an environment
 of PATH and an empty HOME alone, in 1,009 s, leaving 2,385 MB in its build
 folder, while the release run above shared the machine.
 
+``make signoff`` from a clean clone of ``d51cc88`` with an empty build folder
+and an empty ``HOME`` (97 minutes at 8 threads) found release 2.0's
+synthesized netlist equal to its digest (``fad72045``) and the split-bank
+netlist equal to release 4.0's (``cd4d136b``), rebuilt the three layouts,
+found the three base digests equal to the committed ones, proved and traced
+the copies of each, and gave SIGNOFF PASS with 29 checks under all four
+configurations (``egf_1200``, ``egf``, ``egf_sq``, ``egf_split``; the lock
+check has no lock to compare outside this machine's project folder and is not
+applicable there), with the record checks passing. The final DEFs have the
+sha256 of runs closure-833 (``3c980298``), closure-sq (``b524df06``) and
+closure-split41 (``7dd60d6a``). The own checks of releases 2.0 and 3.0
+passed, and those of release 4.1 passed but for the layout targets check,
+which failed on the global route's one edge over, as on run closure-split41,
+so ``make signoff`` ended with status 2. The views checks of the three
+layouts, the cycle check on each routed netlist (13 of 13 runs), and the
+cycle check on the RTL with its failing case passed (runs
+release-2.0-1200-clean4, release-2.0-937-clean4, release-3.0-sq-clean3,
+release-4.1-split-clean).
+
 Release 4.0
 -----------
 

@@ -139,3 +139,7 @@ goals-split40,layout of run closure-split under release 4.1's signoff/egf_split.
 goals-split41-4,layout of run split41-4 under release 4.1's signoff/egf_split.toml,"sign-off bench, slack, power, ir and goals",+5.7,,+4.3,,,44343,,"goals FAIL: ir_drop_pct 2.247 at most 1.71, with setup and hold under their goals"
 release-4.1,layout of run closure-split41 at commit d51cc88,whole sign-off of signoff/egf_split.toml with --release,+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,SIGNOFF PASS 30 checks with nothing open; record passes against run release-4.1-split
 release-4.1-ci,"clean clone of d51cc88, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 1009 s; 2385 MB in the build folder; shared the machine with run release-4.1
+release-2.0-1200-clean4,synthesis from a clean clone of d51cc88 (digest fad72045),make signoff: signoff/egf_1200.toml,+20.4,0.0,+7.6,172 tracks (M6),0,44343,53.5,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-833's; own checks, views check and the netlist cycle check (13 of 13) pass; 97 minutes at 8 threads for all four configurations"
+release-2.0-937-clean4,the layout of release-2.0-1200-clean4,make signoff: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks (M6),0,44343,53.5,SIGNOFF PASS 29 checks with the record
+release-3.0-sq-clean3,the same clean clone of d51cc88,make signoff: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 edge (M3),0,39094,60.7,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-sq's; own checks, views check and the netlist cycle check (13 of 13) pass"
+release-4.1-split-clean,synthesis 55648 cells from the same clean clone (digest cd4d136b),make signoff: signoff/egf_split.toml,+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-split41's; own checks pass but for the layout targets check (the one edge over); views check and the netlist cycle check (13 of 13) pass

@@ -51,8 +51,16 @@ clean, after three attempts at its cause and a fourth run; it stands in
 off at that target (see Open). Release 4.1 is commit `d51cc88`: on it,
 `signoff run signoff/egf_split.toml --release` gave SIGNOFF PASS with 30
 checks and nothing open (run release-4.1), and CI passed from a clean clone
-of it. `make signoff` from a clean clone of it is recorded in
-`runs/release.rst` once it has run; until then no claim is made for it.
+of it. `make signoff` from a clean clone of `d51cc88`, with an empty build
+folder and HOME, rebuilt the three layouts in 97 minutes at 8 threads and gave
+SIGNOFF PASS under all four configurations with the record checks passing;
+the final DEFs equal those of runs closure-833, closure-sq and
+closure-split41 by sha256, and release 2.0's netlist and release 4.0's
+split-bank netlist keep their digests. The own checks, views checks and cycle
+checks passed but for release 4.1's layout targets check, which fails on the
+one edge over, so `make signoff` ends with status 2 (runs
+release-2.0-1200-clean4, release-2.0-937-clean4, release-3.0-sq-clean3,
+release-4.1-split-clean).
 
 Release 4.0 (commit `aa7febd`) stays buildable: `git checkout aa7febd` and
 `make signoff` rebuild it and its sign-off as it was released. With today's
