@@ -849,6 +849,274 @@ block needs 23,505 um2, and 44,349 um2 of L-shaped core at 53%. The die is
 256.392 by 192.78 um with a notch of 64.098 by 64.26 um, a core of 44,343 um2,
 and the placed utilization is 53.1%.
 
+Release 2.1 plan
+~~~~~~~~~~~~~~~~
+
+Release 2.1 is release 2.0's netlist, outline, signal pins, M9 straps, grades
+and spare rule laid out again so that global routing ends without overflow on
+release 2.0's capacity (M2 0.4, M3 0.25, M4 0.2, M5 0.25, M6 0.1 and M7 0.25
+kept back over the whole core), with every target that release 2.0 met kept
+and the static drop no larger than release 2.0's on either rail at either
+grade. This plan was written from release 2.0's routed layout (run
+closure-833: its congestion report, route guides, final DEF, tree log and
+sign-off reports) and from run route-turned-banks, before any layout of
+release 2.1 was run. The closure record at 833 ps shows what each part gave.
+The RTL is not changed, and the synthesized netlist keeps release 2.0's
+digest. The figures of this section were read by ``flow/lower_band.py`` and
+from the logs named.
+
+*The lower band.* The four banks stand on the south edge, 33.25 by 84 um
+each, with their pins on one 84 um edge. Each bank's read data pins lie in the
+lower 37 um of that edge and its write data above them.
+
+.. list-table:: Banks and channels of release 2.0 (run closure-833)
+   :header-rows: 1
+
+   * - place
+     - x (um)
+     - orientation
+     - holds
+   * - bank 0
+     - 1.08 to 34.33
+     - MY, pins east
+     -
+   * - bank pair A channel
+     - 34.33 to 71.48
+     - 37.15 um wide
+     - banks 0 and 1's pins, their update logic, spares
+   * - bank 1
+     - 71.48 to 104.73
+     - R0, pins west
+     -
+   * - stream-out channel
+     - 104.73 to 151.66
+     - 46.93 um wide
+     - read select, aging, skid buffers, the ``grid_`` pins above, and the
+       update logic that timing draws from both pairs
+   * - bank 2
+     - 151.66 to 184.91
+     - MY, pins east
+     -
+   * - bank pair B channel
+     - 184.91 to 222.06
+     - 37.15 um wide
+     - banks 2 and 3's pins, spares
+   * - bank 3
+     - 222.06 to 255.31
+     - R0, pins west
+     -
+
+.. list-table:: Fit of the channels under the banks' tops (y 1.08 to 84.5 um), cells without fill and taps
+   :header-rows: 1
+
+   * - channel
+     - row area (um2)
+     - release 2.0 cells, area (um2), share
+     - route-turned-banks cells, area (um2), share
+   * - bank pair A
+     - 3,099
+     - 7,896, 986, 31.8%
+     - 3,105, 417, 13.4%
+   * - stream-out
+     - 3,915
+     - 14,597, 2,076, 53.0%
+     - 15,961, 2,110, 53.9%
+   * - bank pair B
+     - 3,099
+     - 1,597, 222, 7.2%
+     - 701, 115, 3.7%
+
+Every wide bus that leaves a bank toward the stream-out crosses an inner bank
+on M6, the only horizontal layer over a macro. The write data of each bank
+and the lane outputs stay in the bank's own channel, and the stream-out's
+buses stay in its channel, so the crossing is set by the read data and by the
+update logic that sits on the far side of a bank.
+
+.. list-table:: Nets on M6 across each inner bank's middle in its lower 37 um, routed
+   :header-rows: 1
+
+   * - bus
+     - release 2.0, bank 1
+     - release 2.0, bank 2
+     - route-turned-banks, bank 1
+     - route-turned-banks, bank 2
+   * - read data of the outer bank (with the gates behind it)
+     - 209
+     - 186
+     - 234
+     - 242
+   * - read data of the inner bank
+     - 8
+     - 91
+     - 0
+     - 0
+   * - update unit of the outer bank
+     - 10
+     - 92
+     - 84
+     - 83
+   * - update unit of the inner bank
+     - 7
+     - 20
+     - 2
+     - 0
+   * - stream-out and ports
+     - 118
+     - 1
+     - 107
+     - 40
+   * - other
+     - 22
+     - 0
+     - 9
+     - 3
+   * - all
+     - 374
+     - 390
+     - 436
+     - 368
+
+The band holds 579 M6 tracks, 521 after release 2.0's reserve. Over each
+inner bank 13 strap columns cross the band, and each column's stacks from the
+bank's M4 supply pins leave an M6 pad every 0.768 um, 54 to 70 tracks of the
+band at the column's own x. The router takes such a pad off every gcell edge
+beside it: release 2.0's 172 edges over capacity are all on the columns,
+165 over bank 2 (x = 151.6 to 184.1 um) and 7 over bank 1 (x = 73.5 to
+100.3 um). 111 of them keep 4 tracks and carry 5 nets, and the other 61 keep
+3 or 5 to 8. 148 lie in the lower 40 um, and 24 between 40 and 73 um, where
+bank 2's write data crosses the bank from the update logic in the stream-out
+channel to its pins on the east edge. The demand itself is about 390 nets on
+521 tracks: the band is short only where the pads stand. The guides of release 2.0's global route leave a mean of 1.6
+free M6 tracks a gcell edge over bank 1 and 1.3 over bank 2, with 1,858 and
+2,091 of 3,828 edges at one free track or none (an estimate that counts each
+pad against both gcells beside it).
+
+The turned banks of run route-turned-banks do not lower the demand: one bank's
+read data crosses each inner bank, but bank 3's read data reaches the
+stream-out whole (242 nets against 186) and the outer banks' update units
+follow it, so bank 1 carries 436 nets and bank 2 368. That layout routed
+clean only with every M6 track counted, not on release 2.0's capacity.
+
+The plan therefore takes the room back where the pads take it, in three steps,
+each judged at global route on release 2.0's capacity before the next:
+
+1. Every other stack in the lower 40 um of bank 1 and the lower 75 um of bank
+   2 (``SRAM_STACK_THIN``, as on the split-bank derivative's release 4.1),
+   the columns of a net taking
+   turns, so that every M4 supply pin keeps a stack and each column's pads
+   stand 1.536 um apart. The floorplan, orientations, channels and netlist stay
+   release 2.0's, so the stream-out channel, ``grid_tready``, the tree and the
+   power stay where release 2.0 had them.
+2. If edges stay over: the strap column at each end of both inner banks'
+   bands keeps no stack to the M4 pins (``SRAM_STACK_CUTS``), which the split
+   used beside its stream-out, where release 2.0's edges gather (x = 151.6 to
+   154.5 and 181.3 to 184.7 um).
+3. If edges stay over: the demand is taken down, with the update logic of
+   banks 2 and 3 held to pair B's channel during global placement (update
+   regions), which holds 7% of its rows on release 2.0's layout, so that update
+   unit 3's 92 nets leave bank 2's band.
+
+*``grid_tready`` and the skid gates.* On release 2.0's layout the port group
+read -33.0 ps placed, +13.5 ps at global route and +33.5 ps routed (run m2),
+and sign-off +20.4 ps for the worst path of the design. Steps 1 and 2 change
+no cell's place in the plan, so the stream-out's port logic keeps its rows
+under the ``grid_`` pins at the stream-out channel's 53% share. In run
+route-turned-banks the update units of banks 1 and 2 moved into the stream-out
+channel (15,961 cells there against 14,597), and sign-off read +9.5 ps on
+``grid_tready`` into a skid gate: that layout is not a step of this plan. The
+port group is read placed, at global route and routed on every candidate,
+against the goal of +10 ps at sign-off.
+
+*The clock tree.* Release 2.0's tree has 1,063 buffers (762 on ``clk`` and
+281 on ``clk_cfg``, seven levels each, tree log of run closure-833). Run
+route-turned-banks had 1,351 (902 and 433, nine and eight levels): its update
+units moved into the stream-out channel and pair A's channel lost 58% of its
+cells, so the sinks that release 2.0 clusters within one channel spread over
+two, and the ``clk_cfg`` registers of the update units (their offsets and
+weights) took a tree of their own across the inner banks. The plan keeps
+release 2.0's placement of the sinks, so the tree stays at release 2.0's size.
+The SRAM clocks keep release 2.0's plan: each SRAM's clock pin is taken off
+the tree while it is built and joined to the latest tap that meets its input
+hold at FF.
+
+.. list-table:: SRAM clocks of release 2.0 (run closure-833)
+   :header-rows: 1
+
+   * - SRAM
+     - tree net, stages
+     - least lead at FF (ps)
+     - setup at the inputs, read path at SS (ps)
+   * - bank 0
+     - ``clknet_1_0__f_clk``, 2
+     - 43.9
+     - +193.2, +139.4
+   * - bank 1
+     - ``clknet_leaf_0_clk``, 1
+     - 35.9
+     - +237.7, +136.6
+   * - bank 2
+     - ``clknet_0_clk``, 3
+     - 52.3
+     - +97.0, +86.5
+   * - bank 3
+     - ``clknet_1_0__f_clk``, 3
+     - 22.9
+     - +101.4, +41.5
+   * - queue 0
+     - ``clknet_0_clk``, 4
+     - 44.7
+     - placement estimate +193.5, +476.3
+   * - queue 1
+     - ``clknet_0_clk``, 4
+     - 47.1
+     - placement estimate +190.8, +477.2
+
+The plan's figure is a least lead of 20 ps at FF over every register that
+writes each SRAM on the final layout (``make layout-sram-lead``, least column),
+which release 2.0 met at every SRAM; before routing the leads come from the
+SRAM clock report in each candidate's tree log. The chip enable and write data
+keep over +90 ps of setup at SS, and the SRAM hold buffers are counted against
+release 2.0's 70.
+
+*Logic power.* Release 2.0's logic drew 14.54 mW at 1.2 GHz and 12.93 mW at
+1.067 GHz (runs release-2.0-1200 and release-2.0-937): registers 6.27 and
+5.58, clock tree buffers 2.96 and 2.63, combinational cells 4.54 and 4.05,
+other buffers 0.57 and 0.51, hold buffers 0.13 and 0.12, clock gates 0.06 and
+0.05. The tree is the lever: release 2.0's 1,063 buffers take 2.8 uW each at
+1.2 GHz, and the 288 more of run route-turned-banks put its logic at 13.06 mW
+at 1.067 GHz. Of the split-bank recovery's means, hold repair of missing ends
+only with the platform's hold buffers can save at most the hold buffers'
+0.12 mW here, and the SRAM clock chains at most the 70 SRAM hold buffers, so
+neither is taken unless a candidate's tree or repair grows. The bounds, 14.7
+and 13.0 mW, are goals of both configurations.
+
+*Hold margins.* The flow keeps release 2.0's margins: 5 ps in every repair
+before routing and in the ECO stage, which gave +7.6 ps at FF at sign-off
+(run release-2.0-1200) with 86 hold buffers on scan inputs, 70 on SRAM inputs
+and 1,973 on data inputs. Release 4.1's wider margins (12 ps at scan inputs,
+15 ps at data inputs) were set from that layout's own sign-off figures, and are
+not carried over; a margin is changed only with a sign-off figure of a release
+2.1 candidate that shows the need.
+
+*Static drop.* Release 2.0's worst nodes are the root clock buffer
+``clkbuf_0_clk`` at (1.78, 87.75) um on ``VDD``, 1.55% at 1.2 GHz and 1.38%
+at 1.067 GHz, at a row end that one strap feeds, and ``remap7478`` at
+(188.68, 84.78) um on ``VSS`` in pair B's channel under the bank tops, 1.71%
+and 1.52%. The thinned stacks carry the SRAMs' own current only, so the cells'
+nodes are not moved by them; the SRAMs' supply nodes are read from sign-off's
+tables on each routed candidate. A node over release 2.0's figure is fixed
+where it stands: a large clock buffer at a one-sided row end is moved inward
+(``CLOCK_SUPPLY_ROW_ENDS``, as on the split-bank derivative), and cells that
+share a stack are moved to another. A candidate is not set aside for its drop
+alone.
+
+*Room for a metal-only change.* The figure that a metal-only change needs is
+the free M6 tracks over the inner banks' lower band at global route, on
+release 2.0's capacity. It is read from each candidate's guides with the same
+estimate as above, and a metal-only change that crosses bank 1 or 2 from a
+spare in an outer pair's channel to the stream-out is laid out on the routed
+base as a trial.
+
 RTL freeze
 ----------
 

@@ -18,7 +18,7 @@ endif
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-cts layout-route layout-global-route \
 	layout-finish layout-eco layout-spares-bad layout-spares-final layout-def layout-check layout-check-spares-bad layout-check-bad layout-picture layout-picture-routed layout-spares-picture \
-	layout-cell-kinds layout-congestion-picture layout-enable-slack layout-hold-causes layout-sram-lead
+	layout-cell-kinds layout-congestion-picture layout-lower-band layout-enable-slack layout-hold-causes layout-sram-lead
 
 # each stage starts from the database that the stage before saved
 layout-netlist:
@@ -129,16 +129,27 @@ layout-cell-kinds:
 	KINDS_ODB=$(eco_results)/6_1_fill.odb $(OPENROAD_EXE) -exit -no_splash $(layout_dir)/cell_kinds.tcl \
 		| grep '^cell kinds:' | tee $(layout_reports)/cell_kinds.txt
 
-# demand from the route guides: on the L, on M2 and M4 under bank 2 and the channel of bank pair B; on the
+# demand from the route guides: on the L, on M6 over the lower band, red at the 8 tracks that a gcell keeps
+# there away from a supply stack column; on the
 # square, on the vertical layers over the whole die, red at the 27 tracks that a gcell keeps on them; on the
 # split-bank L, on M6 over the lower band, red at 7 nets, one over the 6 that a gcell keeps there beside a
 # supply stack column
-congestion_args_egf := --area 140 0 225 6 --scale 6 --title "nets per gcell on M2 and M4, x 140 to 225 um, y 0 to 6 um, red at 24" \
-	--out $(layout_reports)/congestion_pair_b.png
+congestion_args_egf := --layers M6 --area 0 0 256.392 96 --scale 3 --full 8 \
+	--title "nets per gcell on M6 over the lower band at global route, red at 8" --out $(layout_dir)/../runs/egf_congestion.png
 congestion_args_egf_split := --layers M6 --area 0 0 256.392 96 --scale 3 --full 7 \
 	--title "nets per gcell on M6 over the lower band at global route, red at 7" --out $(layout_dir)/../runs/egf_split_congestion.png
 congestion_args_egf_sq := --layers M3 M5 M7 --area 0 0 199.962 199.8 --scale 2 --full 27 \
 	--title "nets per gcell on M3, M5 and M7 at global route, red at 27" --out $(layout_dir)/../runs/egf_sq_congestion.png
+
+# nets across each inner bank's lower band on M6 (routed) and the free M6 tracks of each gcell edge there
+# from the global route's guides, after the layer's reserve
+LOWER_BAND_DEF ?= $(if $(wildcard $(eco_results)/6_final.def),$(eco_results)/6_final.def,$(layout_results)/3_place.def)
+lower_band_banks_egf := u_grid.u_bank1.u_ram="bank 1" u_grid.u_bank2.u_ram="bank 2"
+layout-lower-band:
+	python3 $(layout_dir)/lower_band.py --def $(LOWER_BAND_DEF) --guide $(layout_results)/route.guide \
+		--adjustments "$$(sed -n "s/^export ROUTING_ADJUSTMENTS = //p" $(layout_dir)/$(LAYOUT).mk)" \
+		$(or $(lower_band_banks_$(LAYOUT)),$(error no banks named for the lower band of $(LAYOUT))) \
+		| tee $(layout_reports)/lower_band.txt
 
 layout-congestion-picture:
 	python3 $(layout_dir)/congestion_picture.py --guide $(layout_results)/route.guide --def $(layout_results)/3_place.def \
