@@ -14,3 +14,16 @@ foreach region [$block getRegions] {
   }
 }
 puts "fences: $removed regions taken off after global placement"
+
+# partial blockages of crowded spots
+set relieved 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0 && [$blockage getMaxDensity] > 0.0} {
+    odb::dbBlockage_destroy $blockage
+    incr relieved
+  }
+}
+if {$relieved > 0} {
+  puts "fences: $relieved partial blockages taken off after global placement"
+}
+

@@ -142,6 +142,11 @@ if {$::env(MACRO_PLAN) eq "pairs"} {
     2 [expr {[$core xMax] - 2 * $bank_width - $bank_channel}]]
   set bank_y [dict create 0 $bottom 1 $bottom 2 $bottom 3 $bottom]
   set bank_orient [dict create 0 MY 1 R0 2 MY 3 R0]
+  # PAIR_ORIENTATIONS turns banks 0 to 3, so that an inner bank can face the
+  # stream-out
+  if {[info exists ::env(PAIR_ORIENTATIONS)]} {
+    set bank_orient [dict create {*}[concat {*}[lmap index {0 1 2 3} orient $::env(PAIR_ORIENTATIONS) {list $index $orient}]]]
+  }
 
   # queue pair under the top edge, at the notch's inner corner
   # The ingress strip between the pair and the notch holds the detection
@@ -343,7 +348,9 @@ puts [format "macros: stream-out %.2f um wide, bank channels %.2f um, queue chan
 # to the stream-out band above a floor (STREAM_REGION_FLOOR), so that the outer
 # banks' read data, at the top of their pin edge, meets them without dropping
 # into the band that the inner banks' own read data crosses.
-if {$::env(MACRO_PLAN) eq "halves" && [info exists ::env(UPDATE_REGION_REACH)]} {
+# On the pairs, UPDATE_REGION_UNITS names the units that are held, each to its
+# own pair's span.
+if {$::env(MACRO_PLAN) in {halves pairs} && [info exists ::env(UPDATE_REGION_REACH)]} {
   set owner [dict create]
   set streamed [info exists ::env(STREAM_REGION_FLOOR)]
   foreach inst [$block getInsts] {
@@ -393,7 +400,22 @@ if {$::env(MACRO_PLAN) eq "halves" && [info exists ::env(UPDATE_REGION_REACH)]} 
     set bank_top [expr {max($bank_top, [[$inst getBBox] yMax])}]
   }
   set boxes {}
-  foreach index {0 1 2 3} {
+  set held_units [expr {[info exists ::env(UPDATE_REGION_UNITS)] ? $::env(UPDATE_REGION_UNITS) : {0 1 2 3}}]
+  foreach index $held_units {
+    if {$::env(MACRO_PLAN) eq "pairs"} {
+      # one region a pair, which both of its units share
+      set pair [expr {$index < 2 ? "pair_a" : "pair_b"}]
+      set banks_of_pair [expr {$index < 2 ? {0 1} : {2 3}}]
+      set west [[[dict get $banks [lindex $banks_of_pair 0]] getBBox] xMin]
+      set east [[[dict get $banks [lindex $banks_of_pair 1]] getBBox] xMax]
+      dict set boxes $pair [list $west [$core yMin] $east [expr {$bank_top + $reach}]]
+      dict for {name owned} $owner {
+        if {$owned eq $index} {
+          dict set owner $name $pair
+        }
+      }
+      continue
+    }
     set west [[[dict get $banks ${index}lo] getBBox] xMin]
     set east [[[dict get $banks ${index}hi] getBBox] xMax]
     if {[info exists ::env(STREAM_FACING_HALVES)]} {
@@ -429,3 +451,16 @@ if {$::env(MACRO_PLAN) eq "halves" && [info exists ::env(UPDATE_REGION_REACH)]} 
   puts [format "macros: %d registers, %d cells shared between units left free" $registers \
     [llength [lsearch -all -exact [dict values $owner] shared]]]
 }
+
+# lower density over a crowded spot during global placement
+# PLACE_RELIEF gives boxes (x and y from and to, um) and the most that cells
+# may fill of each, in percent. The blockages are taken off after global
+# placement (flow/fences.tcl).
+if {[info exists ::env(PLACE_RELIEF)]} {
+  foreach {x1 y1 x2 y2 most} $::env(PLACE_RELIEF) {
+    set relief [odb::dbBlockage_create $block {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+    $relief setMaxDensity $most
+    puts [format "macros: cells fill at most %s%% of x %.2f to %.2f um, y %.2f to %.2f um in global placement" $most $x1 $x2 $y1 $y2]
+  }
+}
+

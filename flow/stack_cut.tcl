@@ -115,8 +115,13 @@ puts "supply stacks: $total vias and pads taken off"
 # strap column over the macro keeps the stacks of every other M4 supply pin,
 # the columns of a net taking turns, so that every pin keeps one stack in the
 # band and each column's pads on M6 stand 1.536 um apart instead of 0.768.
+# SRAM_STACK_THIN_STEP keeps one pin in that many instead of one in two.
 if {[info exists ::env(SRAM_STACK_THIN)]} {
   set pitch [expr {round(0.768 * $dbu)}]
+  set step [expr {[info exists ::env(SRAM_STACK_THIN_STEP)] ? $::env(SRAM_STACK_THIN_STEP) : 2}]
+  if {![string is integer -strict $step] || $step < 2} {
+    utl::error FLW 806 "SRAM_STACK_THIN_STEP $step is not a whole number of 2 or more"
+  }
   set thinned 0
   foreach {name low high} $::env(SRAM_STACK_THIN) {
     set macro [$block findInst $name]
@@ -161,7 +166,7 @@ if {[info exists ::env(SRAM_STACK_THIN)]} {
       foreach x [lsort -integer [dict keys $stacks]] {
         foreach entry [dict get $stacks $x] {
           lassign $entry pin sbox
-          if {($pin + $column_index) % 2 == 1} {
+          if {($pin + $column_index) % $step != 0} {
             odb::dbSBox_destroy $sbox
             incr thinned
           }
@@ -170,5 +175,5 @@ if {[info exists ::env(SRAM_STACK_THIN)]} {
       }
     }
   }
-  puts "supply stacks: $thinned vias and pads taken off every other pin in the thinned bands"
+  puts "supply stacks: $thinned vias and pads taken off all but one pin in $step in the thinned bands"
 }
