@@ -158,13 +158,48 @@ file rename -force $::env(CLOCK_RESULT).new $::env(CLOCK_RESULT)
 puts "clock insertion: $spares_tied spare flops with their clock tied left out"
 
 # mismatch of the two trees, where a limit is given
+set failed 0
 if {[info exists ::env(CLOCK_LIMIT_PS)] && $::env(CLOCK_LIMIT_PS) ne ""} {
   set limit [number $::env(CLOCK_LIMIT_PS) "the limit"]
   set gap [expr {[dict get $means clk] - [dict get $means clk_cfg]}]
   puts [format "clock insertion: clk against clk_cfg at %s %+.1f ps, limit %.1f ps" $corner $gap $limit]
   if {abs($gap) > $limit} {
-    puts "CLOCK FAIL"
-    exit 1
+    set failed 1
   }
+}
+
+# mean insertion of each clock against a reference, where one is given
+if {[info exists ::env(CLOCK_REFERENCE)] && [string trim $::env(CLOCK_REFERENCE)] ne ""} {
+  if {![info exists ::env(CLOCK_REFERENCE_LIMIT_PS)]} {
+    fail "CLOCK_REFERENCE_LIMIT_PS is not set"
+  }
+  set limit [number $::env(CLOCK_REFERENCE_LIMIT_PS) "the reference limit"]
+  set references {}
+  foreach entry $::env(CLOCK_REFERENCE) {
+    if {![regexp {^([A-Za-z_]+)=(.*)$} $entry -> clock value] || ![dict exists $means $clock]} {
+      fail "reference '$entry' names no measured clock"
+    }
+    dict set references $clock [number $value "the reference of $clock"]
+  }
+  foreach clock [dict keys $means] {
+    if {![dict exists $references $clock]} {
+      fail "no reference insertion for $clock"
+    }
+    set mean [dict get $means $clock]
+    set reference [dict get $references $clock]
+    set difference [expr {$mean - $reference}]
+    set over [expr {abs($difference) > $limit}]
+    set shown [string map {-0.0 +0.0} [format %+.1f $difference]]
+    puts [format "clock insertion: %s at %s mean %.1f ps, reference %.1f ps, difference %s ps, %s the limit of %.1f ps" \
+      $clock $corner $mean $reference $shown [expr {$over ? "over" : "within"}] $limit]
+    if {$over} {
+      set failed 1
+    }
+  }
+}
+
+if {$failed} {
+  puts "CLOCK FAIL"
+  exit 1
 }
 puts "CLOCK PASS"

@@ -89,6 +89,18 @@ what = "constant_output"
 names = ["cfg_bresp[0]", "cfg_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, so bit 0 of every response is low"
 
+# Logic power (sign-off's instances without the SRAMs, TT, workload) within the specification's
+# bound at 1.067 GHz, and the static drop of the worse rail no larger than release 2.0's 1.5216%
+# (run release-2.0-937), so that a new layout that misses either fails here.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 13.0
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.5216
+
 # hand-off views, rebuilt by make views
 [[rebuilt]]
 committed = "views/egf.lef"
