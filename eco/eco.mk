@@ -57,15 +57,21 @@ eco-layout: $(eco_variant_results)/6_final.def
 
 # The signal nets that the change made new, rewired or only moved against the base, by layer. The
 # comparison must fail on a DEF whose net count disagrees with its NETS header, shown here on a copy of
-# the base flow's final DEF.
+# the base flow's final DEF. With ECO_CROSS naming a bank, the new nets' wires on M6 over it within its
+# lower band are listed too.
 ECO_BASE_DEF ?=
+ECO_CROSS ?=
+ECO_CROSS_BAND ?= 0 37
+eco_cross_args = $(if $(ECO_CROSS),--cross $(ECO_CROSS) --layer M6 --band $(ECO_CROSS_BAND) \
+	$(addprefix --lef ,$(filter %fakeram_256x128.lef %fakeram7_256x256.lef,$(layout_lefs))))
 NET_CHANGES_BAD := $(BUILD)/eco/net_changes_bad
 NET_CHANGES_BAD_DEF := $(eco_results)/6_final.def
 
 eco-net-changes:
 	$(eco_need_list)
 	@test -n "$(ECO_BASE_DEF)" || { echo "eco: name the base's final DEF with ECO_BASE_DEF=FILE.def"; exit 1; }
-	python3 scripts/net_changes.py $(ECO_BASE_DEF) $(eco_variant_results)/6_final.def --list moved
+	python3 scripts/net_changes.py $(ECO_BASE_DEF) $(eco_variant_results)/6_final.def --list moved \
+	  $(eco_cross_args)
 
 eco-net-changes-bad:
 	@test -f $(NET_CHANGES_BAD_DEF) || { echo "eco: no $(NET_CHANGES_BAD_DEF); make signoff writes it"; exit 1; }
@@ -76,6 +82,16 @@ eco-net-changes-bad:
 	  > $(NET_CHANGES_BAD)/count.log; status=$$?; cat $(NET_CHANGES_BAD)/count.log; \
 	  test $$status -ne 0 && grep -q '^FAIL net changes: .*nets read, the section' $(NET_CHANGES_BAD)/count.log
 	echo "eco-net-changes-bad: the comparison failed on a wrong net count, as it must"
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  found = re.search(r"\n +- (\S+) [^;]*?NEW M6 \( (-?\d+) ", text); \
+	  start, end = found.span(); piece = text[start:end].replace("- " + found.group(1) + " ", "- eco_bad_point ", 1); \
+	  piece = piece[:piece.rindex(found.group(2))] + "y "; open(sys.argv[2], "w").write(text[:start] + piece + text[end:])' \
+	  $(NET_CHANGES_BAD_DEF) $(NET_CHANGES_BAD)/point.def
+	python3 scripts/net_changes.py $(NET_CHANGES_BAD_DEF) $(NET_CHANGES_BAD)/point.def --cross u_grid.u_bank2.u_ram \
+	  --layer M6 --band 0 84 $(addprefix --lef ,$(filter %fakeram7_256x256.lef,$(layout_lefs))) \
+	  > $(NET_CHANGES_BAD)/point.log; status=$$?; tail -1 $(NET_CHANGES_BAD)/point.log; \
+	  test $$status -ne 0 && grep -q '^FAIL net changes: .*cannot be parsed' $(NET_CHANGES_BAD)/point.log
+	echo "eco-net-changes-bad: the crossing list failed on a point that cannot be parsed, as it must"
 
 # the integration notes' table of spare cells, used and left, from the final DEF of a named run: the base
 # flow's, or a change's with SPARES_DEF
