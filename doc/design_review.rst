@@ -994,3 +994,107 @@ it.
      - Listed; every candidate was judged by its global route's count before
        its routing was read.
      - the closure record
+   * - 96
+     - With the inner banks turned toward the stream-out (run
+       route-turned-banks), the update units of banks 1 and 2 shared the
+       stream-out's channel and ``grid_tready`` into a skid gate read +9.5 ps
+       at SS against +10.
+     - major
+     - Release 2.1 keeps release 2.0's orientations and placement; the
+       channels' fit table is in the specification's Release 2.1 plan, and
+       turned banks were tried again only at global route (run r21-13).
+     - the channel fit table; the port group at placement, global route and
+       routed in the closure record at 833 ps (+32.5 ps routed)
+   * - 97
+     - The turned banks' tree had 1,351 buffers against 1,063, which put the
+       logic at 13.06 mW at 1.067 GHz against 13.0.
+     - major
+     - The tree stays release 2.0's (1,063 buffers); a candidate whose tree
+       grew (runs r21-13 and r21-15) was not routed.
+     - the clock buffers by kind and the logic power by unit at both
+       grades; the power goals of both configurations
+   * - 98
+     - A global route that is clean only with a layer's reserve lowered
+       hides the demand that made release 2.0's detailed routing need a
+       tenth of M6.
+     - major
+     - The own layout check reads each layer's reserve from the router's log
+       and fails unless it is release 2.0's over the whole core.
+     - ``make own-targets`` and ``make own-targets-bad`` (M6 at 0, and a
+       count of 172)
+   * - 99
+     - Release 4.1's congestion pictures were made after its candidates were
+       routed, so no route was judged at global route from a picture.
+     - minor
+     - Each release 2.1 candidate that was routed had its picture at global
+       route committed first (``44fc139`` and ``49cd5f5``).
+     - the commits of the pictures before those of the routed runs' records
+   * - 100
+     - A flow setting shared with the square and the split-bank L could move
+       their final DEFs and their sign-off.
+     - major
+     - Every new setting is off by default; with the flow of ``d508dd9`` both
+       rebuilt to their final DEFs by sha256 (b524df06, 7dd60d6a).
+     - the DEFs by sha256 before the flow commit and in ``make signoff``
+   * - 101
+     - Release 2.0's logic at 1.067 GHz is 0.07 mW inside 13.0 mW, so a larger
+       tree or more hold buffers fail it unseen.
+     - major
+     - A goal of ``signoff/egf.toml``, which failed on run
+       route-turned-banks's layout (13.062 mW).
+     - sign-off's goals under both configurations
+   * - 102
+     - Release 4.1's hold margins were set from its own sign-off figures, so a
+       margin carried over, or dropped, without its figure costs cells or
+       misses +5 ps.
+     - major
+     - Release 2.1 keeps release 2.0's 5 ps everywhere, which gave +7.6 ps at
+       sign-off on release 2.0 and gives +7.9 ps on release 2.1.
+     - the hold buffers by kind in the closure record; sign-off's hold
+   * - 103
+     - A base whose lower band has no free M6 cannot take a metal-only change
+       that crosses it, and a mapping trial alone stops before the route.
+     - major
+     - The free M6 tracks over the inner banks are read at global route, and
+       a trial change (``eco/cross_band.eco``) is laid out on the routed base.
+     - ``make layout-lower-band``; ``make eco-layout`` and ``make
+       eco-net-changes ECO_CROSS=u_grid.u_bank2.u_ram`` (DRC report empty,
+       a new M6 wire across bank 2 at y 10.3 to 14.0 um)
+   * - 104
+     - ``make layout-sram-lead`` reads the ECO stage's final database, so a
+       candidate judged at global route would be given another layout's
+       leads.
+     - minor
+     - Before routing the leads come from each candidate's tree log; the
+       lead report is read on routed layouts only.
+     - the SRAM leads in the closure record
+   * - 105
+     - A deeper tree moves the mean insertion against which the SoC balances
+       its interface registers, and no check of the block fails.
+     - major
+     - ``make own-clock`` holds the mean insertion of both clocks at SS, TT
+       and FF within 5 ps of release 2.0's.
+     - ``make own-clock`` and ``make own-clock-bad``
+   * - 106
+     - Thinning the stacks over a bank to one pin in four put 12.3 mV on the
+       bank's own supply node (run r21-11, 1.76%), over the cells' worst.
+     - major
+     - One pin in three over bank 2 (9.1 mV) and only the lower 40 um of
+       bank 1; the drop goals and the own drop check hold every node.
+     - sign-off's drop and the goals; ``make own-targets``
+   * - 107
+     - Stacks taken off after the grid steer global placement, which moved
+       the placement and the tree (run r21-1).
+     - minor
+     - The stacks are taken off before global routing
+       (``SRAM_STACK_BEFORE_ROUTE``), so release 2.0's placement and tree
+       stay.
+     - the placed DEF equal by sha256 to release 2.0's (e2c61ffe)
+   * - 108
+     - With the stacks thinned, the router took more of bank 2's own read
+       data across the bank (172 nets against 91), and global routing still
+       ends 2 edges over release 2.0's capacity.
+     - major
+     - Listed as missed in ``signoff/pending`` and the README, with the
+       attempts in the closure record; the own checks fail on it.
+     - ``make own-targets``

@@ -393,6 +393,63 @@ M4 and M6, and those on the south edge on the vertical layers M5 and M7.
 
 .. include:: pins.rst
 
+Release 2.1 of the L
+--------------------
+
+Release 2.1 replaces release 2.0 as the L for a front or rear SoC that has
+not yet taken release 2.0's base layers. It is release 2.0's netlist, outline,
+signal pins and M9 straps laid out again, with its supply stacks over banks 1
+and 2 thinned so that the banks' read data can cross them on M6. Its abstract
+(``views/egf.lef``) is release 2.0's file unchanged, so the SoC's floorplan,
+top-level routing and grid stay as they are. Its pin table (``doc/pins.rst``,
+run closure-21) equals release 2.0's pins, and its Liberty views
+(``views/egf_*.lib``), base digest and spare table are new. An SoC that has
+taken release 2.0's base layers keeps release 2.0, whose spares take the next
+metal-only change on that base.
+
+Its figures are those of its routed and extracted layout (run closure-21),
+under both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2 GHz (run release-2.1-1200)
+     - 1.067 GHz (run release-2.1-937)
+   * - total power with the SRAMs' estimate (``power_mw``)
+     - 81.24 mW
+     - 72.31 mW
+   * - static drop of the block's own grid
+     - 1.52% ``VDD``, 1.70% ``VSS``
+     - 1.35% ``VDD``, 1.51% ``VSS``
+   * - share of the 3% per rail left to the SoC's grid
+     - at least 1.30%
+     - at least 1.49%
+
+.. list-table:: Mean clock insertion of release 2.1 (``make own-clock``), the same at both grades
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - against release 2.0's
+   * - ``clk``
+     - 235.4
+     - 177.5
+     - 145.4
+     - 4.0 to 4.1 ps earlier
+   * - ``clk_cfg``
+     - 236.1
+     - 174.8
+     - 140.0
+     - 3.0 to 3.3 ps earlier
+
+The port budgets count from these arrivals. Each is within 5 ps of release
+2.0's, so an SoC balanced to release 2.0's insertion takes release 2.1 without
+a change to its interface registers. ``clk`` ends 0.8 ps before ``clk_cfg`` at
+SS.
+
 Square derivative
 -----------------
 

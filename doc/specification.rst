@@ -1117,6 +1117,30 @@ estimate as above, and a metal-only change that crosses bank 1 or 2 from a
 spare in an outer pair's channel to the stream-out is laid out on the routed
 base as a trial.
 
+Release 2.1 layout
+~~~~~~~~~~~~~~~~~~
+
+The runs (closure record at 833 ps, Release 2.1) took steps 1 and 2 further
+than planned and found step 3 too costly. Taken off after the grid, the
+stacks also steered global placement, so they are taken off before global
+routing (``SRAM_STACK_BEFORE_ROUTE``), and release 2.1's placement and tree
+are release 2.0's by sha256. Every other stack left 32 edges over, 24 of them
+in bank 2's upper half, where bank 2's write data crosses the bank from the
+update logic in the stream-out channel, so bank 2 is thinned over its whole
+height. One pin in four with both end columns cut left 2 or 3 edges, but put
+12.3 mV on the banks' own supply nodes (1.76%), over the cells' worst node,
+so the release keeps the stacks of one pin in three over bank 2 and over bank
+1's lower 40 um, with bank 2's two end columns cut: bank 2's node reads
+9.1 mV on ``VDD`` at 1.2 GHz, and the worst nodes stay release 2.0's
+(``clkbuf_0_clk`` and ``remap7478``). The update regions of step 3 cleared
+bank 2's band but put the edges in pair A's channel and cost 30 to 70 ps of
+setup at global route in every unit, and turning the banks gave 1,335 clock
+buffers, so neither was routed. Global routing of release 2.1 ends with 2
+edges over release 2.0's capacity, both over bank 2, against 172: with the
+pads gone the router takes 172 of bank 2's own read data across the bank,
+where release 2.0 took 91, and the band keeps a mean of 0.6 free M6 tracks a
+gcell edge over bank 2 and 1.7 over bank 1.
+
 RTL freeze
 ----------
 

@@ -444,3 +444,535 @@ What was not done
   was dropped.
 - The four-lane configuration was run through the RTL testbench only, not laid
   out at 833 ps.
+
+Release 2.1
+-----------
+
+Release 2.1 lays release 2.0's netlist out again in the same outline, pins
+and straps, so that global routing ends without overflow on release 2.0's
+capacity. The plan is the specification's Release 2.1 plan, committed
+before the first run (``5ae3278``). Every run below starts from release
+2.0's committed flow at 833 ps with 8 threads unless noted, and each is
+judged at global route: the router's last count of edges over the capacity
+that it keeps (M2 0.4, M3 0.25, M4 0.2, M5 0.25, M6 0.1 and M7 0.25 over the
+whole core), the clock buffers and the repair's start after the tree. Runs
+r21-2 to r21-8, r21-11 and r21-c1 to r21-c4 take release 2.0's placed and
+clocked database and redo global routing only, so their placement, tree and
+repair start are release 2.0's (1,043 buffers on ``clk`` and ``clk_cfg``,
+513 endpoints and -12.7 ns).
+
+.. list-table:: Runs of release 2.1, judged at global route
+   :header-rows: 1
+
+   * - run
+     - change
+     - edges over
+     - where, and what else
+   * - r21-1
+     - every other stack in bank 1's lower 40 um and bank 2's lower 75 um,
+       taken off after the grid (plan, step 1)
+     - 43
+     - 30 on bank 2's columns with 9 nets on 8 tracks, 5 in the stream-out
+       channel; the stacks steer global placement, so placement and tree
+       moved (1,067 buffers, repair start 457 and -12.7 ns)
+   * - r21-2
+     - the same stacks taken off before global routing, on release 2.0's
+       placement and tree
+     - 32
+     - 24 with 9 nets on 8 tracks over bank 2, most at y 40 to 80 um, where
+       bank 2's write data crosses it
+   * - r21-3
+     - one pin in four over bank 2's whole height
+     - 10
+     - 7 on the gcell column at bank 2's west edge (x = 151.62 um)
+   * - r21-4
+     - and bank 2's west column cut (plan, step 2)
+     - 3
+     - at the east edge (x = 181.3 and 184.1 um)
+   * - r21-5
+     - and the east column named for a cut
+     - 3
+     - the same: the last column on the east holds only the M8 straps' vias,
+       which the cut keeps
+   * - r21-6
+     - two columns cut at each end of bank 2, one at each end of bank 1
+     - 5
+     - over bank 2's middle and one in the stream-out channel
+   * - r21-7
+     - bank 2's end columns both cut (west 1, east 2)
+     - 3
+     - all three in the stream-out channel at the read select (x 139 to
+       144 um, y 21 to 23 um), under a core strap
+   * - r21-8
+     - one pin in five
+     - 2
+     - in the stream-out channel
+   * - r21-9
+     - update regions: the update logic of banks 2 and 3 held to pair B
+       during global placement (plan, step 3), with run r21-7's stacks
+     - 22
+     - bank 2's band clear, the edges moved west (x 60 to 119 um); 969
+       clock buffers; repair start 981 endpoints, -27.0 ns
+   * - r21-10
+     - every unit held to its pair (7 threads)
+     - 13
+     - 1,018 clock buffers; repair start 903 endpoints, -20.7 ns
+   * - r21-11
+     - run r21-7 and bank 1's whole height at one pin in four, its end
+       columns cut
+     - 2
+     - both in the stream-out channel on the core strap at x = 141.48 um, 8
+       nets on M2 and 8 on M4 in a gcell that keeps 19 tracks; routed:
+       detailed routing clean, sign-off setup +18.2 ps, hold +8.2 ps, logic
+       14.46 mW, but drop 1.76% on ``VDD`` at bank 1's own node (release
+       2.0: 0.52%), over release 2.0's 1.55%
+   * - r21-11b
+     - run r21-11 with the nets of the edges over routed again, three
+       rounds, after the last repair
+     - 2
+     - the router put them back on the same edges
+   * - r21-12
+     - run r21-9's placement with run r21-11's stacks
+     - 3
+     - in pair A's channel and the stream-out channel; at global route every
+       path group together -66.9 ps (release 2.0 +7.1 ps): not routed
+   * - r21-13
+     - the inner banks turned toward the stream-out (banks 1 MY and 2 R0),
+       run r21-11's stacks (7 threads)
+     - 3
+     - 1,335 clock buffers (902 and 433), repair start 696 endpoints,
+       -14.6 ns: not routed
+   * - r21-15
+     - run r21-11 with cells held to 50% of a box over the read select
+       (x 134 to 148 um, y 16 to 34 um) during global placement
+     - 11
+     - placement moved, 1,138 clock buffers
+   * - r21-c1
+     - one pin in three over bank 2's height and bank 1's lower 40 um,
+       bank 2's end columns cut, fewer stacks off than in run r21-7
+     - 2
+     - both over bank 2 (x = 170.4 and 181.3 um, y 1.1 and 22.2 um), on rows
+       where a kept stack's pads leave 6 and 3 tracks; routed: detailed
+       routing clean, sign-off setup +21.6 ps, hold +7.9 ps, logic 14.48 mW,
+       drop 1.52% ``VDD`` and 1.70% ``VSS`` at release 2.0's own nodes
+   * - r21-c2
+     - one pin in two, the same cuts
+     - 43
+     -
+   * - r21-c3
+     - one pin in three, no columns cut
+     - 10
+     - at both of bank 2's edges
+   * - r21-c4
+     - run r21-c1 and bank 1's whole height at one pin in three
+     - 12
+     -
+
+The runs show the cause as the plan gave it and its limit. The pads of the
+stacks over bank 2 set where the edges fall, and taking them off lowered the
+count from 172 to 2 or 3 in every layout that kept release 2.0's placement.
+But the demand over bank 2 is close to the room left: release 2.1's guides
+put a mean of 0.6 free M6 tracks on each gcell edge over bank 2's lower band
+(release 2.0: 1.3), because the router now takes 172 of bank 2's own read
+data across the bank where release 2.0 took 91. Taking more stacks off moved
+the last edges but cost the SRAM's own supply: one pin in four read 12.3 mV
+at banks 1 and 2 (1.76%), and one pin in three 9.1 mV at bank 2 (1.30%),
+against the cells' worst of 10.7 mV. Holding the update logic to its pair
+cleared bank 2's band but cost 30 to 70 ps of setup everywhere at global
+route, and turning the banks gave the larger tree that run route-turned-banks
+had. Run r21-c1 is the release layout: 2 edges over on release 2.0's
+capacity, with every other target of release 2.0 met.
+
+.. code-block:: text
+
+   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
+   congestion_post_recover_power.rpt: capacity:6 usage:7 at (170.43, 1.14), capacity:3 usage:4 at (181.26, 22.23)
+
+The congestion picture of each routed candidate at global route was
+committed before its detailed route: run r21-11 in ``44fc139``, run r21-c1
+in ``49cd5f5`` (``runs/egf_congestion.png``, M6 over the lower band, red at
+8 nets a gcell).
+
+.. list-table:: Nets on M6 across each inner bank's middle in its lower 37 um, routed, and the free tracks at global route (``make layout-lower-band``)
+   :header-rows: 1
+
+   * - figure
+     - release 2.0, bank 1
+     - release 2.0, bank 2
+     - release 2.1, bank 1
+     - release 2.1, bank 2
+   * - nets across
+     - 374
+     - 390
+     - 391
+     - 461
+   * - tracks under one column's pads in the band
+     - 54 to 70
+     - 54 to 70
+     - 18 to 24
+     - 18 to 24
+   * - mean free M6 tracks a gcell edge (estimate from the guides)
+     - 1.6
+     - 1.3
+     - 1.7
+     - 0.6
+   * - gcell edges with one free track or none, of 3,828
+     - 1,858
+     - 2,091
+     - 1,620
+     - 3,537
+
+The release layout (run closure-21)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run closure-21 is the flow of ``d508dd9`` from the synthesized netlist with
+8 threads. Its placed DEF equals release 2.0's by sha256 (e2c61ffe), and its
+final DEF equals run r21-c1's (f037d40d). The tree is release 2.0's (762
+buffers on ``clk``, 281 on ``clk_cfg``, 20 others), and the repair after it
+starts from release 2.0's 513 endpoints and -12.7 ns. The global route's
+parasitics differ, so its repair rebuilt 3,919 cones of logic where release
+2.0's rebuilt 2,639. Detailed routing and the ECO stage ended without a
+violation.
+
+.. list-table:: Worst setup slack of each path group at SS, ps: release 2.0 (run closure-833) and release 2.1 (run closure-21), whose placement is release 2.0's
+   :header-rows: 1
+
+   * - group
+     - placed
+     - global route, 2.0
+     - global route, 2.1
+     - routed, 2.0
+     - routed, 2.1
+   * - unit ingress
+     - -20.8
+     - 8.0
+     - 20.5
+     - 17.5
+     - 23.4
+   * - unit queues
+     - -24.0
+     - 25.1
+     - 29.4
+     - 33.6
+     - 33.6
+   * - unit merger
+     - 34.2
+     - 12.7
+     - 12.2
+     - 23.1
+     - 24.9
+   * - unit register file
+     - 245.9
+     - 281.5
+     - 281.8
+     - 289.1
+     - 286.6
+   * - unit stream-out
+     - -33.0
+     - 12.8
+     - 11.8
+     - 19.1
+     - 15.2
+   * - unit grid clear
+     - 327.9
+     - 308.7
+     - 304.4
+     - 312.6
+     - 309.7
+   * - unit latency counter
+     - 80.8
+     - 67.6
+     - 67.5
+     - 72.0
+     - 71.9
+   * - cycle 1 compensation
+     - -36.9
+     - 20.3
+     - 26.3
+     - 34.7
+     - 53.2
+   * - cycle 2 compensation
+     - -17.0
+     - 15.4
+     - 20.0
+     - 15.0
+     - 24.5
+   * - cycle 3 compensation
+     - -38.5
+     - 14.6
+     - 32.8
+     - 22.2
+     - 40.0
+   * - cycle 4 compensation
+     - -29.8
+     - 15.1
+     - 25.4
+     - 18.8
+     - 28.9
+   * - cycle 5 compensation
+     - -30.2
+     - 9.4
+     - 7.2
+     - 15.5
+     - 15.7
+   * - cycle 6 compensation
+     - -27.5
+     - 11.0
+     - 43.6
+     - 21.7
+     - 51.6
+   * - cycle 7 compensation
+     - -22.7
+     - 7.1
+     - 8.7
+     - 16.7
+     - 19.4
+   * - cycle 8 compensation
+     - 8.5
+     - 9.4
+     - 21.9
+     - 16.6
+     - 31.2
+   * - cycle 9 compensation
+     - -1.5
+     - 13.7
+     - 22.8
+     - 22.1
+     - 34.4
+   * - cycle 10 compensation
+     - 22.2
+     - 22.9
+     - 49.5
+     - 29.2
+     - 58.4
+   * - cycle 11 compensation
+     - 28.6
+     - 24.6
+     - 25.6
+     - 27.8
+     - 28.6
+   * - cycle 12 sensor model
+     - -6.6
+     - 7.8
+     - 8.0
+     - 18.6
+     - 19.1
+   * - cycle 13 lanes
+     - -21.6
+     - 14.8
+     - 17.0
+     - 18.9
+     - 20.7
+   * - cycle 13 bank update units
+     - 100.0
+     - 81.5
+     - 79.3
+     - 98.7
+     - 96.1
+   * - cycle 13 row scheduler
+     - 381.8
+     - 378.6
+     - 377.6
+     - 385.3
+     - 380.9
+   * - cycle 14 bank update units
+     - -42.5
+     - 17.1
+     - 0.9
+     - 24.9
+     - 28.7
+   * - cycle 14 grid banks
+     - 177.1
+     - 231.1
+     - 239.3
+     - 290.2
+     - 311.3
+   * - cycle 14 row scheduler
+     - 492.8
+     - 541.4
+     - 541.2
+     - 547.6
+     - 544.6
+   * - cycle 15 bank update units
+     - 312.0
+     - 390.9
+     - 390.1
+     - 398.1
+     - 401.3
+   * - cycle 15 grid banks
+     - 489.8
+     - 362.9
+     - 360.4
+     - 395.9
+     - 392.4
+   * - cycle 15 row scheduler
+     - 492.9
+     - 542.0
+     - 541.8
+     - 548.0
+     - 545.0
+   * - cycle 16 row scheduler
+     - 435.2
+     - 544.3
+     - 544.0
+     - 549.5
+     - 546.7
+   * - crossing clk_cfg to clk
+     - -5.2
+     - 7.8
+     - 8.0
+     - 18.6
+     - 19.9
+   * - crossing clk to clk_cfg
+     - 245.9
+     - 216.2
+     - 217.4
+     - 220.4
+     - 218.2
+   * - port det_ inputs
+     - 80.1
+     - 75.5
+     - 62.9
+     - 97.0
+     - 87.9
+   * - port det_tready
+     - 224.2
+     - 210.6
+     - 208.3
+     - 237.6
+     - 241.7
+   * - port grid_tready
+     - -33.0
+     - 13.5
+     - 11.8
+     - 33.5
+     - 32.5
+   * - port grid_ outputs
+     - 128.6
+     - 92.6
+     - 93.7
+     - 92.7
+     - 97.4
+   * - port cfg_ inputs
+     - 302.2
+     - 281.5
+     - 281.8
+     - 297.1
+     - 296.7
+   * - port cfg_ outputs
+     - 583.7
+     - 587.8
+     - 587.7
+     - 587.5
+     - 593.3
+   * - all paths
+     - -42.5
+     - 7.1
+     - 0.9
+     - 15.0
+     - 15.2
+
+The port group of ``grid_tready`` reads +11.8 ps at global route (release
+2.0: +13.5 ps) and +32.5 ps routed (+33.5 ps).
+
+.. list-table:: Cells that the layout adds, by kind (``make layout-cell-kinds``)
+   :header-rows: 1
+
+   * - kind
+     - release 2.0
+     - release 2.1
+   * - clock tree buffers and root delay buffers
+     - 1,063
+     - 1,063
+   * - register copies and their buffers
+     - 133
+     - 132
+   * - scan_en buffer tree
+     - 681
+     - 681
+   * - port buffers
+     - 456
+     - 456
+   * - hold buffers on scan inputs
+     - 86
+     - 88
+   * - hold buffers on SRAM inputs
+     - 70
+     - 80
+   * - hold buffers on data inputs
+     - 1,973
+     - 1,940
+   * - timing and slew repair buffers
+     - 3,543
+     - 3,491
+   * - logic rebuilt by timing repair, less the cells it replaced
+     - 2,639 rebuilt, 53,520 synthesized cells left
+     - 3,919 rebuilt, 52,949 synthesized cells left
+   * - cells, physical and spare cells aside
+     - 64,321
+     - 64,956
+
+The hold margins are release 2.0's, 5 ps in every repair and in the ECO
+stage; sign-off read +7.9 ps (release 2.0: +7.6 ps). The SRAM leads at FF
+on the final database (``make layout-sram-lead``, least over the registers
+that write each SRAM) are 44.2, 36.1, 52.8 and 23.0 ps for banks 0 to 3 and
+44.3 and 45.7 ps for the queues (release 2.0: 43.9, 35.9, 52.3, 22.9, 44.7
+and 47.1 ps), each above the plan's 20 ps.
+
+.. list-table:: Static drop of each routed candidate at 1.2 GHz, worst node of each rail
+   :header-rows: 1
+
+   * - run
+     - ``VDD``
+     - ``VSS``
+     - the banks' own nodes
+   * - release 2.0 (closure-833)
+     - 1.55%, ``clkbuf_0_clk`` at (1.78, 87.75)
+     - 1.71%, ``remap7478`` at (188.68, 84.78)
+     - 3.7 to 4.2 mV
+   * - r21-11
+     - 1.76%, bank 1's node
+     - 1.70%, bank 1's node
+     - 12.3 mV at banks 1 and 2 on ``VDD``
+   * - r21-c1 and closure-21
+     - 1.52%, ``clkbuf_0_clk``
+     - 1.70%, ``remap7478``
+     - 9.1 mV at bank 2 and 5.0 mV at bank 1 on ``VDD``
+
+Sign-off of the release layout (runs release-2.1-1200 and release-2.1-937):
+
+.. code-block:: text
+
+   SIGNOFF PASS egf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup_slack_ns=0.021631 hold_slack_ns=0.007915 power_mw=81.238 logic_power_mw=14.48
+   drop/VDD 1.5233 % (at most 3), 10.7 mV at clkbuf_0_clk (1.782, 87.75)
+   drop/VSS 1.7033 % (at most 3), 11.9 mV at remap7478 (188.676, 84.78)
+
+   SIGNOFF PASS egf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup_slack_ns=0.125631 hold_slack_ns=0.007915 power_mw=72.313 logic_power_mw=12.88
+   drop/VDD 1.3541 % (at most 3), 9.48 mV at clkbuf_0_clk (1.782, 87.75)
+   drop/VSS 1.5144 % (at most 3), 10.6 mV at remap7478 (188.676, 84.78)
+
+The logic power by unit and kind at both grades, beside release 2.0's, is in
+``runs/power.rst`` (Release 2.1). The own checks (``make own-checks``) passed
+scan, reset, latency (17 on the RTL and the routed netlist), utilization
+(53.5%) and SLVT (2.1%), and the clock insertion (``clk`` 235.4, 177.5 and
+145.4 ps at SS, TT and FF, 4.0 to 4.1 ps earlier than release 2.0's;
+``clk_cfg`` 3.0 to 3.3 ps earlier; ``clk`` against ``clk_cfg`` -0.8 ps at
+SS). The layout targets check passed the cells added (9,450, at most 9,500),
+the cell area without the spares (9,393.9 um2), every layer's reserve and
+the four drops against release 2.0's, and failed on the global route's 2
+edges over, which it gives as below release 2.0's 172.
+
+What was not done for release 2.1:
+
+- Global routing without overflow was not reached (2 edges). The last two
+  edges move between bank 2 and the read select's gcells in the stream-out
+  channel from run to run; a fix would have to take demand off bank 2, and
+  the two ways tried (update regions and turned banks) cost timing or the
+  tree.
+- The free M6 tracks over the inner banks are an estimate from the guides
+  and the pads, not the router's own capacity table, which it does not write.
+- The plan's fit and crossing tables were read on release 2.0's routed layout
+  and run route-turned-banks; the update-region runs were judged at global
+  route only.

@@ -293,6 +293,129 @@ At 1.067 GHz:
 
    Source: run release-2.0-937
 
+Release 2.1
+-----------
+
+From the whole sign-off runs of the release 2.1 layout (run closure-21) under
+``signoff/egf_1200.toml`` (run release-2.1-1200) and under
+``signoff/egf.toml`` (run release-2.1-937). The placement and the tree are
+release 2.0's, so the registers, the clock tree and the clock gates draw what
+they drew in release 2.0 to within 0.03 mW. The logic draws 14.48 mW at
+1.2 GHz (release 2.0: 14.54 mW, bound 14.7 mW) and 12.88 mW at 1.067 GHz
+(12.93 mW, bound 13.0 mW). The repair after global routing rebuilt more cones
+(combinational cells 4.59 mW against 4.54 at 1.2 GHz) and left fewer other
+buffers (0.51 mW against 0.57).
+
+At 1.2 GHz:
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          10,100     6.24 
+   clock tree buffers                 1,063      2.95 
+   clock gates                        106        0.06 
+   combinational cells and inverters  50,570     4.59 
+   hold buffers                       2,108      0.13 
+   other buffers                      2,303      0.51 
+   SRAMs                              6          21.76
+   logic without the SRAMs                       14.48
+   all instances                                 36.24
+   =================================  =========  =====
+
+   Power by unit and kind (mW)
+
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     0.58       0.16   0.01   0.14           0.11  0.10   0.00   1.09 
+   queues                      0.25       0.16   0.01   0.04           0.00  0.01   6.73   7.19 
+   merger                      0.33       0.03   0.00   0.02           0.00  0.00   0.00   0.39 
+   compensation                0.31       0.11   0.01   0.25           0.01  0.03   0.00   0.71 
+   sensor model                0.02       0.00   0.00   0.03           0.00  0.00   0.00   0.06 
+   grid                        4.31       0.99   0.02   4.07           0.01  0.30   15.03  24.73
+   register file               0.20       0.22   0.01   0.01           0.00  0.00   0.00   0.45 
+   latency counter             0.08       0.00   0.00   0.02           0.00  0.00   0.00   0.10 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   top level and ports         0.15       0.00   0.00   0.01           0.01  0.06   0.00   0.23 
+   clock trunks                0.00       1.29   0.00   0.00           0.00  0.00   0.00   1.29 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   6.24       2.95   0.06   4.59           0.13  0.51   21.76  36.24
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+
+   Hold buffers by what they drive
+
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  88     
+   sram inputs  80     
+   data inputs  1,940  
+   all          2,108  
+   ===========  =======
+
+   Sign-off's power_mw: 81.24 (macro share 66.76)
+
+   Source: run release-2.1-1200
+
+At 1.067 GHz:
+
+.. code-block:: text
+
+   Power by kind of cell (mW)
+
+   =================================  =========  =====
+   kind                               instances  mW   
+   =================================  =========  =====
+   registers                          10,100     5.55 
+   clock tree buffers                 1,063      2.63 
+   clock gates                        106        0.05 
+   combinational cells and inverters  50,570     4.09 
+   hold buffers                       2,108      0.12 
+   other buffers                      2,303      0.45 
+   SRAMs                              6          19.43
+   logic without the SRAMs                       12.88
+   all instances                                 32.31
+   =================================  =========  =====
+
+   Power by unit and kind (mW)
+
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   unit                        registers  clock  clock  combinational  hold  other  SRAMs  all  
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+   ingress                     0.52       0.13   0.01   0.13           0.09  0.09   0.00   0.97 
+   queues                      0.22       0.14   0.01   0.04           0.00  0.01   6.01   6.42 
+   merger                      0.29       0.02   0.00   0.02           0.00  0.00   0.00   0.34 
+   compensation                0.27       0.10   0.01   0.23           0.01  0.02   0.00   0.63 
+   sensor model                0.02       0.00   0.00   0.02           0.00  0.00   0.00   0.05 
+   grid                        3.83       0.88   0.02   3.63           0.01  0.27   13.42  22.05
+   register file               0.18       0.20   0.01   0.01           0.00  0.00   0.00   0.40 
+   latency counter             0.08       0.00   0.00   0.01           0.00  0.00   0.00   0.09 
+   reset synchronizers         0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   top level and ports         0.13       0.00   0.00   0.01           0.00  0.06   0.00   0.21 
+   clock trunks                0.00       1.15   0.00   0.00           0.00  0.00   0.00   1.15 
+   scan enable and chain ends  0.00       0.00   0.00   0.00           0.00  0.00   0.00   0.00 
+   all units                   5.55       2.63   0.05   4.09           0.12  0.45   19.43  32.31
+   ==========================  =========  =====  =====  =============  ====  =====  =====  =====
+
+   Hold buffers by what they drive
+
+   ===========  =======
+   target       buffers
+   ===========  =======
+   scan inputs  88     
+   sram inputs  80     
+   data inputs  1,940  
+   all          2,108  
+   ===========  =======
+
+   Sign-off's power_mw: 72.31 (macro share 59.43)
+
+   Source: run release-2.1-937
+
 Release 4.1
 -----------
 

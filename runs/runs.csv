@@ -143,3 +143,25 @@ release-2.0-1200-clean4,synthesis from a clean clone of d51cc88 (digest fad72045
 release-2.0-937-clean4,the layout of release-2.0-1200-clean4,make signoff: signoff/egf.toml,+124.4,0.0,+7.6,172 tracks (M6),0,44343,53.5,SIGNOFF PASS 29 checks with the record
 release-3.0-sq-clean3,the same clean clone of d51cc88,make signoff: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 edge (M3),0,39094,60.7,"SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-sq's; own checks, views check and the netlist cycle check (13 of 13) pass"
 release-4.1-split-clean,synthesis 55648 cells from the same clean clone (digest cd4d136b),make signoff: signoff/egf_split.toml,+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,SIGNOFF PASS 29 checks with the record; final DEF sha256 equal to run closure-split41's; own checks pass but for the layout targets check (the one edge over); views check and the netlist cycle check (13 of 13) pass
+r21-1,synthesis of release 2.0 (digest unchanged),global route,,,,43 edges,,44343,,"every other stack in bank 1's lower 40 um and bank 2's lower 75 um, taken off after the grid; placement and tree moved (1,067 clock buffers); repair start 457 endpoints and -12.7 ns"
+r21-2,placement and tree of run closure-833,global route,,,,32 edges,,44343,,"the same stacks taken off before global routing; 24 edges at 9 nets on 8 tracks over bank 2, most at y 40 to 80 um"
+r21-3,placement and tree of run closure-833,global route,,,,10 edges,,44343,,"one pin in four over bank 2's whole height; 7 at bank 2's west edge"
+r21-4,placement and tree of run closure-833,global route,,,,3 edges,,44343,,"and bank 2's west column cut; the edges at its east edge"
+r21-5,placement and tree of run closure-833,global route,,,,3 edges,,44343,,"the east column named for a cut holds only the M8 straps' vias; as run r21-4"
+r21-6,placement and tree of run closure-833,global route,,,,5 edges,,44343,,"two columns cut at each end of bank 2 and one at each end of bank 1"
+r21-7,placement and tree of run closure-833,global route,,,,3 edges,,44343,,"bank 2's end columns both cut; all three in the stream-out channel at the read select"
+r21-8,placement and tree of run closure-833,global route,,,,2 edges,,44343,,"one pin in five; both in the stream-out channel"
+r21-9,synthesis of release 2.0,global route,,,,22 edges,,44343,,"update logic of banks 2 and 3 held to pair B during global placement; 969 clock buffers; repair start 981 endpoints and -27.0 ns"
+r21-10,synthesis of release 2.0 (7 threads),global route,,,,13 edges,,44343,,"every update unit held to its pair; 1,018 clock buffers; repair start 903 endpoints and -20.7 ns"
+r21-11,placement and tree of run closure-833,ECO,+15.2,0.0,+8.6,2 edges,0,44343,,"run r21-7 and bank 1's whole height at one pin in four with its end columns cut; sign-off setup +18.2 ps, hold +8.2 ps, logic 14.46 mW, drop 1.76% at banks 1 and 2's own nodes: rejected"
+r21-11b,placement and tree of run closure-833 (7 threads),global route,,,,2 edges,,44343,,"run r21-11 with the nets of the edges over routed again in three rounds; unchanged"
+r21-12,placement of run r21-9,global route,,,,3 edges,,44343,,"run r21-11's stacks; every path group together -66.9 ps at global route; not routed"
+r21-13,synthesis of release 2.0 (7 threads),global route,,,,3 edges,,44343,,"inner banks turned toward the stream-out; 1,335 clock buffers; repair start 696 endpoints and -14.6 ns; not routed"
+r21-15,synthesis of release 2.0 (7 threads),global route,,,,11 edges,,44343,,"run r21-11 with cells held to 50% over the read select during global placement; 1,138 clock buffers"
+r21-c1,placement and tree of run closure-833,ECO,+15.2,0.0,+8.3,2 edges,0,44343,,"one pin in three over bank 2 and bank 1's lower 40 um, bank 2's end columns cut; sign-off setup +21.6 ps, hold +7.9 ps, logic 14.48 mW, drop 1.52% VDD and 1.70% VSS"
+r21-c2,placement and tree of run closure-833,global route,,,,43 edges,,44343,,"one pin in two with run r21-c1's cuts"
+r21-c3,placement and tree of run closure-833,global route,,,,10 edges,,44343,,"one pin in three, no column cut"
+r21-c4,placement and tree of run closure-833,global route,,,,12 edges,,44343,,"run r21-c1 and bank 1's whole height at one pin in three"
+r21-c5,placement and tree of run closure-833,global route,,,,4 edges,,44343,,"run r21-c1 with bank 2's lower 40 um at one pin in four"
+closure-21,synthesis of release 2.0 (digest unchanged) at d508dd9,ECO,+15.2,0.0,+8.3,2 edges (M6),0,44343,53.5,"the release 2.1 layout; placed DEF equal to release 2.0's, final DEF equal to run r21-c1's (f037d40d)"
+release-2.1-1200,the layout of closure-21,signoff/egf_1200.toml --record,+21.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks; logic 14.48 mW; drop 1.52% VDD and 1.70% VSS"

@@ -1,34 +1,36 @@
 name,figure,value
 egf,bench_lane_cells_per_cycle,1
 egf,bench_release_latency_cycles,17
-egf,cell_area_um2,9478.85
+egf,cell_area_um2,9549.35
 egf,core_area_um2,48461.7
 egf,die_area_um2,49427.2
 egf,excepted_endpoints,8
 egf,exceptions,10
-egf,hold_slack_ns,0.007624
+egf,hold_slack_ns,0.007915
+egf,logic_power_mw,12.8838
 egf,max_delays_ns,2.811
 egf,period_ns,0.937
-egf,power_mw,72.4011
-egf,setup_slack_ns,0.124435
+egf,power_mw,72.3129
+egf,setup_slack_ns,0.125631
 egf,synth_cells,55500
 egf,timed_endpoints,42974
-egf,wire_length_um,583844
+egf,wire_length_um,573778
 egf_1200,bench_lane_cells_per_cycle,1
 egf_1200,bench_release_latency_cycles,17
-egf_1200,cell_area_um2,9478.85
+egf_1200,cell_area_um2,9549.35
 egf_1200,core_area_um2,48461.7
 egf_1200,die_area_um2,49427.2
 egf_1200,excepted_endpoints,8
 egf_1200,exceptions,10
-egf_1200,hold_slack_ns,0.007624
+egf_1200,hold_slack_ns,0.007915
+egf_1200,logic_power_mw,14.4799
 egf_1200,max_delays_ns,2.499
 egf_1200,period_ns,0.833
-egf_1200,power_mw,81.3374
-egf_1200,setup_slack_ns,0.020435
+egf_1200,power_mw,81.2382
+egf_1200,setup_slack_ns,0.021631
 egf_1200,synth_cells,55500
 egf_1200,timed_endpoints,42974
-egf_1200,wire_length_um,583844
+egf_1200,wire_length_um,573778
 egf_split,bench_lane_cells_per_cycle,1
 egf_split,bench_release_latency_cycles,17
 egf_split,cell_area_um2,9502.37
