@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of Sabaean-EGF is commit ``7058e01``: the L laid out again
+(configurations ``egf_1200`` and ``egf``), release 2.0's netlist (synthesis
+digest unchanged), outline, signal pins, M9 straps and both grades, with its
+abstract unchanged and new Liberty views, base digest and spare table. It
+replaces release 2.0 for a front or rear SoC that has not yet taken release
+2.0's base layers. Its layout (run closure-21) was built by the flow of
+``d508dd9`` and keeps release 2.0's placement and tree by sha256; the supply
+stacks over banks 1 and 2 are thinned and bank 2's end columns cut before
+global routing. It was signed off with ``--record`` under
+``signoff/egf_1200.toml`` (run release-2.1-1200) and ``signoff/egf.toml`` (run
+release-2.1-937), SIGNOFF PASS with 29 checks each, whose goals now hold the
+logic power (14.7 and 13.0 mW) and the drop (1.7113% and 1.5216%, release
+2.0's). The own checks (scan shift, four-state reset, latency 17 on the RTL
+and the routed netlist, utilization 53.5% and SLVT 2.1%, clock insertion
+-0.8 ps and each clock's mean within 5 ps of release 2.0's, and the layout
+targets), the read-back of the views, the pin tables check, the proof and
+trace of the 18 register copies and the cycle check on the routed netlist ran
+on it. The layout targets check passes the cells added (9,450, at most
+9,500), the cell area without the spares (9,393.9 um2), every layer's reserve
+(release 2.0's) and the four drops against release 2.0's, and fails on the
+global route's 2 edges over, which it gives as below release 2.0's 172 and
+which ``signoff/pending`` lists; ``make own-targets-bad`` showed it failing on
+each of seven bad inputs.
+
+On commit ``7058e01``, ``signoff run signoff/egf_1200.toml --release`` gave
+SIGNOFF PASS with 30 checks and nothing open; its record check found every
+figure within its tolerance of run release-2.1-1200 (run release-2.1):
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 817 s
+   PASS  rtl          7 of 7 items passed, 982 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS egf_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The project's own row in ``signoff/pending`` for the L, global routing's 2
+edges one track over, is no check of the sign-off command, so the release
+run does not judge it; the own checks fail on it, and release 2.1 is not
+signed off at that target (README, Open). The 1.067 GHz goals failed on run
+route-turned-banks's layout (13.062 mW, 1.769%), the 1.2 GHz drop goal on it
+too (1.9896%), and the 1.2 GHz power goal on release 2.0's layout under a copy
+of the configuration with its bound lowered to 14.0 mW (14.536 mW).
+
+A metal-only trial (``eco/cross_band.eco``, two spare AND gates, not part of
+the design) was laid out on the routed base: the router's DRC report is
+empty, and ``make eco-net-changes ECO_CROSS=u_grid.u_bank2.u_ram`` shows its
+new net across bank 2's whole width on M6 at y 10.3 to 14.0 um, within the
+lower band; it moved 17 base nets.
+
+CI (``.ci/run``) passed from a clean clone of ``7058e01`` with an environment
+of PATH and an empty HOME alone, in 944 s, leaving 2,385 MB in its build
+folder, while the release run above shared the machine.
+
+Release 2.0's layout stays buildable from ``49cd5f5``. With today's lock
+copied into a checkout of it (no file changed), sign-off's lock, design and
+bench checks on ``signoff/egf_1200.toml`` passed with 3, 14 and 16 items (run
+release-2.0-lock-today).
+
 Release 4.1
 -----------
 

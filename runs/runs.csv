@@ -165,3 +165,5 @@ r21-c4,placement and tree of run closure-833,global route,,,,12 edges,,44343,,"r
 r21-c5,placement and tree of run closure-833,global route,,,,4 edges,,44343,,"run r21-c1 with bank 2's lower 40 um at one pin in four"
 closure-21,synthesis of release 2.0 (digest unchanged) at d508dd9,ECO,+15.2,0.0,+8.3,2 edges (M6),0,44343,53.5,"the release 2.1 layout; placed DEF equal to release 2.0's, final DEF equal to run r21-c1's (f037d40d)"
 release-2.1-1200,the layout of closure-21,signoff/egf_1200.toml --record,+21.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks; logic 14.48 mW; drop 1.52% VDD and 1.70% VSS"
+release-2.1-937,the layout of closure-21,signoff/egf.toml --record,+125.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks; logic 12.88 mW; drop 1.35% VDD and 1.51% VSS"
+release-2.1,the layout of closure-21 on 7058e01,signoff/egf_1200.toml --release,+21.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 30 checks, nothing open; record 18 of 18"

@@ -14,10 +14,56 @@ for the central compute SoC, both of one netlist, and a split-bank L for the
 front and rear SoCs of the next platform, whose grid banks are each built
 from two 256x128 macros.
 
-![routed layout of release 2.0's L](runs/egf_routed.png)
+![routed layout of release 2.1's L](runs/egf_routed.png)
 ![routed layout of release 3.0's square](runs/egf_sq_routed.png)
 
 ## Status
+
+Release 2.1 replaces release 2.0 as the L of today's front and rear zonal
+SoCs, for an SoC that has not yet taken release 2.0's base layers: release
+2.0's netlist (synthesis digest unchanged, the netlist that release 3.0
+shares), outline, signal pins, M9 straps and both grades, laid out again so
+that global routing ends with less overflow on release 2.0's capacity. Its
+abstract (`views/egf.lef`) is release 2.0's file unchanged; its Liberty
+views, base digest and spare table are new. The plan is the specification's
+Release 2.1 plan, written from release 2.0's routed layout and run
+route-turned-banks before the first run; the runs are in
+`runs/closure_1200.rst` (Release 2.1). The layout is run closure-21 (flow of
+`d508dd9`): release 2.0's placement and tree by sha256, with the supply
+stacks over banks 1 and 2, whose M6 pads took the tracks where release
+2.0's edges were over, kept on one pin in three (over bank 2's height and
+bank 1's lower 40 um) and bank 2's end columns cut, before global routing.
+`signoff run --record` gave SIGNOFF PASS with 29 checks under
+`signoff/egf_1200.toml` (run release-2.1-1200) and `signoff/egf.toml` (run
+release-2.1-937), whose goals now hold the logic power (14.7 and 13.0 mW)
+and the drop (release 2.0's 1.71% and 1.52%). Against release 2.0 it has
+setup +21.6 ps (+20.4), hold +7.9 ps (+7.6), logic 14.48 and 12.88 mW
+(14.54 and 12.93), drop 1.52% `VDD` and 1.70% `VSS` at 1.2 GHz (1.55 and
+1.71) and 1.35% and 1.51% at 1.067 GHz (1.38 and 1.52), 9,450 cells added
+(8,815; at most 9,500), and its clocks' mean insertion 3.0 to 4.1 ps
+earlier (`make own-clock` holds it within 5 ps). The own checks hold the
+cells added, the cell area, each layer's reserve, the router's count of
+tracks over and each rail's drop at both grades, and fail on seven bad
+inputs (`make own-targets-bad`); the views check, the pin tables check, the
+proof and trace of the 18 register copies and the cycle check on the routed
+netlist ran on it. A metal-only trial (`eco/cross_band.eco`, not part of the
+design) routed on the base with an empty DRC report and a new M6 wire across
+bank 2's lower band. Release 2.1 misses one target: global routing ends with
+2 gcell edges one track over release 2.0's capacity, both over bank 2
+(release 2.0: 172), with detailed routing clean; it stands in
+`signoff/pending`, the own checks fail on it, and release 2.1 is not signed
+off at that target (see Open). Release 2.1 is commit `7058e01`: on it,
+`signoff run signoff/egf_1200.toml --release` gave SIGNOFF PASS with 30
+checks and nothing open (run release-2.1), and CI passed from a clean clone
+of it. `make signoff` from a clean clone of `7058e01` is running at the time
+of this commit; its result is recorded in `runs/release.rst` when it ends.
+
+Release 2.0's layout stays buildable from commit `49cd5f5`, the last that
+builds it: `git checkout 49cd5f5` and `make signoff` rebuild it and its
+sign-off (release 2.0 itself is commit `77a83be`). With today's lock copied
+into a checkout of `49cd5f5` (which changes no file), sign-off's lock, design
+and bench checks on `signoff/egf_1200.toml` passed (3, 14 and 16 items; run
+release-2.0-lock-today).
 
 Release 4.1 replaces release 4.0 as the split-bank derivative for the front
 and rear SoCs of the next platform (configuration `egf_split`): release 4.0's
@@ -195,33 +241,33 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, `d51cc88`) |
-|---|---|---|---|---|---|---|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.1 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) | +20.5 ps (func), +619.1 ps (shift) |
-| hold at SS, TT and FF | >= 0; releases 1.1 to 4.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.3 ps worst (FF, shift), +11.0 ps (FF, func) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.1 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 13.61 mW | **missed**: 15.58 mW | 14.57 mW (goal of `signoff/egf_split.toml`) |
-| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) | 95.08 mW (SRAMs 80.51 mW) |
-| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.1 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares | 8,963, and 1,475 spares (own check) |
-| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.1 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares | 9,326.1 um2, and 176.3 um2 of spares (own check) |
-| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) | 0.8% (own check) |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) | 1,618 (446, 60, 1,112) |
-| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free | 59 groups, 1.89%, farthest site 19.8 um, all free |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 | 1.000 |
-| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) | 49,427 um2 (release 2.0's L) |
-| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without | 53.9% with the spares |
-| static IR drop | <= 3% per rail; releases 4.0 and 4.1 no more than release 2.0's 1.55% VDD and 1.71% VSS | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) | 1.52% VDD, 1.62% VSS (within release 2.0's; own check and goal) |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 29.1 ps | 27.5 ps | 39.0 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) | +0.6 ps (own check) |
-| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 10 gcell edges one track over (7 on M6 over the inner halves, 1 on M2, 2 on M4; the record gave the 7); detailed routing clean | **missed**: 1 gcell edge one track over (M6, over bank 2's lower half); detailed routing clean; the own check fails on it |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven | 22 copies of 8 registers, traced and proven |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets were own rows that no check held) | 29 checks with `--record`; 30 with `--release`, nothing open |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 2.1 at 1.2 GHz (run release-2.1-1200, `7058e01`) | release 2.1 at 1.067 GHz (run release-2.1-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, `d51cc88`) |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.1 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +21.6 ps (func), +760.9 ps (shift) | +125.6 ps (func), +864.9 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) | +20.5 ps (func), +619.1 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 to 4.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.3 ps worst (FF, shift), +11.0 ps (FF, func) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.1 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 14.48 mW (goal) | 12.88 mW (goal) | 13.61 mW | **missed**: 15.58 mW | 14.57 mW (goal of `signoff/egf_split.toml`) |
+| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 81.24 mW (SRAMs at 9.0 and 4.5 mW) | 72.31 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) | 95.08 mW (SRAMs 80.51 mW) |
+| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.1 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 9,450, and 1,300 spares (own check) | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares | 8,963, and 1,475 spares (own check) |
+| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.1 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,393.9 um2, and 155.4 um2 of spares (own check) | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares | 9,326.1 um2, and 176.3 um2 of spares (own check) |
+| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 2.1% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) | 0.8% (own check) |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,108 (88, 80, 1,940) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) | 1,618 (446, 60, 1,112) |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 52 groups, 1.66%, farthest site 19.6 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free | 59 groups, 1.89%, farthest site 19.8 um, all free |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 | 1.000 |
+| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2, release 2.0's | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) | 49,427 um2 (release 2.0's L) |
+| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 53.5% with the spares, as release 2.0 | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without | 53.9% with the spares |
+| static IR drop | <= 3% per rail; releases 2.1, 4.0 and 4.1 no more than release 2.0's 1.55% VDD and 1.71% VSS (release 2.1 at 1.067 GHz no more than 1.38% and 1.52%) | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 1.70% VSS, 1.52% VDD (goal and own check) | 1.51% VSS, 1.35% VDD (goal and own check) | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) | 1.52% VDD, 1.62% VSS (within release 2.0's; own check and goal) |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 27.4 ps | 27.4 ps | 29.1 ps | 27.5 ps | 39.0 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | -0.8 ps (own check), -1.0 ps (sign-off's port registers); mean insertion 3.0 to 4.1 ps earlier than release 2.0's (own check) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) | +0.6 ps (own check) |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 2 gcell edges one track over release 2.0's capacity (M6, over bank 2); detailed routing clean; the own check fails on it | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 10 gcell edges one track over (7 on M6 over the inner halves, 1 on M2, 2 on M4; the record gave the 7); detailed routing clean | **missed**: 1 gcell edge one track over (M6, over bank 2's lower half); detailed routing clean; the own check fails on it |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 18 copies of 6 registers, as release 2.0, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven | 22 copies of 8 registers, traced and proven |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets were own rows that no check held) | 29 checks with `--record`; 30 with `--release`, nothing open |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
 at its own clock. The cells that a layout adds are counted by `make
 layout-cell-kinds` against the synthesized netlist (55,220 cells in release
-1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0 and 3.0, 55,648 in
+1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0, 2.1 and 3.0, 55,648 in
 releases 4.0 and 4.1); `runs/power_area.rst` gives the kinds and their reasons, and
 `runs/closure_split.rst` those of releases 4.0 and 4.1. Timing that touches
 the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
@@ -261,22 +307,23 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
 | `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square, `signoff/egf_split.toml` on the split-bank L, after its own synthesis and digest), the project's own scripts and the views check, and last the cycle check |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq`, or the split-bank L's into `build/views_split` |
-| `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match; with `LAYOUT=egf_split` also the layout targets that sign-off gives no figure for (cells added and cell area without the spares, the global route's overflow, each rail's drop against release 2.0's) |
-| `make own-targets-bad` | the layout target check must fail on a cell count over its bound, a global route that ends with an edge over, a drop over its rail's bound and a missing spare report |
+| `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match (on the L also each clock's mean insertion within 5 ps of release 2.0's); on the L and with `LAYOUT=egf_split` also the layout targets that sign-off gives no figure for (cells added and cell area without the spares, the global route's overflow, each rail's drop against release 2.0's at each grade, and on the L each layer's reserve and the count against release 2.0's 172) |
+| `make own-targets-bad`, `make own-clock-bad` | the layout target check must fail on a cell count over its bound, a global route that ends with an edge over, a drop over its rail's bound, a missing spare report, and on the L a log with M6's reserve at 0 and a count of 172; the clock check must fail on a reference insertion moved by 10 ps |
+| `make layout-lower-band` | the nets on M6 across each inner bank's lower band and the free M6 tracks of its gcell edges at global route (an estimate from the guides) |
 | `make bench-gates` | each wrong clock gate enable in `tests/patches` must fail a bench run |
 | `make power-table` | sign-off's instance power summed by unit and kind, with the hold buffers by what they drive |
 | `make layout-cell-kinds` | the cells that the layout added, by kind |
 | `make base-digest`, `make base-digest-update` | the digest of the final layout's base layers against `views/egf_base.digest` (the square's `views/square/egf_sq_base.digest`), or written to it |
-| `make eco-trial`, `make eco-layout`, `make eco-net-changes` | a metal-only change: the logic list `ECO_LIST` mapped onto the spares of the base `ECO_BASE`, on a placed base or on the final one, and the nets that it changed against the base |
+| `make eco-trial`, `make eco-layout`, `make eco-net-changes` | a metal-only change (`ECO_CROSS=BANK` lists its new M6 wires over a bank's lower band): the logic list `ECO_LIST` mapped onto the spares of the base `ECO_BASE`, on a placed base or on the final one, and the nets that it changed against the base |
 | `make layout-spares-picture` | the spare groups on the placed layout (`runs/egf_spares.png`) |
 | `make layout-check-pins-bad`, `make layout-check-plan-bad` | the floorplan check must fail on the split-bank L's placed layout with one pin moved by one track, and with bank halves turned or moved into a channel |
 | `make layout-spares-bad`, `make layout-check-spares-bad`, `make layout-check-bad`, `make base-digest-bad`, `make eco-net-changes-bad` | the spare check, the floorplan check, the base digest and the net comparison must fail on a layout without spares, a resized spare, the square against the L's settings, a moved cell and a wrong net count |
-| `make layout-congestion-picture` | the global route's demand from the route guides (the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
+| `make layout-congestion-picture` | the global route's demand from the route guides (the L's on M6 in `runs/egf_congestion.png`, the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `d51cc88`,
-with an environment of PATH and an empty HOME alone, it passed in 1,009 s and
-left 2,385 MB in its build folder (from `aa7febd`: 1,083 s, 2,403 MB). The two synthesized netlists, the three
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `7058e01`,
+with an environment of PATH and an empty HOME alone, it passed in 944 s and
+left 2,385 MB in its build folder (from `d51cc88`: 1,009 s, 2,385 MB). The two synthesized netlists, the three
 placements and the proofs of the two placed netlists each run side by side,
 one make each at THREADS=4.
 Each Verilator build keeps only its executable and each equivalence run drops
@@ -340,19 +387,31 @@ with `make eco-layout` on the final one (specification, Metal-only change).
   whose row starts 5.4 um before the first `VDD` strap, so the central SoC's
   grid gets at most 0.93% of the 3% limit, less than the front and rear
   SoCs' 1.29%.
-- Global routing of release 2.0 ends with 172 tracks over the capacity that
-  it keeps on M6, on gcell edges over bank 2 that all have free tracks; the
-  target of no overflow is missed and stands in `signoff/pending`. Detailed
-  routing leaves no violation. Every bank's read data leaves its pins in the
-  lower 37 um of its pin edge, and the read data of two banks crosses each
-  inner bank on M6, the one horizontal layer over a macro, to the
-  stream-out's read select and the update logic in the middle channel: about
-  600 nets over about 580 tracks, less the tenth that global routing keeps
-  so that detailed routing closes. The attempts and their figures are in
-  `runs/closure_1200.rst`. With the inner banks turned toward the
-  stream-out both routers end clean, but that floorplan missed setup by
-  0.5 ps and the 1.067 GHz power bound by 0.06 mW on this netlist (run
-  route-turned-banks), so it was not taken.
+- Global routing of release 2.1, the L, ends with 2 gcell edges one track
+  over release 2.0's capacity (a tenth of M6 kept), both on M6 over bank 2,
+  where bank 3's and bank 2's read data cross it (release 2.0: 172 tracks
+  over); detailed routing leaves no violation. The target stands in
+  `signoff/pending`, the own checks fail on it, and release 2.1 is not
+  signed off at it. The supply stacks' M6 pads over bank 2 had set where
+  release 2.0's edges fell; taking them off brought the count to 2 or 3 in
+  every layout with release 2.0's placement, but more thinning put the
+  banks' own supply nodes over the drop bound (1.76% at one pin in four), and
+  with the pads gone the router takes more of bank 2's own read data across
+  the bank (172 nets against 91), so its band keeps a mean of 0.6 free M6
+  tracks a gcell edge (an estimate from the guides). Holding the update
+  logic to its pair cleared bank 2's band but lost 30 to 70 ps of setup at
+  global route, turning the inner banks gave 1,335 clock buffers, routing
+  the last edges' nets again and a lower density over the read select did
+  not help (runs r21-1 to r21-c5 in `runs/closure_1200.rst`).
+- Release 2.1's margins are thin in places: the cells added are 9,450
+  against 9,500, the logic at 1.067 GHz 12.88 mW against 13.0 mW, the drop
+  at 1.067 GHz 1.35% and 1.51% against release 2.0's 1.38% and 1.52%, and
+  `clk`'s mean insertion is 4.1 ps earlier than release 2.0's at SS and TT
+  against the 5 ps that the own check allows.
+- The metal-only trial across bank 2 (`eco/cross_band.eco`) moved 17 of the
+  base's nets, mostly bank 2's and bank 3's read data over the band, to make
+  room for its one new M6 wire; a larger change across the band may not
+  find room.
 - Registers behind a clock gate are not copied. Such a copy would start
   apart from its original until the gate first opens, and a proof from the
   reset held beyond the synchronizers, which opens every gate, had no answer
