@@ -377,8 +377,11 @@ Spare cells
 The base layers of release 2.0 hold 52 groups of spare cells (the
 specification's Spare cells section). The radar enable, which release 1.2
 made on 90 spares, is in the RTL of release 2.0, so every spare is free for
-the next metal-only change. The tables below give each group's cells on the
-final layout of release 2.0.
+the next metal-only change. Release 2.1 keeps release 2.0's placement, so its
+groups stand at the same places. The tables below give each group's cells on
+the final layout of release 2.1 (run closure-21); on release 2.0's final
+layout (run closure-833) they are the same but for group 33's centre, 0.1 um
+further west.
 
 .. include:: spares.rst
 
