@@ -177,3 +177,96 @@ if {[info exists ::env(SRAM_STACK_THIN)]} {
   }
   puts "supply stacks: $thinned vias and pads taken off all but one pin in $step in the thinned bands"
 }
+
+# single stacks beside the last crowded gcell edges
+# SRAM_STACK_DROP names points (x and y, um) over a macro: the stack whose M6
+# pad lies nearest each point, within one gcell of it, loses its vias and pads
+# from M4 up to M8, as a thinned stack does. The point is the pad's, not the
+# edge's: global routing names an edge by the lower left corner of the gcell
+# west of it, and the pad stands in the gcell east of the edge.
+if {[info exists ::env(SRAM_STACK_DROP)] && [llength $::env(SRAM_STACK_DROP)] > 0} {
+  if {[llength $::env(SRAM_STACK_DROP)] % 2 != 0} {
+    utl::error FLW 807 "SRAM_STACK_DROP holds an odd number of figures, not x and y pairs"
+  }
+  set m6 [$tech findLayer M6]
+  set pitch [expr {round(0.768 * $dbu)}]
+  set reach [expr {round(0.6 * $dbu)}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set dropped 0
+  foreach {px py} $::env(SRAM_STACK_DROP) {
+    set px [expr {round($px * $dbu)}]
+    set py [expr {round($py * $dbu)}]
+    # the nearest M6 pad of a stack over a macro
+    set best ""
+    set best_distance ""
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $m6 || [$sbox xMax] - [$sbox xMin] > 2 * $dbu} {
+            continue
+          }
+          set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+          set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+          set distance [expr {max(abs($x - $px), abs($y - $py))}]
+          if {$distance <= $reach && ($best_distance eq "" || $distance < $best_distance)} {
+            set best [list $net_name $x $y]
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 808 [format "SRAM_STACK_DROP: no stack pad on M6 within 0.6 um of (%.3f, %.3f)" \
+        [expr {double($px) / $dbu}] [expr {double($py) / $dbu}]]
+    }
+    lassign $best net_name sx sy
+    set over_macro 0
+    foreach box $macros {
+      if {$sx >= [$box xMin] && $sx <= [$box xMax] && $sy >= [$box yMin] && $sy <= [$box yMax]} {
+        set over_macro 1
+      }
+    }
+    if {!$over_macro} {
+      utl::error FLW 809 [format "SRAM_STACK_DROP: the pad at (%.3f, %.3f) stands over no macro" \
+        [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}]]
+    }
+    # the stack's shapes: same column, same pin, the M8 to M9 vias on straps kept
+    set cut 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          set layer [[$sbox getTechLayer] getName]
+          if {$layer ni {M5 M6 M7 M8} || [$sbox xMax] - [$sbox xMin] > 2 * $dbu} {
+            continue
+          }
+        } elseif {[lindex [via_layers $sbox] 0] eq "M8"} {
+          set on_strap 0
+          foreach strap $straps_all {
+            lassign $strap strap_low strap_high
+            if {[$sbox yMin] < $strap_high && [$sbox yMax] > $strap_low} {
+              set on_strap 1
+            }
+          }
+          if {$on_strap} {
+            continue
+          }
+        }
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$x == $sx && abs($y - $sy) < $pitch / 2} {
+          odb::dbSBox_destroy $sbox
+          incr cut
+        }
+      }
+    }
+    puts [format "supply stacks: %s stack at (%.3f, %.3f) um taken off, %d vias and pads" \
+      $net_name [expr {double($sx) / $dbu}] [expr {double($sy) / $dbu}] $cut]
+    incr dropped $cut
+  }
+  puts "supply stacks: $dropped vias and pads of single stacks taken off"
+}

@@ -456,9 +456,9 @@ before the first run (``5ae3278``). Every run below starts from release
 judged at global route: the router's last count of edges over the capacity
 that it keeps (M2 0.4, M3 0.25, M4 0.2, M5 0.25, M6 0.1 and M7 0.25 over the
 whole core), the clock buffers and the repair's start after the tree. Runs
-r21-2 to r21-8, r21-11 and r21-c1 to r21-c4 take release 2.0's placed and
-clocked database and redo global routing only, so their placement, tree and
-repair start are release 2.0's (1,043 buffers on ``clk`` and ``clk_cfg``,
+r21-2 to r21-8, r21-11, r21-c1 to r21-c5, r21-16 and r21-18 take release
+2.0's placed and clocked database and redo global routing only, so their
+placement, tree and repair start are release 2.0's (1,043 buffers on ``clk`` and ``clk_cfg``,
 513 endpoints and -12.7 ns).
 
 .. list-table:: Runs of release 2.1, judged at global route
@@ -567,6 +567,34 @@ repair start are release 2.0's (1,043 buffers on ``clk`` and ``clk_cfg``,
      - run r21-c1 and bank 1's whole height at one pin in three
      - 12
      -
+   * - r21-c5
+     - run r21-c1 with bank 2's lower 40 um at one pin in four
+     - 4
+     -
+   * - r21-16
+     - run r21-c1 and the one stack east of each of its two edges taken off
+       (``VSS`` at x = 171.18 um, y = 1.15 um and x = 181.98 um,
+       y = 22.66 um; ``SRAM_STACK_DROP``, 7 threads)
+     - 7
+     - five beside the ``VSS`` column at x = 181.98 um (y 0.6 to 49 um) and
+       two beside the column at x = 154.98 um: the router moved the excess
+       to the next pads of the same columns
+   * - r21-17
+     - bank 2 alone turned toward the stream-out (R0), bank 1 as in release
+       2.0, run r21-c1's stacks, from the synthesized netlist (7 threads)
+     - 4
+     - all at the read select in the stream-out channel (x 137.9 to
+       141.9 um, y 29.6 to 30.8 um); 860 clock buffers (588 and 272);
+       repair start 500 endpoints, -14.5 ns, worst -156.7 ps at the skid
+       gates' enables, and -60.6 ps there after the repair, since bank 2's
+       update logic moved into the stream-out's channel: not routed
+   * - r21-18
+     - run r21-c1 with the two columns at each end of bank 2 cut (the
+       columns beside run r21-16's edges, x = 154.98 and 181.98 um; 7
+       threads)
+     - 9
+     - seven over bank 2's middle (x 162 to 179 um, y 9 to 51 um) and two
+       at the read select
 
 The runs show the cause as the plan gave it and its limit. The pads of the
 stacks over bank 2 set where the edges fall, and taking them off lowered the
@@ -582,6 +610,24 @@ cleared bank 2's band but cost 30 to 70 ps of setup everywhere at global
 route, and turning the banks gave the larger tree that run route-turned-banks
 had. Run r21-c1 is the release layout: 2 edges over on release 2.0's
 capacity, with every other target of release 2.0 met.
+
+Runs r21-16 to r21-18 were made after the release layout was signed off,
+from the placed and clocked database of the clean rebuild of ``772401a``
+(placed DEF equal to release 2.0's), to
+try the last edges' cause once more. Each of the stacks' M6 pads is 0.134 by
+0.054 um and takes one track of the one gcell edge west of it, so a narrower
+pad has no track to give back; taking off the pads beside the last edges, one
+stack (r21-16) or a whole column (r21-18), moved the excess to the next pads
+and raised the count, and turning bank 2 alone (r21-17) took bank 2's read
+data off the bank but put its update logic at the skid gates. None was
+routed, and release 2.1 stays run closure-21's layout.
+
+Run r21-16's setting (``SRAM_STACK_DROP`` in ``flow/stack_cut.tcl``, points
+of pads to take off, which stops on an odd list and on a pad over no macro)
+is set in no layout's settings. With it in the flow, the final DEFs built at
+8 threads stayed equal by sha256 to runs closure-21 (``f037d40d``, placed DEF
+``e2c61ffe``), closure-sq (``b524df06``) and closure-split41
+(``7dd60d6a``).
 
 .. code-block:: text
 
