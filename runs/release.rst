@@ -58,6 +58,29 @@ CI (``.ci/run``) passed from a clean clone of ``7058e01`` with an environment
 of PATH and an empty HOME alone, in 944 s, leaving 2,385 MB in its build
 folder, while the release run above shared the machine.
 
+``make signoff`` from a clean clone of ``772401a`` (the commits after
+``7058e01`` change the README, this record and the integration notes), with
+an empty build folder and an environment of PATH and an empty HOME alone, at
+8 threads, took 154 minutes and exited with status 2, from the layout
+targets checks of the L and of the split-bank derivative, which fail on
+their listed global route rows (2 edges and 1 edge). Everything else
+passed: both synthesized netlists kept their digests (``fad72045``,
+``cd4d136b``); the final DEFs equal run closure-21's (``f037d40d``, placed
+DEF ``e2c61ffe``, release 2.0's), run closure-sq's (``b524df06``) and run
+closure-split41's (``7dd60d6a``) by sha256, and each base digest passed;
+SIGNOFF PASS with 29 checks under ``egf_1200``, ``egf``, ``egf_sq`` and
+``egf_split``, with the record checks passing (18, 18, 17 and 18 items) and
+the same figures (L: setup +21.6 ps at 833 ps and +125.6 ps at 937 ps, hold
++7.9 ps, logic 14.48 and 12.884 mW); the copies' proofs, the views checks,
+the square's own checks, the other own checks of the L and the split-bank
+derivative (scan, reset, latency 17, utilization, SLVT, clock insertion),
+the netlist cycle checks (13 of 13 on each routed netlist) and the RTL cycle
+check with its failing case passed (runs release-2.1-1200-clean,
+release-2.1-937-clean, release-3.0-sq-clean4, release-4.1-split-clean2). The
+lock check was not applicable in the clone. Two earlier clean runs of
+``7058e01`` did not end: one stopped on a full disk during the square's fill
+after the L's part had passed, and one was cut off when its machine stopped.
+
 Release 2.0's layout stays buildable from ``49cd5f5``. With today's lock
 copied into a checkout of it (no file changed), sign-off's lock, design and
 bench checks on ``signoff/egf_1200.toml`` passed with 3, 14 and 16 items (run

@@ -163,7 +163,15 @@ r21-c2,placement and tree of run closure-833,global route,,,,43 edges,,44343,,"o
 r21-c3,placement and tree of run closure-833,global route,,,,10 edges,,44343,,"one pin in three, no column cut"
 r21-c4,placement and tree of run closure-833,global route,,,,12 edges,,44343,,"run r21-c1 and bank 1's whole height at one pin in three"
 r21-c5,placement and tree of run closure-833,global route,,,,4 edges,,44343,,"run r21-c1 with bank 2's lower 40 um at one pin in four"
+r21-16,placement and tree of run closure-833 (7 threads at global route),global route,,,,7 edges,,44343,,"run r21-c1 and the VSS stack east of each of its two edges taken off (SRAM_STACK_DROP); the excess moved to the next pads of the same columns; not routed"
+r21-17,synthesis of release 2.0 (7 threads),global route,,,,4 edges,,44343,,"bank 2 alone turned toward the stream-out (R0) with run r21-c1's stacks; 860 clock buffers; repair start 500 endpoints and -14.5 ns, -60.6 ps at the skid gates after the repair; not routed"
+r21-18,placement and tree of run closure-833 (7 threads at global route),global route,,,,9 edges,,44343,,"run r21-c1 with two columns cut at each end of bank 2; not routed"
 closure-21,synthesis of release 2.0 (digest unchanged) at d508dd9,ECO,+15.2,0.0,+8.3,2 edges (M6),0,44343,53.5,"the release 2.1 layout; placed DEF equal to release 2.0's, final DEF equal to run r21-c1's (f037d40d)"
 release-2.1-1200,the layout of closure-21,signoff/egf_1200.toml --record,+21.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks; logic 14.48 mW; drop 1.52% VDD and 1.70% VSS"
 release-2.1-937,the layout of closure-21,signoff/egf.toml --record,+125.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks; logic 12.88 mW; drop 1.35% VDD and 1.51% VSS"
 release-2.1,the layout of closure-21 on 7058e01,signoff/egf_1200.toml --release,+21.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 30 checks, nothing open; record 18 of 18"
+release-2.1-ci,"clean clone of 7058e01, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 944 s; 2385 MB in the build folder; shared the machine with run release-2.1
+release-2.1-1200-clean,synthesis 55506 cells from a clean clone of 772401a (digest fad72045),make signoff with an empty build folder and HOME: signoff/egf_1200.toml,+21.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks with the record (18 of 18); final DEF sha256 equal to run closure-21's (f037d40d), placed DEF to release 2.0's (e2c61ffe); base digest, copy proof, views check and the netlist cycle check (13 of 13) pass; own checks pass but for the layout targets check (the 2 edges over)"
+release-2.1-937-clean,the layout of release-2.1-1200-clean,make signoff: signoff/egf.toml,+125.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks with the record (18 of 18); logic 12.884 mW"
+release-3.0-sq-clean4,the same clean clone of 772401a,make signoff: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 edge (M3),0,39094,60.7,"SIGNOFF PASS 29 checks with the record (17 of 17); final DEF sha256 equal to run closure-sq's (b524df06); own checks, views check and the netlist cycle check (13 of 13) pass"
+release-4.1-split-clean2,synthesis 55648 cells from the same clean clone (digest cd4d136b),make signoff: signoff/egf_split.toml,+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,"SIGNOFF PASS 29 checks with the record (18 of 18); final DEF sha256 equal to run closure-split41's (7dd60d6a); own checks pass but for the layout targets check (the one edge over); views check and the netlist cycle check (13 of 13) pass"

@@ -55,8 +55,17 @@ bank 2's lower band. Release 2.1 misses one target: global routing ends with
 off at that target (see Open). Release 2.1 is commit `7058e01`: on it,
 `signoff run signoff/egf_1200.toml --release` gave SIGNOFF PASS with 30
 checks and nothing open (run release-2.1), and CI passed from a clean clone
-of it. `make signoff` from a clean clone of `7058e01` is running at the time
-of this commit; its result is recorded in `runs/release.rst` when it ends.
+of it. `make signoff` from a clean clone of `772401a` (later commits than
+`7058e01` changed only documents), with an empty build folder and HOME,
+rebuilt all four configurations with SIGNOFF PASS and the same figures, the
+final DEFs of releases 2.1, 3.0 and 4.1 equal by sha256 to runs closure-21,
+closure-sq and closure-split41, and failed only on the listed global route
+rows of the L and the split-bank derivative (runs release-2.1-1200-clean,
+release-2.1-937-clean, release-3.0-sq-clean4, release-4.1-split-clean2;
+`runs/release.rst`). Three further attempts at the last two edges, made
+after the release (stacks taken off beside them, 7 and 9 edges; bank 2
+alone turned, whose update logic put the skid gates 60.6 ps short after the
+tree's repair), are in the closure record at 833 ps; none was routed.
 
 Release 2.0's layout stays buildable from commit `49cd5f5`, the last that
 builds it: `git checkout 49cd5f5` and `make signoff` rebuild it and its
@@ -402,7 +411,12 @@ with `make eco-layout` on the final one (specification, Metal-only change).
   logic to its pair cleared bank 2's band but lost 30 to 70 ps of setup at
   global route, turning the inner banks gave 1,335 clock buffers, routing
   the last edges' nets again and a lower density over the read select did
-  not help (runs r21-1 to r21-c5 in `runs/closure_1200.rst`).
+  not help (runs r21-1 to r21-c5 in `runs/closure_1200.rst`). After the
+  release, taking off the one stack beside each last edge left 7 edges and
+  cutting the columns beside them 9, the router moving the excess to the
+  next pads, and bank 2 turned alone put its update logic at the skid gates
+  (60.6 ps short after the tree's repair); each pad takes one M6 track (runs
+  r21-16 to r21-18).
 - Release 2.1's margins are thin in places: the cells added are 9,450
   against 9,500, the logic at 1.067 GHz 12.88 mW against 13.0 mW, the drop
   at 1.067 GHz 1.35% and 1.51% against release 2.0's 1.38% and 1.52%, and
