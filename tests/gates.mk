@@ -37,11 +37,19 @@ $(GATES_DIR)/%/caught: $(GATES_DIR)/%/verilator/bench $(wildcard tests/cases/*)
 	if [ -z "$$caught" ]; then echo "FAIL gate_$*: no run fails"; exit 1; fi; \
 	echo "$$caught" > $@
 
+# The patches are built and run GATES_JOBS at a time, each in a make of its own with its own log; a patch
+# whose make left no status counts as failed.
+GATES_JOBS ?= 3
+
 bench-gates: $(GATE_PATCHES)
 	@test -n "$(GATE_NAMES)" || { echo "FAIL bench-gates: no patches in tests/patches"; exit 1; }
 	@mkdir -p $(GATES_DIR)
+	@rm -f $(addprefix $(GATES_DIR)/,$(addsuffix .status,$(GATE_NAMES)))
+	@printf '%s\n' $(GATE_NAMES) | xargs -P $(GATES_JOBS) -I @ sh -c \
+	  '$(MAKE) --no-print-directory $(GATES_DIR)/@/caught > $(GATES_DIR)/@.log 2>&1; echo $$? > $(GATES_DIR)/@.status' \
+	  || { echo "FAIL bench-gates: the patches could not be run"; exit 1; }
 	@failed=""; for name in $(GATE_NAMES); do \
-	  if $(MAKE) --no-print-directory $(GATES_DIR)/$$name/caught > $(GATES_DIR)/$$name.log 2>&1; \
+	  if [ "$$(cat $(GATES_DIR)/$$name.status 2>/dev/null)" = 0 ]; \
 	  then echo "pass gate_$$name: caught by$$(cat $(GATES_DIR)/$$name/caught)"; \
 	  else tail -20 $(GATES_DIR)/$$name.log; echo "FAIL gate_$$name"; failed="$$failed $$name"; fi; \
 	done; \
