@@ -81,6 +81,13 @@ lock check was not applicable in the clone. Two earlier clean runs of
 ``7058e01`` did not end: one stopped on a full disk during the square's fill
 after the L's part had passed, and one was cut off when its machine stopped.
 
+On that machine CI passed from a clean clone of ``60c9414`` in 1,388 s, ten
+minutes of it in ``make bench-gates``, whose fifteen patches ran one after
+another; with them run three at a time (``0d4cc66``, the same runs catching
+each patch), CI passed from a clean clone of ``0d4cc66`` with PATH and an
+empty HOME in 1,197 s, leaving 2,384 MB (runs release-2.1-ci1 and
+release-2.1-ci2).
+
 Release 2.0's layout stays buildable from ``49cd5f5``. With today's lock
 copied into a checkout of it (no file changed), sign-off's lock, design and
 bench checks on ``signoff/egf_1200.toml`` passed with 3, 14 and 16 items (run

@@ -175,3 +175,5 @@ release-2.1-1200-clean,synthesis 55506 cells from a clean clone of 772401a (dige
 release-2.1-937-clean,the layout of release-2.1-1200-clean,make signoff: signoff/egf.toml,+125.6,0.0,+7.9,2 edges (M6),0,44343,53.5,"SIGNOFF PASS 29 checks with the record (18 of 18); logic 12.884 mW"
 release-3.0-sq-clean4,the same clean clone of 772401a,make signoff: signoff/egf_sq.toml,+20.6,0.0,+8.7,1 edge (M3),0,39094,60.7,"SIGNOFF PASS 29 checks with the record (17 of 17); final DEF sha256 equal to run closure-sq's (b524df06); own checks, views check and the netlist cycle check (13 of 13) pass"
 release-4.1-split-clean2,synthesis 55648 cells from the same clean clone (digest cd4d136b),make signoff: signoff/egf_split.toml,+20.5,0.0,+8.3,1 edge (M6),0,44343,53.9,"SIGNOFF PASS 29 checks with the record (18 of 18); final DEF sha256 equal to run closure-split41's (7dd60d6a); own checks pass but for the layout targets check (the one edge over); views check and the netlist cycle check (13 of 13) pass"
+release-2.1-ci1,"clean clone of 60c9414, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 1388 s; 2383 MB in the build folder; make bench-gates ran its 15 patches one after another (10 min)
+release-2.1-ci2,"clean clone of 0d4cc66, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 1197 s; 2384 MB in the build folder; make bench-gates three patches at a time

@@ -62,7 +62,8 @@ final DEFs of releases 2.1, 3.0 and 4.1 equal by sha256 to runs closure-21,
 closure-sq and closure-split41, and failed only on the listed global route
 rows of the L and the split-bank derivative (runs release-2.1-1200-clean,
 release-2.1-937-clean, release-3.0-sq-clean4, release-4.1-split-clean2;
-`runs/release.rst`). Three further attempts at the last two edges, made
+`runs/release.rst`), and CI passed from a clean clone of `0d4cc66` in
+1,197 s. Three further attempts at the last two edges, made
 after the release (stacks taken off beside them, 7 and 9 edges; bank 2
 alone turned, whose update logic put the skid gates 60.6 ps short after the
 tree's repair), are in the closure record at 833 ps; none was routed.
@@ -330,11 +331,14 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-congestion-picture` | the global route's demand from the route guides (the L's on M6 in `runs/egf_congestion.png`, the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `7058e01`,
-with an environment of PATH and an empty HOME alone, it passed in 944 s and
-left 2,385 MB in its build folder (from `d51cc88`: 1,009 s, 2,385 MB). The two synthesized netlists, the three
-placements and the proofs of the two placed netlists each run side by side,
-one make each at THREADS=4.
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `0d4cc66`,
+with an environment of PATH and an empty HOME alone, it passed in 1,197 s
+and left 2,384 MB in its build folder (run release-2.1-ci2); on the same
+machine a clean clone of `60c9414`, whose `make bench-gates` still ran its
+patches one after another, took 1,388 s, and on an earlier machine
+`7058e01` took 944 s. The two synthesized netlists, the three placements and
+the proofs of the two placed netlists each run side by side, one make each
+at THREADS=4, and `make bench-gates` runs three patches at a time.
 Each Verilator build keeps only its executable and each equivalence run drops
 its copy of the cell libraries. The
 cycle check compares with committed records, so it needs no history and runs
