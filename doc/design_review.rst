@@ -248,8 +248,9 @@ Review of the specification
      - A held drained write blocked every read, so the drain status could never
        be read, and its outcome under a ``clk`` reset was open.
      - minor
-     - Reads are served while a drained write is held, and a drained write that
-       meets a ``clk`` reset is answered after it.
+     - Reads are served while a drained write is held, and a drained write
+       whose drain has not completed when a ``clk`` reset takes effect is
+       answered after it.
      - ``tables``, ``resets``
    * - 29
      - A ``START`` or a beat in the cycles between ``rst_n`` falling and the
@@ -281,8 +282,8 @@ Review of the specification
      - A read and a write of one register some cycles apart had no defined
        order.
      - minor
-     - A write takes effect no later than its response, and a read taken from
-       then on sees it.
+     - A write lands at the edge of its response, and a read taken after that
+       edge sees it.
      - ``regs``
 
 Review of the release 1.0 layout for power and area

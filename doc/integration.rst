@@ -169,12 +169,18 @@ Resets
 ------
 
 ``rst_n`` and ``rst_cfg_n`` are active low and may be asserted and released at
-any time, each alone or both together, with both clocks running. ``rst_n``
-must stay low for at least 8 cycles of ``clk`` (7.5 ns at 1.067 GHz, 6.7 ns
-at 1.2 GHz) and ``rst_cfg_n`` for at least 8 cycles of ``clk_cfg`` (15.0 ns
-and 13.3 ns). After either reset the block is disarmed and
-clears its grid. Software then writes the tables, poses, time corrections and
-ego set, commits them and writes ``START``.
+any time, each alone or both together, with both clocks running. ``rst_n`` is
+the reset of the ``det_`` and ``grid_`` interfaces and ``rst_cfg_n`` the reset
+of all three, so the MAC's and the NoC's stream ports must be reset with
+either and the AXI4-Lite master with ``rst_cfg_n``. A grid pass that is open when either
+reset takes effect ends without its last beat, and ``rst_cfg_n`` drops an
+access whose response has not been taken. ``rst_n`` must stay low for at
+least 8 cycles of ``clk`` (7.5 ns at 1.067 GHz, 6.7 ns at 1.2 GHz) and
+``rst_cfg_n`` for at least 8 cycles of ``clk_cfg`` (15.0 ns and 13.3 ns).
+After either reset the block is disarmed and clears its grid. After
+``rst_cfg_n`` software writes the tables, poses, time corrections and ego set,
+commits them and writes ``START``. After ``rst_n`` alone all of these keep
+their values, and software writes only ``START``.
 
 Detections
 ----------

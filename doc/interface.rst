@@ -191,9 +191,9 @@ then row 1, up to row 255. Word ``w`` of row ``r`` holds columns ``32w`` to
 ``32w + 31``. Cell ``c`` of the word is in ``grid_tdata[8c+7:8c]`` as a signed
 8-bit log-odds value in 1/16 units. ``grid_tuser`` is high on the first beat
 and ``grid_tlast`` on the last. The value sent is the cell at the end of the
-epoch, before aging. ``grid_tvalid`` stays high until the beat is taken, and
-``grid_tdata``, ``grid_tlast`` and ``grid_tuser`` do not change while a beat
-waits. Back-pressure of any length and pattern is allowed. With ``grid_tready`` held high,
+epoch, before aging. ``grid_tvalid`` stays high until the beat is taken or a
+reset takes effect, and ``grid_tdata``, ``grid_tlast`` and ``grid_tuser`` do
+not change while a beat waits. Back-pressure of any length and pattern is allowed. With ``grid_tready`` held high,
 the 1024 beats of a pass leave on consecutive cycles.
 
 Stream timing
@@ -301,8 +301,11 @@ For a beat of radar ``i`` with timestamp ``t``:
    moves the watermark, so a radar that sends only weak detections does not
    hold the merger.
 
-``SNR_MIN`` is sampled when the beat leaves the input buffer. Every beat waits
-for room in its radar's queue, including one that will be dropped. The
+A beat leaves the input buffer at the ``clk`` edge after it is taken, unless
+it waits for room in its radar's queue or behind another beat, and a head
+refill can delay it by one cycle. Every beat waits for room in its radar's
+queue, including one that will be dropped. ``SNR_MIN`` is sampled when the
+beat leaves the input buffer. The
 radar's timeout counter restarts when a beat of that radar leaves the input
 buffer and at arming. A radar is timed out when its counter has reached
 ``TIMEOUT`` cycles of ``clk``. A radar's watermark valid bit is cleared when
@@ -320,10 +323,10 @@ behaves exactly as without the register.
 
 A write of ``RADAR_ENABLE`` follows the other read-write registers: it needs
 ``cfg_wstrb`` all ones, it is not drained, bits [31:4] are ignored and read as
-zero, and it takes effect no later than the edge at which its response
-becomes valid. The ``clk`` side takes the register through one register of its
-own clock in every cycle, so a beat that reaches the head of the input buffer
-within two ``clk`` cycles of that edge may see either value.
+zero, and it lands at the edge at which its response becomes valid. The
+``clk`` side takes the register through one register of its own clock in every
+cycle, so a beat that reaches the head of the input buffer within two ``clk``
+cycles of that edge may see either value.
 
 While bit ``i`` is clear, radar ``i`` is disabled:
 
@@ -336,10 +339,11 @@ While bit ``i`` is clear, radar ``i`` is disabled:
 - The radar's timeout counter is held at zero, as while the block is
   disarmed, so that setting the bit again starts its count from zero and the
   merger waits up to ``TIMEOUT`` cycles for the radar's first beat.
-- The radar is timed out from the cycle after its bit is seen clear with its
-  queue empty, counting the entries still inside ingress (the count of the
-  full rule). The merger's release and close rules, the clearing of the
-  watermark valid bit and ``STATUS`` bit 6 read "timed out" this way.
+- While the block is armed, the radar is timed out from the cycle after its
+  bit is seen clear with its queue empty, counting the entries still inside
+  ingress (the count of the full rule). The merger's release and close rules,
+  the clearing of the watermark valid bit and ``STATUS`` bit 6 read "timed
+  out" this way.
 
 A beat that has left the input buffer before its radar is disabled is
 therefore written or dropped by the usual rules and merged by them, and its
@@ -349,13 +353,13 @@ disable can never make such a beat late.
 The register meets the rest of the block as follows. An epoch may close as
 soon as every disabled radar has emptied its queue, since such a radar no
 longer holds the close. A close still needs a radar with a head or a valid
-watermark at or after the epoch end, so while every radar is disabled with an
-empty queue no epoch closes and ``STATUS`` bit 6 is high; the next close
-follows once an enabled radar's detections reach the epoch end. A write of
-``RADAR_ENABLE`` while a drained write waits is not accepted until that write
-is answered. A ``clk`` reset leaves the register as it is, and after the
-reset the ``clk`` side takes its value again, so a disabled radar stays
-disabled. ``rst_cfg_n`` sets the register to 0xF.
+watermark at or after the epoch end, so while the block is armed and every
+radar is disabled with an empty queue no epoch closes and ``STATUS`` bit 6 is
+high. The next close follows once an enabled radar's detections reach the
+epoch end. A write of ``RADAR_ENABLE`` while a drained write waits is not
+accepted until that write is answered. A ``clk`` reset leaves the register as
+it is, and after the reset the ``clk`` side takes its value again, so a
+disabled radar stays disabled. ``rst_cfg_n`` sets the register to 0xF.
 
 Queues
 ~~~~~~
@@ -402,13 +406,15 @@ and at least one radar has a head or a valid watermark at or after ``E``. A
 detection at exactly ``E`` therefore belongs to the next epoch. At the close
 the merger issues a close token behind the last detection, the release floor
 becomes ``E``, and ``E`` advances by ``EPOCH_LEN``. ``EPOCH_LEN`` and
-``TIMEOUT`` are taken at arming and at each close, and ``EPOCH_END0`` only at
-arming. The committed ego set is taken at arming and at each close, so a
-``COMMIT_EGO`` within a few cycles of a close may apply to either epoch.
+``TIMEOUT`` are taken at arming and at each close, so a write within a few
+cycles of a close may apply at that close or the next. ``EPOCH_END0`` is taken
+only at arming. The committed ego set is taken at arming and at each close,
+so a ``COMMIT_EGO`` within a few cycles of a close may apply to either epoch.
 
-While every radar is timed out with an empty queue, the epoch cannot close,
-and ``STATUS`` bit 6 is high. When detections return after a silence of
-``N`` epoch lengths, ``N`` passes of an empty epoch follow back to back. After
+While the block is armed and every radar is timed out with an empty queue,
+the epoch cannot close, and ``STATUS`` bit 6 is high. When detections return
+after a silence of ``N`` epoch lengths, ``N`` passes of an empty epoch follow
+back to back. After
 a silence of more than 2^31 us of corrected time software must reset the
 ``clk`` side and arm again, since times can no longer be compared with the
 epoch end.
@@ -469,9 +475,9 @@ The footprint is 8 by 8 cells, rows ``row - 4`` to ``row + 3`` and columns
 
 Cells outside the grid are left alone. A footprint row outside the grid
 (row below 0 or above 255) writes nothing, but it still takes its slots and
-counts as written in ``UPDATE_ROWS``, and a detection whose footprint lies
-wholly outside the grid still counts in ``LATENCY``. The detections of an epoch update the
-grid in release order. Every cell of one footprint is updated once, so the
+counts as written in ``UPDATE_ROWS`` and ``UPDATE_CYCLES``, and a detection
+whose footprint lies wholly outside the grid still counts in ``LATENCY``. The
+detections of an epoch update the grid in release order. Every cell of one footprint is updated once, so the
 order of rows inside a footprint does not change the result.
 
 Grid pass and aging
@@ -516,14 +522,16 @@ Reset and start
      - the ``clk`` domain is reset: the input buffer, ingress, queues, merger,
        pipeline, rasterizer and stream-out are emptied, watermarks, floor and
        epoch are invalid, counters and ``LATENCY`` are cleared, the block is
-       disarmed. When it ends, the grid is cleared to zero, which takes at most 300 cycles.
-       The ``clk_cfg`` side accepts no write while the ``clk`` side is in
+       disarmed. Registers, shadows, committed sets and tables keep their
+       values. When it ends, the grid is cleared to zero, which takes at most
+       300 cycles. The ``clk_cfg`` side accepts no write while the ``clk`` side is in
        reset, and a read still answers.
      - 8 cycles of ``clk``
    * - ``rst_cfg_n`` low
      - every register, shadow and table takes its default, the AXI4-Lite
-       slave is idle and accepts nothing, and the ``clk`` side does all that
-       a ``clk`` reset does, including the grid clear after it ends.
+       slave is idle and accepts nothing, an access whose response has not
+       been taken is dropped, and the ``clk`` side does all that a ``clk``
+       reset does, including the grid clear after it ends.
      - 8 cycles of ``clk_cfg``
 
 Both resets are asynchronous at the ports and act after a two-stage
@@ -536,13 +544,16 @@ timeout counter. ``START`` while armed has no effect. ``START`` stays pending
 until the ``clk`` side has armed, so a ``START`` that is answered and then
 meets a ``clk`` reset arms the block once that reset and its clear end.
 
-A ``clk`` reset takes effect at the third rising edge of ``clk`` after
-``rst_n`` falls, and the register block sees it at most two ``clk_cfg`` edges
-later. A ``START`` accepted in that window either arms the block before the
-reset, and is then lost, or is still pending and arms it after the reset:
-both outcomes are allowed. Beats accepted in the cycles before the reset takes
-effect are discarded. Software writes ``START`` after ``STATUS`` shows the
-``clk`` side out of reset and the clear done.
+A ``clk`` reset takes effect at the fourth rising edge of ``clk`` after
+``rst_n`` falls. ``det_tready`` and ``grid_tvalid`` are low from that edge,
+and the register block sees the reset at most two ``clk_cfg`` edges later. A
+``START`` accepted in that window either arms the block before the reset, and
+is then lost, or is still pending and arms it after the reset. Both outcomes
+are allowed. Beats taken up to that edge are discarded, and a pass that is
+open ends without its last beat. A ``clk_cfg`` reset takes effect at the third
+rising edge of ``clk_cfg`` after ``rst_cfg_n`` falls, on the register side
+and on the ``clk`` side alike. Software writes ``START`` after ``STATUS``
+shows the ``clk`` side out of reset and the clear done.
 
 Registers
 ---------
@@ -577,7 +588,9 @@ read back sign-extended.
      - RO
      - see bits
      - [0] armed, [1] grid clear running, [2] pass running, [3] ``START`` pending,
-       [4] ``clk`` side in reset, [5] drain running, [6] every radar timed out
+       [4] ``clk`` side in reset, [5] drain running (in reads taken from the
+       second ``clk_cfg`` edge after a drained write is taken up to the edge
+       of its response, both included), [6] armed, and every radar timed out
        with an empty queue, [11:8] ``LANES``
    * - 0x00C
      - ``EPOCH_END0``
@@ -594,7 +607,8 @@ read back sign-extended.
      - RW
      - 1000000
      - [23:0] cycles of ``clk`` of silence after which a radar is timed out,
-       64 or more; a lower value is refused (see Timeout by grade)
+       64 or more. A lower value is refused, and bits [31:24] are ignored (see
+       Timeout by grade)
    * - 0x018
      - ``AGING``
      - RW
@@ -769,13 +783,16 @@ a mixture. A drained write while the block is disarmed is answered within a
 few cycles, and otherwise once the last released detection has been written,
 at most 40 cycles of ``clk`` after its release. Reads are served while a
 drained write is held, and read the old value of the written register. A
-drained write that meets a ``clk`` reset is applied and answered after that
-reset ends.
+drained write whose drain has not completed when a ``clk`` reset takes effect
+is applied and answered after that reset ends. One whose drain has completed
+is answered at once, during the reset if it has begun.
 
 The slave takes a request on the ``clk_cfg`` edge at which its valid and ready
-are both high. A write takes effect no later than the edge at which its
-response becomes valid, and a read taken at or after that edge returns the new
-value.
+are both high. A read returns the register's value from before the edge at
+which it is taken. A write lands at the edge at which its response becomes
+valid, which for a write that is not drained is the edge at which it is taken.
+A read taken at or before that edge returns the old value, and one taken after
+it the new value.
 
 Where requests meet
 -------------------
@@ -786,10 +803,11 @@ Where requests meet
    * - case
      - outcome
    * - AXI4-Lite read and write valid in the same cycle, any addresses
-     - the read returns the old value of the written register
+     - the read returns the value from before the edge at which the read is
+       taken
    * - a write address without its data, or data without an address
-     - nothing is accepted until both are valid; ``cfg_awready`` and
-       ``cfg_wready`` rise together
+     - nothing is accepted until both are valid, and ``cfg_awready`` and
+       ``cfg_wready`` are equal in every cycle
    * - a second write while a drained write waits
      - not accepted until the first is answered
    * - a table or pose write during saturated traffic
