@@ -1099,3 +1099,28 @@ it.
      - Listed as missed in ``signoff/pending`` and the README, with the
        attempts in the closure record; the own checks fail on it.
      - ``make own-targets``
+
+Review of the hand-off views
+----------------------------
+
+The delivered views of releases 2.1, 3.0 and 4.1 were timed in OpenSTA as an
+SoC reads them, with the netlist, the parasitics and the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 109
+     - The shift constraints held ``scan_en`` at its port, so OpenSTA passed
+       no clock edge through a clock gate and timed 2,447 of the L's 9,944
+       scan inputs for hold (2,453 of 9,948 on the split-bank L).
+     - major
+     - The shift files hold the scan enable pin of each scan flop on the
+       ``scan_en`` tree and leave the port and the clock gates free.
+     - ``make views-check`` on each layout (run views-shift) and ``make
+       views-check-bad``

@@ -377,6 +377,15 @@ cell, so their arcs start at the block's clock pins. The port delays of the
 constraints are numbers from the ideal clock edge that include the register
 clock arrival of their corner, so each corner has its own file.
 
+The shift constraints hold ``scan_en`` at 1 on the scan enable pin (``SE``) of
+every scan flop and leave the ``scan_en`` port and the clock gates free. A
+timer that holds the port at 1 passes no rising edge through a clock gate
+whose test enable is held, and would leave every register behind a gate
+untimed in shift. The spare flops, whose scan enables are tied off, are not
+held. With each delivered shift file, OpenSTA times the scan input of every
+scan flop for hold (9,944 on the L, 9,948 on the square and on the split-bank
+L, run views-shift).
+
 Spare cells
 -----------
 

@@ -67,7 +67,7 @@ $(views_stem)_tt.spef $(views_stem)_ff.spef: $(views_stem)_ss.spef
 define views_corner_mode
 $(views_work)/$(3)_$(2)_$(1)_referenced.sdc: $(views_stem)_$(1).spef $(views_database) constraints/$(3)_$(2).sdc \
   flow/views_constraints.tcl
-	VIEWS_SPEF=$(views_stem)_$(1).spef VIEWS_MODE_SDC=$(abspath constraints/$(3)_$(2).sdc) VIEWS_OUT=$$@ \
+	VIEWS_SPEF=$(views_stem)_$(1).spef VIEWS_MODE_SDC=$(abspath constraints/$(3)_$(2).sdc) VIEWS_MODE=$(2) VIEWS_OUT=$$@ \
 	  $$(call views_session,$(1),views_constraints.tcl,constraints_$(3)_$(2)_$(1))
 
 $(views_dir)/$(3)_$(2)_$(1).sdc $(views_work)/$(3)_$(2)_$(1).slacks &: $(views_work)/$(3)_$(2)_$(1)_referenced.sdc \
@@ -89,19 +89,26 @@ $(foreach grade,$(views_grades),$(foreach corner,$(views_corners),$(foreach mode
   $(eval $(call views_corner_mode,$(corner),$(mode),$(grade))))))
 
 # read-back check of the views, by default the built ones
+# The shift files are timed on the netlist with the kit's Liberty of each corner, as the flow reads it.
 VIEWS_CHECK_LEF ?= $(views_stem).lef
 VIEWS_CHECK_LIBS ?= $(foreach corner,$(views_corners),$(views_stem)_$(corner).lib)
+views_cell_libs = $(shell $(ORFS_MAKE) CORNER=$(views_platform_$(1)) print-LIB_FILES 2> /dev/null | sed -n 's/^LIB_FILES: //p')
 views_check = python3 scripts/check_views.py --lef $(1) --tech-lef $(views_tech_lef) --work $(views_work)/check \
+  --netlist $(views_stem).v \
   $(foreach corner,$(views_corners),--lib $(corner)=$(or $(filter %_$(corner).lib,$(2)),$(views_stem)_$(corner).lib) \
-    --sdc $(corner)=$(views_dir)/$(views_model_grade)_func_$(corner).sdc)
+    --sdc $(corner)=$(views_dir)/$(views_model_grade)_func_$(corner).sdc --spef $(corner)=$(views_stem)_$(corner).spef \
+    $(foreach grade,$(views_grades),\
+      --shift-sdc $(corner)=$(or $(filter %/$(grade)_shift_$(corner).sdc,$(3)),$(views_dir)/$(grade)_shift_$(corner).sdc)) \
+    $(foreach library,$(call views_cell_libs,$(corner)),--cell-lib $(corner)=$(library)))
 
 views-check: $(views_files)
 	$(call views_check,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS))
 
-# The check must fail on each of three damaged copies: a detection pin moved into the die, a Liberty pin
-# that the LEF lacks, and a setup time that no budget leaves room for.
+# The check must fail on each of four damaged copies: a detection pin moved into the die, a Liberty pin
+# that the LEF lacks, a setup time that no budget leaves room for, and shift constraints that hold scan_en
+# at its port.
 views_bad := $(views_work)/bad
-views_check_fails = { $(call views_check,$(1),$(2)) > $(3).log 2>&1; } \
+views_check_fails = { $(call views_check,$(1),$(2),$(5)) > $(3).log 2>&1; } \
   && { echo "views check passed on $(3)"; exit 1; } \
   || { grep -q '$(4)' $(3).log && grep '$(4)' $(3).log; }
 
@@ -116,7 +123,10 @@ views-check-bad: $(views_files)
 	  { print }' $(views_stem)_ss.lib > $(views_bad)/late_setup_ss.lib
 	@$(call views_check_fails,$(views_bad)/moved_pin.lef,$(VIEWS_CHECK_LIBS),$(views_bad)/moved_pin,off their edge: 1)
 	@$(call views_check_fails,$(VIEWS_CHECK_LEF),$(views_bad)/extra_pin_ss.lib,$(views_bad)/extra_pin,not in the LEF: spare_in)
+	{ cat $(views_dir)/$(views_model_grade)_shift_ss.sdc; echo 'set_case_analysis 1 [get_ports {scan_en}]'; } \
+	  > $(views_bad)/$(views_model_grade)_shift_ss.sdc
 	@$(call views_check_fails,$(VIEWS_CHECK_LEF),$(views_bad)/late_setup_ss.lib,$(views_bad)/late_setup,FAIL ss: .* unmet)
+	@$(call views_check_fails,$(VIEWS_CHECK_LEF),$(VIEWS_CHECK_LIBS),$(views_bad)/port_scan_en,FAIL ss: $(views_model_grade)_shift_ss.sdc times,$(views_bad)/$(views_model_grade)_shift_ss.sdc)
 	@echo "views check failed on each damaged copy"
 
 # copies of the abstract and the timing models for the repository

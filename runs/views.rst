@@ -26,7 +26,7 @@ The whole run takes about a minute, in 16 sessions of the router.
      - one extraction, since the kit's rules hold one process corner
    * - constraints
      - ``egf_func_CORNER.sdc``, ``egf_shift_CORNER.sdc``
-     - the committed constraints on the final layout, with the port delays as numbers
+     - the committed constraints on the final layout, with the port delays as numbers, and in shift with ``scan_en`` held at the scan flops
    * - timing models
      - ``egf_ss.lib``, ``egf_tt.lib``, ``egf_ff.lib``
      - a session with that corner alone and the functional constraints as numbers
@@ -153,6 +153,78 @@ the reference slack of ``det_tvalid`` was lowered by 10 ps in its input:
    views: func ss, 892 port slacks from numbers: at most 10.00 ps better, 46.87 ps worse than from reference pins
    Error: views_timing.tcl, 34 views: the port delays as numbers time the ports more kindly than the committed constraints
 
+Shift constraints
+-----------------
+
+Run views-shift wrote the views of the three final layouts again (release
+2.1's L, whose final DEF is f037d40d, the square's b524df06 and the split-bank
+L's 7dd60d6a, all rebuilt equal by sha256 at 8 threads) and ran ``make
+views-check`` on each. The abstracts, the timing models and the functional
+constraints came out equal to the earlier files byte for byte. Only the
+shift constraints changed.
+
+The check now times each delivered shift file in OpenSTA with the delivered
+netlist, the parasitics of its corner and the kit's Liberty, and counts the
+scan flops whose scan input gets a hold check. Scan flops are the cells whose
+scan enable hangs on the ``scan_en`` tree of buffers and inverters, so the
+spare flops, whose enables are tied off, are not counted. On the files that
+the views flow wrote before, which held ``scan_en`` at 1 on its port, the
+check failed at every corner and grade:
+
+.. code-block:: text
+
+   FAIL ss: egf_1200_shift_ss.sdc times 2447 of 9944 scan flops' scan inputs for hold (worst 33.1 ps); 156 cells with a scan input are off the scan_en tree
+   FAIL ff: egf_split_shift_ff.sdc times 2453 of 9948 scan flops' scan inputs for hold (worst 15.1 ps); 177 cells with a scan input are off the scan_en tree
+
+The kit's clock gate passes no rising clock edge once its test enable is held
+at 1, so OpenSTA propagated no clock past any of the 106 gates, and every
+register behind a gate had no hold check. The views flow
+(``flow/views_constraints.tcl``) now writes the shift files as the flow times
+shift: the port and the gates stay free, and case analysis holds the scan
+enable pin of each scan flop at 1. Each shift file carries about 9,950 such
+lines. The committed shift constraints are unchanged, so sign-off's timing
+was not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - scan flops
+     - timed before
+     - timed after
+     - worst shift hold, SS / TT / FF (ps)
+   * - release 2.1, L (both grades)
+     - 9,944
+     - 2,447
+     - 9,944
+     - 27.4 / 16.1 / 8.3
+   * - release 3.0, square
+     - 9,948
+     - not run
+     - 9,948
+     - 26.7 / 14.8 / 6.1
+   * - release 4.1, split-bank L
+     - 9,948
+     - 2,453
+     - 9,948
+     - 37.0 / 22.4 / 15.0
+
+The worst hold from the delivered files lies up to 5.7 ps below the earlier
+files' at SS, since the registers behind the gates are now among the timed
+ones. The square's worst at FF, 6.1 ps, lies 2.6 ps below sign-off's +8.7 ps.
+It is the path from ``scan_in[3]`` into a ``clk`` register, timed against the
+port's ``clk_cfg`` budget, whose delay is a number from the ideal edge
+(100.8 ps) while the capturing clock arrives 151.7 ps late. ``make views-check-bad`` gained a fourth damaged copy, the SS shift
+file of the 1.2 GHz grade with ``scan_en`` held at its port again, and the
+check failed on it:
+
+.. code-block:: text
+
+   FAIL ss: egf_1200_shift_ss.sdc times 2447 of 9944 scan flops' scan inputs for hold (worst 33.1 ps); 156 cells with a scan input are off the scan_en tree
+
+The square's earlier shift files were not kept, so its count before the change
+was not taken.
+
 Sign-off's ``rebuilt`` check was run alone on a copy of the configuration with
 the two ``[[rebuilt]]`` entries for ``views/``, and passed 4 of 4 items.
 
@@ -160,8 +232,9 @@ Not checked
 -----------
 
 - The abstract against the GDS, and a route into its pin openings at a top.
-- Hold and the minimum delay arcs of the timing models, and the shift
-  constraints, which the read-back check does not read.
+- Hold and the minimum delay arcs of the timing models. The shift
+  constraints are read only for the scan inputs that they time, not for
+  their port budgets.
 - 70 ports with a budget have no arc in the models. They are the 60 unread
   inputs and the 2 constant outputs that the sign-off configuration allows,
   and the 8 scan outputs, which are held low in functional mode. The check

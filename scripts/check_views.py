@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Read the hand-off views of egf back: outline, pin edges, Liberty pins and port budgets."""
+"""Read the hand-off views of egf back: outline, pin edges, Liberty pins, port budgets and shift timing."""
 
 import argparse
+import concurrent.futures
 import math
 import os
 import re
@@ -240,6 +241,49 @@ def openroad_checks(path, tech_copy, libraries, work, lef, report):
                  f"and {len(libraries)} Liberty files")
 
 
+def shift_session(netlist, cell_libraries, spef, sdc):
+    script = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_views_shift.tcl")
+    environment = dict(os.environ, SHIFT_LIBS=" ".join(cell_libraries), SHIFT_NETLIST=netlist, SHIFT_SPEF=spef,
+                       SHIFT_SDC=sdc)
+    try:
+        return subprocess.run(["sta", "-no_splash", "-exit", script], capture_output=True, text=True, timeout=1800,
+                              env=environment)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        return error
+
+
+def shift_checks(netlist, cell_libraries, spefs, shift_constraints, report):
+    # Every scan flop's scan input must get a hold check from each delivered shift file, read in the open
+    # timer as an SoC reads it: the delivered netlist, the kit's Liberty of the corner and the parasitics.
+    sessions = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=6) as pool:
+        for corner, paths in sorted(shift_constraints.items()):
+            if not cell_libraries.get(corner) or corner not in spefs:
+                report.check(False, f"{corner}: Liberty files and parasitics for the shift timing")
+                continue
+            for path in paths:
+                sessions[(corner, path)] = pool.submit(shift_session, os.path.abspath(netlist),
+                                                       [os.path.abspath(library) for library in cell_libraries[corner]],
+                                                       os.path.abspath(spefs[corner]), os.path.abspath(path))
+    for (corner, path), future in sessions.items():
+        run = future.result()
+        what = f"{corner}: {os.path.basename(path)}"
+        if not isinstance(run, subprocess.CompletedProcess):
+            report.check(False, f"{what}: the timer did not run: {run}")
+            continue
+        found = re.search(r"^shift count: (\d+) (\d+) (\d+) (\S+)$", run.stdout, re.M)
+        errors = re.findall(r"^Error.*$", run.stdout + run.stderr, re.M)
+        if run.returncode != 0 or not found or errors:
+            report.check(False, f"{what}: the timer failed (exit {run.returncode}): "
+                         f"{(errors or [run.stderr.strip() or run.stdout.strip()[-200:]])[-1:]}")
+            continue
+        flops, inputs, timed, worst = int(found.group(1)), int(found.group(2)), int(found.group(3)), float(found.group(4))
+        report.check(flops > 0 and timed == flops,
+                     f"{what} times {timed} of {flops} scan flops' scan inputs for hold"
+                     + (f" (worst {worst:.1f} ps)" if timed else "")
+                     + f"; {inputs - flops} cells with a scan input are off the scan_en tree")
+
+
 def parse_liberty(path):
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
     text = text.replace("\\\n", " ")
@@ -437,14 +481,29 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--lib", action="append", default=[], help="CORNER=PATH")
     parser.add_argument("--sdc", action="append", default=[], help="CORNER=PATH, the functional constraints")
+    parser.add_argument("--shift-sdc", action="append", default=[], help="CORNER=PATH, a shift mode constraint file")
+    parser.add_argument("--cell-lib", action="append", default=[], help="CORNER=PATH, the kit's and the SRAMs' Liberty")
+    parser.add_argument("--spef", action="append", default=[], help="CORNER=PATH")
+    parser.add_argument("--netlist", help="the netlist of the hand-off views")
     parser.add_argument("--slew", type=float, default=80.0, help="largest clock and data slew at the ports, in ps")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
     libraries = dict(entry.split("=", 1) for entry in args.lib)
     constraints = dict(entry.split("=", 1) for entry in args.sdc)
+    shift_constraints = {}
+    for entry in args.shift_sdc:
+        corner, path = entry.split("=", 1)
+        shift_constraints.setdefault(corner, []).append(path)
+    cell_libraries = {}
+    for entry in args.cell_lib:
+        corner, path = entry.split("=", 1)
+        cell_libraries.setdefault(corner, []).append(path)
+    spefs = dict(entry.split("=", 1) for entry in args.spef)
 
     report = Report()
-    for path in [args.lef, args.tech_lef, *libraries.values(), *constraints.values()]:
+    shift_files = [path for paths in shift_constraints.values() for path in paths]
+    shift_inputs = [args.netlist or "the netlist", *spefs.values(), *[path for paths in cell_libraries.values() for path in paths]]
+    for path in [args.lef, args.tech_lef, *libraries.values(), *constraints.values(), *shift_files, *shift_inputs]:
         if not os.path.isfile(path):
             report.check(False, f"{path} is missing")
     if report.failed:
@@ -452,6 +511,8 @@ def main():
         return 1
     report.check(bool(libraries) and set(libraries) == set(constraints),
                  f"Liberty and constraints for the corners {sorted(libraries)}")
+    report.check(set(shift_constraints) == set(libraries),
+                 f"shift constraints for the corners {sorted(shift_constraints)}")
 
     lef = read_lef(args.lef)
     outline = outline_checks(lef, report)
@@ -466,6 +527,7 @@ def main():
     for corner in sorted(libraries):
         if corner in constraints:
             budget_checks(corner, libraries[corner], constraints[corner], lef, args.slew, report)
+    shift_checks(args.netlist, cell_libraries, spefs, shift_constraints, report)
 
     if report.failed:
         print(f"views check failed: {report.failed} checks")
