@@ -68,6 +68,18 @@ after the release (stacks taken off beside them, 7 and 9 edges; bank 2
 alone turned, whose update logic put the skid gates 60.6 ps short after the
 tree's repair), are in the closure record at 833 ps; none was routed.
 
+The hand-off shift constraints of releases 2.1 (both grades), 3.0 and 4.1
+hold `scan_en` at 1 on the scan enable pin of each scan flop and leave its
+port and the clock gates free (commit `a11445b`, run views-shift,
+`runs/views.rst`). The files written before held the port, so OpenSTA passed
+no clock through a clock gate and timed only 2,447 of the L's 9,944 scan
+inputs for hold. The views check now times each delivered shift file in
+OpenSTA with the delivered netlist, parasitics and the kit's Liberty, and
+passed on all three final layouts (rebuilt equal by sha256) with every scan
+input timed; it fails on a shift file that holds the port. The abstracts,
+timing models, functional constraints, committed shift constraints and
+layouts are unchanged, so the sign-off figures above stand.
+
 Release 2.0's layout stays buildable from commit `49cd5f5`, the last that
 builds it: `git checkout 49cd5f5` and `make signoff` rebuild it and its
 sign-off (release 2.0 itself is commit `77a83be`). With today's lock copied
@@ -295,7 +307,7 @@ in CI; it is not laid out at 833 ps.
 ## Using it
 
 The project needs the ASAP7 kit and OpenROAD-flow-scripts in `$FLOW_HOME`,
-Verilator, OpenROAD, KLayout, Python 3 and the `signoff` command, which is the
+Verilator, OpenROAD with OpenSTA (`sta`), KLayout, Python 3 and the `signoff` command, which is the
 project's sign-off. Synthesis, the router, the simulator and the equivalence
 checker are the team tools named in `tools/README.rst`.
 
@@ -317,6 +329,7 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
 | `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square, `signoff/egf_split.toml` on the split-bank L, after its own synthesis and digest), the project's own scripts and the views check, and last the cycle check |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq`, or the split-bank L's into `build/views_split` |
+| `make views-check`, `make views-check-bad` | the built views read back: the abstract's outline and pins (own parser, KLayout, OpenROAD), the Liberty pins and port budgets, and each shift constraint file timed in OpenSTA on the delivered netlist, where every scan flop's scan input must get a hold check; the second must fail on a pin moved into the die, a Liberty pin that the LEF lacks, a setup time that no budget allows, and a shift file that holds `scan_en` at its port |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match (on the L also each clock's mean insertion within 5 ps of release 2.0's); on the L and with `LAYOUT=egf_split` also the layout targets that sign-off gives no figure for (cells added and cell area without the spares, the global route's overflow, each rail's drop against release 2.0's at each grade, and on the L each layer's reserve and the count against release 2.0's 172) |
 | `make own-targets-bad`, `make own-clock-bad` | the layout target check must fail on a cell count over its bound, a global route that ends with an edge over, a drop over its rail's bound, a missing spare report, and on the L a log with M6's reserve at 0 and a count of 172; the clock check must fail on a reference insertion moved by 10 ps |
 | `make layout-lower-band` | the nets on M6 across each inner bank's lower band and the free M6 tracks of its gcell edges at global route (an estimate from the guides) |
