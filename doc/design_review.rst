@@ -1118,7 +1118,8 @@ SoC reads them, with the netlist, the parasitics and the kit's Liberty.
    * - 109
      - The shift constraints held ``scan_en`` at its port, so OpenSTA passed
        no clock edge through a clock gate and timed 2,447 of the L's 9,944
-       scan inputs for hold (2,453 of 9,948 on the split-bank L).
+       scan inputs for hold (2,452 and 2,453 of 9,948 on the square and the
+       split-bank L).
      - major
      - The shift files hold the scan enable pin of each scan flop on the
        ``scan_en`` tree and leave the port and the clock gates free.

@@ -200,7 +200,7 @@ was not run again.
      - 27.4 / 16.1 / 8.3
    * - release 3.0, square
      - 9,948
-     - not run
+     - 2,452
      - 9,948
      - 26.7 / 14.8 / 6.1
    * - release 4.1, split-bank L
@@ -222,8 +222,10 @@ check failed on it:
 
    FAIL ss: egf_1200_shift_ss.sdc times 2447 of 9944 scan flops' scan inputs for hold (worst 33.1 ps); 156 cells with a scan input are off the scan_en tree
 
-The square's earlier shift files were not kept, so its count before the change
-was not taken.
+The square's earlier files were written again for the count before the change,
+from a checkout of the views flow before it (commit ``4dacb1c``) on the same
+final layout, and their timing models and functional constraints came out
+equal to the new ones.
 
 Sign-off's ``rebuilt`` check was run alone on a copy of the configuration with
 the two ``[[rebuilt]]`` entries for ``views/``, and passed 4 of 4 items.
