@@ -344,12 +344,12 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-congestion-picture` | the global route's demand from the route guides (the L's on M6 in `runs/egf_congestion.png`, the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `0d4cc66`,
-with an environment of PATH and an empty HOME alone, it passed in 1,197 s
-and left 2,384 MB in its build folder (run release-2.1-ci2); on the same
-machine a clean clone of `60c9414`, whose `make bench-gates` still ran its
-patches one after another, took 1,388 s, and on an earlier machine
-`7058e01` took 944 s. The two synthesized netlists, the three placements and
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `b7ed09e`,
+with an environment of PATH and an empty HOME alone, it passed in 923 s and
+left 2,385 MB in its build folder (run views-shift-ci). A clean clone of
+`0d4cc66` took 1,197 s on another machine (run release-2.1-ci2), where
+`60c9414`, whose `make bench-gates` still ran its patches one after another,
+took 1,388 s. The two synthesized netlists, the three placements and
 the proofs of the two placed netlists each run side by side, one make each
 at THREADS=4, and `make bench-gates` runs three patches at a time.
 Each Verilator build keeps only its executable and each equivalence run drops
