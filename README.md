@@ -347,7 +347,7 @@ checker are the team tools named in `tools/README.rst`.
 CI runs `.ci/run`, which calls `make ci`. From a clean clone of `b7ed09e`,
 with an environment of PATH and an empty HOME alone, it passed in 923 s and
 left 2,385 MB in its build folder (run views-shift-ci). A clean clone of
-`0d4cc66` took 1,197 s on another machine (run release-2.1-ci2), where
+`0d4cc66` took 1,197 s in an earlier session (run release-2.1-ci2), where
 `60c9414`, whose `make bench-gates` still ran its patches one after another,
 took 1,388 s. The two synthesized netlists, the three placements and
 the proofs of the two placed netlists each run side by side, one make each
