@@ -179,3 +179,4 @@ release-2.1-ci1,"clean clone of 60c9414, PATH and an empty HOME",make ci (.ci/ru
 release-2.1-ci2,"clean clone of 0d4cc66, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 1197 s; 2384 MB in the build folder; make bench-gates three patches at a time
 views-shift,release 2.0's netlist (fad72045) and the split-bank netlist (cd4d136b),make views and make views-check on the final layouts of releases 2.1 (L; both grades) and 3.0 (square) and 4.1 (split-bank L),,,+8.3 (FF shift; square +6.1; split-bank L +15.0),,,,,"final DEFs rebuilt equal by sha256 at 8 threads (f037d40d, b524df06, 7dd60d6a); shift files hold scan_en at the scan flops: OpenSTA times 9944 of 9944 (L), 9948 of 9948 (square, split-bank L) scan inputs for hold, against 2447 (L), 2452 (square) and 2453 (split-bank L) with the earlier files; abstracts, timing models and functional constraints equal byte for byte; views check and views-check-bad (four damaged copies) pass"
 views-shift-ci,"clean clone of b7ed09e, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 923 s; 2385 MB in the build folder
+views-shift-clean,synthesis from a clean clone of a14fca3 (digests fad72045 and cd4d136b),make signoff (all four configurations),+21.6 (egf_1200),0.0,+7.9,2 edges (M6) on the L; 1 edge on the split-bank L,0,,,"empty build folder and HOME, 8 threads, 7902 s; final DEFs equal by sha256 (f037d40d, b524df06, 7dd60d6a); SIGNOFF PASS 29 checks under egf_1200, egf, egf_sq and egf_split with record checks 18/18, 18/18, 17/17, 18/18; views checks pass with every scan input timed; copies' proofs, netlist cycle checks (13 of 13 each), RTL cycle check and its bad input pass; exit 2 only from the layout targets checks of the L and the split-bank L"

@@ -227,6 +227,11 @@ from a checkout of the views flow before it (commit ``4dacb1c``) on the same
 final layout, and their timing models and functional constraints came out
 equal to the new ones.
 
+``make signoff`` from a clean clone of ``a14fca3``, with an empty build folder
+and HOME at 8 threads (run views-shift-clean, 132 min), wrote the views of
+each layout again and passed the views check on all three with the same
+counts and worst slacks as above.
+
 Sign-off's ``rebuilt`` check was run alone on a copy of the configuration with
 the two ``[[rebuilt]]`` entries for ``views/``, and passed 4 of 4 items.
 

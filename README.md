@@ -78,7 +78,14 @@ OpenSTA with the delivered netlist, parasitics and the kit's Liberty, and
 passed on all three final layouts (rebuilt equal by sha256) with every scan
 input timed; it fails on a shift file that holds the port. The abstracts,
 timing models, functional constraints, committed shift constraints and
-layouts are unchanged, so the sign-off figures above stand.
+layouts are unchanged, so the sign-off figures above stand. `make signoff`
+from a clean clone of `a14fca3` with an empty build folder and HOME (132 min
+at 8 threads; run views-shift-clean) rebuilt both netlists and the three
+final DEFs equal by sha256, gave SIGNOFF PASS with 29 checks and passing
+record checks under all four configurations, passed the views check with
+every scan input timed, the copies' proofs and the cycle checks on each
+layout, and failed only on the listed global route rows of the L (2 edges)
+and the split-bank L (1 edge).
 
 Release 2.0's layout stays buildable from commit `49cd5f5`, the last that
 builds it: `git checkout 49cd5f5` and `make signoff` rebuild it and its
