@@ -480,4 +480,13 @@ with `make eco-layout` on the final one (specification, Metal-only change).
   so it accepts both outcomes (`runs/bench_eco.rst`).
 - Timing that touches the SRAMs, power and IR drop rest on the SRAMs'
   typical-only views and estimated power.
+- The flow's own shift timing holds the scan enable pin of every cell with a
+  scan input, the spare flops' tied-off pins included, while the delivered
+  shift files hold only the scan flops on the `scan_en` tree. The spare
+  flops' scan inputs are tied off too, so no timed path differs, but the
+  two readings are not the same.
+- The delivered shift files time the scan ports' budgets as numbers from
+  the ideal clock edge, so the square's worst shift hold from them at FF is
+  6.1 ps, 2.6 ps below sign-off's (a `scan_in` path timed against the
+  other clock's budget; `runs/views.rst`).
 - No locked limit was found to misstate the requirements.
