@@ -378,8 +378,9 @@ yet released or dropped. The candidate is the oldest head. Between equal
 times the lower radar number wins.
 
 A head that is before the release floor is dropped and counted in
-``DROP_LATE[j]``, before the next release. Whether it is dropped during a
-pause is free. The release floor is valid from arming, and is then
+``DROP_LATE[j]``, before the next release or close, however far the heads
+lie apart. Where several heads are before the floor, the lowest radar's is
+dropped first. Whether it is dropped during a pause is free. The release floor is valid from arming, and is then
 ``EPOCH_END0 - EPOCH_LEN``. It becomes the time of each released
 detection and the epoch end at each close.
 

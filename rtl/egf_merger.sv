@@ -68,8 +68,14 @@ module egf_merger
   assign arm = start_req & ~armed & ~clearing;
 
   // stage A: pairwise order of the heads, lowest radar first among equal times
+  // A head before the release floor is taken first, the lowest radar's first, so that every such head is
+  // dropped before the next release or close. The heads left lie within 2^31 after the floor, where the
+  // pairwise order holds.
   logic [3:0][3:0] beats;
   logic [3:0]      wins;
+  logic [3:0]      late;
+  logic [3:0]      oldest;
+  logic [3:0]      late_first;
   logic [3:0]      first;
 
   for (genvar i = 0; i < RADARS; i++) begin : g_row
@@ -83,12 +89,20 @@ module egf_merger
       end
     end
     assign wins[i] = &beats[i];
+    assign late[i] = armed & head_valid[i] & ($signed(head_time[i] - floor_time) < 0);
   end
 
-  assign first[0] = wins[0];
-  assign first[1] = wins[1] & ~wins[0];
-  assign first[2] = wins[2] & ~wins[1] & ~wins[0];
-  assign first[3] = wins[3] & ~wins[2] & ~wins[1] & ~wins[0];
+  assign oldest[0] = wins[0];
+  assign oldest[1] = wins[1] & ~wins[0];
+  assign oldest[2] = wins[2] & ~wins[1] & ~wins[0];
+  assign oldest[3] = wins[3] & ~wins[2] & ~wins[1] & ~wins[0];
+
+  assign late_first[0] = late[0];
+  assign late_first[1] = late[1] & ~late[0];
+  assign late_first[2] = late[2] & ~late[1] & ~late[0];
+  assign late_first[3] = late[3] & ~late[2] & ~late[1] & ~late[0];
+
+  assign first = (|late) ? late_first : oldest;
 
   logic        a_valid;
   logic        a_found;
