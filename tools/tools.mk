@@ -30,6 +30,13 @@ $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(SYNTH_CELL_LIBS) $(SYNT
 grep -E '^(Error|Warning|Note: \[FLOW-04[02])' $(1)/synth.log || true
 endef
 
+# synthesis of a block of logic that an ECO adds: output folder, top, source, constraints
+define run_change_synthesis
+$(SYNTH_EXE) tools/synth_change.tcl $(1) $(2) $(3) $(4) $(THREADS) $(SYNTH_CELL_LIBS) > $(1)/synth.log 2>&1 \
+  || { tail -40 $(1)/synth.log; exit 1; }
+grep -E '^(Error|Warning|Note: \[FLOW-04[02])' $(1)/synth.log || true
+endef
+
 # simulator run of the testbench: log, top, file list, plusargs, seed, cache folder
 define run_simulation
 $(SIM_EXE) sim --threads $(THREADS) --build-threads $(THREADS) --cache $(6) -f $(3) --top $(2) --seed $(5) $(4) \
