@@ -25,10 +25,16 @@ SYNTH_NAME := synth
 
 # The split-bank derivative differs in its bank wrapper alone, so it has a file list, a synthesis and a
 # configuration of its own, and the other layouts keep release 2.0's netlist.
+# The layouts' base layers are built from the base netlist, whose merger is rtl/base/egf_merger.sv, and
+# the ECO on the routed base brings them to the netlist of the RTL.
+BASE_RTL_LIST := rtl/base/files.f
+BASE_SYNTH_NAME := synth_base
 ifeq ($(LAYOUT),egf_split)
 CONFIG := signoff/egf_split.toml
 RTL_LIST := rtl/split/files.f
 SYNTH_NAME := synth_split
+BASE_RTL_LIST := rtl/base/split_files.f
+BASE_SYNTH_NAME := synth_split_base
 endif
 MACRO_MODELS := tests/models/fakeram_256x128.v tests/models/fakeram7_256x256.v
 ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -169,9 +175,36 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-# The L and the square take release 2.0's synthesized netlist, and the split-bank derivative its own, so
-# each netlist's digest is held to the committed one, which make synth-digest-update writes. The check must
-# fail on a copy with one cell changed.
+# the base netlist of the layouts
+BASE_SYNTH_DIR := $(BUILD)/$(BASE_SYNTH_NAME)
+BASE_NETLIST := $(BASE_SYNTH_DIR)/egf.v
+BASE_RTL_FILES = $(shell sed -e 's|//.*||' $(BASE_RTL_LIST) 2>/dev/null)
+
+$(BASE_SYNTH_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,$(BASE_RTL_LIST) $(BASE_RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+
+$(BASE_NETLIST): $(BASE_SYNTH_DIR)/inputs.sha256
+	rm -rf $(BASE_SYNTH_DIR)/stages
+	$(call run_synthesis,$(BASE_SYNTH_DIR),$(BASE_RTL_LIST),$(FUNC_SDC))
+
+.PHONY: synth-base
+synth-base: $(BASE_NETLIST)
+
+# the logic that the ECO adds to the routed base's merger
+LATE_HEADS_DIR := $(BUILD)/late_heads
+LATE_HEADS_NETLIST := $(LATE_HEADS_DIR)/egf_late_heads.v
+
+$(LATE_HEADS_DIR)/inputs.sha256: FORCE
+	$(call hash_inputs,$@,eco/late_heads/change.sv eco/late_heads/change.sdc tools/synth_change.tcl tools/tools.mk)
+
+$(LATE_HEADS_NETLIST): $(LATE_HEADS_DIR)/inputs.sha256
+	$(call run_change_synthesis,$(LATE_HEADS_DIR),egf_late_heads,eco/late_heads/change.sv,eco/late_heads/change.sdc)
+
+layout-eco: $(LATE_HEADS_NETLIST)
+
+# The L and the square take release 2.0's synthesized netlist as their base, and the split-bank derivative
+# its own, so each base netlist's digest is held to the committed one, which make synth-digest-update
+# writes. The check must fail on a copy with one cell changed.
 SYNTH_DIGEST := $(if $(filter synth_split,$(SYNTH_NAME)),views/split/egf_split_synth.sha256,views/egf_synth.sha256)
 SYNTH_OWNER := $(if $(filter synth_split,$(SYNTH_NAME)),release 4.0's split-bank netlist,release 2.0's netlist)
 SYNTH_DIGEST_BAD := $(BUILD)/synth_digest_bad$(SYNTH_NAME:synth%=%)
@@ -179,31 +212,35 @@ synth_digest_check = expected=$$(grep -v '^\#' $(SYNTH_DIGEST) | cut -d' ' -f1);
   [ -n "$$expected" ] && [ "$$expected" = "$$actual" ]
 
 .PHONY: synth-digest synth-digest-update synth-digest-bad
-synth-digest: $(SYNTH_NETLIST)
-	@$(call synth_digest_check,$(SYNTH_NETLIST)) || { echo "FAIL synth-digest: $(SYNTH_NETLIST) is not $(SYNTH_OWNER)"; exit 1; }
-	@echo "synth-digest: $(SYNTH_NETLIST) is $(SYNTH_OWNER) ($$(cut -c1-16 <(sha256sum < $(SYNTH_NETLIST))))"
+synth-digest: $(BASE_NETLIST)
+	@$(call synth_digest_check,$(BASE_NETLIST)) || { echo "FAIL synth-digest: $(BASE_NETLIST) is not $(SYNTH_OWNER)"; exit 1; }
+	@echo "synth-digest: $(BASE_NETLIST) is $(SYNTH_OWNER) ($$(cut -c1-16 <(sha256sum < $(BASE_NETLIST))))"
 
-synth-digest-update: $(SYNTH_NETLIST)
+synth-digest-update: $(BASE_NETLIST)
 	@mkdir -p $(dir $(SYNTH_DIGEST))
-	{ echo '# written by make synth-digest-update: sha256 of the synthesized netlist that the layouts of its file list take'; \
-	  sha256sum < $(SYNTH_NETLIST) | sed -e 's| -$$| build/$(SYNTH_NAME)/egf.v|'; } > $(SYNTH_DIGEST)
+	{ echo '# written by make synth-digest-update: sha256 of the base netlist that the layouts of its file list take'; \
+	  sha256sum < $(BASE_NETLIST) | sed -e 's| -$$| build/$(BASE_SYNTH_NAME)/egf.v|'; } > $(SYNTH_DIGEST)
 
-synth-digest-bad: $(SYNTH_NETLIST)
+synth-digest-bad: $(BASE_NETLIST)
 	@mkdir -p $(SYNTH_DIGEST_BAD)
-	sed -e '0,/_ASAP7_75t_L/s/_ASAP7_75t_L/_ASAP7_75t_SL/' $(SYNTH_NETLIST) > $(SYNTH_DIGEST_BAD)/egf.v
+	sed -e '0,/_ASAP7_75t_L/s/_ASAP7_75t_L/_ASAP7_75t_SL/' $(BASE_NETLIST) > $(SYNTH_DIGEST_BAD)/egf.v
 	@if $(call synth_digest_check,$(SYNTH_DIGEST_BAD)/egf.v); then echo "FAIL synth-digest-bad: a changed netlist passed"; exit 1; fi
 	@echo "synth-digest-bad: a netlist with one cell changed fails the digest, as it must"
 
-# equivalence of a netlist with the RTL, by default the synthesized one
+# equivalence of a netlist with the RTL, by default the synthesized one; a netlist of the base with the
+# base RTL
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_NAME ?= $(SYNTH_NAME)
 EQUIV_DIR := $(BUILD)/equivalence/$(EQUIV_NAME)
+EQUIV_LIST ?= $(RTL_LIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_FILES = $(shell sed -e 's|//.*||' $(EQUIV_LIST) 2>/dev/null)
 
 $(BUILD)/equivalence/$(EQUIV_NAME).sha256: $(EQUIV_NETLIST) FORCE
-	$(call hash_inputs,$@,$(EQUIV_NETLIST) $(RTL_LIST) $(RTL_FILES) tools/equivalence.yaml tools/tools.mk tools/drop_ports.py)
+	$(call hash_inputs,$@,$(EQUIV_NETLIST) $(EQUIV_LIST) $(EQUIV_FILES) tools/equivalence.yaml tools/tools.mk tools/drop_ports.py)
 
 $(BUILD)/equivalence/$(EQUIV_NAME).passed: $(BUILD)/equivalence/$(EQUIV_NAME).sha256
-	$(call run_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(RTL_LIST),$(SYNTH_DIR)/stages)
+	$(call run_equivalence,$(EQUIV_DIR),$(EQUIV_NETLIST),$(EQUIV_LIST),$(EQUIV_STAGES))
 	touch $@
 
 equivalence: $(BUILD)/equivalence/$(EQUIV_NAME).passed
@@ -214,8 +251,8 @@ PLACED_DEF = $(layout_results)/3_place.def
 PLACED_NETLIST = $(layout_results)/3_place.v
 FLOW_FILES = $(wildcard flow/*.mk flow/*.tcl flow/*.py)
 
-$(layout_work)/placed.sha256: $(SYNTH_NETLIST) FORCE
-	$(call hash_inputs,$@,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_FILES),$(ORFS_MAKE))
+$(layout_work)/placed.sha256: $(BASE_NETLIST) FORCE
+	$(call hash_inputs,$@,$(BASE_NETLIST) $(FUNC_SDC) $(FLOW_FILES),$(ORFS_MAKE))
 
 $(PLACED_NETLIST): $(layout_work)/placed.sha256
 	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
@@ -234,7 +271,8 @@ ci-front:
 	signoff run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/front
 
 ci-equivalence: $(PLACED_NETLIST)
-	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed$(layout_tag)
+	$(MAKE) equivalence EQUIV_NETLIST=$(PLACED_NETLIST) EQUIV_NAME=placed$(layout_tag) EQUIV_LIST=$(BASE_RTL_LIST) \
+	  EQUIV_STAGES=$(BASE_SYNTH_DIR)/stages
 
 ci-floorplan: $(PLACED_NETLIST)
 	$(MAKE) layout-check LAYOUT_DEF=$(PLACED_DEF)
@@ -247,7 +285,7 @@ ci_synth_layouts := egf egf_split
 .PHONY: $(addprefix ci-synth-,$(ci_synth_layouts)) $(addprefix ci-place-,$(ci_layouts)) ci-checks-egf ci-checks-egf_sq \
 	ci-checks-egf_split
 $(addprefix ci-synth-,$(ci_synth_layouts)): ci-synth-%:
-	$(MAKE) synth synth-digest synth-digest-bad LAYOUT=$*
+	$(MAKE) synth synth-base synth-digest synth-digest-bad LAYOUT=$*
 
 # The flow's stages of one layout run one after another, though the layouts run side by side.
 $(addprefix ci-place-,$(ci_layouts)): ci-place-%:
@@ -278,12 +316,12 @@ LAYOUT_CONFIGS_egf := signoff/egf_1200.toml signoff/egf.toml
 LAYOUT_CONFIGS_egf_sq := signoff/egf_sq.toml
 LAYOUT_CONFIGS_egf_split := signoff/egf_split.toml
 
-signoff: $(SYNTH_NETLIST)
-	status=0; $(MAKE) synth-digest synth-digest-bad || status=1; $(MAKE) synth synth-digest LAYOUT=egf_split || status=1; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
+signoff: $(SYNTH_NETLIST) $(BASE_NETLIST)
+	status=0; $(MAKE) synth-digest synth-digest-bad || status=1; $(MAKE) synth synth-base synth-digest LAYOUT=egf_split || status=1; for layout in $(LAYOUTS); do $(MAKE) signoff-layout LAYOUT=$$layout || status=1; done; \
 	  $(MAKE) cycles-check cycles-check-bad || status=1; exit $$status
 
 .PHONY: signoff-layout
-signoff-layout: $(SYNTH_NETLIST)
+signoff-layout: $(SYNTH_NETLIST) $(BASE_NETLIST)
 	$(MAKE) layout-netlist layout-floorplan layout-global-place layout-place
 	$(ORFS_MAKE) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
 	  ODB_FILE=$(layout_results)/3_place.odb VERILOG_FILE=$(PLACED_NETLIST) > /dev/null

@@ -6,7 +6,7 @@ export DESIGN_NAME = egf
 export DESIGN_NICKNAME = egf
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(project_dir)/build/synth/egf.v
+export SYNTH_NETLIST_FILES ?= $(project_dir)/build/synth_base/egf.v
 export FUNC_SDC_FILE = $(project_dir)/constraints/egf_1200_func.sdc
 export SHIFT_SDC_FILE = $(project_dir)/constraints/egf_1200_shift.sdc
 export SDC_FILE ?= $(FUNC_SDC_FILE)

@@ -97,6 +97,16 @@ proc route_and_extract {} {
   global_route -start_incremental
 }
 
+# the merger change
+# The cells of the synthesized change are added on the nets of the routed
+# base, the merger's stage A registers take their D pins from it, and every
+# net that gained or lost a pin is routed again before the clocks are matched.
+remove_fillers
+global_route -start_incremental
+source [file join [file dirname [info script]] .. eco late_heads apply.tcl]
+global_route -end_incremental
+detailed_route -droute_end_iter 64 -verbose 0
+
 # Sign-off's extraction has read the gap 2 to 3 ps wider than this one, so
 # the fine step aims at 1 ps.
 set match_limit 1.0

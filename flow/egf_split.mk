@@ -1,6 +1,6 @@
 # release 4.0's L for the front and rear SoCs of the next platform: release 2.0's
 # slot, pins and M9 straps, with each grid bank in two 256x128 macros
-export SYNTH_NETLIST_FILES := $(project_dir)/build/synth_split/egf.v
+export SYNTH_NETLIST_FILES := $(project_dir)/build/synth_split_base/egf.v
 
 # outline: release 2.0's
 export DIE_AREA = 0 0 256.392 0 256.392 128.52 192.294 128.52 192.294 192.78 0 192.78

@@ -52,13 +52,14 @@ layout-finish:
 	$(ORFS_MAKE) do-finish
 	$(ORFS_MAKE) do-gds
 
-# timing ECO on the routed database, as a flow variant of its own
+# the merger change and the timing ECO on the routed database, as a flow variant of its own
 eco_results = $(layout_work)/results/asap7/egf/eco
 
 layout-eco:
 	mkdir -p $(eco_results)
 	cp $(layout_results)/5_route.odb $(layout_results)/5_route.sdc $(eco_results)/
-	$(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	LATE_HEADS_NETLIST=$(LATE_HEADS_NETLIST) $(ORFS_MAKE) FLOW_VARIANT=eco run RUN_SCRIPT=$(layout_dir)/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_MAKE) FLOW_VARIANT=eco do-6_report do-gds
 
 # The spare check must fail on the database before the spares are inserted.
