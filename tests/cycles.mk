@@ -1,6 +1,6 @@
 # cycle behaviour against a reference revision of the RTL
 CYCLES_DIR := $(abspath build)/bench_cycles
-CYCLES_REFERENCE ?= b4532cc
+CYCLES_REFERENCE ?= a7a99f0
 CYCLES_RECORDS ?= tests/cycles/reference
 CYCLES_MANIFEST = $(CYCLES_RECORDS)/manifest.txt
 CYCLES_RECORD := tests/cycles/egf_port_record.sv
