@@ -70,7 +70,11 @@ eight cycles.
 
 The merger releases the oldest head once no other radar can still deliver an
 older detection, and closes the epoch once every radar has passed its end or
-timed out. The released detection enters a pipeline of fixed length with no
+timed out. Its first stage orders the heads by their pairwise signed
+differences and, in parallel, compares each head with the release floor. A
+head before the floor is taken ahead of that order, the lowest radar's first,
+and dropped, so the heads that remain lie within 2^31 us after the floor,
+where the pairwise order holds. The released detection enters a pipeline of fixed length with no
 stall. Its first footprint row is written 17 cycles after the release.
 
 The grid is held in four single-port banks, row ``r`` in bank ``r mod 4``.
