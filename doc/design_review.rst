@@ -1125,3 +1125,30 @@ SoC reads them, with the netlist, the parasitics and the kit's Liberty.
        ``scan_en`` tree and leave the port and the clock gates free.
      - ``make views-check`` on each layout (run views-shift) and ``make
        views-check-bad``
+
+Review of the merger's order of heads
+-------------------------------------
+
+Heads of different radars far apart in corrected time were worked through
+the merger's release, drop and close rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 110
+     - With radar 3's head 0x758aa935 us after the epoch end and radar 2's
+       first head 0x4ddb34d1 us before it, the pairwise order of the heads
+       had no winner, radar 2's head was never dropped, and the merger closed
+       an empty epoch after each pass and released nothing.
+     - serious
+     - The merger's first stage compares every head with the release floor
+       and takes a head before it first, the lowest radar's first, so every
+       such head is dropped before the next release or close.
+     - ``late`` (its last two sections), ``make cycles-check``, sign-off's
+       equivalence and gate-level runs on each ECO'd layout
