@@ -77,6 +77,9 @@ BENCH_FILES := $(call bench_field,files)
 BENCH_PERIODS := $(foreach design,$(BENCH_DESIGNS),$(call design_period,$(design)))
 BENCH_PERIOD := $(firstword $(BENCH_PERIODS))
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", "~") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+# Heads more than 2^31 us apart have a run of their own beside the twelve of design.json, which is as many
+# as sign-off's bench takes, so the project's targets add it to their lists.
+FAR_RUN := +test=far
 
 $(BENCH_DIR)/inputs.sha256: FORCE
 	$(call hash_inputs,$@,$(BENCH_DESIGNS) $(RTL_LIST) $(RTL_FILES) $(BENCH_FILES) $(MACRO_MODELS) $(wildcard tests/cases/*))
@@ -98,7 +101,7 @@ bench_verdict = ! grep -q 'BENCH FAIL' $(1) && [ "$$(grep -v '^- ' $(1) | tail -
 $(BENCH_DIR)/passed: $(BENCH_DIR)/verilator/$(BENCH_TOP) $(BENCH_DIR)/bench.f
 	@rm -f $@; failed=0; for period in $(BENCH_PERIODS); do \
 	  folder=$(BENCH_DIR)/$${period}ns; mkdir -p $$folder; \
-	  for run in $(BENCH_RUNS); do \
+	  for run in $(BENCH_RUNS) $(FAR_RUN); do \
 	    args="$${run//\~/ }"; name=$$(echo $$args | tr -d '+' | tr ' ' ','); args="$$args +period_ns=$$period"; \
 	    log=$$folder/verilator_$$name.log; \
 	    if $(BENCH_DIR)/verilator/$(BENCH_TOP) $$args > $$log 2>&1 && $(call bench_verdict,$$log); \

@@ -1150,5 +1150,6 @@ the merger's release, drop and close rules.
      - The merger's first stage compares every head with the release floor
        and takes a head before it first, the lowest radar's first, so every
        such head is dropped before the next release or close.
-     - ``late`` (its last two sections), ``make cycles-check``, sign-off's
-       equivalence and gate-level runs on each ECO'd layout
+     - ``far`` (in ``make bench``, the cycle checks and the bench targets
+       beside ``forward``), sign-off's equivalence with the synthesized RTL
+       on each ECO'd layout

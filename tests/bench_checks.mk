@@ -4,7 +4,7 @@ BENCH_SPLIT_LIST := rtl/split/files.f
 STREAM_DIR := $(abspath build)/bench_stream
 STREAM_PATCH := tests/patches/stream_skid_late.patch
 STREAM_MESSAGE := of the pass not presented in cycle
-STREAM_RUNS = $(BENCH_RUNS) +test=forward
+STREAM_RUNS = $(BENCH_RUNS) +test=forward $(FAR_RUN)
 
 .PHONY: bench-split bench-stream-check
 

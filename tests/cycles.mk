@@ -5,7 +5,7 @@ CYCLES_RECORDS ?= tests/cycles/reference
 CYCLES_MANIFEST = $(CYCLES_RECORDS)/manifest.txt
 CYCLES_RECORD := tests/cycles/egf_port_record.sv
 CYCLES_BAD_PATCH := tests/patches/cycles_clear_longer.patch
-CYCLES_RUNS = $(BENCH_RUNS) +test=forward
+CYCLES_RUNS = $(BENCH_RUNS) +test=forward $(FAR_RUN)
 CYCLES_CASES = $(sort $(wildcard tests/cases/*.cmd tests/cases/*.grid))
 
 .PHONY: cycles-check cycles-check-bad cycles-records cycles-records-check

@@ -2,7 +2,7 @@
 GATES_DIR := $(abspath build)/bench_gates
 GATE_PATCHES := $(sort $(wildcard tests/patches/gate_*.patch))
 GATE_NAMES := $(patsubst tests/patches/gate_%.patch,%,$(GATE_PATCHES))
-GATE_RUNS = $(BENCH_RUNS) +test=forward
+GATE_RUNS = $(BENCH_RUNS) +test=forward $(FAR_RUN)
 GATE_RUN_LIMIT_S := 300
 
 .PHONY: bench-gates

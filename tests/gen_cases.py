@@ -941,7 +941,6 @@ def case_late():
     case.timeout()
     case.counters()
     late_radar_enable(case, rng)
-    late_far_heads(case, rng)
     case.finish()
 
 
@@ -1053,69 +1052,6 @@ def late_radar_enable(case, rng):
         raise RuntimeError("late: the beats after the enable did not close the epoch")
     case.timeout()
     case.counters()
-
-
-def far_heads(case, rng, after, before):
-    """Radar 3's head far after the epoch end, radar 2's first beat far before the floor, then one beat of
-    radars 0 to 2 just before the end, all while the grid stream is held."""
-    end = case.model.epoch_end
-    case.emit("ready", 5, 0)
-    case.det_at(3, (end + after) & 0xFFFFFFFF, 100, 40, epoch_end=end)
-    case.det_at(2, (end - before) & 0xFFFFFFFF, 100, 80, epoch_end=end)
-    for radar, lead in zip((0, 1, 2), (700, 500, 300)):
-        case.det_at(radar, (end - lead) & 0xFFFFFFFF, *inside_cell(rng), epoch_end=end)
-    case.emit("sync", 1000)
-    case.emit("wait", 300)
-    for radar in range(m.RADARS):
-        case.read(m.REG_DROPS + 4 * radar)
-    case.read(m.REG_RELEASE_COUNT)
-    case.read(m.REG_EPOCH_COUNT)
-    model = case.model
-    if model.drop_late != [0, 0, 1, 0] or model.release_count != 1 or model.epoch_count != 0:
-        raise RuntimeError(f"late: drops {model.drop_late}, releases {model.release_count}, "
-                           f"closes {model.epoch_count} with the far heads queued")
-    case.emit("ready", 0, 0)
-
-
-def far_traffic(case, rng, count, span):
-    """count detections of radars 0 to 2 from the epoch end on, then beats that close the last epoch."""
-    end = case.model.epoch_end
-    for time in sorted(rng.sample(range(span), count)):
-        case.det_at(rng.randrange(3), (end + time) & 0xFFFFFFFF, *inside_cell(rng))
-    last = (end + case.model.epoch_len * math.ceil(span / case.model.epoch_len)) & 0xFFFFFFFF
-    for radar in range(3):
-        case.det_at(radar, (last + 10 + 7 * radar) & 0xFFFFFFFF, *inside_cell(rng),
-                    epoch_end=(last + case.model.epoch_len) & 0xFFFFFFFF)
-
-
-def far_start(case, epoch_end0):
-    case.emit("reset", 1, 8, 8, 0, case.bench_passes, 0)
-    case.broadcast("reset_clk")
-    case.write(m.REG_EPOCH_END0, epoch_end0, settle=False)
-    case.write(m.REG_EPOCH_LEN, 1000, settle=False)
-    case.write(m.REG_TIMEOUT, 0xFFFFFF, settle=False)
-    case.start()
-
-
-def late_far_heads(case, rng):
-    # no radar can time out from here on, so the outcome follows from the order of the beats alone
-    case.comment("after a clk reset, radar 3's head and radar 2's first head lie more than 2^31 us apart")
-    far_start(case, 0x30000000)
-    far_heads(case, rng, 0x758AA935, 0x4DDB34D1)
-    # radar 3's head stays queued until the next reset, so radar 3 holds no release or close
-    far_traffic(case, rng, 120, 3900)
-    case.counters()
-    model = case.model
-    if model.epoch_count != 5 or model.release_count != 124 or len(model.queues[3]) != 1:
-        raise RuntimeError(f"late: {model.epoch_count} closes and {model.release_count} releases with far heads")
-
-    case.comment("after a clk reset, radar 3's head and radar 2's first head less than 2^31 us apart")
-    far_start(case, 0xC0000000)
-    far_heads(case, rng, 0x20000000, 0x20000000)
-    far_traffic(case, rng, 36, 1900)
-    case.counters()
-    if model.epoch_count != 3 or model.release_count != 40 or model.drop_late != [0, 0, 1, 0]:
-        raise RuntimeError(f"late: {model.epoch_count} closes and {model.release_count} releases after the reset")
 
 
 def case_backpressure():
@@ -1773,6 +1709,66 @@ def case_forward():
     case.finish()
 
 
+def far_heads(case, rng, after, before):
+    """Radar 3's head far after the epoch end, radar 2's first beat far before the floor, then one beat of
+    radars 0 to 2 just before the end, all while the grid stream is held."""
+    end = case.model.epoch_end
+    case.emit("ready", 5, 0)
+    case.det_at(3, (end + after) & 0xFFFFFFFF, 100, 40, epoch_end=end)
+    case.det_at(2, (end - before) & 0xFFFFFFFF, 100, 80, epoch_end=end)
+    for radar, lead in zip((0, 1, 2), (700, 500, 300)):
+        case.det_at(radar, (end - lead) & 0xFFFFFFFF, *inside_cell(rng), epoch_end=end)
+    case.emit("sync", 1000)
+    case.emit("wait", 300)
+    for radar in range(m.RADARS):
+        case.read(m.REG_DROPS + 4 * radar)
+    case.read(m.REG_RELEASE_COUNT)
+    case.read(m.REG_EPOCH_COUNT)
+    model = case.model
+    if model.drop_late != [0, 0, 1, 0] or model.release_count != 1 or model.epoch_count != 0:
+        raise RuntimeError(f"far: drops {model.drop_late}, releases {model.release_count}, "
+                           f"closes {model.epoch_count} with the far heads queued")
+    case.emit("ready", 0, 0)
+
+
+def far_traffic(case, rng, count, span):
+    """count detections of radars 0 to 2 from the epoch end on, then beats that close the last epoch."""
+    end = case.model.epoch_end
+    for time in sorted(rng.sample(range(span), count)):
+        case.det_at(rng.randrange(3), (end + time) & 0xFFFFFFFF, *inside_cell(rng))
+    last = (end + case.model.epoch_len * math.ceil(span / case.model.epoch_len)) & 0xFFFFFFFF
+    for radar in range(3):
+        case.det_at(radar, (last + 10 + 7 * radar) & 0xFFFFFFFF, *inside_cell(rng),
+                    epoch_end=(last + case.model.epoch_len) & 0xFFFFFFFF)
+
+
+def case_far():
+    case = Case("far")
+    rng = random.Random(1414)
+    configure(case, epoch_end0=0x30000000, epoch_len=1000, timeout=0xFFFFFF)
+    case.start()
+    case.comment("radar 3's head and radar 2's head lie more than 2^31 us apart")
+    far_heads(case, rng, 0x758AA935, 0x4DDB34D1)
+    # radar 3's head stays queued until the reset, so radar 3 holds no release or close
+    far_traffic(case, rng, 120, 3900)
+    case.counters()
+    model = case.model
+    if model.epoch_count != 5 or model.release_count != 124 or len(model.queues[3]) != 1:
+        raise RuntimeError(f"far: {model.epoch_count} closes and {model.release_count} releases")
+
+    case.comment("after a clk reset, radar 3's head and radar 2's head less than 2^31 us apart")
+    case.emit("reset", 1, 8, 8, 0, case.bench_passes, 0)
+    case.broadcast("reset_clk")
+    case.write(m.REG_EPOCH_END0, 0xC0000000, settle=False)
+    case.start()
+    far_heads(case, rng, 0x20000000, 0x20000000)
+    far_traffic(case, rng, 36, 1900)
+    case.counters()
+    if model.epoch_count != 3 or model.release_count != 40 or model.drop_late != [0, 0, 1, 0]:
+        raise RuntimeError(f"far: {model.epoch_count} closes and {model.release_count} releases after the reset")
+    case.finish()
+
+
 def case_random(seed):
     case = Case(f"random_{seed}")
     rng = random.Random(seed * 7919)
@@ -1823,7 +1819,7 @@ def main():
     CASE_DIR = parser.parse_args().out
     os.makedirs(CASE_DIR, exist_ok=True)
     for builder in (case_workload, case_columns, case_overlap, case_order, case_wrap, case_late,
-                    case_backpressure, case_tables, case_epochs, case_regs, case_resets, case_forward):
+                    case_backpressure, case_tables, case_epochs, case_regs, case_resets, case_forward, case_far):
         builder()
     case_random(1)
 

@@ -43,7 +43,7 @@ $(LANES4_DIR)/verilator/bench: $(LANES4_DIR)/bench.f
 # every run at the period of each grade, with the logs of a period in a folder of its own
 bench-lanes4: $(LANES4_DIR)/verilator/bench
 	@failed=0; for period in $(BENCH_PERIODS); do folder=$(LANES4_DIR)/$${period}ns; \
-	  for run in $(BENCH_RUNS) +test=forward; do \
+	  for run in $(BENCH_RUNS) +test=forward $(FAR_RUN); do \
 	    if $(call lanes_run,$(LANES4_DIR),$$folder,$$period) && $(call bench_verdict,$$log); \
 	    then echo "pass verilator lanes=4 $$period ns $$name"; else echo "FAIL verilator lanes=4 $$period ns $$name"; failed=1; fi; \
 	    log=$$folder/simulator_$$name.log; \
@@ -99,7 +99,7 @@ bench-schedule-check: $(foreach build,frozen broken frozen_split broken_split,$(
 	@failed=0; for list in $(SCHEDULE_LISTS); do \
 	  case $$list in rtl/files.f) tag="";; *) tag=_$$(basename $$(dirname $$list));; esac; \
 	  frozen=$(SCHEDULE_DIR)/frozen$$tag; broken=$(SCHEDULE_DIR)/broken$$tag; \
-	  for run in $(BENCH_RUNS) +test=forward; do \
+	  for run in $(BENCH_RUNS) +test=forward $(FAR_RUN); do \
 	    if $(call lanes_run,$$frozen,$$frozen,$(BENCH_PERIOD)) && $(call bench_verdict,$$log) && $(call schedule_bound,$$log); \
 	    then echo "pass frozen schedule $$list $$name"; else echo "FAIL frozen schedule $$list $$name"; failed=1; fi; \
 	  done; \
