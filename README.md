@@ -326,7 +326,7 @@ checker are the team tools named in `tools/README.rst`.
 | `make bench-split`, `make bench-stream-check` | the testbench on the split-bank RTL; the stream timing check must fail on an RTL that holds a waiting beat back one cycle (mutant 25) |
 | `make cases-check`, `make cases-check-bad` | the generator's cases against `tests/cases` byte for byte; the second must fail on a damaged copy |
 | `make cycles-check`, `make cycles-check-bad` | every run's output ports, cycle by cycle, on the tree's RTL against the committed records of release 1.2's function with the merger's change (`tests/cycles/reference`, written by `make cycles-records` from `a7a99f0`); the second must fail on an RTL that the bench passes one cycle late |
-| `make cycles-check-netlist`, `make cycles-check-netlist-bad` | the cycle check on the layout's routed netlist (all 13 runs); the second must fail on a netlist whose first scan output shows its chain |
+| `make cycles-check-netlist`, `make cycles-check-netlist-bad` | the cycle check on the layout's routed netlist (all 14 runs); the second must fail on a netlist whose first scan output shows its chain |
 | `make constraints-check`, `make constraints-check-bad` | each grade's constraints (and the split-bank derivative's) against what `scripts/constraints.py` writes from `constraints/templates` |
 | `make pins-check`, `make pins-check-bad` | every committed pin table against its committed abstract (`doc/pins.rst` against `views/egf.lef` and `views/split/egf_split.lef`, `doc/pins_square.rst` against `views/square/egf_sq.lef`, `doc/pins_split.rst` against `views/split/egf_split.lef`): each pin's edge, direction, layer and centre, the edge summary and the supply straps; the second must fail on a moved pin, an unreadable line and a missing abstract |
 | `make synth` | synthesis at 833 ps at the slow corner |
