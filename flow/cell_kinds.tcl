@@ -84,6 +84,7 @@ set kinds {
   data_hold "hold buffers on data inputs"
   repair "timing and slew repair buffers"
   rebuilt "logic rebuilt by timing repair"
+  change "logic of the merger change, added by the ECO"
   ties "tie cells"
   spares "spare cells and their tie cells"
   physical "taps, edge cells, fill and decap"
@@ -118,6 +119,8 @@ foreach inst [$block getInsts] {
     set kind repair
   } elseif {[string match remap* $name]} {
     set kind rebuilt
+  } elseif {[string match late_heads* $name]} {
+    set kind change
   } elseif {[regexp {^(_[0-9]+_|u_|\\|rst)} $name]} {
     set kind synthesized
   } else {
