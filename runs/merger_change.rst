@@ -125,8 +125,45 @@ The final run is the ECO stage of the flow of ``3396e36`` at 8 threads.
      - ``1efb01d6``
      - ``18c2d935``
 
-Sign-off, run release-2.2-1200 (``signoff run signoff/egf_1200.toml -j 8
---record``):
+Sign-off
+--------
+
+``signoff run signoff/NAME.toml -j 8 --record`` on the final layouts, one at a
+time. Figures of releases 2.1, 3.0 and 4.1 in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - verdict
+     - setup at SS
+     - hold at FF
+     - logic power
+     - drop ``VDD`` / ``VSS``
+   * - release-2.2-1200
+     - SIGNOFF PASS, 29 checks
+     - +21.6 ps (+21.6)
+     - +7.9 ps (+7.9)
+     - 14.49 mW (14.48)
+     - 1.52% / 1.70% (1.52% / 1.70%)
+   * - release-2.2-937
+     - SIGNOFF PASS, 29 checks
+     - +125.6 ps (+125.6)
+     - +7.9 ps (+7.9)
+     - 12.89 mW (12.88)
+     - 1.35% / 1.51% (1.35% / 1.51%)
+   * - release-3.1-sq
+     - SIGNOFF PASS, 29 checks
+     - +20.7 ps (+20.6)
+     - +8.7 ps (+8.7)
+     - 13.62 mW (13.61)
+     - 2.07% / 1.31% (2.07% / 1.31%)
+   * - release-4.2-split
+     - SIGNOFF PASS, 29 checks
+     - +19.4 ps (+20.5)
+     - +6.5 ps (+8.3), ``scan_in[3]`` in shift
+     - 14.58 mW (14.57)
+     - 1.52% / 1.62% (1.52% / 1.62%)
 
 .. code-block:: text
 
@@ -136,7 +173,25 @@ Sign-off, run release-2.2-1200 (``signoff run signoff/egf_1200.toml -j 8
    PASS  goals        8 of 8 items passed, 0 s
    SIGNOFF PASS egf_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
-The equivalence proves the final netlist against the synthesized netlist of
-the changed RTL, and the RTL comparison rests 1,212 of 31,500 points on
-random cycles, in the compensation's reciprocal and products. The cycle check
-passed on each final netlist with all 14 runs, ``far`` among them.
+The equivalence proves each final netlist against the synthesized netlist of
+the changed RTL. The RTL comparison of release-2.2-1200 rests 1,212 of 31,500
+points on random cycles, in the compensation's reciprocal and products. The
+first sign-off of the split-bank L (run release-4.2-split-1) failed its
+equivalence, because the build folder still held the split-bank netlist
+synthesized before the change (55,638 cells at sign-off's count):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 788 s
+           fail registers: 35 of 9969 registers' next states differ from the synthesised netlist: u_merger.a_found, u_merger.a_radar[0], u_merger.a_radar[1], u_merger.a_time[0], u_merger.a_time[10] and 30 more
+
+Its RTL comparison passed. With the netlist synthesized again from the
+changed RTL (56,233 cells), run release-4.2-split passed.
+
+The own checks (scan, reset on the placed base netlist, latency 17 on the RTL
+and each final netlist, shares, clock insertion), the views check, the spare
+check, the base digests, the proofs of the register copies and the cycle
+check on each final netlist with all 14 runs, ``far`` among them, passed. The
+layout targets check of the L and of the split-bank L fails only on the base's
+global route, as for releases 2.1 and 4.1. ``make power-table`` was not run
+again, so ``runs/power.rst`` holds releases 2.1's, 3.0's and 4.1's tables.

@@ -180,3 +180,15 @@ release-2.1-ci2,"clean clone of 0d4cc66, PATH and an empty HOME",make ci (.ci/ru
 views-shift,release 2.0's netlist (fad72045) and the split-bank netlist (cd4d136b),make views and make views-check on the final layouts of releases 2.1 (L; both grades) and 3.0 (square) and 4.1 (split-bank L),,,+8.3 (FF shift; square +6.1; split-bank L +15.0),,,,,"final DEFs rebuilt equal by sha256 at 8 threads (f037d40d, b524df06, 7dd60d6a); shift files hold scan_en at the scan flops: OpenSTA times 9944 of 9944 (L), 9948 of 9948 (square, split-bank L) scan inputs for hold, against 2447 (L), 2452 (square) and 2453 (split-bank L) with the earlier files; abstracts, timing models and functional constraints equal byte for byte; views check and views-check-bad (four damaged copies) pass"
 views-shift-ci,"clean clone of b7ed09e, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 923 s; 2385 MB in the build folder
 views-shift-clean,synthesis from a clean clone of a14fca3 (digests fad72045 and cd4d136b),make signoff (all four configurations),+21.6 (egf_1200),0.0,+7.9,2 edges (M6) on the L; 1 edge on the split-bank L,0,,,"empty build folder and HOME, 8 threads, 7902 s; final DEFs equal by sha256 (f037d40d, b524df06, 7dd60d6a); SIGNOFF PASS 29 checks under egf_1200, egf, egf_sq and egf_split with record checks 18/18, 18/18, 17/17, 18/18; views checks pass with every scan input timed; copies' proofs, netlist cycle checks (13 of 13 each), RTL cycle check and its bad input pass; exit 2 only from the layout targets checks of the L and the split-bank L"
+late-1,base netlists (fad72045; cd4d136b) with the change's first mapping (346 cells; inputs at 70 ps and next-state nets at 560 ps),ECO stage on the routed bases (trial; L and split-bank L),-12.3 (L); -345.3 (split-bank L),-169.7 (L); -10253.1 (split-bank L),+8.3 (L); +14.5 (split-bank L),,0,,,"flow's extraction; the L's worst path was the base's pairwise path into a_time[28] through a hold buffer and the change's last gate; on the split-bank L 18 cells of the change from floor_time[9] to a_time[12], which setup repair set apart as too far behind"
+late-2,base netlist (fad72045) with the change choosing the oldest head if it is late and else the lowest radar's,ECO stage on the routed base (trial; L),-0.2,-0.2,+8.3,,0,,,"flow's extraction; a_time ends at -0.2 to +3 ps behind the select driven by a_radar's late next-state net; all 13 cycle records equal on the RTL; mapping at the tighter constraints missed by 125 ps by synthesis's estimate, so not kept"
+late-3,base netlists with the committed change (344 cells; inputs at 200 ps and next-state nets at 640 ps),ECO stage on the routed bases (trial; all three),+15.2 (L); +7.4 (square); +12.8 (split-bank L),0.0,+8.3 (L); +9.3 (square); +14.5 (split-bank L),,0,,,"flow's extraction; 4 hold buffers taken off the L's stage A D pins; the release's mapping"
+release-2.2,base of run closure-21 rebuilt equal by sha256 (base netlist fad72045) with the merger change,ECO stage of the flow of 3396e36 at 8 threads,+15.2,0.0,+8.3,"base route as closure-21 (2 edges); the change's incremental route 1 edge over the adjusted capacity, with free tracks",0,44343,53.5,"final DEF f35b091b; 344 cells of the change, 359 base cells moved by the legalizer, 760 base nets routed again; detailed routing clean"
+release-3.1,base of run closure-sq rebuilt equal by sha256 with the merger change,ECO stage of the flow of 3396e36 at 8 threads,+7.4,0.0,+9.3,"base route as closure-sq (1 edge); the change's incremental route 3 edges over the adjusted capacity, with free tracks",0,39094,60.7,"final DEF 1efb01d6; 344 cells of the change, 273 base cells moved, 697 base nets routed again; detailed routing clean"
+release-4.2,base of run closure-split41 rebuilt equal by sha256 (base netlist cd4d136b) with the merger change,ECO stage of the flow of 3396e36 at 8 threads,+12.8,0.0,+14.5,"base route as closure-split41 (1 edge); the change's incremental route 4 edges over the adjusted capacity, with free tracks",0,44343,53.9,"final DEF 18c2d935; 344 cells of the change, 178 base cells moved, 580 base nets routed again; detailed routing clean"
+release-2.2-1200,layout of run release-2.2 (synthesized RTL 56240 cells),whole sign-off of signoff/egf_1200.toml with --record (SIGNOFF PASS 29 checks),+21.6,0.0,+7.9,as release-2.2,0,44343,53.5,"logic 14.49 mW; power_mw 81.25; IR 1.52% VDD and 1.70% VSS; equivalence with the synthesized RTL and RTL comparison pass (1212 of 31500 points on random cycles); 9059 cells added and 9433.9 um2 without the spares (own check); SLVT 2.1%; clk against clk_cfg -0.3 ps"
+release-2.2-937,layout of run release-2.2,whole sign-off of signoff/egf.toml with --record (SIGNOFF PASS 29 checks),+125.6,0.0,+7.9,as release-2.2,0,44343,53.5,"logic 12.89 mW; power_mw 72.32; IR 1.35% VDD and 1.51% VSS"
+release-3.1-sq,layout of run release-3.1,whole sign-off of signoff/egf_sq.toml with --record (SIGNOFF PASS 29 checks),+20.7,0.0,+8.7,as release-3.1,0,39094,60.7,"logic 13.62 mW; power_mw 79.59; IR 2.07% VDD and 1.31% VSS; SLVT 2.0%; clk against clk_cfg -0.6 ps"
+release-4.2-split-1,layout of run release-4.2 with the split-bank netlist synthesized before the change left in the build folder (55638 cells at sign-off's count),whole sign-off of signoff/egf_split.toml with --record (SIGNOFF FAIL: equiv),+19.4,0.0,+6.5,as release-4.2,0,44343,53.9,"equiv: 35 of 9969 registers' next states differ from the synthesised netlist (u_merger.a_found, a_radar, a_time); rtl and the 27 other checks pass; run again after make synth LAYOUT=egf_split"
+release-4.2-split,layout of run release-4.2 (synthesized RTL 56233 cells),whole sign-off of signoff/egf_split.toml with --record (SIGNOFF PASS 29 checks),+19.4,0.0,+6.5,as release-4.2,0,44343,53.9,"hold +6.5 ps at scan_in[3] in shift (release 4.1 +8.3); logic 14.58 mW; power_mw 95.09; IR 1.52% VDD and 1.62% VSS; 8712 cells added and 9365.0 um2 without the spares (own check); SLVT 0.9%; clk against clk_cfg -0.3 ps; clock-pin slew 39.0 ps"
+merger-change-ci,"clean clone of ed86d7c, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 708 s; 2531 MB in the build folder

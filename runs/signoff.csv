@@ -33,20 +33,20 @@ egf_1200,timed_endpoints,42974
 egf_1200,wire_length_um,578187
 egf_split,bench_lane_cells_per_cycle,1
 egf_split,bench_release_latency_cycles,17
-egf_split,cell_area_um2,9502.37
+egf_split,cell_area_um2,9541.34
 egf_split,core_area_um2,48461.7
 egf_split,die_area_um2,49427.2
 egf_split,excepted_endpoints,8
 egf_split,exceptions,10
-egf_split,hold_slack_ns,0.008289
-egf_split,logic_power_mw,14.5707
+egf_split,hold_slack_ns,0.006532
+egf_split,logic_power_mw,14.5826
 egf_split,max_delays_ns,2.499
 egf_split,period_ns,0.833
-egf_split,power_mw,95.0814
-egf_split,setup_slack_ns,0.020509
-egf_split,synth_cells,55638
+egf_split,power_mw,95.0934
+egf_split,setup_slack_ns,0.019389
+egf_split,synth_cells,56223
 egf_split,timed_endpoints,43066
-egf_split,wire_length_um,609014
+egf_split,wire_length_um,615028
 egf_sq,bench_lane_cells_per_cycle,1
 egf_sq,bench_release_latency_cycles,17
 egf_sq,cell_area_um2,9552.61

@@ -19,6 +19,59 @@ from two 256x128 macros.
 
 ## Status
 
+Releases 2.2, 3.1 and 4.2 replace releases 2.1 (the L of today's front and
+rear zonal SoCs, both grades), 3.0 (the central SoC's square) and 4.1 (the
+split-bank L of the next platform): the same layouts with the merger mended
+for heads that lie far apart (commit `a7a99f0`). The merger's first stage compares every
+head with the release floor and takes a head before it first, the lowest
+radar's first, so every such head is dropped before the next release or
+close. Before, heads of different radars more than 2^31 us apart had no
+pairwise order: with radar 3's head 0x758aa935 us after the epoch end and
+radar 2's first head 0x4ddb34d1 us before it, the block released nothing
+and closed an empty epoch after each pass. The bench's run `far` (kept
+beside `forward`, since sign-off takes twelve runs from `design.json`) fails
+on the earlier merger and passes on the RTL and on the three final
+netlists. The cycle records were written again from `a7a99f0`; against
+release 1.2's they differ only in the late run, where three radars' heads
+before the floor now drop in radar order rather than in time order. The
+release-to-first-row latency stays 17 cycles (19 at four lanes) and the
+merger still issues at most one token every eight cycles.
+
+Each layout is its earlier release's routed base, rebuilt from the base
+netlist (`rtl/base`, digests unchanged) equal by sha256, with the change made
+by the ECO stage: the 344 cells of `eco/late_heads/change.sv`, synthesized on
+their own, are placed beside the registers that they join and routed on the
+base, and the ECO's clock, hold and setup steps follow (`flow/eco.tcl`,
+`runs/merger_change.rst`). Outline, signal pins, abstracts, macros, clock
+trees and spare cells are those of releases 2.1, 3.0 and 4.1; the base
+layers change (new base digests), because the spare cells cannot hold the
+four 32-bit comparisons, so an SoC that has taken one of those releases'
+base layers takes new base masks for this change. The layouts are runs
+release-2.2 (final DEF `f35b091b`), release-3.1 (`1efb01d6`) and release-4.2
+(`18c2d935`), the ECO stage of the flow of `3396e36` at 8 threads. `signoff
+run --record` gave SIGNOFF PASS with 29 checks under all four configurations
+(runs release-2.2-1200, release-2.2-937, release-3.1-sq and
+release-4.2-split, with the inputs of commit `ed86d7c`), whose equivalence
+check proves each final netlist against the synthesized netlist of the
+changed RTL. Against releases 2.1,
+3.0 and 4.1: L setup +21.6 / +125.6 ps (+21.6 / +125.6), hold +7.9 ps
+(+7.9), logic 14.49 / 12.89 mW (14.48 / 12.88), drop unchanged at 1.52% `VDD`
+and 1.70% `VSS` at 1.2 GHz and 1.35% and 1.51% at 1.067 GHz; square setup
++20.7 ps (+20.6), hold +8.7 ps (+8.7), logic 13.62 mW (13.61); split-bank L
+setup +19.4 ps (+20.5), hold +6.5 ps (+8.3) at a scan input in shift,
+logic 14.58 mW (14.57), drop 1.52% and 1.62% as release 4.1's. The own
+checks, the views check, the proofs of the register copies and the cycle
+check on each final netlist (14 runs) passed, but for
+the layout targets' global route rows of the L and the split-bank L, which
+read the base's route and are missed as before. The change's incremental
+global route ended with 1 (L), 3 (square) and 4 (split-bank L) gcell edges
+one track over the adjusted capacity, all with free tracks, and detailed
+routing is clean (see Open). Releases 2.1, 3.0 and 4.1 stay buildable from
+commit `8dc8240`, the last that builds them: `git checkout 8dc8240` and
+`make signoff` rebuild their layouts and sign-offs. The metal-only trial
+`eco/cross_band.eco` runs at that commit, on release 2.1's final database,
+and was not run on release 2.2's.
+
 Release 2.1 replaces release 2.0 as the L of today's front and rear zonal
 SoCs, for an SoC that has not yet taken release 2.0's base layers: release
 2.0's netlist (synthesis digest unchanged, the netlist that release 3.0
@@ -200,7 +253,7 @@ an SoC takes one of them. The two layouts are built from one tree: the flow's
 scripts are shared, and each layout's outline, macro plan, pins, placement,
 spares, routing capacity and floorplan targets stand in `flow/egf.mk` and
 `flow/egf_sq.mk` (`make ... LAYOUT=egf_sq`). `make synth-digest` holds the
-synthesized netlist to release 2.0's. The square's floorplan is in the
+base netlist to release 2.0's. The square's floorplan is in the
 specification's Square derivative section and its closure in
 `runs/closure_sq.rst`.
 
@@ -270,34 +323,35 @@ files. Release 1.2's ECO configuration includes `egf_eco.limits.toml`, which
 has left the lock, so its lock check fails too. No other check was run against
 today's lock on the earlier releases.
 
-| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 2.1 at 1.2 GHz (run release-2.1-1200, `7058e01`) | release 2.1 at 1.067 GHz (run release-2.1-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, `d51cc88`) |
-|---|---|---|---|---|---|---|---|---|---|---|---|---|
-| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.1 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +21.6 ps (func), +760.9 ps (shift) | +125.6 ps (func), +864.9 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) | +20.5 ps (func), +619.1 ps (shift) |
-| hold at SS, TT and FF | >= 0; releases 1.1 to 4.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.3 ps worst (FF, shift), +11.0 ps (FF, func) |
-| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.1 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 14.48 mW (goal) | 12.88 mW (goal) | 13.61 mW | **missed**: 15.58 mW | 14.57 mW (goal of `signoff/egf_split.toml`) |
-| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 81.24 mW (SRAMs at 9.0 and 4.5 mW) | 72.31 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) | 95.08 mW (SRAMs 80.51 mW) |
-| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.1 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 9,450, and 1,300 spares (own check) | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares | 8,963, and 1,475 spares (own check) |
-| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.1 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,393.9 um2, and 155.4 um2 of spares (own check) | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares | 9,326.1 um2, and 176.3 um2 of spares (own check) |
-| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 2.1% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) | 0.8% (own check) |
-| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,108 (88, 80, 1,940) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) | 1,618 (446, 60, 1,112) |
-| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 52 groups, 1.66%, farthest site 19.6 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free | 59 groups, 1.89%, farthest site 19.8 um, all free |
-| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
-| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 | 1.000 |
-| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2, release 2.0's | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) | 49,427 um2 (release 2.0's L) |
-| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 53.5% with the spares, as release 2.0 | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without | 53.9% with the spares |
-| static IR drop | <= 3% per rail; releases 2.1, 4.0 and 4.1 no more than release 2.0's 1.55% VDD and 1.71% VSS (release 2.1 at 1.067 GHz no more than 1.38% and 1.52%) | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 1.70% VSS, 1.52% VDD (goal and own check) | 1.51% VSS, 1.35% VDD (goal and own check) | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) | 1.52% VDD, 1.62% VSS (within release 2.0's; own check and goal) |
-| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 27.4 ps | 27.4 ps | 29.1 ps | 27.5 ps | 39.0 ps |
-| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | -0.8 ps (own check), -1.0 ps (sign-off's port registers); mean insertion 3.0 to 4.1 ps earlier than release 2.0's (own check) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) | +0.6 ps (own check) |
-| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 2 gcell edges one track over release 2.0's capacity (M6, over bank 2); detailed routing clean; the own check fails on it | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 10 gcell edges one track over (7 on M6 over the inner halves, 1 on M2, 2 on M4; the record gave the 7); detailed routing clean | **missed**: 1 gcell edge one track over (M6, over bank 2's lower half); detailed routing clean; the own check fails on it |
-| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 18 copies of 6 registers, as release 2.0, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven | 22 copies of 8 registers, traced and proven |
-| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets were own rows that no check held) | 29 checks with `--record`; 30 with `--release`, nothing open |
+| target | specification | release 1.0 (run closure, `e049302`) | release 1.1 (run recovery, `e52646d`) | release 1.2 base (run base-1.2) | release 1.2 ECO (run radar-enable) | release 2.0 at 1.2 GHz (run release-2.0-1200) | release 2.0 at 1.067 GHz (run release-2.0-937) | release 2.1 at 1.2 GHz (run release-2.1-1200, `7058e01`) | release 2.1 at 1.067 GHz (run release-2.1-937) | release 3.0, square, 1.2 GHz (run release-3.0-sq, `842f8ab`) | release 4.0, split-bank L, 1.2 GHz (run release-4.0-split, `aa7febd`) | release 4.1, split-bank L, 1.2 GHz (run release-4.1-split, `d51cc88`) | release 2.2 at 1.2 GHz (run release-2.2-1200) | release 2.2 at 1.067 GHz (run release-2.2-937) | release 3.1, square, 1.2 GHz (run release-3.1-sq) | release 4.2, split-bank L, 1.2 GHz (run release-4.2-split) |
+|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|---|
+| main clock, setup at SS 0.63 V 100 C with OCV | 937 ps, slack >= 0; releases 1.1 and 1.2 at least +20 ps; releases 2.0 to 4.1 at 833 ps at least +10 ps | +25.1 ps (func), +784.3 ps (shift at 100 MHz) | +31.5 ps (func), +778.0 ps (shift) | +28.4 ps (func), +790.0 ps (shift) | +28.1 ps (func), +789.9 ps (shift) | +20.4 ps (func), +760.6 ps (shift) | +124.4 ps (func), +864.6 ps (shift) | +21.6 ps (func), +760.9 ps (shift) | +125.6 ps (func), +864.9 ps (shift) | +20.6 ps (func), +784.2 ps (shift) | +22.8 ps (func), +638.3 ps (shift) | +20.5 ps (func), +619.1 ps (shift) | +21.6 ps (func), +760.9 ps (shift) | +125.6 ps (func), +864.9 ps (shift) | +20.7 ps (func), +784.2 ps (shift) | +19.4 ps (func), +620.8 ps (shift) |
+| hold at SS, TT and FF | >= 0; releases 1.1 to 4.1 at least +5 ps | +7.2 ps worst (FF) | +8.4 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +7.6 ps worst (FF, func and shift) | +8.3 ps worst (FF, shift), +11.0 ps (FF, func) | +7.9 ps worst (FF, func and shift) | +7.9 ps worst (FF, func and shift) | +8.7 ps worst (FF, func and shift) | +6.5 ps worst (FF, shift, at a scan input), +10.2 ps (FF, func) |
+| logic power, sign-off's instances without the SRAMs (TT, workload) | release 1.1 at most 15.6 mW; release 1.2 at most 13.0 mW; releases 2.0 to 4.1 at most 14.7 mW at 1.2 GHz, release 2.0 at most 13.0 mW at 1.067 GHz | 18.41 mW | 12.52 mW | 12.53 mW | 12.53 mW | 14.54 mW | 12.93 mW | 14.48 mW (goal) | 12.88 mW (goal) | 13.61 mW | **missed**: 15.58 mW | 14.57 mW (goal of `signoff/egf_split.toml`) | 14.49 mW (goal) | 12.89 mW (goal) | 13.62 mW | 14.58 mW (goal of `signoff/egf_split.toml`) |
+| `power_mw` with the SRAMs' estimate | release 1.1 below release 1.0's 77.9 mW; none since | 77.88 mW | 71.99 mW | 71.99 mW | 71.99 mW | 81.34 mW (SRAMs at 9.0 and 4.5 mW) | 72.40 mW (SRAMs at 8.0 and 4.0 mW) | 81.24 mW (SRAMs at 9.0 and 4.5 mW) | 72.31 mW (SRAMs at 8.0 and 4.0 mW) | 79.58 mW (SRAMs at 9.0 and 4.5 mW) | 95.98 mW (SRAMs at 4.5 mW each with their Liberty power, 80.40 mW) | 95.08 mW (SRAMs 80.51 mW) | 81.25 mW (SRAMs at 9.0 and 4.5 mW) | 72.32 mW (SRAMs at 8.0 and 4.0 mW) | 79.59 mW (SRAMs at 9.0 and 4.5 mW) | 95.09 mW (SRAMs 80.51 mW) |
+| cells that the layout adds, spares aside | at most 7,800; releases 2.0 to 4.1 at most 9,500 | 10,846 | 6,743 | 7,523, and 1,300 spares | 7,523, no cell added by the ECO | 8,815, and 1,300 spares | as at 1.2 GHz | 9,450, and 1,300 spares (own check) | as at 1.2 GHz | 8,872, and 1,400 spares | **missed**: 12,669, and 1,475 spares | 8,963, and 1,475 spares (own check) | 9,059, of them 344 of the merger change, and 1,300 spares (own check) | as at 1.2 GHz | 8,478, of them 344 of the merger change, and 1,400 spares | 8,712, of them 344 of the merger change, and 1,475 spares (own check) |
+| cell area, spares aside | at most 9,200 um2; releases 2.0 to 4.1 at most 9,800 um2 | 9,399.4 um2 | 9,038.5 um2 | 9,070.7 um2, and 155.4 um2 of spares | 9,070.7 um2, and 155.4 um2 of spares | 9,323.5 um2, and 155.4 um2 of spares | as at 1.2 GHz | 9,393.9 um2, and 155.4 um2 of spares (own check) | as at 1.2 GHz | 9,345.4 um2, and 167.4 um2 of spares | 9,687.4 um2, and 176.3 um2 of spares | 9,326.1 um2, and 176.3 um2 of spares (own check) | 9,433.9 um2, and 155.4 um2 of spares (own check) | as at 1.2 GHz | 9,385.2 um2, and 167.4 um2 of spares | 9,365.0 um2, and 176.3 um2 of spares (own check) |
+| SLVT share of the cells | at most 28% | | | | | 2.2% (own check) | as at 1.2 GHz | 2.1% (own check) | as at 1.2 GHz | 1.9% (own check) | 2.9% (own check) | 0.8% (own check) | 2.1% (own check) | as at 1.2 GHz | 2.0% (own check) | 0.9% (own check) |
+| hold buffers (scan inputs, SRAM inputs, data inputs) | release 1.1 at most 2,300 | 5,582 (2,517, 1,237, 1,828) | 1,816 (89, 5, 1,722) | 1,962 (78, 0, 1,884) | 1,962 (78, 0, 1,884) | 2,129 (86, 70, 1,973) | as at 1.2 GHz | 2,108 (88, 80, 1,940) | as at 1.2 GHz | 2,895 (79, 359, 2,457) | 3,323 (76, 1,013, 2,234) | 1,618 (446, 60, 1,112) | 2,113 (88, 80, 1,945) | as at 1.2 GHz | 2,896 (79, 359, 2,458) | 1,608 (439, 64, 1,105) |
+| spare cells | 1% to 3% of the cell area, every row site within 20 um of a group | none | none | 52 groups, 1.7%, farthest site 19.7 um | 90 used, 1,210 left | 52 groups, 1.76%, farthest site 19.7 um, all free | as at 1.2 GHz | 52 groups, 1.66%, farthest site 19.6 um, all free | as at 1.2 GHz | 56 groups, 1.79%, farthest site 19.7 um, all free | 59 groups, 1.82%, farthest site 19.8 um, all free | 59 groups, 1.89%, farthest site 19.8 um, all free | 52 groups, 1.65%, farthest site 19.6 um, all free | as at 1.2 GHz | 56 groups, 1.78%, farthest site 19.7 um, all free | 59 groups, 1.88%, farthest site 19.8 um, all free |
+| release-to-first-row latency | <= 20 cycles, fixed | 17 on the RTL and the routed netlist | 17; 19 at four lanes | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL; 19 at four lanes (RTL) | 17 on the RTL and the routed netlist | 17 on the RTL | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist; 19 at four lanes (RTL) | 17 on the RTL | 17 on the RTL and the routed netlist | 17 on the RTL and the routed netlist |
+| lane use in a saturated epoch | 1.0 cell per lane per cycle | 1.000 | 1.000 at eight lanes and at four | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 | 1.000 | 1.000 at eight lanes and at four | 1.000 at eight lanes and at four | 1.000 | 1.000 |
+| outline | 256.392 by 192.78 um bounding box, frozen, and release 4.0 takes it; the square 199.962 by 199.8 um | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2 | 49,427 um2, release 2.0's | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) | 49,427 um2 (release 2.0's L) | 49,427 um2, release 2.0's | 49,427 um2 | 199.962 by 199.8 um, 39,952 um2 (the slot) | 49,427 um2 (release 2.0's L) |
+| utilization over the core at placement | 53% fixed the L's outline; the square's follows from its slot, 60.7%, and the split-bank L's from its macros, 53.6% | 53.1% | 52.9% | 53.2% with the spares, 52.9% without | as the base | 53.5% with the spares, 53.1% without | as at 1.2 GHz | 53.5% with the spares, as release 2.0 | as at 1.2 GHz | 60.7% over the square core with the spares, 60.3% without | 53.9% with the spares, 53.5% without | 53.9% with the spares | 53.5% with the spares, as release 2.1 | as at 1.2 GHz | 60.7% over the square core with the spares, as release 3.0 | 53.9% with the spares, as release 4.1 |
+| static IR drop | <= 3% per rail; releases 2.1, 4.0 and 4.1 no more than release 2.0's 1.55% VDD and 1.71% VSS (release 2.1 at 1.067 GHz no more than 1.38% and 1.52%) | 1.98% VSS, 1.37% VDD | 1.86% VSS, 1.51% VDD | 1.87% VSS, 1.48% VDD | 1.87% VSS, 1.48% VDD | 1.71% VSS, 1.55% VDD | 1.52% VSS, 1.38% VDD | 1.70% VSS, 1.52% VDD (goal and own check) | 1.51% VSS, 1.35% VDD (goal and own check) | 2.07% VDD, 1.31% VSS | 1.45% VDD, 1.69% VSS (within release 2.0's) | 1.52% VDD, 1.62% VSS (within release 2.0's; own check and goal) | 1.70% VSS, 1.52% VDD (goal and own check) | 1.51% VSS, 1.35% VDD (goal and own check) | 2.07% VDD, 1.31% VSS | 1.52% VDD, 1.62% VSS (within release 2.0's; own check and goal) |
+| clock-pin slew at TT | <= 60 ps | 34.1 ps | 22.8 ps | 30.8 ps | 31.0 ps | 27.1 ps | 27.1 ps | 27.4 ps | 27.4 ps | 29.1 ps | 27.5 ps | 39.0 ps | 27.4 ps | 27.4 ps | 29.1 ps | 39.0 ps |
+| `clk` against `clk_cfg` insertion at SS | within 5 ps | +0.8 ps (own check) | -0.1 ps (own check) | -0.1 ps (own check), +1.5 ps (sign-off's port registers) | -0.2 ps (own check), +1.5 ps (sign-off's port registers) | +0.4 ps (own check), -0.6 ps (sign-off's port registers) | as at 1.2 GHz | -0.8 ps (own check), -1.0 ps (sign-off's port registers); mean insertion 3.0 to 4.1 ps earlier than release 2.0's (own check) | as at 1.2 GHz | +0.2 ps (own check) | -1.1 ps (own check) | +0.6 ps (own check) | -0.3 ps (own check); mean insertion 3.0 to 3.7 ps earlier than release 2.0's (own check) | as at 1.2 GHz | -0.6 ps (own check) | -0.3 ps (own check) |
+| global routing | no overflow | none after every repair | none after every repair | none after every repair | the changed nets alone, incremental; no overflow for that pass | **missed**: 172 tracks over the capacity kept on M6 (all with free tracks); detailed routing clean | as at 1.2 GHz | **missed**: 2 gcell edges one track over release 2.0's capacity (M6, over bank 2); detailed routing clean; the own check fails on it | as at 1.2 GHz | **missed**: 1 gcell edge one track over (M3, bank channel); detailed routing clean | **missed**: 10 gcell edges one track over (7 on M6 over the inner halves, 1 on M2, 2 on M4; the record gave the 7); detailed routing clean | **missed**: 1 gcell edge one track over (M6, over bank 2's lower half); detailed routing clean; the own check fails on it | **missed**: release 2.1's base route (2 gcell edges one track over release 2.0's capacity; the own check fails on it), and the change's incremental route 1 edge one track over the adjusted capacity, with free tracks; detailed routing clean | as at 1.2 GHz | **missed**: release 3.0's base route (1 gcell edge), and the change's incremental route 3 edges one track over the adjusted capacity, with free tracks; detailed routing clean | **missed**: release 4.1's base route (1 gcell edge; the own check fails on it), and the change's incremental route 4 edges one track over the adjusted capacity, with free tracks; detailed routing clean |
+| register copies | in the flow, traced and proven | 16 copies of 10 registers | 4 copies of 2 registers | 1 copy of 1 register, proven | as the base | 18 copies of 6 registers at 833 ps, traced and proven | as at 1.2 GHz | 18 copies of 6 registers, as release 2.0, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, traced and proven | 24 copies of 8 registers, traced and proven | 22 copies of 8 registers, traced and proven | 18 copies of 6 registers, as release 2.1, traced and proven | as at 1.2 GHz | 22 copies of 8 registers, as release 3.0, traced and proven | 22 copies of 8 registers, as release 4.1, traced and proven |
+| sign-off | SIGNOFF PASS | 29 checks with `--record`, 30 with `--release` | 29 with `--record`, 30 with `--release` | 29 checks with `--record`, the same from a clean checkout | 30 checks with `--record`, the same from a clean checkout; 31 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record`; 30 with `--release`, nothing open (the three missed targets were own rows that no check held) | 29 checks with `--record`; 30 with `--release`, nothing open | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record` | 29 checks with `--record` |
 
 Power figures are sign-off's per-instance power at TT on the workload, summed
 by `make power-table` (`runs/power.rst`); each configuration runs the workload
 at its own clock. The cells that a layout adds are counted by `make
 layout-cell-kinds` against the synthesized netlist (55,220 cells in release
 1.0, 54,880 in releases 1.1 and 1.2, 55,506 in releases 2.0, 2.1 and 3.0, 55,648 in
-releases 4.0 and 4.1); `runs/power_area.rst` gives the kinds and their reasons, and
+releases 4.0 and 4.1, and from the changed RTL 56,246 in releases 2.2 and 3.1 and
+56,233 in release 4.2); `runs/power_area.rst` gives the kinds and their reasons, and
 `runs/closure_split.rst` those of releases 4.0 and 4.1. Timing that touches
 the SRAMs, power and IR drop rest on the SRAMs' typical-only models and
 estimated power, so they are estimates. The SLVT share and the insertion
@@ -321,7 +375,7 @@ checker are the team tools named in `tools/README.rst`.
 | command | what it does |
 |---|---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on `signoff/egf_1200.toml`, the four-lane bench at both periods, the bank schedule check under both macro sets, the wrong clock gate enables, the stream timing check's bad input, the cycle check, the generated cases, each grade's constraints against their sources and the pin tables against their abstracts; then the two netlists synthesized side by side with their digests, the three layouts placed side by side, and, side by side again, the L's placed netlist proved against the RTL with sign-off's early checks and its floorplan check, the square's floorplan check with its bad inputs, and the split-bank L's placed netlist proved against its RTL with its floorplan and pin check and their bad inputs |
-| `make bench` | the testbench in Verilator and in the four-state simulator, every run at 937 ps and at 833 ps |
+| `make bench` | the testbench in Verilator and in the four-state simulator, every run of `design.json` and `far` at 937 ps and at 833 ps |
 | `make bench-lanes4` | the testbench at four lanes at both periods, from a copy of the package |
 | `make bench-split`, `make bench-stream-check` | the testbench on the split-bank RTL; the stream timing check must fail on an RTL that holds a waiting beat back one cycle (mutant 25) |
 | `make cases-check`, `make cases-check-bad` | the generator's cases against `tests/cases` byte for byte; the second must fail on a damaged copy |
@@ -329,12 +383,13 @@ checker are the team tools named in `tools/README.rst`.
 | `make cycles-check-netlist`, `make cycles-check-netlist-bad` | the cycle check on the layout's routed netlist (all 14 runs); the second must fail on a netlist whose first scan output shows its chain |
 | `make constraints-check`, `make constraints-check-bad` | each grade's constraints (and the split-bank derivative's) against what `scripts/constraints.py` writes from `constraints/templates` |
 | `make pins-check`, `make pins-check-bad` | every committed pin table against its committed abstract (`doc/pins.rst` against `views/egf.lef` and `views/split/egf_split.lef`, `doc/pins_square.rst` against `views/square/egf_sq.lef`, `doc/pins_split.rst` against `views/split/egf_split.lef`): each pin's edge, direction, layer and centre, the edge summary and the supply straps; the second must fail on a moved pin, an unreadable line and a missing abstract |
-| `make synth` | synthesis at 833 ps at the slow corner |
-| `make synth-digest`, `make synth-digest-bad` | the synthesized netlist against release 2.0's digest (`views/egf_synth.sha256`), or with `LAYOUT=egf_split` the split-bank netlist against its own (`views/split/egf_split_synth.sha256`); the second must fail on a netlist with one cell changed |
+| `make synth` | synthesis of the RTL at 833 ps at the slow corner (`build/synth`), the netlist that sign-off proves each final layout against |
+| `make synth-base` | synthesis of the base file list (`rtl/base/files.f`, the merger before its change) into `build/synth_base`, the netlist that the layouts' base layers are built from, or with `LAYOUT=egf_split` of `rtl/base/split_files.f` into `build/synth_split_base` |
+| `make synth-digest`, `make synth-digest-bad` | the base netlist against release 2.0's digest (`views/egf_synth.sha256`), or with `LAYOUT=egf_split` the split-bank netlist against its own (`views/split/egf_split_synth.sha256`); the second must fail on a netlist with one cell changed |
 | `make placed` | floorplan, scan, placement with the spare cells, and the spare check; every layout target takes `LAYOUT=egf_sq` for the square, with its work in `build/flow_sq`, or `LAYOUT=egf_split` for the split-bank L, in `build/flow_split` from its own RTL list and synthesis |
 | `make layout-global-route` | global routing alone after the tree, to judge congestion and timing before detailed routing |
 | `make layout-group-slack` | the worst setup slack of every path group (units, each stage after the merger, crossings, ports) on a saved stage |
-| `make signoff` | the netlist's digest, then for each layout every stage to GDS with the register copies and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square, `signoff/egf_split.toml` on the split-bank L, after its own synthesis and digest), the project's own scripts and the views check, and last the cycle check |
+| `make signoff` | the base netlist's digest, then for each layout every stage to GDS with the register copies, the merger change and the timing ECO, the views, the spare check and the base digest, the proof of the copies, the sign-off command (`signoff/egf_1200.toml` and `signoff/egf.toml` on the L, `signoff/egf_sq.toml` on the square, `signoff/egf_split.toml` on the split-bank L, after its own synthesis and digest), the project's own scripts and the views check, and last the cycle check |
 | `make views` | the hand-off views from the final layout into `build/views` (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, and the constraints of each grade, mode and corner), or the square's into `build/views_sq`, or the split-bank L's into `build/views_split` |
 | `make views-check`, `make views-check-bad` | the built views read back: the abstract's outline and pins (own parser, KLayout, OpenROAD), the Liberty pins and port budgets, and each shift constraint file timed in OpenSTA on the delivered netlist, where every scan flop's scan input must get a hold check; the second must fail on a pin moved into the die, a Liberty pin that the LEF lacks, a setup time that no budget allows, and a shift file that holds `scan_en` at its port |
 | `make own-checks` | scan shift, four-state reset, latency, utilization and SLVT share, and the clock insertion match (on the L also each clock's mean insertion within 5 ps of release 2.0's); on the L and with `LAYOUT=egf_split` also the layout targets that sign-off gives no figure for (cells added and cell area without the spares, the global route's overflow, each rail's drop against release 2.0's at each grade, and on the L each layer's reserve and the count against release 2.0's 172) |
@@ -351,9 +406,10 @@ checker are the team tools named in `tools/README.rst`.
 | `make layout-congestion-picture` | the global route's demand from the route guides (the L's on M6 in `runs/egf_congestion.png`, the square's in `runs/egf_sq_congestion.png`, the split-bank L's on M6 in `runs/egf_split_congestion.png`) |
 | `make layout-hold-causes`, `make layout-enable-slack`, `make layout-sram-lead` | the causes of the data-input hold buffers, the clock gate enables' setup slack, and the SRAM clocks' lead over their registers |
 
-CI runs `.ci/run`, which calls `make ci`. From a clean clone of `b7ed09e`,
-with an environment of PATH and an empty HOME alone, it passed in 923 s and
-left 2,385 MB in its build folder (run views-shift-ci). A clean clone of
+CI runs `.ci/run`, which calls `make ci`. From a clean clone of `ed86d7c`,
+with an environment of PATH and an empty HOME alone, it passed in 708 s and
+left 2,531 MB in its build folder (run merger-change-ci); a clean clone of
+`b7ed09e` had passed in 923 s (run views-shift-ci). A clean clone of
 `0d4cc66` took 1,197 s in an earlier session (run release-2.1-ci2), where
 `60c9414`, whose `make bench-gates` still ran its patches one after another,
 took 1,388 s. The two synthesized netlists, the three placements and
@@ -373,7 +429,8 @@ in CI.
 - `tests/README.rst`: the testbench runs
 - `runs/`: the layout runs and their records; `runs/closure_1200.rst` is the closure at 833 ps, `runs/closure_sq.rst` the square's, `runs/closure_split.rst` the split-bank L's
 - `views/`: the abstract and the timing models of the hand-off (`make views-update`), the digest of the base layers (`make base-digest-update`) and of the synthesized netlist; `views/square/` holds the square's and `views/split/` the split-bank L's
-- `eco/`: the scripts of a metal-only change on the spare cells
+- `eco/`: the scripts of a metal-only change on the spare cells, and in `eco/late_heads` the merger change that the ECO stage makes on each routed base
+- `rtl/base/`: the merger as the layouts' base layers were built, with the base file lists
 
 The next metal-only change writes its logic list in the form of release 1.2's
 (in commit `2e0631c`, `eco/radar_enable.eco`), keeps its RTL, model and
@@ -384,6 +441,35 @@ with `make eco-layout` on the final one (specification, Metal-only change).
 
 ## Open
 
+- Releases 2.2, 3.1 and 4.2 keep their bases' global routes, whose misses
+  are listed below, and the merger change's incremental global route on
+  each base ended with 1 (L), 3 (square) and 4 (split-bank L) gcell edges
+  one track over the adjusted capacity, all with free tracks; detailed
+  routing is clean. The own layout targets check reads the base's route
+  alone, so it does not count these edges. The target of no overflow stays
+  missed.
+- The change's 344 cells start at the mean place of their pins and are
+  legalized beside the base, not placed with it, and their paths rest on
+  the ECO's repair on extracted wires. On the flow's extraction the square
+  read +7.4 ps of setup after the ECO against +15.0 ps before (sign-off
+  +20.7 ps), and the split-bank L's hold at a scan input in shift fell from
+  +8.3 to +6.5 ps in sign-off, against the +5 ps kept.
+- The layouts' base layers change with the merger change, since the spare
+  cells cannot hold its four 32-bit comparisons, so an SoC that has taken
+  release 2.1's, 3.0's or 4.1's base layers needs new base masks for it.
+- Where several heads are before the release floor together, they now drop
+  in radar order rather than in time order (Interface, Merger); the late
+  run's cycle record changed with it.
+- The run `far` is not in `design.json`, which holds the twelve runs that
+  sign-off's bench takes, so sign-off's bench, gate-level runs and mutant
+  draw do not run it. It runs in `make bench`, the cycle checks on the RTL
+  and on each final netlist, and the bench targets of `tests/`.
+- The four-state reset check runs on the placed base netlist, which lacks
+  the change; the change adds no register.
+- The first sign-off of release 4.2 failed its equivalence on the 35 stage A
+  registers, because the build folder still held the split-bank netlist
+  synthesized before the change; it passed once that netlist was
+  synthesized again (runs/merger_change.rst).
 - Global routing of release 4.1, the split-bank L, ends with one gcell edge
   one track over the capacity that it keeps, on M6 over bank 2's lower half
   at the strap column x = 163.08 um, y = 75.2 um, where bank 3's read data
