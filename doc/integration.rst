@@ -411,6 +411,54 @@ M4 and M6, and those on the south edge on the vertical layers M5 and M7.
 
 .. include:: pins.rst
 
+Releases 2.2, 3.1 and 4.2
+-------------------------
+
+Releases 2.2, 3.1 and 4.2 replace releases 2.1 (L), 3.0 (square) and 4.1
+(split-bank L). Each is its earlier release's layout with the merger's
+change, which the Interface's Merger section describes: every head before
+the release floor is dropped, the lowest radar's first, before the next
+release or close, however far the heads of different radars lie apart. The
+abstracts and the pin tables are unchanged byte for byte, so the SoC's
+floorplan, top-level routing and grid stay as they are. The Liberty views,
+the base digests and the figures below are new. The spare groups stand where
+they stood, all free, so the spare tables hold. The change adds 344 cells to
+the base layers, which the spares cannot hold, so an SoC that has taken
+release 2.1's, 3.0's or 4.1's base layers takes new base masks for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.2, 1.2 GHz (run release-2.2-1200)
+     - release 2.2, 1.067 GHz (run release-2.2-937)
+     - release 3.1 (run release-3.1-sq)
+     - release 4.2 (run release-4.2-split)
+   * - total power with the SRAMs' estimate (``power_mw``)
+     - 81.25 mW
+     - 72.32 mW
+     - 79.59 mW
+     - 95.09 mW
+   * - static drop of the block's own grid
+     - 1.52% ``VDD``, 1.70% ``VSS``
+     - 1.35% ``VDD``, 1.51% ``VSS``
+     - 2.07% ``VDD``, 1.31% ``VSS``
+     - 1.52% ``VDD``, 1.62% ``VSS``
+   * - mean insertion of ``clk`` at SS, TT and FF (``make own-clock``)
+     - 235.8, 177.9, 145.8 ps
+     - as at 1.2 GHz
+     - 243.1, 181.7, 147.5 ps
+     - 254.2, 193.9, 160.5 ps
+   * - mean insertion of ``clk_cfg`` at SS, TT and FF
+     - 236.1, 174.8, 140.0 ps
+     - as at 1.2 GHz
+     - 243.8, 177.0, 139.0 ps
+     - 254.5, 188.0, 150.5 ps
+
+Release 2.2's mean insertion is within 0.5 ps of release 2.1's and 3.0 to
+3.7 ps earlier than release 2.0's, so an SoC balanced to either takes it
+without a change to its interface registers.
+
 Release 2.1 of the L
 --------------------
 
