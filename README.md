@@ -14,8 +14,8 @@ for the central compute SoC, both of one netlist, and a split-bank L for the
 front and rear SoCs of the next platform, whose grid banks are each built
 from two 256x128 macros.
 
-![routed layout of release 2.1's L](runs/egf_routed.png)
-![routed layout of release 3.0's square](runs/egf_sq_routed.png)
+![routed layout of release 2.2's L](runs/egf_routed.png)
+![routed layout of release 3.1's square](runs/egf_sq_routed.png)
 
 ## Status
 
