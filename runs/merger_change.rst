@@ -195,3 +195,12 @@ check on each final netlist with all 14 runs, ``far`` among them, passed. The
 layout targets check of the L and of the split-bank L fails only on the base's
 global route, as for releases 2.1 and 4.1. ``make power-table`` was not run
 again, so ``runs/power.rst`` holds releases 2.1's, 3.0's and 4.1's tables.
+
+``make signoff`` from a clean clone of ``26d7deb`` with an empty build folder
+and HOME (run merger-change-clean, 99 minutes at 8 threads) rebuilt both base
+netlists with their digests, the changed RTL's netlists and the three final
+DEFs equal by sha256, and gave SIGNOFF PASS with 29 checks under all four
+configurations, the record checks passing (18, 18, 17 and 18 figures); the
+lock check does not apply outside the workspace. Its only failures are the
+layout targets checks of the L and the split-bank L on the bases' global
+route edges.

@@ -66,7 +66,14 @@ the layout targets' global route rows of the L and the split-bank L, which
 read the base's route and are missed as before. The change's incremental
 global route ended with 1 (L), 3 (square) and 4 (split-bank L) gcell edges
 one track over the adjusted capacity, all with free tracks, and detailed
-routing is clean (see Open). Releases 2.1, 3.0 and 4.1 stay buildable from
+routing is clean (see Open). `make signoff` from a clean clone of `26d7deb`
+with an empty build folder and HOME (99 minutes at 8 threads, run
+merger-change-clean) rebuilt the base netlists with their digests and the
+three final DEFs equal by sha256, gave SIGNOFF PASS with 29 checks and
+passing record checks under all four configurations, passed the views
+checks, the copies' proofs and the cycle checks on the RTL and on each final
+netlist, and failed only on the layout targets' global route rows of the L
+and the split-bank L. Releases 2.1, 3.0 and 4.1 stay buildable from
 commit `8dc8240`, the last that builds them: `git checkout 8dc8240` and
 `make signoff` rebuild their layouts and sign-offs. The metal-only trial
 `eco/cross_band.eco` runs at that commit, on release 2.1's final database,
