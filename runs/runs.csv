@@ -193,3 +193,4 @@ release-4.2-split-1,layout of run release-4.2 with the split-bank netlist synthe
 release-4.2-split,layout of run release-4.2 (synthesized RTL 56233 cells),whole sign-off of signoff/egf_split.toml with --record (SIGNOFF PASS 29 checks),+19.4,0.0,+6.5,as release-4.2,0,44343,53.9,"hold +6.5 ps at scan_in[3] in shift (release 4.1 +8.3); logic 14.58 mW; power_mw 95.09; IR 1.52% VDD and 1.62% VSS; 8712 cells added and 9365.0 um2 without the spares (own check); SLVT 0.9%; clk against clk_cfg -0.3 ps; clock-pin slew 39.0 ps"
 merger-change-ci,"clean clone of ed86d7c, PATH and an empty HOME",make ci (.ci/run),,,,,,,,passed in 708 s; 2531 MB in the build folder
 merger-change-clean,synthesis from a clean clone of 26d7deb (RTL 4dfc7005; base digests fad72045 and cd4d136b),make signoff (all four configurations),+21.6 (egf_1200),0.0,+7.9,2 edges (M6) on the L's base; 1 edge on the split-bank L's base,0,,,"empty build folder and HOME, 8 threads, 99 min; final DEFs equal by sha256 (f35b091b, 1efb01d6, 18c2d935); SIGNOFF PASS 29 checks under egf_1200, egf, egf_sq and egf_split with record checks 18/18, 18/18, 17/17, 18/18 (lock not applicable outside the workspace); base digests, spare checks, copies' proofs, views checks, netlist cycle checks (14 of 14 each), RTL cycle check and its bad input pass; own checks pass on the square; exit 2 only from the layout targets checks of the L and the split-bank L (the bases' route edges)"
+release-2.2,layout of run release-2.2 at commit 9f53c9b,whole sign-off of signoff/egf_1200.toml with --release,+21.6,0.0,+7.9,as release-2.2,0,44343,53.5,"SIGNOFF PASS 30 checks with nothing open; record 18 of 18 against run release-2.2-1200"

@@ -73,7 +73,10 @@ three final DEFs equal by sha256, gave SIGNOFF PASS with 29 checks and
 passing record checks under all four configurations, passed the views
 checks, the copies' proofs and the cycle checks on the RTL and on each final
 netlist, and failed only on the layout targets' global route rows of the L
-and the split-bank L. Releases 2.1, 3.0 and 4.1 stay buildable from
+and the split-bank L. Releases 2.2, 3.1 and 4.2 are commit `9f53c9b`: on
+it, `signoff run signoff/egf_1200.toml --release` gave SIGNOFF PASS with 30
+checks, nothing open and the record check passing (18 of 18; run
+release-2.2). Releases 2.1, 3.0 and 4.1 stay buildable from
 commit `8dc8240`, the last that builds them: `git checkout 8dc8240` and
 `make signoff` rebuild their layouts and sign-offs. The metal-only trial
 `eco/cross_band.eco` runs at that commit, on release 2.1's final database,
